@@ -1,0 +1,315 @@
+Tarn-TDA interface specification
+================================
+
+This is what is seen at the ports and registers of ``tarn_tda`` and of its
+partition ``tda_chain``, in enough detail to verify the block from. The
+design behind it is in the design plan (doc/plan.rst). Cycle k is the
+interval from rising edge k to rising edge k+1. An input sampled at edge k is
+applied before that edge, and an output "in cycle k" is driven from a
+register loaded at edge k.
+
+Block ports
+-----------
+
+================================  ===  =====  ==========================================
+port                              dir  edge   meaning
+================================  ===  =====  ==========================================
+``clk``                           in   south  115.2 MHz clock
+``rst_n``                         in   south  synchronous reset, active low
+``fh_rx_data[31:0]``              in   west   fronthaul stream: sample (valid) or
+                                              configuration word (idle)
+``fh_rx_valid``                   in   west   sample strobe, once every 5 cycles
+``fh_tx_data[31:0]``              out  west   uplink sum (valid) or status word (idle)
+``fh_tx_valid``                   out  west   sample strobe
+``ant_rx_data[31:0]``             in   east   antenna converter stream (uplink)
+``ant_rx_valid``                  in   east   sample strobe, once every 5 cycles
+``ant_tx_data[31:0]``             out  east   downlink sum
+``ant_tx_valid``                  out  east   sample strobe
+``vcxo_word[15:0]``               out  south  VCXO steering word, 32768 at mid-range
+``vcxo_update``                   out  south  one-cycle strobe with each new word
+``strap_unit_id[3:0]``            in   south  the unit's address on the configuration channel
+``strap_carrier_en[1:0]``         in   south  carrier 1 and 0 enable
+``scan_en``, ``test_mode``        in   south  scan shift and test mode, 0 in function
+``scan_in[7:0]``                  in   south  scan chain inputs
+``scan_out[7:0]``                 out  south  scan chain outputs
+================================  ===  =====  ==========================================
+
+A sample is 32 bits: I in bits 31:16 and Q in bits 15:0, each 16-bit two's
+complement. The converters deliver one sample every 5 cycles, and the block
+delivers one on each output bus every 5 cycles, whether or not a chain is
+active. A bus whose chains are all inactive carries zero samples. A bus
+whose two carriers are both disabled carries no samples at all.
+
+Straps are static: they may change only while ``rst_n`` is 0.
+
+Reset
+-----
+
+``rst_n`` must be low for at least 16 consecutive edges. If it is first
+sampled high at edge E, the block ignores its inputs up to edge E+2 and
+takes its first input sample, configuration word and strap value at edge
+E+3. From reset:
+
+- every output bus strobes every 5 cycles with zero data, at a cadence that
+  follows the first input valid after reset;
+- ``vcxo_word`` is 32768 and ``vcxo_update`` is 0;
+- the frame timer is UNLOCKED and no event is issued;
+- no status word is sent until a packet asks for one.
+
+Downlink and uplink streams
+---------------------------
+
+Both chains of one direction take the same input sample, and their outputs
+are added per rail with saturation to 16 bits. ``fh_rx`` feeds the downlink
+chains and ``ant_tx`` carries their sum. ``ant_rx`` feeds the uplink chains
+and ``fh_tx`` carries their sum in its valid cycles.
+
+With delay 0, an input sample sampled at edge t first affects the output
+sample in cycle t+129. The output samples then come every 5 cycles. Each
+sample of delay adds 15 cycles. The exact arithmetic is in the design plan.
+
+An inactive chain contributes zero, and so does a chain whose carrier is
+disabled. A chain is active from the edge after its wake takes effect until
+its drain has ended.
+
+Configuration packets
+---------------------
+
+A configuration word is carried on ``fh_rx_data`` in a cycle where
+``fh_rx_valid`` is 0. Bits 31:24 are its tag and bits 23:0 its payload. An
+idle cycle whose tag is not one of C5 to C8 (hex) carries no configuration
+word. A packet is four words in four consecutive idle cycles. Sample cycles
+between them are skipped.
+
+====  ====  ===========================================================
+word  tag   payload, bits 23:0
+====  ====  ===========================================================
+W0    C5    [23:20] unit, [19:16] op, [15:12] sequence number, [11:0] address
+W1    C6    data[31:8]
+W2    C7    [23:16] data[7:0], [15:0] CRC[31:16]
+W3    C8    [23:16] 0, [15:0] CRC[15:0]
+====  ====  ===========================================================
+
+The CRC is CRC-32 with polynomial 04C11DB7 (hex), initial value FFFFFFFF, no
+reflection and no final XOR (the check value of the ASCII string
+"123456789" is 0376E6E7). It covers 7 bytes: the three payload bytes of W0,
+the three of W1 and bits 23:16 of W2, most significant bit first. W3 bits
+23:16 are ignored.
+
+A packet ends early, and is dropped without a status, when an idle cycle
+after W0 does not carry the next word of the packet. If that word is a W0,
+it starts a new packet.
+
+A packet with unit equal to ``strap_unit_id`` is addressed to this unit. A
+packet with unit F is a broadcast: it is executed but never answered. Other
+units' packets are ignored. A packet addressed to this unit or broadcast
+whose CRC fails is counted in CRC_ERRORS and not executed. If it is
+addressed to this unit, it is answered with status 3.
+
+======  =============================================================
+op      command
+======  =============================================================
+1       write ``data`` to ``address``
+2       read ``address``
+3       commit the shadow event table (address and data ignored)
+other   not executed, status 5
+======  =============================================================
+
+Command timing
+~~~~~~~~~~~~~~
+
+Let t be the edge at which W3 is sampled. A command takes effect as follows:
+
+=============================  ==========================================
+command                        effect
+=============================  ==========================================
+top register write             new value held from cycle t+2
+shadow table write             SRAM written at edge t+2
+chain register write           new value held in the chain from cycle t+4
+commit                         reaches the sequencer in cycle t+2
+top register or table read     value taken in cycle t+2
+chain register read            value taken in cycle t+5
+=============================  ==========================================
+
+Every answer enters the status queue in cycle t+6, whatever its command,
+so answers leave in the order of their packets. It reaches ``fh_tx`` four
+cycles later at the earliest.
+
+Status words
+~~~~~~~~~~~~
+
+A status answer is three words on ``fh_tx_data`` in three consecutive idle
+cycles of ``fh_tx`` (cycles where ``fh_tx_valid`` is 0). The answers in the
+queue are sent in order. An answer's S0 goes out in the first idle cycle of
+``fh_tx`` that is at or after cycle t+10 and after the previous answer's S2. A sample cycle between the
+words of an answer delays the rest of it; a sample is never displaced. An
+idle cycle with no status word carries 0.
+
+====  ====  =============================================================
+word  tag   payload
+====  ====  =============================================================
+S0    D5    [23:20] unit, [19:16] code, [15:12] sequence number, [11:0] address
+S1    D6    data[31:8]
+S2    D7    [23:16] data[7:0], [15:0] frame number
+====  ====  =============================================================
+
+The unit is ``strap_unit_id``. The sequence number and address are the
+packet's. The frame number is the one held when the command took effect,
+except for an accepted commit, where it is the number of the first frame
+run on the new table.
+
+====  ==================  ==================================================
+code  meaning             data
+====  ==================  ==================================================
+0     write done          the data written
+1     read done           the value read
+2     commit accepted     0
+3     CRC error           the packet's data field as received
+4     refused             the packet's data; a shadow-table write or a
+                          commit while a commit waits for its swap
+5     bad command         the packet's data; a write to a read-only or
+                          unmapped address, a read of an unmapped address,
+                          or an unknown op
+====  ==================  ==================================================
+
+An answer enters the queue at most once every 5 cycles, and three idle
+cycles of ``fh_tx`` come in every 5, so a queue of two answers never
+overflows.
+
+Address map
+-----------
+
+==============  =========================================
+address (hex)   target
+==============  =========================================
+000 to 03F      top registers
+100 to 1FF      shadow event table, entries 0 to 255
+200 to 23F      ``u_chain_dl0`` registers 00 to 3F
+240 to 27F      ``u_chain_dl1`` registers
+280 to 2BF      ``u_chain_ul0`` registers
+2C0 to 2FF      ``u_chain_ul1`` registers
+==============  =========================================
+
+Other addresses are unmapped. A read of the shadow table returns the shadow
+entry. The active table cannot be read.
+
+Top registers
+~~~~~~~~~~~~~
+
+=======  ===============  ====  ===========  ======================================
+address  name             mode  reset        fields
+=======  ===============  ====  ===========  ======================================
+000      ID               ro    7DA00001     block identifier
+001      CONTROL          rw    00000001     [0] loop enable; [1] write 1 to drop
+                                             lock (reads 0)
+002      FRAME_LENGTH     rw    001193FF     [20:0] last frame cycle (1,151,999)
+003      PILOT_CYCLE      rw    00000190     [20:0] expected frame cycle of the
+                                             detected pilot sample (400)
+004      PILOT_THRESHOLD  rw    0000003C     [6:0] least matching chips (60)
+005      LOOP_GAINS       rw    00000440     [7:0] KP (64), [15:8] KI (4)
+006      VCXO_WORD        rw    00008000     [15:0]; writable only with the loop
+                                             disabled (else status 5)
+007      SYNC_STATUS      ro    0            [0] locked, [1] active table valid,
+                                             [2] commit waiting, [3] active table,
+                                             [27:16] last timing error
+008      FRAME_NUMBER     ro    0            [15:0]
+009      CRC_ERRORS       rw    0            [15:0], saturating; a write clears it
+=======  ===============  ====  ===========  ======================================
+
+Unused bits read 0 and are ignored on write. A FRAME_LENGTH below 999 is
+taken as 999. When a write to CRC_ERRORS and a CRC failure fall in one
+cycle, the write wins and the count is 0. A FRAME_LENGTH write takes effect
+at once: if the counter is already above the new length, it counts on to
+2,097,151 and wraps. We leave that to the host, who writes the frame
+length once after reset.
+
+Chain registers
+~~~~~~~~~~~~~~~
+
+Each chain has its own copy at its base address.
+
+=======  ==========  ====  =====  =============================================
+offset   name        mode  reset  fields
+=======  ==========  ====  =====  =============================================
+00       CHAIN_ID    ro    --     [31:16] 7DA1, [1] ``strap_dir``,
+                                  [0] ``strap_carrier``
+01       NCO_DOWN    rw    0      phase step per input slot, 2^-32 turn
+02       NCO_UP      rw    0      phase step per output slot, 2^-32 turn
+03       DELAY       rw    0      [10:0] delay in carrier samples; values above
+                                  1,024 are taken as 1,024
+04       STATUS      ro    0      [0] active, [1] draining, [3:2] gate state
+                                  (0 closed, 1 ramp up, 2 open, 3 ramp down),
+                                  [4] open pending, [26:16] fill count
+=======  ==========  ====  =====  =============================================
+
+DELAY is taken into use only at a wake of a stopped chain, so a change
+written during a burst or a drain waits for the next start. NCO_DOWN and
+NCO_UP take effect at the next slot.
+
+Event table and switch points
+-----------------------------
+
+An entry is 32 bits: [31] valid, [28:27] ``ul1``, [26:25] ``ul0``,
+[24:23] ``dl1``, [22:21] ``dl0``, [20:0] frame cycle, other bits 0. Actions
+are 0 none, 1 wake, 2 open, 3 close. The rules are in the design plan. The
+cases where requests meet:
+
+- Two chains switching in one frame cycle use one entry, and both gates
+  change on the same edge.
+- A commit is followed by a swap at the first frame boundary at least 4
+  cycles after the commit reaches the sequencer. A shadow-table write or a
+  commit taking effect at any edge up to and including the swap's edge is
+  refused (status 4) and changes nothing. From the next edge on, writes go
+  to the new shadow table, which holds the previously active one.
+- A wake during a drain cancels the stop, and the delay line keeps its
+  contents and fill count.
+- A DELAY write during a drain waits for the next start.
+- A configuration write that meets a hardware update of the same register
+  in one cycle wins.
+
+Switch-point latency: when the frame counter holds an entry's cycle c in
+cycle X, each named chain's gate state register takes the action at edge
+X+4, in all four chains alike.
+
+Frame timing outputs
+--------------------
+
+``vcxo_word`` changes only together with a one-cycle ``vcxo_update``. A loop
+update after a frame boundary at edge B shows in cycle B+4. A VCXO_WORD
+write shows in cycle t+2, as any top register write.
+
+Partition pins
+--------------
+
+``tda_chain`` has all its pins on one edge. Every input is registered at its
+pin and every output is driven from a register.
+
+=======================  ===  ==========================================
+pin                      dir  meaning
+=======================  ===  ==========================================
+``clk``                  in   clock
+``rst_n``                in   reset from the top's distribution register
+``in_data[31:0]``        in   input samples, from the top's port register
+``in_valid``             in   input strobe
+``strap_carrier``        in   carrier number, tied at the top
+``strap_dir``            in   0 downlink, 1 uplink, tied at the top
+``sw_strobe``            in   one-cycle switch-point strobe
+``sw_action[1:0]``       in   1 wake, 2 open, 3 close
+``cfg_wr``, ``cfg_rd``   in   one-cycle register write or read
+``cfg_addr[5:0]``        in   register offset
+``cfg_wdata[31:0]``      in   write data
+``cfg_rdata[31:0]``      out  read data
+``chain_active``         out  the datapath clock runs
+``out_data[31:0]``       out  output samples, zero while inactive
+``out_valid``            out  strobe at every output slot
+``scan_en``              in   scan shift enable
+``test_mode``            in   forces clock gates on and overrides reset
+``scan_in[3:0]``         in   scan chain inputs
+``scan_out[3:0]``        out  scan chain outputs
+=======================  ===  ==========================================
+
+With ``cfg_wr`` sampled at edge s, the register holds the new value from
+cycle s+1. With ``cfg_rd`` sampled at edge s, ``cfg_rdata`` holds the value
+from cycle s+1 until the next read. ``sw_strobe`` sampled at edge s changes
+the gate state at edge s+1. ``chain_active`` is driven from the chain's
+activity register.

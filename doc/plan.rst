@@ -1,0 +1,591 @@
+Tarn-TDA design plan
+====================
+
+Tarn-TDA is the digital path of a two-carrier TDD remote unit. It carries two
+operators' 5 MHz NR carriers over one IF-over-fiber link to one antenna, and
+each carrier keeps its own TDD frame configuration. The wideband fronthaul
+stream enters on the west edge and the antenna converter stream on the east
+edge, one complex sample (16-bit I, 16-bit Q) every 5 cycles of the
+115.2 MHz clock. Four copies of one hardened partition, ``tda_chain``, each
+carry one carrier in one direction. The top, ``tarn_tda``, sums the carriers
+of each direction, runs the frame-timing loop, issues the TDD switch points
+and handles configuration and status.
+
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This document gives the structure, the
+arithmetic, the timing inside the chain, the floorplan, clocking, reset, test
+and power, and derives the main sizes and margins.
+
+Names
+-----
+
+=================================  =========================================================
+item                               name
+=================================  =========================================================
+block, top level                   ``tarn_tda``
+partition                          ``tda_chain``
+partition instances                ``u_chain_dl0``, ``u_chain_dl1``, ``u_chain_ul0``, ``u_chain_ul1``
+clock                              port ``clk``, SDC clock ``clk`` in both modes
+modes                              ``func`` (8.68 ns, ``scan_en`` = 0, ``test_mode`` = 0),
+                                   ``shift`` (40 ns, ``scan_en`` = 1, ``test_mode`` = 1)
+corners                            slow_1p08V_125C (setup), fast_1p32V_m40C (hold),
+                                   typ_1p20V_25C (power, IR drop)
+reset                              ``rst_n``, active low, synchronous to ``clk``
+sizing parameter                   ``FILTER_COLUMNS``, planned 4
+=================================  =========================================================
+
+Rates and cycles
+----------------
+
+The clock runs at 115.2 MHz, 15 times the carrier sample rate of 7.68 Msps.
+The wideband streams run at 23.04 Msps, one sample every 5 cycles. Inside a
+chain everything is counted against an ungated phase counter ``ph``
+(0 to 14). A *slot* is a cycle with ``ph`` in {0, 5, 10} (input slots) or
+{4, 9, 14} (output slots). A *group* is the 15 cycles from ``ph`` = 0 to
+``ph`` = 14, and one carrier sample is formed per group.
+
+Throughout, *cycle k* is the interval from rising edge k to rising edge k+1.
+A register loaded at edge k holds its new value in cycle k. An input that
+is sampled at edge k was applied before edge k.
+
+Chain phase counter
+~~~~~~~~~~~~~~~~~~~
+
+``ph`` is cleared by reset and then counts 0, 1, ..., 14, 0, ... every cycle.
+The chain's input register holds the pin values ``in_data`` and
+``in_valid`` one cycle after the pins. In a cycle where this register holds
+``in_valid`` = 1 and ``ph`` is not a multiple of 5, the counter is realigned:
+it takes the value 1 at the next edge, so the cycle of that sample counts as
+``ph`` = 0. With the converters' fixed cadence of 5 cycles this happens at most
+once after reset. Both chains of one direction see the same valid at the same
+edge and so keep equal counters.
+
+At each input slot the chain takes the input register's sample, or zero when
+its ``in_valid`` is 0. The samples of group g are x[3g], x[3g+1] and
+x[3g+2], at ``ph`` = 0, 5 and 10.
+
+Chain datapath
+--------------
+
+The chain runs as follows. All arithmetic is two's complement, ``>>>`` is an
+arithmetic shift right (floor), and ``sat16`` clamps to -32768..32767.
+
+NCO and down CORDIC
+~~~~~~~~~~~~~~~~~~~
+
+The down phase accumulator ``acc_down`` (32 bits) is on the ungated clock. It
+is cleared by reset. At every input slot the sample of that slot is given the
+phase ``phi = acc_down`` (the value held in that cycle), and the accumulator
+then adds the chain register NCO_DOWN (wrapping modulo 2^32). It advances at
+every input slot, with or without a valid sample, and whether or not the
+chain is active, so the phase depends only on time since reset.
+
+The sample is rotated to baseband: c[n] = rotate(x[n], -phi), where the
+rotation angle is ``(2^32 - phi) mod 2^32`` in units of 2^-32 turn.
+
+The rotator ``cordic_rotator`` is the same for both directions:
+
+1. Angle: z0 is bits [31:12] of the angle, read as a 20-bit signed fraction of
+   a turn (range -0.5 to 0.5 turn). x0 and y0 are the 16-bit inputs shifted
+   left by 2 and sign-extended to 20 bits.
+2. Quadrant: if z0[19:18] = 01, (x, y, z) = (-y0, x0, z0 - 2^18). If
+   z0[19:18] = 10, (x, y, z) = (y0, -x0, z0 + 2^18). Otherwise they are
+   (x0, y0, z0).
+3. Sixteen micro-rotations, i = 0 to 15. If z >= 0:
+   x' = x - (y >>> i), y' = y + (x >>> i), z' = z - T[i];
+   otherwise x' = x + (y >>> i), y' = y - (x >>> i), z' = z + T[i].
+   All of x, y, z are 20 bits wide and never overflow.
+4. Output: out = sat16((x16 + 4) >>> 3) for each rail.
+
+T[i] = round(atan(2^-i) / (2 pi) * 2^20):
+
+======  ======  ======  =====  =====  ====  ====  ====
+ i=0      1       2       3      4      5     6     7
+131072  77376   40884   20753  10417  5213  2607  1304
+======  ======  ======  =====  =====  ====  ====  ====
+
+=====  ====  ===  ===  ===  ===  ===  ===
+ i=8    9     10   11   12   13   14   15
+ 652   326   163   81   41   20   10    5
+=====  ====  ===  ===  ===  ===  ===  ===
+
+The rotator's gain is 1.6468 and the output shift divides by 2, so each
+rotator scales by 0.8234. We keep that gain rather than spend a multiplier on
+it: the chain's passband gain is 0.678 (-3.4 dB), which also leaves headroom
+for the sum of two carriers.
+
+Decimator
+~~~~~~~~~
+
+The decimator is a 30-tap symmetric FIR at 23.04 Msps, decimating by 3. At the
+end of group g (after the ``ph`` = 10 slot) it forms, for I and Q separately,
+
+  D[g] = sat16((sum over j = 0..29 of hd[j] * c[3g+2-j] + 2^14) >>> 15)
+
+where c[n] is the down rotator's output for slot n. The sum is exact. The
+coefficients are symmetric, hd[j] = hd[29-j], and sum to 32768:
+
+==  =====  ==  =====  ==  =====
+ j  hd[j]   j  hd[j]   j  hd[j]
+==  =====  ==  =====  ==  =====
+ 0      2   5    341  10  -1317
+ 1    -41   6    483  11    228
+ 2   -103   7    190  12   3199
+ 3    -97   8   -575  13   6563
+ 4     67   9  -1356  14   8800
+==  =====  ==  =====  ==  =====
+
+The coefficients are a Kaiser-windowed sinc (beta 5, cut-off 3.2 MHz),
+rounded. The response is -0.3 dB at 2.25 MHz, the carrier's edge, and below
+-60 dB from 5.4 MHz, the first band that aliases onto the carrier.
+
+D[g] is presented to the gate in the cycle with ``ph`` = 13 of group g+3.
+
+MAC columns
+~~~~~~~~~~~
+
+With the symmetry used, each filter needs as many multiplies per output
+period as it has taps, for I and Q together. A column is one pipelined
+16x16 multiplier with its accumulator, used once a cycle, so it gives 15
+multiplies per 15 cycles. With ``FILTER_COLUMNS`` = 4 there is one column for
+each filter and rail: decimator I, decimator Q, interpolator I, interpolator
+Q. Each filter has 7.5 taps per column, 30 taps in all. The multipliers are
+pipelined in the RTL (partial products, then the final adder), since a
+16x16 product takes 6.8 ns at the slow corner against the 8.68 ns period.
+
+Only ``FILTER_COLUMNS`` = 4 is implemented. The values 3 and 5 would give 22
+and 36 taps with one column shared by both filters; the first synthesis
+decides whether either is nearer the size target (runs/).
+
+TDD gate
+~~~~~~~~
+
+The gate multiplies each carrier sample by a gain that depends on its state:
+
+============  ===========================================================
+state         sample G[g] from D[g]
+============  ===========================================================
+CLOSED        0
+RAMP_UP, i    (D * ramp[i] + 2^14) >>> 15, each rail
+OPEN          D unchanged
+RAMP_DOWN, i  (D * ramp[31-i] + 2^14) >>> 15, each rail
+============  ===========================================================
+
+The ramp has 32 steps (4.17 us), ramp[i] = round(32767 * (1 - cos(pi * (i +
+0.5) / 32)) / 2):
+
+   20, 177, 491, 958, 1573, 2331, 3224, 4244, 5381, 6624, 7961, 9379, 10864,
+   12403, 13980, 15580, 17187, 18787, 20364, 21903, 23388, 24806, 26143,
+   27386, 28523, 29543, 30436, 31194, 31809, 32276, 32590, 32747
+
+The gate *tick* for group g is the cycle with ``ph`` = 13 of group g+3. At a
+tick the gate uses the state and index held in that cycle, and then advances:
+RAMP_UP i becomes i+1, or OPEN after i = 31; RAMP_DOWN i becomes i+1, or
+CLOSED after i = 31. The gate multiplier is time-shared between I and Q.
+
+Switch-point actions reach the chain on ``sw_strobe`` with ``sw_action``
+(1 wake, 2 open, 3 close). The chain registers them at its pins, and the
+action changes the gate state register at the next edge, 4 edges after the
+frame counter reached the event's cycle. When an action and a tick's advance
+fall on one edge, the action is applied to the advanced state.
+
+=========  ==============================================================
+action     effect
+=========  ==============================================================
+wake       stopped chain: start the datapath clock, load the delay from
+           DELAY, clear the fill counter, start the warm-up. Draining
+           chain: cancel the stop. Otherwise none.
+open       stopped chain: as wake, and mark an open as pending. Active,
+           warm-up running: mark an open as pending. Active, warm-up done:
+           CLOSED becomes RAMP_UP 0, RAMP_DOWN i becomes RAMP_UP 31-i;
+           a drain is cancelled. Otherwise none.
+close      stopped chain: none. Open pending: cancel it, and start the drain
+           if the gate is CLOSED. OPEN becomes RAMP_DOWN 0, RAMP_UP i
+           becomes RAMP_DOWN 31-i, CLOSED starts the drain. RAMP_DOWN: none.
+=========  ==============================================================
+
+The warm-up counts 16 ticks from the wake. A pending open takes effect on the
+edge at which the warm-up ends (CLOSED becomes RAMP_UP 0). The least
+wake-to-open distance is therefore 16 groups (240 cycles) plus one tick of
+alignment. It covers the down rotator's pipeline, the 30-sample decimator
+history and three groups of pipeline, so the first sample that the gate
+passes depends only on input taken since the wake.
+
+The drain starts when the gate reaches CLOSED after a ramp down, or on a
+close of a CLOSED, active gate. It lasts DELAY + 16 ticks, with the delay
+loaded at the wake. It covers the delay line, the interpolator's 10 input
+samples and the up path's pipeline, so when the clock stops every register of
+the up path holds zero. At its end the datapath clock stops and
+``chain_active`` falls.
+
+Delay line
+~~~~~~~~~~
+
+The delay line holds up to 1,024 carrier samples in two 512x32 SRAMs
+(``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind ``sram_512x32``). Address bit 9
+selects the SRAM. At every tick while active, the delay line takes G[g] and
+gives E[g]:
+
+- DELAY = 0: E[g] = G[g], bypassing the SRAMs.
+- DELAY = d >= 1: E[g] = G[g-d] if at least d samples have been written since
+  the fill counter was cleared, else 0. The read of address (w - d) mod 1024
+  comes before the write of G[g] at the write pointer w, so d = 1,024 reads
+  the word about to be overwritten.
+
+The fill counter saturates at 1,024. It is cleared by reset and by a wake of
+a stopped chain. The delay in force is loaded from DELAY only at that wake,
+so a new delay written while the chain runs or drains waits for the next
+start. Nothing in an SRAM is trusted after reset, scan or a stop. E[g] is
+presented to the interpolator in the cycle with ``ph`` = 10 of group g+4.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator raises the rate by 3 with a 30-tap symmetric FIR at
+23.04 Msps. With v[n] = E[n/3] when n is a multiple of 3 and 0 otherwise,
+
+  U[n] = sat16((sum over j = 0..29 of hi[j] * v[n-j] + 2^14) >>> 15)
+
+for each rail. The coefficients sum to 98304 (gain 3) and are symmetric:
+
+==  =====  ==  =====  ==  =====
+ j  hi[j]   j  hi[j]   j  hi[j]
+==  =====  ==  =====  ==  =====
+ 0      7   5   1024  10  -3950
+ 1   -122   6   1448  11    684
+ 2   -309   7    571  12   9598
+ 3   -290   8  -1726  13  19689
+ 4    200   9  -4069  14  26397
+==  =====  ==  =====  ==  =====
+
+It is built in transposed form. Each new E sample is multiplied by the ten
+distinct coefficients of phases 0 and 2 (phase 2 uses those of phase 0 in
+reverse order) and the five distinct ones of phase 1, 15 multiplies per rail
+per group, and the products are added into per-phase accumulator chains.
+The absolute coefficient sums per phase are at most 49,064, so 32-bit
+accumulators cannot overflow and the result equals the direct form exactly.
+
+U[3g], U[3g+1] and U[3g+2] are formed from E up to E[g].
+
+Up CORDIC and output stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The up phase accumulator ``acc_up`` is on the ungated clock, cleared by reset,
+and adds NCO_UP at every output slot. The sample U[3g+p] is rotated with
+Y = rotate(U, phi), where phi is the value that ``acc_up`` holds in the cycle
+with ``ph`` = 4+5p of group g+6.
+
+Y[3g+p] leaves on ``out_data`` in the cycle with ``ph`` = 4+5p of group g+8,
+with the delay in force adding 3d output samples. The output stage is on the
+ungated clock. ``out_valid`` is 1 in every output slot after reset, active or
+not. ``out_data`` is zero whenever ``chain_active`` is 0.
+
+End-to-end latency
+~~~~~~~~~~~~~~~~~~
+
+For delay 0, the sample taken at ``ph`` = 0 of group g in the chain's input
+register contributes first to the output in the cycle with ``ph`` = 4 of
+group g+8, 124 cycles later. With the top's input register and four output
+registers the block latency is 129 cycles from the edge at which a sample is
+taken at the input port to the cycle in which the first output that it
+affects is on the output port, plus 15 cycles per sample of delay.
+
+Top
+---
+
+Port stages
+~~~~~~~~~~~
+
+Every block input is captured by a register at its edge, and every output is
+driven from a register at its edge. The fronthaul and antenna input
+registers feed the chains' input pins directly. The valid registers of both
+input stages are on the ungated clock, because the uplink and downlink
+chains count their phase from them. The antenna data register is clock-gated
+in idle.
+
+Sums
+~~~~
+
+For each direction the top captures both chains' outputs in registers beside
+the chains' output pins. A capture register takes zero while its chain's
+``chain_active`` is 0 or its carrier is disabled. The sum register adds the
+two captures per rail with saturation to 16 bits, a spare register carries
+the sum along the spine, and the port register drives the output. A sample
+takes 4 cycles from a chain's output register to the block's output
+register, against the limit of 5. ``ant_tx_valid`` and ``fh_tx_valid`` are
+the OR of the two chains' ``out_valid`` through the same four stages.
+
+Frame timer
+~~~~~~~~~~~
+
+The frame counter counts cycles 0 to FRAME_LENGTH, then wraps. The default
+FRAME_LENGTH of 1,151,999 gives 10 ms frames. A *frame boundary* is an edge at
+which the counter wraps to 0 by counting. The frame number (16 bits) counts
+boundaries. Both are cleared by reset.
+
+Pilot correlator and acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The central unit sends a 64-chip pilot at the start of each of its frames, as
+64 consecutive fronthaul samples with I = +8192 for a one chip and -8192 for a
+zero chip, and Q = 0. Chip k is bit 63-k of 0xA6E3_5C1B_9F04_72D8, so
+chip 0 is sent first. The correlator keeps the sign bits (bit 31 of
+``fh_rx_data``) of the last 64 valid fronthaul samples and counts the
+positions where the sign matches the chip (a one chip matches sign 0). A
+*detection* is a valid sample after which the count is at least
+PILOT_THRESHOLD (default 60).
+
+The timing error of a detection is e = f - PILOT_CYCLE, wrapped into
+[-(FRAME_LENGTH+1)/2, (FRAME_LENGTH+1)/2), where f is the frame counter's
+value in the cycle in which the fronthaul input register holds the detected
+sample.
+
+========  ================================================================
+state     behaviour
+========  ================================================================
+UNLOCKED  The whole frame is searched. At the first detection the frame
+          counter is corrected so that it would have held PILOT_CYCLE in
+          that sample's cycle. The correction shows from the 8th cycle after
+          that cycle and never counts as a frame boundary. The state becomes
+          LOCKED, and the frame in which this happens makes no loop update.
+LOCKED    Only detections with abs(e) <= 64 count, and only the first in a
+          frame. At each boundary, a frame with a detection updates the
+          loop with its e. After 4 frames in a row without one, the state
+          returns to UNLOCKED.
+========  ================================================================
+
+Reset and a write of 1 to CONTROL bit 1 give UNLOCKED. This aligns the frame
+counter once, from the pilot, and leaves only the residual drift to the
+VCXO loop.
+
+PI filter and VCXO word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At a boundary that ends a LOCKED frame with a detection, with CONTROL bit 0
+(loop enable) set, and with e clamped to -2048..2047:
+
+  integ = clamp(integ + KI * e, -2^23, 2^23 - 1)
+
+  vcxo_word = clamp(32768 - ((KP * e + integ) >>> 6), 0, 65535)
+
+KP and KI are unsigned 8-bit fields of LOOP_GAINS (defaults 64 and 4). A
+positive e means that the pilot came later than expected, so our clock runs
+fast and the word falls. The new word and a one-cycle ``vcxo_update`` appear
+together in the 4th cycle after the boundary. Reset gives integ = 0 and
+vcxo_word = 32768. While the loop is disabled, a write to VCXO_WORD sets the
+word and clears integ, with an update strobe.
+
+Event sequencer
+~~~~~~~~~~~~~~~
+
+Two event tables of 256 entries sit in ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+SRAMs behind ``sram_256x32``. One is active and the sequencer reads it; the
+other is the shadow that configuration writes. An entry is:
+
+=======  ==============================================
+bits     field
+=======  ==============================================
+31       valid; an entry with 0 ends the table
+30:29    0
+28:27    action for ``u_chain_ul1``
+26:25    action for ``u_chain_ul0``
+24:23    action for ``u_chain_dl1``
+22:21    action for ``u_chain_dl0``
+20:0     frame cycle
+=======  ==============================================
+
+Actions are 0 none, 1 wake, 2 open, 3 close. One entry carries the actions of
+all four chains for one frame cycle, so chains that switch in the same cycle
+do so from one entry. Cycles must rise strictly within a table. An entry
+whose cycle is not above the previous one's, or is above FRAME_LENGTH, ends
+the table for that frame. After entry 255 the table ends.
+
+The sequencer issues an entry's actions when the frame counter equals its
+cycle. The strobe then takes 4 edges to each gate's state register:
+sequencer strobe register, distribution register, chain pin register, gate
+state. The limit is 4, so no stage can be added for a far instance. The SRAM
+read is registered at the SRAM's pins before the compare, so the sequencer
+reads two entries ahead. This issues events in adjacent cycles, and an event
+in the last cycle of a frame followed by one in cycle 0 of the next.
+
+The sequencer issues events only in frames that begin, at a boundary, in the
+LOCKED state with a valid active table. The active table becomes valid at the
+first swap after reset. A commit swaps the tables at the first boundary that
+is at least 4 cycles after the commit reaches the sequencer. From the commit
+until the swap, shadow-table writes and further commits are refused.
+
+Configuration parser
+~~~~~~~~~~~~~~~~~~~~
+
+The parser reads tagged words from ``fh_rx_data`` in cycles where
+``fh_rx_valid`` is 0, checks the CRC-32 of each packet and executes its
+command: a write or read of a top register, a chain register or the shadow
+table, or a commit. It answers with status words in idle cycles of
+``fh_tx``. The packet and status formats and the latencies are in the
+interface specification.
+
+Chain distribution
+~~~~~~~~~~~~~~~~~~
+
+For each chain, a register stage beside its control pins drives
+``sw_strobe``, ``sw_action``, the configuration bus and ``rst_n``. Its reset
+register is on the ungated clock. The rest of the stage is clock-gated in
+idle and enabled whenever a strobe, a configuration access or a reset is
+under way.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It passes through a port register,
+the chain distribution's reset register and the chain's pin register, so a
+chain's registers are reset at the edge after its pin register holds the
+reset. The top's own reset goes through two matching registers, so the top
+and the chains leave reset on the same edge. If rst_n is first sampled high at
+edge E, every register updates normally from edge E+3 on, and the port
+registers take their first input at edge E+3.
+
+The least reset length is 16 cycles of ``rst_n`` low. Reset reaches the gated
+datapath because a chain's root clock gate is enabled while its reset is
+asserted, and every top clock gate is enabled from the assertion of reset
+until its release has passed every reset stage. A carrier whose
+``strap_carrier_en`` bit is 0 keeps both its chains in reset. Such a chain runs
+its clock for the first 8 cycles of its reset, then stops it. In
+``test_mode`` no reset holds a flop: the strap-held reset is overridden.
+
+The registers reset are: every control register, the phase counters and phase
+accumulators, the gate state, the delay line's pointers and fill counter, and
+every register of the up path (interpolator, up rotator, output stage). The
+down path (rotator pipeline, decimator history and MAC pipelines) and the
+gate multiplier's pipeline are not reset. Their contents cannot reach an
+output, because the gate is CLOSED from reset until the warm-up after a wake
+has flushed them.
+
+Clocking and power
+------------------
+
+One clock, ``clk``, enters at the south edge and feeds a root at the die
+centre. The top tree reaches the four partition ``clk`` pins at equal distance
+and balances them against the partition's own insertion delay.
+
+Inside the partition, a root clock gate (``sg13g2_slgcp_1`` behind
+``tda_clock_gate``) stops the datapath while the chain is inactive. Control,
+configuration, the phase counter, the phase accumulators, the output stage
+and the reset logic stay on the ungated branch. The configuration registers
+sit behind a write-enable clock gate. Enables in the datapath become clock
+gates in synthesis. ``test_mode`` forces every clock gate on.
+
+Idle means no chain active: only the frame timer, correlator, PI filter and
+parser are live. Full load means all four chains active with their gates
+open and full-scale input on both streams. In idle every top unit outside the
+timing loop and the parser is clock-gated: the sums, the capture and spare
+registers, the chain distribution (but its reset register) and the antenna
+data register. Only the output valid strobes stay clocked, and the data
+registers hold zero. The idle standard-cell power must be at most 15% of full
+load, both from the testbench's workload.
+
+Test
+----
+
+Scan uses mux-D flops. Each partition has 4 chains and the top 4 of its own,
+joined into the block's 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``). The
+scan ports are declared in the RTL of both levels, with outputs tied low
+until insertion. The chain lengths and the shift time at 25 MHz are set from
+the first synthesis's flop count (runs/).
+
+Floorplan
+---------
+
+The die is a row of two partitions above a horizontal spine of top logic and
+a row of two below it. Data flows west to east along the spine.
+
+=============  ===========  ===========  ==================================
+instance       place        orientation  its input pins face
+=============  ===========  ===========  ==================================
+u_chain_dl0    north-west   MX           the spine, at the west end
+u_chain_dl1    south-west   R0           the spine, at the west end
+u_chain_ul0    north-east   R180         the spine, at the east end
+u_chain_ul1    south-east   MY           the spine, at the east end
+=============  ===========  ===========  ==================================
+
+Downlink chains sit near the fronthaul input and uplink chains near the
+antenna input. Both directions' chain outputs meet at the die centre, where
+the two sums, the frame timer, the sequencer and the clock root sit. The
+centre of the spine, about 360 um wide, holds no macro. The two event tables
+sit one on each side of it, against the spine's edge in the stretch of
+partition edge between the control pins and the output pins, which holds no
+partition pins, with their pin edge facing the middle of the spine. The
+correlator, parser and status logic sit at the west end of the spine, beside
+the fronthaul ports. The south ports reach the spine through the plain
+channel between the two southern partitions, at most 60 um wide, and the
+northern channel matches it.
+
+Inside the partition (R0), all pins are on the north edge. From west to east:
+``in_data[31:0]`` and ``in_valid``; then ``clk``, ``rst_n``,
+``strap_carrier``, ``strap_dir``, ``sw_strobe``, ``sw_action[1:0]``,
+``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``,
+``cfg_rdata[31:0]``, ``chain_active``, ``scan_en``, ``test_mode``,
+``scan_in[3:0]``, ``scan_out[3:0]``; then ``out_data[31:0]`` and
+``out_valid`` at the east end. The ``clk`` and switch-point pins sit at the
+middle of the edge, so by the mirror symmetry all four copies have them at
+the same distance from the die centre. Every input is registered within
+150 um of its pin and every output leaves a register within 150 um of its
+pin.
+
+The two delay-line SRAMs lie side by side, flush with the south core edge,
+with their pin edge facing north into the logic. This keeps their Metal1 to
+Metal4 blockage away from the pin edge. The chain runs as a U: input stage,
+rotator and decimator down the west side, gate and SRAM write at the bottom,
+SRAM read, interpolator and up rotator up the east side to the output pins.
+The SRAM read-data registers sit at the SRAM pins and the root clock gate
+beside the ``clk`` pin.
+
+Main sizes
+~~~~~~~~~~
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+partition cells                        18,000 (est.)
+partition standard-cell area           about 450,000 um2 (est.)
+SRAMs per partition                    2 x 416.64 x 191.34 um = 159,440 um2
+partition utilization                  53%: cells without fill or decap, plus
+                                       SRAMs, over the core
+partition core                         about 1,150,000 um2, near 1,380 x 835 um
+top cells and SRAMs                    13,000 (est.) and 2 x 416.64 x 118.78 um
+spine                                  full width, about 245 um high (est.)
+die                                    near 2,860 x 1,955 um, 1.46:1 (est.)
+=====================================  ===========================================
+
+The partition core follows from the cells: (450,000 + 159,440) / 0.53 =
+1,150,000 um2. Partition sizes are multiples of the row height (3.78 um) and
+of the Metal4 pitch (0.48 um), and pin positions are symmetric under
+mirroring, so every copy lands on the top's tracks. The estimates are
+replaced by the first synthesis (runs/).
+
+Timing
+------
+
+The period is 8.68 ns with 0.26 ns setup and 50 ps hold uncertainty and 5%
+OCV. The 512-word SRAM read (6.4 to 6.5 ns at the slow corner) and a 16x16
+multiply (6.8 ns) nearly fill it. Multipliers are pipelined in the RTL, and
+the SRAM read data is registered at the SRAM pins with no logic in front of
+the register.
+
+Partition port budgets count from the mean clock arrival at the partition's
+registers. The first budget gives each side half the period on every
+partition port, since both sides are registered near the pins. One
+constraint set holds for all four places. It is revised once, from the first
+flat timing run with extracted parasitics across both levels, and each port's
+worst slack in each of the four contexts is recorded before and after, at
+both corners.
+
+Power grid
+----------
+
+The partition grid is Metal5 straps, also over the SRAMs whose supply pins
+run on Metal4, and TopMetal1 straps, which are its supply pins. The top grid
+is TopMetal1 and TopMetal2, joined to the partitions' TopMetal1 pins. The
+block is fed at both ends of each TopMetal2 strap, at the west and east edges,
+and these points are the sign-off sources. The static IR-drop limit of 3% is
+shared as 1.5% for the partition and 1.5% for the top, because the drops of
+the two levels add.

@@ -1,0 +1,106 @@
+Tarn-TDA verification plan
+==========================
+
+The block is verified at the top level by one self-checking testbench,
+``tb/tarn_tda_tb.sv``, against a bit-exact reference model, ``model/``. Both
+are written from the design plan and the interface specification. The
+partition is tested where it stands, as the four instances inside the top.
+
+Each bench run plays one scenario from tests/cases/NAME.scn and checks the
+block's outputs against tests/cases/NAME.exp, which the model writes from
+the same scenario. The expected files are generated; ``make vectors``
+remakes them. The bench reads only these two files and derives all stimulus
+from them, so the vectors stay small.
+
+Scenario files
+--------------
+
+A scenario is a list of commands, one a line, executed in order at the
+bench's current cycle. ``#`` starts a comment. Numbers are decimal, or hex
+with a ``0x`` prefix. Cycle 0 is the first rising edge of ``clk``. Inputs for
+edge k are applied between edges k-1 and k, and outputs in cycle k are
+sampled between edges k and k+1.
+
+===============================================  ===========================================
+command                                          meaning
+===============================================  ===========================================
+``straps UNIT EN``                               ``strap_unit_id`` = UNIT, ``strap_carrier_en`` = EN
+``reset N``                                      ``rst_n`` = 0 for edges now .. now+N-1, then 1;
+                                                 time advances by N cycles
+``fh_stream OFFSET SEED SHIFT``                  fronthaul samples, first at edge now+OFFSET,
+                                                 then every 5 cycles
+``ant_stream OFFSET SEED SHIFT``                 antenna samples, alike
+``fh_stop``, ``ant_stop``                        no more valids on that stream
+``pilot FIRST PERIOD``                           the fronthaul pilot, with its last chip at the
+                                                 sample of edge FIRST + n * PERIOD, n >= 0
+                                                 (FIRST absolute; PERIOD 0 sends it once)
+``pilot_off``                                    no more pilots
+``packet UNIT OP SEQ ADDR DATA [FLAGS]``         queue a packet; FLAGS: ``badcrc`` inverts
+                                                 CRC bit 0, ``truncate=K`` sends only K words
+``wait N``                                       advance N cycles
+``until CYCLE``                                  advance to the absolute cycle
+``mark NAME``                                    print ``FIGURE NAME <time in ns>`` now
+``measure_start``, ``measure_end``               window of the throughput figure
+``end``                                          stop; the run passes if all checks passed
+===============================================  ===========================================
+
+Stream samples come from xorshift32 seeded with SEED (nonzero): for each
+sample, ``r ^= r << 13; r ^= r >> 17; r ^= r << 5`` (32 bits), then
+I = int16(r[31:16]) >>> SHIFT and Q = int16(r[15:0]) >>> SHIFT. SHIFT 0 is
+full scale. A pilot chip replaces the stream's sample and the stream's
+generator still advances. Queued packets go out back to back, a word in
+each idle cycle of ``fh_rx``; an idle cycle without a packet word carries
+zero.
+
+Expected files
+--------------
+
+==========================================  ==========================================
+line                                        check
+==========================================  ==========================================
+``sig CYCLE ANT_CRC ANT_N FH_CRC FH_N``     over the cycles after the previous ``sig``
+                                            up to CYCLE: ANT_N cycles with
+                                            ``ant_tx_valid`` = 1, and the CRC-32 of
+                                            their cycle numbers and data; alike for
+                                            ``fh_tx``
+``status CYCLE WORD``                       ``fh_tx_data`` = WORD in an idle cycle; every
+                                            other idle cycle carries 0
+``vcxo CYCLE WORD``                         ``vcxo_update`` = 1 with ``vcxo_word`` = WORD;
+                                            no update in other cycles
+``end CYCLE``                               the last cycle checked
+==========================================  ==========================================
+
+``sig`` lines come every 1,000 cycles. The CRC is the packets' CRC-32,
+computed over each valid cycle's number (32 bits) and then its data (32 bits),
+most significant bit first. A mismatch prints the window, so a failing run
+points at its first bad thousand cycles. ``model/tarn_tda_model.py --trace``
+prints every output cycle for comparison.
+
+Runs
+----
+
+==============  ==============================================================
+run             what it covers
+==============  ==============================================================
+workload        full-scale input on both streams, lock, all four chains open
+                (full load), then all stopped (idle); ``cycles_per_sample``
+                and the power windows
+packets         good, bad CRC, truncated, back to back, wrong unit, broadcast,
+                reads of every register kind, unknown op, read-only writes
+swap            commits in each of the last 4 cycles of a frame, shadow writes
+                and a second commit before the swap, adjacent events, events
+                in the last cycle and in cycle 0, four chains in one entry
+gate            ramps, close during ramp up, open during ramp down, open
+                before the warm-up ends, open of a stopped chain, wake during
+                a drain
+delay           delay 0 and 1,024 from the first wake, a delay raised between
+                bursts, a DELAY write during a drain
+loop            acquisition from a pilot half a frame away, loop updates,
+                loss of lock and reacquisition
+reset           reset in mid-traffic at the least length, reset in idle,
+                an access in the first cycle after reset, the first sample in
+                each of the 5 phases
+straps          one carrier disabled, then the other
+idle            a whole frame with every chain stopped: both buses strobe
+                every 5 cycles with zero data
+==============  ==============================================================
