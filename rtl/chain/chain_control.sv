@@ -1,0 +1,159 @@
+// Chain phase, phase accumulators and registers
+//
+// Everything here runs on the ungated clock. The phase counter ph numbers the 15 cycles of a
+// group and is realigned once by the first input valid that does not fall on an input slot.
+// The two phase accumulators advance at the input and output slots, the configuration
+// registers sit behind write-enable clock gates, and reads are answered from one register.
+// The reset window keeps the datapath clock running for the first 8 cycles of a reset.
+
+module chain_control (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  input  logic        in_valid,
+  input  logic        strap_carrier,
+  input  logic        strap_dir,
+  input  logic        cfg_wr,
+  input  logic        cfg_rd,
+  input  logic [5:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  input  logic        active,
+  input  logic        draining,
+  input  logic [1:0]  gate_state,
+  input  logic        open_pending,
+  input  logic [10:0] fill,
+  output logic [3:0]  ph,
+  output logic        output_slot_next,
+  output logic        reset_window,
+  output logic [31:0] acc_down,
+  output logic [31:0] acc_up,
+  output logic [10:0] delay_setting,
+  output logic [31:0] cfg_rdata
+);
+
+  localparam logic [5:0] ADDR_CHAIN_ID = 6'h00;
+  localparam logic [5:0] ADDR_NCO_DOWN = 6'h01;
+  localparam logic [5:0] ADDR_NCO_UP = 6'h02;
+  localparam logic [5:0] ADDR_DELAY = 6'h03;
+  localparam logic [5:0] ADDR_STATUS = 6'h04;
+
+  localparam logic [15:0] CHAIN_ID_CODE = 16'h7DA1;
+  localparam logic [3:0] RESET_WINDOW_CYCLES = 4'd8;
+
+  // Phase counter
+  logic input_slot;
+  logic output_slot;
+  logic realign;
+
+  assign input_slot = (ph == 4'd0) || (ph == 4'd5) || (ph == 4'd10);
+  assign output_slot = (ph == 4'd4) || (ph == 4'd9) || (ph == 4'd14);
+  assign realign = in_valid && !input_slot;
+  assign output_slot_next = !rst && !realign && ((ph == 4'd3) || (ph == 4'd8) || (ph == 4'd13));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ph <= 4'd0;
+    end else if (realign) begin
+      ph <= 4'd1;
+    end else if (ph == 4'd14) begin
+      ph <= 4'd0;
+    end else begin
+      ph <= ph + 4'd1;
+    end
+  end
+
+  // Reset window
+  // Any count other than 8 keeps the window open and counts on, so a counter that powers up
+  // above 8 still wraps through 0 and opens the window.
+  logic [3:0] reset_count;
+
+  assign reset_window = rst && (reset_count != RESET_WINDOW_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_count <= 4'd0;
+    end else if (reset_count != RESET_WINDOW_CYCLES) begin
+      reset_count <= reset_count + 4'd1;
+    end
+  end
+
+  // Configuration registers
+  logic [31:0] nco_down;
+  logic [31:0] nco_up;
+  logic        nco_down_clk;
+  logic        nco_up_clk;
+  logic        delay_clk;
+
+  tda_clock_gate u_nco_down_gate (
+    .clk         (clk),
+    .enable      (rst || (cfg_wr && cfg_addr == ADDR_NCO_DOWN)),
+    .test_enable (test_enable),
+    .gclk        (nco_down_clk)
+  );
+
+  tda_clock_gate u_nco_up_gate (
+    .clk         (clk),
+    .enable      (rst || (cfg_wr && cfg_addr == ADDR_NCO_UP)),
+    .test_enable (test_enable),
+    .gclk        (nco_up_clk)
+  );
+
+  tda_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (rst || (cfg_wr && cfg_addr == ADDR_DELAY)),
+    .test_enable (test_enable),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge nco_down_clk) begin
+    nco_down <= rst ? 32'd0 : cfg_wdata;
+  end
+
+  always_ff @(posedge nco_up_clk) begin
+    nco_up <= rst ? 32'd0 : cfg_wdata;
+  end
+
+  always_ff @(posedge delay_clk) begin
+    delay_setting <= rst ? 11'd0 : cfg_wdata[10:0];
+  end
+
+  // Phase accumulators
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_down <= 32'd0;
+    end else if (input_slot) begin
+      acc_down <= acc_down + nco_down;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_up <= 32'd0;
+    end else if (output_slot) begin
+      acc_up <= acc_up + nco_up;
+    end
+  end
+
+  // Register read
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (cfg_addr)
+      ADDR_CHAIN_ID: read_value = {CHAIN_ID_CODE, 14'd0, strap_dir, strap_carrier};
+      ADDR_NCO_DOWN: read_value = nco_down;
+      ADDR_NCO_UP: read_value = nco_up;
+      ADDR_DELAY: read_value = {21'd0, delay_setting};
+      ADDR_STATUS: read_value = {5'd0, fill, 11'd0, open_pending, gate_state, draining, active};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_rdata <= 32'd0;
+    end else if (cfg_rd) begin
+      cfg_rdata <= read_value;
+    end
+  end
+
+endmodule

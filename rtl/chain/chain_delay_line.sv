@@ -1,0 +1,150 @@
+// Carrier delay line
+//
+// Each tick's gate sample is written into two 512x32 SRAMs used as one 1,024-word ring, with
+// address bit 9 selecting the SRAM. The word d samples back is read at the edge into ph = 8
+// and the new sample written one edge later, so a delay of 1,024 reads the word about to be
+// overwritten.
+// A fill counter on the ungated clock forces the output to zero until d samples have been
+// written since the last start, and a delay of 0 bypasses the SRAMs.
+
+module chain_delay_line (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic        rst,
+  input  logic [3:0]  ph,
+  input  logic        active,
+  input  logic        tick,
+  input  logic        start,
+  input  logic [10:0] delay,
+  input  logic [31:0] gate_sample,
+  output logic [31:0] dly_sample,
+  output logic [10:0] fill
+);
+
+  localparam logic [10:0] FILL_LIMIT = 11'd1024;
+
+  // Tick in flight
+  // Cleared when the chain stops or restarts, so that a pipeline frozen by a stop is never
+  // written or counted after the next wake.
+  logic in_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      in_flight <= 1'b0;
+    end else if (tick) begin
+      in_flight <= 1'b1;
+    end else if (ph == 4'd9 || !active) begin
+      in_flight <= 1'b0;
+    end
+  end
+
+  // Fill counter
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      fill <= 11'd0;
+    end else if (in_flight && ph == 4'd9 && fill != FILL_LIMIT) begin
+      fill <= fill + 11'd1;
+    end
+  end
+
+  // SRAM commands, held at ph = 7 (read) and ph = 8 (write)
+  logic       bypass;
+  logic [9:0] write_address;
+  logic [9:0] read_address;
+  logic       command_read;
+  logic       command_write;
+  logic [8:0] sram_address;
+  logic       sram_enable_low;
+  logic       sram_enable_high;
+  logic       sram_write;
+  logic       read_high;
+
+  assign bypass = (delay == 11'd0);
+  assign read_address = write_address - delay[9:0];
+  assign command_read = in_flight && !bypass && ph == 4'd6;
+  assign command_write = in_flight && !bypass && ph == 4'd7;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sram_enable_low <= 1'b0;
+      sram_enable_high <= 1'b0;
+      sram_write <= 1'b0;
+    end else if (command_read) begin
+      sram_enable_low <= ~read_address[9];
+      sram_enable_high <= read_address[9];
+      sram_write <= 1'b0;
+    end else if (command_write) begin
+      sram_enable_low <= ~write_address[9];
+      sram_enable_high <= write_address[9];
+      sram_write <= 1'b1;
+    end else begin
+      sram_enable_low <= 1'b0;
+      sram_enable_high <= 1'b0;
+      sram_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (command_read) begin
+      sram_address <= read_address[8:0];
+      read_high <= read_address[9];
+    end else if (command_write) begin
+      sram_address <= write_address[8:0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_address <= 10'd0;
+    end else if (in_flight && !bypass && ph == 4'd8) begin
+      write_address <= write_address + 10'd1;
+    end
+  end
+
+  // SRAMs and their read-data registers
+  logic [31:0] sram_rdata_low;
+  logic [31:0] sram_rdata_high;
+  logic [31:0] read_data_low;
+  logic [31:0] read_data_high;
+
+  sram_512x32 u_sram_low (
+    .clk    (gclk),
+    .enable (sram_enable_low),
+    .write  (sram_write),
+    .addr   (sram_address),
+    .wdata  (gate_sample),
+    .rdata  (sram_rdata_low)
+  );
+
+  sram_512x32 u_sram_high (
+    .clk    (gclk),
+    .enable (sram_enable_high),
+    .write  (sram_write),
+    .addr   (sram_address),
+    .wdata  (gate_sample),
+    .rdata  (sram_rdata_high)
+  );
+
+  always_ff @(posedge gclk) begin
+    read_data_low <= sram_rdata_low;
+    read_data_high <= sram_rdata_high;
+  end
+
+  // Output register, loaded at ph = 9
+  logic        filled;
+  logic [31:0] read_data;
+  logic [31:0] dly_sample_next;
+
+  assign filled = (fill >= delay);
+  assign read_data = read_high ? read_data_high : read_data_low;
+  assign dly_sample_next = bypass ? gate_sample : (filled ? read_data : 32'd0);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      dly_sample <= 32'd0;
+    end else if (in_flight && ph == 4'd9) begin
+      dly_sample <= dly_sample_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Carrier chain partition
+//
+// One carrier in one direction: rotation to baseband and decimation, the TDD gate, the delay
+// line, then interpolation and rotation back. Every pin is registered at the pin. Control,
+// registers, phase and the output stage run on the ungated clock, and the datapath runs on a
+// root clock gate that is open while the chain is active and for the first 8 cycles of a reset.
+
+module tda_chain #(
+  parameter int FILTER_COLUMNS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] in_data,
+  input  logic        in_valid,
+  input  logic        strap_carrier,
+  input  logic        strap_dir,
+  input  logic        sw_strobe,
+  input  logic [1:0]  sw_action,
+  input  logic        cfg_wr,
+  input  logic        cfg_rd,
+  input  logic [5:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic [31:0] cfg_rdata,
+  output logic        chain_active,
+  output logic [31:0] out_data,
+  output logic        out_valid,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
+);
+
+  // Pin registers
+  logic        rst_n_pin;
+  logic        test_mode_pin;
+  logic        in_valid_pin;
+  logic        strap_carrier_pin;
+  logic        strap_dir_pin;
+  logic        sw_strobe_pin;
+  logic [1:0]  sw_action_pin;
+  logic        cfg_wr_pin;
+  logic        cfg_rd_pin;
+  logic [5:0]  cfg_addr_pin;
+  logic [31:0] cfg_wdata_pin;
+  logic [31:0] in_data_pin;
+
+  always_ff @(posedge clk) begin
+    rst_n_pin <= rst_n;
+    test_mode_pin <= test_mode;
+    in_valid_pin <= in_valid;
+    strap_carrier_pin <= strap_carrier;
+    strap_dir_pin <= strap_dir;
+    sw_strobe_pin <= sw_strobe;
+    sw_action_pin <= sw_action;
+    cfg_wr_pin <= cfg_wr;
+    cfg_rd_pin <= cfg_rd;
+    cfg_addr_pin <= cfg_addr;
+    cfg_wdata_pin <= cfg_wdata;
+  end
+
+  // Test mode overrides the reset, so that no reset holds a flop during shift
+  logic rst;
+
+  assign rst = !rst_n_pin && !test_mode_pin;
+
+  // Scan is inserted after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_en_unused;
+  logic [3:0] scan_in_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_en_unused = scan_en;
+  assign scan_in_unused = scan_in;
+  assign scan_out = 4'd0;
+
+  // Control
+  logic [3:0]  ph;
+  logic        output_slot_next;
+  logic        reset_window;
+  logic [31:0] acc_down;
+  logic [31:0] acc_up;
+  logic [10:0] delay_setting;
+  logic        active;
+  logic        active_next;
+  logic        draining;
+  logic [1:0]  gate_state;
+  logic        open_pending;
+  logic        tick;
+  logic        start;
+  logic [10:0] delay;
+  logic [10:0] fill;
+
+  chain_control u_control (
+    .clk              (clk),
+    .rst              (rst),
+    .test_enable      (test_mode_pin),
+    .in_valid         (in_valid_pin),
+    .strap_carrier    (strap_carrier_pin),
+    .strap_dir        (strap_dir_pin),
+    .cfg_wr           (cfg_wr_pin),
+    .cfg_rd           (cfg_rd_pin),
+    .cfg_addr         (cfg_addr_pin),
+    .cfg_wdata        (cfg_wdata_pin),
+    .active           (active),
+    .draining         (draining),
+    .gate_state       (gate_state),
+    .open_pending     (open_pending),
+    .fill             (fill),
+    .ph               (ph),
+    .output_slot_next (output_slot_next),
+    .reset_window     (reset_window),
+    .acc_down         (acc_down),
+    .acc_up           (acc_up),
+    .delay_setting    (delay_setting),
+    .cfg_rdata        (cfg_rdata)
+  );
+
+  // Root clock gate
+  logic gclk;
+
+  tda_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (active || reset_window),
+    .test_enable (test_mode_pin),
+    .gclk        (gclk)
+  );
+
+  // Input data register
+  // It sits on the gated clock, because the chain uses its data only while active.
+  logic [31:0] slot_sample;
+
+  always_ff @(posedge gclk) begin
+    in_data_pin <= in_data;
+  end
+
+  assign slot_sample = in_valid_pin ? in_data_pin : 32'd0;
+
+  // Datapath
+  logic [31:0] dec_sample;
+  logic [31:0] gate_sample;
+  logic [31:0] dly_sample;
+  logic [31:0] up_sample;
+
+  chain_down_path #(
+    .FILTER_COLUMNS (FILTER_COLUMNS)
+  ) u_down_path (
+    .clk         (gclk),
+    .ph          (ph),
+    .slot_sample (slot_sample),
+    .nco_phase   (acc_down),
+    .dec_sample  (dec_sample)
+  );
+
+  chain_gate u_gate (
+    .clk           (clk),
+    .gclk          (gclk),
+    .rst           (rst),
+    .ph            (ph),
+    .sw_strobe     (sw_strobe_pin),
+    .sw_action     (sw_action_pin),
+    .delay_setting (delay_setting),
+    .dec_sample    (dec_sample),
+    .active        (active),
+    .active_next   (active_next),
+    .draining      (draining),
+    .gate_state    (gate_state),
+    .open_pending  (open_pending),
+    .tick          (tick),
+    .start         (start),
+    .delay         (delay),
+    .gate_sample   (gate_sample)
+  );
+
+  chain_delay_line u_delay_line (
+    .clk         (clk),
+    .gclk        (gclk),
+    .rst         (rst),
+    .ph          (ph),
+    .active      (active),
+    .tick        (tick),
+    .start       (start),
+    .delay       (delay),
+    .gate_sample (gate_sample),
+    .dly_sample  (dly_sample),
+    .fill        (fill)
+  );
+
+  chain_up_path #(
+    .FILTER_COLUMNS (FILTER_COLUMNS)
+  ) u_up_path (
+    .clk        (gclk),
+    .rst        (rst),
+    .ph         (ph),
+    .dly_sample (dly_sample),
+    .nco_phase  (acc_up),
+    .up_sample  (up_sample)
+  );
+
+  // Output stage
+  // The data register clears on the edge at which the chain stops, so it is zero in every
+  // cycle with chain_active low.
+  always_ff @(posedge clk) begin
+    if (rst || !active_next) begin
+      out_data <= 32'd0;
+    end else if (output_slot_next) begin
+      out_data <= up_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= output_slot_next;
+  end
+
+  assign chain_active = active;
+
+endmodule
