@@ -1,7 +1,8 @@
 // Symmetric 30-tap FIR decimating by 3, one MAC column per rail.
-// The last 30 rotator outputs sit in four recirculating shift registers, one
-// per polyphase branch and half of the middle branch, arranged so that the two
-// samples sharing a coefficient reach the register ends in the same cycle.
+// The last 30 rotator outputs sit in four recirculating shift registers, two
+// for the outer polyphase branches and two for the halves of the middle one,
+// arranged so that the two samples sharing a coefficient reach the register
+// ends in the same cycle.
 // Each cycle one such pair is pre-added and multiplied, 15 products per group,
 // and the accumulated sum is rounded and saturated once per group.
 module chain_decimator #(
@@ -19,7 +20,8 @@ module chain_decimator #(
 
   localparam logic [31:0] ROUNDING = 32'd16384;
 
-  // The pair sequence starts at ph 13, one cycle after c[3g+2] arrives.
+  // The pair sequence starts at ph 13, the cycle in which c[3g+2] leaves the
+  // rotator.
   // The middle branch comes first (hd[1], hd[4], .. hd[13]), then the outer
   // branches (hd[0], hd[3], .. hd[27]).
   function automatic logic signed [15:0] coefficient(input logic [3:0] phase);

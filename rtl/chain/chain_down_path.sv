@@ -1,7 +1,7 @@
 // Down path of the chain: NCO rotation to baseband and decimation by 3.
 // The rotator takes each input slot (ph 0, 5, 10) with the phase of that
-// cycle and delivers c[n] 18 cycles later, at ph 3, 8 and 13. The decimator
-// finishes D[g] at ph 1 of group g+3 and holds it for the following 15 cycles.
+// cycle and delivers c[n] 18 cycles later, at ph 3, 8 and 13. dec_sample
+// holds D[g] from ph 2 of group g+3 to ph 1 of group g+4.
 module chain_down_path #(
   parameter int FILTER_COLUMNS = 4
 ) (

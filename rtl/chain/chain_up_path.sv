@@ -2,7 +2,7 @@
 // The interpolator presents U[3g+p] at ph 4+5p of group g+6, the cycle whose
 // nco_phase is the phase of that sample, and the rotator starts it there. The
 // rotator's last three registers load only at ph 4, 9 and 14, which places
-// Y[3g+p] on up_sample from ph 1+5p to ph 5+5p of group g+8.
+// Y[3g+p] on up_sample from ph 5p to ph 4+5p of group g+8.
 module chain_up_path #(
   parameter int FILTER_COLUMNS = 4
 ) (

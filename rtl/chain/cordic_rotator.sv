@@ -26,7 +26,7 @@ module cordic_rotator #(
   };
 
   // Width of z after micro-rotation `step`, from the range that z can reach.
-  // Only the sign survives the last stage that still feeds a decision.
+  // After micro-rotation 14 only the sign is needed.
   function automatic int z_width(input int step);
     longint low;
     longint high;
