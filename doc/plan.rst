@@ -109,6 +109,12 @@ T[i] = round(atan(2^-i) / (2 pi) * 2^20):
  652   326   163   81   41   20   10    5
 =====  ====  ===  ===  ===  ===  ===  ===
 
+A sample arrives every 5 cycles, so the rotator is folded by four: four
+pipeline stages each perform four micro-rotations, one a cycle, on the
+sample that they hold. The result is the same as the sixteen-stage
+unrolled form, which the first synthesis showed at about 6,750 cells per
+rotator (runs/).
+
 The rotator's gain is 1.6468 and the output shift divides by 2, so each
 rotator scales by 0.8234. We keep that gain rather than spend a multiplier on
 it: the chain's passband gain is 0.678 (-3.4 dB), which also leaves headroom
@@ -258,12 +264,19 @@ for each rail. The coefficients sum to 98304 (gain 3) and are symmetric:
  4    200   9  -4069  14  26397
 ==  =====  ==  =====  ==  =====
 
-It is built in transposed form. Each new E sample is multiplied by the ten
-distinct coefficients of phases 0 and 2 (phase 2 uses those of phase 0 in
-reverse order) and the five distinct ones of phase 1, 15 multiplies per rail
-per group, and the products are added into per-phase accumulator chains.
-The absolute coefficient sums per phase are at most 49,064, so 32-bit
-accumulators cannot overflow and the result equals the direct form exactly.
+Each input sample E[g] gives three outputs, one per phase, from the last
+ten E samples. Phase 2 uses the coefficients of phase 0 in reverse order, so
+the two are formed together from their sum and their difference. The sum
+S = P0 + P2 and the difference D = P0 - P2 each need 5 multiplies on
+pre-added (or pre-subtracted) sample pairs, and the self-symmetric phase 1
+needs 5 more, so a rail takes 15 multiplies per group, one column. Then
+P0 = (S + D) / 2 and P2 = (S - D) / 2, which are exact because S + D is
+always even. The absolute coefficient sums per phase are at most 49,064, so
+32-bit sums cannot overflow and the result equals the formula exactly.
+
+A first version in transposed form kept 58 partial sums of 32 bits per
+chain, 1,856 flops with reset. The direct form keeps ten samples, 320 flops,
+for the same multiplies (runs/, first synthesis).
 
 U[3g], U[3g+1] and U[3g+2] are formed from E up to E[g].
 
