@@ -246,39 +246,37 @@ module chain_gate (
   end
 
   // Sample and gain taken at the tick
+  // The gain rotates by a nibble every cycle, so its low nibble is the one in use and it is back
+  // in place for the Q rail after four cycles. A closed gate loads a zero sample, so that unknown
+  // down-path contents never reach the multiplier.
   logic [31:0] held_sample;
   logic [15:0] gain;
 
-  // A closed gate loads zero, so that unknown down-path contents never reach the multiplier
   always_ff @(posedge gclk) begin
     if (tick) begin
       held_sample <= (gate_state == CLOSED) ? 32'd0 : dec_sample;
-      gain <= gain_next;
     end
   end
 
-  // Nibble schedule
-  logic       rail_i;
-  logic [1:0] nibble;
-  logic       first_nibble;
-  logic       last_nibble_i;
-  logic       last_nibble_q;
-
-  always_comb begin
-    case (ph)
-      4'd14: nibble = 2'd0;
-      4'd0: nibble = 2'd1;
-      4'd1: nibble = 2'd2;
-      4'd2: nibble = 2'd3;
-      4'd3: nibble = 2'd0;
-      4'd4: nibble = 2'd1;
-      4'd5: nibble = 2'd2;
-      default: nibble = 2'd3;
-    endcase
+  always_ff @(posedge gclk) begin
+    if (tick) begin
+      gain <= gain_next;
+    end else begin
+      gain <= {gain[3:0], gain[15:4]};
+    end
   end
 
-  assign rail_i = (ph == 4'd14) || (ph <= 4'd2);
-  assign first_nibble = (ph == 4'd14) || (ph == 4'd3);
+  // Rail and first nibble, decoded a cycle ahead to keep ph off the multiplier path
+  logic rail_i;
+  logic first_nibble;
+  logic last_nibble_i;
+  logic last_nibble_q;
+
+  always_ff @(posedge gclk) begin
+    rail_i <= (ph == 4'd13) || (ph == 4'd14) || (ph == 4'd0) || (ph == 4'd1);
+    first_nibble <= (ph == 4'd13) || (ph == 4'd2);
+  end
+
   assign last_nibble_i = (ph == 4'd2);
   assign last_nibble_q = (ph == 4'd6);
 
@@ -286,16 +284,14 @@ module chain_gate (
   // The accumulator starts at the rounding constant 2^14 and drops 4 final bits a cycle, so
   // after the last nibble the sum is (D * gain + 2^14) >>> 12 exactly.
   logic signed [15:0] operand;
-  logic [3:0]         gain_nibble;
   logic signed [16:0] accumulator;
   logic signed [20:0] accumulator_in;
   logic signed [20:0] product;
   logic signed [20:0] sum;
 
   assign operand = rail_i ? held_sample[31:16] : held_sample[15:0];
-  assign gain_nibble = gain[4 * nibble +: 4];
   assign accumulator_in = first_nibble ? 21'sd16384 : 21'(accumulator);
-  assign product = operand * $signed({1'b0, gain_nibble});
+  assign product = operand * $signed({1'b0, gain[3:0]});
   assign sum = accumulator_in + product;
 
   always_ff @(posedge gclk) begin
