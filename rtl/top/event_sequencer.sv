@@ -1,0 +1,384 @@
+// Switch-point sequencer on two event tables, one active and one shadow.
+// Entries are read into a three-slot queue and the head is compared with the
+// frame counter; on a match its actions go to the strobe register, so a gate
+// changes 4 edges after the counter holds the entry's cycle. The SRAM read
+// data is registered at the pins, so an entry reaches the head 3 cycles
+// after its read is decided; the fetch keeps the head and two more entries
+// read or in flight, which issues events in adjacent cycles. Three cycles
+// before each boundary the fetch restarts at entry 0 of the next frame's
+// table, and each entry carries the parity of its frame. A commit waits for
+// the first boundary at least 4 cycles later and then swaps the tables.
+module event_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        reset_busy,
+  input  logic [20:0] frame_count,
+  input  logic        frame_parity,
+  input  logic        frame_end,
+  input  logic        prefetch,
+  input  logic [20:0] frame_last,
+  input  logic        correct,
+  input  logic        locked_next,
+  input  logic        table_write,
+  input  logic        table_read,
+  input  logic [7:0]  table_index,
+  input  logic [31:0] table_data,
+  input  logic        commit,
+  output logic [31:0] table_read_data,
+  output logic        active_valid,
+  output logic        commit_pending,
+  output logic        active_table,
+  output logic [3:0]  sw_strobe,
+  output logic [7:0]  sw_action
+);
+
+  // tables and commit
+  logic [1:0]       commit_age;
+  logic             armed;
+  logic             swap;
+  logic             new_active;
+  logic             issue_frame;
+
+  // queue
+  logic [2:0]       slot_valid;
+  logic [2:0]       slot_tag;
+  logic [2:0][7:0]  slot_action;
+  logic [2:0][20:0] slot_cycle;
+  logic [2:0]       next_valid;
+  logic [2:0]       next_tag;
+  logic [2:0][7:0]  next_action;
+  logic [2:0][20:0] next_cycle;
+  logic             head_current;
+  logic             hit;
+  logic             passed;
+  logic             pop;
+  logic [2:0]       insert;
+  logic             issue;
+
+  // fetch
+  logic [7:0]       read_pointer;
+  logic             read_tag;
+  logic             read_source;
+  logic             read_stop;
+  logic             prefetched;
+  logic             stale;
+  logic             restart;
+  logic             flush;
+  logic [2:0]       occupancy;
+  logic             room;
+  logic             read_go;
+  logic             read_now;
+  logic [7:0]       read_index_now;
+  logic             read_tag_now;
+  logic             read_source_now;
+  logic             read_issued;
+  logic             read_issued_tag;
+  logic             read_issued_source;
+
+  // pin registers and push
+  logic             pin_clk;
+  logic             pin_enable;
+  logic [31:0]      pin_data_a;
+  logic [31:0]      pin_data_b;
+  logic [31:0]      rdata_a;
+  logic [31:0]      rdata_b;
+  logic             pin_valid;
+  logic             pin_tag;
+  logic             pin_source;
+  logic [31:0]      entry;
+  logic             push_first;
+  logic             push_tag;
+  logic             push_open;
+  logic [20:0]      last_cycle;
+  logic             new_frame;
+  logic             closed;
+  logic             accept;
+  logic             table_end;
+
+  // host access to the shadow table
+  logic             host_access;
+  logic             host_read_issued;
+  logic             host_read_source;
+  logic             sram_enable_a;
+  logic             sram_enable_b;
+  logic             host_to_a;
+  logic             host_to_b;
+  logic [7:0]       sram_addr_a;
+  logic [7:0]       sram_addr_b;
+
+  // commit and swap
+  assign armed = commit_pending & (commit_age != 2'd0);
+  assign swap = frame_end & commit_pending & (commit_age == 2'd3);
+  assign new_active = active_table ^ swap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_table <= 1'b0;
+      active_valid <= 1'b0;
+      commit_pending <= 1'b0;
+      commit_age <= '0;
+      issue_frame <= 1'b0;
+    end else begin
+      if (swap) begin
+        active_table <= ~active_table;
+        active_valid <= 1'b1;
+        commit_pending <= 1'b0;
+      end else if (commit) begin
+        commit_pending <= 1'b1;
+        commit_age <= '0;
+      end else if (commit_pending & (commit_age != 2'd3)) begin
+        commit_age <= commit_age + 2'd1;
+      end
+      // A counter correction leaves the rest of its frame without events
+      if (correct) begin
+        issue_frame <= 1'b0;
+      end else if (frame_end) begin
+        issue_frame <= locked_next & (active_valid | swap);
+      end
+    end
+  end
+
+  // head compare
+  assign head_current = slot_valid[0] & (slot_tag[0] == frame_parity);
+  assign hit = head_current & (slot_cycle[0] == frame_count);
+  assign pop = hit | (passed & slot_valid[0]);
+  assign issue = hit & issue_frame;
+
+  // An entry whose cycle has already passed (only after a counter jump) is
+  // dropped one cycle after it is found, to keep the magnitude compare off
+  // the fetch path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= 1'b0;
+    end else begin
+      passed <= ~flush & ~pop & head_current & (slot_cycle[0] < frame_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sw_strobe <= '0;
+      sw_action <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        sw_strobe[c] <= issue & (slot_action[0][2 * c +: 2] != 2'd0);
+      end
+      if (issue) begin
+        sw_action <= slot_action[0];
+      end
+    end
+  end
+
+  // Normally no entry of the ending frame is left at the boundary. One left
+  // over after a counter correction or a length change, a missed prefetch or
+  // a prefetch from the wrong table restarts the fetch at the boundary.
+  assign stale = head_current & ~pop;
+  assign restart = frame_end & (~prefetched | (read_source != new_active) | stale);
+  assign flush = restart | correct;
+
+  // fetch credit: queue, pin register and the read in flight hold at most 3
+  assign occupancy = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2]) + 3'(pin_valid) + 3'(read_issued);
+  assign room = (occupancy < 3'd3) | pop;
+
+  always_comb begin
+    if (prefetch) begin
+      read_go = armed | active_valid;
+      read_index_now = 8'd0;
+      read_tag_now = ~frame_parity;
+      read_source_now = armed ? ~active_table : active_table;
+    end else begin
+      read_go = ~read_stop;
+      read_index_now = read_pointer;
+      read_tag_now = read_tag;
+      read_source_now = read_source;
+    end
+  end
+
+  assign read_now = read_go & room & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_tag <= 1'b0;
+      read_source <= 1'b0;
+      read_stop <= 1'b1;
+      prefetched <= 1'b0;
+      read_issued <= 1'b0;
+      read_issued_tag <= 1'b0;
+      read_issued_source <= 1'b0;
+      pin_valid <= 1'b0;
+      pin_tag <= 1'b0;
+      pin_source <= 1'b0;
+    end else begin
+      read_issued <= read_now;
+      read_issued_tag <= read_tag_now;
+      read_issued_source <= read_source_now;
+      pin_valid <= read_issued & ~flush;
+      pin_tag <= read_issued_tag;
+      pin_source <= read_issued_source;
+
+      if (correct) begin
+        read_stop <= 1'b1;
+        prefetched <= 1'b0;
+      end else if (restart) begin
+        read_pointer <= '0;
+        read_tag <= ~frame_parity;
+        read_source <= new_active;
+        read_stop <= ~(active_valid | swap);
+        prefetched <= 1'b0;
+      end else begin
+        read_tag <= read_tag_now;
+        read_source <= read_source_now;
+        if (read_now) begin
+          read_pointer <= read_index_now + 8'd1;
+        end else begin
+          read_pointer <= read_index_now;
+        end
+        if (prefetch) begin
+          read_stop <= ~read_go;
+        end else if ((read_now & (read_index_now == 8'hFF)) | (table_end & (pin_tag == read_tag))) begin
+          read_stop <= 1'b1;
+        end
+        if (prefetch) begin
+          prefetched <= 1'b1;
+        end else if (frame_end) begin
+          prefetched <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SRAM ports; the host reaches only the shadow table, and the sequencer
+  // reads it only between a commit and its swap, when host accesses are refused
+  assign host_access = table_write | table_read;
+  assign host_to_a = host_access & active_table;
+  assign host_to_b = host_access & ~active_table;
+  assign sram_enable_a = host_to_a | (read_now & ~read_source_now);
+  assign sram_enable_b = host_to_b | (read_now & read_source_now);
+  assign sram_addr_a = host_to_a ? table_index : read_index_now;
+  assign sram_addr_b = host_to_b ? table_index : read_index_now;
+
+  sram_256x32 u_table_a (
+    .clk    (clk),
+    .enable (sram_enable_a),
+    .write  (host_to_a & table_write),
+    .addr   (sram_addr_a),
+    .wdata  (table_data),
+    .rdata  (rdata_a)
+  );
+
+  sram_256x32 u_table_b (
+    .clk    (clk),
+    .enable (sram_enable_b),
+    .write  (host_to_b & table_write),
+    .addr   (sram_addr_b),
+    .wdata  (table_data),
+    .rdata  (rdata_b)
+  );
+
+  // read data registers at the SRAM pins, clocked only after a read
+  assign pin_enable = reset_busy | read_issued | host_read_issued;
+
+  tda_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_enable),
+    .test_enable (test_mode),
+    .gclk        (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data_a <= rdata_a;
+    pin_data_b <= rdata_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_read_issued <= 1'b0;
+      host_read_source <= 1'b0;
+    end else begin
+      host_read_issued <= table_read;
+      host_read_source <= ~active_table;
+    end
+  end
+
+  assign table_read_data = host_read_source ? pin_data_b : pin_data_a;
+
+  // table end rules at the push
+  assign entry = pin_source ? pin_data_b : pin_data_a;
+  assign new_frame = push_first | (pin_tag != push_tag);
+  assign closed = ~new_frame & ~push_open;
+  assign accept = pin_valid & ~closed & entry[31] & (entry[20:0] <= frame_last) & (new_frame | (entry[20:0] > last_cycle));
+  assign table_end = pin_valid & ~closed & ~accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_first <= 1'b1;
+      push_tag <= 1'b0;
+      push_open <= 1'b0;
+      last_cycle <= '0;
+    end else if (flush) begin
+      push_first <= 1'b1;
+    end else if (pin_valid) begin
+      push_first <= 1'b0;
+      push_tag <= pin_tag;
+      push_open <= accept;
+      if (accept) begin
+        last_cycle <= entry[20:0];
+      end
+    end
+  end
+
+  // queue: pop the head, then push into the first free slot
+  always_comb begin
+    next_valid = slot_valid;
+    next_tag = slot_tag;
+    next_action = slot_action;
+    next_cycle = slot_cycle;
+    if (pop) begin
+      next_valid = {1'b0, slot_valid[2:1]};
+      next_tag = {1'b0, slot_tag[2:1]};
+      next_action = {8'd0, slot_action[2:1]};
+      next_cycle = {21'd0, slot_cycle[2:1]};
+    end
+    insert[0] = accept & ~next_valid[0];
+    insert[1] = accept & next_valid[0] & ~next_valid[1];
+    insert[2] = accept & next_valid[1] & ~next_valid[2];
+    for (int s = 0; s < 3; s++) begin
+      if (insert[s]) begin
+        next_valid[s] = 1'b1;
+        next_tag[s] = pin_tag;
+        next_action[s] = entry[28:21];
+        next_cycle[s] = entry[20:0];
+      end
+    end
+    if (flush) begin
+      next_valid = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_tag <= next_tag;
+    slot_action <= next_action;
+    slot_cycle <= next_cycle;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(host_to_a & read_now & ~read_source_now)) else $error("table A: host access meets a sequencer read");
+      assert (!(host_to_b & read_now & read_source_now)) else $error("table B: host access meets a sequencer read");
+      assert (!(accept & (&slot_valid) & ~pop)) else $error("event queue overflow");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,105 @@
+// Lock state of the frame timer. While UNLOCKED the first detection locks
+// and loads the frame counter with the corrected value 3 cycles later, so
+// the correction shows in the 8th cycle after the pilot sample's cycle; that
+// frame makes no loop update. While LOCKED the first detection of a frame
+// within +-64 cycles counts, each boundary after a counted frame starts a
+// loop update, and 4 frames in a row without one unlock.
+module frame_acquisition (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               detect,
+  input  logic signed [21:0] timing_error,
+  input  logic               frame_end,
+  input  logic               drop_lock,
+  input  logic               loop_enable,
+  output logic               locked,
+  output logic               locked_next,
+  output logic               correct,
+  output logic               loop_start,
+  output logic signed [11:0] loop_error,
+  output logic signed [11:0] last_error
+);
+
+  logic               frame_hit;
+  logic               acquired_frame;
+  logic [1:0]         misses;
+  logic [1:0]         correct_pipe;
+  logic signed [11:0] frame_error;
+  logic signed [11:0] clamped;
+  logic               in_window;
+  logic               acquire;
+  logic               first_in_frame;
+  logic               count_hit;
+  logic               lose_lock;
+
+  assign clamped = (timing_error > 22'sd2047) ? 12'sd2047 : (timing_error < -22'sd2048) ? -12'sd2048 : timing_error[11:0];
+  assign in_window = (timing_error <= 22'sd64) & (timing_error >= -22'sd64);
+  assign first_in_frame = ~frame_hit | frame_end;
+  assign acquire = detect & ~locked;
+  assign count_hit = detect & locked & in_window & first_in_frame;
+  assign lose_lock = frame_end & locked & ~frame_hit & (misses == 2'd3);
+
+  always_comb begin
+    if (drop_lock) begin
+      locked_next = 1'b0;
+    end else if (acquire) begin
+      locked_next = 1'b1;
+    end else if (lose_lock) begin
+      locked_next = 1'b0;
+    end else begin
+      locked_next = locked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      frame_hit <= 1'b0;
+      acquired_frame <= 1'b0;
+      misses <= '0;
+      correct_pipe <= '0;
+      correct <= 1'b0;
+      loop_start <= 1'b0;
+      loop_error <= '0;
+      frame_error <= '0;
+      last_error <= '0;
+    end else begin
+      locked <= locked_next;
+      correct_pipe <= {correct_pipe[0], acquire & ~drop_lock};
+      correct <= correct_pipe[1];
+      loop_start <= frame_end & locked & frame_hit & ~acquired_frame & loop_enable;
+
+      // frame bookkeeping
+      if (drop_lock) begin
+        frame_hit <= 1'b0;
+        acquired_frame <= 1'b0;
+        misses <= '0;
+      end else begin
+        if (acquire | count_hit) begin
+          frame_hit <= 1'b1;
+        end else if (frame_end) begin
+          frame_hit <= 1'b0;
+        end
+        if (acquire) begin
+          acquired_frame <= 1'b1;
+        end else if (frame_end) begin
+          acquired_frame <= 1'b0;
+        end
+        if (acquire | (frame_end & frame_hit) | lose_lock) begin
+          misses <= '0;
+        end else if (frame_end & locked) begin
+          misses <= misses + 2'd1;
+        end
+      end
+
+      if (frame_end) begin
+        loop_error <= frame_error;
+      end
+      if ((acquire | count_hit) & ~drop_lock) begin
+        frame_error <= clamped;
+        last_error <= clamped;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Frame counter and frame number. The counter runs 0 to FRAME_LENGTH and
+// wraps, and each wrap by counting is a frame boundary. The acquisition can
+// load it once with the corrected value, which never counts as a boundary.
+// Two compares are given one cycle ahead for the sequencer: frame_end (the
+// counter wraps at the next edge) and prefetch (the counter holds
+// FRAME_LENGTH - 2, three cycles before the boundary).
+module frame_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [20:0] frame_last,
+  input  logic [20:0] pilot_cycle,
+  input  logic        correct,
+  output logic [20:0] count,
+  output logic [15:0] frame_number,
+  output logic        frame_end,
+  output logic        prefetch
+);
+
+  localparam logic [20:0] RESET_LAST_MINUS_TWO = 21'd1151997;
+  localparam logic [20:0] RESET_CORRECTED = 21'd408;
+
+  logic [20:0] last_minus_two;
+  logic [21:0] pilot_ahead;
+  logic [21:0] pilot_wrapped;
+  logic [20:0] corrected;
+  logic        wrap;
+
+  // The counter shows PILOT_CYCLE + 8 in the 8th cycle after the pilot's cycle
+  assign pilot_ahead = {1'b0, pilot_cycle} + 22'd8;
+  assign pilot_wrapped = pilot_ahead - {1'b0, frame_last} - 22'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_minus_two <= RESET_LAST_MINUS_TWO;
+      corrected <= RESET_CORRECTED;
+    end else begin
+      last_minus_two <= frame_last - 21'd2;
+      corrected <= (pilot_ahead > {1'b0, frame_last}) ? pilot_wrapped[20:0] : pilot_ahead[20:0];
+    end
+  end
+
+  // A counter above FRAME_LENGTH after a length write runs on to all ones
+  assign wrap = (count == frame_last) | (&count);
+  assign frame_end = wrap & ~correct;
+  assign prefetch = (count == last_minus_two) & ~correct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      frame_number <= '0;
+    end else begin
+      if (correct) begin
+        count <= corrected;
+      end else if (wrap) begin
+        count <= '0;
+      end else begin
+        count <= count + 21'd1;
+      end
+      if (frame_end) begin
+        frame_number <= frame_number + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,97 @@
+// Top configuration and status registers, addresses 000 to 009
+module top_registers (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write,
+  input  logic [3:0]  write_index,
+  input  logic [31:0] write_data,
+  input  logic        crc_error,
+  input  logic [3:0]  read_index,
+  output logic [31:0] read_data,
+  input  logic        locked,
+  input  logic        active_valid,
+  input  logic        commit_pending,
+  input  logic        active_table,
+  input  logic [11:0] last_error,
+  input  logic [15:0] frame_number,
+  input  logic [15:0] vcxo_word,
+  output logic        loop_enable,
+  output logic        drop_lock,
+  output logic        vcxo_write,
+  output logic [20:0] frame_last,
+  output logic [20:0] pilot_cycle,
+  output logic [6:0]  pilot_threshold,
+  output logic [7:0]  gain_kp,
+  output logic [7:0]  gain_ki
+);
+
+  localparam logic [3:0]  INDEX_ID = 4'd0;
+  localparam logic [3:0]  INDEX_CONTROL = 4'd1;
+  localparam logic [3:0]  INDEX_FRAME_LENGTH = 4'd2;
+  localparam logic [3:0]  INDEX_PILOT_CYCLE = 4'd3;
+  localparam logic [3:0]  INDEX_PILOT_THRESHOLD = 4'd4;
+  localparam logic [3:0]  INDEX_LOOP_GAINS = 4'd5;
+  localparam logic [3:0]  INDEX_VCXO_WORD = 4'd6;
+  localparam logic [3:0]  INDEX_SYNC_STATUS = 4'd7;
+  localparam logic [3:0]  INDEX_FRAME_NUMBER = 4'd8;
+  localparam logic [3:0]  INDEX_CRC_ERRORS = 4'd9;
+  localparam logic [31:0] BLOCK_ID = 32'h7DA0_0001;
+  localparam logic [20:0] FRAME_LAST_MIN = 21'd999;
+
+  logic [15:0] crc_errors;
+
+  assign drop_lock = write & (write_index == INDEX_CONTROL) & write_data[1];
+  assign vcxo_write = write & (write_index == INDEX_VCXO_WORD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_enable <= 1'b1;
+      frame_last <= 21'd1151999;
+      pilot_cycle <= 21'd400;
+      pilot_threshold <= 7'd60;
+      gain_kp <= 8'd64;
+      gain_ki <= 8'd4;
+      crc_errors <= '0;
+    end else begin
+      if (write & (write_index == INDEX_CONTROL)) begin
+        loop_enable <= write_data[0];
+      end
+      // The register holds the length in force
+      if (write & (write_index == INDEX_FRAME_LENGTH)) begin
+        frame_last <= (write_data[20:0] < FRAME_LAST_MIN) ? FRAME_LAST_MIN : write_data[20:0];
+      end
+      if (write & (write_index == INDEX_PILOT_CYCLE)) begin
+        pilot_cycle <= write_data[20:0];
+      end
+      if (write & (write_index == INDEX_PILOT_THRESHOLD)) begin
+        pilot_threshold <= write_data[6:0];
+      end
+      if (write & (write_index == INDEX_LOOP_GAINS)) begin
+        gain_kp <= write_data[7:0];
+        gain_ki <= write_data[15:8];
+      end
+      if (write & (write_index == INDEX_CRC_ERRORS)) begin
+        crc_errors <= '0;
+      end else if (crc_error & ~(&crc_errors)) begin
+        crc_errors <= crc_errors + 16'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_index)
+      INDEX_ID: read_data = BLOCK_ID;
+      INDEX_CONTROL: read_data = {31'd0, loop_enable};
+      INDEX_FRAME_LENGTH: read_data = {11'd0, frame_last};
+      INDEX_PILOT_CYCLE: read_data = {11'd0, pilot_cycle};
+      INDEX_PILOT_THRESHOLD: read_data = {25'd0, pilot_threshold};
+      INDEX_LOOP_GAINS: read_data = {16'd0, gain_ki, gain_kp};
+      INDEX_VCXO_WORD: read_data = {16'd0, vcxo_word};
+      INDEX_SYNC_STATUS: read_data = {4'd0, last_error, 12'd0, active_table, commit_pending, active_valid, locked};
+      INDEX_FRAME_NUMBER: read_data = {16'd0, frame_number};
+      INDEX_CRC_ERRORS: read_data = {16'd0, crc_errors};
+      default: read_data = '0;
+    endcase
+  end
+
+endmodule
