@@ -1,0 +1,67 @@
+Port budgets
+============
+
+Every port delay in the constraints counts from the mean clock arrival at the
+registers of the level that is being timed (``at_mean_arrival clk``). Before
+the clock tree is built that is the ideal clock edge. Once the tree exists,
+each budget moves with the tree's mean insertion delay, so a budget never
+has to carry the insertion delay of the level on the other side.
+
+Partition
+---------
+
+Each partition input is captured by a register within 150 um of its pin, and
+each output leaves a register within 150 um of its pin. On the top's side,
+the driving and capturing registers (port registers, distribution registers,
+capture registers) also sit beside the partition's pins. Neither side has
+logic between its register and the pin, so the only fair first split is
+half the period for each side. The partition is timed with the top's half as
+its external delay.
+
+=============================================  =====  ==========  ==========  ===============================
+ports                                          dir    func max    shift max   other side
+=============================================  =====  ==========  ==========  ===============================
+``in_data[31:0]``, ``in_valid``                in     4.34 ns     10.0 ns     top input port register
+``rst_n``, ``strap_carrier``, ``strap_dir``    in     4.34 ns     10.0 ns     chain distribution, tie cells
+``sw_strobe``, ``sw_action[1:0]``              in     4.34 ns     10.0 ns     chain distribution register
+``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``,     in     4.34 ns     10.0 ns     chain distribution register
+``cfg_wdata[31:0]``
+``scan_en``, ``test_mode``, ``scan_in[3:0]``   in     4.34 ns     10.0 ns     block ports, top scan flops
+``cfg_rdata[31:0]``, ``chain_active``          out    4.34 ns     10.0 ns     top capture registers
+``out_data[31:0]``, ``out_valid``              out    4.34 ns     10.0 ns     top capture register
+``scan_out[3:0]``                              out    4.34 ns     10.0 ns     top scan flops, block ports
+=============================================  =====  ==========  ==========  ===============================
+
+The minimum delay is 0 on every port. The earliest data from the top is a
+register's clock-to-output delay after the same mean edge, so 0 is the
+pessimistic bound for the partition's hold checks. In shift the partition
+takes the block's own shift budget of 10 ns out of 40 ns, which leaves both
+sides far more than a scan path needs.
+
+One constraint set holds for all four instances. The four copies sit at
+different distances from the top logic, but each partition port is
+registered on both sides near the pin, and the top places its registers
+beside each instance's pins, so the wire between the two registers is short
+in every context. The budgets are revised once, from the first flat timing
+run with extracted parasitics across both levels, and each port's worst
+slack in each of the four contexts is recorded before and after.
+
+Block
+-----
+
+The block's budgets are the specification's external delays. Each is the
+delay outside the block, so the block keeps the rest of the period from its
+port registers.
+
+=====================================================  =====  ========  =========
+ports                                                  edge   func      shift
+=====================================================  =====  ========  =========
+``fh_rx_data``, ``fh_rx_valid``, ``fh_tx_*``           west   4.7 ns    10.0 ns
+``ant_rx_data``, ``ant_rx_valid``, ``ant_tx_*``        east   3.9 ns    10.0 ns
+``vcxo_word``, ``vcxo_update``                         south  3.1 ns    10.0 ns
+``strap_unit_id``, ``strap_carrier_en``, ``rst_n``     south  3.1 ns    10.0 ns
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  south  3.1 ns    10.0 ns
+=====================================================  =====  ========  =========
+
+Every port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF, the
+clock port included.

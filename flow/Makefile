@@ -1,0 +1,37 @@
+# Physical flow of both levels, run from the project root as 'make -C flow TARGET'
+# Each stage is rerun only when the content of its inputs changed (stages.py).
+
+PROJECT_DIR := $(abspath ..)
+export NUM_CORES ?= 4
+STAGES = python3 $(PROJECT_DIR)/flow/stages.py
+CHECK = $(PROJECT_DIR)/scripts/check_floorplan.sh
+
+.PHONY: all tda_chain tda_chain-synth tda_chain-abstract tarn_tda tarn_tda-synth check check-tda_chain check-tarn_tda
+
+all: tda_chain tarn_tda
+
+# partition
+tda_chain-synth:
+	$(STAGES) tda_chain --to synth
+
+tda_chain:
+	$(STAGES) tda_chain --to timing
+
+tda_chain-abstract:
+	$(STAGES) tda_chain --abstract
+
+# block, on the partition's abstract
+tarn_tda-synth:
+	$(STAGES) tarn_tda --to synth
+
+tarn_tda: tda_chain-abstract
+	$(STAGES) tarn_tda --to timing
+
+# floorplan and scan targets on the placed databases
+check: check-tda_chain check-tarn_tda
+
+check-tda_chain:
+	$(CHECK) tda_chain $(PROJECT_DIR)/build/tda_chain/10_detail_place.odb
+
+check-tarn_tda:
+	$(CHECK) tarn_tda $(PROJECT_DIR)/build/tarn_tda/10_detail_place.odb

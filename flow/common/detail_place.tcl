@@ -1,0 +1,9 @@
+# Detailed placement
+
+source $::env(PROJECT_DIR)/flow/common/open.tcl
+
+detailed_placement -max_displacement $detail_place(max_displacement)
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,76 @@
+# Scan stitching by location after global placement
+# The flops are split into upright stripes, one chain each, and every stripe is walked in
+# serpentine bands from north to south. The scan ports are declared in the RTL, their outputs
+# tied low until now.
+
+source $::env(PROJECT_DIR)/flow/common/open.tcl
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set count [llength $flops]
+set chains $stitch(chains)
+if {$count < $chains} {
+  error "stitch: $count scan flops for $chains chains"
+}
+
+# chains
+set enable [port_net $stitch(enable_port)]
+set band [dbu $stitch(band_height)]
+set flops [lsort -integer -index 1 $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set ordered {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set row [expr {-($y / $band)}]
+    lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+  }
+  # Tcl sorts stably, so the second sort keeps the serpentine order inside each band.
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 2 $ordered]
+
+  set previous [port_net "$stitch(in_port)\[$chain\]"]
+  foreach flop $ordered {
+    set inst [lindex $flop 0]
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+  }
+
+  set out [$block findBTerm "$stitch(out_port)\[$chain\]"]
+  $out disconnect
+  $out connect $previous
+  puts "stitch: chain $chain, [llength $ordered] flops"
+}
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Runs one level's flow stages in order, each only when the content of its inputs changed.
+
+A stage's key hashes its scripts, its settings array, its extra input files and the output of
+the stage before it, and is stored beside its own output.
+"""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CORES = os.environ.get("NUM_CORES", "4")
+
+RTL = {
+    "tda_chain": ["rtl/common/*.sv", "rtl/chain/*.sv"],
+    "tarn_tda": ["rtl/common/*.sv", "rtl/chain/*.sv", "rtl/top/*.sv"],
+}
+
+# name, output, scripts, extra inputs; scripts are looked up in the level's folder first
+STAGES = [
+    ("synth", "1_synth.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
+    ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], []),
+    ("macros", "3_macros.odb", ["open.tcl", "macros.tcl"], ["{macro_views}"]),
+    ("pins", "4_pins.odb", ["open.tcl", "pins.tcl"], []),
+    ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
+    ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),
+    ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}"]),
+    ("stitch", "8_stitch.odb", ["open.tcl", "stitch.tcl"], []),
+    ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}"]),
+    ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], []),
+    ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),
+]
+ABSTRACT = ("abstract", "12_abstract.done", ["open.tcl", "abstract.tcl"], ["{sdc}"])
+
+
+def script_path(level, name):
+    folders = (os.path.join(PROJECT, "flow", level), os.path.join(PROJECT, "flow", "common"), os.path.join(PROJECT, "flow"))
+    for candidate in (os.path.join(folder, name) for folder in folders):
+        if os.path.exists(candidate):
+            return candidate
+    sys.exit(f"stages: no script {name} for {level}")
+
+
+def settings_lines(level, array):
+    path = os.path.join(PROJECT, "flow", level, "settings.tcl")
+    pattern = re.compile(r"^\s*set\s+(%s)\(" % array)
+    with open(path) as handle:
+        return [line.rstrip() for line in handle if pattern.match(line)]
+
+
+def setting(level, array, key):
+    for line in settings_lines(level, array):
+        match = re.match(r"^\s*set\s+\w+\((\w+)\)\s+(.*)$", line)
+        if match and match.group(1) == key:
+            return match.group(2).strip()
+    return ""
+
+
+def digest_file(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def extra_files(level, entries):
+    found = []
+    for entry in entries:
+        if entry == "{sdc}":
+            found.append(setting(level, "design", "sdc"))
+        elif entry == "{sdc_shift}":
+            found.append(setting(level, "design", "sdc_shift"))
+        elif entry == "{macro_views}":
+            found.extend(setting(level, "design", "views").split())
+        else:
+            found.append(entry)
+    return [os.path.join(PROJECT, name) for name in found if name]
+
+
+def stage_inputs(level, stage, previous):
+    name, _, scripts, extras = stage
+    inputs = {}
+    for script in scripts:
+        path = script_path(level, script)
+        inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
+    for path in extra_files(level, extras):
+        if not os.path.exists(path):
+            sys.exit(f"stages: {name} needs {os.path.relpath(path, PROJECT)}, which does not exist")
+        inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
+    if name == "synth":
+        for pattern in RTL[level]:
+            for path in sorted(glob.glob(os.path.join(PROJECT, pattern))):
+                inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
+    arrays = ["design", name]
+    settings = [line for array in arrays for line in settings_lines(level, array)]
+    inputs["settings"] = hashlib.sha256("\n".join(settings).encode()).hexdigest()
+    if previous:
+        inputs["previous:" + os.path.basename(previous)] = digest_file(previous)
+    return inputs
+
+
+def run_logged(command, log, env):
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=PROJECT, env=env, stdout=handle, stderr=subprocess.STDOUT)
+    elapsed = time.time() - start
+    if result.returncode:
+        with open(log) as handle:
+            tail = handle.readlines()[-30:]
+        sys.stdout.write("".join(tail))
+        sys.exit(f"stages: failed, see {log}")
+    return elapsed
+
+
+def run_synth(level, build, env):
+    work = os.path.join(build, "orfs")
+    results = os.path.join(work, "results", "ihp-sg13g2", level, "base")
+    for name in ("1_1_yosys_canonicalize.rtlil", "1_2_yosys.v"):
+        if os.path.exists(os.path.join(results, name)):
+            os.remove(os.path.join(results, name))
+    command = [
+        "make", "-C", FLOW_HOME,
+        f"DESIGN_CONFIG={os.path.join(PROJECT, 'flow', level, 'config.mk')}",
+        f"WORK_HOME={work}", f"NUM_CORES={CORES}",
+        os.path.join(results, "1_2_yosys.v"),
+    ]
+    elapsed = run_logged(command, os.path.join(build, "1_synth.log"), env)
+    shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(build, "1_synth.v"))
+    reports = os.path.join(work, "reports", "ihp-sg13g2", level, "base")
+    os.makedirs(os.path.join(build, "reports"), exist_ok=True)
+    for name in ("synth_stat.txt", "synth_clock_gates.txt"):
+        shutil.copy(os.path.join(reports, name), os.path.join(build, "reports", name))
+    return elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=sorted(RTL))
+    parser.add_argument("--to", help="last stage to run (default: timing)")
+    parser.add_argument("--build", help="build folder (default: build/LEVEL)")
+    parser.add_argument("--force", help="rerun from this stage even if its inputs are unchanged")
+    parser.add_argument("--abstract", action="store_true", help="also write the abstract views")
+    args = parser.parse_args()
+
+    level = args.level
+    build = os.path.abspath(args.build or os.path.join(PROJECT, "build", level))
+    os.makedirs(build, exist_ok=True)
+    stages = STAGES + ([ABSTRACT] if args.abstract else [])
+    names = [stage[0] for stage in stages]
+    last = names.index(args.to) if args.to else len(stages) - 1
+    forced = names.index(args.force) if args.force else len(stages)
+
+    env = dict(os.environ, PROJECT_DIR=PROJECT, LEVEL=level, BUILD_DIR=build, NUM_CORES=CORES)
+    env.setdefault("QT_QPA_PLATFORM", "offscreen")
+    previous = None
+    for index, stage in enumerate(stages[: last + 1]):
+        name, output = stage[0], os.path.join(build, stage[1])
+        key_path = os.path.splitext(output)[0] + ".key"
+        inputs = stage_inputs(level, stage, previous if name != "abstract" else os.path.join(build, STAGES[-2][1]))
+        stored = {}
+        if os.path.exists(key_path):
+            with open(key_path) as handle:
+                stored = json.load(handle)
+        if index < forced and os.path.exists(output) and stored == inputs:
+            print(f"{name:13s} up to date")
+        else:
+            changed = sorted(k for k in inputs if stored.get(k) != inputs[k]) if stored else ["no key"]
+            print(f"{name:13s} running ({', '.join(changed)})", flush=True)
+            if os.path.exists(key_path):
+                os.remove(key_path)
+            if name == "synth":
+                elapsed = run_synth(level, build, env)
+            else:
+                script = script_path(level, stage[2][-1])
+                stage_env = dict(env, STAGE=name, INPUT=previous or "", OUTPUT=output)
+                if name == "abstract":
+                    stage_env["INPUT"] = os.path.join(build, STAGES[-2][1])
+                command = ["openroad", "-exit", "-no_init", "-threads", CORES, script]
+                elapsed = run_logged(command, os.path.splitext(output)[0] + ".log", stage_env)
+                if output.endswith(".done"):
+                    with open(output, "w") as handle:
+                        handle.write(time.strftime("%Y-%m-%d %H:%M:%S\n"))
+            with open(key_path, "w") as handle:
+                json.dump(inputs, handle, indent=1, sort_keys=True)
+            with open(os.path.join(build, "runtimes.txt"), "a") as handle:
+                handle.write(f"{name} {elapsed:.0f} s\n")
+            print(f"{name:13s} done in {elapsed:.0f} s", flush=True)
+        if name != "timing" and name != "abstract":
+            previous = output
+
+
+if __name__ == "__main__":
+    main()

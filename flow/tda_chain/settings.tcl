@@ -1,0 +1,67 @@
+# tda_chain flow settings, one array per stage
+# A stage reruns when its own array, its scripts or the database before it change.
+
+# design
+set design(top) tda_chain
+set design(sdc) constraints/tda_chain_func.sdc
+set design(sdc_shift) constraints/tda_chain_shift.sdc
+set design(macro_lefs) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
+set design(slow_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# floorplan
+# Standard cells plus SRAMs over the core. Scan flops and placement repair are counted in ahead of time.
+set floorplan(utilization) 0.53
+set floorplan(repair_growth) 1.02
+set floorplan(aspect) 1.5
+set floorplan(macro_room) 100.0
+set floorplan(margin_x) 4.8
+set floorplan(margin_y) 3.78
+
+# macro placement
+set macros(master) RM_IHPSG13_1P_512x32_c2_bm_bist
+set macros(gap) 0.0
+set macros(halo) 12.0
+
+# pin placement
+set pins(layer) Metal4
+set pins(pitch) 1.92
+set pins(end_margin) 24.0
+set pins(width) 0.2
+set pins(depth) 1.0
+
+# scan stitching
+set stitch(chains) 4
+set stitch(enable_port) scan_en
+set stitch(in_port) scan_in
+set stitch(out_port) scan_out
+set stitch(band_height) 15.12
+
+# power grid
+set pdn(rail_width) 0.44
+set pdn(metal5_width) 2.2
+set pdn(topmetal1_width) 4.0
+set pdn(topmetal1_pitch) 75.84
+set pdn(sram_master) RM_IHPSG13_1P_512x32_c2_bm_bist
+set pdn(sram_halo) 2.0
+set pdn(sram_metal5_pitch) 15.12
+set pdn(sram_metal5_offset) 3.0
+
+# global placement
+set global_place(density) 0.62
+set global_place(top_layer) Metal5
+set global_place(padding) 1
+set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair
+set repair(top_layer) Metal5
+set repair(port_buffer) sg13g2_buf_4
+set repair(setup_margin) 0.0
+set repair(tns_percent) 100
+set repair(max_utilization) 80
+
+# detailed placement
+set detail_place(max_displacement) {500 100}
+
+# timing report
+set timing(top_layer) Metal5
+set timing(paths) 20
