@@ -27,7 +27,7 @@ RTL = {
 
 # name, output, scripts, extra inputs; scripts are looked up in the level's folder first
 STAGES = [
-    ("synth", "1_synth.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
+    ("synth", "synth/{level}.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
     ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], []),
     ("macros", "3_macros.odb", ["open.tcl", "macros.tcl"], ["{macro_views}"]),
     ("pins", "4_pins.odb", ["open.tcl", "pins.tcl"], []),
@@ -123,7 +123,7 @@ def run_logged(command, log, env):
 
 
 def run_synth(level, build, env):
-    work = os.path.join(build, "orfs")
+    work = os.path.join(build, "synth", "orfs")
     results = os.path.join(work, "results", "ihp-sg13g2", level, "base")
     for name in ("1_1_yosys_canonicalize.rtlil", "1_2_yosys.v"):
         if os.path.exists(os.path.join(results, name)):
@@ -134,8 +134,8 @@ def run_synth(level, build, env):
         f"WORK_HOME={work}", f"NUM_CORES={CORES}",
         os.path.join(results, "1_2_yosys.v"),
     ]
-    elapsed = run_logged(command, os.path.join(build, "1_synth.log"), env)
-    shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(build, "1_synth.v"))
+    elapsed = run_logged(command, os.path.join(build, "synth", f"{level}.log"), env)
+    shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(build, "synth", f"{level}.v"))
     reports = os.path.join(work, "reports", "ihp-sg13g2", level, "base")
     os.makedirs(os.path.join(build, "reports"), exist_ok=True)
     for name in ("synth_stat.txt", "synth_clock_gates.txt"):
@@ -164,7 +164,8 @@ def main():
     env.setdefault("QT_QPA_PLATFORM", "offscreen")
     previous = None
     for index, stage in enumerate(stages[: last + 1]):
-        name, output = stage[0], os.path.join(build, stage[1])
+        name, output = stage[0], os.path.join(build, stage[1].format(level=level))
+        os.makedirs(os.path.dirname(output), exist_ok=True)
         key_path = os.path.splitext(output)[0] + ".key"
         inputs = stage_inputs(level, stage, previous if name != "abstract" else os.path.join(build, STAGES[-2][1]))
         stored = {}

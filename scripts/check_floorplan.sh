@@ -1,0 +1,14 @@
+#!/bin/sh
+# Usage: scripts/check_floorplan.sh LEVEL DATABASE
+set -e
+if [ $# -ne 2 ]; then
+  echo "usage: $0 tda_chain|tarn_tda DATABASE" >&2
+  exit 2
+fi
+if [ ! -f "$2" ]; then
+  echo "FAIL  no database $2" >&2
+  exit 1
+fi
+PROJECT_DIR=$(cd "$(dirname "$0")/.." && pwd)
+export PROJECT_DIR LEVEL="$1" DATABASE="$2"
+exec openroad -exit -no_init -threads 4 "$PROJECT_DIR/scripts/check_floorplan.tcl"

@@ -1,0 +1,373 @@
+# Floorplan and scan targets on a placed database and the flow settings
+# Run by check_floorplan.sh LEVEL DATABASE. Every failed item is printed, and the exit code is 1.
+
+set level $::env(LEVEL)
+set project $::env(PROJECT_DIR)
+source $project/flow/$level/settings.tcl
+read_db $::env(DATABASE)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc item {ok text} {
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+
+proc on_grid {value grid} {
+  set steps [expr {$value / $grid}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+# targets
+# Utilization is measured after placement repair, before the clock tree. The core is fixed from an
+# estimate of repair growth, so we allow 2 points either way, about 4% of the cell area.
+set utilization_target 0.53
+set utilization_tolerance 0.02
+set ratio_target 1.5
+set ratio_tolerance 0.1
+set channel_limit 60.0
+set top_layer(tda_chain) Metal5
+set top_layer(tarn_tda) TopMetal1
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+if {$level eq "tda_chain"} {
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  item [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "utilization %.1f%% (target %.0f%% +- %.0f)" [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+  item [expr {$floorplan(utilization) == $utilization_target}] "flow setting floorplan(utilization) = $floorplan(utilization)"
+}
+
+# outline
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set ratio [expr {$width / $height}]
+item [expr {abs($ratio - $ratio_target) <= $ratio_tolerance}] [format "outline %.2f x %.2f um, %.2f:1 (target %.1f:1 +- %.1f)" $width $height $ratio $ratio_target $ratio_tolerance]
+item [expr {[on_grid $width 0.96] && [on_grid $height 3.78]}] "outline on the grid (width a multiple of 2 x 0.48 um, height of 3.78 um)"
+
+# routing layers
+foreach stage {global_place repair timing} {
+  item [expr {[set ${stage}(top_layer)] eq $top_layer($level)}] "flow setting ${stage}(top_layer) = [set ${stage}(top_layer)] (limit $top_layer($level))"
+}
+set limits [open $project/signoff/$level.limits.toml]
+set locked [regexp -line {^top_layer\s*=\s*"(\w+)"} [read $limits] -> locked_layer]
+close $limits
+item [expr {$locked && $locked_layer eq $top_layer($level)}] "locked routing limit [expr {$locked ? $locked_layer : {missing}}]"
+set highest [[ord::get_db_tech] findLayer $top_layer($level)]
+set too_high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getRoutingLevel] > [$highest getRoutingLevel]} { incr too_high }
+  }
+}
+item [expr {$too_high == 0}] "no signal wire above $top_layer($level) ($too_high found)"
+
+# macros and keep-outs
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
+}
+proc keep_out_clear {inst halo} {
+  set box [$inst getBBox]
+  set grow [expr {round($halo * $::dbu) - 1}]
+  set x0 [expr {[$box xMin] - $grow}]
+  set y0 [expr {[$box yMin] - $grow}]
+  set x1 [expr {[$box xMax] + $grow}]
+  set y1 [expr {[$box yMax] + $grow}]
+  set inside 0
+  foreach row [$::block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x1 && [$rbox xMax] > $x0 && [$rbox yMin] < $y1 && [$rbox yMax] > $y0} { incr inside }
+  }
+  return $inside
+}
+
+# pins
+proc pin_box {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { return {} }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName] [$pin getPlacementStatus]]
+    }
+  }
+  return {}
+}
+proc side_of {box} {
+  lassign $box x0 y0 x1 y1
+  set die [$::block getDieArea]
+  if {$y1 == [$die yMax]} { return north }
+  if {$y0 == [$die yMin]} { return south }
+  if {$x0 == [$die xMin]} { return west }
+  if {$x1 == [$die xMax]} { return east }
+  return inside
+}
+proc pin_side_items {pattern side} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  set wrong {}
+  foreach name $names {
+    set box [pin_box $name]
+    if {![llength $box] || [side_of $box] ne $side} { lappend wrong $name }
+  }
+  item [expr {[llength $names] > 0 && ![llength $wrong]}] \
+    "[llength $names] pins $pattern on the $side edge[expr {[llength $wrong] ? ", not: [lrange $wrong 0 4]" : ""}]"
+  return $names
+}
+proc centre_x {name} {
+  lassign [pin_box $name] x0 y0 x1 y1
+  return [expr {($x0 + $x1) / 2.0 / $::dbu}]
+}
+
+if {$level eq "tda_chain"} {
+  # every pin north, in three groups, clk at the middle of the edge
+  set unplaced 0
+  set signal_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend signal_pins $bterm
+    set box [pin_box [$bterm getName]]
+    if {![llength $box] || [side_of $box] ne "north" || [lindex $box 4] ne $pins(layer)} { incr unplaced }
+  }
+  item [expr {$unplaced == 0}] "every pin on the north edge on $pins(layer) ([llength $signal_pins] pins, $unplaced not)"
+  set middle [expr {[microns [$die xMin]] + $width / 2}]
+  item [expr {abs([centre_x clk] - $middle) < 0.001}] [format "clk at the middle of the edge (%.2f um, middle %.2f um)" [centre_x clk] $middle]
+  set off_track 0
+  foreach bterm $signal_pins {
+    if {![on_grid [expr {[centre_x [$bterm getName]] - [microns [$die xMin]]}] 0.48]} { incr off_track }
+  }
+  item [expr {$off_track == 0}] "pins on Metal4 tracks, so mirrored copies stay on track ($off_track off)"
+  set west_end 0.0
+  foreach name {in_data[0] in_valid} { set west_end [expr {max($west_end, [centre_x $name])}] }
+  set east_start [centre_x {out_data[31]}]
+  set control_west [centre_x clk]
+  set control_east [centre_x {scan_out[0]}]
+  item [expr {$west_end < $control_west && $control_east < $east_start}] \
+    [format "inputs west (to %.1f um), control in the middle (%.1f to %.1f um), outputs east (from %.1f um)" $west_end $control_west $control_east $east_start]
+  set free [expr {$east_start - $control_east}]
+  item [expr {$free > 416.64 + 2 * 20.0}] [format "pin-free stretch of %.1f um between control and outputs for an event table with 20 um each side" $free]
+  item [expr {$width - $east_start <= 150.0}] [format "outputs within 150 um of the east end (%.1f um)" [expr {$width - $east_start}]]
+
+  # SRAMs flush with the south core edge, pins north
+  set srams [lsearch -all -inline -glob [lmap inst $macro_insts {list [[$inst getMaster] getName] $inst}] RM_IHPSG13_1P_512x32*]
+  item [expr {[llength $srams] == 2}] "two delay-line SRAMs ([llength $srams] found)"
+  foreach entry $srams {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    item [expr {[$inst getOrient] eq "MX"}] "[$inst getName] orientation [$inst getOrient] (MX, pins north)"
+    item [expr {[$box yMin] == [$core yMin]}] "[$inst getName] flush with the south core edge"
+    item [expr {[$inst getPlacementStatus] in {LOCKED FIRM COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
+    set inside [keep_out_clear $inst $macros(halo)]
+    item [expr {$macros(halo) >= 10.0 && $inside == 0}] "[$inst getName] keep-out of $macros(halo) um has no rows ($inside found)"
+  }
+}
+
+if {$level eq "tarn_tda"} {
+  # ports by edge
+  pin_side_items fh_* west
+  pin_side_items ant_* east
+  foreach pattern {vcxo_* strap_* clk rst_n scan_* test_mode} {
+    pin_side_items $pattern south
+  }
+
+  # partitions
+  set places {u_chain_dl0 {north west MX} u_chain_dl1 {south west R0} u_chain_ul0 {north east R180} u_chain_ul1 {south east MY}}
+  set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set boxes {}
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      item 0 "partition $name present"
+      continue
+    }
+    lassign $place vertical horizontal orient
+    set box [$inst getBBox]
+    dict set boxes $name $box
+    set north [expr {[$box yMin] >= $die_mid_y}]
+    set east [expr {[$box xMin] >= $die_mid_x}]
+    set ok [expr {[$inst getOrient] eq $orient && $north == ($vertical eq "north") && $east == ($horizontal eq "east")}]
+    item $ok "$name [expr {$north ? "north" : "south"}]-[expr {$east ? "east" : "west"}] [$inst getOrient] (target $vertical-$horizontal $orient)"
+  }
+  if {[dict size $boxes] == 4} {
+    foreach {west east} {u_chain_dl0 u_chain_ul0 u_chain_dl1 u_chain_ul1} {
+      set gap [microns [expr {[[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax]}]]
+      item [expr {$gap > 0 && $gap <= $channel_limit}] [format "channel between $west and $east %.2f um (at most %.0f)" $gap $channel_limit]
+    }
+  }
+
+  # event tables: either side of a macro-free spine centre, pins towards the middle
+  set tables [lsearch -all -inline -glob [lmap inst $macro_insts {list [[$inst getMaster] getName] $inst}] RM_IHPSG13_1P_256x32*]
+  item [expr {[llength $tables] == 2}] "two event-table SRAMs ([llength $tables] found)"
+  set west_edge [$die xMin]
+  set east_edge [$die xMax]
+  foreach entry $tables {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set in_west [expr {[$box xMax] <= $die_mid_x}]
+    set orient [$inst getOrient]
+    # In R0 the pins are on the bottom edge. MX turns them up, R0 keeps them down.
+    set faces [expr {$orient in {MX R180} ? "north" : "south"}]
+    set towards [expr {[$box yMin] >= $die_mid_y ? "south" : "north"}]
+    item [expr {$faces eq $towards}] "[$inst getName] $orient, pins face $faces, towards the spine's middle"
+    item [expr {[$inst getPlacementStatus] in {LOCKED FIRM COVER}}] "[$inst getName] fixed"
+    if {$in_west} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
+    set inside [keep_out_clear $inst $macros(halo)]
+    item [expr {$inside == 0}] "[$inst getName] keep-out of $macros(halo) um has no rows ($inside found)"
+  }
+  set centre [microns [expr {$east_edge - $west_edge}]]
+  item [expr {$centre >= 340.0}] [format "macro-free spine centre %.1f um (about 360)" $centre]
+}
+
+# scan chains
+# A chain is traced from its scan_in port through SCD pins and buffers to its scan_out port.
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    foreach iterm [loads_of $net] {
+      set buffered [next_net $iterm]
+      if {$buffered ne "NULL"} { lappend pending $buffered }
+    }
+  }
+  return 0
+}
+proc next_net {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf* $master]} {
+    return [[$inst findITerm X] getNet]
+  }
+  return NULL
+}
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
+  }
+}
+set plain 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { incr plain }
+}
+item [expr {$plain == 0 && [llength $scan_flops] > 0}] "every flop a mux-D scan flop ([llength $scan_flops] scan, $plain plain)"
+
+if {$stitched == 0} {
+  item 0 "scan chains: not stitched yet (no SCD pin connected)"
+} else {
+  set lengths {}
+  set seen [dict create]
+  set bad {}
+  for {set chain 0} {1} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    if {$in eq "NULL"} break
+    set net [$in getNet]
+    set length 0
+    set out_reached 0
+    while {$net ne "NULL"} {
+      set out_reached [reaches_port $net "scan_out\[$chain\]"]
+      set next NULL
+      set pending [loads_of $net]
+      while {[llength $pending]} {
+        set iterm [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next $iterm
+          break
+        }
+        set buffered [next_net $iterm]
+        if {$buffered ne "NULL"} { lappend pending {*}[loads_of $buffered] }
+      }
+      if {$next eq "NULL"} break
+      set inst [$next getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        lappend bad "chain $chain loops at [$inst getName]"
+        break
+      }
+      dict set seen [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {!$out_reached} { lappend bad "chain $chain does not reach scan_out\[$chain\]" }
+    lappend lengths $length
+  }
+  set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+  item [expr {[llength $lengths] > 0 && ![llength $bad]}] "scan chains [llength $lengths], lengths $lengths[expr {[llength $bad] ? ", [join $bad {, }]" : ""}]"
+  item [expr {$missing == 0}] "every scan flop on a chain ($missing not)"
+  if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    item [expr {$spread <= 1}] "chains balanced (spread $spread)"
+  }
+}
+
+# clock gates held on in test mode
+# Every gate's SCE pin must trace back to test_mode, through buffers at most.
+proc driven_by_port {net port} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set gates 0
+set loose 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  incr gates
+  if {![driven_by_port [[$inst findITerm SCE] getNet] test_mode]} { incr loose }
+}
+item [expr {$loose == 0}] "clock gates with SCE on test_mode: [expr {$gates - $loose}] of $gates"
+
+puts "[expr {$failures ? "FAILED" : "passed"}]: $level, $failures failed"
+exit [expr {$failures ? 1 : 0}]
