@@ -2,8 +2,9 @@
 //
 // Everything here runs on the ungated clock. The phase counter ph numbers the 15 cycles of a
 // group and is realigned once by the first input valid that does not fall on an input slot.
-// The two phase accumulators advance at the input and output slots, the configuration
-// registers sit behind write-enable clock gates, and reads are answered from one register.
+// The two phase accumulators advance at the input and output slots, and the configuration
+// registers sit behind write-enable clock gates. A read returns the values that the registers
+// hold in the next cycle, the same cycle in which a write would show.
 // The reset window keeps the datapath clock running for the first 8 cycles of a reset.
 
 module chain_control (
@@ -17,12 +18,13 @@ module chain_control (
   input  logic        cfg_rd,
   input  logic [5:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
-  input  logic        active,
-  input  logic        draining,
-  input  logic [1:0]  gate_state,
-  input  logic        open_pending,
-  input  logic [10:0] fill,
+  input  logic        active_next,
+  input  logic        draining_next,
+  input  logic [1:0]  state_next,
+  input  logic        pending_next,
+  input  logic [10:0] fill_next,
   output logic [3:0]  ph,
+  output logic [3:0]  input_ph,
   output logic        output_slot_next,
   output logic        reset_window,
   output logic [31:0] acc_down,
@@ -48,6 +50,9 @@ module chain_control (
   assign input_slot = (ph == 4'd0) || (ph == 4'd5) || (ph == 4'd10);
   assign output_slot = (ph == 4'd4) || (ph == 4'd9) || (ph == 4'd14);
   assign realign = in_valid && !input_slot;
+
+  // The cycle of a realigning sample counts as ph = 0 for the input side
+  assign input_ph = realign ? 4'd0 : ph;
   assign output_slot_next = !rst && !realign && ((ph == 4'd3) || (ph == 4'd8) || (ph == 4'd13));
 
   always_ff @(posedge clk) begin
@@ -78,29 +83,43 @@ module chain_control (
   end
 
   // Configuration registers
+  logic        write_nco_down;
+  logic        write_nco_up;
+  logic        write_delay;
   logic [31:0] nco_down;
   logic [31:0] nco_up;
+  logic [31:0] nco_down_next;
+  logic [31:0] nco_up_next;
+  logic [10:0] delay_setting_next;
   logic        nco_down_clk;
   logic        nco_up_clk;
   logic        delay_clk;
 
+  assign write_nco_down = cfg_wr && cfg_addr == ADDR_NCO_DOWN;
+  assign write_nco_up = cfg_wr && cfg_addr == ADDR_NCO_UP;
+  assign write_delay = cfg_wr && cfg_addr == ADDR_DELAY;
+
+  assign nco_down_next = write_nco_down ? cfg_wdata : nco_down;
+  assign nco_up_next = write_nco_up ? cfg_wdata : nco_up;
+  assign delay_setting_next = write_delay ? cfg_wdata[10:0] : delay_setting;
+
   tda_clock_gate u_nco_down_gate (
     .clk         (clk),
-    .enable      (rst || (cfg_wr && cfg_addr == ADDR_NCO_DOWN)),
+    .enable      (rst || write_nco_down),
     .test_enable (test_enable),
     .gclk        (nco_down_clk)
   );
 
   tda_clock_gate u_nco_up_gate (
     .clk         (clk),
-    .enable      (rst || (cfg_wr && cfg_addr == ADDR_NCO_UP)),
+    .enable      (rst || write_nco_up),
     .test_enable (test_enable),
     .gclk        (nco_up_clk)
   );
 
   tda_clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (rst || (cfg_wr && cfg_addr == ADDR_DELAY)),
+    .enable      (rst || write_delay),
     .test_enable (test_enable),
     .gclk        (delay_clk)
   );
@@ -121,7 +140,7 @@ module chain_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_down <= 32'd0;
-    end else if (input_slot) begin
+    end else if (input_slot || realign) begin
       acc_down <= acc_down + nco_down;
     end
   end
@@ -140,10 +159,10 @@ module chain_control (
   always_comb begin
     case (cfg_addr)
       ADDR_CHAIN_ID: read_value = {CHAIN_ID_CODE, 14'd0, strap_dir, strap_carrier};
-      ADDR_NCO_DOWN: read_value = nco_down;
-      ADDR_NCO_UP: read_value = nco_up;
-      ADDR_DELAY: read_value = {21'd0, delay_setting};
-      ADDR_STATUS: read_value = {5'd0, fill, 11'd0, open_pending, gate_state, draining, active};
+      ADDR_NCO_DOWN: read_value = nco_down_next;
+      ADDR_NCO_UP: read_value = nco_up_next;
+      ADDR_DELAY: read_value = {21'd0, delay_setting_next};
+      ADDR_STATUS: read_value = {5'd0, fill_next, 11'd0, pending_next, state_next, draining_next, active_next};
       default: read_value = 32'd0;
     endcase
   end

@@ -4,8 +4,8 @@
 // address bit 9 selecting the SRAM. The word d samples back is read at the edge into ph = 8
 // and the new sample written one edge later, so a delay of 1,024 reads the word about to be
 // overwritten.
-// A fill counter on the ungated clock forces the output to zero until d samples have been
-// written since the last start, and a delay of 0 bypasses the SRAMs.
+// A fill counter on the ungated clock counts the ticks since the last start and forces the
+// output to zero until d samples have been written, and a delay of 0 bypasses the SRAMs.
 
 module chain_delay_line (
   input  logic        clk,
@@ -18,7 +18,7 @@ module chain_delay_line (
   input  logic [10:0] delay,
   input  logic [31:0] gate_sample,
   output logic [31:0] dly_sample,
-  output logic [10:0] fill
+  output logic [10:0] fill_next
 );
 
   localparam logic [10:0] FILL_LIMIT = 11'd1024;
@@ -39,11 +39,27 @@ module chain_delay_line (
   end
 
   // Fill counter
-  always_ff @(posedge clk) begin
+  // It counts at the tick, so the mask for a sample is taken from the count before it.
+  logic [10:0] fill;
+  logic        filled;
+
+  always_comb begin
     if (rst || start) begin
-      fill <= 11'd0;
-    end else if (in_flight && ph == 4'd9 && fill != FILL_LIMIT) begin
-      fill <= fill + 11'd1;
+      fill_next = 11'd0;
+    end else if (tick && fill != FILL_LIMIT) begin
+      fill_next = fill + 11'd1;
+    end else begin
+      fill_next = fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill <= fill_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tick) begin
+      filled <= (fill >= delay);
     end
   end
 
@@ -131,11 +147,9 @@ module chain_delay_line (
   end
 
   // Output register, loaded at ph = 9
-  logic        filled;
   logic [31:0] read_data;
   logic [31:0] dly_sample_next;
 
-  assign filled = (fill >= delay);
   assign read_data = read_high ? read_data_high : read_data_low;
   assign dly_sample_next = bypass ? gate_sample : (filled ? read_data : 32'd0);
 

@@ -19,9 +19,9 @@ module chain_gate (
   input  logic [31:0] dec_sample,
   output logic        active,
   output logic        active_next,
-  output logic        draining,
-  output logic [1:0]  gate_state,
-  output logic        open_pending,
+  output logic        draining_next,
+  output logic [1:0]  state_next,
+  output logic        pending_next,
   output logic        tick,
   output logic        start,
   output logic [10:0] delay,
@@ -41,6 +41,9 @@ module chain_gate (
   localparam logic [10:0] DRAIN_EXTRA_TICKS = 11'd16;
   localparam logic [10:0] DELAY_LIMIT = 11'd1024;
 
+  logic        draining;
+  logic        open_pending;
+  logic [1:0]  gate_state;
   logic [4:0]  ramp_index;
   logic [4:0]  warmup_count;
   logic [10:0] drain_count;
@@ -53,9 +56,6 @@ module chain_gate (
   logic [4:0]  advanced_warmup;
   logic [10:0] advanced_drain;
 
-  logic        draining_next;
-  logic        pending_next;
-  logic [1:0]  state_next;
   logic [4:0]  index_next;
   logic [4:0]  warmup_next;
   logic [10:0] drain_next;

@@ -75,6 +75,7 @@ module tda_chain #(
 
   // Control
   logic [3:0]  ph;
+  logic [3:0]  input_ph;
   logic        output_slot_next;
   logic        reset_window;
   logic [31:0] acc_down;
@@ -82,13 +83,13 @@ module tda_chain #(
   logic [10:0] delay_setting;
   logic        active;
   logic        active_next;
-  logic        draining;
-  logic [1:0]  gate_state;
-  logic        open_pending;
+  logic        draining_next;
+  logic [1:0]  state_next;
+  logic        pending_next;
   logic        tick;
   logic        start;
   logic [10:0] delay;
-  logic [10:0] fill;
+  logic [10:0] fill_next;
 
   chain_control u_control (
     .clk              (clk),
@@ -101,12 +102,13 @@ module tda_chain #(
     .cfg_rd           (cfg_rd_pin),
     .cfg_addr         (cfg_addr_pin),
     .cfg_wdata        (cfg_wdata_pin),
-    .active           (active),
-    .draining         (draining),
-    .gate_state       (gate_state),
-    .open_pending     (open_pending),
-    .fill             (fill),
+    .active_next      (active_next),
+    .draining_next    (draining_next),
+    .state_next       (state_next),
+    .pending_next     (pending_next),
+    .fill_next        (fill_next),
     .ph               (ph),
+    .input_ph         (input_ph),
     .output_slot_next (output_slot_next),
     .reset_window     (reset_window),
     .acc_down         (acc_down),
@@ -145,7 +147,7 @@ module tda_chain #(
     .FILTER_COLUMNS (FILTER_COLUMNS)
   ) u_down_path (
     .clk         (gclk),
-    .ph          (ph),
+    .ph          (input_ph),
     .slot_sample (slot_sample),
     .nco_phase   (acc_down),
     .dec_sample  (dec_sample)
@@ -162,9 +164,9 @@ module tda_chain #(
     .dec_sample    (dec_sample),
     .active        (active),
     .active_next   (active_next),
-    .draining      (draining),
-    .gate_state    (gate_state),
-    .open_pending  (open_pending),
+    .draining_next (draining_next),
+    .state_next    (state_next),
+    .pending_next  (pending_next),
     .tick          (tick),
     .start         (start),
     .delay         (delay),
@@ -182,14 +184,23 @@ module tda_chain #(
     .delay       (delay),
     .gate_sample (gate_sample),
     .dly_sample  (dly_sample),
-    .fill        (fill)
+    .fill_next   (fill_next)
   );
+
+  // Up path clear after a start
+  // The up path is cleared on the first datapath edge of a burst, so that partial sums frozen
+  // by the last stop can never leak into the new burst.
+  logic up_path_clear;
+
+  always_ff @(posedge clk) begin
+    up_path_clear <= start;
+  end
 
   chain_up_path #(
     .FILTER_COLUMNS (FILTER_COLUMNS)
   ) u_up_path (
     .clk        (gclk),
-    .rst        (rst),
+    .rst        (rst || up_path_clear),
     .ph         (ph),
     .dly_sample (dly_sample),
     .nco_phase  (acc_up),
