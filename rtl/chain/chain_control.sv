@@ -1,11 +1,10 @@
 // Chain phase, phase accumulators and registers
 //
 // Everything here runs on the ungated clock. The phase counter ph numbers the 15 cycles of a
-// group and is realigned once by the first input valid that does not fall on an input slot.
-// The two phase accumulators advance at the input and output slots, and the configuration
-// registers sit behind write-enable clock gates. A read returns the values that the registers
-// hold in the next cycle, the same cycle in which a write would show.
-// The reset window keeps the datapath clock running for the first 8 cycles of a reset.
+// group and is realigned by an input valid that falls off an input slot, and the two phase
+// accumulators advance at the input and output slots. The configuration registers sit behind
+// write-enable clock gates, and a read returns the values they hold in the next cycle, the
+// cycle in which a write would show.
 
 module chain_control (
   input  logic        clk,

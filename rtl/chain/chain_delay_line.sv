@@ -3,9 +3,9 @@
 // Each tick's gate sample is written into two 512x32 SRAMs used as one 1,024-word ring, with
 // address bit 9 selecting the SRAM. The word d samples back is read at the edge into ph = 8
 // and the new sample written one edge later, so a delay of 1,024 reads the word about to be
-// overwritten.
-// A fill counter on the ungated clock counts the ticks since the last start and forces the
-// output to zero until d samples have been written, and a delay of 0 bypasses the SRAMs.
+// overwritten. A fill counter on the ungated clock counts the ticks since the last start and
+// forces the output to zero until d samples have been written, and a delay of 0 bypasses the
+// SRAMs.
 
 module chain_delay_line (
   input  logic        clk,
@@ -24,8 +24,8 @@ module chain_delay_line (
   localparam logic [10:0] FILL_LIMIT = 11'd1024;
 
   // Tick in flight
-  // Cleared when the chain stops or restarts, so that a pipeline frozen by a stop is never
-  // written or counted after the next wake.
+  // Cleared when the chain stops or restarts, so that a sample frozen in the pipeline by a stop
+  // is never written after the next wake.
   logic in_flight;
 
   always_ff @(posedge clk) begin

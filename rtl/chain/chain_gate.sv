@@ -4,9 +4,9 @@
 // while active), and a switch-point action from the pin register is then applied to the
 // advanced state on the same edge. It also owns the chain's activity: a wake starts the
 // datapath clock and a 16-tick warm-up, and a drain of DELAY + 16 ticks after the gate has
-// closed stops it again. On the gated clock the sample held at the tick is scaled by the
-// raised-cosine ramp. One 16x4 multiplier-accumulator serves both rails, a gain nibble per
-// cycle: I from ph = 14 to 2 and Q from ph = 3 to 6, so G is complete from ph = 7.
+// closed stops it again. On the gated clock one 16x4 multiplier-accumulator scales the sample
+// held at the tick by the raised-cosine ramp, a gain nibble per cycle, I from ph = 14 to 2 and
+// Q from ph = 3 to 6, so G is complete from ph = 7.
 
 module chain_gate (
   input  logic        clk,
