@@ -15,7 +15,7 @@ module config_parser (
   output logic [3:0]       reg_index,
   output logic             crc_error,
   output logic             table_write,
-  output logic             table_read,
+  output logic             table_fetch,
   output logic [7:0]       table_index,
   output logic             commit,
   output logic [3:0]       chain_write,
@@ -32,7 +32,9 @@ module config_parser (
   output logic [3:0]       answer_sequence,
   output logic [11:0]      answer_address,
   output logic [31:0]      answer_data,
-  output logic [15:0]      answer_frame
+  output logic [15:0]      answer_frame,
+  output logic             answer_patch,
+  output logic [31:0]      answer_patch_data
 );
 
   localparam logic [7:0] TAG_W0 = 8'hC5;
@@ -93,11 +95,12 @@ module config_parser (
   logic [31:0] stage_data;
   logic [15:0] stage_frame;
   logic        stage_top_read;
-  logic        stage_table_read;
   logic        stage_chain_read;
   logic        stage_chain_write;
   logic        stage_commit;
   logic [1:0]  stage_chain;
+  logic        patch_pending;
+  logic [1:0]  patch_chain;
 
   assign idle = ~rx_valid;
   assign tag = rx_data[31:24];
@@ -195,9 +198,7 @@ module config_parser (
         code = CODE_WRITE_DONE;
       end
     end else if (op == OP_READ) begin
-      if (is_table) begin
-        code = commit_pending ? CODE_REFUSED : CODE_READ_DONE;
-      end else if ((is_top & top_readable) | (is_chain & chain_readable)) begin
+      if (is_table | (is_top & top_readable) | (is_chain & chain_readable)) begin
         code = CODE_READ_DONE;
       end
     end else if (op == OP_COMMIT) begin
@@ -211,17 +212,25 @@ module config_parser (
   assign reg_write = good & (code == CODE_WRITE_DONE) & is_top;
   assign reg_index = top_index[3:0];
   assign table_write = good & (code == CODE_WRITE_DONE) & is_table;
-  assign table_read = good & (code == CODE_READ_DONE) & is_table;
   assign table_index = address[7:0];
-  assign commit = good & (code == CODE_COMMIT);
-  assign chain_offset = offset;
 
+  // A table read fetches the entry at the W3 edge t, before the CRC is
+  // known, so that it never meets a sequencer read; a sample between W2 and
+  // W3 repeats the fetch at the next edge
+  assign table_fetch = (op == OP_READ) & is_table & (take_w2 | ((word_count == 2'd3) & ~take_w3));
+  assign commit = good & (code == CODE_COMMIT);
+
+  // A chain read goes out a cycle later than a write, in cycle t+2, so the
+  // chain returns the value its register holds in cycle t+5
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       chain_write[c] = good & (code == CODE_WRITE_DONE) & is_chain & (address[7:6] == 2'(c));
-      chain_read[c] = good & (code == CODE_READ_DONE) & is_chain & (address[7:6] == 2'(c));
+      chain_read[c] = stage_pipe[0] & stage_chain_read & (stage_chain == 2'(c));
     end
   end
+
+  // By t+2 the header may already hold the next packet's W0
+  assign chain_offset = (stage_pipe[0] & stage_chain_read) ? stage_address[5:0] : offset;
 
   // answer staging
   always_ff @(posedge clk) begin
@@ -237,17 +246,20 @@ module config_parser (
       stage_code <= code;
       stage_sequence <= header[15:12];
       stage_address <= address;
-      stage_data <= (code == CODE_COMMIT) ? 32'd0 : command_data;
+      if (code == CODE_COMMIT) begin
+        stage_data <= 32'd0;
+      end else if ((code == CODE_READ_DONE) & is_table) begin
+        stage_data <= table_read_data;
+      end else begin
+        stage_data <= command_data;
+      end
       stage_top_read <= (code == CODE_READ_DONE) & is_top;
-      stage_table_read <= (code == CODE_READ_DONE) & is_table;
       stage_chain_read <= (code == CODE_READ_DONE) & is_chain;
       stage_chain_write <= (code == CODE_WRITE_DONE) & is_chain;
       stage_commit <= (code == CODE_COMMIT);
       stage_chain <= address[7:6];
     end else if (stage_pipe[0] & stage_top_read) begin
       stage_data <= reg_read_data;
-    end else if (stage_pipe[1] & stage_table_read) begin
-      stage_data <= table_read_data;
     end
     // frame number of the cycle in which the command takes effect
     if (stage_pipe[0] | (stage_pipe[2] & stage_chain_write)) begin
@@ -263,7 +275,26 @@ module config_parser (
   assign answer_code = stage_code;
   assign answer_sequence = stage_sequence;
   assign answer_address = stage_address;
-  assign answer_data = stage_chain_read ? chain_read_data[stage_chain] : stage_data;
+  assign answer_data = stage_data;
   assign answer_frame = stage_commit ? (frame_number + 16'd1) : stage_chain_read ? frame_number : stage_frame;
+
+  // Chain read data is captured at t+6 and written into the queued answer
+  // at t+7, before its S1 can leave
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      patch_pending <= 1'b0;
+    end else begin
+      patch_pending <= stage_pipe[3] & stage_chain_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_pipe[3]) begin
+      patch_chain <= stage_chain;
+    end
+  end
+
+  assign answer_patch = patch_pending;
+  assign answer_patch_data = chain_read_data[patch_chain];
 
 endmodule

@@ -21,7 +21,7 @@ module event_sequencer (
   input  logic        correct,
   input  logic        locked_next,
   input  logic        table_write,
-  input  logic        table_read,
+  input  logic        table_fetch,
   input  logic [7:0]  table_index,
   input  logic [31:0] table_data,
   input  logic        commit,
@@ -97,7 +97,8 @@ module event_sequencer (
   logic             table_end;
 
   // host access to the shadow table
-  logic             host_access;
+  logic             swap_soon;
+  logic             fetch_source;
   logic             host_read_issued;
   logic             host_read_source;
   logic             sram_enable_a;
@@ -249,11 +250,15 @@ module event_sequencer (
     end
   end
 
-  // SRAM ports; the host reaches only the shadow table, and the sequencer
-  // reads it only between a commit and its swap, when host accesses are refused
-  assign host_access = table_write | table_read;
-  assign host_to_a = host_access & active_table;
-  assign host_to_b = host_access & ~active_table;
+  // SRAM ports. A table write (refused while a commit waits) goes to the
+  // shadow at edge t+2. A table fetch at edge e reads the table that will be
+  // the shadow in cycle e+2, which the sequencer never reads at edge e: it
+  // reads the committed table only from 2 edges before the swap, and the
+  // old one only up to 3 edges before it.
+  assign swap_soon = swap | (prefetch & armed) | (prefetched & (read_source != active_table));
+  assign fetch_source = swap_soon ? active_table : ~active_table;
+  assign host_to_a = (table_write & active_table) | (table_fetch & ~fetch_source);
+  assign host_to_b = (table_write & ~active_table) | (table_fetch & fetch_source);
   assign sram_enable_a = host_to_a | (read_now & ~read_source_now);
   assign sram_enable_b = host_to_b | (read_now & read_source_now);
   assign sram_addr_a = host_to_a ? table_index : read_index_now;
@@ -262,7 +267,7 @@ module event_sequencer (
   sram_256x32 u_table_a (
     .clk    (clk),
     .enable (sram_enable_a),
-    .write  (host_to_a & table_write),
+    .write  (table_write & active_table),
     .addr   (sram_addr_a),
     .wdata  (table_data),
     .rdata  (rdata_a)
@@ -271,7 +276,7 @@ module event_sequencer (
   sram_256x32 u_table_b (
     .clk    (clk),
     .enable (sram_enable_b),
-    .write  (host_to_b & table_write),
+    .write  (table_write & ~active_table),
     .addr   (sram_addr_b),
     .wdata  (table_data),
     .rdata  (rdata_b)
@@ -297,8 +302,10 @@ module event_sequencer (
       host_read_issued <= 1'b0;
       host_read_source <= 1'b0;
     end else begin
-      host_read_issued <= table_read;
-      host_read_source <= ~active_table;
+      host_read_issued <= table_fetch;
+      if (table_fetch) begin
+        host_read_source <= fetch_source;
+      end
     end
   end
 

@@ -1,9 +1,11 @@
-// Lock state of the frame timer. While UNLOCKED the first detection locks
-// and loads the frame counter with the corrected value 3 cycles later, so
-// the correction shows in the 8th cycle after the pilot sample's cycle; that
-// frame makes no loop update. While LOCKED the first detection of a frame
-// within +-64 cycles counts, each boundary after a counted frame starts a
-// loop update, and 4 frames in a row without one unlock.
+// Lock state of the frame timer. While UNLOCKED the first detection starts
+// an acquisition: 3 cycles later the frame counter loads the corrected value,
+// so the correction shows in the 8th cycle after the pilot sample's cycle,
+// and on that edge the state becomes LOCKED and the frame is marked to make
+// no loop update. Detections are ignored while an acquisition is under way.
+// While LOCKED the first detection of a frame within +-64 cycles counts, each
+// boundary after a counted frame starts a loop update, and 4 frames in a row
+// without one unlock.
 module frame_acquisition (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,9 +26,11 @@ module frame_acquisition (
   logic               acquired_frame;
   logic [1:0]         misses;
   logic [1:0]         correct_pipe;
+  logic [2:0]         error_pipe;
   logic signed [11:0] frame_error;
   logic signed [11:0] clamped;
   logic               in_window;
+  logic               acquiring;
   logic               acquire;
   logic               first_in_frame;
   logic               count_hit;
@@ -34,15 +38,16 @@ module frame_acquisition (
 
   assign clamped = (timing_error > 22'sd2047) ? 12'sd2047 : (timing_error < -22'sd2048) ? -12'sd2048 : timing_error[11:0];
   assign in_window = (timing_error <= 22'sd64) & (timing_error >= -22'sd64);
+  assign acquiring = (|correct_pipe) | correct;
   assign first_in_frame = ~frame_hit | frame_end;
-  assign acquire = detect & ~locked;
-  assign count_hit = detect & locked & in_window & first_in_frame;
-  assign lose_lock = frame_end & locked & ~frame_hit & (misses == 2'd3);
+  assign acquire = detect & ~locked & ~acquiring;
+  assign count_hit = detect & locked & ~acquiring & in_window & first_in_frame;
+  assign lose_lock = frame_end & locked & ~frame_hit & ~acquired_frame & (misses == 2'd3);
 
   always_comb begin
     if (drop_lock) begin
       locked_next = 1'b0;
-    end else if (acquire) begin
+    end else if (correct) begin
       locked_next = 1'b1;
     end else if (lose_lock) begin
       locked_next = 1'b0;
@@ -59,45 +64,51 @@ module frame_acquisition (
       misses <= '0;
       correct_pipe <= '0;
       correct <= 1'b0;
+      error_pipe <= '0;
       loop_start <= 1'b0;
       loop_error <= '0;
       frame_error <= '0;
       last_error <= '0;
     end else begin
       locked <= locked_next;
-      correct_pipe <= {correct_pipe[0], acquire & ~drop_lock};
+      correct_pipe <= {correct_pipe[0], acquire};
       correct <= correct_pipe[1];
+      error_pipe <= {error_pipe[1:0], acquire | count_hit};
       loop_start <= frame_end & locked & frame_hit & ~acquired_frame & loop_enable;
 
       // frame bookkeeping
-      if (drop_lock) begin
+      if (drop_lock | correct) begin
         frame_hit <= 1'b0;
-        acquired_frame <= 1'b0;
         misses <= '0;
       end else begin
-        if (acquire | count_hit) begin
+        if (count_hit) begin
           frame_hit <= 1'b1;
         end else if (frame_end) begin
           frame_hit <= 1'b0;
         end
-        if (acquire) begin
-          acquired_frame <= 1'b1;
-        end else if (frame_end) begin
-          acquired_frame <= 1'b0;
-        end
-        if (acquire | (frame_end & frame_hit) | lose_lock) begin
+        if (frame_end & locked & (frame_hit | acquired_frame | lose_lock)) begin
           misses <= '0;
         end else if (frame_end & locked) begin
           misses <= misses + 2'd1;
         end
       end
+      if (drop_lock) begin
+        acquired_frame <= 1'b0;
+      end else if (correct) begin
+        acquired_frame <= 1'b1;
+      end else if (frame_end) begin
+        acquired_frame <= 1'b0;
+      end
 
       if (frame_end) begin
         loop_error <= frame_error;
       end
-      if ((acquire | count_hit) & ~drop_lock) begin
+      if (acquire | count_hit) begin
         frame_error <= clamped;
-        last_error <= clamped;
+      end
+      // the status field shows the error from the correction's cycle on
+      if (error_pipe[2]) begin
+        last_error <= frame_error;
       end
     end
   end

@@ -2,6 +2,8 @@
 // fh_tx cycles. An answer may leave 3 cycles after it was queued, so its S0
 // reaches the port 4 cycles after entering the queue at the earliest. A word
 // is offered only when the port register takes no sample at the next edge.
+// The data of a chain read arrives a cycle after its answer is queued and is
+// written into the youngest entry.
 module status_sender (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,6 +13,8 @@ module status_sender (
   input  logic [11:0] address,
   input  logic [31:0] data,
   input  logic [15:0] frame,
+  input  logic        patch,
+  input  logic [31:0] patch_data,
   input  logic [3:0]  unit_id,
   input  logic        line_busy,
   output logic [31:0] word,
@@ -81,6 +85,12 @@ module status_sender (
         entry[1] <= incoming;
       end
     end
+    // no answer is queued in the cycle of a patch
+    if (patch & entry_valid[1] & ~pop) begin
+      entry[1][47:16] <= patch_data;
+    end else if (patch) begin
+      entry[0][47:16] <= patch_data;
+    end
   end
 
   always_comb begin
@@ -101,6 +111,7 @@ module status_sender (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push & entry_valid[1] & ~pop)) else $error("status queue overflow");
+      assert (!(patch & push)) else $error("status patch meets a push");
     end
   end
 `endif

@@ -70,7 +70,7 @@ module tarn_tda (
   logic [3:0]        reg_index;
   logic              crc_error;
   logic              table_write;
-  logic              table_read;
+  logic              table_fetch;
   logic [7:0]        table_index;
   logic              commit;
   logic [3:0]        chain_write;
@@ -85,6 +85,8 @@ module tarn_tda (
   logic [11:0]       answer_address;
   logic [31:0]       answer_data;
   logic [15:0]       answer_frame;
+  logic              answer_patch;
+  logic [31:0]       answer_patch_data;
   logic [31:0]       status_word;
   logic              status_busy;
   logic              uplink_line_busy;
@@ -212,7 +214,7 @@ module tarn_tda (
     .reg_index        (reg_index),
     .crc_error        (crc_error),
     .table_write      (table_write),
-    .table_read       (table_read),
+    .table_fetch      (table_fetch),
     .table_index      (table_index),
     .commit           (commit),
     .chain_write      (chain_write),
@@ -229,7 +231,9 @@ module tarn_tda (
     .answer_sequence  (answer_sequence),
     .answer_address   (answer_address),
     .answer_data      (answer_data),
-    .answer_frame     (answer_frame)
+    .answer_frame     (answer_frame),
+    .answer_patch     (answer_patch),
+    .answer_patch_data (answer_patch_data)
   );
 
   top_registers u_registers (
@@ -267,6 +271,8 @@ module tarn_tda (
     .address         (answer_address),
     .data            (answer_data),
     .frame           (answer_frame),
+    .patch           (answer_patch),
+    .patch_data      (answer_patch_data),
     .unit_id         (unit_id),
     .line_busy       (uplink_line_busy),
     .word            (status_word),
@@ -287,7 +293,7 @@ module tarn_tda (
     .correct         (correct),
     .locked_next     (locked_next),
     .table_write     (table_write),
-    .table_read      (table_read),
+    .table_fetch     (table_fetch),
     .table_index     (table_index),
     .table_data      (command_data),
     .commit          (commit),

@@ -39,6 +39,8 @@ module top_registers (
   localparam logic [20:0] FRAME_LAST_MIN = 21'd999;
 
   logic [15:0] crc_errors;
+  logic [20:0] frame_length;
+  logic        frame_short;
 
   assign drop_lock = write & (write_index == INDEX_CONTROL) & write_data[1];
   assign vcxo_write = write & (write_index == INDEX_VCXO_WORD);
@@ -46,7 +48,8 @@ module top_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loop_enable <= 1'b1;
-      frame_last <= 21'd1151999;
+      frame_length <= 21'd1151999;
+      frame_short <= 1'b0;
       pilot_cycle <= 21'd400;
       pilot_threshold <= 7'd60;
       gain_kp <= 8'd64;
@@ -56,9 +59,9 @@ module top_registers (
       if (write & (write_index == INDEX_CONTROL)) begin
         loop_enable <= write_data[0];
       end
-      // The register holds the length in force
       if (write & (write_index == INDEX_FRAME_LENGTH)) begin
-        frame_last <= (write_data[20:0] < FRAME_LAST_MIN) ? FRAME_LAST_MIN : write_data[20:0];
+        frame_length <= write_data[20:0];
+        frame_short <= (write_data[20:0] < FRAME_LAST_MIN);
       end
       if (write & (write_index == INDEX_PILOT_CYCLE)) begin
         pilot_cycle <= write_data[20:0];
@@ -78,11 +81,15 @@ module top_registers (
     end
   end
 
+  // The register reads back as written; a length below the minimum is
+  // flagged at the write so that no compare sits in front of the frame timer
+  assign frame_last = frame_short ? FRAME_LAST_MIN : frame_length;
+
   always_comb begin
     case (read_index)
       INDEX_ID: read_data = BLOCK_ID;
       INDEX_CONTROL: read_data = {31'd0, loop_enable};
-      INDEX_FRAME_LENGTH: read_data = {11'd0, frame_last};
+      INDEX_FRAME_LENGTH: read_data = {11'd0, frame_length};
       INDEX_PILOT_CYCLE: read_data = {11'd0, pilot_cycle};
       INDEX_PILOT_THRESHOLD: read_data = {25'd0, pilot_threshold};
       INDEX_LOOP_GAINS: read_data = {16'd0, gain_ki, gain_kp};
