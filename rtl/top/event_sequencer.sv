@@ -1,13 +1,11 @@
 // Switch-point sequencer on two event tables, one active and one shadow.
-// Entries are read into a three-slot queue and the head is compared with the
-// frame counter; on a match its actions go to the strobe register, so a gate
-// changes 4 edges after the counter holds the entry's cycle. The SRAM read
-// data is registered at the pins, so an entry reaches the head 3 cycles
-// after its read is decided; the fetch keeps the head and two more entries
-// read or in flight, which issues events in adjacent cycles. Three cycles
-// before each boundary the fetch restarts at entry 0 of the next frame's
-// table, and each entry carries the parity of its frame. A commit waits for
-// the first boundary at least 4 cycles later and then swaps the tables.
+// Entries are read through the SRAM pin registers into a three-slot queue,
+// the fetch keeping the head and two more entries read or in flight, and the
+// head goes to the strobe register when the frame counter holds its cycle,
+// so events in adjacent cycles all issue. Three cycles before each boundary
+// the fetch restarts at entry 0 of the next frame's table, and every entry
+// carries the parity of its frame. A commit swaps the tables at the first
+// boundary at least 4 cycles after it reaches the sequencer.
 module event_sequencer (
   input  logic        clk,
   input  logic        rst_n,

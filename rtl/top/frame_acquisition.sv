@@ -1,11 +1,9 @@
 // Lock state of the frame timer. While UNLOCKED the first detection starts
-// an acquisition: 3 cycles later the frame counter loads the corrected value,
-// so the correction shows in the 8th cycle after the pilot sample's cycle,
-// and on that edge the state becomes LOCKED and the frame is marked to make
-// no loop update. Detections are ignored while an acquisition is under way.
-// While LOCKED the first detection of a frame within +-64 cycles counts, each
-// boundary after a counted frame starts a loop update, and 4 frames in a row
-// without one unlock.
+// an acquisition, and 3 cycles later the frame counter loads the corrected
+// value and the state becomes LOCKED, in a frame that makes no loop update;
+// detections are ignored meanwhile. While LOCKED the first detection of a
+// frame within +-64 cycles counts, a boundary after a counted frame starts
+// a loop update, and 4 frames in a row without one unlock.
 module frame_acquisition (
   input  logic               clk,
   input  logic               rst_n,
