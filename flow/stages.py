@@ -28,7 +28,7 @@ RTL = {
 # name, output, scripts, extra inputs; scripts are looked up in the level's folder first
 STAGES = [
     ("synth", "synth/{level}.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
-    ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], []),
+    ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], ["{macro_views}"]),
     ("macros", "3_macros.odb", ["open.tcl", "macros.tcl"], ["{macro_views}"]),
     ("pins", "4_pins.odb", ["open.tcl", "pins.tcl"], []),
     ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
@@ -51,10 +51,16 @@ def script_path(level, name):
 
 
 def settings_lines(level, array):
+    """The settings of one stage: each 'set ARRAY(KEY) VALUE', with the lines of a braced value."""
     path = os.path.join(PROJECT, "flow", level, "settings.tcl")
     pattern = re.compile(r"^\s*set\s+(%s)\(" % array)
+    found, depth = [], 0
     with open(path) as handle:
-        return [line.rstrip() for line in handle if pattern.match(line)]
+        for line in handle:
+            if depth or pattern.match(line):
+                found.append(line.rstrip())
+                depth += line.count("{") - line.count("}")
+    return found
 
 
 def setting(level, array, key):
@@ -75,13 +81,15 @@ def digest_file(path):
 
 def extra_files(level, entries):
     found = []
+    views = os.environ.get("PARTITION_VIEWS", "")
     for entry in entries:
         if entry == "{sdc}":
             found.append(setting(level, "design", "sdc"))
         elif entry == "{sdc_shift}":
             found.append(setting(level, "design", "sdc_shift"))
         elif entry == "{macro_views}":
-            found.extend(setting(level, "design", "views").split())
+            if views:
+                found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib"))
         else:
             found.append(entry)
     return [os.path.join(PROJECT, name) for name in found if name]
@@ -150,6 +158,7 @@ def main():
     parser.add_argument("--build", help="build folder (default: build/LEVEL)")
     parser.add_argument("--force", help="rerun from this stage even if its inputs are unchanged")
     parser.add_argument("--abstract", action="store_true", help="also write the abstract views")
+    parser.add_argument("--partition", help="build folder of the partition whose views the block uses (default: build/tda_chain)")
     args = parser.parse_args()
 
     level = args.level
@@ -162,6 +171,9 @@ def main():
 
     env = dict(os.environ, PROJECT_DIR=PROJECT, LEVEL=level, BUILD_DIR=build, NUM_CORES=CORES)
     env.setdefault("QT_QPA_PLATFORM", "offscreen")
+    if level == "tarn_tda":
+        partition = os.path.abspath(args.partition or os.path.join(PROJECT, "build", "tda_chain"))
+        env["PARTITION_VIEWS"] = os.environ["PARTITION_VIEWS"] = os.path.join(partition, "views")
     previous = None
     for index, stage in enumerate(stages[: last + 1]):
         name, output = stage[0], os.path.join(build, stage[1].format(level=level))

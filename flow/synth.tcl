@@ -54,11 +54,27 @@ proc connect_test_pins {top cell pin port} {
   log "connected $pin of $cell to $port in [llength $needed] modules"
 }
 
+# hardened blocks
+# The netlist reader of OpenROAD takes no parameters on an instance, and a hardened block is built
+# from its own defaults anyway, so overrides on its instances are dropped with a warning.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set dump [tee -q -s result.string dump =*/t:$module]
+  foreach name [lsort -unique [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump]] {
+    if {[string match "*parameter*" $name]} continue
+    puts "Warning: dropping parameter $name on instances of the hardened block $module"
+    setparam -unset $name =*/t:$module
+  }
+}
+
 # coarse
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {
   synth -run :fine
   convert_liberty_areas
+  # A hardened block has no cell area here. It stays a separate module whatever its cost.
+  foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+    rtlil::set_attr -mod -uint $module gate_cost_equivalent 0
+  }
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
   synth -flatten -run coarse:fine {*}$extra_map
 } else {

@@ -11,4 +11,5 @@ if [ ! -f "$2" ]; then
 fi
 PROJECT_DIR=$(cd "$(dirname "$0")/.." && pwd)
 export PROJECT_DIR LEVEL="$1" DATABASE="$2"
+export PARTITION_VIEWS="${PARTITION_VIEWS:-$PROJECT_DIR/build/tda_chain/views}"
 exec openroad -exit -no_init -threads 4 "$PROJECT_DIR/scripts/check_floorplan.tcl"

@@ -239,7 +239,7 @@ if {$level eq "tarn_tda"} {
     set orient [$inst getOrient]
     # In R0 the pins are on the bottom edge. MX turns them up, R0 keeps them down.
     set faces [expr {$orient in {MX R180} ? "north" : "south"}]
-    set towards [expr {[$box yMin] >= $die_mid_y ? "south" : "north"}]
+    set towards [expr {([$box yMin] + [$box yMax]) / 2 >= $die_mid_y ? "south" : "north"}]
     item [expr {$faces eq $towards}] "[$inst getName] $orient, pins face $faces, towards the spine's middle"
     item [expr {[$inst getPlacementStatus] in {LOCKED FIRM COVER}}] "[$inst getName] fixed"
     if {$in_west} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
@@ -307,6 +307,7 @@ if {$stitched == 0} {
     if {$in eq "NULL"} break
     set net [$in getNet]
     set length 0
+    set blocks {}
     set out_reached 0
     while {$net ne "NULL"} {
       set out_reached [reaches_port $net "scan_out\[$chain\]"]
@@ -315,7 +316,8 @@ if {$stitched == 0} {
       while {[llength $pending]} {
         set iterm [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ([[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin])} {
           set next $iterm
           break
         }
@@ -324,21 +326,35 @@ if {$stitched == 0} {
       }
       if {$next eq "NULL"} break
       set inst [$next getInst]
-      if {[dict exists $seen [$inst getName]]} {
-        lappend bad "chain $chain loops at [$inst getName]"
+      set pin [[$next getMTerm] getName]
+      set key [$inst getName]/$pin
+      if {[dict exists $seen $key]} {
+        lappend bad "chain $chain loops at $key"
         break
       }
-      dict set seen [$inst getName] $chain
-      incr length
-      set net [[$inst findITerm Q] getNet]
+      dict set seen $key $chain
+      if {$pin eq "SCD"} {
+        incr length
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        # A hardened block's chain is entered at scan_in[N] and left at scan_out[N].
+        lappend blocks "[$inst getName]:[string range $pin 8 end-1]"
+        set net [[$inst findITerm "scan_out\[[string range $pin 8 end-1]\]"] getNet]
+      }
     }
     if {!$out_reached} { lappend bad "chain $chain does not reach scan_out\[$chain\]" }
     lappend lengths $length
+    if {[llength $blocks]} { puts "      chain $chain: $length own flops, then [join $blocks { }]" }
   }
-  set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+  set on_chain 0
+  dict for {key chain} $seen {
+    if {[string match */SCD $key]} { incr on_chain }
+  }
+  set missing [expr {[llength $scan_flops] - $on_chain}]
   item [expr {[llength $lengths] > 0 && ![llength $bad]}] "scan chains [llength $lengths], lengths $lengths[expr {[llength $bad] ? ", [join $bad {, }]" : ""}]"
   item [expr {$missing == 0}] "every scan flop on a chain ($missing not)"
-  if {[llength $lengths]} {
+  # The partition's own chains must balance. At the block the partitions' chains are not visible.
+  if {$level eq "tda_chain" && [llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     item [expr {$spread <= 1}] "chains balanced (spread $spread)"
   }

@@ -1,5 +1,5 @@
 # Scan stitching by location after global placement
-# The flops are split into upright stripes, one chain each, and every stripe is walked in
+# The level's flops are split into upright stripes, one chain each, and every stripe is walked in
 # serpentine bands from north to south. The scan ports are declared in the RTL, their outputs
 # tied low until now.
 
@@ -42,7 +42,7 @@ if {$count < $chains} {
   error "stitch: $count scan flops for $chains chains"
 }
 
-# chains
+# own chains
 set enable [port_net $stitch(enable_port)]
 set band [dbu $stitch(band_height)]
 set flops [lsort -integer -index 1 $flops]
@@ -58,19 +58,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Tcl sorts stably, so the second sort keeps the serpentine order inside each band.
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 2 $ordered]
+  set segment(own:$chain) [lmap flop $ordered {lindex $flop 0}]
+}
 
-  set previous [port_net "$stitch(in_port)\[$chain\]"]
-  foreach flop $ordered {
-    set inst [lindex $flop 0]
-    [$inst findITerm SCE] connect $enable
-    [$inst findITerm SCD] connect $previous
-    set previous [output_net $inst]
+# block chains
+# Each is a list of segments: own:N is the level's own chain N, INSTANCE:N the chain N of a
+# hardened block, entered at its scan_in[N] pin and left at its scan_out[N] pin.
+if {[info exists stitch(join)]} {
+  set joined $stitch(join)
+} else {
+  set joined {}
+  for {set chain 0} {$chain < $chains} {incr chain} { lappend joined own:$chain }
+}
+set index 0
+foreach segments $joined {
+  set previous [port_net "$stitch(in_port)\[$index\]"]
+  set length 0
+  foreach entry $segments {
+    lassign [split $entry :] owner number
+    if {$owner eq "own"} {
+      foreach inst $segment($entry) {
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+        incr length
+      }
+      continue
+    }
+    set inst [$block findInst $owner]
+    set in [$inst findITerm "$stitch(in_port)\[$number\]"]
+    $in disconnect
+    $in connect $previous
+    set out [$inst findITerm "$stitch(out_port)\[$number\]"]
+    set previous [$out getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${owner}_$stitch(out_port)_$number"]
+      $out connect $previous
+    }
   }
-
-  set out [$block findBTerm "$stitch(out_port)\[$chain\]"]
+  set out [$block findBTerm "$stitch(out_port)\[$index\]"]
   $out disconnect
   $out connect $previous
-  puts "stitch: chain $chain, [llength $ordered] flops"
+  puts "stitch: chain $index, $length own flops, segments $segments"
+  incr index
 }
 
 write_db $::env(OUTPUT)

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
   dict incr unit_cells $unit
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set density [expr {$cell_area / ($core_area - $macro_area)}]
 
 puts $summary "level          $design(top)"
 puts $summary [format "core           %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
@@ -48,7 +49,8 @@ puts $summary "flops          $flops"
 puts $summary "clock gates    $gates"
 puts $summary [format "cell area      %.0f um2" $cell_area]
 puts $summary [format "macro area     %.0f um2" $macro_area]
-puts $summary [format "utilization    %.1f %%" [expr {100 * $utilization}]]
+puts $summary [format "utilization    %.1f %% (cells and macros over the core)" [expr {100 * $utilization}]]
+puts $summary [format "cell density   %.1f %% (cells over the core outside macros)" [expr {100 * $density}]]
 puts $summary ""
 puts $summary "cells by unit"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $unit_cells] {

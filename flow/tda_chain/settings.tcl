@@ -7,12 +7,16 @@ set design(sdc) constraints/tda_chain_func.sdc
 set design(sdc_shift) constraints/tda_chain_shift.sdc
 set design(macro_lefs) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 set design(slow_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set design(typ_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
+set design(fast_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
 # floorplan
 # Standard cells plus SRAMs over the core. Scan flops and placement repair are counted in ahead of time.
+# The aspect is wider than 1.5:1, so that two partitions side by side over a spine of top logic
+# give the block its 1.5:1 (design plan, Floorplan).
 set floorplan(utilization) 0.53
 set floorplan(repair_growth) 1.02
-set floorplan(aspect) 1.5
+set floorplan(aspect) 1.7
 set floorplan(macro_room) 100.0
 set floorplan(margin_x) 4.8
 set floorplan(margin_y) 3.78
@@ -24,8 +28,8 @@ set macros(halo) 12.0
 
 # pin placement
 set pins(layer) Metal4
-set pins(pitch) 1.92
-set pins(end_margin) 24.0
+set pins(pitch) 0.96
+set pins(end_margin) 12.0
 set pins(width) 0.2
 set pins(depth) 1.0
 

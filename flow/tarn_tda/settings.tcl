@@ -1,0 +1,87 @@
+# tarn_tda flow settings, one array per stage
+# A stage reruns when its own array, its scripts or the database before it change.
+
+# design
+# The partition's views come from its placed database (stages.py --partition).
+set design(top) tarn_tda
+set design(sdc) constraints/tarn_tda_func.sdc
+set design(sdc_shift) constraints/tarn_tda_shift.sdc
+set design(macro_lefs) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $::env(PARTITION_VIEWS)/tda_chain.lef]
+set design(slow_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $::env(PARTITION_VIEWS)/tda_chain_slow.lib]
+set design(typ_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $::env(PARTITION_VIEWS)/tda_chain_typ.lib]
+set design(fast_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $::env(PARTITION_VIEWS)/tda_chain_fast.lib]
+
+# floorplan
+# The partitions' channels carry the south ports up to the spine and stay under 60 um.
+set floorplan(partition) tda_chain
+set floorplan(channel) 57.6
+set floorplan(margin_x) 9.6
+set floorplan(margin_y) 7.56
+set floorplan(spine_utilization) 0.5
+set floorplan(repair_growth) 1.05
+set floorplan(spine_min_rows) 12
+
+# macro placement
+# Partitions sit on the die's corners with the channels between them. The event tables keep a
+# macro-free stretch of the spine's centre clear for the sums, the frame timer and the sequencer.
+set macros(partition) tda_chain
+set macros(table) RM_IHPSG13_1P_256x32_c2_bm_bist
+set macros(spine_centre) 360.0
+set macros(halo) 12.0
+
+# pin placement
+set pins(side_layer) Metal3
+set pins(bottom_layer) Metal2
+set pins(side_pitch) 1.26
+set pins(bottom_pitch) 0.96
+set pins(width) 0.2
+set pins(depth) 1.0
+
+# power grid
+set pdn(rail_width) 0.44
+set pdn(topmetal1_width) 4.0
+set pdn(topmetal1_pitch) 75.84
+set pdn(topmetal2_width) 6.0
+set pdn(topmetal2_pitch) 60.0
+set pdn(partition_master) tda_chain
+set pdn(table_master) RM_IHPSG13_1P_256x32_c2_bm_bist
+set pdn(table_halo) 2.0
+set pdn(metal5_width) 2.2
+set pdn(table_metal5_pitch) 15.12
+set pdn(table_metal5_offset) 3.0
+
+# scan stitching
+set stitch(chains) 4
+set stitch(enable_port) scan_en
+set stitch(in_port) scan_in
+set stitch(out_port) scan_out
+set stitch(band_height) 15.12
+# The block's eight chains: the top's own four lead into the downlink partitions' chains, and the
+# uplink partitions' chains make the other four.
+set stitch(join) {
+  {own:0 u_chain_dl1:0 u_chain_dl0:0} {own:1 u_chain_dl1:1 u_chain_dl0:1}
+  {own:2 u_chain_dl1:2 u_chain_dl0:2} {own:3 u_chain_dl1:3 u_chain_dl0:3}
+  {u_chain_ul1:0 u_chain_ul0:0} {u_chain_ul1:1 u_chain_ul0:1}
+  {u_chain_ul1:2 u_chain_ul0:2} {u_chain_ul1:3 u_chain_ul0:3}
+}
+
+# global placement
+set global_place(density) 0.6
+set global_place(top_layer) TopMetal1
+set global_place(padding) 1
+set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# repair
+set repair(top_layer) TopMetal1
+set repair(port_buffer) sg13g2_buf_4
+set repair(setup_margin) 0.0
+set repair(tns_percent) 100
+# The partitions fill most of the core, so the resizer's limit is counted over the whole die.
+set repair(max_utilization) 98
+
+# detailed placement
+set detail_place(max_displacement) {500 100}
+
+# timing report
+set timing(top_layer) TopMetal1
+set timing(paths) 20
