@@ -1,10 +1,9 @@
 // Symmetric 30-tap FIR decimating by 3, one MAC column per rail.
-// The last 30 rotator outputs sit in four recirculating shift registers, two
-// for the outer polyphase branches and two for the halves of the middle one,
-// arranged so that the two samples sharing a coefficient reach the register
-// ends in the same cycle.
-// Each cycle one such pair is pre-added and multiplied, 15 products per group,
-// and the accumulated sum is rounded and saturated once per group.
+// The last 30 rotator outputs sit in four recirculating shift registers, two for the outer
+// polyphase branches and two for the halves of the middle one, arranged so that the two
+// samples sharing a coefficient reach the register ends in the same cycle. Each cycle one
+// such pair is pre-added and multiplied, 15 products per group, and the sum is rounded and
+// saturated once per group. The schedule starts at ph 1, the first cycle of c[3g+2].
 module chain_decimator #(
   parameter int FILTER_COLUMNS = 4
 ) (
@@ -20,32 +19,31 @@ module chain_decimator #(
 
   localparam logic [31:0] ROUNDING = 32'd16384;
 
-  // The pair sequence starts at ph 13, the cycle in which c[3g+2] leaves the
-  // rotator.
-  // The middle branch comes first (hd[1], hd[4], .. hd[13]), then the outer
-  // branches (hd[0], hd[3], .. hd[27]).
+  // Coefficient of the pair formed at this ph. The middle branch comes first (hd[1],
+  // hd[4], .. hd[13]), then the outer branches (hd[0], hd[3], .. hd[27]).
   function automatic logic signed [15:0] coefficient(input logic [3:0] phase);
     case (phase)
-      4'd13: return -16'sd41;
-      4'd14: return 16'sd67;
-      4'd0: return 16'sd190;
-      4'd1: return -16'sd1317;
-      4'd2: return 16'sd6563;
-      4'd3: return 16'sd2;
-      4'd4: return -16'sd97;
-      4'd5: return 16'sd483;
-      4'd6: return -16'sd1356;
-      4'd7: return 16'sd3199;
-      4'd8: return 16'sd8800;
-      4'd9: return 16'sd228;
-      4'd10: return -16'sd575;
-      4'd11: return 16'sd341;
-      4'd12: return -16'sd103;
+      4'd1: return -16'sd41;
+      4'd2: return 16'sd67;
+      4'd3: return 16'sd190;
+      4'd4: return -16'sd1317;
+      4'd5: return 16'sd6563;
+      4'd6: return 16'sd2;
+      4'd7: return -16'sd97;
+      4'd8: return 16'sd483;
+      4'd9: return -16'sd1356;
+      4'd10: return 16'sd3199;
+      4'd11: return 16'sd8800;
+      4'd12: return 16'sd228;
+      4'd13: return -16'sd575;
+      4'd14: return 16'sd341;
+      4'd0: return -16'sd103;
       default: return 16'sd0;
     endcase
   endfunction
 
-  // Register schedule, decoded from ph
+  // Register schedule, decoded one cycle ahead from the next ph
+  logic [3:0] ph_next;
   logic middle_pairs;
   logic middle_new_shift;
   logic middle_new_load;
@@ -55,18 +53,22 @@ module chain_decimator #(
   logic outer_new_load;
   logic outer_old_shift;
   logic outer_old_insert;
-  logic first_product;
+  logic restart;
 
-  assign middle_pairs = (ph == 4'd13) || (ph == 4'd14) || (ph <= 4'd2);
-  assign middle_new_shift = (ph == 4'd13) || (ph == 4'd14) || (ph <= 4'd1);
-  assign middle_new_load = (ph == 4'd8);
-  assign middle_old_transfer = (ph == 4'd8);
-  assign middle_old_shift = middle_pairs || middle_old_transfer;
-  assign outer_new_shift = (ph >= 4'd3) && (ph <= 4'd11);
-  assign outer_new_load = (ph == 4'd13);
-  assign outer_old_insert = (ph == 4'd3);
-  assign outer_old_shift = ((ph >= 4'd3) && (ph <= 4'd12)) || (ph == 4'd13);
-  assign first_product = (ph == 4'd1);
+  assign ph_next = (ph == 4'd14) ? 4'd0 : ph + 4'd1;
+
+  always_ff @(posedge clk) begin
+    middle_pairs <= (ph_next >= 4'd1) && (ph_next <= 4'd5);
+    middle_new_shift <= (ph_next >= 4'd1) && (ph_next <= 4'd4);
+    middle_new_load <= (ph_next == 4'd11);
+    middle_old_transfer <= (ph_next == 4'd11);
+    middle_old_shift <= ((ph_next >= 4'd1) && (ph_next <= 4'd5)) || (ph_next == 4'd11);
+    outer_new_shift <= (ph_next >= 4'd6);
+    outer_new_load <= (ph_next == 4'd1);
+    outer_old_insert <= (ph_next == 4'd6);
+    outer_old_shift <= (ph_next >= 4'd6) || (ph_next <= 4'd1);
+    restart <= (ph_next == 4'd3);
+  end
 
   // Shared coefficient and rounding term, aligned with the pre-adders
   logic signed [15:0] coefficient_q;
@@ -74,7 +76,7 @@ module chain_decimator #(
 
   always_ff @(posedge clk) begin
     coefficient_q <= coefficient(ph);
-    round_q <= (ph == 4'd13);
+    round_q <= (ph == 4'd1);
   end
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
@@ -86,9 +88,7 @@ module chain_decimator #(
     logic signed [15:0] operand_new;
     logic signed [15:0] operand_old;
     logic signed [16:0] pair_sum_q;
-    logic signed [31:0] product;
-    logic signed [31:0] accumulator_q;
-    logic signed [31:0] accumulator_base;
+    logic signed [31:0] sum;
     logic signed [16:0] scaled;
     logic signed [15:0] result_q;
 
@@ -156,19 +156,15 @@ module chain_decimator #(
       .a(pair_sum_q),
       .b(coefficient_q),
       .addend(round_q ? ROUNDING : 32'd0),
-      .product(product)
+      .accumulate(!restart),
+      .product(sum)
     );
 
-    // Accumulator and output
-    assign accumulator_base = first_product ? 32'sd0 : accumulator_q;
-    assign scaled = accumulator_q[31:15];
+    // Output, once the sum of the group is complete
+    assign scaled = sum[31:15];
 
     always_ff @(posedge clk) begin
-      accumulator_q <= accumulator_base + product;
-    end
-
-    always_ff @(posedge clk) begin
-      if (first_product) begin
+      if (restart) begin
         if (scaled > 17'sd32767) begin
           result_q <= 16'sh7fff;
         end else if (scaled < -17'sd32768) begin

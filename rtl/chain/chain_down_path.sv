@@ -1,7 +1,7 @@
 // Down path of the chain: NCO rotation to baseband and decimation by 3.
-// The rotator takes each input slot (ph 0, 5, 10) with the phase of that
-// cycle and delivers c[n] 18 cycles later, at ph 3, 8 and 13. dec_sample
-// holds D[g] from ph 2 of group g+3 to ph 1 of group g+4.
+// The rotator takes each input slot (ph 0, 5, 10) with the phase of that cycle and holds
+// c[n] from 21 to 25 cycles later, so c[3g+p] is ready from ph 6+5p of group g+1. The
+// decimator holds D[g] on dec_sample from ph 4 of group g+3 to ph 3 of group g+4.
 module chain_down_path #(
   parameter int FILTER_COLUMNS = 4
 ) (
@@ -12,15 +12,17 @@ module chain_down_path #(
   output logic [31:0] dec_sample
 );
 
+  logic load_next;
   logic [31:0] rotated_sample;
 
+  assign load_next = (ph == 4'd4) || (ph == 4'd9) || (ph == 4'd14);
+
   cordic_rotator #(
-    .NEGATE_ANGLE(1'b1),
-    .TAIL_STAGES(0)
+    .NEGATE_ANGLE(1'b1)
   ) u_rotator (
     .clk(clk),
     .rst(1'b0),
-    .tail_load(1'b1),
+    .load_next(load_next),
     .phase(nco_phase),
     .sample_in(slot_sample),
     .sample_out(rotated_sample)

@@ -1,8 +1,9 @@
-// Two-stage signed multiplier with an added term: product = a * b + addend,
-// modulo 2^P_WIDTH. The first stage forms radix-4 Booth partial products of b
-// and reduces them, with the addend, in a tree of 3:2 compressors to a sum and
-// a carry word. The second stage adds those two words. Both stages are
-// registered, so the product appears two cycles after its operands.
+// Two-stage signed multiply-accumulate: product = a * b + addend, plus the previous product
+// when accumulate is 1, modulo 2^P_WIDTH. The first stage forms radix-4 Booth partial
+// products of b and reduces them, with the addend, in a tree of 3:2 compressors to a sum and
+// a carry word. The second stage adds those two words and, for accumulation, the previous
+// product. The product appears two cycles after its operands, and accumulate belongs to the
+// cycle in between.
 module pipelined_multiplier #(
   parameter int A_WIDTH = 17,
   parameter int B_WIDTH = 16,
@@ -13,6 +14,7 @@ module pipelined_multiplier #(
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
   input  logic        [P_WIDTH-1:0] addend,
+  input  logic                      accumulate,
   output logic signed [P_WIDTH-1:0] product
 );
 
@@ -128,9 +130,12 @@ module pipelined_multiplier #(
     end
   end
 
-  // Sum and carry words, then the final adder
+  // Sum and carry words, then the final adder with the accumulated product
   logic [P_WIDTH-1:0] sum_q;
   logic [P_WIDTH-1:0] carry_q;
+  logic [P_WIDTH-1:0] previous;
+
+  assign previous = accumulate ? product : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,7 +145,7 @@ module pipelined_multiplier #(
     end else begin
       sum_q <= gen_level[LEVELS].rows[0];
       carry_q <= gen_level[LEVELS].rows[1];
-      product <= sum_q + carry_q;
+      product <= sum_q + carry_q + previous;
     end
   end
 
