@@ -1,0 +1,52 @@
+# Tarn-TDA, from the project root
+
+SIGNOFF_OUT = build/signoff
+export NUM_CORES ?= 4
+
+.PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
+	tda_chain tarn_tda flow check ci views signoff
+
+all: bench flow
+
+# generated descriptions and vectors
+designs:
+	python3 scripts/design_files.py
+
+vectors:
+	python3 model/make_vectors.py
+
+# function: lock, design and testbench runs on the RTL, with mutants
+bench:
+	signoff run signoff/tarn_tda.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tarn_tda.function
+
+bench-chain:
+	signoff run signoff/tda_chain.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tda_chain.function
+
+# physical flow through placement, both levels
+tda_chain:
+	$(MAKE) -C flow tda_chain
+
+tarn_tda:
+	$(MAKE) -C flow tarn_tda
+
+flow: tda_chain tarn_tda
+
+check:
+	$(MAKE) -C flow check
+
+# constraints and taps before routing
+early: early-tda_chain early-tarn_tda
+
+early-tda_chain: tda_chain
+	signoff run signoff/tda_chain.toml --early build/tda_chain/10_detail_place.odb -j $(NUM_CORES)
+
+early-tarn_tda: tarn_tda
+	signoff run signoff/tarn_tda.toml --early build/tarn_tda/10_detail_place.odb -j $(NUM_CORES)
+
+ci:
+	bash .ci/run
+
+# Routing, GDS and the hand-off views are not built yet, so these targets fail plainly.
+views signoff:
+	@echo "make $@: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
+	@false
