@@ -309,7 +309,77 @@ pin                      dir  meaning
 =======================  ===  ==========================================
 
 With ``cfg_wr`` sampled at edge s, the register holds the new value from
-cycle s+1. With ``cfg_rd`` sampled at edge s, ``cfg_rdata`` holds the value
-from cycle s+1 until the next read. ``sw_strobe`` sampled at edge s changes
+cycle s+1. With ``cfg_rd`` sampled at edge s, ``cfg_rdata`` holds, from cycle
+s+1 until the next read, the value that the register holds in cycle s+1, so a
+write sampled at the same edge is seen. ``sw_strobe`` sampled at edge s changes
 the gate state at edge s+1. ``chain_active`` is driven from the chain's
 activity register.
+
+Further rules
+-------------
+
+These settle cases that the sections above leave open. The testbench and the
+reference model hold to them.
+
+Registers and answers
+~~~~~~~~~~~~~~~~~~~~~
+
+- "Value taken in cycle X" means the value that the register holds in cycle X.
+- Top addresses 00A to 03F and chain offsets 05 to 3F are unmapped. A write
+  to a read-only register (top 000, 007, 008; chain 00, 04) gets status 5.
+- FRAME_LENGTH and DELAY read back as written (21 and 11 bits). The limits of
+  999 and 1,024 apply where the value is used.
+- A write-done answer carries the packet's data as received.
+- The frame number in S2 is the one held in cycle t+2, or t+4 for a chain
+  write, t+5 for a chain read. For an accepted commit it is the number held
+  in cycle t+5 plus 1.
+- Unit F is always a broadcast, even when ``strap_unit_id`` is F. Its CRC
+  failures are counted. CRC_ERRORS counts at edge t+2.
+- A command to a chain whose carrier is disabled is answered as if done
+  (code 0, or code 1 with data 0) and has no effect.
+- A shadow-table read is allowed while a commit waits for its swap.
+- ``ant_tx_data`` is 0 in cycles where ``ant_tx_valid`` is 0.
+
+Chains
+~~~~~~
+
+- The realigning cycle of the phase counter counts as an input slot: its
+  sample is x[3g] and ``acc_down`` advances after it.
+- The fill counter counts every tick while the chain is active, also at
+  delay 0, and keeps its value over a stop until the next wake clears it.
+  STATUS shows each count from the cycle after its tick.
+- An open during the warm-up also cancels a drain. A close during a drain does
+  not restart it.
+- A wake and a DELAY write taking effect on one edge: the wake loads the old
+  value.
+- ``chain_active`` rises at the edge at which the wake takes effect and falls
+  at the edge after the last drain tick.
+- The interpolator's three phases sum to 32764, 32776 and 32764, so a constant
+  input comes out with a ripple of up to 2 LSB (10000 gives 9999, 10002,
+  9999).
+
+Frame timing
+~~~~~~~~~~~~
+
+- Detections in the 7 cycles after an acquiring detection are ignored. The
+  frame that holds the correction makes no loop update and counts no miss.
+- A detection belongs to the frame that holds the cycle 4 cycles after the
+  fronthaul input register holds the detected sample, since only then is it
+  known. Loop enable and the gains are read in the last cycle of the frame.
+- SYNC_STATUS bits 27:16 hold the clamped error of the last counted detection
+  from the cycle of the correction, or of the counted detection plus 8.
+- A write of 1 to CONTROL bit 1 clears the miss count. A frame that began
+  LOCKED still issues its events after it.
+- After a frame counter correction the sequencer issues nothing more in that
+  frame. It resumes at the next boundary.
+- The counter's wrap at 2,097,151 counts as a boundary.
+- The sequencer compares the counter with an entry's cycle for equality.
+
+Reset and test
+~~~~~~~~~~~~~~
+
+- Before the first reset nothing at the outputs is defined.
+- A reset drops every pending command, strobe and unsent answer.
+- ``scan_en``, ``test_mode`` and ``scan_in`` are not registered at the port:
+  a register there would sit in the scan chains that they control. Both
+  ``test_mode`` and ``scan_en`` are held constant in each mode.

@@ -483,7 +483,9 @@ and balances them against the partition's own insertion delay.
 Inside the partition, a root clock gate (``sg13g2_slgcp_1`` behind
 ``tda_clock_gate``) stops the datapath while the chain is inactive. Control,
 configuration, the phase counter, the phase accumulators, the output stage
-and the reset logic stay on the ungated branch. The configuration registers
+and the reset logic stay on the ungated branch. The ``in_data`` pin register
+is on the gated branch: its data is used only while the chain runs, and on
+the ungated clock it would toggle with the fronthaul stream in idle. The configuration registers
 sit behind a write-enable clock gate. Enables in the datapath become clock
 gates in synthesis. ``test_mode`` forces every clock gate on.
 
