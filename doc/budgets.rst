@@ -40,9 +40,9 @@ sides far more than a scan path needs.
 
 One constraint set holds for all four instances. The four copies sit at
 different distances from the top logic, but each partition port is
-registered on both sides near the pin, and the top places its registers
-beside each instance's pins, so the wire between the two registers is short
-in every context. The budgets are revised once, from the first flat timing
+registered on both sides near the pin. The top's registers for an instance
+are meant to sit beside that instance's pins, so the wire between the two
+registers stays short in every context. The budgets are revised once, from the first flat timing
 run with extracted parasitics across both levels, and each port's worst
 slack in each of the four contexts is recorded before and after.
 

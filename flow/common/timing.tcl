@@ -64,6 +64,13 @@ puts $summary ""
 puts $summary [format "setup WNS      %.3f ns" $wns]
 puts $summary [format "setup TNS      %.3f ns" $tns]
 puts $summary [format "failing ends   %d" [sta::endpoint_violation_count max]]
+foreach {label option ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+  set path [lindex [find_timing_paths -path_delay max $option $ports -group_path_count 1] 0]
+  if {$path ne ""} {
+    puts $summary [format "worst %-8s %.3f ns, %s -> %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 puts $summary ""
 puts $summary "worst setup paths: slack, logic levels, start, end"
 foreach path [find_timing_paths -path_delay max -group_path_count $timing(paths) -endpoint_path_count 1 -sort_by_slack] {

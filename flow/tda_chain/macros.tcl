@@ -22,7 +22,7 @@ set y [microns [$core yMin]]
 foreach sram $srams {
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MX -exact
   $sram setPlacementStatus LOCKED
-  puts "macros: [$sram getName] at ($x, $y) MX"
+  puts [format "macros: %s at (%.2f, %.2f) MX" [$sram getName] $x $y]
   set x [expr {$x + $sram_width + $macros(gap)}]
 }
 
