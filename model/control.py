@@ -15,7 +15,7 @@ CLOSED, RAMP_UP, OPEN, RAMP_DOWN = 0, 1, 2, 3
 WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 
 # order of scheduled work inside one edge
-GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE = range(6)
+GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
 
 
 class ModelError(Exception):
@@ -336,6 +336,8 @@ class Control:
             self.acq_frame = True
             self.det_frame = False
             self.misses = 0
+            # the sequencer resumes at the next boundary
+            self.ended = True
         else:
             previous = self.fc_at(k - 1)
             if previous == self.frame_length_in_use() or previous == FRAME_MAX:
@@ -419,10 +421,15 @@ class Control:
             self.acq_value = (self.pilot_cycle + 8) % (length + 1)
             self.schedule(x + 8, ERROR_FIELD, self.set_error_field, error)
             self.notes.append(f"acquisition at cycle {x}, error {error}")
-        elif abs(error) <= 64 and not self.det_frame:
+        elif abs(error) <= 64:
+            # The detection is known 4 cycles later and counts in the frame that holds that cycle.
+            self.schedule(x + 4, DETECTION, self.count_detection, error)
+
+    def count_detection(self, k, error):
+        if self.locked and not self.acq_frame and not self.det_frame:
             self.det_frame = True
             self.det_error = error
-            self.schedule(x + 8, ERROR_FIELD, self.set_error_field, error)
+            self.schedule(k + 4, ERROR_FIELD, self.set_error_field, error)
 
     # event sequencer
 
