@@ -29,7 +29,7 @@ RTL = {
 STAGES = [
     ("synth", "synth/{level}.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
     ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], ["{macro_views}"]),
-    ("macros", "3_macros.odb", ["open.tcl", "macros.tcl"], ["{macro_views}"]),
+    ("macros", "3_macros.odb", ["open.tcl", "rows.tcl", "macros.tcl"], ["{macro_views}"]),
     ("pins", "4_pins.odb", ["open.tcl", "pins.tcl"], []),
     ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
     ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),

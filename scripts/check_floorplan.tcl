@@ -227,6 +227,9 @@ if {$level eq "tarn_tda"} {
     set east [expr {[$box xMin] >= $die_mid_x}]
     set ok [expr {[$inst getOrient] eq $orient && $north == ($vertical eq "north") && $east == ($horizontal eq "east")}]
     item $ok "$name [expr {$north ? "north" : "south"}]-[expr {$east ? "east" : "west"}] [$inst getOrient] (target $vertical-$horizontal $orient)"
+    item [expr {[$inst getPlacementStatus] in {LOCKED FIRM COVER}}] "$name fixed"
+    set inside [keep_out_clear $inst $macros(partition_halo)]
+    item [expr {$inside == 0}] "$name keep-out of $macros(partition_halo) um has no rows ($inside found)"
   }
   if {[dict size $boxes] == 4} {
     foreach {west east} {u_chain_dl0 u_chain_ul0 u_chain_dl1 u_chain_ul1} {

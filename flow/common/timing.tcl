@@ -10,8 +10,8 @@ file mkdir $reports
 set summary [open $reports/placed_summary.txt w]
 
 # cells, flops and area
-# Units are the kept modules, named by the first level of the instance path. Cells that synthesis
-# flattened into the top and the cells added by placement repair count under the top.
+# Cells count under the kept module that holds them, or under the top. Flops keep their RTL path
+# even in a flat netlist, so they are also counted by the first two levels of instance names.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cells 0
@@ -20,6 +20,7 @@ set gates 0
 set cell_area 0.0
 set macro_area 0.0
 set unit_cells [dict create]
+set unit_flops [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -31,7 +32,12 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^sg13g2_s?df} $name]} { incr flops }
+  if {[regexp {^sg13g2_s?df} $name]} {
+    incr flops
+    set unit top
+    regexp {^(u_\w+(?:[./]u_\w+)?)} [$inst getName] -> unit
+    dict incr unit_flops $unit
+  }
   if {[regexp {^sg13g2_s?lgcp} $name]} { incr gates }
   set unit top
   if {[regexp {^([^/]+)/} [$inst getName] -> path]} {
@@ -54,6 +60,11 @@ puts $summary [format "cell density   %.1f %% (cells over the core outside macro
 puts $summary ""
 puts $summary "cells by unit"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $unit_cells] {
+  puts $summary [format "  %-60s %6d" $unit $count]
+}
+puts $summary ""
+puts $summary "flops by unit"
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $unit_flops] {
   puts $summary [format "  %-60s %6d" $unit $count]
 }
 

@@ -25,8 +25,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # The area script of ABC is the one that maps for delay.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# Flat: keeping the units apart cost cells at the partition and slack at the top.
+export SYNTH_HIERARCHICAL = 0
 
 # inferred clock gates
 export CLOCK_GATE_MIN_FLOPS = 4

@@ -94,7 +94,15 @@ foreach {inst side y orient neighbour} $table_places {
 }
 puts [format "macros: macro-free spine centre %.2f um" [expr {$inner(east) - $inner(west)}]]
 
-# keep-out
-cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
+# keep-outs
+# The partitions keep only a narrow one, so that the top's registers can sit at their pins.
+source $::env(PROJECT_DIR)/flow/common/rows.tcl
+set keep_outs {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $macros(partition)} { lappend keep_outs $inst $macros(partition_halo) }
+  if {$master eq $macros(table)} { lappend keep_outs $inst $macros(halo) }
+}
+cut_rows_around $keep_outs
 
 write_db $::env(OUTPUT)

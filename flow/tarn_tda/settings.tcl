@@ -28,6 +28,7 @@ set macros(partition) tda_chain
 set macros(table) RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros(spine_centre) 360.0
 set macros(halo) 12.0
+set macros(partition_halo) 2.0
 
 # pin placement
 set pins(side_layer) Metal3

@@ -28,6 +28,7 @@ foreach sram $srams {
 
 # keep-out
 # Rows are cut around each SRAM, so no cell sits in the halo.
-cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
+source $::env(PROJECT_DIR)/flow/common/rows.tcl
+cut_rows_around [concat {*}[lmap sram $srams {list $sram $macros(halo)}]]
 
 write_db $::env(OUTPUT)

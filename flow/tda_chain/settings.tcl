@@ -16,7 +16,7 @@ set design(fast_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_st
 # give the block its 1.5:1 (design plan, Floorplan).
 set floorplan(utilization) 0.53
 set floorplan(repair_growth) 1.02
-set floorplan(aspect) 1.7
+set floorplan(aspect) 1.75
 set floorplan(macro_room) 100.0
 set floorplan(margin_x) 4.8
 set floorplan(margin_y) 3.78
