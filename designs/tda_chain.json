@@ -1,7 +1,6 @@
 {
   "top": "tda_chain",
   "files": [
-    "rtl/common/sram_256x32.sv",
     "rtl/common/sram_512x32.sv",
     "rtl/common/tda_clock_gate.sv",
     "rtl/chain/chain_control.sv",
@@ -31,6 +30,7 @@
   "bench": {
     "top": "tarn_tda_tb",
     "files": [
+      "rtl/common/sram_256x32.sv",
       "rtl/top/carrier_sum.sv",
       "rtl/top/chain_distribution.sv",
       "rtl/top/config_parser.sv",

@@ -34,7 +34,7 @@ STAGES = [
     ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
     ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),
     ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}"]),
-    ("stitch", "8_stitch.odb", ["open.tcl", "stitch.tcl"], []),
+    ("stitch", "8_stitch.odb", ["open.tcl", "stitch.tcl", "check_placed.tcl"], []),
     ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}"]),
     ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], []),
     ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),

@@ -9,6 +9,8 @@ import pathlib
 root = pathlib.Path(__file__).resolve().parent.parent
 
 common = sorted(str(p.relative_to(root)) for p in (root / "rtl/common").glob("*.sv"))
+table_sram = "rtl/common/sram_256x32.sv"
+partition_common = [name for name in common if name != table_sram]
 chain = sorted(str(p.relative_to(root)) for p in (root / "rtl/chain").glob("*.sv"))
 top = sorted(str(p.relative_to(root)) for p in (root / "rtl/top").glob("*.sv"))
 bench_files = ["tb/tarn_tda_tb.sv"]
@@ -38,11 +40,11 @@ block = {
 
 partition = {
     "top": "tda_chain",
-    "files": common + chain,
+    "files": partition_common + chain,
     "inc": [],
     "clocks": clock,
     "reset": reset,
-    "bench": {"top": "tarn_tda_tb", "files": top + bench_files, "inc": [],
+    "bench": {"top": "tarn_tda_tb", "files": [table_sram] + top + bench_files, "inc": [],
               "data": ["tests/cases"], "seconds": 40, "plusargs": plusargs,
               "instance": "dut.u_chain_dl0"},
     "spec": "doc/interface.rst",

@@ -20,4 +20,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# supplies of the cells that this stage added
+global_connect
+
 write_db $::env(OUTPUT)

@@ -103,4 +103,7 @@ foreach segments $joined {
   incr index
 }
 
+# With the chains stitched every scan pin is driven, so the placement gate can run.
+source $::env(PROJECT_DIR)/flow/common/check_placed.tcl
+
 write_db $::env(OUTPUT)

@@ -32,7 +32,6 @@ module tda_chain #(
 
   // Pin registers
   logic        rst_n_pin;
-  logic        test_mode_pin;
   logic        in_valid_pin;
   logic        strap_carrier_pin;
   logic        strap_dir_pin;
@@ -46,7 +45,6 @@ module tda_chain #(
 
   always_ff @(posedge clk) begin
     rst_n_pin <= rst_n;
-    test_mode_pin <= test_mode;
     in_valid_pin <= in_valid;
     strap_carrier_pin <= strap_carrier;
     strap_dir_pin <= strap_dir;
@@ -58,10 +56,12 @@ module tda_chain #(
     cfg_wdata_pin <= cfg_wdata;
   end
 
-  // Test mode overrides the reset, so that no reset holds a flop during shift
+  // Test mode overrides the reset, so that no reset holds a flop during shift.
+  // test_mode is static in each mode and is used straight from its pin: a register would sit in
+  // the scan chains and could turn the clock gates off while shifting.
   logic rst;
 
-  assign rst = !rst_n_pin && !test_mode_pin;
+  assign rst = !rst_n_pin && !test_mode;
 
   // Scan is inserted after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
@@ -94,7 +94,7 @@ module tda_chain #(
   chain_control u_control (
     .clk              (clk),
     .rst              (rst),
-    .test_enable      (test_mode_pin),
+    .test_enable      (test_mode),
     .in_valid         (in_valid_pin),
     .strap_carrier    (strap_carrier_pin),
     .strap_dir        (strap_dir_pin),
@@ -123,7 +123,7 @@ module tda_chain #(
   tda_clock_gate u_root_gate (
     .clk         (clk),
     .enable      (active || reset_window),
-    .test_enable (test_mode_pin),
+    .test_enable (test_mode),
     .gclk        (gclk)
   );
 
