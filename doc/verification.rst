@@ -31,9 +31,11 @@ command                                          meaning
                                                  then every 5 cycles
 ``ant_stream OFFSET SEED SHIFT``                 antenna samples, alike
 ``fh_stop``, ``ant_stop``                        no more valids on that stream
-``pilot FIRST PERIOD``                           the fronthaul pilot, with its last chip at the
+``pilot FIRST PERIOD [flip=K,...]``              the fronthaul pilot, with its last chip at the
                                                  sample of edge FIRST + n * PERIOD, n >= 0
-                                                 (FIRST absolute; PERIOD 0 sends it once)
+                                                 (FIRST absolute; PERIOD 0 sends it once);
+                                                 ``flip`` inverts the listed chips (0 to 63,
+                                                 chip 0 sent first)
 ``pilot_off``                                    no more pilots
 ``packet UNIT OP SEQ ADDR DATA [FLAGS]``         queue a packet; FLAGS: ``badcrc`` inverts
                                                  CRC bit 0, ``truncate=K`` sends only K words

@@ -95,7 +95,14 @@ class Scenario:
                 elif command == "pilot":
                     if pilot is not None:
                         pilots.append(pilot + (now,))
-                    pilot = (number(args[0]), number(args[1]), now)
+                    flips = set()
+                    for flag in args[2:]:
+                        if not flag.startswith("flip="):
+                            raise ScenarioError(f"{self.name}:{line_number}: unknown flag {flag}")
+                        flips |= {number(chip) for chip in flag.split("=", 1)[1].split(",")}
+                    if any(chip < 0 or chip > 63 for chip in flips):
+                        raise ScenarioError(f"{self.name}:{line_number}: chip out of range")
+                    pilot = (number(args[0]), number(args[1]), frozenset(flips), now)
                 elif command == "pilot_off":
                     if pilot is not None:
                         pilots.append(pilot + (now,))
@@ -173,9 +180,10 @@ class Scenario:
             setattr(self, kind + "_valid", valid)
             setattr(self, kind + "_data", data)
 
-        # pilot chips replace fronthaul samples
-        chip_words = [(PILOT_LEVEL if chip else -PILOT_LEVEL) & 0xFFFF for chip in PILOT_CHIPS]
-        for first, period, since, until in pilots:
+        # pilot chips replace fronthaul samples, with the chosen chips inverted
+        for first, period, flips, since, until in pilots:
+            chips = [chip ^ (k in flips) for k, chip in enumerate(PILOT_CHIPS)]
+            chip_words = [(PILOT_LEVEL if chip else -PILOT_LEVEL) & 0xFFFF for chip in chips]
             last = first
             while last < n:
                 first_chip = last - 5 * 63

@@ -69,6 +69,7 @@ module tarn_tda_tb;
   bit          pilot_on;
   int          pilot_first;
   int          pilot_period;
+  logic [63:0] pilot_flips;
   int          reset_until;
   int          reset_count;
   int          judge_from;
@@ -126,6 +127,7 @@ module tarn_tda_tb;
   bit          silent_buses;
   logic [15:0] previous_word;
   bit          previous_word_known;
+  int          reset_from;
   int          reset_quiet_from;
   int          reset_quiet_until;
 
@@ -338,7 +340,7 @@ module tarn_tda_tb;
       sample = next_sample(0);
       chip = pilot_chip(now);
       if (chip == -2) fail("pilot chips do not fall on fronthaul samples");
-      if (chip >= 0) sample = PILOT_CHIPS[63 - chip] ? 32'h2000_0000 : 32'hE000_0000;
+      if (chip >= 0) sample = (PILOT_CHIPS[63 - chip] ^ pilot_flips[chip]) ? 32'h2000_0000 : 32'hE000_0000;
       fh_rx_valid = 1'b1;
       fh_rx_data  = sample;
       stream_next[0] += 5;
@@ -515,6 +517,10 @@ module tarn_tda_tb;
       bus_count[bus]++;
     end
 
+    // The antenna bus carries no data between its samples
+    if (bus == ANT && !valid && data != 32'h0)
+      fail($sformatf("ant_tx carries %08h with ant_tx_valid low", data));
+
     // Bus with both carriers disabled
     if (silent_buses && now >= reset_quiet_from) begin
       if (valid) fail($sformatf("%s strobes with both carriers disabled", name));
@@ -595,7 +601,8 @@ module tarn_tda_tb;
       end else if (update !== 1'b0) begin
         fail($sformatf("unexpected vcxo_update with word %0d", word));
       end
-      if (previous_word_known && word != previous_word && !update)
+      // Reset returns the word to 32768 without a strobe
+      if (previous_word_known && word != previous_word && !update && !(now >= reset_from && now < reset_until))
         fail($sformatf("vcxo_word changes from %0d to %0d without vcxo_update", previous_word, word));
       if (now >= reset_quiet_from && now < reset_quiet_until && (word != 16'd32768 || update))
         fail($sformatf("vcxo_word %0d update %0d in reset, expected 32768 and 0", word, update));
@@ -644,6 +651,21 @@ module tarn_tda_tb;
 
   // Scenario commands
 
+  // Chip numbers after flip=, separated by commas
+  task automatic parse_flips(input string text, input int line);
+    int start;
+    longint chip;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i == start || !parse_number(text.substr(start, i - 1), chip) || chip < 0 || chip > 63)
+          scenario_error(line, "flip=K,... needs chip numbers 0 to 63");
+        pilot_flips[chip] = 1'b1;
+        start = i + 1;
+      end
+    end
+  endtask
+
   task automatic start_stream(input int stream, input int offset, input logic [31:0] seed, input int shift,
                               input int line);
     int bus;
@@ -668,6 +690,7 @@ module tarn_tda_tb;
     reset_until = now + cycles;
     accept_from = reset_until + 3;
     if (reset_count == 1) judge_from = reset_until;
+    reset_from        = now;
     reset_quiet_from  = now + 8;
     reset_quiet_until = reset_until;
     for (int bus = 0; bus < 2; bus++) begin
@@ -767,12 +790,18 @@ module tarn_tda_tb;
         "fh_stop":  stream_on[0] = 1'b0;
         "ant_stop": stream_on[1] = 1'b0;
         "pilot": begin
-          if (tokens.size() != 3) scenario_error(line_number, "pilot FIRST PERIOD");
+          if (tokens.size() < 3 || tokens.size() > 4) scenario_error(line_number, "pilot FIRST PERIOD [flip=K,...]");
           pilot_on     = 1'b1;
           pilot_first  = int'(number(tokens[1], line_number));
           pilot_period = int'(number(tokens[2], line_number));
+          pilot_flips  = 64'h0;
           if (pilot_period != 0 && pilot_period < 320)
             scenario_error(line_number, "pilots may not overlap");
+          if (tokens.size() == 4) begin
+            if (tokens[3].len() < 6 || tokens[3].substr(0, 4) != "flip=")
+              scenario_error(line_number, "unknown pilot flag");
+            parse_flips(tokens[3].substr(5, tokens[3].len() - 1), line_number);
+          end
         end
         "pilot_off": pilot_on = 1'b0;
         "packet": begin
@@ -844,6 +873,7 @@ module tarn_tda_tb;
     pilot_on         = 1'b0;
     pilot_first      = 0;
     pilot_period     = 0;
+    pilot_flips      = 64'h0;
     reset_until      = 0;
     reset_count      = 0;
     accept_from      = 0;
@@ -857,6 +887,7 @@ module tarn_tda_tb;
     silent_buses     = 1'b0;
     previous_word    = 16'd32768;
     previous_word_known = 1'b0;
+    reset_from        = 0;
     reset_quiet_from  = 0;
     reset_quiet_until = 0;
     answer_word      = 0;
