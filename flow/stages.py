@@ -26,6 +26,7 @@ RTL = {
 }
 
 # name, output, scripts, extra inputs; scripts are looked up in the level's folder first
+# The last script of a stage is the one run; the others are sourced by it.
 STAGES = [
     ("synth", "synth/{level}.v", ["synth.tcl", "config.mk"], ["{sdc}"]),
     ("floorplan", "2_floorplan.odb", ["open.tcl", "floorplan.tcl"], ["{macro_views}"]),
@@ -34,7 +35,7 @@ STAGES = [
     ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
     ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),
     ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}"]),
-    ("stitch", "8_stitch.odb", ["open.tcl", "stitch.tcl", "check_placed.tcl"], []),
+    ("stitch", "8_stitch.odb", ["open.tcl", "check_placed.tcl", "stitch.tcl"], []),
     ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}"]),
     ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], []),
     ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),
