@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(slow_1p08V_125C) with 5% OCV and 0.26 ns setup uncertainty. Placed runs use
+ideal clocks and placement parasitics, so hold, overflow and DRC are not
+measured yet (n/a). Cells are standard cells after the stage named, without
+fill or taps.
+
+====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+run   level       RTL        stage reached   WNS (ns)   TNS      hold    overflow   DRC    cell area    cells   record
+====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+S1    tda_chain   6fb0d6d    synthesis       n/a        n/a      n/a     n/a        n/a    480,000 um2  24,445  First synthesis
+                                                                                           (DSP)
+P1    tda_chain   21986c5    placement       +1.359     0        n/a     n/a        n/a    n/a          23,658  First synthesis
+P2    tda_chain   21986c5    placement       +1.360     0        n/a     n/a        n/a    363,127 um2  22,204  First synthesis
+P3    tarn_tda    e75286a    placement       +0.143     0        n/a     n/a        n/a    203,959 um2  11,257  First synthesis
+G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     placement gate
+E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     idle estimate
+====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+
+Records
+-------
+
+- First synthesis and placement: S1, P1, P2, P3
+- Placement gate: G1
+- Idle power estimate: E1

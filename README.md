@@ -1,0 +1,69 @@
+# Tarn-TDA
+
+Tarn-TDA is the digital path of a two-carrier TDD remote unit: it carries two
+operators' 5 MHz NR carriers over one IF-over-fiber link to one antenna, each
+carrier with its own TDD frame configuration. It is built in IHP SG13G2 at
+115.2 MHz. One hardened partition, `tda_chain`, carries one carrier in one
+direction (rotate to baseband, decimate, gate, delay, interpolate, rotate
+back) and is placed four times around the top logic `tarn_tda`, which sums
+the carriers, runs the frame-timing loop, issues the TDD switch points from
+two event tables and parses configuration packets.
+
+![tarn_tda after placement](runs/tarn_tda_placed.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size. Clock tree, routing, GDS and the sign-off runs are the next work, so
+no layout check has passed yet. Open items are listed in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, slow corner | 8.68 ns | placed, ideal clocks: partition WNS +1.36 ns, top WNS +0.14 ns | runs/ P2, P3 |
+| throughput | at most 5.0 cycles per sample | 5.000 (workload run) | bench |
+| partition cells | about 18,000 | 22,215 synthesized (4 filter columns) | runs/ P2 |
+| top cells (own) | about 13,000 | 10,595 synthesized | runs/ P3 |
+| partition utilization | 53% | 53.4% | runs/ P2 |
+| outline | near 1.5:1 | 2712.96 x 1712.34 um, 1.58:1 (placed) | runs/ P3 |
+| channels between partitions | at most 60 um | 57.6 um | runs/ P3 |
+| idle power | at most 15% of full load | 19.8% (estimate from flop counts) | runs/ idle estimate |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 by construction; checked by the bench | bench `swap`, `gate` |
+| partition output to block output | at most 5 cycles | 4 by construction; checked by the bench | bench |
+| static IR drop | 1.5% per level | not measured (no routed layout) | |
+| setup and hold, both corners, OCV 5% | no negative slack | not measured (no routed layout) | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | design plan, interface specification, verification plan, port budgets, design review |
+| `rtl/` | SystemVerilog: `common/` wrappers, `chain/` the partition, `top/` the block |
+| `model/` | bit-exact reference model in Python; writes `tests/cases/*.exp` |
+| `tb/`, `tests/cases/` | self-checking testbench and its scenarios |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | synthesis and the physical stages (see `flow/README.rst`) |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
+| `designs/` | design descriptions for the sign-off command, written by `scripts/design_files.py` |
+| `scripts/` | floorplan and scan check, design description writer |
+| `runs/` | run table, run records, pictures |
+
+## Tools
+
+The project needs the tools installed on the build machine: Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts, Verilator, KLayout, Python 3
+with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off is the machine's
+`signoff` command; only its verdict SIGNOFF PASS counts as signed off.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make bench` | lock, design, the nine testbench runs and mutants on the RTL (the test command of CI) |
+| `make vectors` | regenerates the expected files from the model |
+| `make designs` | rewrites `designs/*.json` from the RTL tree |
+| `make flow` | synthesis and placement of both levels |
+| `make check` | floorplan and scan check on both placed databases |
+| `make early` | `signoff run --early` on both placed levels |
+| `bash .ci/run` | everything that CI runs |
+
+`build/` holds every generated file and is not committed.
