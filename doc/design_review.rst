@@ -3,67 +3,144 @@ Design review
 
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. Each row gives the failing case as found, its
-severity, the fix now in the specification, and the run that covers it. The
-column *status* says whether that run exists and passes today.
+severity, the fix now in the specification, the run that covers it and
+whether that run exists and passes today.
 
-First review
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
 
-====  ========  ==========================================  ===============================================  ==========================  ==========
-id    severity  failing case                                fix                                              covered by                  status
-====  ========  ==========================================  ===============================================  ==========================  ==========
-R1    high      A disabled carrier's chains are held in     The root clock gate is enabled while the        bench ``straps``,           open
-                synchronous reset with their clock stopped,  chain's reset is asserted, for the first 8     ``reset``; gate-level
-                so their registers keep power-up values and  cycles of a strap-held reset. The least        simulation from all ones;
-                the sum adds garbage                         reset length of 16 cycles covers every gated   four-state reset
-                                                            stage. ``test_mode`` overrides the held reset.  simulation (planned)
-R2    high      SRAM contents after reset, scan, a stop or   Fill counter forces zero until the delay's      bench ``delay``
-                a delay change are replayed (1,024 samples   worth has been written; the delay is taken
-                of random data at the first wake)            only at a wake; no events before the first
-                                                            commit makes the active table valid.
-R3    high      Idle power stays above 15% of full load      Every top unit outside the timing loop and      bench ``workload`` (power
-                with only the chains gated                   parser is clock-gated in idle; chain            windows); idle-power
-                                                            configuration behind a write-enable gate.       script (planned)
-R4    medium    A stopped chain freezes ``out_valid``, so    Output stage on the ungated branch;             bench ``idle``,
-                a bus loses its strobe or strobes every      ``out_valid`` follows the ungated phase         ``workload``
-                cycle                                        counter; ``out_data`` zero while inactive.
-R5    medium    A commit in the last 2 cycles of a frame     Swap at the first boundary at least 4 cycles    bench ``swap``
-                loses the new table's cycle-0 event          after the commit reaches the sequencer; two-
-                                                            entry lookahead.
-R6    medium    Top port stages leave reset two cycles       Port stages are released on the chains' edge;   bench ``reset``
-                before the chains and take samples that      first accepted edge E+3 is specified.
-                the chains drop
-R7    medium    Event tables at the spine centre block the   Spine centre of about 360 um holds no macro;    top placement and global
-                sums and their routing                      tables sit either side against the pin-free     route (planned)
-                                                            stretch of partition edge.
-R8    medium    Strobe latency counted from the frame        Latency counted from the frame counter:         bench ``swap``, ``gate``;
-                counter is 4, not 3                          exactly 4 edges, no stage may be added for a    latency script (planned)
-                                                            far instance.
-====  ========  ==========================================  ===============================================  ==========================  ==========
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - A disabled carrier's chains are held in synchronous reset with their
+       clock stopped, so their registers keep power-up values and the sum
+       adds them.
+     - The root clock gate runs for the first 8 cycles of a strap-held reset;
+       the least reset length of 16 cycles covers every gated stage; the up
+       path is also cleared on the first datapath edge of every burst;
+       ``test_mode`` overrides the held reset.
+     - bench ``straps``, ``reset``; gate-level simulation from all ones;
+       four-state reset simulation
+     - bench passes; gate-level and four-state runs not yet
+   * - R2
+     - high
+     - SRAM contents after reset, scan, a stop or a delay change are replayed
+       (1,024 samples of random data at the first wake).
+     - A fill counter forces zero until the delay's worth has been written;
+       the delay is taken only at a wake; no events before the first commit.
+     - bench ``delay``
+     - passes
+   * - R3
+     - high
+     - Idle power stays above 15% of full load with only the chains gated.
+     - Every top unit outside the timing loop and parser is clock-gated in
+       idle; chain configuration behind write-enable gates.
+     - idle-power script on the final netlist with the ``workload`` windows
+     - estimate 19.8% from flop counts; script not yet
+   * - R4
+     - medium
+     - A stopped chain freezes ``out_valid``, so a bus loses its strobe or
+       strobes every cycle.
+     - Output stage on the ungated branch; ``out_valid`` follows the ungated
+       phase counter; ``out_data`` is zero while inactive.
+     - bench ``idle``, ``workload``
+     - passes
+   * - R5
+     - medium
+     - A commit in the last 2 cycles of a frame loses the new table's cycle-0
+       event.
+     - Swap at the first boundary at least 4 cycles after the commit reaches
+       the sequencer; two-entry lookahead.
+     - bench ``swap``
+     - passes
+   * - R6
+     - medium
+     - Top port stages leave reset two cycles before the chains and take
+       samples that the chains drop.
+     - Port stages are released on the chains' edge; the first accepted edge
+       E+3 is specified.
+     - bench ``reset``
+     - passes
+   * - R7
+     - medium
+     - Event tables at the spine centre block the sums and their routing.
+     - The spine centre (347 um) holds no macro; the tables sit either side,
+       against the pin-free stretch of partition edge.
+     - top placement, then global route with its congestion map
+     - placed; global route not yet
+   * - R8
+     - medium
+     - The strobe latency counted from the frame counter is 4, not 3.
+     - Latency counted from the frame counter: exactly 4 edges, no stage may
+       be added for a far instance.
+     - bench ``swap``, ``gate``; latency script
+     - bench passes; script not yet
+   * - S1
+     - high
+     - Leaving reset 5 ms away from the pilot, only the VCXO moves the frame
+       counter, so alignment takes about 50 s while gates switch half a frame
+       off.
+     - The first detection aligns the frame counter once; events only in
+       frames that begin LOCKED; the loop holds while no pilot is found.
+     - bench ``loop``
+     - passes
+   * - S2
+     - high
+     - A wake during a long drain clears the fill counter and drops the rest
+       of the previous burst.
+     - A wake clears the fill counter only in a stopped chain; during a drain
+       it cancels the stop and keeps the delay line.
+     - bench ``gate``, ``delay``
+     - passes
+   * - S3
+     - high
+     - A reset in idle cannot pass the clock-gated chain distribution, so the
+       chains keep their old state.
+     - The distribution's reset register is on the ungated clock; every top
+       clock gate is open from reset assertion until the release has passed
+       all reset stages.
+     - bench ``reset``
+     - passes
+   * - S4
+     - medium
+     - Four chains switching in one frame cycle need four entries; the late
+       ones miss the latency limit or block the table.
+     - One entry carries the actions of all four chains for one frame cycle;
+       cycles rise strictly within a table.
+     - bench ``swap``
+     - passes
+   * - S5
+     - medium
+     - Shadow writes between a commit and its swap change the table being
+       committed.
+     - Shadow writes and further commits are refused (status 4) from the
+       commit until the swap.
+     - bench ``packets``, ``swap``
+     - passes
+   * - S6
+     - medium
+     - Gating the antenna input stage freezes the uplink chains' valid and so
+       ``fh_tx``'s strobe in idle.
+     - The ``ant_rx_valid`` register stays on the ungated clock; only the
+       antenna data register is gated.
+     - bench ``idle``
+     - passes
 
-Second review
--------------
+The R rows come from the first review of the plan and the S rows from the
+second. Two further weaknesses were found while building, and are not yet
+fixed:
 
-====  ========  ==========================================  ===============================================  ==========================  ==========
-id    severity  failing case                                fix                                              covered by                  status
-====  ========  ==========================================  ===============================================  ==========================  ==========
-S1    high      Leaving reset 5 ms away from the pilot,     The first detection aligns the frame counter    bench ``loop``
-                only the VCXO moves the frame counter, so   once (UNLOCKED to LOCKED); events are issued
-                alignment takes about 50 s while gates      only in frames that begin LOCKED; the loop
-                switch half a frame off                     holds while no pilot is found.
-S2    high      A wake during a long drain clears the fill  A wake clears the fill counter only in a        bench ``gate``, ``delay``
-                counter and drops the rest of the previous  stopped chain; during a drain it cancels the
-                burst                                        stop and keeps the delay line.
-S3    high      A reset in idle cannot pass the clock-      The distribution's reset register is on the     bench ``reset``
-                gated chain distribution, so the chains     ungated clock; every top clock gate is enabled
-                keep their old state                         from reset assertion until the release has
-                                                            passed all reset stages.
-S4    medium    Four chains switching in one frame cycle    One entry carries the actions of all four       bench ``swap``
-                need four entries; the late ones miss the   chains for one frame cycle; cycles rise
-                latency limit or block the table            strictly within a table.
-S5    medium    Shadow writes between a commit and its      Shadow writes and further commits are refused   bench ``packets``,
-                swap change the table being committed       (status 4) from the commit until the swap.      ``swap``
-S6    medium    Gating the antenna input stage freezes the  The ``ant_rx_valid`` register stays on the      bench ``idle``
-                uplink chains' valid and so ``fh_tx``'s     ungated clock; only the antenna data register
-                strobe in idle                               is gated.
-====  ========  ==========================================  ===============================================  ==========================  ==========
+- The counter that runs a chain's clock for the first 8 cycles of a reset is
+  not itself reset. If it powers up at its end value, the first reset after
+  power-up does not clock the datapath. The up path is still cleared at the
+  first wake, and the down path is flushed by the warm-up, so no wrong output
+  follows, but the reset does not reach the datapath as R1 intends.
+- A phase-counter realignment while a chain runs gives wrong outputs for up
+  to 9 groups, because the down path has no reset. With the converters'
+  fixed cadence it can happen only once, before any chain is woken.
