@@ -74,10 +74,8 @@ module chain_control (
   assign reset_window = rst && (reset_count != RESET_WINDOW_CYCLES);
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      reset_count <= 4'd0;
-    end else if (reset_count != RESET_WINDOW_CYCLES) begin
-      reset_count <= reset_count + 4'd1;
+    if (rst ? (reset_count != RESET_WINDOW_CYCLES) : (reset_count != 4'd0)) begin
+      reset_count <= rst ? reset_count + 4'd1 : 4'd0;
     end
   end
 
@@ -136,19 +134,17 @@ module chain_control (
   end
 
   // Phase accumulators
+  // Here and below, reset acts through the enable, so that the enable can become a clock gate.
+  // A valid off an input slot is a realignment, so in_valid alone stands for realign.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acc_down <= 32'd0;
-    end else if (input_slot || realign) begin
-      acc_down <= acc_down + nco_down;
+    if (rst || input_slot || in_valid) begin
+      acc_down <= rst ? 32'd0 : acc_down + nco_down;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acc_up <= 32'd0;
-    end else if (output_slot) begin
-      acc_up <= acc_up + nco_up;
+    if (rst || output_slot) begin
+      acc_up <= rst ? 32'd0 : acc_up + nco_up;
     end
   end
 
@@ -167,10 +163,8 @@ module chain_control (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_rdata <= 32'd0;
-    end else if (cfg_rd) begin
-      cfg_rdata <= read_value;
+    if (rst || cfg_rd) begin
+      cfg_rdata <= rst ? 32'd0 : read_value;
     end
   end
 

@@ -54,7 +54,9 @@ module chain_delay_line (
   end
 
   always_ff @(posedge clk) begin
-    fill <= fill_next;
+    if (rst || start || tick) begin
+      fill <= fill_next;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -43,6 +43,8 @@ module chain_gate (
 
   logic        draining;
   logic        open_pending;
+  // Kept in binary: a state register recoded by synthesis would lose its clock gate
+  (* fsm_encoding = "none" *)
   logic [1:0]  gate_state;
   logic [4:0]  ramp_index;
   logic [4:0]  warmup_count;
@@ -170,25 +172,22 @@ module chain_gate (
   end
 
   // State registers
+  // The state changes only at a tick or a strobe, which with the reset form the enable of one
+  // clock gate.
+  logic state_load;
+
+  assign state_load = rst || tick || sw_strobe;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      draining <= 1'b0;
-      open_pending <= 1'b0;
-      gate_state <= CLOSED;
-      ramp_index <= 5'd0;
-      warmup_count <= 5'd0;
-      drain_count <= 11'd0;
-      delay <= 11'd0;
-    end else begin
-      active <= active_next;
-      draining <= draining_next;
-      open_pending <= pending_next;
-      gate_state <= state_next;
-      ramp_index <= index_next;
-      warmup_count <= warmup_next;
-      drain_count <= drain_next;
-      delay <= delay_next;
+    if (state_load) begin
+      active <= rst ? 1'b0 : active_next;
+      draining <= rst ? 1'b0 : draining_next;
+      open_pending <= rst ? 1'b0 : pending_next;
+      gate_state <= rst ? CLOSED : state_next;
+      ramp_index <= rst ? 5'd0 : index_next;
+      warmup_count <= rst ? 5'd0 : warmup_next;
+      drain_count <= rst ? 11'd0 : drain_next;
+      delay <= rst ? 11'd0 : delay_next;
     end
   end
 

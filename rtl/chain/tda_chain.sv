@@ -52,8 +52,20 @@ module tda_chain #(
     sw_action_pin <= sw_action;
     cfg_wr_pin <= cfg_wr;
     cfg_rd_pin <= cfg_rd;
-    cfg_addr_pin <= cfg_addr;
-    cfg_wdata_pin <= cfg_wdata;
+  end
+
+  // The address and write data are used only with their strobe, so they load only with it and
+  // their enable becomes a clock gate.
+  always_ff @(posedge clk) begin
+    if (cfg_wr || cfg_rd) begin
+      cfg_addr_pin <= cfg_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_wr) begin
+      cfg_wdata_pin <= cfg_wdata;
+    end
   end
 
   // Test mode overrides the reset, so that no reset holds a flop during shift.
@@ -209,12 +221,15 @@ module tda_chain #(
 
   // Output stage
   // The data register clears on the edge at which the chain stops, so it is zero in every
-  // cycle with chain_active low.
+  // cycle with chain_active low. It loads only at output slots, at the stop and in reset, since
+  // while the chain is inactive it already holds zero.
+  logic stop;
+
+  assign stop = active && !active_next;
+
   always_ff @(posedge clk) begin
-    if (rst || !active_next) begin
-      out_data <= 32'd0;
-    end else if (output_slot_next) begin
-      out_data <= up_sample;
+    if (rst || output_slot_next || stop) begin
+      out_data <= (rst || !active_next) ? 32'd0 : up_sample;
     end
   end
 

@@ -158,14 +158,17 @@ module event_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sw_strobe <= '0;
-      sw_action <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         sw_strobe[c] <= issue & (slot_action[0][2 * c +: 2] != 2'd0);
       end
-      if (issue) begin
-        sw_action <= slot_action[0];
-      end
+    end
+  end
+
+  // Reset acts through the enable, so that the enable becomes a clock gate
+  always_ff @(posedge clk) begin
+    if (!rst_n || issue) begin
+      sw_action <= !rst_n ? '0 : slot_action[0];
     end
   end
 
@@ -321,16 +324,21 @@ module event_sequencer (
       push_first <= 1'b1;
       push_tag <= 1'b0;
       push_open <= 1'b0;
-      last_cycle <= '0;
     end else if (flush) begin
       push_first <= 1'b1;
     end else if (pin_valid) begin
       push_first <= 1'b0;
       push_tag <= pin_tag;
       push_open <= accept;
-      if (accept) begin
-        last_cycle <= entry[20:0];
-      end
+    end
+  end
+
+  // last_cycle is read only while the push is open and in the same frame, that is right after
+  // an accepted entry, so it may take every entry at the pin registers. Its enable is then
+  // pin_valid alone, a register, rather than the accept compares.
+  always_ff @(posedge clk) begin
+    if (!rst_n || pin_valid) begin
+      last_cycle <= !rst_n ? '0 : entry[20:0];
     end
   end
 

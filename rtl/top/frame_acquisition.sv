@@ -64,9 +64,6 @@ module frame_acquisition (
       correct <= 1'b0;
       error_pipe <= '0;
       loop_start <= 1'b0;
-      loop_error <= '0;
-      frame_error <= '0;
-      last_error <= '0;
     end else begin
       locked <= locked_next;
       correct_pipe <= {correct_pipe[0], acquire};
@@ -97,17 +94,27 @@ module frame_acquisition (
       end else if (frame_end) begin
         acquired_frame <= 1'b0;
       end
+    end
+  end
 
-      if (frame_end) begin
-        loop_error <= frame_error;
-      end
-      if (acquire | count_hit) begin
-        frame_error <= clamped;
-      end
-      // the status field shows the error from the correction's cycle on
-      if (error_pipe[2]) begin
-        last_error <= frame_error;
-      end
+  // errors
+  // Reset acts through the enables, so that each enable becomes a clock gate
+  always_ff @(posedge clk) begin
+    if (!rst_n || acquire || count_hit) begin
+      frame_error <= !rst_n ? '0 : clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_end) begin
+      loop_error <= !rst_n ? '0 : frame_error;
+    end
+  end
+
+  // the status field shows the error from the correction's cycle on
+  always_ff @(posedge clk) begin
+    if (!rst_n || error_pipe[2]) begin
+      last_error <= !rst_n ? '0 : frame_error;
     end
   end
 

@@ -10,6 +10,7 @@ module frame_timer (
   input  logic        rst_n,
   input  logic [20:0] frame_last,
   input  logic [20:0] pilot_cycle,
+  input  logic        settings_written,
   input  logic        correct,
   output logic [20:0] count,
   output logic [15:0] frame_number,
@@ -35,17 +36,22 @@ module frame_timer (
   assign pilot_ahead = {1'b0, pilot_cycle} + 22'd8;
   assign pilot_wrapped = pilot_ahead - {1'b0, frame_last} - 22'd1;
 
+  // Derived values follow FRAME_LENGTH and PILOT_CYCLE one cycle late. They load only in the
+  // cycle after a write to either, the first that holds the new value, so that their enable
+  // becomes a clock gate. Reset acts through the enable.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_minus_one <= RESET_LAST_MINUS_ONE;
-      last_minus_two <= RESET_LAST_MINUS_TWO;
-      last_minus_three <= RESET_LAST_MINUS_THREE;
-      corrected <= RESET_CORRECTED;
-    end else begin
-      last_minus_one <= frame_last - 21'd1;
-      last_minus_two <= frame_last - 21'd2;
-      last_minus_three <= frame_last - 21'd3;
-      corrected <= (pilot_ahead > {1'b0, frame_last}) ? pilot_wrapped[20:0] : pilot_ahead[20:0];
+    if (!rst_n || settings_written) begin
+      if (!rst_n) begin
+        last_minus_one <= RESET_LAST_MINUS_ONE;
+        last_minus_two <= RESET_LAST_MINUS_TWO;
+        last_minus_three <= RESET_LAST_MINUS_THREE;
+        corrected <= RESET_CORRECTED;
+      end else begin
+        last_minus_one <= frame_last - 21'd1;
+        last_minus_two <= frame_last - 21'd2;
+        last_minus_three <= frame_last - 21'd3;
+        corrected <= (pilot_ahead > {1'b0, frame_last}) ? pilot_wrapped[20:0] : pilot_ahead[20:0];
+      end
     end
   end
 
@@ -75,18 +81,18 @@ module frame_timer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      frame_number <= '0;
+    end else if (correct) begin
+      count <= corrected;
+    end else if (at_last) begin
+      count <= '0;
     end else begin
-      if (correct) begin
-        count <= corrected;
-      end else if (at_last) begin
-        count <= '0;
-      end else begin
-        count <= count + 21'd1;
-      end
-      if (frame_end) begin
-        frame_number <= frame_number + 16'd1;
-      end
+      count <= count + 21'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_end) begin
+      frame_number <= !rst_n ? '0 : frame_number + 16'd1;
     end
   end
 

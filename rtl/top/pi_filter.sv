@@ -36,12 +36,17 @@ module pi_filter (
   logic               start_2;
   logic               start_3;
 
+  // Each stage loads only in its turn of an update, so that its enable becomes a clock gate.
+  // A reset still loads every stage, so that none is unknown after it.
+
   // stage 1: gain nibbles times the error
   always_ff @(posedge clk) begin
-    kp_low <= $signed({1'b0, gain_kp[3:0]}) * loop_error;
-    kp_high <= $signed({1'b0, gain_kp[7:4]}) * loop_error;
-    ki_low <= $signed({1'b0, gain_ki[3:0]}) * loop_error;
-    ki_high <= $signed({1'b0, gain_ki[7:4]}) * loop_error;
+    if (!rst_n || loop_start) begin
+      kp_low <= $signed({1'b0, gain_kp[3:0]}) * loop_error;
+      kp_high <= $signed({1'b0, gain_kp[7:4]}) * loop_error;
+      ki_low <= $signed({1'b0, gain_ki[3:0]}) * loop_error;
+      ki_high <= $signed({1'b0, gain_ki[7:4]}) * loop_error;
+    end
   end
 
   // stage 2: integrator
@@ -50,7 +55,9 @@ module pi_filter (
   assign integrator_sum = 25'(integrator) + 25'(ki_product);
 
   always_ff @(posedge clk) begin
-    kp_term <= kp_product;
+    if (!rst_n || start_1) begin
+      kp_term <= kp_product;
+    end
   end
 
   // stage 3: word
@@ -59,12 +66,14 @@ module pi_filter (
   assign steer = 20'sd32768 - 20'(control_shifted);
 
   always_ff @(posedge clk) begin
-    if (steer < 20'sd0) begin
-      word_next <= 16'd0;
-    end else if (steer > 20'sd65535) begin
-      word_next <= 16'hFFFF;
-    end else begin
-      word_next <= steer[15:0];
+    if (!rst_n || start_2) begin
+      if (steer < 20'sd0) begin
+        word_next <= 16'd0;
+      end else if (steer > 20'sd65535) begin
+        word_next <= 16'hFFFF;
+      end else begin
+        word_next <= steer[15:0];
+      end
     end
   end
 
@@ -73,35 +82,38 @@ module pi_filter (
       start_1 <= 1'b0;
       start_2 <= 1'b0;
       start_3 <= 1'b0;
-      integrator <= '0;
-      vcxo_word <= 16'h8000;
       vcxo_update <= 1'b0;
     end else begin
       start_1 <= loop_start;
       start_2 <= start_1;
       start_3 <= start_2;
+      vcxo_update <= word_write | start_3;
+    end
+  end
 
-      if (word_write) begin
+  // integrator and port register, with the reset acting through the enable
+  always_ff @(posedge clk) begin
+    if (!rst_n || word_write || start_1) begin
+      if (!rst_n || word_write) begin
         integrator <= '0;
-      end else if (start_1) begin
-        if (integrator_sum > INTEGRATOR_MAX) begin
-          integrator <= INTEGRATOR_MAX[23:0];
-        end else if (integrator_sum < INTEGRATOR_MIN) begin
-          integrator <= INTEGRATOR_MIN[23:0];
-        end else begin
-          integrator <= integrator_sum[23:0];
-        end
-      end
-
-      // port register
-      if (word_write) begin
-        vcxo_word <= word_data;
-        vcxo_update <= 1'b1;
-      end else if (start_3) begin
-        vcxo_word <= word_next;
-        vcxo_update <= 1'b1;
+      end else if (integrator_sum > INTEGRATOR_MAX) begin
+        integrator <= INTEGRATOR_MAX[23:0];
+      end else if (integrator_sum < INTEGRATOR_MIN) begin
+        integrator <= INTEGRATOR_MIN[23:0];
       end else begin
-        vcxo_update <= 1'b0;
+        integrator <= integrator_sum[23:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || word_write || start_3) begin
+      if (!rst_n) begin
+        vcxo_word <= 16'h8000;
+      end else if (word_write) begin
+        vcxo_word <= word_data;
+      end else begin
+        vcxo_word <= word_next;
       end
     end
   end

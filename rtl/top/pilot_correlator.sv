@@ -38,17 +38,20 @@ module pilot_correlator (
   logic signed [21:0] error_3;
 
   // sign window
+  // Each stage loads only behind a valid, so that its enable becomes a clock gate. Reset acts
+  // through the enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      signs <= '0;
       valid_1 <= 1'b0;
-      sample_count <= '0;
     end else begin
       valid_1 <= sample_valid;
-      if (sample_valid) begin
-        signs <= {signs[62:0], sample_sign};
-        sample_count <= frame_count;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sample_valid) begin
+      signs <= !rst_n ? '0 : {signs[62:0], sample_sign};
+      sample_count <= !rst_n ? '0 : frame_count;
     end
   end
 
@@ -97,12 +100,27 @@ module pilot_correlator (
     end
   end
 
+  // count and error stages
+  // The match count and timing error are read only with detect, so a stage may hold its value
+  // between valids. A reset still loads them, so that none is unknown after it.
   always_ff @(posedge clk) begin
-    partial <= byte_matches;
-    difference <= $signed({1'b0, sample_count}) - $signed({1'b0, pilot_cycle});
-    match_count <= total;
-    error_3 <= wrapped;
-    timing_error <= error_3;
+    if (!rst_n || valid_1) begin
+      partial <= byte_matches;
+      difference <= $signed({1'b0, sample_count}) - $signed({1'b0, pilot_cycle});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || valid_2) begin
+      match_count <= total;
+      error_3 <= wrapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || valid_3) begin
+      timing_error <= error_3;
+    end
   end
 
 endmodule

@@ -63,6 +63,7 @@ module tarn_tda (
   logic [6:0]        pilot_threshold;
   logic [7:0]        gain_kp;
   logic [7:0]        gain_ki;
+  logic              settings_written;
   logic [31:0]       reg_read_data;
 
   // parser
@@ -148,15 +149,16 @@ module tarn_tda (
 
   // frame timing loop
   frame_timer u_frame_timer (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .frame_last   (frame_last),
-    .pilot_cycle  (pilot_cycle),
-    .correct      (correct),
-    .count        (frame_count),
-    .frame_number (frame_number),
-    .frame_end    (frame_end),
-    .prefetch     (prefetch)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .frame_last       (frame_last),
+    .pilot_cycle      (pilot_cycle),
+    .settings_written (settings_written),
+    .correct          (correct),
+    .count            (frame_count),
+    .frame_number     (frame_number),
+    .frame_end        (frame_end),
+    .prefetch         (prefetch)
   );
 
   pilot_correlator u_correlator (
@@ -237,29 +239,30 @@ module tarn_tda (
   );
 
   top_registers u_registers (
-    .clk             (clk),
-    .rst_n           (top_rst_n),
-    .write           (reg_write),
-    .write_index     (reg_index),
-    .write_data      (command_data),
-    .crc_error       (crc_error),
-    .read_index      (read_index),
-    .read_data       (reg_read_data),
-    .locked          (locked),
-    .active_valid    (active_valid),
-    .commit_pending  (commit_pending),
-    .active_table    (active_table),
-    .last_error      (last_error),
-    .frame_number    (frame_number),
-    .vcxo_word       (vcxo_word),
-    .loop_enable     (loop_enable),
-    .drop_lock       (drop_lock),
-    .vcxo_write      (vcxo_write),
-    .frame_last      (frame_last),
-    .pilot_cycle     (pilot_cycle),
-    .pilot_threshold (pilot_threshold),
-    .gain_kp         (gain_kp),
-    .gain_ki         (gain_ki)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .write            (reg_write),
+    .write_index      (reg_index),
+    .write_data       (command_data),
+    .crc_error        (crc_error),
+    .read_index       (read_index),
+    .read_data        (reg_read_data),
+    .locked           (locked),
+    .active_valid     (active_valid),
+    .commit_pending   (commit_pending),
+    .active_table     (active_table),
+    .last_error       (last_error),
+    .frame_number     (frame_number),
+    .vcxo_word        (vcxo_word),
+    .loop_enable      (loop_enable),
+    .drop_lock        (drop_lock),
+    .vcxo_write       (vcxo_write),
+    .frame_last       (frame_last),
+    .pilot_cycle      (pilot_cycle),
+    .pilot_threshold  (pilot_threshold),
+    .gain_kp          (gain_kp),
+    .gain_ki          (gain_ki),
+    .settings_written (settings_written)
   );
 
   status_sender u_status (

@@ -22,7 +22,8 @@ module top_registers (
   output logic [20:0] pilot_cycle,
   output logic [6:0]  pilot_threshold,
   output logic [7:0]  gain_kp,
-  output logic [7:0]  gain_ki
+  output logic [7:0]  gain_ki,
+  output logic        settings_written
 );
 
   localparam logic [3:0]  INDEX_ID = 4'd0;
@@ -41,44 +42,68 @@ module top_registers (
   logic [15:0] crc_errors;
   logic [20:0] frame_length;
   logic        frame_short;
+  logic        write_control;
+  logic        write_frame_length;
+  logic        write_pilot_cycle;
+  logic        write_pilot_threshold;
+  logic        write_loop_gains;
+  logic        write_crc_errors;
+  logic        count_crc_error;
 
-  assign drop_lock = write & (write_index == INDEX_CONTROL) & write_data[1];
+  assign write_control = write & (write_index == INDEX_CONTROL);
+  assign write_frame_length = write & (write_index == INDEX_FRAME_LENGTH);
+  assign write_pilot_cycle = write & (write_index == INDEX_PILOT_CYCLE);
+  assign write_pilot_threshold = write & (write_index == INDEX_PILOT_THRESHOLD);
+  assign write_loop_gains = write & (write_index == INDEX_LOOP_GAINS);
+  assign write_crc_errors = write & (write_index == INDEX_CRC_ERRORS);
+  assign count_crc_error = crc_error & ~(&crc_errors);
+
+  assign drop_lock = write_control & write_data[1];
   assign vcxo_write = write & (write_index == INDEX_VCXO_WORD);
 
+  // Fields
+  // Reset acts through each field's write enable, so that the enable can become a clock gate.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loop_enable <= 1'b1;
-      frame_length <= 21'd1151999;
-      frame_short <= 1'b0;
-      pilot_cycle <= 21'd400;
-      pilot_threshold <= 7'd60;
-      gain_kp <= 8'd64;
-      gain_ki <= 8'd4;
-      crc_errors <= '0;
-    end else begin
-      if (write & (write_index == INDEX_CONTROL)) begin
-        loop_enable <= write_data[0];
-      end
-      if (write & (write_index == INDEX_FRAME_LENGTH)) begin
-        frame_length <= write_data[20:0];
-        frame_short <= (write_data[20:0] < FRAME_LAST_MIN);
-      end
-      if (write & (write_index == INDEX_PILOT_CYCLE)) begin
-        pilot_cycle <= write_data[20:0];
-      end
-      if (write & (write_index == INDEX_PILOT_THRESHOLD)) begin
-        pilot_threshold <= write_data[6:0];
-      end
-      if (write & (write_index == INDEX_LOOP_GAINS)) begin
-        gain_kp <= write_data[7:0];
-        gain_ki <= write_data[15:8];
-      end
-      if (write & (write_index == INDEX_CRC_ERRORS)) begin
-        crc_errors <= '0;
-      end else if (crc_error & ~(&crc_errors)) begin
-        crc_errors <= crc_errors + 16'd1;
-      end
+    if (!rst_n || write_control) begin
+      loop_enable <= !rst_n ? 1'b1 : write_data[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_frame_length) begin
+      frame_length <= !rst_n ? 21'd1151999 : write_data[20:0];
+      frame_short <= !rst_n ? 1'b0 : (write_data[20:0] < FRAME_LAST_MIN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_pilot_cycle) begin
+      pilot_cycle <= !rst_n ? 21'd400 : write_data[20:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_pilot_threshold) begin
+      pilot_threshold <= !rst_n ? 7'd60 : write_data[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_loop_gains) begin
+      gain_kp <= !rst_n ? 8'd64 : write_data[7:0];
+      gain_ki <= !rst_n ? 8'd4 : write_data[15:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_crc_errors || count_crc_error) begin
+      crc_errors <= (!rst_n || write_crc_errors) ? '0 : crc_errors + 16'd1;
+    end
+  end
+
+  // Frame length or pilot cycle written, held in the first cycle with the new value
+  always_ff @(posedge clk) begin
+    settings_written <= rst_n & (write_frame_length | write_pilot_cycle);
   end
 
   // The register reads back as written; a length below the minimum is
