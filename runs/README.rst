@@ -17,6 +17,7 @@ P2    tda_chain   21986c5    placement       +1.360     0        n/a     n/a    
 P3    tarn_tda    e75286a    placement       +0.143     0        n/a     n/a        n/a    203,959 um2  11,257  First synthesis
 G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     placement gate
 E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     idle estimate
+E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     idle estimate
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -24,4 +25,7 @@ Records
 
 - First synthesis and placement: S1, P1, P2, P3
 - Placement gate: G1
-- Idle power estimate: E1
+- Idle power estimate: E1, E2
+
+The pictures are written by ``flow/common/picture.tcl`` from the placed
+databases.
