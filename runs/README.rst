@@ -15,9 +15,9 @@ S1    tda_chain   6fb0d6d    synthesis       n/a        n/a      n/a     n/a    
 P1    tda_chain   21986c5    placement       +1.359     0        n/a     n/a        n/a    n/a          23,658  First synthesis
 P2    tda_chain   21986c5    placement       +1.360     0        n/a     n/a        n/a    363,127 um2  22,204  First synthesis
 P3    tarn_tda    e75286a    placement       +0.143     0        n/a     n/a        n/a    203,959 um2  11,257  First synthesis
-G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     placement gate
-E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     idle estimate
-E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     idle estimate
+G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     Placement gate
+E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
+E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
