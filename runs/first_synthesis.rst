@@ -13,15 +13,14 @@ stages of four micro-rotations each) and built the interpolator in direct
 form from the sum and difference of its mirrored phases. Both are bit-exact
 to the plan's formulas, and the contract cycles did not move.
 
-=====================  ===========  ===========  ======  =====
-unit                   cells before cells after  flops   flops
-                                                 before  after
-=====================  ===========  ===========  ======  =====
-rotator, down / up     6,728/6,810  2,434/2,357  886     250
-interpolator           7,910        5,162        2,151   727
-decimator              4,316        4,306        1,286   1,231
-datapath total         24,445       14,318       5,209   2,477
-=====================  ===========  ===========  ======  =====
+======================  =============  =============  ============  ===========
+unit                    cells before   cells after    flops before  flops after
+======================  =============  =============  ============  ===========
+rotator, down / up      6,728 / 6,810  2,434 / 2,357  886 each      250 each
+interpolator            7,910          5,162          2,151         727
+decimator               4,316          4,306          1,286         1,231
+datapath total          24,445         14,318         5,209         2,477
+======================  =============  =============  ============  ===========
 
 The placed runs then took the whole partition (P1, P2) and the top (P3)
 through the flow. Hierarchical synthesis gave the partition 6% more cells
