@@ -4,7 +4,7 @@
 // rotator then holds Y[3g+p] on up_sample for the five cycles that end with ph 3+5p of
 // group g+8.
 module chain_up_path #(
-  parameter int FILTER_COLUMNS = 4
+  parameter int FILTER_COLUMNS = 3
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -3,11 +3,13 @@
 // products of b and reduces them, with the addend, in a tree of 3:2 compressors to a sum and
 // a carry word. The second stage adds those two words and, for accumulation, the previous
 // product. The product appears two cycles after its operands, and accumulate belongs to the
-// cycle in between.
+// cycle in between. With SHIFT set, shift (given with the operands) scales a * b + addend by
+// 2^SHIFT, so that a narrow multiplier can form a wide coefficient one digit at a time.
 module pipelined_multiplier #(
   parameter int A_WIDTH = 17,
   parameter int B_WIDTH = 16,
-  parameter int P_WIDTH = A_WIDTH + B_WIDTH
+  parameter int P_WIDTH = A_WIDTH + B_WIDTH,
+  parameter int SHIFT = 0
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -15,6 +17,7 @@ module pipelined_multiplier #(
   input  logic signed [B_WIDTH-1:0] b,
   input  logic        [P_WIDTH-1:0] addend,
   input  logic                      accumulate,
+  input  logic                      shift,
   output logic signed [P_WIDTH-1:0] product
 );
 
@@ -134,8 +137,12 @@ module pipelined_multiplier #(
   logic [P_WIDTH-1:0] sum_q;
   logic [P_WIDTH-1:0] carry_q;
   logic [P_WIDTH-1:0] previous;
+  logic [P_WIDTH-1:0] tree_sum;
+  logic [P_WIDTH-1:0] tree_carry;
 
   assign previous = accumulate ? product : '0;
+  assign tree_sum = (SHIFT > 0 && shift) ? gen_level[LEVELS].rows[0] << SHIFT : gen_level[LEVELS].rows[0];
+  assign tree_carry = (SHIFT > 0 && shift) ? gen_level[LEVELS].rows[1] << SHIFT : gen_level[LEVELS].rows[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,8 +150,8 @@ module pipelined_multiplier #(
       carry_q <= '0;
       product <= '0;
     end else begin
-      sum_q <= gen_level[LEVELS].rows[0];
-      carry_q <= gen_level[LEVELS].rows[1];
+      sum_q <= tree_sum;
+      carry_q <= tree_carry;
       product <= sum_q + carry_q + previous;
     end
   end

@@ -6,7 +6,7 @@
 // root clock gate that is open while the chain is active and for the first 8 cycles of a reset.
 
 module tda_chain #(
-  parameter int FILTER_COLUMNS = 4
+  parameter int FILTER_COLUMNS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
