@@ -9,7 +9,7 @@ CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
                  652, 326, 163, 81, 41, 20, 10, 5]
 
 # Filter taps by FILTER_COLUMNS, first half of each symmetric set
-FILTER_COLUMNS = 4
+FILTER_COLUMNS = 3
 
 HALF_TAPS = {
     4: ([2, -41, -103, -97, 67, 341, 483, 190, -575, -1356, -1317, 228, 3199, 6563, 8800],
