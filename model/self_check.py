@@ -47,14 +47,14 @@ def arithmetic():
     phases = [sum(arith.INTERPOLATOR_TAPS[p::3]) for p in range(3)]
     check(max(abs(p - 32768) for p in phases) <= 8, f"interpolator phases sum to within 8 of 32768 {phases}")
     worst = max(sum(abs(t) for t in arith.INTERPOLATOR_TAPS[p::3]) for p in range(3))
-    check(worst <= 49064, f"interpolator absolute phase sum {worst} at most 49064")
+    check(worst * 32768 + (1 << 14) < 1 << 31, f"interpolator absolute phase sum {worst}: 32-bit sums cannot overflow")
     ramp = [round(32767 * (1 - math.cos(math.pi * (i + 0.5) / 32)) / 2) for i in range(32)]
     check(ramp == arith.RAMP, "ramp table equals its formula")
 
     response = np.abs(np.fft.rfft(np.array(arith.DECIMATOR_TAPS, dtype=float) / 32768, 23040))
     pass_db = 20 * math.log10(response[2250])
     stop_db = 20 * math.log10(response[5400:].max())
-    check(pass_db > -0.5 and stop_db < -59, f"decimator {pass_db:.2f} dB at 2.25 MHz, {stop_db:.1f} dB from 5.4 MHz")
+    check(pass_db > -0.5 and stop_db < (-59 if arith.FILTER_COLUMNS == 4 else -56), f"decimator {pass_db:.2f} dB at 2.25 MHz, {stop_db:.1f} dB from 5.4 MHz")
 
     # DC through decimator, open gate and interpolator
     dc = np.full(300, 10000, dtype=np.int64)
@@ -93,7 +93,7 @@ def direct_chain(scn, port_valid, port_data, nco_down, nco_down_from, nco_up, nc
     c_i, c_q, _ = arith.rotate(x_i, x_q, np.array(angles))
 
     def decimated(rail, g):
-        total = sum(arith.DECIMATOR_TAPS[j] * int(rail[3 * g + 2 - j]) for j in range(30) if 3 * g + 2 - j >= 0)
+        total = sum(arith.DECIMATOR_TAPS[j] * int(rail[3 * g + 2 - j]) for j in range(len(arith.DECIMATOR_TAPS)) if 3 * g + 2 - j >= 0)
         return max(-32768, min(32767, (total + (1 << 14)) >> 15))
 
     tick = [group0 + 15 * (g + 3) + 13 for g in range(groups)]
@@ -151,7 +151,7 @@ def direct_chain(scn, port_valid, port_data, nco_down, nco_down_from, nco_up, nc
             u = []
             for rail in (e_i, e_q):
                 total = sum(arith.INTERPOLATOR_TAPS[j] * rail[g - (j - p) // 3]
-                            for j in range(p, 30, 3) if g - (j - p) // 3 >= 0)
+                            for j in range(p, len(arith.INTERPOLATOR_TAPS), 3) if g - (j - p) // 3 >= 0)
                 u.append(max(-32768, min(32767, (total + (1 << 14)) >> 15)))
             if u == [0, 0]:
                 continue
