@@ -354,9 +354,8 @@ Chains
   value.
 - ``chain_active`` rises at the edge at which the wake takes effect and falls
   at the edge after the last drain tick.
-- The interpolator's three phases sum to 32764, 32776 and 32764, so a constant
-  input comes out with a ripple of up to 2 LSB (10000 gives 9999, 10002,
-  9999).
+- The interpolator's three phases sum to 32772, 32766 and 32766, so a constant
+  input comes out with a small ripple (10000 gives 10001, 9999, 9999).
 
 Frame timing
 ~~~~~~~~~~~~

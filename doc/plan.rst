@@ -31,7 +31,7 @@ modes                              ``func`` (8.68 ns, ``scan_en`` = 0, ``test_mo
 corners                            slow_1p08V_125C (setup), fast_1p32V_m40C (hold),
                                    typ_1p20V_25C (power, IR drop)
 reset                              ``rst_n``, active low, synchronous to ``clk``
-sizing parameter                   ``FILTER_COLUMNS``, planned 4
+sizing parameter                   ``FILTER_COLUMNS``, planned 4, built 3
 =================================  =========================================================
 
 Rates and cycles
@@ -123,27 +123,26 @@ for the sum of two carriers.
 Decimator
 ~~~~~~~~~
 
-The decimator is a 30-tap symmetric FIR at 23.04 Msps, decimating by 3. At the
+The decimator is a 22-tap symmetric FIR at 23.04 Msps, decimating by 3. At the
 end of group g (after the ``ph`` = 10 slot) it forms, for I and Q separately,
 
-  D[g] = sat16((sum over j = 0..29 of hd[j] * c[3g+2-j] + 2^14) >>> 15)
+  D[g] = sat16((sum over j = 0..21 of hd[j] * c[3g+2-j] + 2^14) >>> 15)
 
 where c[n] is the down rotator's output for slot n. The sum is exact. The
-coefficients are symmetric, hd[j] = hd[29-j], and sum to 32768:
+coefficients are symmetric, hd[j] = hd[21-j], and sum to 32768:
 
 ==  =====  ==  =====  ==  =====
  j  hd[j]   j  hd[j]   j  hd[j]
 ==  =====  ==  =====  ==  =====
- 0      2   5    341  10  -1317
- 1    -41   6    483  11    228
- 2   -103   7    190  12   3199
- 3    -97   8   -575  13   6563
- 4     67   9  -1356  14   8800
+ 0    -16   4    -47   8   2497
+ 1     30   5   -815   9   6558
+ 2    182   6  -1347  10   9524
+ 3    268   7   -450
 ==  =====  ==  =====  ==  =====
 
-The coefficients are a Kaiser-windowed sinc (beta 5, cut-off 3.2 MHz),
-rounded. The response is -0.3 dB at 2.25 MHz, the carrier's edge, and below
--60 dB from 5.4 MHz, the first band that aliases onto the carrier.
+The coefficients are a Kaiser-windowed sinc (beta 5.25, cut-off 3.5 MHz),
+rounded. The response is -0.46 dB at 2.25 MHz, the carrier's edge, and below
+-56 dB from 5.4 MHz, the first band that aliases onto the carrier.
 
 D[g] is presented to the gate in the cycle with ``ph`` = 13 of group g+3.
 
@@ -152,16 +151,29 @@ MAC columns
 
 With the symmetry used, each filter needs as many multiplies per output
 period as it has taps, for I and Q together. A column is one pipelined
-16x16 multiplier with its accumulator, used once a cycle, so it gives 15
-multiplies per 15 cycles. With ``FILTER_COLUMNS`` = 4 there is one column for
-each filter and rail: decimator I, decimator Q, interpolator I, interpolator
-Q. Each filter has 7.5 taps per column, 30 taps in all. The multipliers are
-pipelined in the RTL (partial products, then the final adder), since a
-16x16 product takes 6.8 ns at the slow corner against the 8.68 ns period.
+multiplier with its accumulator, used once a cycle, so it gives 15
+multiplies per 15 cycles, and each filter gets 7.5 taps per column.
+``FILTER_COLUMNS`` sets the count and so the size: with 3 columns each filter
+has 22 taps (the largest even count that fits 45 multiplies), with 4 it has
+30. The first synthesis put the partition at 22,215 cells with 4 columns,
+and 3 comes nearer the estimate of 18,000, so the design uses 3 (runs/,
+first synthesis).
 
-Only ``FILTER_COLUMNS`` = 4 is implemented. The values 3 and 5 would give 22
-and 36 taps with one column shared by both filters; the first synthesis
-decides whether either is nearer the size target (runs/).
+The three columns are built as one full column and one column of half width
+in each of the decimator and the interpolator. A half column multiplies by
+an 8-bit coefficient digit, so it forms each product in two passes, 7
+products in 14 cycles. Sharing one column between the decimator and the
+interpolator would save about 500 more cells, but the two sit on opposite
+sides of the partition's U, so we keep each filter's multipliers beside its
+data. The multipliers are pipelined in the RTL (partial products, then the
+final adder), since a 16x16 product takes 6.8 ns at the slow corner against
+the 8.68 ns period.
+
+The RTL keeps ``FILTER_COLUMNS`` = 4 as the other accepted value, with 30-tap
+sets (decimator first half 2, -41, -103, -97, 67, 341, 483, 190, -575,
+-1356, -1317, 228, 3199, 6563, 8800; interpolator 7, -122, -309, -290, 200,
+1024, 1448, 571, -1726, -4069, -3950, 684, 9598, 19689, 26397) and one full
+column per filter and rail. Other values stop elaboration.
 
 TDD gate
 ~~~~~~~~
@@ -213,13 +225,13 @@ close      stopped chain: none. Open pending: cancel it, and start the drain
 The warm-up counts 16 ticks from the wake. A pending open takes effect on the
 edge at which the warm-up ends (CLOSED becomes RAMP_UP 0). The least
 wake-to-open distance is therefore 16 groups (240 cycles) plus one tick of
-alignment. It covers the down rotator's pipeline, the 30-sample decimator
+alignment. It covers the down rotator's pipeline, the 22-sample decimator
 history and three groups of pipeline, so the first sample that the gate
 passes depends only on input taken since the wake.
 
 The drain starts when the gate reaches CLOSED after a ramp down, or on a
 close of a CLOSED, active gate. It lasts DELAY + 16 ticks, with the delay
-loaded at the wake. It covers the delay line, the interpolator's 10 input
+loaded at the wake. It covers the delay line, the interpolator's 8 input
 samples and the up path's pipeline, so when the clock stops every register of
 the up path holds zero. At its end the datapath clock stops and
 ``chain_active`` falls.
@@ -247,36 +259,36 @@ presented to the interpolator in the cycle with ``ph`` = 10 of group g+4.
 Interpolator
 ~~~~~~~~~~~~
 
-The interpolator raises the rate by 3 with a 30-tap symmetric FIR at
+The interpolator raises the rate by 3 with a 22-tap symmetric FIR at
 23.04 Msps. With v[n] = E[n/3] when n is a multiple of 3 and 0 otherwise,
 
-  U[n] = sat16((sum over j = 0..29 of hi[j] * v[n-j] + 2^14) >>> 15)
+  U[n] = sat16((sum over j = 0..21 of hi[j] * v[n-j] + 2^14) >>> 15)
 
 for each rail. The coefficients sum to 98304 (gain 3) and are symmetric:
 
 ==  =====  ==  =====  ==  =====
  j  hi[j]   j  hi[j]   j  hi[j]
 ==  =====  ==  =====  ==  =====
- 0      7   5   1024  10  -3950
- 1   -122   6   1448  11    684
- 2   -309   7    571  12   9598
- 3   -290   8  -1726  13  19689
- 4    200   9  -4069  14  26397
+ 0    -49   4   -140   8   7490
+ 1     91   5  -2445   9  19673
+ 2    545   6  -4041  10  28575
+ 3    803   7  -1350
 ==  =====  ==  =====  ==  =====
 
 Each input sample E[g] gives three outputs, one per phase, from the last
-ten E samples. Phase 2 uses the coefficients of phase 0 in reverse order, so
-the two are formed together from their sum and their difference. The sum
-S = P0 + P2 and the difference D = P0 - P2 each need 5 multiplies on
-pre-added (or pre-subtracted) sample pairs, and the self-symmetric phase 1
-needs 5 more, so a rail takes 15 multiplies per group, one column. Then
-P0 = (S + D) / 2 and P2 = (S - D) / 2, which are exact because S + D is
-always even. The absolute coefficient sums per phase are at most 49,064, so
-32-bit sums cannot overflow and the result equals the formula exactly.
+eight E samples. Phase p uses the taps hi[3k+p]. Phase 0 (8 taps) is
+symmetric in itself and takes 4 multiplies on pre-added sample pairs. Phases
+1 and 2 (7 taps each) are mirror images of each other, so they are formed
+from their sum S = P1 + P2, 4 multiplies on pre-added pairs, and their
+difference D = P1 - P2, 3 multiplies on pre-subtracted pairs (the middle
+term cancels). Then P1 = (S + D) / 2 and P2 = (S - D) / 2, exact because
+S + D is always even. A rail thus takes 11 multiplies per group. The absolute
+coefficient sums per phase are at most 49,132, so 32-bit sums cannot
+overflow and the result equals the formula exactly.
 
 A first version in transposed form kept 58 partial sums of 32 bits per
-chain, 1,856 flops with reset. The direct form keeps ten samples, 320 flops,
-for the same multiplies (runs/, first synthesis).
+chain, 1,856 flops with reset. The direct form keeps the samples instead
+(runs/, first synthesis).
 
 U[3g], U[3g+1] and U[3g+2] are formed from E up to E[g].
 
