@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency checks
 
 all: bench flow
 
@@ -42,6 +42,22 @@ early-tda_chain: tda_chain
 
 early-tarn_tda: tarn_tda
 	signoff run signoff/tarn_tda.toml --early build/tarn_tda/10_detail_place.odb -j $(NUM_CORES)
+
+# own checks: scan shift through every chain, four-state reset, the two fixed latencies
+CHAIN_DB ?= build/tda_chain/10_detail_place.odb
+TOP_DB ?= build/tarn_tda/10_detail_place.odb
+
+scan-shift:
+	python3 scripts/scan_shift.py $(CHAIN_DB) --build build/scripts_checks/scan_shift/tda_chain
+	python3 scripts/scan_shift.py $(TOP_DB) --partition $(CHAIN_DB) --build build/scripts_checks/scan_shift/tarn_tda
+
+reset-x:
+	python3 scripts/reset_x.py
+
+latency:
+	python3 scripts/latency.py
+
+checks: scan-shift reset-x latency
 
 ci:
 	bash .ci/run

@@ -103,6 +103,18 @@ foreach segments $joined {
   incr index
 }
 
+# Synthesis names the constant net of the RTL's tied-low scan outputs after the port bit, while
+# the port itself sits on another net. A netlist written from the database would then drive the
+# port twice, so such nets take a name of their own.
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "${name}_const"
+    puts "stitch: net $name renamed ${name}_const, since port $name is on [[$bterm getNet] getName]"
+  }
+}
+
 # With the chains stitched every scan pin is driven, so the placement gate can run.
 source $::env(PROJECT_DIR)/flow/common/check_placed.tcl
 
