@@ -537,7 +537,9 @@ u_chain_ul1    south-east   MY           the spine, at the east end
 Downlink chains sit near the fronthaul input and uplink chains near the
 antenna input. Both directions' chain outputs meet at the die centre, where
 the two sums, the frame timer, the sequencer and the clock root sit. The
-centre of the spine, about 360 um wide, holds no macro. The two event tables
+centre of the spine holds no macro. The tables can move outwards only as far
+as the partitions' control pins, which leaves about 320 um (at least 300 is
+required), enough for the sums and their routing. The two event tables
 sit one on each side of it, against the spine's edge in the stretch of
 partition edge between the control pins and the output pins, which holds no
 partition pins, with their pin edge facing the middle of the spine. The

@@ -18,6 +18,8 @@ P3    tarn_tda    e75286a    placement       +0.143     0        n/a     n/a    
 G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     Placement gate
 E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
 E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
+P4    tda_chain   deaa359    placement       +1.361     0        n/a     n/a        n/a    341,187 um2  21,331  Three filter columns
+P5    tarn_tda    deaa359    placement       +0.891     0        n/a     n/a        n/a    198,379 um2  10,678  Three filter columns
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -26,6 +28,7 @@ Records
 - First synthesis and placement: S1, P1, P2, P3
 - Placement gate: G1
 - Idle power estimate: E1, E2
+- Three filter columns: P4, P5
 
 The pictures are written by ``flow/common/picture.tcl`` from the placed
 databases.

@@ -258,7 +258,8 @@ if {$level eq "tarn_tda"} {
     item [expr {$inside == 0}] "[$inst getName] keep-out of $macros(halo) um has no rows ($inside found)"
   }
   set centre [microns [expr {$east_edge - $west_edge}]]
-  item [expr {$centre >= 340.0}] [format "macro-free spine centre %.1f um (about 360)" $centre]
+  # The tables can move out only to the partitions' control pins, which leaves about 320 um.
+  item [expr {$centre >= 300.0}] [format "macro-free spine centre %.1f um (at least 300)" $centre]
 }
 
 # scan chains

@@ -19,16 +19,16 @@ no layout check has passed yet. Open items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 8.68 ns | placed, ideal clocks: partition WNS +1.36 ns, top WNS +0.14 ns | runs/ P2, P3 |
+| clock, slow corner | 8.68 ns | placed, ideal clocks: partition WNS +1.36 ns, top WNS +0.89 ns | runs/ P4, P5 |
 | throughput | at most 5.0 cycles per sample | 5.000 (workload run) | bench |
-| partition cells | about 18,000 | 21,990 synthesized (4 filter columns) | runs/ E2 |
-| top cells (own) | about 13,000 | 10,212 synthesized | runs/ E2 |
-| partition utilization | 53% | 53.4% | runs/ P2 |
-| outline | near 1.5:1 | 2712.96 x 1712.34 um, 1.58:1 (placed) | runs/ P3 |
-| channels between partitions | at most 60 um | 57.6 um | runs/ P3 |
+| partition cells | about 18,000 | 21,346 synthesized (3 filter columns) | runs/ P4 |
+| top cells (own) | about 13,000 | 10,212 synthesized | runs/ P5 |
+| partition utilization | 53% | 53.3% | runs/ P4 |
+| outline | near 1.5:1 | 2657.28 x 1685.88 um, 1.58:1 (placed) | runs/ P5 |
+| channels between partitions | at most 60 um | 57.6 um | runs/ P5 |
 | idle power | at most 15% of full load | 3.0% (estimate from flop counts, not from activity) | runs/ E2 |
-| switch-point latency | at most 4 cycles, equal in all chains | 4 by construction; checked by the bench | bench `swap`, `gate` |
-| partition output to block output | at most 5 cycles | 4 by construction; checked by the bench | bench |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains (RTL) | `make latency` |
+| partition output to block output | at most 5 cycles | 4 in all four chains (RTL and netlist) | `make latency` |
 | static IR drop | 1.5% per level | not measured (no routed layout) | |
 | setup and hold, both corners, OCV 5% | no negative slack | not measured (no routed layout) | |
 
