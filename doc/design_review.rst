@@ -27,7 +27,8 @@ whether that run exists and passes today.
        ``test_mode`` overrides the held reset.
      - bench ``straps``, ``reset``; gate-level simulation from all ones;
        four-state reset simulation
-     - bench passes; gate-level and four-state runs not yet
+     - bench passes; four-state reset simulation of the synthesized netlist
+       passes; gate-level runs not yet
    * - R2
      - high
      - SRAM contents after reset, scan, a stop or a delay change are replayed
@@ -80,7 +81,7 @@ whether that run exists and passes today.
      - Latency counted from the frame counter: exactly 4 edges, no stage may
        be added for a far instance.
      - bench ``swap``, ``gate``; latency script
-     - bench passes; script not yet
+     - bench and latency script pass (4 cycles in all four chains)
    * - S1
      - high
      - Leaving reset 5 ms away from the pilot, only the VCXO moves the frame
