@@ -34,7 +34,7 @@ set_input_delay {*}$outside -max $budget $sample_in
 set_input_delay {*}$outside -min 0.0 $sample_in
 
 # control and configuration, from the top's distribution register
-set control_in [get_ports {rst_n strap_carrier strap_dir sw_strobe sw_action[*] cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
+set control_in [get_ports {rst_n carrier_en strap_carrier strap_dir sw_strobe sw_action[*] cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max $budget $control_in
 set_input_delay {*}$outside -min 0.0 $control_in
 

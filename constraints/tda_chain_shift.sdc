@@ -29,7 +29,7 @@ set outside [at_mean_arrival clk]
 set budget 10.0
 
 # every input but the clock
-set inputs [get_ports {in_data[*] in_valid rst_n strap_carrier strap_dir sw_strobe sw_action[*] cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*] scan_en test_mode scan_in[*]}]
+set inputs [get_ports {in_data[*] in_valid rst_n carrier_en strap_carrier strap_dir sw_strobe sw_action[*] cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*] scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 

@@ -22,7 +22,7 @@ its external delay.
 ports                                          dir    func max    shift max   other side
 =============================================  =====  ==========  ==========  ===============================
 ``in_data[31:0]``, ``in_valid``                in     4.34 ns     10.0 ns     top input port register
-``rst_n``, ``strap_carrier``, ``strap_dir``    in     4.34 ns     10.0 ns     chain distribution, tie cells
+``rst_n``, ``carrier_en``, ``strap_*``          in     4.34 ns     10.0 ns     chain distribution, tie cells
 ``sw_strobe``, ``sw_action[1:0]``              in     4.34 ns     10.0 ns     chain distribution register
 ``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``,     in     4.34 ns     10.0 ns     chain distribution register
 ``cfg_wdata[31:0]``

@@ -21,8 +21,9 @@ whether that run exists and passes today.
      - A disabled carrier's chains are held in synchronous reset with their
        clock stopped, so their registers keep power-up values and the sum
        adds them.
-     - The root clock gate runs for the first 8 cycles of a strap-held reset;
-       the least reset length of 16 cycles covers every gated stage; the up
+     - The root clock gate runs through the block reset but not while the
+       ``carrier_en`` pin alone holds the chain in reset; the least reset
+       length of 16 cycles covers every gated stage; the up
        path is also cleared on the first datapath edge of every burst;
        ``test_mode`` overrides the held reset.
      - bench ``straps``, ``reset``; gate-level simulation from all ones;
@@ -134,14 +135,12 @@ whether that run exists and passes today.
      - passes
 
 The R rows come from the first review of the plan and the S rows from the
-second. Two further weaknesses were found while building, and are not yet
-fixed:
+second. A first fix of R1 ran the clock for 8 cycles of any reset, counted by a
+counter that was not itself reset. A gate-level simulation from a random
+start failed on it, since a counter that powers up at its end value never
+opens the clock. The chain now tells a block reset from a strap-held one by
+its ``carrier_en`` pin. One weakness found while building is not yet fixed:
 
-- The counter that runs a chain's clock for the first 8 cycles of a reset is
-  not itself reset. If it powers up at its end value, the first reset after
-  power-up does not clock the datapath. The up path is still cleared at the
-  first wake, and the down path is flushed by the warm-up, so no wrong output
-  follows, but the reset does not reach the datapath as R1 intends.
 - A phase-counter realignment while a chain runs gives wrong outputs for up
   to 9 groups, because the down path has no reset. With the converters'
   fixed cadence it can happen only once, before any chain is woken.

@@ -288,7 +288,8 @@ pin and every output is driven from a register.
 pin                      dir  meaning
 =======================  ===  ==========================================
 ``clk``                  in   clock
-``rst_n``                in   reset from the top's distribution register
+``rst_n``                in   block reset from the top's distribution register
+``carrier_en``           in   0 holds the chain in reset with its clock stopped
 ``in_data[31:0]``        in   input samples, from the top's port register
 ``in_valid``             in   input strobe
 ``strap_carrier``        in   carrier number, tied at the top

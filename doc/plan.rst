@@ -473,9 +473,14 @@ The least reset length is 16 cycles of ``rst_n`` low. Reset reaches the gated
 datapath because a chain's root clock gate is enabled while its reset is
 asserted, and every top clock gate is enabled from the assertion of reset
 until its release has passed every reset stage. A carrier whose
-``strap_carrier_en`` bit is 0 keeps both its chains in reset. Such a chain runs
-its clock for the first 8 cycles of its reset, then stops it. In
-``test_mode`` no reset holds a flop: the strap-held reset is overridden.
+``strap_carrier_en`` bit is 0 keeps both its chains in reset through their
+``carrier_en`` pin. A chain runs its datapath clock through the block reset
+(``rst_n``) but not while ``carrier_en`` alone holds it, so a disabled
+carrier's chains are reset with the block and then stop their clock. A first
+version counted 8 cycles of any reset instead, and a counter that powered up
+at its end value never opened the clock, which a gate-level simulation from
+a random start showed. In ``test_mode`` no reset holds a flop: the
+strap-held reset is overridden.
 
 The registers reset are: every control register, the phase counters and phase
 accumulators, the gate state, the delay line's pointers and fill counter, and
@@ -549,7 +554,7 @@ channel between the two southern partitions, at most 60 um wide, and the
 northern channel matches it.
 
 Inside the partition (R0), all pins are on the north edge. From west to east:
-``in_data[31:0]`` and ``in_valid``; then ``clk``, ``rst_n``,
+``in_data[31:0]`` and ``in_valid``; then ``clk``, ``rst_n``, ``carrier_en``,
 ``strap_carrier``, ``strap_dir``, ``sw_strobe``, ``sw_action[1:0]``,
 ``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``,
 ``cfg_rdata[31:0]``, ``chain_active``, ``scan_en``, ``test_mode``,

@@ -30,6 +30,9 @@ command                                          meaning
 ``fh_stream OFFSET SEED SHIFT``                  fronthaul samples, first at edge now+OFFSET,
                                                  then every 5 cycles
 ``ant_stream OFFSET SEED SHIFT``                 antenna samples, alike
+``fh_square OFFSET PERIOD AMPLITUDE``            fronthaul square wave, first sample at edge
+                                                 now+OFFSET, then every 5 cycles
+``ant_square OFFSET PERIOD AMPLITUDE``           antenna square wave, alike
 ``fh_stop``, ``ant_stop``                        no more valids on that stream
 ``pilot FIRST PERIOD [flip=K,...]``              the fronthaul pilot, with its last chip at the
                                                  sample of edge FIRST + n * PERIOD, n >= 0
@@ -49,10 +52,14 @@ command                                          meaning
 Stream samples come from xorshift32 seeded with SEED (nonzero): for each
 sample, ``r ^= r << 13; r ^= r >> 17; r ^= r << 5`` (32 bits), then
 I = int16(r[31:16]) >>> SHIFT and Q = int16(r[15:0]) >>> SHIFT. SHIFT 0 is
-full scale. A pilot chip replaces the stream's sample and the stream's
-generator still advances. Queued packets go out back to back, a word in
-each idle cycle of ``fh_rx``; an idle cycle without a packet word carries
-zero.
+full scale. A square wave has I = Q. Its sample k, counted from 0 at the
+command, is AMPLITUDE (0 to 32767) where k / PERIOD, rounded down, is even,
+and -AMPLITUDE - 1 (the complement) where it is odd, with PERIOD at least 1.
+AMPLITUDE 32767 thus swings between the two 16-bit limits. A stream command
+replaces the stream running on its bus. A pilot chip replaces the stream's
+sample and the stream's generator still advances. Queued packets go out
+back to back, a word in each idle cycle of ``fh_rx``; an idle cycle without
+a packet word carries zero.
 
 Expected files
 --------------
@@ -102,7 +109,11 @@ loop            acquisition from a pilot half a frame away, loop updates,
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases
-straps          one carrier disabled, then the other
+straps          one carrier disabled, then the other, then full-scale square
+                waves with slow, distinct NCO steps that drive both rotators,
+                both filters and both sums to their limits in both
+                directions, with one chain alone on each bus for part of
+                every frame
 idle            a whole frame with every chain stopped: both buses strobe
                 every 5 cycles with zero data
 ==============  ==============================================================

@@ -12,7 +12,7 @@ proc bus {name high low} {
 
 # groups, west to east
 set sample_in [concat [bus in_data 31 0] in_valid]
-set control [concat clk rst_n strap_carrier strap_dir sw_strobe [bus sw_action 1 0] cfg_wr cfg_rd \
+set control [concat clk rst_n carrier_en strap_carrier strap_dir sw_strobe [bus sw_action 1 0] cfg_wr cfg_rd \
   [bus cfg_addr 5 0] [bus cfg_wdata 31 0] [bus cfg_rdata 31 0] chain_active scan_en test_mode \
   [bus scan_in 3 0] [bus scan_out 3 0]]
 set sample_out [concat [bus out_data 31 0] out_valid]

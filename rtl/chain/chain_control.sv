@@ -25,7 +25,6 @@ module chain_control (
   output logic [3:0]  ph,
   output logic [3:0]  input_ph,
   output logic        output_slot_next,
-  output logic        reset_window,
   output logic [31:0] acc_down,
   output logic [31:0] acc_up,
   output logic [10:0] delay_setting,
@@ -39,7 +38,6 @@ module chain_control (
   localparam logic [5:0] ADDR_STATUS = 6'h04;
 
   localparam logic [15:0] CHAIN_ID_CODE = 16'h7DA1;
-  localparam logic [3:0] RESET_WINDOW_CYCLES = 4'd8;
 
   // Phase counter
   logic input_slot;
@@ -63,19 +61,6 @@ module chain_control (
       ph <= 4'd0;
     end else begin
       ph <= ph + 4'd1;
-    end
-  end
-
-  // Reset window
-  // Any count other than 8 keeps the window open and counts on, so a counter that powers up
-  // above 8 still wraps through 0 and opens the window.
-  logic [3:0] reset_count;
-
-  assign reset_window = rst && (reset_count != RESET_WINDOW_CYCLES);
-
-  always_ff @(posedge clk) begin
-    if (rst ? (reset_count != RESET_WINDOW_CYCLES) : (reset_count != 4'd0)) begin
-      reset_count <= rst ? reset_count + 4'd1 : 4'd0;
     end
   end
 

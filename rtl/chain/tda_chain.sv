@@ -3,13 +3,14 @@
 // One carrier in one direction: rotation to baseband and decimation, the TDD gate, the delay
 // line, then interpolation and rotation back. Every pin is registered at the pin. Control,
 // registers, phase and the output stage run on the ungated clock, and the datapath runs on a
-// root clock gate that is open while the chain is active and for the first 8 cycles of a reset.
+// root clock gate that is open while the chain is active and during a block reset.
 
 module tda_chain #(
   parameter int FILTER_COLUMNS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        carrier_en,
   input  logic [31:0] in_data,
   input  logic        in_valid,
   input  logic        strap_carrier,
@@ -32,6 +33,7 @@ module tda_chain #(
 
   // Pin registers
   logic        rst_n_pin;
+  logic        carrier_en_pin;
   logic        in_valid_pin;
   logic        strap_carrier_pin;
   logic        strap_dir_pin;
@@ -45,6 +47,7 @@ module tda_chain #(
 
   always_ff @(posedge clk) begin
     rst_n_pin <= rst_n;
+    carrier_en_pin <= carrier_en;
     in_valid_pin <= in_valid;
     strap_carrier_pin <= strap_carrier;
     strap_dir_pin <= strap_dir;
@@ -73,7 +76,13 @@ module tda_chain #(
   // the scan chains and could turn the clock gates off while shifting.
   logic rst;
 
-  assign rst = !rst_n_pin && !test_mode;
+  assign rst = (!rst_n_pin || !carrier_en_pin) && !test_mode;
+
+  // The datapath clock runs through a block reset, so that the reset reaches every gated
+  // register, but not while a disabled carrier holds the chain in reset.
+  logic block_reset;
+
+  assign block_reset = !rst_n_pin && !test_mode;
 
   // Scan is inserted after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
@@ -89,7 +98,6 @@ module tda_chain #(
   logic [3:0]  ph;
   logic [3:0]  input_ph;
   logic        output_slot_next;
-  logic        reset_window;
   logic [31:0] acc_down;
   logic [31:0] acc_up;
   logic [10:0] delay_setting;
@@ -122,7 +130,6 @@ module tda_chain #(
     .ph               (ph),
     .input_ph         (input_ph),
     .output_slot_next (output_slot_next),
-    .reset_window     (reset_window),
     .acc_down         (acc_down),
     .acc_up           (acc_up),
     .delay_setting    (delay_setting),
@@ -134,7 +141,7 @@ module tda_chain #(
 
   tda_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (active || reset_window),
+    .enable      (active || block_reset),
     .test_enable (test_mode),
     .gclk        (gclk)
   );

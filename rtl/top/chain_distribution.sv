@@ -1,7 +1,7 @@
 // Register stage beside one chain's control pins: reset, switch points and
-// the configuration bus, and the capture of its read data. The reset register
-// runs on the ungated clock and holds a disabled carrier's chain in reset
-// outside test mode. The rest is clock-gated and runs only while a strobe,
+// the configuration bus, and the capture of its read data. The reset and
+// carrier-enable registers run on the ungated clock; the second holds a
+// disabled carrier's chain in reset outside test mode. The rest is clock-gated and runs only while a strobe,
 // a configuration access or a reset is under way.
 module chain_distribution (
   input  logic        clk,
@@ -18,6 +18,7 @@ module chain_distribution (
   input  logic [31:0] write_data,
   input  logic [31:0] chain_read_data,
   output logic        chain_rst_n,
+  output logic        chain_carrier_en,
   output logic        sw_strobe,
   output logic [1:0]  sw_action,
   output logic        cfg_wr,
@@ -31,8 +32,11 @@ module chain_distribution (
   logic       stage_clk;
   logic [1:0] read_wait;
 
+  // A disabled carrier holds its chains in reset through their own pin, apart from the block
+  // reset, so that the chains can tell the two apart and stop their clock only for the first.
   always_ff @(posedge clk) begin
-    chain_rst_n <= port_rst_n & (carrier_enable | test_mode);
+    chain_rst_n <= port_rst_n;
+    chain_carrier_en <= carrier_enable | test_mode;
   end
 
   // The chain shows read data 2 cycles after cfg_rd, so the gate stays open

@@ -385,8 +385,21 @@ module event_sequencer (
   end
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has acted, since a simulation may start from any state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(host_to_a & read_now & ~read_source_now)) else $error("table A: host access meets a sequencer read");
       assert (!(host_to_b & read_now & read_source_now)) else $error("table B: host access meets a sequencer read");
       assert (!(accept & (&slot_valid) & ~pop)) else $error("event queue overflow");

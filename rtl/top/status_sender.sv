@@ -108,8 +108,21 @@ module status_sender (
   assign busy = send | sent;
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has acted, since a simulation may start from any state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push & entry_valid[1] & ~pop)) else $error("status queue overflow");
       assert (!(patch & push)) else $error("status patch meets a push");
     end

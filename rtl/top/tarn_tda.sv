@@ -101,6 +101,7 @@ module tarn_tda (
 
   // chain pins
   logic [3:0]        chain_rst_n;
+  logic [3:0]        chain_carrier_en;
   logic [3:0]        sw_strobe;
   logic [3:0][1:0]   sw_action;
   logic [3:0]        cfg_wr;
@@ -369,6 +370,7 @@ module tarn_tda (
       .write_data      (command_data),
       .chain_read_data (cfg_rdata[c]),
       .chain_rst_n     (chain_rst_n[c]),
+      .chain_carrier_en (chain_carrier_en[c]),
       .sw_strobe       (sw_strobe[c]),
       .sw_action       (sw_action[c]),
       .cfg_wr          (cfg_wr[c]),
@@ -382,6 +384,7 @@ module tarn_tda (
   tda_chain u_chain_dl0 (
     .clk           (clk),
     .rst_n         (chain_rst_n[DL0]),
+    .carrier_en    (chain_carrier_en[DL0]),
     .in_data       (in_data[DL0]),
     .in_valid      (in_valid[DL0]),
     .strap_carrier (1'b0),
@@ -405,6 +408,7 @@ module tarn_tda (
   tda_chain u_chain_dl1 (
     .clk           (clk),
     .rst_n         (chain_rst_n[DL1]),
+    .carrier_en    (chain_carrier_en[DL1]),
     .in_data       (in_data[DL1]),
     .in_valid      (in_valid[DL1]),
     .strap_carrier (1'b1),
@@ -428,6 +432,7 @@ module tarn_tda (
   tda_chain u_chain_ul0 (
     .clk           (clk),
     .rst_n         (chain_rst_n[UL0]),
+    .carrier_en    (chain_carrier_en[UL0]),
     .in_data       (in_data[UL0]),
     .in_valid      (in_valid[UL0]),
     .strap_carrier (1'b0),
@@ -451,6 +456,7 @@ module tarn_tda (
   tda_chain u_chain_ul1 (
     .clk           (clk),
     .rst_n         (chain_rst_n[UL1]),
+    .carrier_en    (chain_carrier_en[UL1]),
     .in_data       (in_data[UL1]),
     .in_valid      (in_valid[UL1]),
     .strap_carrier (1'b1),
