@@ -31,6 +31,13 @@ def xorshift_samples(seed, count, shift):
     return words
 
 
+def square_samples(period, amplitude, count):
+    """Packed samples with I = Q, AMPLITUDE for PERIOD samples, then its complement."""
+    level = np.where((np.arange(count) // period) % 2 == 0, amplitude, ~amplitude)
+    rail = level & 0xFFFF
+    return (rail << 16) | rail
+
+
 def packet_words(unit, op, seq, address, data, badcrc=False):
     w0 = (unit << 20) | (op << 16) | (seq << 12) | address
     w1 = data >> 8
@@ -65,8 +72,8 @@ class Scenario:
 
         def stop_stream(kind):
             if running[kind] is not None:
-                start, seed, shift = running[kind]
-                streams[kind].append((start, now, seed, shift))
+                start, generator = running[kind]
+                streams[kind].append((start, now, generator))
                 running[kind] = None
 
         for line_number, raw in enumerate(text.splitlines(), 1):
@@ -89,7 +96,18 @@ class Scenario:
                     seed = number(args[1])
                     if seed == 0:
                         raise ScenarioError(f"{self.name}:{line_number}: seed must be nonzero")
-                    running[kind] = (now + number(args[0]), seed, number(args[2]))
+                    shift = number(args[2])
+                    running[kind] = (now + number(args[0]),
+                                     lambda count, seed=seed, shift=shift: xorshift_samples(seed, count, shift))
+                elif command in ("fh_square", "ant_square"):
+                    kind = command.split("_")[0]
+                    stop_stream(kind)
+                    period, amplitude = number(args[1]), number(args[2])
+                    if len(args) != 3 or period < 1 or period > 0x7FFFFFFF or amplitude < 0 or amplitude > 32767:
+                        raise ScenarioError(f"{self.name}:{line_number}: {command} OFFSET PERIOD AMPLITUDE needs "
+                                            f"PERIOD 1 to 2^31 - 1 and AMPLITUDE 0 to 32767")
+                    running[kind] = (now + number(args[0]),
+                                     lambda count, period=period, amplitude=amplitude: square_samples(period, amplitude, count))
                 elif command in ("fh_stop", "ant_stop"):
                     stop_stream(command.split("_")[0])
                 elif command == "pilot":
@@ -171,12 +189,12 @@ class Scenario:
         for kind in ("fh", "ant"):
             valid = np.zeros(n, dtype=bool)
             data = np.zeros(n, dtype=np.int64)
-            for start, stop, seed, shift in streams[kind]:
+            for start, stop, generator in streams[kind]:
                 edges = np.arange(start, min(stop, n), 5)
                 if len(edges) == 0:
                     continue
                 valid[edges] = True
-                data[edges] = xorshift_samples(seed, len(edges), shift)
+                data[edges] = generator(len(edges))
             setattr(self, kind + "_valid", valid)
             setattr(self, kind + "_data", data)
 

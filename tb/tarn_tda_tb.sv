@@ -66,6 +66,10 @@ module tarn_tda_tb;
   int          stream_next [2];
   logic [31:0] stream_state [2];
   int          stream_shift [2];
+  bit          stream_square [2];
+  int          stream_period [2];
+  logic [15:0] stream_amplitude [2];
+  int          stream_count [2];
   bit          pilot_on;
   int          pilot_first;
   int          pilot_period;
@@ -302,6 +306,16 @@ module tarn_tda_tb;
     logic [31:0] r;
     logic [15:0] i_rail;
     logic [15:0] q_rail;
+    logic [15:0] level;
+
+    // Square wave, I = Q: the amplitude for a period, then its complement
+    if (stream_square[stream]) begin
+      level = ((stream_count[stream] / stream_period[stream]) % 2 == 0) ? stream_amplitude[stream]
+                                                                         : ~stream_amplitude[stream];
+      stream_count[stream]++;
+      return {level, level};
+    end
+
     r = stream_state[stream];
     r = r ^ (r << 13);
     r = r ^ (r >> 17);
@@ -666,15 +680,31 @@ module tarn_tda_tb;
     end
   endtask
 
-  task automatic start_stream(input int stream, input int offset, input logic [31:0] seed, input int shift,
-                              input int line);
-    int bus;
+  task automatic start_noise(input int stream, input int offset, input logic [31:0] seed, input int shift,
+                             input int line);
     if (seed == 0) scenario_error(line, "a stream seed must be nonzero");
     if (shift < 0 || shift > 15) scenario_error(line, "stream shift out of range");
+    stream_square[stream] = 1'b0;
+    stream_state[stream]  = seed;
+    stream_shift[stream]  = shift;
+    start_stream(stream, offset);
+  endtask
+
+  task automatic start_square(input int stream, input int offset, input longint period, input longint amplitude,
+                              input int line);
+    if (period < 1 || period > 32'h7FFF_FFFF) scenario_error(line, "square wave period out of range");
+    if (amplitude < 0 || amplitude > 32767) scenario_error(line, "square wave amplitude out of range");
+    stream_square[stream]    = 1'b1;
+    stream_period[stream]    = int'(period);
+    stream_amplitude[stream] = 16'(amplitude);
+    stream_count[stream]     = 0;
+    start_stream(stream, offset);
+  endtask
+
+  task automatic start_stream(input int stream, input int offset);
+    int bus;
     stream_on[stream]    = 1'b1;
     stream_next[stream]  = now + offset;
-    stream_state[stream] = seed;
-    stream_shift[stream] = shift;
 
     // The chains realign their phase once to the first sample
     bus = (stream == 0) ? ANT : FH;
@@ -784,8 +814,13 @@ module tarn_tda_tb;
         end
         "fh_stream", "ant_stream": begin
           if (tokens.size() != 4) scenario_error(line_number, "STREAM OFFSET SEED SHIFT");
-          start_stream((tokens[0] == "fh_stream") ? 0 : 1, int'(number(tokens[1], line_number)),
-                       32'(number(tokens[2], line_number)), int'(number(tokens[3], line_number)), line_number);
+          start_noise((tokens[0] == "fh_stream") ? 0 : 1, int'(number(tokens[1], line_number)),
+                      32'(number(tokens[2], line_number)), int'(number(tokens[3], line_number)), line_number);
+        end
+        "fh_square", "ant_square": begin
+          if (tokens.size() != 4) scenario_error(line_number, "SQUARE OFFSET PERIOD AMPLITUDE");
+          start_square((tokens[0] == "fh_square") ? 0 : 1, int'(number(tokens[1], line_number)),
+                       number(tokens[2], line_number), number(tokens[3], line_number), line_number);
         end
         "fh_stop":  stream_on[0] = 1'b0;
         "ant_stop": stream_on[1] = 1'b0;
@@ -899,6 +934,10 @@ module tarn_tda_tb;
       stream_next[i]   = 0;
       stream_state[i]  = 32'h1;
       stream_shift[i]  = 0;
+      stream_square[i] = 1'b0;
+      stream_period[i] = 1;
+      stream_amplitude[i] = 16'h0;
+      stream_count[i]  = 0;
       bus_crc[i]       = 32'hFFFF_FFFF;
       bus_count[i]     = 0;
       last_valid[i]    = NO_CYCLE;
