@@ -41,6 +41,14 @@ STAGES = [
     ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),
 ]
 ABSTRACT = ("abstract", "12_abstract.done", ["open.tcl", "abstract.tcl"], ["{sdc}"])
+# From the placed database to the routed one, the final files and the views from them
+ROUTE = [
+    ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
+    ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
+    ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}"]),
+    ("views", "16_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
+]
 
 
 def script_path(level, name):
@@ -155,17 +163,21 @@ def run_synth(level, build, env):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=sorted(RTL))
-    parser.add_argument("--to", help="last stage to run (default: timing)")
+    parser.add_argument("--to", help="last stage to run (default: timing, or views with --route)")
     parser.add_argument("--build", help="build folder (default: build/LEVEL)")
     parser.add_argument("--force", help="rerun from this stage even if its inputs are unchanged")
     parser.add_argument("--abstract", action="store_true", help="also write the abstract views")
+    parser.add_argument("--route", action="store_true", help="go on to the routed database, the final files and their views")
     parser.add_argument("--partition", help="build folder of the partition whose views the block uses (default: build/tda_chain)")
     args = parser.parse_args()
 
     level = args.level
     build = os.path.abspath(args.build or os.path.join(PROJECT, "build", level))
     os.makedirs(build, exist_ok=True)
-    stages = STAGES + ([ABSTRACT] if args.abstract else [])
+    routed = args.route or any(name in [stage[0] for stage in ROUTE] for name in (args.to, args.force))
+    if routed and args.abstract:
+        parser.error("--abstract writes views of the placed database, and --route those of the routed one: choose one")
+    stages = STAGES + (ROUTE if routed else []) + ([ABSTRACT] if args.abstract else [])
     names = [stage[0] for stage in stages]
     last = names.index(args.to) if args.to else len(stages) - 1
     forced = names.index(args.force) if args.force else len(stages)

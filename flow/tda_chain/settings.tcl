@@ -69,3 +69,58 @@ set detail_place(max_displacement) {500 100}
 # timing report
 set timing(top_layer) Metal5
 set timing(paths) 20
+
+# clock tree and its repair
+# Leaves are clustered by 8 because of the Liberty fanout limit, and the root gets a buffer every
+# 100 um on its way from the pin.
+set cts(clock) clk
+set cts(root_gate) u_root_gate*
+set cts(top_layer) Metal5
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(branch_buffer_distance) 20
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set cts(max_displacement) {500 100}
+set cts(setup_margin) 0.05
+set cts(hold_margin) 0.03
+set cts(max_hold_buffer_percent) 20
+set cts(max_utilization) 80
+set cts(tie_high) sg13g2_tiehi/L_HI
+set cts(tie_low) sg13g2_tielo/L_LO
+set cts(test_ports) {scan_en test_mode}
+
+# global routing
+set global_route(top_layer) Metal5
+set global_route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route(congestion_iterations) 50
+set global_route(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set global_route(diode) sg13g2_antennanp
+set global_route(diode_pin) A
+set global_route(antenna_iterations) 5
+set global_route(antenna_margin) 20
+set global_route(max_displacement) {500 100}
+set global_route(setup_margin) 0.0
+# Fast-corner hold moved by up to 0.09 ns from the global-routing estimate to the extracted routing
+# (+0.031 to -0.056 ns on a scan path), so hold is repaired here with room for that.
+set global_route(hold_margin) 0.12
+set global_route(max_utilization) 80
+
+# detailed routing
+set detail_route(top_layer) Metal5
+set detail_route(end_iteration) 64
+set detail_route(diode) sg13g2_antennanp
+set detail_route(antenna_rounds) 3
+set detail_route(antenna_margin) 10
+
+# fill, GDS and parasitics
+set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final(gds_files) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds]
+set final(gds_allow_empty) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set final(rcx_rules) IHP_rcx_patterns.rules
+set final(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}
+
+# views for the top
+set views(corners) {slow typ fast}

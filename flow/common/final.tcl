@@ -1,0 +1,74 @@
+# Fill, final database, DEF, netlist and GDS, then extracted timing at both corners
+
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/common/corners.tcl
+set final_dir [file dirname $::env(OUTPUT)]
+set top $design(top)
+
+# fill
+# Decap cells are left out, since after routing they break Metal1 spacing (M1.b).
+filler_placement $final(fill_cells)
+check_placement -verbose
+global_connect
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $::env(OUTPUT)
+write_def $final_dir/$top.def
+write_verilog $final_dir/$top.v
+
+# GDS
+# KLayout takes the LEF paths of a .lyt relative to the DEF's folder and drops the vias of any LEF
+# that it can't find with only a warning, so the copy here names every LEF by its full path.
+set handle [open $platform/sg13g2.lyt]
+set technology [read $handle]
+close $handle
+set lefs [concat [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef] $design(macro_lefs)]
+set lef_lines [join [lmap lef $lefs {string cat "<lef-files>" [file normalize $lef] "</lef-files>"}] ""]
+if {![regsub {<lef-files>[^<]*</lef-files>} $technology $lef_lines technology] ||
+    ![regsub {<map-file>[^<]*</map-file>} $technology "<map-file>$platform/sg13g2.map</map-file>" technology]} {
+  error "final: sg13g2.lyt has no lef-files or map-file entry"
+}
+set handle [open $final_dir/$top.lyt w]
+puts -nonewline $handle $technology
+close $handle
+
+set ::env(GDS_ALLOW_EMPTY) $final(gds_allow_empty)
+exec klayout -zz -rd design_name=$top -rd in_def=$final_dir/$top.def -rd in_files=[join $final(gds_files) " "] \
+  -rd out_file=$final_dir/$top.gds -rd tech_file=$final_dir/$top.lyt -rd layer_map= -rd seal_file= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $final_dir/stream.log 2>@1
+puts "final: [file size $final_dir/$top.gds] bytes of GDS"
+
+# parasitics
+# The kit's rules are nominal. Capacitance is scaled by 1.12 for the slow corner and 0.88 for the
+# fast one, as the sign-off timing does.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/$final(rcx_rules)
+write_spef $final_dir/$top.spef
+set handle [open $final_dir/$top.spef]
+set spef [read $handle]
+close $handle
+foreach {corner scale} $final(capacitance_scale) {
+  set scaled $spef
+  if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+    error "final: no C_UNIT line in $top.spef"
+  }
+  set handle [open $final_dir/${top}_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  if {$corner in {slow fast}} {
+    read_spef -corner $corner $final_dir/${top}_$corner.spef
+  }
+}
+unset spef scaled
+
+# extracted timing
+slack_line "final: extracted"
+clock_figures $reports/final_clock.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_clock_skew -setup -digits 3 > $reports/final_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/final_skew.rpt
+
+# picture
+save_image -width 600 $reports/routed_$top.png
