@@ -6,7 +6,7 @@ export NUM_CORES ?= 4
 STAGES = python3 $(PROJECT_DIR)/flow/stages.py
 CHECK = $(PROJECT_DIR)/scripts/check_floorplan.sh
 
-.PHONY: all tda_chain tda_chain-synth tda_chain-abstract tarn_tda tarn_tda-synth check check-tda_chain check-tarn_tda
+.PHONY: all tda_chain tda_chain-synth tda_chain-abstract tda_chain-route tarn_tda tarn_tda-synth check check-tda_chain check-tarn_tda
 
 all: tda_chain tarn_tda
 
@@ -20,11 +20,15 @@ tda_chain:
 tda_chain-abstract:
 	$(STAGES) tda_chain --abstract
 
+# clock tree, routing, GDS and the views from the routed partition
+tda_chain-route:
+	$(STAGES) tda_chain --route
+
 # block, on the partition's abstract
 tarn_tda-synth:
 	$(STAGES) tarn_tda --to synth
 
-tarn_tda: tda_chain-abstract
+tarn_tda: tda_chain-route
 	$(STAGES) tarn_tda --to timing
 
 # floorplan and scan targets on the placed databases
