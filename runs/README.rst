@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner
-(slow_1p08V_125C) with 5% OCV and 0.26 ns setup uncertainty. Placed runs use
-ideal clocks and placement parasitics, so hold, overflow and DRC are not
-measured yet (n/a). Cells are standard cells after the stage named, without
+Each row is a run that decided something. Setup slack is at the slow corner
+(slow_1p08V_125C) and hold at the fast one (fast_1p32V_m40C), with 5% OCV and
+0.26 / 0.05 ns uncertainty. Placed runs use ideal clocks and placement
+parasitics, so hold, overflow and DRC are not measured there (n/a). Routed
+runs give the sign-off command's figures, with DRC as the router's count. Cells are standard cells after the stage named, without
 fill or taps.
 
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
@@ -20,6 +21,7 @@ E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a    
 E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
 P4    tda_chain   deaa359    placement       +1.361     0        n/a     n/a        n/a    341,187 um2  21,331  Three filter columns
 P5    tarn_tda    deaa359    placement       +0.891     0        n/a     n/a        n/a    198,379 um2  10,678  Three filter columns
+T1    tda_chain   9794378    routed, GDS     +0.845     0        +0.015  0          0      391,114 um2  26,404  Routed partition
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -29,6 +31,7 @@ Records
 - Placement gate: G1
 - Idle power estimate: E1, E2
 - Three filter columns: P4, P5
+- Routed partition: T1
 
 The pictures are written by ``flow/common/picture.tcl`` from the placed
 databases.
