@@ -12,8 +12,9 @@ two event tables and parses configuration packets.
 ![tarn_tda after placement](runs/tarn_tda_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock tree, routing, GDS and the sign-off runs are the next work, so
-no layout check has passed yet. Open items are listed in `signoff/pending`.
+size. The partition is routed to GDS and passes the sign-off command's timing
+and layout groups; the top is not routed yet. Open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ no layout check has passed yet. Open items are listed in `signoff/pending`.
 | idle power | at most 15% of full load | 3.0% (estimate from flop counts, not from activity) | runs/ E2 |
 | switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains (RTL) | `make latency` |
 | partition output to block output | at most 5 cycles | 4 in all four chains (RTL and netlist) | `make latency` |
-| static IR drop | 1.5% per level | not measured (no routed layout) | |
-| setup and hold, both corners, OCV 5% | no negative slack | not measured (no routed layout) | |
+| static IR drop | 1.5% per level | partition 0.05% fed from all its TopMetal1 pins; top not measured | runs/ T1 |
+| setup and hold, both corners, OCV 5% | no negative slack | partition routed: setup +0.845 ns, hold +0.015 ns; top not routed | runs/ T1 |
 
 ## Layout of the repository
 
