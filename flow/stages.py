@@ -49,6 +49,14 @@ ROUTE = [
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}"]),
     ("views", "16_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
 ]
+# The top writes no views, and its tree and GDS also follow the partition's views and GDS.
+TOP_ROUTE = [
+    ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
+    ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
+    ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}"]),
+]
+ROUTES = {"tda_chain": ROUTE, "tarn_tda": TOP_ROUTE}
 
 
 def script_path(level, name):
@@ -99,6 +107,10 @@ def extra_files(level, entries):
         elif entry == "{macro_views}":
             if views:
                 found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib"))
+        elif entry == "{partition_views}":
+            found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib", "tda_chain_typ.lib", "tda_chain_fast.lib"))
+        elif entry == "{partition_gds}":
+            found.append(os.path.join(os.path.dirname(views), "final", "tda_chain.gds"))
         else:
             found.append(entry)
     return [os.path.join(PROJECT, name) for name in found if name]
@@ -174,10 +186,11 @@ def main():
     level = args.level
     build = os.path.abspath(args.build or os.path.join(PROJECT, "build", level))
     os.makedirs(build, exist_ok=True)
-    routed = args.route or any(name in [stage[0] for stage in ROUTE] for name in (args.to, args.force))
+    route = ROUTES[level]
+    routed = args.route or any(name in [stage[0] for stage in route] for name in (args.to, args.force))
     if routed and args.abstract:
         parser.error("--abstract writes views of the placed database, and --route those of the routed one: choose one")
-    stages = STAGES + (ROUTE if routed else []) + ([ABSTRACT] if args.abstract else [])
+    stages = STAGES + (route if routed else []) + ([ABSTRACT] if args.abstract else [])
     names = [stage[0] for stage in stages]
     last = names.index(args.to) if args.to else len(stages) - 1
     forced = names.index(args.force) if args.force else len(stages)

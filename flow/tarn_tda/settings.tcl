@@ -2,7 +2,7 @@
 # A stage reruns when its own array, its scripts or the database before it change.
 
 # design
-# The partition's views come from its placed database (stages.py --partition).
+# The partition's views come from its routed database (stages.py --partition).
 set design(top) tarn_tda
 set design(sdc) constraints/tarn_tda_func.sdc
 set design(sdc_shift) constraints/tarn_tda_shift.sdc
@@ -12,12 +12,14 @@ set design(typ_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_std
 set design(fast_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $::env(PARTITION_VIEWS)/tda_chain_fast.lib]
 
 # floorplan
-# The partitions' channels carry the south ports up to the spine and stay under 60 um.
+# The partitions' channels carry the south ports up to the spine and stay under 60 um. The spine
+# is filled to a third only: beside the event tables it carries every net along the die, and at
+# half full global routing overflowed there.
 set floorplan(partition) tda_chain
 set floorplan(channel) 57.6
 set floorplan(margin_x) 9.6
 set floorplan(margin_y) 7.56
-set floorplan(spine_utilization) 0.5
+set floorplan(spine_utilization) 0.33
 set floorplan(repair_growth) 1.05
 set floorplan(spine_min_rows) 12
 
@@ -86,3 +88,70 @@ set detail_place(max_displacement) {500 100}
 # timing report
 set timing(top_layer) TopMetal1
 set timing(paths) 20
+
+# clock tree and its repair
+# A built trunk runs from the south pin to the root at the die's centre and on, mirrored, to the
+# four partition clock pins. Lines of pad buffers on the branches and ahead of the own tree make
+# the partitions' registers, not their clock pins, arrive with the top's own registers.
+set cts(clock) clk
+set cts(top_layer) TopMetal1
+set cts(partition) tda_chain
+set cts(partition_clock_pin) clk
+set cts(trunk_buffer) sg13g2_buf_8
+set cts(trunk_distance) 220.0
+set cts(pad_cell) sg13g2_buf_2
+set cts(own_pad_cells) 4
+set cts(partition_pad_cells) 4
+set cts(clock_gate) sg13g2_slgcp_*
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(branch_buffer_distance) 20
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set cts(max_displacement) {500 100}
+set cts(setup_margin) 0.05
+set cts(hold_margin) 0.1
+set cts(max_hold_buffer_percent) 20
+set cts(max_utilization) 98
+set cts(rebuffer_from) {u_reset.top_rst_n$_DFF_P_}
+set cts(rebuffer_pin) Q
+set cts(rebuffer_cells) sg13g2_buf_*
+set cts(tie_high) sg13g2_tiehi/L_HI
+set cts(tie_low) sg13g2_tielo/L_LO
+set cts(test_ports) {scan_en test_mode}
+set cts(diode) sg13g2_antennanp
+set cts(diode_pin) A
+set cts(diode_gap) 2.5
+
+# global routing
+# Beside the event tables the spine's horizontal layers run nearly full, so Metal3 and Metal5
+# are derated less than in the partition (0.5 and 0.15 left 70 overflows there).
+set global_route(top_layer) TopMetal1
+set global_route(layer_adjustments) {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set global_route(congestion_iterations) 50
+set global_route(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set global_route(diode) sg13g2_antennanp
+set global_route(diode_pin) A
+set global_route(antenna_iterations) 5
+set global_route(antenna_margin) 20
+set global_route(max_displacement) {500 100}
+set global_route(setup_margin) 0.0
+set global_route(hold_margin) 0.1
+set global_route(max_utilization) 98
+
+# detailed routing
+set detail_route(top_layer) TopMetal1
+set detail_route(end_iteration) 64
+set detail_route(diode) sg13g2_antennanp
+set detail_route(antenna_rounds) 3
+set detail_route(antenna_margin) 10
+
+# fill, GDS and parasitics
+# All four partitions are instances of the one routed partition GDS, which holds its SRAMs.
+set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final(gds_files) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds [file dirname $::env(PARTITION_VIEWS)]/final/tda_chain.gds]
+set final(gds_allow_empty) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set final(rcx_rules) IHP_rcx_patterns.rules
+set final(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}

@@ -1,0 +1,401 @@
+# tarn_tda clock tree: a built trunk to the partitions, a delayed tree for the top's own registers,
+# setup and hold repair at both corners, and diodes at the partitions' edges
+
+set ::clock_tree_built 0
+source $::env(PROJECT_DIR)/flow/common/corners.tcl
+source /opt/signoff/sdc.tcl
+set_routing_layers -signal Metal2-$cts(top_layer) -clock Metal2-$cts(top_layer)
+set_dont_use $cts(dont_use)
+
+# constant and test nets
+repair_tie_fanout $cts(tie_high)
+repair_tie_fanout $cts(tie_low)
+foreach port $cts(test_ports) {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -max_utilization $cts(max_utilization)
+read_sdc $design(sdc)
+
+# trunk cells
+set trunk_cells {}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Places a cell centred on x, y (microns) and joins its input and output nets.
+proc trunk_cell {name master x y input output} {
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { $iterm connect $input } elseif {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+# partitions and the spine's centre
+# The partitions' clock pins sit at the middle of their spine edges, so by the mirror symmetry of
+# the floorplan all four lie the same distance from the die's centre.
+set die [$block getDieArea]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set partition_pins {}
+set pin_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cts(partition)} continue
+  set iterm [$inst findITerm $cts(partition_clock_pin)]
+  lappend partition_pins $iterm
+  lappend pin_ys [microns [lindex [$iterm getAvgXY] 2]]
+}
+set centre_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set pin_dx [expr {abs([microns [lindex [[lindex $partition_pins 0] getAvgXY] 1]] - $centre_x)}]
+puts [format "cts: root at (%.2f, %.2f), partition clock pins %.2f um either side" $centre_x $centre_y $pin_dx]
+
+# tree of the top's own registers
+# It is built first, with the partitions' clock pins taken off the clock net, so that the builder
+# balances the gated branches and the event tables against the registers. Its root then moves
+# behind the trunk.
+set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $cts(clock)] sources] 0]]]
+set port_net [$clock_port getNet]
+foreach iterm $partition_pins {
+  $iterm disconnect
+}
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) \
+  -distance_between_buffers $cts(buffer_distance) \
+  -branching_point_buffers_distance $cts(branch_buffer_distance) \
+  -buf_list $cts(buffers) \
+  -root_buf $cts(root_buffer) \
+  -repair_clock_nets
+set own_sinks [$port_net getITerms]
+foreach iterm $own_sinks {
+  $iterm disconnect
+}
+
+# trunk from the south pin to the root
+set port_box [$clock_port getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set steps [expr {int(ceil($centre_y / $cts(trunk_distance)))}]
+set net $port_net
+for {set step 0} {$step < $steps} {incr step} {
+  set next [clock_net clk_trunk_$step]
+  set y [expr {$step == 0 ? [microns [[$block getCoreArea] yMin]] + 2.0 : $step * $centre_y / $steps}]
+  trunk_cell clk_trunk_buffer_$step $cts(trunk_buffer) $port_x $y $net $next
+  set net $next
+}
+set root_net [clock_net clk_root]
+trunk_cell clk_root_buffer $cts(trunk_buffer) $centre_x $centre_y $net $root_net
+
+# branches to the partitions, mirrored west and east
+set steps [expr {int(ceil($pin_dx / $cts(trunk_distance)))}]
+foreach side {west east} sign {-1 1} {
+  set net $root_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    if {$step == $steps} {
+      set branch_end($side) $net
+      set branch($side) [clock_net clk_${side}_padded]
+      set net $branch($side)
+    }
+    set next [clock_net clk_${side}_$step]
+    set x [expr {$centre_x + $sign * $step * $pin_dx / $steps}]
+    trunk_cell clk_${side}_buffer_$step $cts(trunk_buffer) $x $centre_y $net $next
+    set net $next
+  }
+  set branch_x($side) $x
+  set pins_net($side) $net
+}
+foreach iterm $partition_pins {
+  set side [expr {[microns [lindex [$iterm getAvgXY] 1]] < $centre_x ? "west" : "east"}]
+  $iterm connect $pins_net($side)
+}
+
+# Pad lines: buffers ahead of each branch's last buffer, and between the root and the own tree.
+# Whichever side arrives early is padded, and the counts are set once the own tree's arrivals
+# are known.
+set own_net [clock_net clk_own]
+proc pad_line {prefix count from to x y direction} {
+  foreach name [lsearch -all -inline -glob [lmap inst $::trunk_cells {$inst getName}] ${prefix}_pad_*] {
+    set inst [$::block findInst $name]
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && [string match ${prefix}_pad_net_* [$net getName]] && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set loads {}
+  foreach iterm [concat [$from getITerms] [$to getITerms]] {
+    if {[$iterm isInputSignal] && ![string match ${prefix}_pad_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
+  # the loads that the line drives: those on its end net, or all but the line's own start
+  set line_loads {}
+  foreach iterm $loads {
+    if {[$iterm getNet] eq $to} { lappend line_loads $iterm }
+  }
+  if {![llength $line_loads]} { set line_loads $::pad_loads($prefix) }
+  set net $from
+  for {set step 0} {$step < $count} {incr step} {
+    set next [expr {$step == $count - 1 ? $to : [clock_net ${prefix}_pad_net_$step]}]
+    trunk_cell ${prefix}_pad_$step $::cts(pad_cell) [expr {$x + $direction * 3.0 * ($step + 1)}] $y $net $next
+    set net $next
+  }
+  # An empty line leaves its loads on the net before it.
+  set end [expr {$count ? $to : $from}]
+  foreach iterm $line_loads {
+    $iterm disconnect
+    $iterm connect $end
+  }
+  set ::pad_loads($prefix) $line_loads
+}
+
+proc pad_lines {own partition} {
+  foreach side {west east} sign {-1 1} {
+    pad_line clk_$side $partition $::branch_end($side) $::branch($side) $::branch_x($side) [expr {$::centre_y + 3.78}] [expr {-$sign}]
+  }
+  pad_line clk_own $own $::root_net $::own_net $::centre_x [expr {$::centre_y - 3.78}] 1
+}
+
+foreach side {west east} {
+  set pad_loads(clk_$side) [lsearch -all -inline -glob [$branch($side) getITerms] *]
+}
+foreach iterm $own_sinks {
+  $iterm connect $own_net
+}
+set pad_loads(clk_own) $own_sinks
+pad_lines $cts(own_pad_cells) $cts(partition_pad_cells)
+detailed_placement -max_displacement $cts(max_displacement)
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# balance against the partitions
+# A partition's registers are clocked its own insertion after its clock pin: the middle of the
+# view's min and max clock tree path. The top's registers should arrive with them on average.
+proc partition_insertion {corner} {
+  set lib [lsearch -inline -glob $::design(${corner}_libs) *$::cts(partition)_*.lib]
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp "pin\\(\"$::cts(partition_clock_pin)\"\\) \\{(.*?)\n    \\}" $text -> pin]} {
+    error "cts: no $::cts(partition_clock_pin) pin in $lib"
+  }
+  set values [regexp -all -inline {values\("([0-9.]+)"\)} $pin]
+  if {[llength $values] != 8} {
+    error "cts: expected min and max clock tree paths on $::cts(partition_clock_pin) in $lib"
+  }
+  set sum 0.0
+  foreach {match value} $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / 4}]
+}
+
+proc pin_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times $::cts(clock) $corner]]
+}
+
+# The top's mean arrival minus the partitions' mean, each register counted, at each corner
+proc balance {path} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure $::cts(clock)] name pins means
+  set handle [open $path w]
+  set result {}
+  foreach corner {slow fast} {
+    set insertion [partition_insertion $corner]
+    set arrivals {}
+    foreach iterm $::partition_pins {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend arrivals [pin_arrival $pin $corner]
+    }
+    set partition_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}]
+    set own_mean [sta::time_sta_ui [dict get $means $corner]]
+    set line [format "%s %s: partition clock pins %s ns, spread %.3f ns; partition registers %.3f ns (insertion %.3f); own registers %.3f ns; own minus partition %+.3f ns" \
+      $::cts(clock) $corner [join [lmap value $arrivals {format %.3f $value}] " "] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+      $partition_mean $insertion $own_mean [expr {$own_mean - $partition_mean}]]
+    puts $handle $line
+    puts "cts: $line"
+    dict set result $corner [expr {$own_mean - $partition_mean}]
+  }
+  close $handle
+  return $result
+}
+
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set offset [balance $reports/cts_balance_first.txt]
+
+# A pad buffer moves one side by a different amount at each corner, so the counts are those that
+# leave the smallest worst offset over both corners, from the measured delay of each line.
+proc line_delay {prefix count before corner} {
+  if {!$count} { return 0.0 }
+  return [expr {([pin_arrival ${prefix}_pad_[expr {$count - 1}]/X $corner] - [pin_arrival $before $corner]) / $count}]
+}
+set own_count $cts(own_pad_cells)
+set partition_count $cts(partition_pad_cells)
+foreach corner {slow fast} {
+  set own_step($corner) [line_delay clk_own $own_count clk_root_buffer/X $corner]
+  set partition_step($corner) [line_delay clk_west $partition_count clk_west_buffer_[expr {$steps - 1}]/X $corner]
+}
+set best [list $own_count $partition_count]
+set best_offset inf
+for {set own 0} {$own <= 3 * $own_count + 4} {incr own} {
+  for {set partition 0} {$partition <= 3 * $partition_count + 4} {incr partition} {
+    if {$own && $partition} continue
+    set worst 0.0
+    foreach corner {slow fast} {
+      set moved [expr {[dict get $offset $corner] + ($own - $own_count) * $own_step($corner) - ($partition - $partition_count) * $partition_step($corner)}]
+      set worst [expr {max($worst, abs($moved))}]
+    }
+    if {$worst < $best_offset} {
+      set best [list $own $partition]
+      set best_offset $worst
+    }
+  }
+}
+puts [format "cts: pad buffers %.3f/%.3f ns (own) and %.3f/%.3f ns (partitions) at slow/fast; own %d, partitions %d, worst offset %.3f ns" \
+  $own_step(slow) $own_step(fast) $partition_step(slow) $partition_step(fast) {*}$best $best_offset]
+if {$best ne [list $own_count $partition_count]} {
+  foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+  pad_lines {*}$best
+  detailed_placement -max_displacement $cts(max_displacement)
+  foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+  read_sdc $design(sdc)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+balance $reports/cts_balance.txt
+slack_line "cts: after the tree"
+
+# reset network
+# Timing-driven placement strung the top's reset register to its loads as one chain of small
+# buffers across the spine, which misses setup at the east end. The chain is removed here and
+# the net buffered again.
+set names {}
+set queue {}
+foreach driver $cts(rebuffer_from) {
+  lappend queue [[$block findInst $driver] findITerm $cts(rebuffer_pin)]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue output]
+  foreach iterm [[$output getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $cts(rebuffer_cells) [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+      lappend queue [$inst findITerm X]
+    }
+  }
+}
+puts "cts: [llength $names] buffers removed behind $cts(rebuffer_from)"
+if {[llength $names]} {
+  remove_buffers {*}$names
+}
+
+# test nets again, since the tree cloned clock gates onto them
+foreach port $cts(test_ports) {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -max_utilization $cts(max_utilization)
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup, then hold
+repair_design -max_utilization $cts(max_utilization)
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100 -max_utilization $cts(max_utilization)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
+  -max_buffer_percent $cts(max_hold_buffer_percent)
+detailed_placement -max_displacement $cts(max_displacement)
+estimate_parasitics -placement
+slack_line "cts: func repaired"
+
+# shift hold
+read_sdc $design(sdc_shift)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+slack_line "cts: shift before repair"
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
+  -max_buffer_percent $cts(max_hold_buffer_percent)
+detailed_placement -max_displacement $cts(max_displacement)
+estimate_parasitics -placement
+slack_line "cts: shift repaired"
+
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+slack_line "cts: func after shift repair"
+
+# partition diodes
+# The partitions' abstract has no antenna values, so the router judges no wire into or out of
+# them. A diode beside each partition input and beside each gate that a partition drives covers
+# the gates on both sides of the edge.
+set diode [[ord::get_db] findMaster $cts(diode)]
+set core [$block getCoreArea]
+set diodes 0
+proc place_diode {x y net} {
+  set core $::core
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::diode getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::diode getHeight])}]
+  set inst [odb::dbInst_create $::block $::diode "partition_diode_$::diodes"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $::cts(diode_pin)] connect $net
+  incr ::diodes
+}
+set spine_y [dbu $centre_y]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cts(partition)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y < $spine_y ? $y + [dbu $cts(diode_gap)] : $y - [dbu $cts(diode_gap)] - [$diode getHeight]}]
+      place_diode $x $y $net
+      continue
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq $cts(diode)} continue
+      lassign [$cell getLocation] x y
+      place_diode [expr {$x + [[$cell getMaster] getWidth]}] $y $net
+    }
+  }
+}
+puts "cts: $diodes partition diodes"
+detailed_placement -max_displacement $cts(max_displacement)
+check_placement -verbose
+
+# tree figures
+estimate_parasitics -placement
+balance $reports/cts_balance.txt
+clock_figures $reports/cts_clock.txt
+report_clock_skew -setup -digits 3 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/cts_skew.rpt
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+# supplies of the cells that this stage added
+global_connect
+
+write_db $::env(OUTPUT)
