@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency checks
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist checks
 
 all: bench flow
 
@@ -57,7 +57,11 @@ reset-x:
 latency:
 	python3 scripts/latency.py
 
-checks: scan-shift reset-x latency
+# stands in for the sign-off rtl check of the partition (signoff/pending)
+rtl-vs-netlist:
+	python3 scripts/rtl_vs_netlist.py
+
+checks: scan-shift reset-x latency rtl-vs-netlist
 
 ci:
 	bash .ci/run
