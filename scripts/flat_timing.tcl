@@ -154,7 +154,7 @@ foreach instance $instances {
 }
 
 # parasitics
-read_spef [need $::env(FLAT_TOP_SPEF)]
+read_spef [need [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]]
 set partition_spef [need [string map [list CORNER $corner] $::env(FLAT_PARTITION_SPEF)]]
 foreach instance $instances {
   read_spef -path $instance $partition_spef
