@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist checks
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power checks
 
 all: bench flow
 
@@ -61,7 +61,15 @@ latency:
 rtl-vs-netlist:
 	python3 scripts/rtl_vs_netlist.py
 
-checks: scan-shift reset-x latency rtl-vs-netlist
+# flat timing across both levels, and the idle-power ratio from the workload
+flat-timing:
+	scripts/flat_timing.sh
+
+idle-power:
+	scripts/idle_power.py tda_chain
+	scripts/idle_power.py tarn_tda
+
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power
 
 ci:
 	bash .ci/run

@@ -46,7 +46,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops and chains are added in the physical flow"
 
+# The window is full load by default; the idle-power script sets the idle one.
 [power]
 workload = "case=workload"
-from_ns = "full_from_ns"
-to_ns = "full_to_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+[vars]
+power_from = "full_from_ns"
+power_to = "full_to_ns"
