@@ -44,8 +44,8 @@ early-tarn_tda: tarn_tda
 	signoff run signoff/tarn_tda.toml --early build/tarn_tda/10_detail_place.odb -j $(NUM_CORES)
 
 # own checks: scan shift through every chain, four-state reset, the two fixed latencies
-CHAIN_DB ?= build/tda_chain/10_detail_place.odb
-TOP_DB ?= build/tarn_tda/10_detail_place.odb
+CHAIN_DB ?= build/tda_chain/final/tda_chain.odb
+TOP_DB ?= build/tarn_tda/final/tarn_tda.odb
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHAIN_DB) --build build/scripts_checks/scan_shift/tda_chain
