@@ -319,7 +319,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup, then hold
-repair_design -max_utilization $cts(max_utilization)
+# Long nets are buffered, since extraction puts two to three times the platform's Metal5
+# capacitance on the spine's long wires, which global routing takes for them.
+repair_design -max_utilization $cts(max_utilization) -max_wire_length $cts(max_wire_length)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100 -max_utilization $cts(max_utilization)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
   -max_buffer_percent $cts(max_hold_buffer_percent)

@@ -115,6 +115,7 @@ set cts(setup_margin) 0.05
 set cts(hold_margin) 0.1
 set cts(max_hold_buffer_percent) 20
 set cts(max_utilization) 98
+set cts(max_wire_length) 300
 set cts(rebuffer_from) {u_reset.top_rst_n$_DFF_P_}
 set cts(rebuffer_pin) Q
 set cts(rebuffer_cells) sg13g2_buf_*
@@ -137,8 +138,10 @@ set global_route(diode_pin) A
 set global_route(antenna_iterations) 5
 set global_route(antenna_margin) 20
 set global_route(max_displacement) {500 100}
-set global_route(setup_margin) 0.0
-set global_route(hold_margin) 0.1
+# Extraction read setup 1.4 ns and hold 0.12 ns worse than the global-routing estimate on the
+# first routed top, so both are repaired here with margin.
+set global_route(setup_margin) 0.3
+set global_route(hold_margin) 0.15
 set global_route(max_utilization) 98
 
 # detailed routing
