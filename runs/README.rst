@@ -32,6 +32,7 @@ Records
 - Idle power estimate: E1, E2
 - Three filter columns: P4, P5
 - Routed partition: T1
+- Partition sign-off run: T1 (full run)
 
 The pictures are written by ``flow/common/picture.tcl`` from the placed
 databases.
