@@ -38,10 +38,6 @@ reason = "mux-D scan flops and chains are added in the physical flow"
 workload = "case=workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-
-[vars]
-power_from = "full_from_ns"
-power_to = "full_to_ns"
 # The block is fed at both ends of each TopMetal2 strap, on the west and east edges.
 sources.VDD = [
   ["TopMetal2", 1.00, 52.56], ["TopMetal2", 2652.44, 52.56],
@@ -72,6 +68,7 @@ sources.VDD = [
   ["TopMetal2", 1.00, 1552.56], ["TopMetal2", 2652.44, 1552.56],
   ["TopMetal2", 1.00, 1612.56], ["TopMetal2", 2652.44, 1612.56],
   ["TopMetal2", 1.00, 1672.56], ["TopMetal2", 2652.44, 1672.56],
+  ["TopMetal2", 1.00, 1732.56], ["TopMetal2", 2652.44, 1732.56],
 ]
 sources.VSS = [
   ["TopMetal2", 1.00, 22.56], ["TopMetal2", 2652.44, 22.56],
@@ -102,4 +99,9 @@ sources.VSS = [
   ["TopMetal2", 1.00, 1522.56], ["TopMetal2", 2652.44, 1522.56],
   ["TopMetal2", 1.00, 1582.56], ["TopMetal2", 2652.44, 1582.56],
   ["TopMetal2", 1.00, 1642.56], ["TopMetal2", 2652.44, 1642.56],
+  ["TopMetal2", 1.00, 1702.56], ["TopMetal2", 2652.44, 1702.56],
 ]
+
+[vars]
+power_from = "full_from_ns"
+power_to = "full_to_ns"
