@@ -22,6 +22,8 @@ E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a    
 P4    tda_chain   deaa359    placement       +1.361     0        n/a     n/a        n/a    341,187 um2  21,331  Three filter columns
 P5    tarn_tda    deaa359    placement       +0.891     0        n/a     n/a        n/a    198,379 um2  10,678  Three filter columns
 T1    tda_chain   9794378    routed, GDS     +0.845     0        +0.015  0          0      391,114 um2  26,404  Routed partition
+F1    both        9794378    routed (first)  -1.325     -2.003   -0.024  0          0      n/a          n/a     Routed top
+T2    tarn_tda    9794378    routed, GDS     +0.241     0        +0.075  0          0      264,928 um2  16,371  Routed top
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -33,6 +35,7 @@ Records
 - Three filter columns: P4, P5
 - Routed partition: T1
 - Partition sign-off run: T1 (full run)
+- Routed top: F1, T2
 
 The pictures are written by ``flow/common/picture.tcl`` from the placed
 databases.
