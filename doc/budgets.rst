@@ -75,18 +75,18 @@ The worst slack through each port group, setup at the slow corner and hold
 at the fast one, in ns, is the column before the revision. Per-port figures
 are written by ``scripts/flat_timing.sh`` to ``build/flat_timing/ports.tsv``.
 
-======================================  ==============  ==============  ==============  ==============
-ports (func)                            u_chain_dl0     u_chain_dl1     u_chain_ul0     u_chain_ul1
-======================================  ==============  ==============  ==============  ==============
-``in_data``, ``in_valid``               4.808 / 0.468   4.811 / 0.557   5.877 / 0.377   5.873 / 0.378
-``rst_n``, ``carrier_en``, straps       3.899 / 0.613   3.900 / 0.787   5.352 / 0.563   4.629 / 0.560
-``sw_strobe``, ``sw_action``            6.537 / 0.231   6.638 / 0.186   6.334 / 0.202   6.227 / 0.307
-``cfg_wr``, ``cfg_rd``, address, data   5.847 / 0.231   5.963 / 0.187   5.941 / 0.193   5.625 / 0.237
-``scan_en``, ``test_mode``, ``scan_in`` 5.245 / 0.562   4.252 / 0.460   5.258 / 0.550   2.894 / 0.327
-``cfg_rdata``, ``chain_active``         3.152 / 0.220   3.273 / 0.258   2.891 / 0.259   2.907 / 0.216
-``out_data``, ``out_valid``             4.721 / 0.241   4.882 / 0.254   4.616 / 0.287   4.216 / 0.287
-``scan_out``                            2.833 / 0.516   5.245 / 0.562   2.849 / 0.510   5.258 / 0.550
-======================================  ==============  ==============  ==============  ==============
+========================================  ==============  ==============  ==============  ==============
+ports (func)                              u_chain_dl0     u_chain_dl1     u_chain_ul0     u_chain_ul1
+========================================  ==============  ==============  ==============  ==============
+``in_data``, ``in_valid``                 4.808 / 0.468   4.811 / 0.557   5.877 / 0.377   5.873 / 0.378
+``rst_n``, ``carrier_en``, straps         3.899 / 0.613   3.900 / 0.787   5.352 / 0.563   4.629 / 0.560
+``sw_strobe``, ``sw_action``              6.537 / 0.231   6.638 / 0.186   6.334 / 0.202   6.227 / 0.307
+``cfg_wr``, ``cfg_rd``, address, data     5.847 / 0.231   5.963 / 0.187   5.941 / 0.193   5.625 / 0.237
+``scan_en``, ``test_mode``, ``scan_in``   5.245 / 0.562   4.252 / 0.460   5.258 / 0.550   2.894 / 0.327
+``cfg_rdata``, ``chain_active``           3.152 / 0.220   3.273 / 0.258   2.891 / 0.259   2.907 / 0.216
+``out_data``, ``out_valid``               4.721 / 0.241   4.882 / 0.254   4.616 / 0.287   4.216 / 0.287
+``scan_out``                              2.833 / 0.516   5.245 / 0.562   2.849 / 0.510   5.258 / 0.550
+========================================  ==============  ==============  ==============  ==============
 
 Every port is positive in every context, in func and in shift. The worst are
 ``u_chain_dl0/scan_out[1]`` for setup (2.833 ns) and ``u_chain_dl1/sw_action[1]``

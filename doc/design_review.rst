@@ -44,7 +44,8 @@ whether that run exists and passes today.
      - Every top unit outside the timing loop and parser is clock-gated in
        idle; chain configuration behind write-enable gates.
      - idle-power script on the final netlist with the ``workload`` windows
-     - estimate 19.8% from flop counts; script not yet
+     - 12.68% for the block from the workload's activity on the first
+       routed top (idle-power script)
    * - R4
      - medium
      - A stopped chain freezes ``out_valid``, so a bus loses its strobe or
@@ -75,7 +76,7 @@ whether that run exists and passes today.
      - The spine centre (347 um) holds no macro; the tables sit either side,
        against the pin-free stretch of partition edge.
      - top placement, then global route with its congestion map
-     - placed; global route not yet
+     - top routed with no global-route overflow (runs/, routed top)
    * - R8
      - medium
      - The strobe latency counted from the frame counter is 4, not 3.
