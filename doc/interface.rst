@@ -3,7 +3,7 @@ Tarn-TDA interface specification
 
 This is what is seen at the ports and registers of ``tarn_tda`` and of its
 partition ``tda_chain``, in enough detail to verify the block from. The
-design behind it is in the design plan (doc/plan.rst). Cycle k is the
+design behind it is in the Tarn-TDA design plan. Cycle k is the
 interval from rising edge k to rising edge k+1. An input sampled at edge k is
 applied before that edge, and an output "in cycle k" is driven from a
 register loaded at edge k.

@@ -12,7 +12,7 @@ of each direction, runs the frame-timing loop, issues the TDD switch points
 and handles configuration and status.
 
 What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). This document gives the structure, the
+specification. This document gives the structure, the
 arithmetic, the timing inside the chain, the floorplan, clocking, reset, test
 and power, and derives the main sizes and margins.
 

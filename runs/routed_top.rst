@@ -20,7 +20,7 @@ First routed run (F1)
 
 The first flat timing across both levels, on the first routed top, read
 every partition pin positive in all four contexts, and is the "before"
-column of the budget table (doc/budgets.rst). The top itself missed:
+column of the budget table (Port budgets, Worst slack per context). The top itself missed:
 
 ::
 

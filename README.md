@@ -38,7 +38,7 @@ row of `signoff/pending`.
 | static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.06% (fed at both ends of each TopMetal2 strap) | runs/ T1, T2 |
 | clock-pin slew, typical | at most 150 ps | partition 59 ps; top 222.5 ps on 17 pins (open) | runs/ T1, T2 |
 
-The run names refer to the table in `runs/README.rst`, which gives each run's
+The run names refer to the run table in runs/, which gives each run's
 commit.
 
 ## RTL freeze
