@@ -80,6 +80,35 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $cts(buffers) \
   -root_buf $cts(root_buffer) \
   -repair_clock_nets
+
+# far sinks
+# The builder left a few registers far from the rest of their leaf, whose clock pins then saw
+# over 200 ps of slew at the typical corner after extraction. Each gets a buffer of its own.
+set far 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $cts(far_driver) [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match $cts(far_driver) [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [dbu $cts(far_sink)]} continue
+    set master [[ord::get_db] findMaster $cts(far_buffer)]
+    set inst [odb::dbInst_create $block $master clk_far_buffer_$far]
+    $inst setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set output [clock_net clk_far_net_$far]
+    $iterm disconnect
+    $iterm connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    incr far
+  }
+}
+puts "cts: $far far sinks buffered"
+detailed_placement -max_displacement $cts(max_displacement)
+
 set own_sinks [$port_net getITerms]
 foreach iterm $own_sinks {
   $iterm disconnect
@@ -309,13 +338,43 @@ if {[llength $names]} {
 }
 
 # test nets again, since the tree cloned clock gates onto them
+# Their long wires are buffered too, since repair after the tree skips nets under case analysis.
 foreach port $cts(test_ports) {
   unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -placement
-repair_design -max_utilization $cts(max_utilization)
+repair_design -max_utilization $cts(max_utilization) -max_wire_length $cts(max_wire_length)
 read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# event table outputs
+# An SRAM output may load 64 fF, and extraction put up to 73 fF on the longer read data wires,
+# so each output drives a buffer at the pin.
+set outputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cts(table)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set master [[ord::get_db] findMaster $cts(table_buffer)]
+    set buffer [odb::dbInst_create $block $master table_buffer_$outputs]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block table_data_$outputs]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr outputs
+  }
+}
+puts "cts: $outputs event table outputs buffered"
+detailed_placement -max_displacement $cts(max_displacement)
 estimate_parasitics -placement
 
 # setup, then hold

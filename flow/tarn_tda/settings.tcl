@@ -116,6 +116,11 @@ set cts(hold_margin) 0.1
 set cts(max_hold_buffer_percent) 20
 set cts(max_utilization) 98
 set cts(max_wire_length) 300
+set cts(far_driver) sg13g2_buf_*
+set cts(far_sink) 150.0
+set cts(far_buffer) sg13g2_buf_4
+set cts(table) RM_IHPSG13_1P_256x32_c2_bm_bist
+set cts(table_buffer) sg13g2_buf_2
 set cts(rebuffer_from) {u_reset.top_rst_n$_DFF_P_}
 set cts(rebuffer_pin) Q
 set cts(rebuffer_cells) sg13g2_buf_*
