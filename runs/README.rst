@@ -24,6 +24,7 @@ P5    tarn_tda    deaa359    placement       +0.891     0        n/a     n/a    
 T1    tda_chain   9794378    routed, GDS     +0.845     0        +0.015  0          0      391,114 um2  26,404  Routed partition
 F1    both        9794378    routed (first)  -1.325     -2.003   -0.024  0          0      n/a          n/a     Routed top
 T2    tarn_tda    9794378    routed, GDS     +0.241     0        +0.075  0          0      264,928 um2  16,371  Routed top
+T3    tarn_tda    9794378    routed, GDS     +0.082     0        +0.088  0          0      n/a          n/a     Routed top
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -35,7 +36,7 @@ Records
 - Three filter columns: P4, P5
 - Routed partition: T1
 - Partition sign-off run: T1 (full run)
-- Routed top: F1, T2
+- Routed top: F1, T2, T3
 
 The pictures are written by ``flow/common/picture.tcl`` from the placed
 databases.

@@ -71,3 +71,25 @@ a third instead of half. The slew and load misses are listed in
 signoff/pending. Not run at the top yet: the function, logic and deck groups
 (gate-level simulation, equivalence, structure, crossings, DRC, LVS), the
 scan shift through the block's chains, and flat timing on this database.
+
+Third routed run (T3)
+---------------------
+
+The tree builder had left 339 registers more than 150 um from their leaf
+buffer, which gave the 222.5 ps clock-pin slew. Each now gets a buffer, and
+each event-table output gets one at its pin. The same sign-off groups then
+read:
+
+::
+
+  setup func    +0.082 slow / +1.980 typ / +2.683 fast ns
+  hold func     +0.196 slow / +0.130 typ / +0.088 fast ns
+  clock_slew_ps 114      (limit 150)
+  ir_drop_pct   0.171    (58 strap ends per net)
+  FAIL electrical  u_table_a A_ADDR[5] slew 0.662 ns (limit 0.595); wire6494/A 2.538 ns (limit 2.507);
+                   place1767/X 638 fF (limit 600)
+
+A flat check of both levels' sign-off netlists and SPEFs put the top's own
+registers 0.16 to 0.18 ns after the partitions' at the slow corner and 6 to
+15 ps after them at the fast one, with flat setup +0.091 ns and hold
++0.015 ns (inside the partition). The spine is now 264.6 um high.

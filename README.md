@@ -15,7 +15,7 @@ two event tables and parses configuration packets.
 partition in all four places. The partition's whole sign-off run gives
 SIGNOFF OPEN: every check passes except `rtl`, which fails on a fault of the
 sign-off command (below). The top passes the command's timing and layout
-groups except clock-pin slew and three electrical items; its function, logic
+groups except three electrical items (two slews, one load); its function, logic
 and deck groups have not been run at the top level yet. Every open item is a
 row of `signoff/pending`.
 
@@ -23,8 +23,8 @@ row of `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.845 ns; top +0.241 ns; flat on the first routed top, every partition pin +2.83 ns or more | runs/ T1, T2, F1 |
-| hold, fast corner | slack at least 0 | partition +0.015 ns; top +0.075 ns; flat on the first routed top, every partition pin +0.19 ns or more | runs/ T1, T2, F1 |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.845 ns; top +0.082 ns; flat on the first routed top, every partition pin +2.83 ns or more | runs/ T1, T3, F1 |
+| hold, fast corner | slack at least 0 | partition +0.015 ns; top +0.088 ns; flat on the first routed top, every partition pin +0.19 ns or more | runs/ T1, T3, F1 |
 | scan shift at 25 MHz | timed in `shift` | partition +27.97 ns setup; chains shift (partition) | runs/ T1 |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
 | partition cells | about 18,000 | 21,346 synthesized (3 filter columns) | runs/ P4 |
@@ -35,8 +35,8 @@ row of `signoff/pending`.
 | idle power | at most 15% of full load | 12.68% block, 8.39% partition (standard cells, workload activity, first routed top) | runs/ F1 |
 | switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency` |
 | partition output to block output | at most 5 cycles | 4 in all four chains | `make latency` |
-| static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.06% (fed at both ends of each TopMetal2 strap) | runs/ T1, T2 |
-| clock-pin slew, typical | at most 150 ps | partition 59 ps; top 222.5 ps on 17 pins (open) | runs/ T1, T2 |
+| static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.17% (fed at both ends of each TopMetal2 strap) | runs/ T1, T2 |
+| clock-pin slew, typical | at most 150 ps | partition 59 ps; top 114 ps | runs/ T1, T3 |
 
 The run names refer to the run table in runs/, which gives each run's
 commit.
@@ -55,8 +55,8 @@ report, a review or a failing test, written in its commit message.
   proof starts from states the netlist cannot reach. `equiv` and the
   gate-level runs pass. `make rtl-vs-netlist` stands in: a lockstep
   co-simulation of the RTL and the final netlist from random power-up states.
-- At the top: clock-pin slew on 17 registers, slew on 9 long spine nets and
-  the load of two event-table outputs. The top's function, logic and deck
+- At the top: slew at one event-table address pin and one spine net, and one
+  overloaded buffer output. The top's function, logic and deck
   groups, and the top's scan shift, are not run yet.
 - The partition synthesizes to 21,346 cells, 19% above the estimate of 18,000.
 - The partition's budget table has its "before" column from the first flat
