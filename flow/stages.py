@@ -46,15 +46,18 @@ ROUTE = [
     ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}"]),
     ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
+    ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}"]),
-    ("views", "16_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
+    ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
 ]
-# The top writes no views, and its tree and GDS also follow the partition's views and GDS.
+# The top's tree and GDS also follow the partition's views and GDS. Its views are for hand-off.
 TOP_ROUTE = [
     ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
     ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
+    ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}"]),
+    ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
 ]
 ROUTES = {"tda_chain": ROUTE, "tarn_tda": TOP_ROUTE}
 

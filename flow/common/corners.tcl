@@ -60,3 +60,49 @@ proc clock_figures {path} {
   }
   close $handle
 }
+
+# Extracted parasitics of the routed database, one SPEF for each corner, read at slow and fast
+# The kit's rules are nominal. Capacitance is scaled by 1.12 for the slow corner and 0.88 for the
+# fast one, as the sign-off timing does.
+proc read_extracted {folder name} {
+  global design platform
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/$design(rcx_rules)
+  write_spef $folder/$name.spef
+  set handle [open $folder/$name.spef]
+  set spef [read $handle]
+  close $handle
+  foreach {corner scale} $design(capacitance_scale) {
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
+      error "read_extracted: no C_UNIT line in $name.spef"
+    }
+    set handle [open $folder/${name}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    if {$corner in {slow fast}} {
+      read_spef -corner $corner $folder/${name}_$corner.spef
+    }
+  }
+}
+
+# Detailed routing, then diodes and rerouting while the antenna check fails, up to a number of
+# rounds. Returns the router's marker count.
+proc route_clean {prefix end_iteration diode rounds margin} {
+  global reports
+  set route_args [list -droute_end_iter $end_iteration -output_drc $reports/${prefix}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas -report_file $reports/${prefix}_antennas.rpt] && $round < $rounds} {
+    repair_antennas $diode -iterations 1 -ratio_margin $margin
+    detailed_route {*}$route_args
+    incr round
+  }
+  puts "$prefix: $round antenna rounds"
+  set markers 0
+  if {[file exists $reports/${prefix}_drc.rpt]} {
+    set handle [open $reports/${prefix}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  return $markers
+}

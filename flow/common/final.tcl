@@ -39,27 +39,7 @@ exec klayout -zz -rd design_name=$top -rd in_def=$final_dir/$top.def -rd in_file
 puts "final: [file size $final_dir/$top.gds] bytes of GDS"
 
 # parasitics
-# The kit's rules are nominal. Capacitance is scaled by 1.12 for the slow corner and 0.88 for the
-# fast one, as the sign-off timing does.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/$final(rcx_rules)
-write_spef $final_dir/$top.spef
-set handle [open $final_dir/$top.spef]
-set spef [read $handle]
-close $handle
-foreach {corner scale} $final(capacitance_scale) {
-  set scaled $spef
-  if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
-    error "final: no C_UNIT line in $top.spef"
-  }
-  set handle [open $final_dir/${top}_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
-  if {$corner in {slow fast}} {
-    read_spef -corner $corner $final_dir/${top}_$corner.spef
-  }
-}
-unset spef scaled
+read_extracted $final_dir $top
 
 # extracted timing
 slack_line "final: extracted"

@@ -9,6 +9,9 @@ set design(macro_lefs) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/le
 set design(slow_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 set design(typ_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 set design(fast_libs) [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+# Extraction rules are nominal, so capacitance is scaled for the slow and fast corners.
+set design(rcx_rules) IHP_rcx_patterns.rules
+set design(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}
 
 # floorplan
 # Standard cells plus SRAMs over the core. Scan flops and placement repair are counted in ahead of time.
@@ -115,12 +118,31 @@ set detail_route(diode) sg13g2_antennanp
 set detail_route(antenna_rounds) 3
 set detail_route(antenna_margin) 10
 
+# ECO on the routed database
+# Extraction read fast-corner hold up to 0.1 ns below the global-routing estimate, and slews and
+# loads over their limits on nets that detailed routing took the long way round, so both are
+# repaired once more on the extracted wiring.
+# Flat timing across both levels read hold inside a partition a few ps worse than alone.
+set eco(top_layer) Metal5
+set eco(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set eco(capacitance_margin) 1.2
+set eco(buffers) sg13g2_buf_*
+set eco(strong_buffer) sg13g2_buf_16
+set eco(driver_buffer) sg13g2_buf_8
+set eco(hold_margin) 0.06
+set eco(max_utilization) 80
+set eco(max_displacement) {500 100}
+set eco(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set eco(congestion_iterations) 50
+set eco(end_iteration) 64
+set eco(diode) sg13g2_antennanp
+set eco(antenna_rounds) 3
+set eco(antenna_margin) 10
+
 # fill, GDS and parasitics
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final(gds_files) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds]
 set final(gds_allow_empty) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-set final(rcx_rules) IHP_rcx_patterns.rules
-set final(capacitance_scale) {slow 1.12 typ 1.0 fast 0.88}
 
 # views for the top
 set views(corners) {slow typ fast}
