@@ -14,37 +14,47 @@ Each partition input is captured by a register within 150 um of its pin, and
 each output leaves a register within 150 um of its pin. On the top's side,
 the driving and capturing registers (port registers, distribution registers,
 capture registers) also sit beside the partition's pins. Neither side has
-logic between its register and the pin, so the only fair first split is
-half the period for each side. The partition is timed with the top's half as
-its external delay.
+logic between its register and the pin, so the first budget gave each side
+half the period (4.34 ns) on every port.
 
-=============================================  =====  ==========  ==========  ===============================
-ports                                          dir    func max    shift max   other side
-=============================================  =====  ==========  ==========  ===============================
-``in_data[31:0]``, ``in_valid``                in     4.34 ns     10.0 ns     top input port register
-``rst_n``, ``carrier_en``, ``strap_*``          in     4.34 ns     10.0 ns     chain distribution, tie cells
-``sw_strobe``, ``sw_action[1:0]``              in     4.34 ns     10.0 ns     chain distribution register
-``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``,     in     4.34 ns     10.0 ns     chain distribution register
+That budget was revised once, from the first flat timing run across both
+levels with extracted parasitics (runs/, F1). For each port group we took the
+top's worst delay to or from the partition pin over the four places (the
+period less the partition's own delay less the flat slack) and the
+partition's worst delay alone (from its routed netlist at the first budget,
+``scripts/port_slack.tcl``). The revised budget is the top's delay plus half
+of what the two delays leave of the period, so that both sides keep the same
+margin. Figures are at the slow corner, in ns.
+
+=============================================  =====  =======  =======  =======  ========  ===========
+ports                                          dir    first    top      chain    revised   each side
+                                                               delay    delay              keeps
+=============================================  =====  =======  =======  =======  ========  ===========
+``in_data[31:0]``, ``in_valid``                in     4.34     2.066    1.810    4.45      2.40
+``rst_n``, ``carrier_en``, ``strap_*``          in     4.34     3.374    1.407    5.30      1.95
+``sw_strobe``, ``sw_action[1:0]``              in     4.34     1.032    1.421    4.15      3.11
+``cfg_wr``, ``cfg_rd``, ``cfg_addr[5:0]``,     in     4.34     1.117    2.043    3.90      2.76
 ``cfg_wdata[31:0]``
-``scan_en``, ``test_mode``, ``scan_in[3:0]``   in     4.34 ns     10.0 ns     block ports, top scan flops
-``cfg_rdata[31:0]``, ``chain_active``          out    4.34 ns     10.0 ns     top capture registers
-``out_data[31:0]``, ``out_valid``              out    4.34 ns     10.0 ns     top capture register
-``scan_out[3:0]``                              out    4.34 ns     10.0 ns     top scan flops, block ports
-=============================================  =====  ==========  ==========  ===============================
+``scan_en``, ``test_mode``, ``scan_in[3:0]``   in     4.34     3.938    1.849    5.40      1.45
+``cfg_rdata[31:0]``, ``chain_active``          out    4.34     4.342    1.447    5.80      1.45
+``out_data[31:0]``, ``out_valid``              out    4.34     2.809    1.655    4.90      2.11
+``scan_out[3:0]``                              out    4.34     4.050    1.797    5.45      1.42
+=============================================  =====  =======  =======  =======  ========  ===========
 
-The minimum delay is 0 on every port. The earliest data from the top is a
+The top's delay on ``cfg_rdata`` is the read-data path across the spine to
+the capture registers, which the first budget had cut exactly at its half.
+The scan pins in func are the scan flops' test inputs, which the partition
+and the top both keep timed in func as well. In shift every port keeps the
+block's own shift budget of 10 ns out of 40 ns, which leaves both sides far
+more than a scan path needs.
+
+The minimum delay stays 0 on every port. The earliest data from the top is a
 register's clock-to-output delay after the same mean edge, so 0 is the
-pessimistic bound for the partition's hold checks. In shift the partition
-takes the block's own shift budget of 10 ns out of 40 ns, which leaves both
-sides far more than a scan path needs.
+pessimistic bound for the partition's hold checks.
 
 One constraint set holds for all four instances. The four copies sit at
-different distances from the top logic, but each partition port is
-registered on both sides near the pin. The top's registers for an instance
-are meant to sit beside that instance's pins, so the wire between the two
-registers stays short in every context. The budgets are revised once, from the first flat timing
-run with extracted parasitics across both levels, and each port's worst
-slack in each of the four contexts is recorded before and after.
+different distances from the top logic, and the revised budgets take the
+worst of the four for each port group.
 
 Block
 -----

@@ -6,16 +6,108 @@ synth = "build/tda_chain/synth/tda_chain.v"
 odb = "build/tda_chain/final/tda_chain.odb"
 gds = "build/tda_chain/final/tda_chain.gds"
 
-# Partition port budgets: both sides of every port are registered near the pin, so each side
-# gets half the period in func; shift takes the block's 10 ns.
+# Partition port budgets in func, revised once from the first flat timing across both levels
+# (Port budgets, Worst slack per context): the loosest under "*", the tighter groups named after it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 4.34]
-output_ns = [0.0, 4.34]
+input_ns = [0.0, 3.90]
+output_ns = [0.0, 4.90]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[timing.port]]
+name = "in_data*"
+modes = ["func"]
+input_ns = [0.0, 4.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "in_valid"
+modes = ["func"]
+input_ns = [0.0, 4.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.30]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "carrier_en"
+modes = ["func"]
+input_ns = [0.0, 5.30]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "strap_*"
+modes = ["func"]
+input_ns = [0.0, 5.30]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sw_strobe"
+modes = ["func"]
+input_ns = [0.0, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sw_action*"
+modes = ["func"]
+input_ns = [0.0, 4.15]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 5.40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 5.40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 5.80]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "chain_active"
+modes = ["func"]
+output_ns = [0.0, 5.80]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift takes the block's 10 ns.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
