@@ -74,7 +74,11 @@ checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power
 ci:
 	bash .ci/run
 
-# Routing, GDS and the hand-off views are not built yet, so these targets fail plainly.
-views signoff:
-	@echo "make $@: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
-	@false
+# hand-off views of both routed levels, in build/handoff with MANIFEST.txt
+views:
+	$(MAKE) -C flow tarn_tda-route
+	scripts/handoff_views.sh
+
+# both levels to GDS, the sign-off command at each level, the own checks and the views
+signoff:
+	scripts/signoff_all.sh

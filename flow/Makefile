@@ -6,7 +6,7 @@ export NUM_CORES ?= 4
 STAGES = python3 $(PROJECT_DIR)/flow/stages.py
 CHECK = $(PROJECT_DIR)/scripts/check_floorplan.sh
 
-.PHONY: all tda_chain tda_chain-synth tda_chain-abstract tda_chain-route tarn_tda tarn_tda-synth check check-tda_chain check-tarn_tda
+.PHONY: all tda_chain tda_chain-synth tda_chain-abstract tda_chain-route tarn_tda tarn_tda-synth tarn_tda-route check check-tda_chain check-tarn_tda
 
 all: tda_chain tarn_tda
 
@@ -30,6 +30,10 @@ tarn_tda-synth:
 
 tarn_tda: tda_chain-route
 	$(STAGES) tarn_tda --to timing
+
+# the block routed to GDS, with its ECO and hand-off views
+tarn_tda-route: tda_chain-route
+	$(STAGES) tarn_tda --route
 
 # floorplan and scan targets on the placed databases
 check: check-tda_chain check-tarn_tda

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Hand-off views of both routed levels, gathered into build/handoff with a manifest
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/handoff
+rm -rf "$out"
+missing=0
+
+for level in tda_chain tarn_tda; do
+  final=build/$level/final
+  views=build/$level/views
+  files=(
+    "$final/$level.gds"
+    "$views/$level.lef"
+    "$views/${level}_slow.lib" "$views/${level}_typ.lib" "$views/${level}_fast.lib"
+    "$final/$level.v"
+    "$final/${level}_slow.spef" "$final/${level}_typ.spef" "$final/${level}_fast.spef"
+    "constraints/${level}_func.sdc" "constraints/${level}_shift.sdc"
+  )
+  mkdir -p "$out/$level"
+  for file in "${files[@]}"; do
+    if [ ! -e "$file" ]; then
+      echo "views: FAIL missing $file" >&2
+      missing=$((missing + 1))
+    elif [ ! -s "$file" ]; then
+      echo "views: FAIL empty $file" >&2
+      missing=$((missing + 1))
+    else
+      cp -p "$file" "$out/$level/" || exit 1
+    fi
+  done
+done
+
+# An incomplete set gets no manifest, so that it cannot be taken for a hand-off.
+if [ "$missing" -gt 0 ]; then
+  exit 1
+fi
+
+# manifest
+manifest=$out/MANIFEST.txt
+(
+  cd "$out" || exit 1
+  echo "# sha256, bytes and file of each hand-off view, written by scripts/handoff_views.sh"
+  for file in */*; do
+    sum=$(sha256sum "$file") || exit 1
+    size=$(stat -c %s "$file") || exit 1
+    echo "${sum%% *}  $size  $file"
+  done
+) > "$manifest.tmp" || exit 1
+mv "$manifest.tmp" "$manifest"
+echo "views: $(grep -vc '^#' "$manifest") files in $out, listed in $manifest"

@@ -99,9 +99,11 @@ and scan check.
 | `make designs` | rewrites `designs/*.json` from the RTL tree |
 | `make flow` | synthesis and placement of both levels, the partition routed first |
 | `make -C flow tda_chain-route` | the partition to GDS and its views |
-| `python3 flow/stages.py tarn_tda --route` | the top to GDS |
+| `make -C flow tarn_tda-route` | the routed partition, then the top to GDS and its views |
 | `make check` | floorplan and scan check on both placed databases |
 | `make early` | `signoff run --early` on both placed levels |
 | `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power |
+| `make views` | both levels to GDS, then GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff/` with `MANIFEST.txt` |
+| `make signoff` | both levels rebuilt to GDS, `signoff run --record` at each level, `make checks` and `make views`, with one PASS, OPEN or FAIL line per step |
 
 `build/` holds every generated file and is not committed.
