@@ -362,17 +362,22 @@ PILOT_THRESHOLD (default 60).
 
 The timing error of a detection is e = f - PILOT_CYCLE, wrapped into
 [-(FRAME_LENGTH+1)/2, (FRAME_LENGTH+1)/2), where f is the frame counter's
-value in the cycle in which the fronthaul input register holds the detected
-sample.
+value in cycle s, the cycle in which the fronthaul input register holds the
+detected sample. The error takes PILOT_CYCLE and FRAME_LENGTH as held in
+cycle s+1, and the counter correction of an acquisition takes them as held in
+cycle s+6. A register write with W3 sampled at edge t (interface
+specification, Command timing) therefore counts for the error if t <= s-1
+and for the correction if t <= s+4. Edges s and s+5 carry fronthaul samples,
+so no W3 is sampled there.
 
 ========  ================================================================
 state     behaviour
 ========  ================================================================
 UNLOCKED  The whole frame is searched. At the first detection the frame
           counter is corrected so that it would have held PILOT_CYCLE in
-          that sample's cycle. The correction shows from the 8th cycle after
-          that cycle and never counts as a frame boundary. The state becomes
-          LOCKED, and the frame in which this happens makes no loop update.
+          cycle s. The correction shows from cycle s+8 and never counts as a
+          frame boundary. The state becomes LOCKED, and the frame in which
+          this happens makes no loop update.
 LOCKED    Only detections with abs(e) <= 64 count, and only the first in a
           frame. At each boundary, a frame with a detection updates the
           loop with its e. After 4 frames in a row without one, the state
@@ -382,6 +387,11 @@ LOCKED    Only detections with abs(e) <= 64 count, and only the first in a
 Reset and a write of 1 to CONTROL bit 1 give UNLOCKED. This aligns the frame
 counter once, from the pilot, and leaves only the residual drift to the
 VCXO loop.
+
+For example, a PILOT_CYCLE write from 400 to 430 with W3 at s+2 of an
+acquiring pilot gives an error against 400 and a counter aligned to 430. The
+next pilot is then measured against 430, as it would be after a write well
+before the pilot.
 
 PI filter and VCXO word
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,10 +618,11 @@ the register.
 Partition port budgets count from the mean clock arrival at the partition's
 registers. The first budget gives each side half the period on every
 partition port, since both sides are registered near the pins. One
-constraint set holds for all four places. It is revised once, from the first
-flat timing run with extracted parasitics across both levels, and each port's
-worst slack in each of the four contexts is recorded before and after, at
-both corners.
+constraint set holds for all four places. It was revised once, from the first
+flat timing run with extracted parasitics across both levels, so that both
+sides of each port group keep the same margin, and each port's worst slack in
+each of the four contexts is recorded before and after, at both corners
+(Port budgets).
 
 Power grid
 ----------

@@ -105,7 +105,11 @@ gate            ramps, close during ramp up, open during ramp down, open
 delay           delay 0 and 1,024 from the first wake, a delay raised between
                 bursts, a DELAY write during a drain
 loop            acquisition from a pilot half a frame away, loop updates,
-                loss of lock and reacquisition
+                loss of lock and reacquisition, PILOT_CYCLE writes with W3
+                at s-1, s+1 to s+4 and s+6 of an acquiring pilot's last
+                sample s and at s-1 and s+1 of a tracked pilot's,
+                FRAME_LENGTH writes with W3 at e-6 and e-4 of a wrap at
+                edge e
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases
@@ -117,3 +121,42 @@ straps          one carrier disabled, then the other, then full-scale square
 idle            a whole frame with every chain stopped: both buses strobe
                 every 5 cycles with zero data
 ==============  ==============================================================
+
+Surviving mutants
+-----------------
+
+The sign-off command's two mutant draws left six mutants alive at the block
+and four at the partition. One of the block's (``settings_written`` taken on
+a PILOT_CYCLE write) is now caught by the ``loop`` run. Each of the others
+was read against the specification and, for the partition's four, built into a copy of the
+lockstep bench (``tests/rtl_vs_netlist_tb.sv``) and run for four seeds of
+400,000 cycles against the unchanged RTL without a difference at the
+partition pins. None changes what the ports or registers show.
+
+=====================================================  ==========================================
+mutant                                                 why no test sees it
+=====================================================  ==========================================
+``frame_timer`` reset branch of ``last_minus_one``     the frame length is reset by the first
+lost                                                   reset cycle, so a reset of the specified
+                                                       length reloads the same value
+antenna data register clock always on                  power only: the register is read only
+(``uplink_active`` stuck at 1)                         while an uplink chain is active
+``reset_busy`` of a distribution stays high            power only: the gated registers reload
+                                                       values that are already there
+downlink sum pipe gate without ``live_b``              the gate opens one cycle late when
+                                                       ``u_chain_dl1`` wakes alone, in a cycle
+                                                       where that chain's output is still zero
+sequencer ``sw_action`` enable lost                    chains read ``sw_action`` only with
+                                                       ``sw_strobe``, which is unchanged
+interpolator input, column and read-address            each reloads a value equal to the one it
+registers (partition, three mutants)                   holds
+partition ``stop`` stuck at 0                          the drain leaves the up path at zero, and
+                                                       the top takes zero while ``chain_active``
+                                                       is low
+=====================================================  ==========================================
+
+Two of them weaken the idle-power target rather than the function. A bench
+check that no gated top clock pulses while every chain is stopped would catch
+them, but it must look inside the block, and the sign-off testbench sees only
+the ports. It is not written. The idle-power figure (runs/) is the only
+check that covers that gating.

@@ -17,6 +17,11 @@ WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 # order of scheduled work inside one edge
 GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
 
+# A detection's error reads PILOT_CYCLE and FRAME_LENGTH in the cycle after the input
+# register holds the pilot's last sample, and the counter correction reads them 6 cycles after.
+ERROR_READ = 1
+CORRECTION_READ = 6
+
 
 class ModelError(Exception):
     pass
@@ -216,6 +221,8 @@ class Control:
     def reset_state(self):
         self.control = 1
         self.frame_length = 0x1193FF
+        self.wrap_length = None
+        self.length_written = 0
         self.pilot_cycle = 400
         self.threshold = 60
         self.loop_gains = 0x440
@@ -255,6 +262,12 @@ class Control:
 
     def frame_length_in_use(self):
         return max(999, self.frame_length)
+
+    def boundary_length(self, k):
+        """FRAME_LENGTH in use for a wrap at edge k, the value held in cycle k-3."""
+        if self.wrap_length is not None and k < self.length_written + 3:
+            return self.wrap_length
+        return self.frame_length_in_use()
 
     def fc_at(self, cycle):
         return self.fc_base_value + (cycle - self.fc_base_cycle)
@@ -302,9 +315,12 @@ class Control:
         if self.acq_at is not None:
             candidates.append(self.acq_at)
         fc = self.fc_at(k)
-        length = self.frame_length_in_use()
-        target = length if fc <= length else FRAME_MAX
-        candidates.append(k + (target - fc) + 1)
+        lengths = {self.frame_length_in_use()}
+        if self.wrap_length is not None and k + 1 < self.length_written + 3:
+            lengths.add(self.wrap_length)
+        for length in lengths:
+            target = length if fc <= length else FRAME_MAX
+            candidates.append(k + (target - fc) + 1)
         if self.issuing and not self.ended:
             entry_cycle = self.entry_target()
             if entry_cycle is not None and entry_cycle > fc:
@@ -340,7 +356,7 @@ class Control:
             self.ended = True
         else:
             previous = self.fc_at(k - 1)
-            if previous == self.frame_length_in_use() or previous == FRAME_MAX:
+            if previous == self.boundary_length(k) or previous == FRAME_MAX:
                 self.boundary(k)
 
         # gate ticks of the previous cycle
@@ -414,16 +430,23 @@ class Control:
     def detection(self, x):
         if self.acq_at is not None:
             return
-        length = self.frame_length_in_use()
-        error = wrap_error(self.fc_at(x) - self.pilot_cycle, length)
-        if not self.locked:
+        acquiring = not self.locked
+        if acquiring:
             self.acq_at = x + 8
-            self.acq_value = (self.pilot_cycle + 8) % (length + 1)
+            self.schedule(x + CORRECTION_READ, DETECTION, self.correction)
+        self.schedule(x + ERROR_READ, DETECTION, self.timing_error, x, self.fc_at(x), acquiring)
+
+    def timing_error(self, k, x, count, acquiring):
+        error = wrap_error(count - self.pilot_cycle, self.frame_length_in_use())
+        if acquiring:
             self.schedule(x + 8, ERROR_FIELD, self.set_error_field, error)
             self.notes.append(f"acquisition at cycle {x}, error {error}")
         elif abs(error) <= 64:
             # The detection is known 4 cycles later and counts in the frame that holds that cycle.
             self.schedule(x + 4, DETECTION, self.count_detection, error)
+
+    def correction(self, k):
+        self.acq_value = (self.pilot_cycle + 8) % (self.frame_length_in_use() + 1)
 
     def count_detection(self, k, error):
         if self.locked and not self.acq_frame and not self.det_frame:
@@ -571,6 +594,8 @@ class Control:
                 self.acq_frame = False
                 self.det_frame = False
         elif address == 2:
+            self.wrap_length = self.frame_length_in_use()
+            self.length_written = k
             self.frame_length = data & 0x1FFFFF
         elif address == 3:
             self.pilot_cycle = data & 0x1FFFFF
