@@ -28,10 +28,10 @@ gds = "build/tda_chain/final/tda_chain.gds"
 lib = { slow = "build/tda_chain/views/tda_chain_slow.lib", fast = "build/tda_chain/views/tda_chain_fast.lib", typical = "build/tda_chain/views/tda_chain_typ.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_chain_*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "mux-D scan flops and chains are added in the physical flow"
+reason = "mux-D scan flops and chains are added in the physical flow, which also joins the partitions' scan inputs to the top's chains; with scan_en low a partition ignores its scan inputs"
 
 # The window is full load by default; the idle-power script sets the idle one.
 [power]
