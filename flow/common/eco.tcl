@@ -51,6 +51,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -corner slow
 set checks [sta::redirect_string_end]
 set weak [dict create]
+set macro_inputs [dict create]
 set section ""
 set slew_pins 0
 foreach line [split $checks "\n"] {
@@ -60,8 +61,13 @@ foreach line [split $checks "\n"] {
   if {$section eq "max slew"} {
     incr slew_pins
   }
-  set net [get_nets -of_objects [get_pins $pin_name]]
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
   if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  if {$eco(macro_input_buffers) && $section eq "max slew" && [[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    dict set macro_inputs $pin_name $net
+    continue
+  }
   foreach driver [get_pins -of_objects $net -filter "direction==output"] {
     dict set weak [get_full_name $driver] $net
   }
@@ -87,11 +93,23 @@ dict for {driver net} $weak {
     incr buffered
   }
 }
-puts "eco: [dict size $weak] weak drivers, $resized buffers resized, $buffered buffers added"
+
+# An SRAM input's slew limit is a quarter of a cell's. Where its driver sits far away, the wire
+# to it changes with every route, and a buffer at the pin drives only a short wire whatever way
+# the rest of the net takes.
+dict for {pin_name net} $macro_inputs {
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  insert_buffer -net $net -load_pins [get_pins $pin_name] -buffer_cell $eco(driver_buffer) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_macro_input
+  incr buffered
+}
+puts "eco: [dict size $weak] weak drivers, [dict size $macro_inputs] macro inputs, $resized buffers resized, $buffered buffers added"
 read_spef -corner slow $eco_dir/$design(top)_slow.spef
 
-# hold, then fanout
+# setup, hold, then fanout
+# A new full route moves setup by up to 0.4 ns either way, so setup is repaired here with margin.
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -max_utilization $eco(max_utilization)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
 
 # Hold buffers can raise a driver's fanout over the limit, so the resizer's own repair comes last.

@@ -171,6 +171,10 @@ set eco(buffers) sg13g2_buf_*
 # The largest buffer moves too many neighbours in the crowded spine.
 set eco(strong_buffer) sg13g2_buf_8
 set eco(driver_buffer) sg13g2_buf_8
+# The event tables are fed from the sequencer across the spine, so each input over its limit gets
+# a buffer at the pin.
+set eco(macro_input_buffers) 1
+set eco(setup_margin) 0.2
 set eco(hold_margin) 0.06
 set eco(max_utilization) 98
 set eco(max_displacement) {500 100}

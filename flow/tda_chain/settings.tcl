@@ -129,6 +129,9 @@ set eco(capacitance_margin) 1.2
 set eco(buffers) sg13g2_buf_*
 set eco(strong_buffer) sg13g2_buf_16
 set eco(driver_buffer) sg13g2_buf_8
+# In the partition a stronger driver was enough for the SRAM inputs (runs/, T4).
+set eco(macro_input_buffers) 0
+set eco(setup_margin) 0.0
 set eco(hold_margin) 0.06
 set eco(max_utilization) 80
 set eco(max_displacement) {500 100}
