@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power checks
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna checks
 
 all: bench flow
 
@@ -69,7 +69,12 @@ idle-power:
 	scripts/idle_power.py tda_chain
 	scripts/idle_power.py tarn_tda
 
-checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power
+# the kit's antenna deck without its credit for a driver joined only from above, on both GDS
+strict-antenna:
+	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain
+	scripts/strict_antenna.sh $(dir $(TOP_DB))tarn_tda.gds tarn_tda
+
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna
 
 ci:
 	bash .ci/run

@@ -100,5 +100,30 @@ ports (func)                              u_chain_dl0     u_chain_dl1     u_chai
 
 Every port is positive in every context, in func and in shift. The worst are
 ``u_chain_dl0/scan_out[1]`` for setup (2.833 ns) and ``u_chain_dl1/sw_action[1]``
-for hold (0.186 ns). The single revision of the budgets, and the column after
-it, are still to come.
+for hold (0.186 ns).
+
+After the revision, the partition was rebuilt with the revised budgets (T4)
+and the top routed again around it (T7). The second flat run (F2) gives the
+column after the revision:
+
+========================================  ==============  ==============  ==============  ==============
+ports (func)                              u_chain_dl0     u_chain_dl1     u_chain_ul0     u_chain_ul1
+========================================  ==============  ==============  ==============  ==============
+``in_data``, ``in_valid``                 5.152 / 0.525   5.119 / 0.560   5.672 / 0.411   5.668 / 0.409
+``rst_n``, ``carrier_en``, straps         4.988 / 0.645   4.467 / 0.797   5.134 / 0.733   5.183 / 0.586
+``sw_strobe``, ``sw_action``              6.316 / 0.198   6.256 / 0.206   5.879 / 0.346   5.842 / 0.324
+``cfg_wr``, ``cfg_rd``, address, data     5.941 / 0.176   5.903 / 0.164   5.627 / 0.277   5.485 / 0.237
+``scan_en``, ``test_mode``, ``scan_in``   5.174 / 0.529   4.557 / 0.474   5.191 / 0.528   2.263 / 0.499
+``cfg_rdata``, ``chain_active``           3.488 / 0.284   3.307 / 0.277   2.987 / 0.201   2.793 / 0.216
+``out_data``, ``out_valid``               5.025 / 0.382   5.042 / 0.253   5.246 / 0.233   4.801 / 0.273
+``scan_out``                              0.366 / 1.192   5.174 / 0.529   2.011 / 0.792   5.191 / 0.528
+========================================  ==============  ==============  ==============  ==============
+
+Every port is again positive in every context at both corners, in func and
+in shift (shift setup 24.786 ns or more). The worst are
+``u_chain_dl0/scan_out[0]`` for setup (0.366 ns) and ``u_chain_dl1/cfg_addr[1]``
+for hold (0.164 ns). The first is the north-west partition's scan output on
+its way to the block's ``scan_out`` port at the south edge, whose own budget
+is 3.1 ns.
+The flat run's own worst paths are inside the top (setup +0.168 ns, hold
++0.056 ns).

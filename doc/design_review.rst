@@ -29,7 +29,8 @@ whether that run exists and passes today.
      - bench ``straps``, ``reset``; gate-level simulation from all ones;
        four-state reset simulation
      - bench passes; four-state reset simulation of the synthesized netlist
-       passes; gate-level runs not yet
+       passes; the sign-off command's gate-level runs pass at both levels
+       (runs/, T4 and T6)
    * - R2
      - high
      - SRAM contents after reset, scan, a stop or a delay change are replayed
@@ -44,8 +45,8 @@ whether that run exists and passes today.
      - Every top unit outside the timing loop and parser is clock-gated in
        idle; chain configuration behind write-enable gates.
      - idle-power script on the final netlist with the ``workload`` windows
-     - 12.68% for the block from the workload's activity on the first
-       routed top (idle-power script)
+     - 13.31% for the block and 8.27% for the partition from the workload's
+       activity on the final databases (idle-power script, runs/ T4 and T7)
    * - R4
      - medium
      - A stopped chain freezes ``out_valid``, so a bus loses its strobe or
@@ -76,7 +77,7 @@ whether that run exists and passes today.
      - The spine centre (347 um) holds no macro; the tables sit either side,
        against the pin-free stretch of partition edge.
      - top placement, then global route with its congestion map
-     - top routed with no global-route overflow (runs/, routed top)
+     - top routed with no global-route overflow (runs/, T3 and T7)
    * - R8
      - medium
      - The strobe latency counted from the frame counter is 4, not 3.
@@ -145,3 +146,9 @@ its ``carrier_en`` pin. One weakness found while building is not yet fixed:
 - A phase-counter realignment while a chain runs gives wrong outputs for up
   to 9 groups, because the down path has no reset. With the converters'
   fixed cadence it can happen only once, before any chain is woken.
+
+A gap in the specification came up while tests were written for the
+surviving mutants. It did not say which PILOT_CYCLE value an acquisition
+uses when a write lands beside the pilot, and the model and the RTL read it
+in different cycles. The plan now gives the RTL's cycles (Pilot correlator
+and acquisition), the model follows, and the ``loop`` run covers them.

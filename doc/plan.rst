@@ -586,25 +586,31 @@ beside the ``clk`` pin.
 Main sizes
 ~~~~~~~~~~
 
-=====================================  ===========================================
-figure                                 value
-=====================================  ===========================================
-partition cells                        18,000 (est.)
-partition standard-cell area           about 450,000 um2 (est.)
-SRAMs per partition                    2 x 416.64 x 191.34 um = 159,440 um2
-partition utilization                  53%: cells without fill or decap, plus
-                                       SRAMs, over the core
-partition core                         about 1,150,000 um2, near 1,380 x 835 um
-top cells and SRAMs                    13,000 (est.) and 2 x 416.64 x 118.78 um
-spine                                  full width, about 245 um high (est.)
-die                                    near 2,860 x 1,955 um, 1.46:1 (est.)
-=====================================  ===========================================
+=====================================  ==================================  ==================================
+figure                                 planned                             built (runs/, T4 and T7)
+=====================================  ==================================  ==================================
+partition cells                        18,000 (est.)                       21,359 synthesized, 26,447 routed
+partition standard-cell area           about 450,000 um2 (est.)            396,165 um2 routed
+SRAMs per partition                    2 x 416.64 x 191.34 um              the same
+                                       = 159,440 um2
+partition utilization                  53%: cells without fill or          53.3% placed
+                                       decap, plus SRAMs, over the core
+partition core                         about 1,150,000 um2,                1278.72 x 733.32 um = 937,711 um2
+                                       near 1,380 x 835 um                 (die 1288.32 x 740.88 um)
+top cells and SRAMs                    13,000 (est.) and                   10,213 synthesized, 17,245 routed
+                                       2 x 416.64 x 118.78 um
+spine                                  full width, about 245 um high       full width, 264.6 um high
+                                       (est.)
+die                                    near 2,860 x 1,955 um, 1.46:1       2653.44 x 1761.48 um, 1.51:1
+                                       (est.)
+=====================================  ==================================  ==================================
 
 The partition core follows from the cells: (450,000 + 159,440) / 0.53 =
 1,150,000 um2. Partition sizes are multiples of the row height (3.78 um) and
 of the Metal4 pitch (0.48 um), and pin positions are symmetric under
-mirroring, so every copy lands on the top's tracks. The estimates are
-replaced by the first synthesis (runs/).
+mirroring, so every copy lands on the top's tracks. The core came out
+smaller than planned because the first synthesis gave less cell area than
+the estimate, and the 53% was kept.
 
 Timing
 ------

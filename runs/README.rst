@@ -25,6 +25,11 @@ T1    tda_chain   9794378    routed, GDS     +0.845     0        +0.015  0      
 F1    both        9794378    routed (first)  -1.325     -2.003   -0.024  0          0      n/a          n/a     Routed top
 T2    tarn_tda    9794378    routed, GDS     +0.241     0        +0.075  0          0      264,928 um2  16,371  Routed top
 T3    tarn_tda    9794378    routed, GDS     +0.082     0        +0.088  0          0      n/a          n/a     Routed top
+T4    tda_chain   9794378    ECO, GDS        +0.487     0        +0.061  0          0      396,165 um2  26,447  Budget revision and ECO stage
+T5    tarn_tda    9794378    ECO, GDS        -0.053     -0.086   +0.055  0          0      n/a          n/a     Budget revision and ECO stage
+T6    tarn_tda    9794378    ECO, GDS        +0.093     0        +0.052  0          0      276,810 um2  17,235  Budget revision and ECO stage
+T7    tarn_tda    9794378    ECO, GDS        +0.168     0        +0.056  0          0      276,874 um2  17,245  Budget revision and ECO stage
+F2    both        9794378    routed (T4/T7)  +0.168     0        +0.056  0          0      n/a          n/a     Budget revision and ECO stage
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -37,6 +42,10 @@ Records
 - Routed partition: T1
 - Partition sign-off run: T1 (full run)
 - Routed top: F1, T2, T3
+- Budget revision and ECO stage: T4 to T7, F2
 
-The pictures are written by ``flow/common/picture.tcl`` from the placed
-databases.
+The pictures are written by ``flow/common/picture.tcl``, from the placed
+databases and from the final databases of T4 (``tda_chain_routed.png``) and
+T7 (``tarn_tda_routed.png``). ``signoff.csv`` holds the figures of the last
+whole sign-off run of each level (``--record``).
+

@@ -1,19 +1,37 @@
 name,figure,value
+tarn_tda,bench_cycles,54000
+tarn_tda,bench_cycles_per_sample,5
+tarn_tda,bench_full_from_ns,69440
+tarn_tda,bench_full_to_ns,243040
+tarn_tda,bench_idle_from_ns,295120
+tarn_tda,bench_idle_to_ns,468720
+tarn_tda,cell_area_um2,276874
+tarn_tda,core_area_um2,4.60033e+06
+tarn_tda,die_area_um2,4.67398e+06
+tarn_tda,excepted_endpoints,0
+tarn_tda,exceptions,4
+tarn_tda,hold_slack_ns,0.055868
+tarn_tda,period_ns,8.68
+tarn_tda,power_mw,106.944
+tarn_tda,setup_slack_ns,0.168457
+tarn_tda,synth_cells,10213
+tarn_tda,timed_endpoints,8572
+tarn_tda,wire_length_um,1.18113e+06
 tda_chain,bench_cycles,54000
 tda_chain,bench_cycles_per_sample,5
 tda_chain,bench_full_from_ns,69440
 tda_chain,bench_full_to_ns,243040
 tda_chain,bench_idle_from_ns,295120
 tda_chain,bench_idle_to_ns,468720
-tda_chain,cell_area_um2,395556
+tda_chain,cell_area_um2,396165
 tda_chain,core_area_um2,937711
 tda_chain,die_area_um2,954491
 tda_chain,excepted_endpoints,0
 tda_chain,exceptions,4
-tda_chain,hold_slack_ns,0.015308
+tda_chain,hold_slack_ns,0.060696
 tda_chain,period_ns,8.68
-tda_chain,power_mw,23.8941
-tda_chain,setup_slack_ns,0.844949
+tda_chain,power_mw,23.9222
+tda_chain,setup_slack_ns,0.487248
 tda_chain,synth_cells,21359
 tda_chain,timed_endpoints,11498
-tda_chain,wire_length_um,952220
+tda_chain,wire_length_um,951062

@@ -80,7 +80,7 @@ for level in tda_chain tarn_tda; do
 done
 
 # own checks
-for check in scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power; do
+for check in scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna; do
   step $check make $check
 done
 

@@ -9,58 +9,67 @@ back) and is placed four times around the top logic `tarn_tda`, which sums
 the carriers, runs the frame-timing loop, issues the TDD switch points from
 two event tables and parses configuration packets.
 
-![tda_chain after routing](runs/tda_chain_routed.png)
+![tarn_tda after routing, with the four partitions](runs/tarn_tda_routed.png)
 
 **Status: not signed off.** Both levels are routed to GDS with the same
-partition in all four places. The partition's whole sign-off run gives
-SIGNOFF OPEN: every check passes except `rtl`, which fails on a fault of the
-sign-off command (below). The top passes the command's timing and layout
-groups except three electrical items (two slews, one load); its function, logic
-and deck groups have not been run at the top level yet. Every open item is a
-row of `signoff/pending`.
+partition in all four places, and each has a whole sign-off run. The
+partition's run gives SIGNOFF OPEN: every check passes except `rtl`, which
+fails on a fault of the sign-off command (below). The top's run gives
+SIGNOFF OPEN as well: 29 checks pass, and `levels` is open only because the partition's run is OPEN. Every open item is a row of `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.845 ns; top +0.082 ns; flat on the first routed top, every partition pin +2.83 ns or more | runs/ T1, T3, F1 |
-| hold, fast corner | slack at least 0 | partition +0.015 ns; top +0.088 ns; flat on the first routed top, every partition pin +0.19 ns or more | runs/ T1, T3, F1 |
-| scan shift at 25 MHz | timed in `shift` | partition +27.97 ns setup; chains shift (partition) | runs/ T1 |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.487 ns; top +0.168 ns; flat across both levels +0.168 ns, every partition pin +0.366 ns or more | runs/ T4, T7, F2 |
+| hold, fast corner | slack at least 0 | partition +0.061 ns; top +0.056 ns; flat +0.056 ns, every partition pin +0.164 ns or more | runs/ T4, T7, F2 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup at least +25 ns in shift (flat); 4 partition chains and 8 block chains shift a pattern | runs/ F2; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,346 synthesized (3 filter columns) | runs/ P4 |
-| top cells (own) | about 13,000 | 10,212 synthesized | runs/ P5 |
+| partition cells | about 18,000 | 21,359 synthesized, 26,447 routed | runs/ T4 |
+| top cells (own) | about 13,000 | 10,213 synthesized, 17,245 routed | runs/ T7 |
 | partition utilization | 53% | 53.3% placed (cells and SRAMs over the core) | runs/ P4 |
-| outline | near 1.5:1 | die 2653.44 x 1761.48 um, 1.51:1 | runs/ T2 |
+| outline | near 1.5:1 | partition 1288.32 x 740.88 um; die 2653.44 x 1761.48 um, 1.51:1 | runs/ T7 |
 | channels between partitions | at most 60 um | 57.6 um | runs/ P5 |
-| idle power | at most 15% of full load | 12.68% block, 8.39% partition (standard cells, workload activity, first routed top) | runs/ F1 |
+| idle power | at most 15% of full load | 13.31% block, 8.27% partition (standard cells, workload activity, T4 and T7) | runs/ F2 |
 | switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency` |
 | partition output to block output | at most 5 cycles | 4 in all four chains | `make latency` |
-| static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.17% (fed at both ends of each TopMetal2 strap) | runs/ T1, T2 |
-| clock-pin slew, typical | at most 150 ps | partition 59 ps; top 114 ps | runs/ T1, T3 |
+| static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.15% (fed at both ends of each TopMetal2 strap) | runs/ T4, T7 |
+| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 93 ps | runs/ T4, T7 |
 
 The run names refer to the run table in runs/, which gives each run's
-commit.
+commit. `runs/signoff.csv` holds the figures of each level's last whole
+sign-off run.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9794378. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+report, a review or a failing test, written in its commit message. There has
+been none since.
 
 ## Open items
 
-- `tda_chain:rtl` is a fault of the sign-off command. Synthesis merges flops
-  that decode the same phase (for example the decimator's
-  `cross_select[3]` and `half_round`), and the check takes the bus that lost
-  one bit for a recoded state register and never pairs that bit, so its
-  proof starts from states the netlist cannot reach. `equiv` and the
-  gate-level runs pass. `make rtl-vs-netlist` stands in: a lockstep
-  co-simulation of the RTL and the final netlist from random power-up states.
-- At the top: slew at one event-table address pin and one spine net, and one
-  overloaded buffer output. The top's function, logic and deck
-  groups, and the top's scan shift, are not run yet.
-- The partition synthesizes to 21,346 cells, 19% above the estimate of 18,000.
-- The partition's budget table has its "before" column from the first flat
-  run; the single revision of the budgets has not been made.
+- `tda_chain:rtl` is a fault of the sign-off command, seen again with
+  signoff 1.6d on the rebuilt partition. Synthesis merges flops that decode
+  the same phase (for example the decimator's `cross_select[3]` and
+  `half_round`), and the check takes the bus that lost one bit for a recoded
+  state register and never pairs that bit, so its proof starts from states
+  the netlist cannot reach. `equiv` and the gate-level runs pass. `make
+  rtl-vs-netlist` stands in: a lockstep co-simulation of the RTL and the
+  final netlist from random power-up states (4 seeds of 200,000 cycles,
+  passing on T4). The partition's run is therefore OPEN, which leaves the
+  top's `levels` check open too.
+- The partition synthesizes to 21,359 cells, 19% above the estimate of 18,000.
+- Every survivor of the mutant draws is explained in the verification plan
+  (Surviving mutants). Two of them only weaken idle clock gating, which no
+  function test sees; the idle-power figure is the only check of that gating.
+- The timing error's PILOT_CYCLE and FRAME_LENGTH read times are specified
+  and modelled, but only the PILOT_CYCLE ones are tested, and the model
+  decides between acquiring and tracking a pilot in a different cycle from
+  the RTL.
+- The sign-off antenna check at the top reads the partitions' inputs
+  without gate areas (their LEF has none), so a diode sits beside each
+  partition input at both levels, and `make strict-antenna` runs a stricter
+  copy of the kit's antenna deck on both GDS: 0 markers on T4 and T7.
 
 ## Layout of the repository
 
@@ -102,7 +111,7 @@ and scan check.
 | `make -C flow tarn_tda-route` | the routed partition, then the top to GDS and its views |
 | `make check` | floorplan and scan check on both placed databases |
 | `make early` | `signoff run --early` on both placed levels |
-| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power |
+| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, strict antenna deck |
 | `make views` | both levels to GDS, then GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff/` with `MANIFEST.txt` |
 | `make signoff` | both levels rebuilt to GDS, `signoff run --record` at each level, `make checks` and `make views`, with one PASS, OPEN or FAIL line per step |
 
