@@ -15,7 +15,8 @@ two event tables and parses configuration packets.
 partition in all four places, and each has a whole sign-off run. The
 partition's run gives SIGNOFF OPEN: every check passes except `rtl`, which
 fails on a fault of the sign-off command (below). The top's run gives
-SIGNOFF OPEN as well: 29 checks pass, and `levels` is open only because the partition's run is OPEN. Every open item is a row of `signoff/pending`.
+SIGNOFF OPEN as well: 29 checks pass, and `levels` is open only because the
+partition's run is OPEN. Every open item is a row of `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +24,7 @@ SIGNOFF OPEN as well: 29 checks pass, and `levels` is open only because the part
 |---|---|---|---|
 | clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.487 ns; top +0.168 ns; flat across both levels +0.168 ns, every partition pin +0.366 ns or more | runs/ T4, T7, F2 |
 | hold, fast corner | slack at least 0 | partition +0.061 ns; top +0.056 ns; flat +0.056 ns, every partition pin +0.164 ns or more | runs/ T4, T7, F2 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup at least +25 ns in shift (flat); 4 partition chains and 8 block chains shift a pattern | runs/ F2; `make scan-shift` |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +24.79 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | runs/ F2; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
 | partition cells | about 18,000 | 21,359 synthesized, 26,447 routed | runs/ T4 |
 | top cells (own) | about 13,000 | 10,213 synthesized, 17,245 routed | runs/ T7 |
@@ -59,6 +60,10 @@ been none since.
   passing on T4). The partition's run is therefore OPEN, which leaves the
   top's `levels` check open too.
 - The partition synthesizes to 21,359 cells, 19% above the estimate of 18,000.
+- `make signoff` has not yet run to its end from a clean checkout. The
+  figures above come from the same committed stages, run one level at a
+  time in this build, and `make views` on that build gathered all 22
+  hand-off files.
 - Every survivor of the mutant draws is explained in the verification plan
   (Surviving mutants). Two of them only weaken idle clock gating, which no
   function test sees; the idle-power figure is the only check of that gating.
