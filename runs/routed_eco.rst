@@ -125,3 +125,40 @@ Own checks on T4 and T7
 The idle ratio rose from 12.68% (F1) to 13.31%, mostly in the top's own
 idle power (5.36 to 6.30 mW). Its cause was not analysed. It stays under the
 15% limit.
+
+Worst paths
+-----------
+
+Top (T7), setup at the slow corner, from the flow's final report
+(abbreviated):
+
+::
+
+  Startpoint: u_parser.header[0]$_DFFE_PP_
+  Endpoint: _16446_ (rising clock gating-check end-point clocked by clk)
+                            4.119    4.119   clock network delay (propagated)
+     5    0.028    0.161    0.449    4.568 v u_parser.header[0]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+     1    0.008    0.081    0.725    5.293 v hold6872/X (sg13g2_dlygate4sd3_1)
+     ...  16 cells, 6 of them wire buffers along the spine
+                   0.081    0.003   11.399 ^ _16446_/GATE (sg13g2_slgcp_1)
+                            3.087   11.767   clock network delay (propagated)
+                                     0.168   slack (MET)
+
+The enable of a top clock gate is checked against the gate's own clock pin,
+which sits 1.03 ns earlier in the tree than the parser's registers, and the
+path also carries a 0.725 ns hold buffer that a short path from the same
+register needed. This path sets the top's margin.
+
+Partition (T4), hold at the fast corner:
+
+::
+
+  Startpoint: u_down_path.u_decimator.gen_three.branch1[0][9]$_DFFE_PP_
+  Endpoint: u_gate.ramp_index[3]$_SDFFCE_PP0P_ (scan input)
+                            0.860    0.860   clock network delay (propagated)
+     1    0.004    0.027    0.241    1.227 v hold7493/X (sg13g2_dlygate4sd3_1)
+                            1.218    1.218   clock network delay (propagated)
+                                     0.061   slack (MET)
+
+The worst hold paths are scan links between registers whose clocks arrive
+0.36 ns apart. The ECO's margin of 0.06 ns is what is left there.
