@@ -60,10 +60,13 @@ been none since.
   passing on T4). The partition's run is therefore OPEN, which leaves the
   top's `levels` check open too.
 - The partition synthesizes to 21,359 cells, 19% above the estimate of 18,000.
-- `make signoff` has not yet run to its end from a clean checkout. The
-  figures above come from the same committed stages, run one level at a
-  time in this build, and `make views` on that build gathered all 22
-  hand-off files.
+- `make signoff` has not yet run to its end from a clean checkout. A run
+  from a clean clone rebuilt the partition to the same final database,
+  netlist, LEF and Liberty, byte for byte, as the build that gave the
+  figures above (its GDS differs only in the structures' time stamps), and
+  the top's placement and clock tree likewise. It was stopped before the
+  top's routing ended. `make views` on this build gathered all 22 hand-off
+  files.
 - Every survivor of the mutant draws is explained in the verification plan
   (Surviving mutants). Two of them only weaken idle clock gating, which no
   function test sees; the idle-power figure is the only check of that gating.
