@@ -82,3 +82,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 5.0
+
+# outline at RTL freeze: four partitions at 53% utilization, 57.6 um channels, the spine, 1.51:1
+[[goal]]
+figure = "die_area_um2"
+max = 4680000

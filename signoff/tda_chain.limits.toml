@@ -23,3 +23,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline at RTL freeze: 53% utilization, cells and SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+max = 955000
