@@ -97,6 +97,10 @@ chtype -set sg13g2_slgcp_1 t:tda_inferred_gate
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:sg13g2_slgcp_1
 
 # registers
+# Flip-flops keep their wires' names bit by bit ahead of mapping, so that a register-by-register
+# comparison with the RTL pairs them by name.
+splitnets
+yosys rename -wire t:*DFF*
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
