@@ -257,9 +257,6 @@ module chain_decimator #(
     logic       result_q_load;
 
     always_ff @(posedge clk) begin
-      branch0_shift <= (ph_next == 4'd10);
-      branch1_shift <= (ph_next == 4'd11);
-      branch2_shift <= (ph_next == 4'd5);
       for (int k = 0; k < 7; k++) begin
         cross_select[k] <= (ph_next == 4'(2 + k));
         half_select[k] <= (ph_next == 4'((12 + k) % 15)) || (ph_next == 4'(4 + k));
@@ -269,10 +266,16 @@ module chain_decimator #(
         self_q_select[k] <= (ph_next == 4'((13 + k) % 15));
       end
       full_restart <= (ph_next == 4'd4) || (ph_next == 4'd0);
-      half_restart <= (ph_next == 4'd14);
-      result_i_load <= (ph_next == 4'd0);
-      result_q_load <= (ph_next == 4'd4);
     end
+
+    // Controls that fall in the phase of a pair select take that select's register. Separate
+    // registers would always hold the same value, and synthesis would merge them anyway.
+    assign branch0_shift = self_i_select[1];
+    assign branch1_shift = self_i_select[2];
+    assign branch2_shift = cross_select[3];
+    assign half_restart = self_q_select[1];
+    assign result_i_load = self_q_select[2];
+    assign result_q_load = cross_select[2];
 
     // Coefficients and addend controls, aligned with the pre-adders
     logic signed [15:0] coefficient_q;
@@ -281,11 +284,12 @@ module chain_decimator #(
     always_ff @(posedge clk) begin
       coefficient_q <= coefficient_three(ph);
       digit_q <= digit_three(ph);
-      full_round <= (ph == 4'd2);
-      full_merge <= (ph == 4'd13);
       half_shift <= (ph >= 4'd12) || (ph <= 4'd3);
-      half_round <= (ph == 4'd4);
     end
+
+    assign full_round = cross_select[1];
+    assign full_merge = self_q_select[1];
+    assign half_round = cross_select[3];
 
     // Branches per rail, newest sample at index 0
     logic signed [15:0] branch0 [2][7];

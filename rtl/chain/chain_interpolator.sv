@@ -274,7 +274,6 @@ module chain_interpolator #(
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        history_shift <= 1'b0;
         i_sd_select <= '0;
         i_p0_select <= '0;
         q_p0_select <= '0;
@@ -282,16 +281,9 @@ module chain_interpolator #(
         full_difference <= 1'b0;
         half_difference <= 1'b0;
         full_restart <= 1'b0;
-        half_restart <= 1'b0;
         i_s_capture <= 1'b0;
-        i_sd_done <= 1'b0;
-        q_s_capture <= 1'b0;
-        q_sd_done <= 1'b0;
         i_p0_done <= 1'b0;
-        q_p0_done <= 1'b0;
-        phase2_transfer <= 1'b0;
       end else begin
-        history_shift <= (ph_next == 4'd4);
         for (int k = 0; k < 4; k++) begin
           i_sd_select[k] <= (ph_next == 4'(5 + k)) || (k < 3 && ph_next == 4'(9 + k));
           i_p0_select[k] <= (ph_next == 4'(1 + k));
@@ -302,16 +294,20 @@ module chain_interpolator #(
         full_difference <= (ph_next >= 4'd9) && (ph_next <= 4'd11);
         half_difference <= (ph_next == 4'd14) || (ph_next <= 4'd4);
         full_restart <= (ph_next == 4'd7) || (ph_next == 4'd14) || (ph_next == 4'd3);
-        half_restart <= (ph_next == 4'd8);
         i_s_capture <= (ph_next == 4'd11);
-        i_sd_done <= (ph_next == 4'd14);
-        q_s_capture <= (ph_next == 4'd1);
-        q_sd_done <= (ph_next == 4'd8);
         i_p0_done <= (ph_next == 4'd7);
-        q_p0_done <= (ph_next == 4'd3);
-        phase2_transfer <= (ph_next == 4'd13);
       end
     end
+
+    // Controls that fall in the phase of a pair select take that select's register. Separate
+    // registers would always hold the same value, and synthesis would merge them anyway.
+    assign history_shift = i_p0_select[3];
+    assign half_restart = i_sd_select[3];
+    assign i_sd_done = q_p0_select[2];
+    assign q_s_capture = i_p0_select[0];
+    assign q_sd_done = i_sd_select[3];
+    assign q_p0_done = i_p0_select[2];
+    assign phase2_transfer = q_p0_select[1];
 
     logic signed [16:0] coefficient_q;
     logic signed [7:0]  digit_q;
