@@ -21,68 +21,105 @@ finish() {
   fi
 }
 
-# one step, its output to the terminal and to its log
+# one step, its output to its log, and to the terminal unless it runs in the background
 run() {
   local name=$1
   shift
   log=$logs/$name.log
   started=$SECONDS
   echo "=== $name"
-  "$@" 2>&1 | tee "$log"
-  status=${PIPESTATUS[0]}
+  if [ -n "${QUIET:-}" ]; then
+    "$@" > "$log" 2>&1
+    status=$?
+  else
+    "$@" 2>&1 | tee "$log"
+    status=${PIPESTATUS[0]}
+  fi
+}
+
+verdict_of() {
+  local name=$1 kind=$2 verdict
+  if [ "$kind" = signoff ]; then
+    case "$(tail -n 1 "$log")" in
+      "SIGNOFF PASS"*) verdict=PASS ;;
+      "SIGNOFF OPEN"*) verdict=OPEN ;;
+      *) verdict=FAIL ;;
+    esac
+    if [ "$status" -ne 0 ]; then
+      verdict=FAIL
+    fi
+  elif [ "$status" -eq 0 ]; then
+    verdict=PASS
+  else
+    verdict=FAIL
+  fi
+  echo "$verdict $((SECONDS - started)) s, $log" > "$logs/$name.verdict"
 }
 
 step() {
   run "$@"
-  if [ "$status" -eq 0 ]; then
-    finish "$1" PASS "$((SECONDS - started)) s, $log"
-  else
-    finish "$1" FAIL "$((SECONDS - started)) s, $log"
-  fi
+  verdict_of "$1" plain
+  collect "$1"
 }
 
 # A sign-off run is judged by its verdict line, because OPEN exits 0 as well.
 signoff_step() {
-  local verdict
   run "$@"
-  case "$(tail -n 1 "$log")" in
-    "SIGNOFF PASS"*) verdict=PASS ;;
-    "SIGNOFF OPEN"*) verdict=OPEN ;;
-    *) verdict=FAIL ;;
-  esac
-  if [ "$status" -ne 0 ]; then
-    verdict=FAIL
-  fi
-  finish "$1" "$verdict" "$((SECONDS - started)) s, $log"
+  verdict_of "$1" signoff
+  collect "$1"
+}
+
+collect() {
+  local line
+  line=$(cat "$logs/$1.verdict")
+  finish "$1" "${line%% *}" "${line#* }"
+}
+
+# a step in the background, judged when it is collected
+background() {
+  local kind=$1 name=$2
+  shift 2
+  rm -f "$logs/$name.verdict"
+  (QUIET=1 run "$name" "$@"; verdict_of "$name" "$kind") &
 }
 
 routed() {
   [ "${result[$1-route]:-}" = PASS ]
 }
 
-# both levels to GDS
+signoff_command() {
+  echo signoff run signoff/$1.toml --record -j "$NUM_CORES" --out build/signoff/$1.signoff
+}
+
+# Partition to GDS. Its sign-off run then goes on beside the top's route, and the top's run
+# waits for it, because the top's levels check reads the partition's verdict.
+rm -f "$logs"/*.verdict
 step tda_chain-route make -C flow tda_chain-route
 if routed tda_chain; then
+  background signoff tda_chain-signoff $(signoff_command tda_chain)
   step tarn_tda-route make -C flow tarn_tda-route
+  wait
+  collect tda_chain-signoff
 else
+  finish tda_chain-signoff FAIL "not run, tda_chain did not route"
   finish tarn_tda-route FAIL "not run, the partition did not route"
 fi
 
-# sign-off command, partition first
+# Top sign-off, with the own checks beside it. The idle-power check runs the sign-off command
+# on both levels under build/signoff, so it waits for the top's run.
 # A level that did not route is not judged, because --record would write the figures of
 # whatever older database its build folder still holds into runs/signoff.csv.
-for level in tda_chain tarn_tda; do
-  if routed $level; then
-    signoff_step $level-signoff signoff run signoff/$level.toml --record -j "$NUM_CORES" --out build/signoff/$level.signoff
-  else
-    finish $level-signoff FAIL "not run, $level did not route"
-  fi
-done
-
-# own checks
-for check in scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna; do
-  step $check make $check
-done
+checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing strict-antenna)
+if routed tarn_tda; then
+  (for check in "${checks[@]}"; do QUIET=1 run $check make $check; verdict_of $check plain; done) &
+  signoff_step tarn_tda-signoff $(signoff_command tarn_tda)
+  wait
+  for check in "${checks[@]}"; do collect $check; done
+else
+  finish tarn_tda-signoff FAIL "not run, tarn_tda did not route"
+  for check in "${checks[@]}"; do step $check make $check; done
+fi
+step idle-power make idle-power
 
 # hand-off views
 # After a failed route, make views would start that route again and fail the same way hours later.
