@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna checks
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna checks pin-table
 
 all: bench flow
 
@@ -83,6 +83,15 @@ ci:
 views:
 	$(MAKE) -C flow tarn_tda-route
 	scripts/handoff_views.sh
+
+# pin, supply and clock tables of the integration notes, from the hand-off views and the top's final database
+PIN_TABLE_RUN ?= T7
+PIN_TABLE_PARTITION_RUN ?= T4
+PIN_TABLE_BUILD ?= build/integration
+
+pin-table:
+	python3 scripts/pin_table.py --run $(PIN_TABLE_RUN) --partition-run $(PIN_TABLE_PARTITION_RUN) \
+	  --database $(TOP_DB) --build $(PIN_TABLE_BUILD) --out doc/integration_pins.rst
 
 # both levels to GDS, the sign-off command at each level, the own checks and the views
 signoff:

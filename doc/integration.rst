@@ -1,0 +1,350 @@
+Tarn-TDA integration notes
+==========================
+
+``tarn_tda`` goes into a chip as one hard block of 2653.44 x 1761.48 um. It
+holds the top logic on a horizontal spine, four copies of the hardened
+partition ``tda_chain`` at its corners and ten SRAMs. It runs on one clock,
+``clk`` at 115.2 MHz (25 MHz in scan shift), and on one supply pair, VDD and
+VSS at 1.2 V. The fronthaul converter bus has its pins on the west edge, the
+antenna converter bus on the east edge, and clock, reset, straps, steering
+word and test sit together in the middle of the south edge. Inside the
+block, signals are routed on Metal1 to TopMetal1 and the supplies on
+TopMetal1 and TopMetal2. The ports and registers are specified in the
+interface specification, and the floorplan and clocking in the design plan.
+
+The block is not signed off. Every figure here comes from runs T4
+(partition) and T7 (top) on RTL 9794378, or from the flat run F2 on both, as
+named in the run table. The clean rebuild C1 will replace all of them, and
+``make pin-table`` then rewrites the generated tables from its views.
+
+Hand-off set
+------------
+
+``make views`` takes both levels to GDS if needed and gathers their views in
+``build/handoff``, one folder for each level, with ``MANIFEST.txt``, which
+gives the SHA-256 and size of every file. The chip needs the files of
+``tarn_tda``. Those of ``tda_chain`` are for reference, with one exception.
+The top's netlist holds the four partitions as instances of a module that it
+does not define, so a gate-level simulation or an LVS netlist of the chip
+needs ``tda_chain.v`` beside ``tarn_tda.v``.
+
+===========================================  ================================================  ===============
+file in ``build/handoff/tarn_tda``           contents                                          chip use
+===========================================  ================================================  ===============
+``tarn_tda.gds``                             the whole layout, with the partitions, the SRAMs  stream-in
+                                             and the standard cells
+``tarn_tda.lef``                             abstract: outline, pins, obstructions             place and route
+``tarn_tda_slow.lib``, ``_typ``, ``_fast``   timing views at slow_1p08V_125C, typ_1p20V_25C    timing
+                                             and fast_1p32V_m40C
+``tarn_tda.v``                               routed netlist, fill and diodes included          LVS, simulation
+``tarn_tda_slow.spef``, ``_typ``, ``_fast``  the top's own nets, extracted                     reference
+``tarn_tda_func.sdc``, ``_shift.sdc``        the block's constraints of each mode              reference
+===========================================  ================================================  ===============
+
+The three SPEF files are one nominal extraction with its capacitance scaled
+by 1.12 for the slow corner and 0.88 for the fast one. They hold the top's
+nets only, and a flat timing run reads the partition's SPEF for each
+instance as well. The SDC files define the budgets with ``at_mean_arrival``
+from the sign-off command's helper file ``/opt/signoff/sdc.tcl``, which they
+source. That file is installed on our build machine and is not part of the
+hand-off set, so the SDC files do not load elsewhere as they stand. They are
+the record of the budgets, and the chip is timed with the Liberty views.
+
+Pins
+----
+
+Every signal pin is 0.2 um wide and 1 um deep, at the block's edge. The side
+pins are on Metal3 at a 1.26 um pitch, centred on the block's height. The
+south pins are on Metal2 at a 0.96 um pitch, with ``clk`` on the vertical
+centre line. The table is written by ``make pin-table`` from the hand-off
+LEF, SDC and netlist, and it stops with an error when a pin of the list is
+missing or a port has no budget.
+
+.. include:: integration_pins.rst
+   :start-after: .. pins
+   :end-before: .. supplies
+
+A budget is the delay outside the block that the chip may use, so the block
+keeps the rest of the period for its side (Port budgets, Block). Take
+``fh_rx_data``. The chip's converter register is clocked with the block's
+registers and its data must reach the pin within 4.7 ns. The block then has
+8.68 - 4.7 - 0.26 = 3.72 ns from the pin to its port register. With the
+minimum delay at 0, the data must not change at the pin before the clock
+edge has reached the block's registers. Every input but ``scan_en``,
+``test_mode`` and ``scan_in`` is taken by a register at the port, and every
+output leaves a register. The block was closed with an ``sg13g2_buf_4``
+driving each input and 20 fF on each output. The Liberty views give the
+delays for other drivers and loads.
+
+The converters' valid strobes must keep one sample every 5 cycles from
+reset on. Each chain aligns its phase counter to the first valid after
+reset, and a later step in the cadence while a chain runs gives up to 9
+groups of wrong output (Open items).
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the block,
+so no chip wire may cross it. The obstruction stops 6.93 um short of the
+north edge. That strip holds no shape in the GDS but the boundary, and we
+still leave it free.
+
+Power
+-----
+
+The supply pins are the block's TopMetal2 straps. Each runs the full width
+of the block and is a pin over its whole length, with a 2 um pin end at the
+west and at the east edge. The straps feed the partitions directly where
+they cross the partitions' TopMetal1 supply pins, and the top's own cells
+through a TopMetal1 grid down to the Metal1 rails.
+
+.. include:: integration_pins.rst
+   :start-after: .. supplies
+   :end-before: .. clock
+
+The chip's grid must feed every strap at both ends, 58 points for each net.
+The top's static IR figure assumed exactly that, with an ideal source at
+each strap end (1 um inside the edge, on the strap's centre line). Fed from
+one edge only, the block's own drop would be larger than below and has to
+be analysed again.
+
+=========  ====  ==========================  =============================================  ==========
+level      run   static drop, worse rail     fed from                                       power
+=========  ====  ==========================  =============================================  ==========
+tda_chain  T4    0.052% (0.63 mV)            its TopMetal1 supply pins, ideal               23.9 mW
+tarn_tda   T7    0.154% (1.85 mV)            both ends of every TopMetal2 strap, each       106.9 mW
+                                             partition drawing its own power at its pins
+=========  ====  ==========================  =============================================  ==========
+
+Both figures are the sign-off command's, at the typical corner with the
+activity of the bench's full-load window (all four chains open, full-scale
+input on both streams). The specification allows 3% per rail, which is
+36 mV at 1.2 V. The drops of the levels add, so the block takes
+1.85 + 0.63 = 2.48 mV of it and the chip's grid may drop up to 33.5 mV from
+the supply to the strap ends on each rail. That holds at the power above.
+A chip analysis at a higher power must scale the block's share with it.
+
+The Liberty views carry no power data, so the chip's power budget takes the
+block's figures from here.
+
+=================================================  ==========  ====
+figure                                             value       run
+=================================================  ==========  ====
+block, full load, typical corner                   106.9 mW    T7
+one partition, full load                           23.9 mW     T4
+standard cells, idle against full load (block)     13.31%      F2
+=================================================  ==========  ====
+
+Clock
+-----
+
+``clk`` enters on the south edge on Metal2. A trunk of ``sg13g2_buf_8``
+runs from the pin to a root at the block's centre and on, mirrored, to the
+four partitions' clock pins. The top's own registers hang behind the root on
+a tree of their own, padded so that their mean arrival meets that of the
+partitions' registers. The chip sees the pin in the Liberty views, and the
+block's actual arrivals on its final database are measured by
+``make pin-table`` (``scripts/clock_insertion.tcl``).
+
+.. include:: integration_pins.rst
+   :start-after: .. clock
+
+The views' min clock tree path matches the arrival at the partitions' clock
+pins, less the port driver that the views leave out, and not that at any
+register. The middle of min and max is therefore far too early. A chip
+tree that balances on it at the slow corner would put the block's registers
+about 1.1 ns after the chip's. The chip's tree must take the mean arrival at
+the block's own registers as the pin's insertion delay, which is 4.001 ns
+slow, 2.439 ns typical and 1.578 ns fast (run T7). The port budgets count
+from that mean, and the port registers are among those registers. The tree
+stage had balanced the top's registers against the partitions' to -0.013 ns
+on placement parasitics. After extraction the top's registers arrive
+0.189 ns after the partitions' at the slow corner, which the flat run F2
+covers. Note also that the fast view's max fall path (0.612 ns) is not
+consistent with its max rise path (1.793 ns). Every register of the block is
+clocked on the rising edge, so the rise values are the ones to use.
+
+=======================================================  ==========  ====
+figure                                                   value       run
+=======================================================  ==========  ====
+spread at the block's port registers (port skew)         0.300 ns    T7
+spread over all the top's own registers, slow            0.816 ns    T7
+spread at the partition's port registers                 0.320 ns    T4
+clock-pin slew inside the block, typical (limit 150 ps)  93 ps       T7
+=======================================================  ==========  ====
+
+The chip's clock must meet the block's constraints:
+
+- a period of 8.68 ns (115.2 MHz) in function and 40 ns (25 MHz) in scan
+  shift, with a 50% duty cycle, the only clock of the block;
+- jitter, and the skew between the chip's registers at the block's ports and
+  the block's mean register arrival, within the 0.26 ns setup and 0.05 ns
+  hold uncertainty of the block's SDC, or else the excess comes out of the
+  chip's share of each port budget;
+- a driver at the pin at least as strong as an ``sg13g2_buf_4``, with which
+  the block was timed.
+
+Reset and straps
+----------------
+
+``rst_n`` is synchronous to ``clk`` and active low. The block has no
+synchronizer on it. A port register takes it with the 3.1 ns budget of the
+south edge, so the chip must assert and release it synchronously. It must be
+low for at least 16 consecutive edges with the clock running. If it is first
+sampled high at edge E, the block ignores its inputs up to edge E+2 and
+takes its first sample, configuration word and strap value at edge E+3
+(interface specification, Reset). The straps are static and may change only
+while ``rst_n`` is low.
+
+``strap_carrier_en`` bit 0 enables carrier 0 (``u_chain_dl0`` and
+``u_chain_ul0``) and bit 1 carrier 1 (``u_chain_dl1`` and ``u_chain_ul1``). A
+carrier whose bit is 0 has both its chains held in reset through their
+``carrier_en`` pins. They are reset with the block, then their datapath
+clocks stop. They add zero to their sums, and a command to them is answered
+as if done (code 0, or code 1 with data 0) and has no effect. When both
+carriers are disabled, the buses carry no samples at all. In ``test_mode``
+the held reset is overridden, so the chains shift like the others.
+
+Scan and test
+-------------
+
+Scan uses mux-D flops in 8 chains at the block, from ``scan_in[i]`` to
+``scan_out[i]``. The top's own four chains each lead into a chain of
+``u_chain_dl1`` and then one of ``u_chain_dl0``, and the uplink partitions'
+chains make the other four. Shift runs at 25 MHz with ``scan_en`` and
+``test_mode`` both held at 1, and every port has an external delay of 10 ns
+in that mode. ``scan_en``, ``test_mode`` and ``scan_in`` are not registered
+at the port, since a register there would sit in the chains that they
+control.
+
+==================================================  ======================  ==========
+figure                                              value                   run
+==================================================  ======================  ==========
+chains 0 to 3 (top, then u_chain_dl1, u_chain_dl0)  1,855 to 1,858 flops    T7 and T4
+chains 4 to 7 (u_chain_ul1, then u_chain_ul0)       1,388 to 1,390 flops    T7 and T4
+flops on chains, of all flops                       12,985 of 12,985        T7 and T4
+one load at 25 MHz (longest chain)                  1,858 cycles, 74.3 us   T7
+shift setup, slow, and hold, fast (top)             +25.011 / +0.056 ns     T7
+shift setup, slow, across both levels               +24.786 ns              F2
+==================================================  ======================  ==========
+
+The shift check (``make scan-shift``) traced every chain back from its
+``scan_out`` bit to its ``scan_in`` bit through the final netlists of both
+levels, across buffers and inverters only. It required every flop to be a
+scan flop on exactly one chain. It then simulated the netlists in Icarus
+with the kit's cell and SRAM models, ``scan_en`` and ``test_mode`` at 1 and
+the other inputs at 0, at 40 ns a cycle, and compared a random pattern of at
+least 256 bits at every ``scan_out``. All 8 chains passed. The simulation
+has no delays beyond 0.1 ns on each flop output, so the timing of shift rests
+on the shift mode of the sign-off timing.
+
+Capture is not constrained. The ``func`` mode holds ``test_mode`` at 0 and
+``shift`` holds ``scan_en`` at 1, so a capture cycle with ``test_mode`` at 1
+and ``scan_en`` at 0 is timed in neither mode. No test patterns are part of the
+hand-off. The SRAMs' BIST ports are tied off and their arrays are on no
+chain. The event tables can be written and read back through configuration
+packets (shadow table), and the delay lines only through the data path.
+
+Antenna protection
+------------------
+
+Neither LEF states an antenna value. There is no gate area on an input, no
+diffusion area on an output and no antenna model, so a router at the level
+above judges its wires into the block without the block's gates and its
+wires out of the block without the block's drivers. Each level therefore
+protects its own inputs. The flow puts an ``sg13g2_antennanp`` beside every
+input pin of each level before global routing (the input diodes column of
+the pin table), and at the top it puts one beside each partition input and
+beside each gate that a partition drives.
+
+=============================================  ===========  ===========
+item                                           tarn_tda     tda_chain
+=============================================  ===========  ===========
+diodes beside the level's own input pins       84 (T7)      87 (T4)
+diodes at the partitions' edges                620 (T7)     n/a
+sign-off antenna check                         pass (T7)    pass (T4)
+strict copy of the kit's antenna deck          0 markers    0 markers
+(``make strict-antenna``)                      (T7)         (T4)
+=============================================  ===========  ===========
+
+The sign-off check reads the partitions through their abstract, so at the
+top it cannot see the gates behind their pins. The strict deck runs on the
+GDS and counts them. For the chip, the diodes protect the block's gates
+whatever the length of the chip's wire. The chip's own gates on the block's
+outputs are judged by the chip's router as if no driver were there. A run of
+the kit's antenna deck on the chip's GDS is the check that sees both sides
+of the edge.
+
+Figures that rest on the SRAM models
+------------------------------------
+
+The ten SRAMs are the kit's ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (two in each
+partition, the delay line) and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (the two
+event tables). The kit gives Liberty views of both at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m55C, with timing tables over slew and load and
+a scalar internal power for each pin and state. No figure rests on a
+typical-only model. The fast view is characterised at -55 C and we use it in
+the fast_1p32V_m40C corner, so the fast-corner hold of every path at an
+SRAM pin is an estimate.
+
+========================================  ====================  ====  ======================================
+figure                                    value                 run   rests on
+========================================  ====================  ====  ======================================
+partition setup, slow                     +0.487 ns             T4    worst path into a clock gate, no SRAM
+partition hold, fast                      +0.061 ns             T4    worst path a scan link, no SRAM
+top setup, slow                           +0.168 ns             T7    worst path into a clock gate, no SRAM;
+                                                                      the partition's views
+top hold, fast                            +0.056 ns             T7    worst path between registers, no SRAM;
+                                                                      the partition's views
+flat setup and hold, both levels          +0.168 / +0.056 ns    F2    both netlists and SPEF files
+paths at SRAM pins, fast corner           more than worst hold  T4    the -55 C view: estimate
+                                                                T7
+power and static IR drop                  106.9 mW, 0.154%      T7    the SRAMs' scalar internal power
+idle against full load                    13.31%                F2    standard cells only, no SRAM
+========================================  ====================  ====  ======================================
+
+The top's own sign-off figures rest on the partition's abstract and
+Liberty views. The flat run F2 timed both levels' netlists and parasitics
+together and found the same worst slacks. Every chip-level figure will rest
+on the block's own Liberty views in the same way.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - figure
+   * - The partition's sign-off ``rtl`` check failed on a fault of the command.
+       Synthesis merged flops that decode the same phase, and the check paired
+       a merged bus bit wrongly. The filters now keep one register per phase.
+     - 118 of 2,798 registers reported as differing (T4), so both levels' runs
+       are OPEN. Open until run C1 completes.
+   * - ``make signoff`` has not yet run to its end from a clean checkout.
+     - Run C1 in progress. Every figure here is from T4, T7 and F2.
+   * - The partition is larger than estimated.
+     - 21,359 cells synthesized against 18,000 (T4)
+   * - Two mutant survivors only weaken idle clock gating, which no function
+       test sees.
+     - idle 13.31% against the 15% limit (F2)
+   * - Of the timing error's register read times, only the PILOT_CYCLE ones are
+       tested, and the model decides between acquiring and tracking a pilot in
+       a different cycle from the RTL.
+     - no test of the FRAME_LENGTH cases
+   * - A phase-counter realignment while a chain runs gives wrong outputs,
+       because the down path has no reset. With the converters' fixed cadence
+       of 5 cycles it can happen only once, before any chain is woken.
+     - up to 9 groups (135 cycles) of wrong output
+   * - Neither LEF states antenna values.
+     - 0 markers of the strict deck on T4 and T7
+   * - The hand-off SDC files need the build machine's
+       ``/opt/signoff/sdc.tcl``.
+     - n/a
+   * - The Liberty views' min clock tree path stops at the partitions' clock
+       pins, and the fast view's max fall path differs from its rise path.
+     - 1.437 ns against 3.675 ns at the first register, slow; 0.612 ns against
+       1.793 ns, fast (T7)
+   * - The Liberty views carry no power data.
+     - 106.9 mW full load, given here (T7)
+   * - Scan capture is timed in neither mode, no test patterns are delivered,
+       and the SRAM arrays have no test access.
+     - n/a
