@@ -525,6 +525,35 @@ data register. Only the output valid strobes stay clocked, and the data
 registers hold zero. The idle standard-cell power must be at most 15% of full
 load, both from the testbench's workload.
 
+Each gated clock stops soon after the work that needs it, as the table below
+gives. A gated clock has an edge at the end of cycle k only if its row holds
+in cycle k. The rows leave a margin of 8 cycles, which covers the flush of
+the sums to the port register, the lead of the antenna register ahead of a
+wake and the capture of a chain read. Every gated clock also runs in a block
+reset and in the 8 cycles after ``rst_n`` is last sampled low. The signals
+named are the partition pins as the top sees them.
+
+==============================================  ==========================================================
+gated clock                                     runs in cycle k only if
+==============================================  ==========================================================
+datapath of one chain (its root clock gate)     ``chain_active`` is 1 in cycle k
+antenna data register                           an uplink chain has ``chain_active`` = 1 in cycle k, or
+                                                an uplink chain's ``sw_strobe`` is 1 in a cycle from
+                                                k-8 to k+8
+capture, sum and spare registers of one         a chain of that direction has ``chain_active`` = 1 in a
+direction, and the ``ant_tx`` port data         cycle from k-8 to k
+register
+``fh_tx`` port data register                    as the uplink sum, or a status answer is queued or being
+                                                sent in a cycle from k-8 to k
+distribution stage of one chain                 that chain's ``sw_strobe``, ``cfg_wr`` or ``cfg_rd`` is 1
+                                                in a cycle from k-8 to k+8
+==============================================  ==========================================================
+
+For example, when ``u_chain_ul1`` stops alone at the end of its drain while
+``u_chain_ul0`` is stopped and no strobe is near, the antenna data register
+has no edge after the last cycle with ``chain_active`` = 1, and the uplink
+sum has none from 9 cycles after it.
+
 Test
 ----
 

@@ -122,41 +122,85 @@ idle            a whole frame with every chain stopped: both buses strobe
                 every 5 cycles with zero data
 ==============  ==============================================================
 
+Idle clock gating
+-----------------
+
+The gated clocks cannot be seen at the ports, so the scenario runs above do
+not test the rules in the design plan (Clocking and power) that say when each
+gate is closed. A second testbench, ``tb/idle_gating_tb.sv``, instantiates
+``tarn_tda_tb`` unchanged and counts the edges of every gated clock inside
+the block: the four chains' datapath clocks, the four distribution stages,
+the antenna data register, both sums and both output port data registers.
+Each edge is judged against the plan's table from the partition pins that the
+top sees (``chain_active``, ``sw_strobe``, ``cfg_wr``, ``cfg_rd``), the block
+reset and the answers that the bench still waits for. An edge where the table
+has the gate closed is an error. ``python3 tb/idle_gating.py`` builds it with
+Verilator and plays every run of the sign-off bench through it. It passes
+only when every run prints both ``BENCH PASS`` and ``GATING PASS`` and every
+gate was judged closed in some cycle.
+
+These checks run on the RTL only. The sign-off command requires that its
+testbench does not reach inside the design (its ``bench/inside`` item), and it
+runs the same testbench on the netlists, where the internal names differ. It
+gives the testbench no define or plusarg that tells an RTL run from a netlist
+run, so the checks live in their own testbench, outside the sign-off runs.
+The sign-off mutant runs therefore do not include them. The idle gating run
+is run by hand and is not yet a Makefile target. On the RTL of commit d9db1fb
+it passes every run, with between 156,713 and 334,592 cycles judged closed
+per gate over the nine runs.
+
 Surviving mutants
 -----------------
 
-The sign-off command's two mutant draws left six mutants alive at the block
-and four at the partition. One of the block's (``settings_written`` taken on
-a PILOT_CYCLE write) is now caught by the ``loop`` run. Each of the others
-was read against the specification and, for the partition's four, built into a copy of the
-lockstep bench (``tests/rtl_vs_netlist_tb.sv``) and run for four seeds of
-400,000 cycles against the unchanged RTL without a difference at the
-partition pins. None changes what the ports or registers show.
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, at each level. The figures below are the number caught.
+
+==============================  ======================  ======================
+draw                            commit d9db1fb
+==============================  ======================  ======================
+block, all                      27 of 30
+block, control                  18 of 20
+partition, all                  29 of 30
+partition, control              18 of 20
+==============================  ======================  ======================
+
+Each survivor was read against the specification. The partition's were also
+built into a copy of the lockstep bench (``tests/rtl_vs_netlist_tb.sv``) and
+run for four seeds of 400,000 cycles against the unchanged RTL without a
+difference at the partition pins. None changes what the ports or registers
+show.
 
 =====================================================  ==========================================
 mutant                                                 why no test sees it
 =====================================================  ==========================================
 ``frame_timer`` reset branch of ``last_minus_one``     the frame length is reset by the first
-lost                                                   reset cycle, so a reset of the specified
+lost (block)                                           reset cycle, so a reset of the specified
                                                        length reloads the same value
-antenna data register clock always on                  power only: the register is read only
-(``uplink_active`` stuck at 1)                         while an uplink chain is active
-``reset_busy`` of a distribution stays high            power only: the gated registers reload
-                                                       values that are already there
-downlink sum pipe gate without ``live_b``              the gate opens one cycle late when
+antenna data register clock always on                  power only; the idle gating run catches
+(``uplink_active`` stuck at 1, block)                  it in every run (Idle clock gating)
+``reset_busy`` of distribution 0 stays high (block)    power only; the idle gating run catches
+                                                       it in every run
+downlink sum pipe gate without ``live_b`` (block)      the gate opens one cycle late when
                                                        ``u_chain_dl1`` wakes alone, in a cycle
-                                                       where that chain's output is still zero
-sequencer ``sw_action`` enable lost                    chains read ``sw_action`` only with
-                                                       ``sw_strobe``, which is unchanged
-interpolator input, column and read-address            each reloads a value equal to the one it
-registers (partition, three mutants)                   holds
-partition ``stop`` stuck at 0                          the drain leaves the up path at zero, and
-                                                       the top takes zero while ``chain_active``
-                                                       is low
+                                                       where that chain's output is still zero;
+                                                       the gate is closed more, never less, so
+                                                       the idle gating run does not see it either
+sequencer ``sw_action`` enable lost (block)            chains read ``sw_action`` only with
+                                                       ``sw_strobe``, which is unchanged; the
+                                                       register is not one of the plan's gated
+                                                       clocks
+interpolator input register enable with its reset     outside reset it reloads the delay-line
+term inverted (partition)                              output, which changes only at its own load,
+                                                       so the value stays the same; in a reset it
+                                                       keeps its value, but loads zero again
+                                                       before the history next shifts (``ph`` = 4)
+partition ``stop`` stuck at 0                          the drain leaves the up path at zero, so
+                                                       the output register already holds zero
+                                                       at the stop; the top also takes zero
+                                                       while ``chain_active`` is low
 =====================================================  ==========================================
 
-Two of them weaken the idle-power target rather than the function. A bench
-check that no gated top clock pulses while every chain is stopped would catch
-them, but it must look inside the block, and the sign-off testbench sees only
-the ports. It is not written. The idle-power figure (runs/) is the only
-check that covers that gating.
+The idle gating run was seen to fail on the two power mutants above, each
+built into a copy of the RTL, while ``tarn_tda_tb`` alone passed on both. It
+also failed on three more gates forced open in a copy of the RTL (a chain's
+root clock gate, the downlink sum's pipe gate, the downlink port gate).
