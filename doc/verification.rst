@@ -164,11 +164,12 @@ partition, all                  29 of 30
 partition, control              18 of 20
 ==============================  ======================  ======================
 
-Each survivor was read against the specification. The partition's were also
-built into a copy of the lockstep bench (``tests/rtl_vs_netlist_tb.sv``) and
-run for four seeds of 400,000 cycles against the unchanged RTL without a
-difference at the partition pins. None changes what the ports or registers
-show.
+Each survivor was read against the specification. The partition's
+interpolator and ``stop`` mutants were also built into a copy of the lockstep
+bench (``tests/rtl_vs_netlist_tb.sv``) and run for four seeds of 400,000
+cycles against the unchanged RTL without a difference at the partition pins.
+The ``read_high`` mutant was built into a copy of the RTL, and all nine runs
+pass with it. None changes what the ports or registers show.
 
 =====================================================  ==========================================
 mutant                                                 why no test sees it
@@ -194,6 +195,17 @@ term inverted (partition)                              output, which changes onl
                                                        so the value stays the same; in a reset it
                                                        keeps its value, but loads zero again
                                                        before the history next shifts (``ph`` = 4)
+delay line ``read_high`` loaded in every cycle but     ``read_high`` is used only in the cycle
+the read command's (partition)                         with ``ph`` = 9. Between the read command
+                                                       (``ph`` = 6) and then, the line passes
+                                                       ``ph`` = 7 and 8 with the same write
+                                                       pointer and delay, so the mutant's last
+                                                       load takes the same bit. A realignment
+                                                       sets ``ph`` to 1, which repeats the read
+                                                       before ``ph`` = 9, and the datapath clock
+                                                       stops only at a tick (``ph`` = 13). No
+                                                       input gives another value at ``ph`` = 9,
+                                                       so no test can see it
 partition ``stop`` stuck at 0                          the drain leaves the up path at zero, so
                                                        the output register already holds zero
                                                        at the stop; the top also takes zero
