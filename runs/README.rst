@@ -44,8 +44,18 @@ Records
 - Routed top: F1, T2, T3
 - Budget revision and ECO stage: T4 to T7, F2
 
-The pictures are written by ``flow/common/picture.tcl``, from the placed
-databases and from the final databases of T4 (``tda_chain_routed.png``) and
-T7 (``tarn_tda_routed.png``). ``signoff.csv`` holds the figures of the last
-whole sign-off run of each level (``--record``).
+The routed pictures come from the final databases of T4
+(``tda_chain_routed.png``) and T7 (``tarn_tda_routed.png``) through ``make
+pictures``. ``flow/common/picture.tcl`` writes the database out as DEF and
+LEF, and ``flow/common/picture.py`` draws it in KLayout. Standard cells are
+grey and fill and decap cells are left out, so the dark gaps between the cells
+show the placement density. Signal wiring is drawn in dark blue underneath the
+cells, and the power grid is not drawn. Every macro is outlined in yellow with
+its instance name. At the top the four partitions are drawn as the abstract
+that the top's flow read, so only their outlines and names show. The placed
+pictures (``*_placed.png``, P4 and P5) are older and show the databases as the
+OpenROAD viewer draws them, power grid included.
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each level
+(``--record``).
 
