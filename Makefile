@@ -74,6 +74,23 @@ strict-antenna:
 	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain
 	scripts/strict_antenna.sh $(dir $(TOP_DB))tarn_tda.gds tarn_tda
 
+# layout pictures of both routed levels for runs/, and utilization placed and routed at both levels
+PICTURE_OUT ?= runs
+PICTURE_BUILD ?= build/pictures
+CHAIN_PLACED_DB ?= $(dir $(CHAIN_DB))../10_detail_place.odb
+TOP_PLACED_DB ?= $(dir $(TOP_DB))../10_detail_place.odb
+
+.PHONY: pictures utilization
+
+pictures:
+	INPUT=$(CHAIN_DB) PICTURE=$(PICTURE_OUT)/tda_chain_routed.png WORK=$(PICTURE_BUILD) WIDTH=640 \
+		openroad -no_init -exit flow/common/picture.tcl
+	INPUT=$(TOP_DB) PICTURE=$(PICTURE_OUT)/tarn_tda_routed.png WORK=$(PICTURE_BUILD) WIDTH=800 \
+		openroad -no_init -exit flow/common/picture.tcl
+
+utilization:
+	DATABASES="$(CHAIN_PLACED_DB) $(CHAIN_DB) $(TOP_PLACED_DB) $(TOP_DB)" openroad -no_init -exit scripts/utilization.tcl
+
 checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna
 
 ci:
