@@ -44,11 +44,14 @@ file in ``build/handoff/tarn_tda``           contents                           
 The three SPEF files are one nominal extraction with its capacitance scaled
 by 1.12 for the slow corner and 0.88 for the fast one. They hold the top's
 nets only, and a flat timing run reads the partition's SPEF for each
-instance as well. The SDC files define the budgets with ``at_mean_arrival``
-from the sign-off command's helper file ``/opt/signoff/sdc.tcl``, which they
-source. That file is installed on our build machine and is not part of the
-hand-off set, so the SDC files do not load elsewhere as they stand. They are
-the record of the budgets, and the chip is timed with the Liberty views.
+instance as well. The project's SDC files take their port reference from a helper of the
+sign-off command that only our build machine has. The hand-off copies are
+written by ``scripts/resolve_sdc.tcl`` instead, which names the register
+clock pin that the helper picks on the final database at the slow corner
+(``-reference_pin``), so they load in any OpenSTA session. On T4 and T7 the
+copies gave the same worst slack and the same port paths as the originals.
+They are the record of the budgets, and the chip is timed with the Liberty
+views.
 
 Pins
 ----
@@ -336,9 +339,6 @@ Open items
      - up to 9 groups (135 cycles) of wrong output
    * - Neither LEF states antenna values.
      - 0 markers of the strict deck on T4 and T7
-   * - The hand-off SDC files need the build machine's
-       ``/opt/signoff/sdc.tcl``.
-     - n/a
    * - The Liberty views' min clock tree path stops at the partitions' clock
        pins, and the fast view's max fall path differs from its rise path.
      - 1.437 ns against 3.675 ns at the first register, slow; 0.612 ns against

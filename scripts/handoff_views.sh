@@ -16,7 +16,6 @@ for level in tda_chain tarn_tda; do
     "$views/${level}_slow.lib" "$views/${level}_typ.lib" "$views/${level}_fast.lib"
     "$final/$level.v"
     "$final/${level}_slow.spef" "$final/${level}_typ.spef" "$final/${level}_fast.spef"
-    "constraints/${level}_func.sdc" "constraints/${level}_shift.sdc"
   )
   mkdir -p "$out/$level"
   for file in "${files[@]}"; do
@@ -28,6 +27,18 @@ for level in tda_chain tarn_tda; do
       missing=$((missing + 1))
     else
       cp -p "$file" "$out/$level/" || exit 1
+    fi
+  done
+
+  # SDC of each mode, with the port reference written out (scripts/resolve_sdc.tcl)
+  for mode in func shift; do
+    if ! PROJECT_DIR=$PWD LEVEL=$level PARTITION_VIEWS=$PWD/build/tda_chain/views \
+        INPUT=$final/$level.odb SDC=constraints/${level}_$mode.sdc SPEF=$final/${level}_slow.spef \
+        RESOLVED=$out/$level/${level}_$mode.sdc \
+        openroad -exit -no_init -threads "${NUM_CORES:-4}" scripts/resolve_sdc.tcl > "$out/resolve_${level}_$mode.log" 2>&1; then
+      tail -3 "$out/resolve_${level}_$mode.log" >&2
+      echo "views: FAIL SDC of $level in $mode not resolved" >&2
+      missing=$((missing + 1))
     fi
   done
 done
@@ -43,6 +54,7 @@ manifest=$out/MANIFEST.txt
   cd "$out" || exit 1
   echo "# sha256, bytes and file of each hand-off view, written by scripts/handoff_views.sh"
   for file in */*; do
+    [ -f "$file" ] || continue
     sum=$(sha256sum "$file") || exit 1
     size=$(stat -c %s "$file") || exit 1
     echo "${sum%% *}  $size  $file"
