@@ -69,6 +69,23 @@ idle-power:
 	scripts/idle_power.py tda_chain
 	scripts/idle_power.py tarn_tda
 
+# cells per unit and per class, and standard-cell power per unit in both windows
+# CHAIN_RUN and TOP_RUN name the runs of the two databases in the tables.
+ANALYSIS_OUT ?= build/h_analysis
+POWER_OUT ?= build/signoff
+CHAIN_RUN ?=
+TOP_RUN ?=
+
+.PHONY: unit-sizes idle-breakdown
+
+unit-sizes:
+	python3 scripts/unit_sizes.py --chain-odb $(CHAIN_DB) --top-odb $(TOP_DB) --build $(ANALYSIS_OUT) \
+		--chain-run "$(CHAIN_RUN)" --top-run "$(TOP_RUN)"
+
+idle-breakdown:
+	python3 scripts/idle_breakdown.py --power $(POWER_OUT) --chain-netlist $(CHAIN_DB:.odb=.v) \
+		--top-netlist $(TOP_DB:.odb=.v) --label "$(strip $(CHAIN_RUN) $(TOP_RUN))" --out $(ANALYSIS_OUT)/idle_breakdown.txt
+
 # the kit's antenna deck without its credit for a driver joined only from above, on both GDS
 strict-antenna:
 	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain

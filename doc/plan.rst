@@ -616,9 +616,11 @@ Main sizes
 ~~~~~~~~~~
 
 =====================================  ==================================  ==================================
-figure                                 planned                             built (runs/, T4 and T7)
+figure                                 planned                             built (runs/, T4 and T7 unless
+                                                                           marked)
 =====================================  ==================================  ==================================
-partition cells                        18,000 (est.)                       21,359 synthesized, 26,447 routed
+partition cells                        18,000 (est.)                       21,285 synthesized (d9db1fb),
+                                                                           26,447 routed
 partition standard-cell area           about 450,000 um2 (est.)            396,165 um2 routed
 SRAMs per partition                    2 x 416.64 x 191.34 um              the same
                                        = 159,440 um2
@@ -626,8 +628,10 @@ partition utilization                  53%: cells without fill or          53.3%
                                        decap, plus SRAMs, over the core
 partition core                         about 1,150,000 um2,                1278.72 x 733.32 um = 937,711 um2
                                        near 1,380 x 835 um                 (die 1288.32 x 740.88 um)
-top cells and SRAMs                    13,000 (est.) and                   10,213 synthesized, 17,245 routed
-                                       2 x 416.64 x 118.78 um
+top cells and SRAMs                    13,000 (est.) and                   10,218 synthesized (d9db1fb),
+                                       2 x 416.64 x 118.78 um              17,245 routed
+block cells, 4 partitions and top      about 85,000 (est.)                 95,358 synthesized (d9db1fb),
+                                                                           123,033 routed
 spine                                  full width, about 245 um high       full width, 264.6 um high
                                        (est.)
 die                                    near 2,860 x 1,955 um, 1.46:1       2653.44 x 1761.48 um, 1.51:1
@@ -640,6 +644,92 @@ of the Metal4 pitch (0.48 um), and pin positions are symmetric under
 mirroring, so every copy lands on the top's tracks. The core came out
 smaller than planned because the first synthesis gave less cell area than
 the estimate, and the 53% was kept.
+
+We measure where the cells go with a synthesis that keeps every module as a
+netlist of its own, with the flow's script and settings otherwise
+(``make unit-sizes``). Keeping the units apart costs 5% at the partition and
+7% at the top, because constants and shared terms no longer cross module
+boundaries, so the units add up to a little more than the flat netlist that
+the flow builds. Flops are counted before scan insertion, which swaps each
+for its mux-D twin one for one. The partition (d9db1fb):
+
+==============================  ======  =====  ==========
+unit                             cells  flops  area (um2)
+==============================  ======  =====  ==========
+down rotator                     3,606    250      40,713
+decimator                        5,590  1,006      91,630
+gate                             1,202    136      16,244
+delay line, without SRAMs          644    132      10,866
+interpolator                     6,227    708      85,710
+up rotator                       3,564    270      41,921
+control                          1,242    175      17,244
+pin registers and output stage     253    114       6,610
+clock gates                         33      0       1,018
+ties and buffers                    33      0         294
+total, units kept               22,394  2,791     312,248
+total, flat                     21,285  2,779     301,876
+==============================  ======  =====  ==========
+
+The two filters hold 53% of the partition, which is why the column count sets
+its size. Each folded rotator holds about 3,600 cells, against about 6,750
+unfolded. The top's own logic (d9db1fb), without the partitions and the event
+tables:
+
+============================  ======  =====  ==========
+unit                           cells  flops  area (um2)
+============================  ======  =====  ==========
+port stage                       232     76       4,901
+downlink sum                     743    168      13,151
+uplink sum                       743    168      13,151
+frame timer                    1,076    122      14,032
+pilot correlator               1,500    194      20,948
+frame acquisition                183     48       3,496
+PI filter                      2,059    145      25,182
+event sequencer                1,173    220      18,766
+configuration parser           1,447    188      21,731
+status sender                    852    143      13,380
+chain distribution (4)           404    316      16,119
+registers                        412     84       6,808
+reset and glue                     8      3         187
+clock gates                       44      0       1,357
+ties and buffers                  32      0         232
+total, units kept             10,908  1,875     173,441
+total, flat                   10,218  1,869     166,168
+============================  ======  =====  ==========
+
+T4 and T7 were built from 9794378, whose flat synthesis gave 21,359 and
+10,213 cells. The RTL has changed since only in the filters' schedule
+registers. Placed and routed, the block holds 123,033 standard cells without
+fill, 45% over the estimate of about 85,000:
+
+====================================  =========  ========  =============
+cells                                 partition  top       block (4 + 1)
+                                      (T4)       (T7)
+====================================  =========  ========  =============
+flops (scan)                              2,779     1,869         12,985
+clock gates                                  33        44            176
+logic                                    17,182     7,642         76,370
+ties                                      3,001     2,097         14,101
+hold buffers and delay cells                428       640          2,352
+clock-tree buffers                        1,033     1,363          5,495
+timing and repair buffers                 1,854     2,859         10,275
+antenna diodes                              137       731          1,279
+function (flops, gates, logic)           19,994     9,555         89,531
+added by the physical flow                6,453     7,690         33,502
+estimate                                 18,000    13,000         85,000
+====================================  =========  ========  =============
+
+The function itself comes to 89,531 cells, 5% over the estimate. The
+partition is 1,994 cells over its 18,000 with the fewest accepted filter
+columns, and the top is 3,445 under its 13,000. The other 33,502 cells come
+from the physical flow, and the estimate counted none of them. Ties are the
+largest share. Every flip-flop of the kit has an asynchronous reset pin,
+which we tie high, and the clock-tree stage gives every tied pin a tie cell of
+its own, so the block holds a tie for each of its 12,985 flops and about
+1,100 more for constant inputs. Port and long-wire buffers, the clock trees
+with the delay buffers that balance them, hold buffers and antenna diodes
+make up the rest. Synthesis leaves one tie per constant and none of these
+buffers, which is why its count (95,358 flat) lies much nearer the estimate.
 
 Timing
 ------
