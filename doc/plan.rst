@@ -363,12 +363,13 @@ PILOT_THRESHOLD (default 60).
 The timing error of a detection is e = f - PILOT_CYCLE, wrapped into
 [-(FRAME_LENGTH+1)/2, (FRAME_LENGTH+1)/2), where f is the frame counter's
 value in cycle s, the cycle in which the fronthaul input register holds the
-detected sample. The error takes PILOT_CYCLE and FRAME_LENGTH as held in
-cycle s+1, and the counter correction of an acquisition takes them as held in
-cycle s+6. A register write with W3 sampled at edge t (interface
-specification, Command timing) therefore counts for the error if t <= s-1
-and for the correction if t <= s+4. Edges s and s+5 carry fronthaul samples,
-so no W3 is sampled there.
+detected sample. The error takes PILOT_CYCLE as held in cycle s+1 and, for
+the wrap, FRAME_LENGTH as held in cycle s+2. The counter correction of an
+acquisition takes both as held in cycle s+6. A register write with W3 sampled
+at edge t (interface specification, Command timing) is held from cycle t+2,
+so it counts for the error if t <= s-1 and for the correction if t <= s+4.
+Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
+FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
 ========  ================================================================
 state     behaviour
@@ -392,6 +393,11 @@ For example, a PILOT_CYCLE write from 400 to 430 with W3 at s+2 of an
 acquiring pilot gives an error against 400 and a counter aligned to 430. The
 next pilot is then measured against 430, as it would be after a write well
 before the pilot.
+
+Likewise, with PILOT_CYCLE 100 and f = 800, a FRAME_LENGTH write from 999 to
+1,999 gives e = 700 with W3 at s-1 and e = -300 with W3 at s+1. With
+PILOT_CYCLE 1,500, the same write corrects the counter to 1,508 with W3 at
+s+4 and to 508 with W3 at s+6.
 
 PI filter and VCXO word
 ~~~~~~~~~~~~~~~~~~~~~~~

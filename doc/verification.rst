@@ -109,7 +109,8 @@ loop            acquisition from a pilot half a frame away, loop updates,
                 at s-1, s+1 to s+4 and s+6 of an acquiring pilot's last
                 sample s and at s-1 and s+1 of a tracked pilot's,
                 FRAME_LENGTH writes with W3 at e-6 and e-4 of a wrap at
-                edge e
+                edge e, and at s-2, s-1 and s+1 (error) and s+3, s+4 and
+                s+6 (correction) of an acquiring pilot
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases
@@ -121,6 +122,14 @@ straps          one carrier disabled, then the other, then full-scale square
 idle            a whole frame with every chain stopped: both buses strobe
                 every 5 cycles with zero data
 ==============  ==============================================================
+
+The ``loop`` run's register writes beside a pilot pin down the cycles in
+which the frame timer reads PILOT_CYCLE and FRAME_LENGTH (design plan, Pilot
+correlator and acquisition). Expected files from copies of the model that
+read FRAME_LENGTH for the error in cycle s or s+3, or for the correction in
+cycle s+5, each fail the run on the RTL. Reads in s+1 (error) and s+7
+(correction) pass as well, because no W3 can fall on the sample edges s and
+s+5 that would tell them apart.
 
 Idle clock gating
 -----------------

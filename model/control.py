@@ -17,9 +17,10 @@ WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 # order of scheduled work inside one edge
 GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
 
-# A detection's error reads PILOT_CYCLE and FRAME_LENGTH in the cycle after the input
-# register holds the pilot's last sample, and the counter correction reads them 6 cycles after.
+# Cycles after the input register holds the pilot's last sample: the error reads PILOT_CYCLE
+# and then FRAME_LENGTH for its wrap, and an acquisition's counter correction reads both.
 ERROR_READ = 1
+WRAP_READ = 2
 CORRECTION_READ = 6
 
 
@@ -434,10 +435,13 @@ class Control:
         if acquiring:
             self.acq_at = x + 8
             self.schedule(x + CORRECTION_READ, DETECTION, self.correction)
-        self.schedule(x + ERROR_READ, DETECTION, self.timing_error, x, self.fc_at(x), acquiring)
+        self.schedule(x + ERROR_READ, DETECTION, self.error_difference, x, self.fc_at(x), acquiring)
 
-    def timing_error(self, k, x, count, acquiring):
-        error = wrap_error(count - self.pilot_cycle, self.frame_length_in_use())
+    def error_difference(self, k, x, count, acquiring):
+        self.schedule(x + WRAP_READ, DETECTION, self.timing_error, x, count - self.pilot_cycle, acquiring)
+
+    def timing_error(self, k, x, difference, acquiring):
+        error = wrap_error(difference, self.frame_length_in_use())
         if acquiring:
             self.schedule(x + 8, ERROR_FIELD, self.set_error_field, error)
             self.notes.append(f"acquisition at cycle {x}, error {error}")
