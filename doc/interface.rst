@@ -374,7 +374,8 @@ Frame timing
   frame that holds the correction makes no loop update and counts no miss.
 - A detection belongs to the frame that holds the cycle 4 cycles after the
   fronthaul input register holds the detected sample, since only then is it
-  known. Loop enable and the gains are read in the last cycle of the frame.
+  known. It is acquired or tracked by the lock state held in that cycle.
+  Loop enable and the gains are read in the last cycle of the frame.
 - SYNC_STATUS bits 27:16 hold the clamped error of the last counted detection
   from the cycle of the correction, or of the counted detection plus 8.
 - A write of 1 to CONTROL bit 1 clears the miss count. A frame that began

@@ -110,7 +110,9 @@ loop            acquisition from a pilot half a frame away, loop updates,
                 sample s and at s-1 and s+1 of a tracked pilot's,
                 FRAME_LENGTH writes with W3 at e-6 and e-4 of a wrap at
                 edge e, and at s-2, s-1 and s+1 (error) and s+3, s+4 and
-                s+6 (correction) of an acquiring pilot
+                s+6 (correction) of an acquiring pilot, a lock dropped with
+                W3 at s-2, s-1, s+1, s+2 and s+3 of a tracked pilot, and a
+                loss of lock at the boundary at s+4
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases
@@ -129,7 +131,9 @@ correlator and acquisition). Expected files from copies of the model that
 read FRAME_LENGTH for the error in cycle s or s+3, or for the correction in
 cycle s+5, each fail the run on the RTL. Reads in s+1 (error) and s+7
 (correction) pass as well, because no W3 can fall on the sample edges s and
-s+5 that would tell them apart.
+s+5 that would tell them apart. Likewise, an expected file from the model
+that judged a detection by the lock state of cycle s instead of s+4 fails
+the run from the lock dropped with W3 at s-1 on.
 
 Idle clock gating
 -----------------

@@ -18,9 +18,11 @@ WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
 
 # Cycles after the input register holds the pilot's last sample: the error reads PILOT_CYCLE
-# and then FRAME_LENGTH for its wrap, and an acquisition's counter correction reads both.
+# and then FRAME_LENGTH for its wrap, the detection is judged with the lock state of that cycle,
+# and an acquisition's counter correction reads both registers.
 ERROR_READ = 1
 WRAP_READ = 2
+JUDGE = 4
 CORRECTION_READ = 6
 
 
@@ -431,23 +433,27 @@ class Control:
     def detection(self, x):
         if self.acq_at is not None:
             return
-        acquiring = not self.locked
-        if acquiring:
+        self.schedule(x + ERROR_READ, DETECTION, self.error_difference, x, self.fc_at(x))
+
+    def error_difference(self, k, x, count):
+        self.schedule(x + WRAP_READ, DETECTION, self.error_wrap, x, count - self.pilot_cycle)
+
+    def error_wrap(self, k, x, difference):
+        error = wrap_error(difference, self.frame_length_in_use())
+        self.schedule(x + JUDGE, DETECTION, self.judge, x, error)
+
+    def judge(self, k, x, error):
+        # Acquire or track by the lock state held now, after this edge's writes and boundary.
+        if self.acq_at is not None:
+            return
+        if not self.locked:
             self.acq_at = x + 8
             self.schedule(x + CORRECTION_READ, DETECTION, self.correction)
-        self.schedule(x + ERROR_READ, DETECTION, self.error_difference, x, self.fc_at(x), acquiring)
-
-    def error_difference(self, k, x, count, acquiring):
-        self.schedule(x + WRAP_READ, DETECTION, self.timing_error, x, count - self.pilot_cycle, acquiring)
-
-    def timing_error(self, k, x, difference, acquiring):
-        error = wrap_error(difference, self.frame_length_in_use())
-        if acquiring:
             self.schedule(x + 8, ERROR_FIELD, self.set_error_field, error)
             self.notes.append(f"acquisition at cycle {x}, error {error}")
         elif abs(error) <= 64:
-            # The detection is known 4 cycles later and counts in the frame that holds that cycle.
-            self.schedule(x + 4, DETECTION, self.count_detection, error)
+            # counts in the frame that holds this cycle
+            self.count_detection(k, error)
 
     def correction(self, k):
         self.acq_value = (self.pilot_cycle + 8) % (self.frame_length_in_use() + 1)
