@@ -372,6 +372,8 @@ Frame timing
 
 - Detections in the 7 cycles after an acquiring detection are ignored. The
   frame that holds the correction makes no loop update and counts no miss.
+  A detection tracked in that frame counts as in any other frame, so it sets
+  the error field.
 - A detection belongs to the frame that holds the cycle 4 cycles after the
   fronthaul input register holds the detected sample, since only then is it
   known. It is acquired or tracked by the lock state held in that cycle.

@@ -111,8 +111,9 @@ loop            acquisition from a pilot half a frame away, loop updates,
                 FRAME_LENGTH writes with W3 at e-6 and e-4 of a wrap at
                 edge e, and at s-2, s-1 and s+1 (error) and s+3, s+4 and
                 s+6 (correction) of an acquiring pilot, a lock dropped with
-                W3 at s-2, s-1, s+1, s+2 and s+3 of a tracked pilot, and a
-                loss of lock at the boundary at s+4
+                W3 at s-2, s-1, s+1, s+2 and s+3 of a tracked pilot, a
+                loss of lock at the boundary at s+4, and a pilot tracked in
+                the frame that holds a correction
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases

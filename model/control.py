@@ -459,7 +459,7 @@ class Control:
         self.acq_value = (self.pilot_cycle + 8) % (self.frame_length_in_use() + 1)
 
     def count_detection(self, k, error):
-        if self.locked and not self.acq_frame and not self.det_frame:
+        if self.locked and not self.det_frame:
             self.det_frame = True
             self.det_error = error
             self.schedule(k + 4, ERROR_FIELD, self.set_error_field, error)
