@@ -135,17 +135,31 @@ whether that run exists and passes today.
        antenna data register is gated.
      - bench ``idle``
      - passes
+   * - B1
+     - medium
+     - A phase-counter realignment while a chain runs gives wrong outputs for
+       up to 9 groups, because the down path has no reset. With the
+       converters' fixed cadence it can happen only once, before any chain is
+       woken.
+     - None in the RTL. The interface specification (Downlink and uplink
+       streams, Sample phase) allows a change of a stream's cadence only
+       while both chains of that direction are stopped, and leaves a running
+       chain's outputs undefined until its next stop.
+     - bench ``reset`` (first sample after reset in each of the 5 phases),
+       ``idle`` (both streams change phase with every chain stopped)
+     - passes
 
-The R rows come from the first review of the plan and the S rows from the
-second. A first fix of R1 ran the clock for 8 cycles of any reset, counted by a
-counter that was not itself reset. A gate-level simulation from a random
-start failed on it, since a counter that powers up at its end value never
-opens the clock. The chain now tells a block reset from a strap-held one by
-its ``carrier_en`` pin. One weakness found while building is not yet fixed:
+The R rows come from the first review of the plan, the S rows from the
+second and the B row from building. A first fix of R1 ran the clock for 8
+cycles of any reset, counted by a counter that was not itself reset. A
+gate-level simulation from a random start failed on it, since a counter that
+powers up at its end value never opens the clock. The chain now tells a block
+reset from a strap-held one by its ``carrier_en`` pin.
 
-- A phase-counter realignment while a chain runs gives wrong outputs for up
-  to 9 groups, because the down path has no reset. With the converters'
-  fixed cadence it can happen only once, before any chain is woken.
+The weakness in row B1 is not fixed in the RTL, which is frozen. The host
+rule in the interface specification keeps the block out of it. The bench
+checks only the allowed case, since the model stops with an error when a
+realignment meets an active chain.
 
 A gap in the specification came up while tests were written for the
 surviving mutants. It did not say which PILOT_CYCLE value an acquisition

@@ -72,6 +72,27 @@ An inactive chain contributes zero, and so does a chain whose carrier is
 disabled. A chain is active from the edge after its wake takes effect until
 its drain has ended.
 
+Sample phase
+~~~~~~~~~~~~
+
+Each chain counts the 15 cycles of its group from the strobes of its input
+stream. A strobe that falls off the 5-cycle grid of the strobes before it
+realigns the phase counters of both chains of that direction (design plan,
+Chain phase counter). After a reset the first strobe does this. Later it
+happens only when the stream's cadence changes, for example when a converter
+restarts or a pause in the stream ends off the grid. No register write
+realigns the counters, and a block reset starts them again.
+
+The cadence of ``fh_rx_valid`` may change only while both downlink chains are
+stopped, and that of ``ant_rx_valid`` only while both uplink chains are
+stopped. Before such a change the host closes the chains of that direction
+and waits until STATUS bit 0 reads 0 in both, or it holds the block in reset.
+A realignment of stopped chains is harmless, and they run on the new phase
+from their next wake. Either way the output bus of that direction has one
+strobe interval of 4, 6, 7 or 8 cycles at the realignment instead of 5. If a
+chain is active at a realignment, its output samples are undefined from then
+until it next stops.
+
 Configuration packets
 ---------------------
 

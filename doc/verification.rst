@@ -123,7 +123,9 @@ straps          one carrier disabled, then the other, then full-scale square
                 directions, with one chain alone on each bus for part of
                 every frame
 idle            a whole frame with every chain stopped: both buses strobe
-                every 5 cycles with zero data
+                every 5 cycles with zero data; both streams change their
+                sample phase while every chain is stopped, and the chains
+                then run on the new phases
 ==============  ==============================================================
 
 The ``loop`` run's register writes beside a pilot pin down the cycles in
