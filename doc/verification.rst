@@ -161,9 +161,37 @@ runs the same testbench on the netlists, where the internal names differ. It
 gives the testbench no define or plusarg that tells an RTL run from a netlist
 run, so the checks live in their own testbench, outside the sign-off runs.
 The sign-off mutant runs therefore do not include them. The idle gating run
-is run by hand and is not yet a Makefile target. On the RTL of commit d9db1fb
-it passes every run, with between 156,713 and 334,592 cycles judged closed
-per gate over the nine runs.
+is run by hand and is not yet a Makefile target. With the scenarios of
+commit 58b2f46 (RTL unchanged since d9db1fb) it passes every run, with
+between 182,681 and 361,592 cycles judged closed per gate over the nine runs.
+
+Open differences from the specification
+---------------------------------------
+
+Short scenarios run on the RTL while the frame timing tests were written (in
+a build folder, not kept) showed three places where the RTL does not do what
+the specification or the model does. The RTL is frozen, so none is fixed, and
+no run in tests/cases reaches them.
+
+- A detection judged in the last cycle of a frame counts for the next frame
+  in the RTL, not for the frame that holds that cycle as the interface
+  specification says (Further rules, Frame timing). With PILOT_CYCLE 990 and
+  pilots 1,005 cycles apart, the VCXO update from the second pilot comes one
+  frame later than the model's.
+- The detection of the sample 5 cycles after an acquiring one is judged when
+  the frame timer is already LOCKED, and it counts if its error is within 64,
+  although the specification ignores detections in the 7 cycles after an
+  acquiring one. It shows only in the error field of SYNC_STATUS, and only
+  with a PILOT_THRESHOLD low enough for two samples in a row to match (0 in
+  the scenario that showed it).
+- The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
+  the model in cycle s, so a threshold write that lands in cycles s+1 to s+3
+  decides a detection differently. The specification gives no cycle for this
+  read.
+
+In the first two the RTL breaks a stated rule, so the specification was not
+changed to follow it. The third could be settled at the RTL's cycle, with a
+test like the FRAME_LENGTH ones.
 
 Surviving mutants
 -----------------
@@ -172,13 +200,18 @@ The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, at each level. The figures below are the number caught.
 
 ==============================  ======================  ======================
-draw                            commit d9db1fb
+draw                            commit d9db1fb          commit 58b2f46
 ==============================  ======================  ======================
-block, all                      27 of 30
-block, control                  18 of 20
-partition, all                  29 of 30
-partition, control              18 of 20
+block, all                      27 of 30                27 of 30
+block, control                  18 of 20                18 of 20
+partition, all                  29 of 30                29 of 30
+partition, control              18 of 20                18 of 20
 ==============================  ======================  ======================
+
+The survivors are the same in both runs. The scenario tests added since
+d9db1fb cover frame timing and the phase realignment, and no survivor changes
+what the ports show. The two power-only survivors are caught by the idle
+gating run, which the sign-off mutant runs do not include.
 
 Each survivor was read against the specification. The partition's
 interpolator and ``stop`` mutants were also built into a copy of the lockstep
@@ -228,7 +261,9 @@ partition ``stop`` stuck at 0                          the drain leaves the up p
                                                        while ``chain_active`` is low
 =====================================================  ==========================================
 
-The idle gating run was seen to fail on the two power mutants above, each
-built into a copy of the RTL, while ``tarn_tda_tb`` alone passed on both. It
-also failed on three more gates forced open in a copy of the RTL (a chain's
-root clock gate, the downlink sum's pipe gate, the downlink port gate).
+The idle gating run was seen to fail in all nine runs on each of the two
+power mutants, built into a copy of the RTL (the ``reset_busy`` one as a
+``reset_busy`` held high, which is what the mutant gives after reset), while
+``tarn_tda_tb`` passed every run on both. It also failed on three more gates
+forced open in a copy of the RTL (a chain's root clock gate, the sums' pipe
+gates and the sums' port gates).
