@@ -202,184 +202,6 @@ plays each case. It prints a ``MISS`` line for each failing case and fails
 while any case fails, so it fails until the RTL is fixed. A case that passes
 is printed as ``FIXED`` and then belongs in the bench runs.
 
-==================  ===========================================
-command                                          meaning
-===============================================  ===========================================
-``straps UNIT EN``                               ``strap_unit_id`` = UNIT, ``strap_carrier_en`` = EN
-``reset N``                                      ``rst_n`` = 0 for edges now .. now+N-1, then 1;
-                                                 time advances by N cycles
-``fh_stream OFFSET SEED SHIFT``                  fronthaul samples, first at edge now+OFFSET,
-                                                 then every 5 cycles
-``ant_stream OFFSET SEED SHIFT``                 antenna samples, alike
-``fh_square OFFSET PERIOD AMPLITUDE``            fronthaul square wave, first sample at edge
-                                                 now+OFFSET, then every 5 cycles
-``ant_square OFFSET PERIOD AMPLITUDE``           antenna square wave, alike
-``fh_stop``, ``ant_stop``                        no more valids on that stream
-``pilot FIRST PERIOD [flip=K,...]``              the fronthaul pilot, with its last chip at the
-                                                 sample of edge FIRST + n * PERIOD, n >= 0
-                                                 (FIRST absolute; PERIOD 0 sends it once);
-                                                 ``flip`` inverts the listed chips (0 to 63,
-                                                 chip 0 sent first)
-``pilot_off``                                    no more pilots
-``packet UNIT OP SEQ ADDR DATA [FLAGS]``         queue a packet; FLAGS: ``badcrc`` inverts
-                                                 CRC bit 0, ``truncate=K`` sends only K words
-``wait N``                                       advance N cycles
-``until CYCLE``                                  advance to the absolute cycle
-``mark NAME``                                    print ``FIGURE NAME <time in ns>`` now
-``measure_start``, ``measure_end``               window of the throughput figure
-``end``                                          stop; the run passes if all checks passed
-===============================================  ===========================================
-
-Stream samples come from xorshift32 seeded with SEED (nonzero): for each
-sample, ``r ^= r << 13; r ^= r >> 17; r ^= r << 5`` (32 bits), then
-I = int16(r[31:16]) >>> SHIFT and Q = int16(r[15:0]) >>> SHIFT. SHIFT 0 is
-full scale. A square wave has I = Q. Its sample k, counted from 0 at the
-command, is AMPLITUDE (0 to 32767) where k / PERIOD, rounded down, is even,
-and -AMPLITUDE - 1 (the complement) where it is odd, with PERIOD at least 1.
-AMPLITUDE 32767 thus swings between the two 16-bit limits. A stream command
-replaces the stream running on its bus. A pilot chip replaces the stream's
-sample and the stream's generator still advances. Queued packets go out
-back to back, a word in each idle cycle of ``fh_rx``; an idle cycle without
-a packet word carries zero.
-
-Expected files
---------------
-
-==========================================  ==========================================
-line                                        check
-==========================================  ==========================================
-``sig CYCLE ANT_CRC ANT_N FH_CRC FH_N``     over the cycles after the previous ``sig``
-                                            up to CYCLE: ANT_N cycles with
-                                            ``ant_tx_valid`` = 1, and the CRC-32 of
-                                            their cycle numbers and data; alike for
-                                            ``fh_tx``
-``status CYCLE WORD``                       ``fh_tx_data`` = WORD in an idle cycle; every
-                                            other idle cycle carries 0
-``vcxo CYCLE WORD``                         ``vcxo_update`` = 1 with ``vcxo_word`` = WORD;
-                                            no update in other cycles
-``end CYCLE``                               the last cycle checked
-==========================================  ==========================================
-
-``sig`` lines come every 1,000 cycles. The CRC is the packets' CRC-32,
-computed over each valid cycle's number (32 bits) and then its data (32 bits),
-most significant bit first. A mismatch prints the window, so a failing run
-points at its first bad thousand cycles. ``model/tarn_tda_model.py --trace``
-prints every output cycle for comparison.
-
-Runs
-----
-
-==============  ==============================================================
-run             what it covers
-==============  ==============================================================
-workload        full-scale input on both streams, lock, all four chains open
-                (full load), then all stopped (idle); ``cycles_per_sample``
-                and the power windows
-packets         good, bad CRC, truncated, back to back, wrong unit, broadcast,
-                reads of every register kind, unknown op, read-only writes
-swap            commits in each of the last 4 cycles of a frame, shadow writes
-                and a second commit before the swap, adjacent events, events
-                in the last cycle and in cycle 0, four chains in one entry
-gate            ramps, close during ramp up, open during ramp down, open
-                before the warm-up ends, open of a stopped chain, wake during
-                a drain
-delay           delay 0 and 1,024 from the first wake, a delay raised between
-                bursts, a DELAY write during a drain
-loop            acquisition from a pilot half a frame away, loop updates,
-                loss of lock and reacquisition, PILOT_CYCLE writes with W3
-                at s-1, s+1 to s+4 and s+6 of an acquiring pilot's last
-                sample s and at s-1 and s+1 of a tracked pilot's,
-                FRAME_LENGTH writes with W3 at e-6 and e-4 of a wrap at
-                edge e, and at s-2, s-1 and s+1 (error) and s+3, s+4 and
-                s+6 (correction) of an acquiring pilot, a lock dropped with
-                W3 at s-2, s-1, s+1, s+2 and s+3 of a tracked pilot, a
-                loss of lock at the boundary at s+4, and a pilot tracked in
-                the frame that holds a correction
-reset           reset in mid-traffic at the least length, reset in idle,
-                an access in the first cycle after reset, the first sample in
-                each of the 5 phases
-straps          one carrier disabled, then the other, then full-scale square
-                waves with slow, distinct NCO steps that drive both rotators,
-                both filters and both sums to their limits in both
-                directions, with one chain alone on each bus for part of
-                every frame
-idle            a whole frame with every chain stopped: both buses strobe
-                every 5 cycles with zero data; both streams change their
-                sample phase while every chain is stopped, and the chains
-                then run on the new phases
-==============  ==============================================================
-
-The ``loop`` run's register writes beside a pilot pin down the cycles in
-which the frame timer reads PILOT_CYCLE and FRAME_LENGTH (design plan, Pilot
-correlator and acquisition). Expected files from copies of the model that
-read FRAME_LENGTH for the error in cycle s or s+3, or for the correction in
-cycle s+5, each fail the run on the RTL. Reads in s+1 (error) and s+7
-(correction) pass as well, because no W3 can fall on the sample edges s and
-s+5 that would tell them apart. Likewise, an expected file from the model
-that judged a detection by the lock state of cycle s instead of s+4 fails
-the run from the lock dropped with W3 at s-1 on.
-
-Idle clock gating
------------------
-
-The gated clocks cannot be seen at the ports, so the scenario runs above do
-not test the rules in the design plan (Clocking and power) that say when each
-gate is closed. A second testbench, ``tb/idle_gating_tb.sv``, instantiates
-``tarn_tda_tb`` unchanged and counts the edges of every gated clock inside
-the block: the four chains' datapath clocks, the four distribution stages,
-the antenna data register, both sums and both output port data registers.
-Each edge is judged against the plan's table from the partition pins that the
-top sees (``chain_active``, ``sw_strobe``, ``cfg_wr``, ``cfg_rd``), the block
-reset and the answers that the bench still waits for. An edge where the table
-has the gate closed is an error. ``python3 tb/idle_gating.py`` builds it with
-Verilator and plays every run of the sign-off bench through it. It passes
-only when every run prints both ``BENCH PASS`` and ``GATING PASS`` and every
-gate was judged closed in some cycle.
-
-These checks run on the RTL only. The sign-off command requires that its
-testbench does not reach inside the design (its ``bench/inside`` item), and it
-runs the same testbench on the netlists, where the internal names differ. It
-gives the testbench no define or plusarg that tells an RTL run from a netlist
-run, so the checks live in their own testbench, outside the sign-off runs.
-The sign-off mutant runs therefore do not include them. The idle gating run
-is run by hand and is not yet a Makefile target. With the scenarios of
-commit 58b2f46 (RTL unchanged since d9db1fb) it passes every run, with
-between 182,681 and 361,592 cycles judged closed per gate over the nine runs.
-
-Open differences from the specification
----------------------------------------
-
-Short scenarios run on the RTL while the frame timing tests were written
-showed three places where the RTL does not do what the specification or the
-model does. The RTL is frozen, so none is fixed there.
-
-- A detection judged in the last cycle of a frame counts for the next frame
-  in the RTL, not for the frame that holds that cycle as the interface
-  specification says (Further rules, Frame timing). With PILOT_CYCLE 990 and
-  pilots 1,005 cycles apart, the VCXO update from the second pilot comes one
-  frame later than the model's.
-- The detection of the sample 5 cycles after an acquiring one is judged when
-  the frame timer is already LOCKED, and it counts if its error is within 64,
-  although the specification ignores detections in the 7 cycles after an
-  acquiring one. It shows only in the error field of SYNC_STATUS, and only
-  with a PILOT_THRESHOLD low enough for two samples in a row to match (0 in
-  the scenario that showed it).
-- The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
-  the model in cycle s, so a threshold write that lands in cycles s+1 to s+3
-  decides a detection differently. The specification gives no cycle for this
-  read.
-
-In the first two the RTL breaks a stated rule, so the specification was not
-changed to follow it. The third could be settled at the RTL's cycle, with a
-test like the FRAME_LENGTH ones. The first two stay in as listed misses, each a scenario of its
-own in tests/cases/misses with an expected file that the model writes from
-the specification (``make vectors`` remakes these too). They are not runs of
-the sign-off bench, which judges the specification's runs only.
-``make spec-misses`` (``tb/spec_misses.py``) builds the bench on the RTL with
-Verilator, first checks that each expected file is still the model's output,
-and then plays each case. It prints one ``MISS`` line per failing case and
-fails while any case fails, so it fails until the RTL is fixed.
-
 ==================  ==========================================  ======================================
 case                specification                               RTL
 ==================  ==========================================  ======================================
@@ -389,7 +211,7 @@ miss_after_acquire  SYNC_STATUS read gives error 10 (the        error 35 from th
                     sample at 1,518)                            (1 difference)
 ==================  ==========================================  ======================================
 
-The figures come from ``make spec-misses`` at the commit that added the
+The figures come from ``make spec-misses`` at commit ac6b955, which added the
 cases (RTL unchanged since d9db1fb).
 
 Surviving mutants
