@@ -245,13 +245,14 @@ The frame counter is compared with FRAME_LENGTH two cycles late: it wraps at
 edge e when it holds, in cycle e-1, the FRAME_LENGTH held in cycle e-3. A
 FRAME_LENGTH write with W3 at edge t thus counts for the wraps from edge t+5
 on, and if the counter is above the new length in cycle t+4, it counts on to
-2,097,151 and wraps. Which PILOT_CYCLE and FRAME_LENGTH a pilot's timing
-error and an acquisition's counter correction use is given in the design
-plan (Pilot correlator and acquisition). A PILOT_CYCLE write with W3 just
-after an acquiring pilot can take effect for the correction but not for the
-error. We leave these cases to the host, who writes the frame length once
-after reset and PILOT_CYCLE only while no acquisition can happen, for
-example while the frame timer is LOCKED.
+2,097,151 and wraps. Which PILOT_THRESHOLD a pilot's detection meets, and
+which PILOT_CYCLE and FRAME_LENGTH its timing error and an acquisition's
+counter correction use, is given in the design plan (Pilot correlator and
+acquisition). A PILOT_CYCLE write with W3 just after an acquiring pilot can
+take effect for the correction but not for the error. We leave these cases
+to the host, who writes the frame length once after reset and PILOT_CYCLE
+only while no acquisition can happen, for example while the frame timer is
+LOCKED.
 
 Chain registers
 ~~~~~~~~~~~~~~~

@@ -371,12 +371,13 @@ so it counts for the error if t <= s-1 and for the correction if t <= s+4.
 Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
 FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
-The correlator's count for the sample is known in cycle s+4, and the
-detection is judged there with the lock state held in that cycle. It is
-acquired if the frame timer is UNLOCKED in cycle s+4 and tracked if it is
-LOCKED. A drop of the lock that takes effect by then (a CONTROL write of bit
-1 with W3 at s+2 or earlier) or a loss of lock at a boundary at edge s+4 or
-earlier thus makes the pilot an acquiring one.
+The correlator compares its count for the sample with PILOT_THRESHOLD as
+held in cycle s+3, so a threshold write counts for the sample if t <= s+1.
+The detection is known in cycle s+4 and is judged there with the lock state
+held in that cycle. It is acquired if the frame timer is UNLOCKED in cycle
+s+4 and tracked if it is LOCKED. A drop of the lock that takes effect by
+then (a CONTROL write of bit 1 with W3 at s+2 or earlier) or a loss of lock
+at a boundary at edge s+4 or earlier thus makes the pilot an acquiring one.
 
 ========  ================================================================
 state     behaviour

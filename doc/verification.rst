@@ -112,8 +112,9 @@ loop            acquisition from a pilot half a frame away, loop updates,
                 edge e, and at s-2, s-1 and s+1 (error) and s+3, s+4 and
                 s+6 (correction) of an acquiring pilot, a lock dropped with
                 W3 at s-2, s-1, s+1, s+2 and s+3 of a tracked pilot, a
-                loss of lock at the boundary at s+4, and a pilot tracked in
-                the frame that holds a correction
+                loss of lock at the boundary at s+4, a pilot tracked in
+                the frame that holds a correction, and PILOT_THRESHOLD
+                writes with W3 at s-1, s+1 and s+2 of an acquiring pilot
 reset           reset in mid-traffic at the least length, reset in idle,
                 an access in the first cycle after reset, the first sample in
                 each of the 5 phases
@@ -137,6 +138,15 @@ cycle s+5, each fail the run on the RTL. Reads in s+1 (error) and s+7
 s+5 that would tell them apart. Likewise, an expected file from the model
 that judged a detection by the lock state of cycle s instead of s+4 fails
 the run from the lock dropped with W3 at s-1 on.
+
+The threshold writes pin down the cycle s+3 in which the correlator compares
+its count with PILOT_THRESHOLD. Each write raises the threshold from 60 to
+64 beside a pilot with 62 matching chips, while the frame timer is UNLOCKED,
+so the pilot is acquired only if the read still finds 60. An expected file
+from a copy of the model that reads the threshold in cycle s+2 fails the run
+on the RTL at the write at s+1, and one that reads it in s+4 fails at the
+write at s+2 (2 errors each). The model of commit dbba8a1, which read it in
+cycle s, fails at the writes at s-1 and s+1 (5 errors).
 
 Idle clock gating
 -----------------
@@ -169,7 +179,7 @@ Open differences from the specification
 ---------------------------------------
 
 Short scenarios run on the RTL while the frame timing tests were written
-showed three places where the RTL does not do what the specification or the
+showed three places where the RTL did not do what the specification or the
 model does. The RTL is frozen, so none is fixed there.
 
 - A detection judged in the last cycle of a frame counts for the next frame
@@ -184,13 +194,14 @@ model does. The RTL is frozen, so none is fixed there.
   with a PILOT_THRESHOLD low enough for two samples in a row to match (0 in
   the scenario that showed it).
 - The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
-  the model in cycle s, so a threshold write that lands in cycles s+1 to s+3
-  decides a detection differently. The specification gives no cycle for this
-  read.
+  the model compared it in cycle s, so a threshold write that landed in
+  cycles s+1 to s+3 decided a detection differently. The specification gave
+  no cycle for this read.
 
 In the first two the RTL breaks a stated rule, so the specification was not
-changed to follow it. The third could be settled at the RTL's cycle, with a
-test like the FRAME_LENGTH ones.
+changed to follow it. The third is now settled at the RTL's cycle s+3 in the
+design plan (Pilot correlator and acquisition), the model follows, and the
+``loop`` run tests it (Runs).
 
 The first two stay in as listed misses. Each is a scenario of its own in
 tests/cases/misses, with an expected file that the model writes from the

@@ -18,10 +18,12 @@ WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
 
 # Cycles after the input register holds the pilot's last sample: the error reads PILOT_CYCLE
-# and then FRAME_LENGTH for its wrap, the detection is judged with the lock state of that cycle,
-# and an acquisition's counter correction reads both registers.
+# and then FRAME_LENGTH for its wrap, the count is compared with PILOT_THRESHOLD, the detection
+# is judged with the lock state of that cycle, and an acquisition's counter correction reads
+# both registers.
 ERROR_READ = 1
 WRAP_READ = 2
+THRESHOLD_READ = 3
 JUDGE = 4
 CORRECTION_READ = 6
 
@@ -334,7 +336,7 @@ class Control:
                 index = np.searchsorted(ticks, k)
                 if index < len(ticks):
                     candidates.append(int(ticks[index]) + 1)
-        candidates.append(p.next_detection(k, self.threshold))
+        candidates.append(p.next_detection(k, self.threshold_floor()))
         if self.parser_state == 0:
             candidates.append(p.next_after(p.c5_cycles, k))
         else:
@@ -376,9 +378,9 @@ class Control:
 
         # cycle k: pilot detection, sequencer, parser
         if p.fh_port_valid[k]:
-            count = int(p.pilot_count[k])
-            if count >= self.threshold:
-                self.detection(k)
+            matches = int(p.pilot_count[k])
+            if matches >= self.threshold_floor():
+                self.detection(k, matches)
         if self.issuing and not self.ended:
             self.sequencer(k)
         if not p.fh_port_valid[k]:
@@ -430,17 +432,31 @@ class Control:
     def set_error_field(self, k, error):
         self.error_field = clamp(error, -2048, 2047) & 0xFFF
 
-    def detection(self, x):
+    def threshold_floor(self):
+        """Least PILOT_THRESHOLD that a sample seen now can meet in its read cycle."""
+        # A packet under way can still write the threshold before that cycle, so every sample
+        # is followed until its read.
+        if self.parser_state:
+            return 0
+        pending = [args[1] & 0x7F for _, _, _, handler, args in self.heap
+                   if handler == self.top_write and args[0] == 4]
+        return min([self.threshold] + pending)
+
+    def detection(self, x, matches):
         if self.acq_at is not None:
             return
-        self.schedule(x + ERROR_READ, DETECTION, self.error_difference, x, self.fc_at(x))
+        self.schedule(x + ERROR_READ, DETECTION, self.error_difference, x, self.fc_at(x), matches)
 
-    def error_difference(self, k, x, count):
-        self.schedule(x + WRAP_READ, DETECTION, self.error_wrap, x, count - self.pilot_cycle)
+    def error_difference(self, k, x, count, matches):
+        self.schedule(x + WRAP_READ, DETECTION, self.error_wrap, x, count - self.pilot_cycle, matches)
 
-    def error_wrap(self, k, x, difference):
+    def error_wrap(self, k, x, difference, matches):
         error = wrap_error(difference, self.frame_length_in_use())
-        self.schedule(x + JUDGE, DETECTION, self.judge, x, error)
+        self.schedule(x + THRESHOLD_READ, DETECTION, self.threshold_compare, x, error, matches)
+
+    def threshold_compare(self, k, x, error, matches):
+        if matches >= self.threshold:
+            self.schedule(x + JUDGE, DETECTION, self.judge, x, error)
 
     def judge(self, k, x, error):
         # Acquire or track by the lock state held now, after this edge's writes and boundary.
