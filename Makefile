@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 export NUM_CORES ?= 4
 
 .PHONY: all designs vectors bench bench-chain early early-tda_chain early-tarn_tda \
-	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna checks pin-table
+	tda_chain tarn_tda flow check ci views signoff scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna checks pin-table idle-gating
 
 all: bench flow
 
@@ -66,6 +66,12 @@ reset-x:
 latency:
 	python3 scripts/latency.py
 
+# every gated clock's edges against the plan's table, in every bench run on the RTL
+GATING_BUILD ?= build/scripts_checks/idle_gating
+
+idle-gating:
+	python3 tb/idle_gating.py --build $(GATING_BUILD)
+
 # stands in for the sign-off rtl check of the partition (signoff/pending)
 rtl-vs-netlist:
 	python3 scripts/rtl_vs_netlist.py
@@ -117,7 +123,7 @@ pictures:
 utilization:
 	DATABASES="$(CHAIN_PLACED_DB) $(CHAIN_DB) $(TOP_PLACED_DB) $(TOP_DB)" openroad -no_init -exit scripts/utilization.tcl
 
-checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power strict-antenna
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna
 
 ci:
 	bash .ci/run

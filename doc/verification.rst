@@ -171,9 +171,11 @@ runs the same testbench on the netlists, where the internal names differ. It
 gives the testbench no define or plusarg that tells an RTL run from a netlist
 run, so the checks live in their own testbench, outside the sign-off runs.
 The sign-off mutant runs therefore do not include them. The idle gating run
-is run by hand and is not yet a Makefile target. With the scenarios of
-commit 58b2f46 (RTL unchanged since d9db1fb) it passes every run, with
-between 182,681 and 361,592 cycles judged closed per gate over the nine runs.
+is the ``make idle-gating`` target, which fails when the run fails, and it
+is one of the own checks of ``make checks`` and ``make signoff``. With the
+scenarios of commit 1261ddf (RTL unchanged since d9db1fb) it passes every
+run, with between 185,514 and 364,592 cycles judged closed per gate over the
+nine runs.
 
 Open differences from the specification
 ---------------------------------------
