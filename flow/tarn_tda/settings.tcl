@@ -135,10 +135,13 @@ set cts(diode_pin) A
 set cts(diode_gap) 2.5
 
 # global routing
-# Beside the event tables the spine's horizontal layers run nearly full, so Metal3 and Metal5
-# are derated less than in the partition (0.5 and 0.15 left 70 overflows there).
+# Beside the event tables the spine's horizontal layers run nearly full, so every layer is
+# derated about half as much as in the partition. With 0.6 on Metal2 and 0.3 on Metal3, the
+# router's overflow passes sent clock branches between the east event table and the partitions
+# four to five times their length round the corridor, and hold failed by 1.7 ns at the
+# captures behind them. Derated by half, no clock net came out over twice its estimate.
 set global_route(top_layer) TopMetal1
-set global_route(layer_adjustments) {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set global_route(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
 set global_route(congestion_iterations) 50
 set global_route(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set global_route(diode) sg13g2_antennanp
@@ -178,7 +181,7 @@ set eco(setup_margin) 0.2
 set eco(hold_margin) 0.06
 set eco(max_utilization) 98
 set eco(max_displacement) {500 100}
-set eco(layer_adjustments) {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set eco(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
 set eco(congestion_iterations) 50
 set eco(end_iteration) 64
 set eco(diode) sg13g2_antennanp
