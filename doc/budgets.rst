@@ -127,3 +127,27 @@ its way to the block's ``scan_out`` port at the south edge, whose own budget
 is 3.1 ns.
 The flat run's own worst paths are inside the top (setup +0.168 ns, hold
 +0.056 ns).
+
+The closing build (runs/, C1 partition and C1b top, commit fb21e4b) was timed
+flat the same way, and gives the closing column. The budgets are those of
+the revision:
+
+========================================  ==============  ==============  ==============  ==============
+ports (func)                              u_chain_dl0     u_chain_dl1     u_chain_ul0     u_chain_ul1
+========================================  ==============  ==============  ==============  ==============
+``in_data``, ``in_valid``                 5.470 / 0.453   5.197 / 0.523   5.986 / 0.255   5.988 / 0.251
+``rst_n``, ``carrier_en``, straps         5.507 / 0.381   5.515 / 0.446   6.269 / 0.284   6.460 / 0.258
+``sw_strobe``, ``sw_action``              6.727 / 0.189   6.634 / 0.151   6.742 / 0.135   6.528 / 0.188
+``cfg_wr``, ``cfg_rd``, address, data     6.197 / 0.154   6.309 / 0.130   6.375 / 0.086   6.013 / 0.136
+``scan_en``, ``test_mode``, ``scan_in``   5.153 / 0.464   5.066 / 0.375   5.216 / 0.459   2.005 / 0.475
+``cfg_rdata``, ``chain_active``           2.578 / 0.296   2.451 / 0.353   2.583 / 0.374   2.835 / 0.323
+``out_data``, ``out_valid``               4.326 / 0.358   4.032 / 0.315   4.861 / 0.304   4.503 / 0.277
+``scan_out``                              1.750 / 0.806   5.153 / 0.464   2.003 / 0.819   5.216 / 0.459
+========================================  ==============  ==============  ==============  ==============
+
+Every port is positive in every context at both corners, in func and in
+shift (shift setup 26.077 ns or more). The worst are
+``u_chain_ul1/scan_en`` group for setup (2.005 ns) and
+``u_chain_ul0/cfg_*`` for hold (0.086 ns). The flat run's own worst paths
+are inside the top, setup +0.003 ns at the slow corner and hold +0.072 ns at
+the fast one (runs/flat_timing_closing.txt).

@@ -12,10 +12,12 @@ block, signals are routed on Metal1 to TopMetal1 and the supplies on
 TopMetal1 and TopMetal2. The ports and registers are specified in the
 interface specification, and the floorplan and clocking in the design plan.
 
-The block is not signed off. Every figure here comes from runs T4
-(partition) and T7 (top) on RTL 9794378, or from the flat run F2 on both, as
-named in the run table. The clean rebuild C1 will replace all of them, and
-``make pin-table`` then rewrites the generated tables from its views.
+The block is signed off: the sign-off command gives SIGNOFF PASS at both
+levels, in whole runs and in release runs, on the partition of run C1 and
+the top of run C1b (commit fb21e4b, release 1.0). The generated tables come
+from that hand-off set. Figures in the other tables name their run; those
+that still name T4, T7 or F2 were measured on the earlier build and were not
+measured again.
 
 Hand-off set
 ------------
@@ -111,8 +113,8 @@ be analysed again.
 =========  ====  ==========================  =============================================  ==========
 level      run   static drop, worse rail     fed from                                       power
 =========  ====  ==========================  =============================================  ==========
-tda_chain  T4    0.052% (0.63 mV)            its TopMetal1 supply pins, ideal               23.9 mW
-tarn_tda   T7    0.154% (1.85 mV)            both ends of every TopMetal2 strap, each       106.9 mW
+tda_chain  C1    0.061% (0.73 mV)            its TopMetal1 supply pins, ideal               23.7 mW
+tarn_tda   C1b   0.184% (2.21 mV)            both ends of every TopMetal2 strap, each       106.4 mW
                                              partition drawing its own power at its pins
 =========  ====  ==========================  =============================================  ==========
 
@@ -120,7 +122,7 @@ Both figures are the sign-off command's, at the typical corner with the
 activity of the bench's full-load window (all four chains open, full-scale
 input on both streams). The specification allows 3% per rail, which is
 36 mV at 1.2 V. The drops of the levels add, so the block takes
-1.85 + 0.63 = 2.48 mV of it and the chip's grid may drop up to 33.5 mV from
+2.21 + 0.73 = 2.94 mV of it and the chip's grid may drop up to 33.0 mV from
 the supply to the strap ends on each rail. That holds at the power above.
 A chip analysis at a higher power must scale the block's share with it.
 
@@ -130,9 +132,9 @@ block's figures from here.
 =================================================  ==========  ====
 figure                                             value       run
 =================================================  ==========  ====
-block, full load, typical corner                   106.9 mW    T7
-one partition, full load                           23.9 mW     T4
-standard cells, idle against full load (block)     13.31%      F2
+block, full load, typical corner                   106.4 mW    C1b
+one partition, full load                           23.7 mW     C1 
+standard cells, idle against full load (block)     13.81%      C1b
 =================================================  ==========  ====
 
 Clock
@@ -167,10 +169,10 @@ clocked on the rising edge, so the rise values are the ones to use.
 =======================================================  ==========  ====
 figure                                                   value       run
 =======================================================  ==========  ====
-spread at the block's port registers (port skew)         0.300 ns    T7
+spread at the block's port registers (port skew)         0.267 ns    C1b
 spread over all the top's own registers, slow            0.816 ns    T7
-spread at the partition's port registers                 0.320 ns    T4
-clock-pin slew inside the block, typical (limit 150 ps)  93 ps       T7
+spread at the partition's port registers                 0.327 ns    C1 
+clock-pin slew inside the block, typical (limit 150 ps)  144 ps      C1b
 =======================================================  ==========  ====
 
 The chip's clock must meet the block's constraints:

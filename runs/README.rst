@@ -30,6 +30,11 @@ T5    tarn_tda    9794378    ECO, GDS        -0.053     -0.086   +0.055  0      
 T6    tarn_tda    9794378    ECO, GDS        +0.093     0        +0.052  0          0      276,810 um2  17,235  Budget revision and ECO stage
 T7    tarn_tda    9794378    ECO, GDS        +0.168     0        +0.056  0          0      276,874 um2  17,245  Budget revision and ECO stage
 F2    both        9794378    routed (T4/T7)  +0.168     0        +0.056  0          0      n/a          n/a     Budget revision and ECO stage
+C1    tda_chain   d9db1fb    ECO, GDS        +0.461     0        +0.066  0          0      395,327 um2  26,314  Clean rebuilds and closure
+C1    tarn_tda    d9db1fb    global route    -0.231     n/a      -1.757  0          n/a    n/a          n/a     Clean rebuilds and closure
+C1b   tarn_tda    fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
+F3    both        fb21e4b    routed, flat    +0.003     0        +0.072  0          0      n/a          n/a     Clean rebuilds and closure
+C2    both        fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -43,9 +48,12 @@ Records
 - Partition sign-off run: T1 (full run)
 - Routed top: F1, T2, T3
 - Budget revision and ECO stage: T4 to T7, F2
+- Register comparison with the RTL: T4 (rtl check before and after the change of d9db1fb)
+- Unit sizes and idle power by unit: T4, T7
+- Clean rebuilds and closure: C1, C1b, C2
 
-The routed pictures come from the final databases of T4
-(``tda_chain_routed.png``) and T7 (``tarn_tda_routed.png``) through ``make
+The routed pictures come from the final databases of C1
+(``tda_chain_routed.png``) and C1b (``tarn_tda_routed.png``) through ``make
 pictures``. ``flow/common/picture.tcl`` writes the database out as DEF and
 LEF, and ``flow/common/picture.py`` draws it in KLayout. Standard cells are
 grey and fill and decap cells are left out, so the dark gaps between the cells

@@ -9,75 +9,97 @@ back) and is placed four times around the top logic `tarn_tda`, which sums
 the carriers, runs the frame-timing loop, issues the TDD switch points from
 two event tables and parses configuration packets.
 
-![tarn_tda after routing, with the four partitions](runs/tarn_tda_routed.png)
+![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS with the same
-partition in all four places, and each has a whole sign-off run. The
-partition's run gives SIGNOFF OPEN: every check passes except `rtl`, which
-fails on a fault of the sign-off command (below). The top's run gives
-SIGNOFF OPEN as well: 29 checks pass, and `levels` is open only because the
-partition's run is OPEN. Every open item is a row of `signoff/pending`.
+**Status: signed off.** Both levels give SIGNOFF PASS, from one `make signoff` of a clean checkout (run C2, commit fb21e4b) and in release runs. One own check fails (strict antenna deck, below).**
 
 ## Targets and results
 
+Figures come from runs C1 (partition) and C1b/C2 (top, identical databases), and the flat timing across both levels
+from F3. The run table in runs/ gives each run's commit.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.487 ns; top +0.168 ns; flat across both levels +0.168 ns, every partition pin +0.366 ns or more | runs/ T4, T7, F2 |
-| hold, fast corner | slack at least 0 | partition +0.061 ns; top +0.056 ns; flat +0.056 ns, every partition pin +0.164 ns or more | runs/ T4, T7, F2 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +24.79 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | runs/ F2; `make scan-shift` |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.461 ns; top +0.003 ns; flat across both levels +0.003 ns, every partition pin +1.750 ns or more | C1, C2, F3 |
+| hold, fast corner | slack at least 0 | partition +0.066 ns; top +0.072 ns; flat +0.072 ns, every partition pin +0.086 ns or more | C1, C2, F3 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +26.08 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | F3; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,359 synthesized, 26,447 routed | runs/ T4 |
-| top cells (own) | about 13,000 | 10,213 synthesized, 17,245 routed | runs/ T7 |
-| partition utilization | 53% | 53.3% placed (cells and SRAMs over the core) | runs/ P4 |
-| outline | near 1.5:1 | partition 1288.32 x 740.88 um; die 2653.44 x 1761.48 um, 1.51:1 | runs/ T7 |
-| channels between partitions | at most 60 um | 57.6 um | runs/ P5 |
-| idle power | at most 15% of full load | 13.31% block, 8.27% partition (standard cells, workload activity, T4 and T7) | runs/ F2 |
+| partition cells | about 18,000 | 21,285 synthesized, 26,314 routed (without fill and taps) | C1 |
+| top cells (own) | about 13,000 | 10,218 synthesized, 17,357 routed | C2 |
+| partition utilization | 53% placed | 53.2% placed, 59.2% routed (cells and SRAMs over the core) | C1 |
+| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C1, C2 |
+| channels between partitions | at most 60 um | 57.6 um | P5 |
+| idle power | at most 15% of full load | 13.81% block, 8.33% partition (standard cells, workload activity) | C2 |
 | switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency` |
 | partition output to block output | at most 5 cycles | 4 in all four chains | `make latency` |
-| static IR drop | 1.5% per level | partition 0.05% (fed from its TopMetal1 pins); top 0.15% (fed at both ends of each TopMetal2 strap) | runs/ T4, T7 |
-| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 93 ps | runs/ T4, T7 |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.184% (fed at both ends of each TopMetal2 strap) | C1, C2 |
+| clock-pin slew, typical | at most 150 ps | partition 68 ps; top 144 ps | C1, C2 |
 
-The run names refer to the run table in runs/, which gives each run's
-commit. `runs/signoff.csv` holds the figures of each level's last whole
-sign-off run.
+`runs/signoff.csv` holds the figures of each level's last whole sign-off
+run. The hand-off files are described in the integration notes, and the
+port budgets with their worst slack per context in the budget table.
+
+## Release 1.0
+
+Release 1.0 is commit fb21e4b for every input of the flow; later commits
+change only documents and records. `make signoff` of a clean checkout of it
+(run C2) rebuilt both levels, gave SIGNOFF PASS at both, and `make views`
+wrote the hand-off set below. `signoff run --release` gave SIGNOFF PASS at
+both levels on the same build. SHA-256 from `build/handoff/MANIFEST.txt`:
+
+```
+389d9cbe7f5be8847933c8f280768d3faf3e0056f7784220725c3c8a8a85f12c  47720658  tarn_tda/tarn_tda.gds
+eb4d34aba81177e7ae7bda34762a76c493bd53999f0e66e5d488940b7a5569ce  35374  tarn_tda/tarn_tda.lef
+fc0429ab0ef8d789926a73b8392653e848c0520014eff85c0fed6b5c6540b5cc  3178099  tarn_tda/tarn_tda.v
+8d742818254fec9f881eac9a49dbb85aabb5e7ebf632b3dc8303d07fcfe24434  142765  tarn_tda/tarn_tda_fast.lib
+32ccaa22a4b27c660c2ff692996a3ceb918370e02148d054a6fc6e97082ccdc5  16643238  tarn_tda/tarn_tda_fast.spef
+4461a994f062cc8ea8516a58c69f500d386241db9c47bdadc6d73d075e1d0866  2401  tarn_tda/tarn_tda_func.sdc
+6640974be5b3b2fc2258941967ef3155002077dbd7ccaa918e8ba4534c79a68d  1492  tarn_tda/tarn_tda_shift.sdc
+1db3b485fad11ac2c94e284eba77ad0f6e6327f67a56dacc317daa35172ab2a7  142765  tarn_tda/tarn_tda_slow.lib
+f83928a807ebbdfd4b949c84989a6a40a093b58784727fd4942b2969a9e19ee6  16643238  tarn_tda/tarn_tda_slow.spef
+b7ad02d437d2b0badfe87d9d511bd2daa06128f7c2f5fe8e82a9454bf07d237d  142763  tarn_tda/tarn_tda_typ.lib
+22d5b433373848fcd65577444a1b7927e4bfcd6667f71a440877db47d8bc28a6  16643237  tarn_tda/tarn_tda_typ.spef
+57086054bc0821d7083e9890c0787d88f33a783a91297a52f1bad646a776cf31  27124858  tda_chain/tda_chain.gds
+fc3a7955754fc540e315149bc81687f0a83b0c60071d780ea8d51071185e79ca  27013  tda_chain/tda_chain.lef
+c01e10df6227ef0b8bed6741ac3e4d18e1cca975c6c2ac193e4664e78af87440  4727857  tda_chain/tda_chain.v
+3034ecebb8c3ad63e1406b9cd85065fb03cf00f392886fa888a932fcd80e9fb2  122316  tda_chain/tda_chain_fast.lib
+29cfe6d803e72e6d055c6d2a562ce3a7d057d62f2fb44a533fbec48c476879a5  22404924  tda_chain/tda_chain_fast.spef
+132547c15048b5e2b0d45481ad71b866c48975c9be1a1f17f2d897bbee2fc3e6  2966  tda_chain/tda_chain_func.sdc
+d61bed7efb2b4f7362b43450aff7f348fd4da3786dd859f4d1d86162e03a6419  1582  tda_chain/tda_chain_shift.sdc
+33e343bbba12eb00eb91274463d8ee6e3657b2c4c0acbe8a505f42c6aa3239c1  122316  tda_chain/tda_chain_slow.lib
+36a7daff43f8d596ed749cd9b91fb98506c659b9ece555597c180fd43ea6c386  22404924  tda_chain/tda_chain_slow.spef
+77717a8b77aee348eaef32c0fa3877fbf08ad359ab96ef40362e796e18d4d395  122314  tda_chain/tda_chain_typ.lib
+a0018aba9707c7e07d25dd827b34cc3df19306e24c4ed263d1532f2318d1d076  22404923  tda_chain/tda_chain_typ.spef
+```
+
 
 ## RTL freeze
 
-The RTL is frozen at commit 9794378. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message. There has
-been none since.
+The RTL was frozen at commit 9794378. It has changed once since, in
+d9db1fb: in the decimator and the interpolator, nine schedule controls that
+always held the same value as a pair-select register of the same unit now
+take that register, as wires. The reason is the sign-off command's `rtl`
+check, which reported 118 of 2798 registers as differing on the routed
+partition until each merged flop had one RTL register (runs/, Register
+comparison with the RTL). The change alters no function. Bench, coverage
+and mutants ran again at both levels.
 
 ## Open items
 
-- `tda_chain:rtl` is a fault of the sign-off command, seen again with
-  signoff 1.6d on the rebuilt partition. Synthesis merges flops that decode
-  the same phase (for example the decimator's `cross_select[3]` and
-  `half_round`), and the check takes the bus that lost one bit for a recoded
-  state register and never pairs that bit, so its proof starts from states
-  the netlist cannot reach. `equiv` and the gate-level runs pass. `make
-  rtl-vs-netlist` stands in: a lockstep co-simulation of the RTL and the
-  final netlist from random power-up states (4 seeds of 200,000 cycles,
-  passing on T4). The partition's run is therefore OPEN, which leaves the
-  top's `levels` check open too.
-- The partition synthesizes to 21,359 cells, 19% above the estimate of 18,000.
-- `make signoff` has not yet run to its end from a clean checkout. A run
-  from a clean clone rebuilt the partition to the same final database,
-  netlist, LEF and Liberty, byte for byte, as the build that gave the
-  figures above (its GDS differs only in the structures' time stamps), and
-  the top's placement and clock tree likewise. It was stopped before the
-  top's routing ended. `make views` on this build gathered all 22 hand-off
-  files.
-- Every survivor of the mutant draws is explained in the verification plan
-  (Surviving mutants). Two of them only weaken idle clock gating, which no
-  function test sees; the idle-power figure is the only check of that gating.
-- The timing error's PILOT_CYCLE and FRAME_LENGTH read times are specified
-  and modelled, but only the PILOT_CYCLE ones are tested, and the model
-  decides between acquiring and tracking a pilot in a different cycle from
-  the RTL.
-- The sign-off antenna check at the top reads the partitions' inputs
-  without gate areas (their LEF has none), so a diode sits beside each
-  partition input at both levels, and `make strict-antenna` runs a stricter
-  copy of the kit's antenna deck on both GDS: 0 markers on T4 and T7.
+- `make strict-antenna` fails at the top: 6 markers of the stricter copy of
+  the kit's antenna deck on the pins of the event table `u_table_b` (runs/,
+  Clean rebuilds and closure). The sign-off antenna check and the kit's deck
+  pass.
+- Top setup slack is +0.003 ns and the top's clock-pin slew 144 ps of 150:
+  small margins.
+- Two RTL differences from the interface specification are committed as
+  failing tests (`make spec-misses`, verification plan); they await an RTL
+  change.
+- Two mutants that only weaken idle gating survive the sign-off draws; the
+  idle gating testbench (`make idle-gating`, RTL only) catches them.
+- The partition synthesizes to 21,285 cells, 18% above its estimate; the
+  block holds about 14,000 tie cells, one per flop reset pin (design plan,
+  Main sizes).
 
 ## Layout of the repository
 
