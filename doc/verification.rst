@@ -227,6 +227,56 @@ miss_after_acquire  SYNC_STATUS read gives error 10 (the        error 35 from th
 The figures come from ``make spec-misses`` at commit ac6b955, which added the
 cases (RTL unchanged since d9db1fb).
 
+Frame timing fixes of release 1.1
+---------------------------------
+
+Release 1.1 fixes both listed misses in the frame acquisition logic of the
+top (``frame_acquisition``). The partition and the model are unchanged. Each
+fix touches state that other frame timing rules read, so the runs that cover
+those rules are named here, ahead of the change.
+
+The frame credit fix lets a detection counted in the last cycle of a frame
+(the cycle in which ``frame_end`` is high) start that frame's loop update at
+the boundary, with its own error, and clear the miss count there. It could
+disturb the following rules.
+
+=========================  ====================================================  ============
+rule                       how the fix could break it                            run
+=========================  ====================================================  ============
+frame boundary             a detection in the last cycle carried over as the     frame_credit,
+                           first of the next frame, or the next frame's first    loop
+                           detection refused
+loss of lock               a frame with a detection only in its last cycle       loop,
+                           still counted as a miss, or lock lost at its end      frame_credit
+PI update's cycle          the update from such a frame one cycle early or late, frame_credit,
+                           or with the previous frame's error                    loop, workload
+frame number               the boundary itself moved                             packets, swap
+acquisition                an acquiring detection in the last cycle of a frame   loop
+                           counted as tracked
+=========================  ====================================================  ============
+
+The settling fix ignores every detection judged in the 7 cycles after an
+acquiring one, where the RTL ignored only the 3 cycles before the counter's
+correction. It could disturb these rules.
+
+=========================  ====================================================  ============
+rule                       how the fix could break it                            run
+=========================  ====================================================  ============
+acquisition                a second acquisition started in the window, or the    acquire_settle,
+                           correction's cycle moved                              loop
+tracking after a           a detection 8 or more cycles after the acquiring one  acquire_settle,
+correction                 ignored, so a pilot tracked in the frame that holds   loop
+                           the correction no longer sets the error field
+loss of lock               a lock dropped with W3 beside a pilot, then a new     loop
+                           acquisition refused by the window
+PI update's cycle          the frame that holds the correction making an update  loop, workload
+frame number               the correction's load of the frame counter moved      loop, swap
+=========================  ====================================================  ============
+
+The two scenarios that showed the misses become the bench runs
+``frame_credit`` and ``acquire_settle``, so that the sign-off bench judges
+them at both levels and in the mutant draws.
+
 Surviving mutants
 -----------------
 
