@@ -14,15 +14,6 @@ designs:
 
 vectors:
 	python3 model/make_vectors.py
-	python3 model/make_vectors.py tests/cases/misses/*.scn
-
-# known RTL differences from the specification, kept out of the bench runs; fails while any remains
-MISSES_BUILD ?= build/scripts_checks/spec_misses
-
-.PHONY: spec-misses
-
-spec-misses:
-	python3 tb/spec_misses.py --build $(MISSES_BUILD)
 
 # function: lock, design and testbench runs on the RTL, with mutants
 bench:

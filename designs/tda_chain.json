@@ -61,7 +61,9 @@
       "+case=loop",
       "+case=reset",
       "+case=straps",
-      "+case=idle"
+      "+case=idle",
+      "+case=frame_credit",
+      "+case=acquire_settle"
     ],
     "instance": "dut.u_chain_dl0"
   },

@@ -127,6 +127,11 @@ idle            a whole frame with every chain stopped: both buses strobe
                 every 5 cycles with zero data; both streams change their
                 sample phase while every chain is stopped, and the chains
                 then run on the new phases
+frame_credit    a pilot tracked in the last cycle of its frame, whose loop
+                update comes at that frame's boundary
+acquire_settle  PILOT_THRESHOLD 0, so every sample is a detection: the 7
+                detections after an acquiring one are ignored and the eighth
+                is tracked and sets the error field
 ==============  ==============================================================
 
 The ``loop`` run's register writes beside a pilot pin down the cycles in
@@ -177,55 +182,44 @@ scenarios of commit 1261ddf (RTL unchanged since d9db1fb) it passes every
 run, with between 185,514 and 364,592 cycles judged closed per gate over the
 nine runs.
 
-Open differences from the specification
----------------------------------------
+Differences from the specification found by short runs
+-------------------------------------------------------
 
 Short scenarios run on the RTL while the frame timing tests were written
 showed three places where the RTL did not do what the specification or the
-model does. The RTL is frozen, so none is fixed there.
+model does.
 
-- A detection judged in the last cycle of a frame counts for the next frame
+- A detection judged in the last cycle of a frame counted for the next frame
   in the RTL, not for the frame that holds that cycle as the interface
   specification says (Further rules, Frame timing). With PILOT_CYCLE 990 and
-  pilots 1,005 cycles apart, the VCXO update from the second pilot comes one
+  pilots 1,005 cycles apart, the VCXO update from the second pilot came one
   frame later than the model's.
-- The detection of the sample 5 cycles after an acquiring one is judged when
-  the frame timer is already LOCKED, and it counts if its error is within 64,
-  although the specification ignores detections in the 7 cycles after an
-  acquiring one. It shows only in the error field of SYNC_STATUS, and only
-  with a PILOT_THRESHOLD low enough for two samples in a row to match (0 in
-  the scenario that showed it).
+- The detection of the sample 5 cycles after an acquiring one was judged
+  when the frame timer was already LOCKED, and it counted if its error was
+  within 64, although the specification ignores detections in the 7 cycles
+  after an acquiring one. It showed only in the error field of SYNC_STATUS,
+  and only with a PILOT_THRESHOLD low enough for two samples in a row to
+  match (0 in the scenario that showed it).
 - The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
   the model compared it in cycle s, so a threshold write that landed in
   cycles s+1 to s+3 decided a detection differently. The specification gave
   no cycle for this read.
 
-In the first two the RTL breaks a stated rule, so the specification was not
-changed to follow it. The third is now settled at the RTL's cycle s+3 in the
-design plan (Pilot correlator and acquisition), the model follows, and the
-``loop`` run tests it (Runs).
+The third is settled at the RTL's cycle s+3 in the design plan (Pilot
+correlator and acquisition), the model follows, and the ``loop`` run tests
+it (Runs). The first two broke stated rules, so the specification was not
+changed to follow them. Release 1.0 shipped with both as failing tests on
+the RTL. Release 1.1 fixes both in the RTL (next section), and their
+scenarios are now the bench runs ``frame_credit`` and ``acquire_settle``.
 
-The first two stay in as listed misses. Each is a scenario of its own in
-tests/cases/misses, with an expected file that the model writes from the
-specification (``make vectors`` remakes these too). They are not runs of the
-sign-off bench, which judges the specification's runs only. ``make
-spec-misses`` (``tb/spec_misses.py``) builds the bench on the RTL with
-Verilator, checks that each expected file is still the model's output, and
-plays each case. It prints a ``MISS`` line for each failing case and fails
-while any case fails, so it fails until the RTL is fixed. A case that passes
-is printed as ``FIXED`` and then belongs in the bench runs.
-
-==================  ==========================================  ======================================
-case                specification                               RTL
-==================  ==========================================  ======================================
-miss_frame_credit   VCXO update to 32763 in cycle 3,017         no update then, the same update in
-                                                                cycle 4,017 (2 differences)
-miss_after_acquire  SYNC_STATUS read gives error 10 (the        error 35 from the sample at 1,513
-                    sample at 1,518)                            (1 difference)
-==================  ==========================================  ======================================
-
-The figures come from ``make spec-misses`` at commit ac6b955, which added the
-cases (RTL unchanged since d9db1fb).
+=================  ==========================================  ======================================
+run                specification                               release 1.0 RTL
+=================  ==========================================  ======================================
+frame_credit       VCXO update to 32763 in cycle 3,017         no update then, the same update in
+                                                               cycle 4,017 (2 differences)
+acquire_settle     SYNC_STATUS read gives error 10 (the        error 35 from the sample at 1,513
+                   sample at 1,518)                            (1 difference)
+=================  ==========================================  ======================================
 
 Frame timing fixes of release 1.1
 ---------------------------------

@@ -1,9 +1,10 @@
 // Lock state of the frame timer. While UNLOCKED the first detection starts
 // an acquisition, and 3 cycles later the frame counter loads the corrected
 // value and the state becomes LOCKED, in a frame that makes no loop update;
-// detections are ignored meanwhile. While LOCKED the first detection of a
-// frame within +-64 cycles counts, a boundary after a counted frame starts
-// a loop update, and 4 frames in a row without one unlock.
+// detections judged in the 7 cycles after the acquiring one are ignored.
+// While LOCKED the first detection of a frame within +-64 cycles counts, also
+// in the frame's last cycle, a boundary after a counted frame starts a loop
+// update, and 4 frames in a row without one unlock.
 module frame_acquisition (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,6 +25,7 @@ module frame_acquisition (
   logic               acquired_frame;
   logic [1:0]         misses;
   logic [1:0]         correct_pipe;
+  logic [2:0]         settle;
   logic [2:0]         error_pipe;
   logic signed [11:0] frame_error;
   logic signed [11:0] clamped;
@@ -32,15 +34,19 @@ module frame_acquisition (
   logic               acquire;
   logic               first_in_frame;
   logic               count_hit;
+  logic               frame_counted;
   logic               lose_lock;
 
   assign clamped = (timing_error > 22'sd2047) ? 12'sd2047 : (timing_error < -22'sd2048) ? -12'sd2048 : timing_error[11:0];
   assign in_window = (timing_error <= 22'sd64) & (timing_error >= -22'sd64);
-  assign acquiring = (|correct_pipe) | correct;
-  assign first_in_frame = ~frame_hit | frame_end;
+  assign acquiring = |settle;
+  assign first_in_frame = ~frame_hit;
   assign acquire = detect & ~locked & ~acquiring;
   assign count_hit = detect & locked & ~acquiring & in_window & first_in_frame;
-  assign lose_lock = frame_end & locked & ~frame_hit & ~acquired_frame & (misses == 2'd3);
+
+  // A detection counted in the frame's last cycle belongs to that frame.
+  assign frame_counted = frame_hit | count_hit;
+  assign lose_lock = frame_end & locked & ~frame_counted & ~acquired_frame & (misses == 2'd3);
 
   always_comb begin
     if (drop_lock) begin
@@ -61,6 +67,7 @@ module frame_acquisition (
       acquired_frame <= 1'b0;
       misses <= '0;
       correct_pipe <= '0;
+      settle <= '0;
       correct <= 1'b0;
       error_pipe <= '0;
       loop_start <= 1'b0;
@@ -69,19 +76,26 @@ module frame_acquisition (
       correct_pipe <= {correct_pipe[0], acquire};
       correct <= correct_pipe[1];
       error_pipe <= {error_pipe[1:0], acquire | count_hit};
-      loop_start <= frame_end & locked & frame_hit & ~acquired_frame & loop_enable;
+      loop_start <= frame_end & locked & frame_counted & ~acquired_frame & loop_enable;
+
+      // ignore window after an acquiring detection
+      if (acquire) begin
+        settle <= 3'd7;
+      end else if (acquiring) begin
+        settle <= settle - 3'd1;
+      end
 
       // frame bookkeeping
       if (drop_lock | correct) begin
         frame_hit <= 1'b0;
         misses <= '0;
       end else begin
-        if (count_hit) begin
-          frame_hit <= 1'b1;
-        end else if (frame_end) begin
+        if (frame_end) begin
           frame_hit <= 1'b0;
+        end else if (count_hit) begin
+          frame_hit <= 1'b1;
         end
-        if (frame_end & locked & (frame_hit | acquired_frame | lose_lock)) begin
+        if (frame_end & locked & (frame_counted | acquired_frame | lose_lock)) begin
           misses <= '0;
         end else if (frame_end & locked) begin
           misses <= misses + 2'd1;
@@ -107,7 +121,7 @@ module frame_acquisition (
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_end) begin
-      loop_error <= !rst_n ? '0 : frame_error;
+      loop_error <= !rst_n ? '0 : count_hit ? clamped : frame_error;
     end
   end
 
