@@ -124,6 +124,38 @@ views:
 	$(MAKE) -C flow tarn_tda-route
 	scripts/handoff_views.sh
 
+# two hand-off sets file by file, by default release 1.0 of the README against build/handoff
+# With HANDOFF_OLD_FILES set to the older set's folder, GDS and SPEF files that differ are compared
+# again with their time stamps fixed, since release 1.0 was written with the time of day in them.
+HANDOFF_OLD ?= README.md
+HANDOFF_OLD_SECTION ?= Release 1.0
+HANDOFF_OLD_FILES ?=
+HANDOFF_NEW ?= build/handoff/MANIFEST.txt
+
+# fixed_dates.py must refuse a truncated GDS and a SPEF without its *DATE line
+REPEAT_BUILD ?= build/scripts_checks/repeat
+
+.PHONY: handoff-compare repeat-check
+
+handoff-compare:
+	python3 scripts/compare_handoff.py $(HANDOFF_OLD) $(HANDOFF_NEW) \
+		$(if $(HANDOFF_OLD_SECTION),--old-section "$(HANDOFF_OLD_SECTION)") \
+		$(if $(HANDOFF_OLD_FILES),--old-files $(HANDOFF_OLD_FILES) --dates)
+
+repeat-check:
+	rm -rf $(REPEAT_BUILD)
+	mkdir -p $(REPEAT_BUILD)
+	head -c 65536 $(dir $(CHAIN_DB))tda_chain.gds > $(REPEAT_BUILD)/truncated.gds
+	sed -n '1,40{/^\*DATE/!p}' $(dir $(CHAIN_DB))tda_chain_slow.spef > $(REPEAT_BUILD)/undated.spef
+	for file in truncated.gds undated.spef; do \
+	  if python3 scripts/fixed_dates.py $(REPEAT_BUILD)/$$file > $(REPEAT_BUILD)/$$file.log 2>&1 || \
+	     ! grep -q '^fixed_dates: FAIL' $(REPEAT_BUILD)/$$file.log; then \
+	    cat $(REPEAT_BUILD)/$$file.log; echo "repeat-check: FAIL $$file was not refused"; exit 1; \
+	  fi; \
+	  cat $(REPEAT_BUILD)/$$file.log; \
+	done
+	@echo "repeat-check: both bad inputs refused"
+
 # pin, supply and clock tables of the integration notes, from the hand-off views and the top's final database
 PIN_TABLE_RUN ?= T7
 PIN_TABLE_PARTITION_RUN ?= T4

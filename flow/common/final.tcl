@@ -38,8 +38,18 @@ exec klayout -zz -rd design_name=$top -rd in_def=$final_dir/$top.def -rd in_file
   -r $::env(FLOW_HOME)/util/def2stream.py > $final_dir/stream.log 2>@1
 puts "final: [file size $final_dir/$top.gds] bytes of GDS"
 
+# fixed time stamps
+# KLayout writes the time into every BGNLIB and BGNSTR record and OpenROAD into the SPEF's *DATE
+# line. Both are set to one fixed date, so that a rebuild gives the same files byte for byte.
+puts [exec python3 $::env(PROJECT_DIR)/scripts/fixed_dates.py $final_dir/$top.gds]
+
 # parasitics
 read_extracted $final_dir $top
+set spef_files [list $final_dir/$top.spef]
+foreach {corner scale} $design(capacitance_scale) {
+  lappend spef_files $final_dir/${top}_$corner.spef
+}
+puts [exec python3 $::env(PROJECT_DIR)/scripts/fixed_dates.py {*}$spef_files]
 
 # extracted timing
 slack_line "final: extracted"
