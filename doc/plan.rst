@@ -393,6 +393,20 @@ LOCKED    Only detections with abs(e) <= 64 count, and only the first in a
           returns to UNLOCKED.
 ========  ================================================================
 
+Release 1.1 changed the acquisition logic in two places to follow the
+interface specification's frame timing rules, where release 1.0 did not. A
+3-bit settle counter, loaded with 7 by an acquiring detection, now makes the
+logic ignore every detection judged in the 7 cycles after it (release 1.0
+ignored only the 3 cycles up to the correction). A detection counted in the
+last cycle of a frame now belongs to that frame. It starts the frame's loop
+update at the boundary, with its own error through a 12-bit multiplexer ahead
+of the loop error register, and clears the miss count. The change adds the 3
+settle flops and removes no register. Flat synthesis of the top went from
+10,224 cells (1,869 flops, 265,145 um2) to 10,301 cells (1,872 flops,
+266,135 um2). The counter, its compare and the multiplexer account for only
+a part of the 77 cells, and the rest is ABC mapping unchanged logic
+differently.
+
 Reset and a write of 1 to CONTROL bit 1 give UNLOCKED. This aligns the frame
 counter once, from the pilot, and leaves only the residual drift to the
 VCXO loop.

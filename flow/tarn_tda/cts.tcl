@@ -411,11 +411,11 @@ slack_line "cts: func after shift repair"
 set diode [[ord::get_db] findMaster $cts(diode)]
 set core [$block getCoreArea]
 set diodes 0
-proc place_diode {x y net} {
+proc place_diode {prefix x y net} {
   set core $::core
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::diode getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::diode getHeight])}]
-  set inst [odb::dbInst_create $::block $::diode "partition_diode_$::diodes"]
+  set inst [odb::dbInst_create $::block $::diode "${prefix}_diode_$::diodes"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm $::cts(diode_pin)] connect $net
@@ -430,18 +430,41 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       set y [expr {$y < $spine_y ? $y + [dbu $cts(diode_gap)] : $y - [dbu $cts(diode_gap)] - [$diode getHeight]}]
-      place_diode $x $y $net
+      place_diode partition $x $y $net
       continue
     }
     foreach load [$net getITerms] {
       set cell [$load getInst]
       if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq $cts(diode)} continue
       lassign [$cell getLocation] x y
-      place_diode [expr {$x + [[$cell getMaster] getWidth]}] $y $net
+      place_diode partition [expr {$x + [[$cell getMaster] getWidth]}] $y $net
     }
   }
 }
 puts "cts: $diodes partition diodes"
+
+# event table diodes
+# The table's LEF counts up to 14 um2 of its own Metal2 behind an input (69 times the gate area
+# on an address pin), which the router's antenna check leaves out. A route that reaches its
+# driver only over TopMetal1, across the table's Metal5 straps, then leaves the gate without
+# protection below TopMetal1, so every table input gets a diode outside its pin edge.
+set partition_diodes $diodes
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cts(table)} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$y > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] + [dbu $cts(diode_gap)]}]
+    } else {
+      set y [expr {[$box yMin] - [dbu $cts(diode_gap)] - [$diode getHeight]}]
+    }
+    place_diode table $x $y $net
+  }
+}
+puts "cts: [expr {$diodes - $partition_diodes}] event table diodes"
 detailed_placement -max_displacement $cts(max_displacement)
 check_placement -verbose
 

@@ -54,6 +54,14 @@ set spine_width [expr {$width - 2 * $floorplan(margin_x)}]
 set spine [expr {($cell_area * $floorplan(repair_growth) / $floorplan(spine_utilization) + $table_area) / $spine_width}]
 set spine [expr {max($spine, $table_height + $floorplan(spine_min_rows) * $row_height)}]
 set spine [expr {ceil($spine / $row_height) * $row_height}]
+
+# The release 1.0 outline is kept: its spine is set in rows, and the utilization that it gives is printed.
+if {[info exists floorplan(spine_rows)]} {
+  puts [format "floorplan: spine of %.2f um from the utilization, held at %d rows" $spine $floorplan(spine_rows)]
+  set spine [expr {$floorplan(spine_rows) * $row_height}]
+  puts [format "floorplan: spine utilization %.3f with repair growth" \
+    [expr {$cell_area * $floorplan(repair_growth) / ($spine * $spine_width - $table_area)}]]
+}
 set height [expr {2 * $partition_height + $spine + 2 * $floorplan(margin_y)}]
 puts [format "floorplan: top cells %.0f um2 with scan flops, tables %.0f um2, partition %.2f x %.2f um" \
   $cell_area $table_area $partition_width $partition_height]

@@ -25,6 +25,8 @@ set floorplan(margin_y) 7.56
 set floorplan(spine_utilization) 0.33
 set floorplan(repair_growth) 1.05
 set floorplan(spine_min_rows) 12
+# Release 1.0's spine of 70 rows (264.60 um), so that later RTL changes keep its outline and pins.
+set floorplan(spine_rows) 70
 
 # macro placement
 # Partitions sit on the die's corners with the channels between them. The event tables keep a
@@ -177,7 +179,9 @@ set eco(driver_buffer) sg13g2_buf_8
 # The event tables are fed from the sequencer across the spine, so each input over its limit gets
 # a buffer at the pin.
 set eco(macro_input_buffers) 1
-set eco(setup_margin) 0.2
+# Release 1.0 repaired to +0.19 ns here and lost it to the reroute that follows, which the
+# repair judges without wires on the nets that it changed.
+set eco(setup_margin) 0.4
 set eco(hold_margin) 0.06
 set eco(max_utilization) 98
 set eco(max_displacement) {500 100}
