@@ -177,10 +177,14 @@ gives the testbench no define or plusarg that tells an RTL run from a netlist
 run, so the checks live in their own testbench, outside the sign-off runs.
 The sign-off mutant runs therefore do not include them. The idle gating run
 is the ``make idle-gating`` target, which fails when the run fails, and it
-is one of the own checks of ``make checks`` and ``make signoff``. With the
-scenarios of commit 1261ddf (RTL unchanged since d9db1fb) it passes every
-run, with between 185,514 and 364,592 cycles judged closed per gate over the
-nine runs.
+is one of the own checks of ``make checks`` and ``make signoff``. At commit
+287dbea, with the frame acquisition change and the runs ``frame_credit`` and
+``acquire_settle``, it passes all eleven runs, with between 191,685 (the
+``fh_tx`` port data register) and 370,920 (the ``dl1`` distribution stage)
+cycles judged closed per gate. With the two runs extended for the hand
+mutants (Surviving mutants) it still passes every run, with 196,579 to
+375,920 closed cycles per gate. The nine runs of commit 1261ddf (RTL
+unchanged since d9db1fb) gave 185,514 to 364,592.
 
 Differences from the specification found by short runs
 -------------------------------------------------------
@@ -277,19 +281,60 @@ Surviving mutants
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, at each level. The figures below are the number caught.
 
-==============================  ======================  ======================
-draw                            commit d9db1fb          commit 58b2f46
-==============================  ======================  ======================
-block, all                      27 of 30                27 of 30
-block, control                  18 of 20                18 of 20
-partition, all                  29 of 30                29 of 30
-partition, control              18 of 20                18 of 20
-==============================  ======================  ======================
+====================  ================  ================  ================
+draw                  commit d9db1fb    commit 58b2f46    commit 287dbea
+====================  ================  ================  ================
+block, all            27 of 30          27 of 30          27 of 30
+block, control        18 of 20          18 of 20          18 of 20
+partition, all        29 of 30          29 of 30          29 of 30
+partition, control    18 of 20          18 of 20          18 of 20
+====================  ================  ================  ================
 
-The survivors are the same in both runs. The scenario tests added since
+The survivors are the same in all three runs. The scenario tests added since
 d9db1fb cover frame timing and the phase realignment, and no survivor changes
 what the ports show. The two power-only survivors are caught by the idle
 gating run, which the sign-off mutant runs do not include.
+
+The draw of commit 287dbea holds the same 50 mutants at each level as the
+one of 58b2f46. Two of them lie in ``frame_acquisition`` (``misses[0]``
+stuck at 1 in the loss of lock compare, and ``acquire`` stuck at 1 in the
+``frame_error`` enable), and the ``loop`` and ``packets`` runs catch them.
+None touches the settle counter or the frame credit terms, so we built five
+mutants of those terms by hand into copies of the RTL and played every
+bench run on each. Three of them passed all eleven runs, because no run had
+a sample exactly 7 cycles after an acquiring one or a frame credited in its
+last cycle while the miss count mattered. The ``frame_credit`` run now goes
+on with three frames without a pilot and a fourth credited in its last
+cycle, followed by a tracked pilot, and ``acquire_settle`` drops the lock
+and restarts the stream so that a sample lands 7 cycles after the acquiring
+one. Between them the two runs fail on each of the five mutants, and both
+pass on the RTL.
+
+============================================================  ==================  ======================================
+hand mutant in ``frame_acquisition``                          runs before         runs after
+============================================================  ==================  ======================================
+``settle`` loaded with 6, not 7                               all pass            acquire_settle fails (error 27)
+``lose_lock`` from ``frame_hit``, not ``frame_counted``       all pass            frame_credit fails (unlocked at 7,013)
+miss count cleared from ``frame_hit``, not ``frame_counted``  all pass            frame_credit fails (unlocked at 6,013)
+``loop_error`` without the ``count_hit`` multiplexer          frame_credit fails  frame_credit fails
+``loop_start`` from ``frame_hit``, not ``frame_counted``      frame_credit fails  frame_credit fails
+============================================================  ==================  ======================================
+
+Line and branch coverage of the sign-off runs is given below. The earlier
+figures are the last ones recorded, from the sign-off runs T4 and T7 of
+commit 9794378 (run record, Budget revision and ECO stage), which predate the
+RTL changes of d9db1fb and 287dbea. The points left uncovered at commit
+287dbea are the PI filter's clamps at the top and, at both levels, a default
+case in ``chain_control`` and in ``chain_gate`` and the gate's DELAY clamp.
+
+=====================  ==============  =========================
+coverage               commit 9794378  commit 287dbea
+=====================  ==============  =========================
+block, lines           98.6%           99.1% (1,095 of 1,105)
+block, branches        98.7%           98.8% (596 of 603)
+partition, lines       99.6%           99.6% (509 of 511)
+partition, branches    99.0%           99.0% (285 of 288)
+=====================  ==============  =========================
 
 Each survivor was read against the specification. The partition's
 interpolator and ``stop`` mutants were also built into a copy of the lockstep
