@@ -225,6 +225,49 @@ acquire_settle     SYNC_STATUS read gives error 10 (the        error 35 from the
                    sample at 1,518)                            (1 difference)
 =================  ==========================================  ======================================
 
+Surviving mutants) it still passes every run, with 196,579 to
+375,920 closed cycles per gate. The nine runs of commit 1261ddf (RTL
+unchanged since d9db1fb) gave 185,514 to 364,592.
+
+Differences from the specification found by short runs
+-------------------------------------------------------
+
+Short scenarios run on the RTL while the frame timing tests were written
+showed three places where the RTL did not do what the specification or the
+model does.
+
+- A detection judged in the last cycle of a frame counted for the next frame
+  in the RTL, not for the frame that holds that cycle as the interface
+  specification says (Further rules, Frame timing). With PILOT_CYCLE 990 and
+  pilots 1,005 cycles apart, the VCXO update from the second pilot came one
+  frame later than the model's.
+- The detection of the sample 5 cycles after an acquiring one was judged
+  when the frame timer was already LOCKED, and it counted if its error was
+  within 64, although the specification ignores detections in the 7 cycles
+  after an acquiring one. It showed only in the error field of SYNC_STATUS,
+  and only with a PILOT_THRESHOLD low enough for two samples in a row to
+  match (0 in the scenario that showed it).
+- The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
+  the model compared it in cycle s, so a threshold write that landed in
+  cycles s+1 to s+3 decided a detection differently. The specification gave
+  no cycle for this read.
+
+The third is settled at the RTL's cycle s+3 in the design plan (Pilot
+correlator and acquisition), the model follows, and the ``loop`` run tests
+it (Runs). The first two broke stated rules, so the specification was not
+changed to follow them. Release 1.0 shipped with both as failing tests on
+the RTL. Release 1.1 fixes both in the RTL (next section), and their
+scenarios are now the bench runs ``frame_credit`` and ``acquire_settle``.
+
+=================  ==========================================  ======================================
+run                specification                               release 1.0 RTL
+=================  ==========================================  ======================================
+frame_credit       VCXO update to 32763 in cycle 3,017         no update then, the same update in
+                                                               cycle 4,017 (2 differences)
+acquire_settle     SYNC_STATUS read gives error 10 (the        error 35 from the sample at 1,513
+                   sample at 1,518)                            (1 difference)
+=================  ==========================================  ======================================
+
 Frame timing fixes of release 1.1
 ---------------------------------
 
@@ -238,28 +281,28 @@ The frame credit fix lets a detection counted in the last cycle of a frame
 the boundary, with its own error, and clear the miss count there. It could
 disturb the following rules.
 
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 rule                       how the fix could break it                            run
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 frame boundary             a detection in the last cycle carried over as the     frame_credit,
                            first of the next frame, or the next frame's first    loop
                            detection refused
 loss of lock               a frame with a detection only in its last cycle       loop,
                            still counted as a miss, or lock lost at its end      frame_credit
-PI update's cycle          the update from such a frame one cycle early or late, frame_credit,
+PI update's cycle          the update from such a frame a cycle early or late,  frame_credit,
                            or with the previous frame's error                    loop, workload
 frame number               the boundary itself moved                             packets, swap
 acquisition                an acquiring detection in the last cycle of a frame   loop
                            counted as tracked
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 
 The settling fix ignores every detection judged in the 7 cycles after an
 acquiring one, where the RTL ignored only the 3 cycles before the counter's
 correction. It could disturb these rules.
 
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 rule                       how the fix could break it                            run
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 acquisition                a second acquisition started in the window, or the    acquire_settle,
                            correction's cycle moved                              loop
 tracking after a           a detection 8 or more cycles after the acquiring one  acquire_settle,
@@ -269,7 +312,7 @@ loss of lock               a lock dropped with W3 beside a pilot, then a new    
                            acquisition refused by the window
 PI update's cycle          the frame that holds the correction making an update  loop, workload
 frame number               the correction's load of the frame counter moved      loop, swap
-=========================  ====================================================  ============
+=========================  ====================================================  ================
 
 The two scenarios that showed the misses become the bench runs
 ``frame_credit`` and ``acquire_settle``, so that the sign-off bench judges
