@@ -289,7 +289,7 @@ frame boundary             a detection in the last cycle carried over as the    
                            detection refused
 loss of lock               a frame with a detection only in its last cycle       loop,
                            still counted as a miss, or lock lost at its end      frame_credit
-PI update's cycle          the update from such a frame a cycle early or late,  frame_credit,
+PI update's cycle          the update from such a frame a cycle early or late,   frame_credit,
                            or with the previous frame's error                    loop, workload
 frame number               the boundary itself moved                             packets, swap
 acquisition                an acquiring detection in the last cycle of a frame   loop
