@@ -405,7 +405,7 @@ sequencer ``sw_action`` enable lost (block)            chains read ``sw_action``
                                                        ``sw_strobe``, which is unchanged; the
                                                        register is not one of the plan's gated
                                                        clocks
-interpolator input register enable with its reset     outside reset it reloads the delay-line
+interpolator input register enable with its reset      outside reset it reloads the delay-line
 term inverted (partition)                              output, which changes only at its own load,
                                                        so the value stays the same; in a reset it
                                                        keeps its value, but loads zero again
