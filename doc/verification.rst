@@ -351,7 +351,9 @@ on with three frames without a pilot and a fourth credited in its last
 cycle, followed by a tracked pilot, and ``acquire_settle`` drops the lock
 and restarts the stream so that a sample lands 7 cycles after the acquiring
 one. Between them the two runs fail on each of the five mutants, and both
-pass on the RTL.
+pass on the RTL. With the extended runs (commit a4257e9) the sign-off draws
+give the same figures and survivors at both levels, and coverage is unchanged
+(block 99.1% of lines and 98.8% of branches).
 
 ============================================================  ==================  ======================================
 hand mutant in ``frame_acquisition``                          runs before         runs after
