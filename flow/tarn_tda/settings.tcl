@@ -171,7 +171,10 @@ set detail_route(antenna_margin) 10
 # Flat timing across both levels read hold inside a partition a few ps worse than alone.
 set eco(top_layer) TopMetal1
 set eco(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set eco(capacitance_margin) 1.2
+# The reroute after the ECO took an event-table address net from 0.531 to 0.672 ns of slew, over
+# the pin's 0.595 ns limit, so the top finds its slew and load misses with half as much capacitance
+# again.
+set eco(capacitance_margin) 1.5
 set eco(buffers) sg13g2_buf_*
 # The largest buffer moves too many neighbours in the crowded spine.
 set eco(strong_buffer) sg13g2_buf_8
