@@ -152,4 +152,107 @@ release 1.1, and the rebuild's figure is below.
 Routed rebuild
 --------------
 
-R4 figures follow when the run ends.
+R4 took R2's settings through detailed routing, the ECO and the final
+extraction (main build, 4 threads). Its whole sign-off run (not recorded)
+passed every check but two. The ``electrical`` check failed on one pin,
+``u_sequencer.u_table_a.u_macro/A_ADDR[2]``, at 0.672 ns of slew against the
+SRAM's 0.595 ns limit at the slow corner, and ``levels`` could not pass on a
+partition that had no run on its new GDS (its dates changed, see Release
+1.1 in the README). The ECO had judged the net at 0.531 ns on the wiring
+before its reroute, with the slow capacitance raised by 1.2, and the
+reroute then lengthened it. The top's ECO now raises the capacitance by 1.5
+(``eco(capacitance_margin)``), which caught 29 event-table inputs for a pin
+buffer, against 20 before, and no other driver. R5 is R4 with that change,
+from the ECO on.
+
+==============================  =================  =================  =================
+figure                          C2 (release 1.0)   R4                 R5
+==============================  =================  =================  =================
+ECO start, slow setup           -0.253 ns          -0.617 ns          -0.617 ns
+ECO repaired to (margin)        +0.191 (0.2)       +0.385 (0.4)       +0.385 (0.4)
+final slow setup                +0.003 ns          +0.124 ns          +0.105 ns
+final fast hold                 +0.072 ns          +0.074 ns          +0.076 ns
+clock-pin slew, typical (1)     144 ps             87 ps              64.3 ps
+macro input pin buffers         8                  20                 29
+sign-off electrical             pass               1 slew miss        pass
+==============================  =================  =================  =================
+
+The slack figures of R5 are from the sign-off command's timing checks
+(``--only timing``), which all pass. R4's come from the flow's final
+extraction, which an own timing session matched to the picosecond. (1) The
+R4 slew is from that own session and counts the partitions' clock pins,
+while C2 and R5 give the sign-off command's figure.
+
+Strict antenna deck on the rebuild
+----------------------------------
+
+R4's GDS had none of release 1.0's markers at the event tables, but 8 new
+ones (Ant.b on Metal4, Metal5, TopMetal1 and TopMetal2, two gate shapes) at
+(1921.1, 802 to 804) um. They are the input of the hold delay cell
+``hold7390`` on ``g_distribution[3].u_distribution.chain_read_data[10]``,
+which ``u_chain_ul1/cfg_rdata[10]`` drives. The cumulative ratio is 220.2
+(200.3 of it on Metal4) and the net has no diode. The partition diode of
+this net stands beside the gate that the partition drove when the tree was
+built, and the hold buffer that a later repair put in front of that gate
+left the diode behind it. R5, whose ECO reroute differs, gives 0 markers
+(``make strict-antenna``, 694 s).
+
+=========  ==============================================  =======
+run        markers                                         verdict
+=========  ==============================================  =======
+C2         6, ``A_ADDR[5]`` of ``u_table_b``, ratio 258     FAIL
+R4         8, ``hold7390`` input, ratio 220.2               FAIL
+R5         0                                               PASS
+=========  ==============================================  =======
+
+R5 passes by its route, not because the cause of R4's markers is gone. A
+diode beside each partition output pin, rather than beside each gate that
+the pin drives, stays on the pin's net whatever a later repair puts in
+front of a load. That flow change was tried as R6 (a scratch copy, from the
+tree on) and is described with its result below. It is not part of release
+1.1.
+
+Worst setup path of the rebuild
+-------------------------------
+
+R4's worst setup path is no longer in the sums. It runs from
+``u_frame_timer.frame_number[0]`` to ``u_sequencer.read_stop`` at +0.124 ns,
+and the sums' capture-to-sum family starts at +0.394 ns.
+
+========================================================  =============================
+figure (R4, slow corner, extracted)                       value
+========================================================  =============================
+data path, CLK to D                                       7.372 ns, 28 cells
+hold delay cells on the path (4 x ``dlygate4sd3_1``)      2.613 ns
+repair buffers (4)                                        0.996 ns
+logic, 19 gates                                           3.395 ns
+wire delay, pin to pin                                    0.047 ns
+distance travelled / start pin to end pin                 948 um / 108 um
+launch minus capture clock arrival, after CRPR            0.575 ns
+ECO repaired to / lost in the reroute                     +0.385 / 0.261 ns
+========================================================  =============================
+
+The largest item is the four hold delay cells, which the clock-tree stage's
+hold repair put in (569 in all there). On the final database the worst hold
+path through each of them has 0.49 to 0.85 ns of slack at the fast corner,
+so most of their delay is no longer needed, but how much can go has to be
+judged at both corners cell by cell, and that was not done. The launch
+register sits behind a clock gate and two far-sink buffers and the capture
+register on the ungated tree, which gives the 0.575 ns. The decode between
+them lies 260 to 340 um east of both registers. The larger ECO margin is
+what lifted the top from +0.003 ns, since the reroute again took about a
+quarter of a nanosecond. Seven of the next ten endpoints start at
+``u_parser.header[1]`` and pass the same kind of surplus hold cell.
+
+Clock-pin slew of the rebuild
+-----------------------------
+
+R4's ten worst clock pins at the typical corner are the four partition clock
+pins (83 to 87 ps) on the trunk's last nets of about 300 um, each with two
+partition pins and two diodes, then frame timer and sequencer registers at
+63 to 65 ps on leaves that also drive far-sink buffers 170 to 270 um away.
+Release 1.0's worst pins (``loop_error``) are plain enable flops in the new
+RTL, each behind its own far-sink buffer, and read 28 to 29 ps. R5's worst
+is 64.3 ps (sign-off figure). The far-sink buffers' own inputs, which are no
+register pins and are judged against the cells' slew limit only, still see
+up to 306 ps.
