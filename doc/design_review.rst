@@ -45,8 +45,10 @@ whether that run exists and passes today.
      - Every top unit outside the timing loop and parser is clock-gated in
        idle; chain configuration behind write-enable gates.
      - idle-power script on the final netlist with the ``workload`` windows
-     - 13.31% for the block and 8.27% for the partition from the workload's
-       activity on the final databases (idle-power script, runs/ T4 and T7)
+     - 13.93% for the block and 8.33% for the partition from the workload's
+       activity on release 1.1's databases (idle-power script, runs/ R5 and
+       C3); the top's ungated clock tree is 30% of idle power (Unit sizes
+       and idle power by unit)
    * - R4
      - medium
      - A stopped chain freezes ``out_valid``, so a bus loses its strobe or

@@ -35,6 +35,13 @@ C1    tarn_tda    d9db1fb    global route    -0.231     n/a      -1.757  0      
 C1b   tarn_tda    fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
 F3    both        fb21e4b    routed, flat    +0.003     0        +0.072  0          0      n/a          n/a     Clean rebuilds and closure
 C2    both        fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
+R1    tarn_tda    287dbea    global route    -0.292     n/a      +0.064  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R2    tarn_tda    287dbea    global route    +0.170     n/a      +0.140  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R3    tarn_tda    287dbea    global route    -0.833     n/a      +0.059  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R4    tarn_tda    287dbea    ECO, GDS        +0.124     0        +0.074  0          0      n/a          n/a     Release 1.1 top rebuild
+R5    tarn_tda    287dbea    ECO, GDS        +0.105     0        +0.076  0          0      n/a          n/a     Release 1.1 top rebuild
+@R6ROW@
+@C3ROW@
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -51,6 +58,7 @@ Records
 - Register comparison with the RTL: T4 (rtl check before and after the change of d9db1fb)
 - Unit sizes and idle power by unit: T4, T7
 - Clean rebuilds and closure: C1, C1b, C2
+- Release 1.1 top rebuild: R1 to R6, C3
 
 The routed pictures come from the final databases of C1
 (``tda_chain_routed.png``) and C1b (``tarn_tda_routed.png``) through ``make

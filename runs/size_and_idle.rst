@@ -426,3 +426,84 @@ Not checked
   check and ``idle_power.py`` do.
 - The delay-buffer and filter-select costs are not acted on here. The ratio
   meets the 15% limit without it.
+
+Release 1.1
+-----------
+
+The breakdown was run again on release 1.1's databases. The top is R5 and
+the partition is release 1.0's, whose database C3 rebuilt byte for byte.
+@R5C3@ The power runs are ``make idle-power`` on that build.
+
+::
+
+  make idle-power
+  make idle-breakdown CHAIN_RUN=C3 TOP_RUN=R5 ANALYSIS_OUT=build/h_analysis11
+
+The partition's figures are unchanged (8.33%). Block idle power rose from
+13.31% (T4 and T7) and 13.81% (C2) to 13.93%, under the 15% target. Nearly
+all of the rise is the top's ungated clock tree, 4.475 mW in idle against
+3.909 mW in T7, with 379 cells against 324. The frame acquisition unit, with
+its three new flops, went from 0.068 to 0.080 mW in idle.
+
+Standard-cell power of tarn_tda by unit (R5), mW at the typical corner:
+
+========================  ======  ===============  =====  ================  =====  ======  =========
+unit                       cells  by connectivity  flops  on ungated clock   idle    full  idle/full
+========================  ======  ===============  =====  ================  =====  ======  =========
+port stage                   713              561     76                44  0.466   0.675      69.0%
+downlink sum               1,186              850    168                 8  0.077   1.075       7.1%
+uplink sum                 1,143              807    168                 8  0.075   1.066       7.1%
+frame timer                1,291            1,047    122                23  0.138   0.139      99.3%
+pilot correlator           1,906            1,518    194                 4  0.403   0.411      98.1%
+frame acquisition            317              215     51                15  0.080   0.081      98.0%
+PI filter                  2,350            2,060    145                 4  0.021   0.027      76.4%
+event sequencer            2,281            1,621    220                37  0.185   0.188      98.5%
+configuration parser       1,774            1,398    188                13  0.364   0.371      98.1%
+status sender              1,224              938    143                 9  0.047   0.052      90.9%
+chain distribution (4)     1,784            1,162    311                 3  0.038   0.047      81.5%
+registers                    454              286     84                 2  0.011   0.013      82.2%
+reset                         19               15      2                 2  0.010   0.010     100.0%
+clock gates                   44               44      0                 0  0.085   0.103      83.0%
+clock tree, ungated          379              379      0                 0  4.475   4.475     100.0%
+clock tree, behind gates   1,016            1,016      0                 0  0.450   3.038      14.8%
+unattributed                  91               91      0                 0  0.000   0.000        n/a
+total                     17,972           14,008  1,872               172  6.925  11.771      58.8%
+========================  ======  ===============  =====  ================  =====  ======  =========
+
+Block standard-cell power by unit (C3 partition, R5 top), mW, largest idle
+first, idle against full load 13.93%:
+
+============================================  ======  =======  =======  =======
+unit                                            idle  of idle     full  of full
+============================================  ======  =======  =======  =======
+top: clock tree, ungated                       4.475    30.2%    4.475     4.2%
+4 partitions: clock tree, ungated              4.080    27.6%    4.080     3.8%
+4 partitions: control                          0.865     5.8%    0.944     0.9%
+4 partitions: pin registers and output stage   0.736     5.0%    1.611     1.5%
+4 partitions: interpolator                     0.702     4.7%   19.198    18.1%
+4 partitions: decimator                        0.618     4.2%   17.907    16.9%
+4 partitions: clock tree, behind gates         0.468     3.2%   21.225    20.0%
+top: port stage                                0.466     3.1%    0.675     0.6%
+top: clock tree, behind gates                  0.450     3.0%    3.038     2.9%
+top: pilot correlator                          0.403     2.7%    0.411     0.4%
+top: configuration parser                      0.364     2.5%    0.371     0.3%
+top: event sequencer                           0.185     1.3%    0.188     0.2%
+top: frame timer                               0.138     0.9%    0.139     0.1%
+4 partitions: clock gates                      0.136     0.9%    0.383     0.4%
+4 partitions: down rotator                     0.099     0.7%   12.641    11.9%
+top: clock gates                               0.085     0.6%    0.103     0.1%
+4 partitions: up rotator                       0.083     0.6%   12.607    11.9%
+top: frame acquisition                         0.080     0.5%    0.081     0.1%
+top: downlink sum                              0.077     0.5%    1.075     1.0%
+top: uplink sum                                0.075     0.5%    1.066     1.0%
+top: status sender                             0.047     0.3%    0.052     0.0%
+4 partitions: delay line                       0.043     0.3%    2.138     2.0%
+4 partitions: gate                             0.042     0.3%    1.705     1.6%
+top: chain distribution (4)                    0.038     0.3%    0.047     0.0%
+top: PI filter                                 0.021     0.1%    0.027     0.0%
+top: registers                                 0.011     0.1%    0.013     0.0%
+top: reset                                     0.010     0.1%    0.010     0.0%
+4 partitions: unattributed                     0.000     0.0%    0.000     0.0%
+top: unattributed                              0.000     0.0%    0.000     0.0%
+block                                         14.796   100.0%  106.209   100.0%
+============================================  ======  =======  =======  =======
