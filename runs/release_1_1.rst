@@ -110,7 +110,7 @@ run   captures held     table diodes  slow      hold      repaired slow   wirele
 ====  ================  ============  ========  ========  ==============  ==============
 C2    no (release 1.0)  no            -0.196    +0.064    +0.198 / 0.291  1,467,799
 R1    yes               yes           -1.534    -1.014    -0.292 / 0.223  1,565,503
-R3    yes               no            -0.823    -2.029    n/a             1,551,016
+R3    yes               no            -0.823    -2.029    -0.833 / 0.178  1,551,016
 R2    no                yes           -0.491    -0.024    +0.170 / 0.260  1,448,373
 ====  ================  ============  ========  ========  ==============  ==============
 
@@ -208,9 +208,14 @@ R5         0                                               PASS
 R5 passes by its route, not because the cause of R4's markers is gone. A
 diode beside each partition output pin, rather than beside each gate that
 the pin drives, stays on the pin's net whatever a later repair puts in
-front of a load. That flow change was tried as R6 (a scratch copy, from the
-tree on) and is described with its result below. It is not part of release
-1.1.
+front of a load. R6 tried that in a scratch copy of the flow at 7150ee1,
+from the tree stage on: in ``flow/tarn_tda/cts.tcl`` each partition output
+gets one diode placed like an input's, in place of one per load (628
+partition diodes against 620). R6 routed with no router marker, gave 0
+strict antenna markers (619 s), and ended at +0.178 ns setup and +0.079 ns
+hold after the final extraction, against R5's +0.105 and +0.076. Its sign-off
+run was not made. The change is not part of release 1.1, whose flow inputs
+are those of 7150ee1, and is the next flow change for the top.
 
 Worst setup path of the rebuild
 -------------------------------
