@@ -12,12 +12,16 @@ block, signals are routed on Metal1 to TopMetal1 and the supplies on
 TopMetal1 and TopMetal2. The ports and registers are specified in the
 interface specification, and the floorplan and clocking in the design plan.
 
-The block is signed off: the sign-off command gives SIGNOFF PASS at both
-levels, in whole runs and in release runs, on the partition of run C1 and
-the top of run C1b (commit fb21e4b, release 1.0). The generated tables come
-from that hand-off set. Figures in the other tables name their run; those
-that still name T4, T7 or F2 were measured on the earlier build and were not
-measured again.
+The block is signed off in release 1.1 (commit 7150ee1, run C3): the sign-off command
+gives SIGNOFF PASS at both levels in whole runs and in release runs, and
+every own check of the run passes.
+Release 1.1 changed the top's frame acquisition logic and re-implemented the
+top inside release 1.0's outline. Its ports, pins, supplies, port budgets
+and the partition are release 1.0's, so the tables below still hold for
+them. The generated tables come from release 1.0's hand-off set (run C1b,
+commit fb21e4b). Figures in the other tables name their run. Those that name
+C1b, T4, T7 or F2 were measured on the earlier builds, and release 1.1's top
+figures are in the README (Targets and results) and the run records.
 
 Hand-off set
 ------------
@@ -257,16 +261,21 @@ wires out of the block without the block's drivers. Each level therefore
 protects its own inputs. The flow puts an ``sg13g2_antennanp`` beside every
 input pin of each level before global routing (the input diodes column of
 the pin table), and at the top it puts one beside each partition input and
-beside each gate that a partition drives.
+beside each gate that a partition drives. From release 1.1 the top also puts
+one on every input of the two event tables. The tables' LEF counts up to 69
+times a pin's gate area of the table's own Metal2 behind the pin, which the
+router's antenna check leaves out, and in release 1.0 one address net that
+crossed the table on Metal5 and TopMetal1 broke the strict deck.
 
 =============================================  ===========  ===========
 item                                           tarn_tda     tda_chain
 =============================================  ===========  ===========
-diodes beside the level's own input pins       84 (T7)      87 (T4)
-diodes at the partitions' edges                620 (T7)     n/a
-sign-off antenna check                         pass (T7)    pass (T4)
+diodes beside the level's own input pins       84 (C3)      87 (C3)
+diodes at the partitions' edges                620 (C3)     n/a
+diodes at the event tables' inputs             308 (C3)     n/a
+sign-off antenna check                         pass (C3)    pass (C3)
 strict copy of the kit's antenna deck          0 markers    0 markers
-(``make strict-antenna``)                      (T7)         (T4)
+(``make strict-antenna``)                      (C3)         (C3)
 =============================================  ===========  ===========
 
 The sign-off check reads the partitions through their abstract, so at the

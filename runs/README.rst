@@ -41,7 +41,7 @@ R3    tarn_tda    287dbea    global route    -0.833     n/a      +0.059  0      
 R4    tarn_tda    287dbea    ECO, GDS        +0.124     0        +0.074  0          0      n/a          n/a     Release 1.1 top rebuild
 R5    tarn_tda    287dbea    ECO, GDS        +0.105     0        +0.076  0          0      n/a          n/a     Release 1.1 top rebuild
 R6    tarn_tda    287dbea    ECO, GDS        +0.178     0        +0.079  0          0      n/a          n/a     Release 1.1 top rebuild
-@C3ROW@
+C3    both        7150ee1    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.1 top rebuild
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records

@@ -5,18 +5,18 @@ tarn_tda,bench_full_from_ns,69440
 tarn_tda,bench_full_to_ns,243040
 tarn_tda,bench_idle_from_ns,295120
 tarn_tda,bench_idle_to_ns,468720
-tarn_tda,cell_area_um2,278855
+tarn_tda,cell_area_um2,284280
 tarn_tda,core_area_um2,4.60033e+06
 tarn_tda,die_area_um2,4.67398e+06
 tarn_tda,excepted_endpoints,0
 tarn_tda,exceptions,4
-tarn_tda,hold_slack_ns,0.071539
+tarn_tda,hold_slack_ns,0.076017
 tarn_tda,period_ns,8.68
-tarn_tda,power_mw,106.393
-tarn_tda,setup_slack_ns,0.002627
-tarn_tda,synth_cells,10218
-tarn_tda,timed_endpoints,8572
-tarn_tda,wire_length_um,1.18746e+06
+tarn_tda,power_mw,106.492
+tarn_tda,setup_slack_ns,0.105406
+tarn_tda,synth_cells,10295
+tarn_tda,timed_endpoints,8584
+tarn_tda,wire_length_um,1.17564e+06
 tda_chain,bench_cycles,54000
 tda_chain,bench_cycles_per_sample,5
 tda_chain,bench_full_from_ns,69440

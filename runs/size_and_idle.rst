@@ -432,7 +432,7 @@ Release 1.1
 
 The breakdown was run again on release 1.1's databases. The top is R5 and
 the partition is release 1.0's, whose database C3 rebuilt byte for byte.
-@R5C3@ The power runs are ``make idle-power`` on that build.
+C3 rebuilt the top too, and its final database and GDS are byte-identical to R5's (SHA-256 39af5d1d... and f6a3b712...). The power runs are ``make idle-power`` on that build.
 
 ::
 

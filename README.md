@@ -11,41 +11,113 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS, from one `make signoff` of a clean checkout (run C2, commit fb21e4b) and in release runs. One own check fails (strict antenna deck, below).**
+**Status: release 1.1, signed off.** Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout of commit 7150ee1 (run C3), every own check of that run passes, and `signoff run --release` passes at both levels.
 
 ## Targets and results
 
-Figures come from runs C1 (partition) and C1b/C2 (top, identical databases), and the flat timing across both levels
-from F3. The run table in runs/ gives each run's commit.
+Figures come from run C3 (both levels, commit 7150ee1) and the flat timing
+across both levels from the same run. The partition is release 1.0's,
+unchanged, so its figures equal run C1's. The run table in runs/ gives each
+run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.461 ns; top +0.003 ns; flat across both levels +0.003 ns, every partition pin +1.750 ns or more | C1, C2, F3 |
-| hold, fast corner | slack at least 0 | partition +0.066 ns; top +0.072 ns; flat +0.072 ns, every partition pin +0.086 ns or more | C1, C2, F3 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +26.08 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | F3; `make scan-shift` |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.461 ns; top +0.105 ns; flat across both levels +0.105 ns, every partition pin +1.697 ns or more | C3 |
+| hold, fast corner | slack at least 0 | partition +0.066 ns; top +0.076 ns; flat +0.076 ns, every partition pin +0.185 ns or more | C3 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +26.12 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | C3; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,285 synthesized, 26,314 routed (without fill and taps) | C1 |
-| top cells (own) | about 13,000 | 10,218 synthesized, 17,357 routed | C2 |
+| partition cells | about 18,000 | 21,285 synthesized, 26,314 routed (without fill and taps) | C3 |
+| top cells (own) | about 13,000 | 10,301 synthesized, 17,972 routed | C3 |
 | partition utilization | 53% placed | 53.2% placed, 59.2% routed (cells and SRAMs over the core) | C1 |
-| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C1, C2 |
-| channels between partitions | at most 60 um | 57.6 um | P5 |
-| idle power | at most 15% of full load | 13.81% block, 8.33% partition (standard cells, workload activity) | C2 |
-| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency` |
-| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency` |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.184% (fed at both ends of each TopMetal2 strap) | C1, C2 |
-| clock-pin slew, typical | at most 150 ps | partition 68 ps; top 144 ps | C1, C2 |
+| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C3 |
+| channels between partitions | at most 60 um | 57.6 um | C3 |
+| idle power | at most 15% of full load | 13.93% block, 8.33% partition (standard cells, workload activity) | C3 |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C3 |
+| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C3 |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.187% (fed at both ends of each TopMetal2 strap) | C3 |
+| clock-pin slew, typical | at most 150 ps | partition 68 ps; top 64 ps | C3 |
 
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
 
+## Release 1.1
+
+Release 1.1 is commit 7150ee1 for every input of the flow; later commits
+change only documents and records. It fixes two departures of the frame
+acquisition logic from the interface specification (Further rules, Frame
+timing), which release 1.0 carried as failing tests:
+
+- A detection judged in the last cycle of a frame now belongs to that frame,
+  so the VCXO update from it comes at that frame's boundary, not one frame
+  later.
+- Detections judged in the 7 cycles after an acquiring one are now ignored,
+  so the error field of SYNC_STATUS no longer shows a detection that the
+  specification drops.
+
+Both cases are bench runs at both levels (`frame_credit`,
+`acquire_settle`). The change adds 3 flops to the top. The partition was
+not touched. The top was re-implemented from synthesis with release 1.0's
+floorplan, pins, port budgets and settings, and three margins that release
+1.0 left thin were fixed at their cause (runs/, Release 1.1 top rebuild):
+
+- the event tables' inputs get antenna diodes, which removes the strict
+  antenna markers of release 1.0;
+- the ECO repairs setup to 0.4 ns and finds slew misses with 1.5 times the
+  capacitance, since its reroute took 0.19 to 0.26 ns of setup and lengthened
+  an event-table input past its slew limit;
+- the spine is held at release 1.0's 70 rows, so the outline stays within
+  the die-area goal.
+
+The hand-off views are now written with a fixed date (2000-01-01) in the
+GDS records and the SPEF `*DATE` line, so that a rebuild gives them byte
+for byte. `make signoff` of a clean checkout (C3) gave SIGNOFF PASS at both
+levels and `make views` wrote the set below. SHA-256 from
+`build/handoff/MANIFEST.txt`:
+
+```
+f6a3b712555111fcde50ec16279c9b596dfddfefd56600fc983db9c30590698f  48045884  tarn_tda/tarn_tda.gds
+eb4d34aba81177e7ae7bda34762a76c493bd53999f0e66e5d488940b7a5569ce  35374  tarn_tda/tarn_tda.lef
+7fc9048003211695d4d2ae11555af08e7b27c36130dd719fe48ba87cc70342ce  3198939  tarn_tda/tarn_tda.v
+7dacfce79f10973c13e9c37c9ff37d1aef9e9bfabb5ea6fd556b3d012bf808c2  142765  tarn_tda/tarn_tda_fast.lib
+5168fb6ace4f92c51b7b46b07d504836c1820c4568ff5743a36d533be1716078  16976921  tarn_tda/tarn_tda_fast.spef
+14f5db406f6a6ef7a1b89bee5404f6fc0d10fa98c5cb30cd7fafe19163434649  2396  tarn_tda/tarn_tda_func.sdc
+6e636fa95d8bbbc758ab943129055526cc13875dac0fba19c49ba40d010c2963  1487  tarn_tda/tarn_tda_shift.sdc
+3a69585a93367c2aa5488ba586076bc60ad676c78993f95e37d54a1f9cb6192b  142765  tarn_tda/tarn_tda_slow.lib
+8dc46f38eb96a5fb1378078ea9138b3d53d85ee95c1a089c03166a8003f827ef  16976921  tarn_tda/tarn_tda_slow.spef
+0007d66a67df9709291e8fcb40d1974813de8eee75a4b0afcb201aee523f1c9c  142763  tarn_tda/tarn_tda_typ.lib
+cbdc6d02201c5657ca11204f32ed9cf715b7aa429b874ccc40bfd5e2954ad7f7  16976920  tarn_tda/tarn_tda_typ.spef
+2094f9f914c38f8b51876238a6dae308a3472d357d2bf4a74fa2c70004e954e2  27124858  tda_chain/tda_chain.gds
+fc3a7955754fc540e315149bc81687f0a83b0c60071d780ea8d51071185e79ca  27013  tda_chain/tda_chain.lef
+c01e10df6227ef0b8bed6741ac3e4d18e1cca975c6c2ac193e4664e78af87440  4727857  tda_chain/tda_chain.v
+3034ecebb8c3ad63e1406b9cd85065fb03cf00f392886fa888a932fcd80e9fb2  122316  tda_chain/tda_chain_fast.lib
+da83bfd5ce5773edf9b9a9ea14a7687af32a08051a45a807c5b6a6378b947b03  22404922  tda_chain/tda_chain_fast.spef
+132547c15048b5e2b0d45481ad71b866c48975c9be1a1f17f2d897bbee2fc3e6  2966  tda_chain/tda_chain_func.sdc
+d61bed7efb2b4f7362b43450aff7f348fd4da3786dd859f4d1d86162e03a6419  1582  tda_chain/tda_chain_shift.sdc
+33e343bbba12eb00eb91274463d8ee6e3657b2c4c0acbe8a505f42c6aa3239c1  122316  tda_chain/tda_chain_slow.lib
+7a6cb33de137ce4a2e5b38a1cb02e96adbca59ca1edac4c33dcc194dec57cc52  22404922  tda_chain/tda_chain_slow.spef
+77717a8b77aee348eaef32c0fa3877fbf08ad359ab96ef40362e796e18d4d395  122314  tda_chain/tda_chain_typ.lib
+14cdde66bdd61caa7a15313c97b768255153dc53b425aea58ef70284f9f53338  22404921  tda_chain/tda_chain_typ.spef
+```
+
+Against release 1.0's list (`make handoff-compare` with
+`HANDOFF_OLD_FILES` set to a release 1.0 hand-off folder), the partition's
+11 files are release 1.0's: 7 are byte-identical (LEF, netlist, three
+Liberty views, two SDC files), and its GDS and three SPEF files differ from
+release 1.0's only in the written dates. Of the top's files only the LEF is
+byte-identical, since the top was rebuilt.
+
 ## Release 1.0
 
-Release 1.0 is commit fb21e4b for every input of the flow; later commits
-change only documents and records. `make signoff` of a clean checkout of it
-(run C2) rebuilt both levels, gave SIGNOFF PASS at both, and `make views`
-wrote the hand-off set below. `signoff run --release` gave SIGNOFF PASS at
-both levels on the same build. SHA-256 from `build/handoff/MANIFEST.txt`:
+Release 1.0 is commit fb21e4b. A checkout of that commit rebuilds it with
+`make signoff`, as run C2 did. The list below was written by run C1b (the
+same databases as C2). Its netlists, LEF, Liberty and SDC files are
+reproduced byte for byte by every rebuild. Its GDS and SPEF files are not,
+since release 1.0 wrote the time of writing into the GDS library and cell
+records and into the SPEF `*DATE` line. With those dates set to one value
+on both sides (`scripts/fixed_dates.py --out`), C2's GDS and SPEF files
+equal C1b's, so the list identifies release 1.0 only through that
+comparison for those 8 files.
 
 ```
 389d9cbe7f5be8847933c8f280768d3faf3e0056f7784220725c3c8a8a85f12c  47720658  tarn_tda/tarn_tda.gds
@@ -75,26 +147,34 @@ a0018aba9707c7e07d25dd827b34cc3df19306e24c4ed263d1532f2318d1d076  22404923  tda_
 
 ## RTL freeze
 
-The RTL was frozen at commit 9794378. It has changed once since, in
-d9db1fb: in the decimator and the interpolator, nine schedule controls that
+The RTL was frozen at commit 9794378. It has changed twice since. In
+d9db1fb, nine schedule controls of the decimator and the interpolator that
 always held the same value as a pair-select register of the same unit now
 take that register, as wires. The reason is the sign-off command's `rtl`
 check, which reported 118 of 2798 registers as differing on the routed
 partition until each merged flop had one RTL register (runs/, Register
-comparison with the RTL). The change alters no function. Bench, coverage
-and mutants ran again at both levels.
+comparison with the RTL). That change alters no function. In 287dbea, for
+release 1.1, the frame acquisition logic was fixed as described above. That
+change is functional and touches only the top. Both times, bench, coverage
+and mutants ran again at both levels (verification plan, Surviving
+mutants).
+
+Release 1.1 was made by re-implementing the top from synthesis on the new
+RTL, rather than as a patch on release 1.0's database. A partial change of
+the database would have had to reproduce synthesis of the changed unit by
+hand, while the flow rebuilds it and keeps release 1.0's outline, pins and
+partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
-- `make strict-antenna` fails at the top: 6 markers of the stricter copy of
-  the kit's antenna deck on the pins of the event table `u_table_b` (runs/,
-  Clean rebuilds and closure). The sign-off antenna check and the kit's deck
-  pass.
-- Top setup slack is +0.003 ns and the top's clock-pin slew 144 ps of 150:
-  small margins.
-- Two RTL differences from the interface specification are committed as
-  failing tests (`make spec-misses`, verification plan); they await an RTL
-  change.
+- Four hold delay cells from the tree stage's hold repair take 2.6 ns of the
+  top's worst setup path (R4, runs/), and most of their delay is no longer
+  needed on the final wiring. They were not trimmed.
+- R4 showed that a hold buffer put in front of a gate that a partition
+  drives leaves that gate's net without a diode (8 strict antenna markers at
+  a ratio of 220.2). The release build (R5, C3) has none, by its route. A
+  diode beside each partition output pin instead of beside each load is the
+  fix (run R6 in runs/), and is not in release 1.1.
 - Two mutants that only weaken idle gating survive the sign-off draws; the
   idle gating testbench (`make idle-gating`, RTL only) catches them.
 - The partition synthesizes to 21,285 cells, 18% above its estimate; the
@@ -133,7 +213,7 @@ and scan check.
 
 | command | what it does |
 |---|---|
-| `make bench` | lock, design, the nine testbench runs and mutants on the RTL |
+| `make bench` | lock, design, the eleven testbench runs and mutants on the RTL |
 | `make vectors` | regenerates the expected files from the model |
 | `make designs` | rewrites `designs/*.json` from the RTL tree |
 | `make flow` | synthesis and placement of both levels, the partition routed first |
@@ -143,6 +223,8 @@ and scan check.
 | `make early` | `signoff run --early` on both placed levels |
 | `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, strict antenna deck |
 | `make views` | both levels to GDS, then GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff/` with `MANIFEST.txt` |
+| `make handoff-compare` | which hand-off files equal release 1.0's list (`HANDOFF_OLD_FILES` for the date-free comparison of GDS and SPEF) |
+| `make repeat-check` | the date fixer refuses a truncated GDS and an undated SPEF |
 | `make signoff` | both levels rebuilt to GDS, `signoff run --record` at each level, `make checks` and `make views`, with one PASS, OPEN or FAIL line per step |
 
 `build/` holds every generated file and is not committed.
