@@ -261,3 +261,44 @@ RTL, each behind its own far-sink buffer, and read 28 to 29 ps. R5's worst
 is 64.3 ps (sign-off figure). The far-sink buffers' own inputs, which are no
 register pins and are judged against the cells' slew limit only, still see
 up to 306 ps.
+
+Clean run C3
+------------
+
+C3 is ``make signoff`` of a clean checkout of commit 7150ee1 with
+``NUM_CORES=4``, started at 17:46 and ended at 20:35. A first clean run
+of a4257e9 was stopped once R4 had shown the slew miss that 7150ee1 fixes.
+
+::
+
+  PASS  tda_chain-route
+  PASS  tarn_tda-route
+  PASS  tda_chain-signoff     SIGNOFF PASS tda_chain: 29 passed
+  PASS  tarn_tda-signoff      SIGNOFF PASS tarn_tda: 30 passed
+  PASS  scan-shift            8 chains
+  PASS  reset-x
+  PASS  latency               4 register stages in every chain
+  PASS  rtl-vs-netlist
+  PASS  flat-timing           func +0.105 / +0.076 ns, shift +26.117 ns
+  PASS  idle-gating
+  PASS  strict-antenna        0 markers at both levels
+  PASS  idle-power            block 13.93%, partition 8.33%
+  PASS  views               22 files
+  0 of 13 steps failed
+
+The partition's final database is byte-identical to release 1.0's
+(SHA-256 0cafd840...), and the top's final database and GDS to R5's.
+``signoff run --release`` on C3's build gave SIGNOFF PASS for tda_chain (30
+passed) and SIGNOFF PASS for tarn_tda (31 passed).
+
+==============================  ============  ============
+figure (C3)                     tda_chain     tarn_tda
+==============================  ============  ============
+setup slack, slow               +0.461 ns     +0.105 ns
+hold slack, fast                +0.066 ns     +0.076 ns
+clock-pin slew, typical         68 ps         64 ps
+port skew, slow                 0.327 ns      0.384 ns
+static IR drop                  0.061%        0.187%
+power, workload                 23.68 mW      106.49 mW
+standard-cell area              395,327 um2   284,280 um2
+==============================  ============  ============
