@@ -106,15 +106,65 @@ TOP_PLACED_DB ?= $(dir $(TOP_DB))../10_detail_place.odb
 .PHONY: pictures utilization
 
 pictures:
-	INPUT=$(CHAIN_DB) PICTURE=$(PICTURE_OUT)/tda_chain_routed.png WORK=$(PICTURE_BUILD) WIDTH=640 \
+	INPUT=$(CHAIN_DB) PICTURE=$(PICTURE_OUT)/tda_chain_routed.png WORK=$(PICTURE_BUILD) WIDTH=640 SPARES=1 \
 		openroad -no_init -exit flow/common/picture.tcl
-	INPUT=$(TOP_DB) PICTURE=$(PICTURE_OUT)/tarn_tda_routed.png WORK=$(PICTURE_BUILD) WIDTH=800 \
+	INPUT=$(TOP_DB) PICTURE=$(PICTURE_OUT)/tarn_tda_routed.png WORK=$(PICTURE_BUILD) WIDTH=800 SPARES=1 \
 		openroad -no_init -exit flow/common/picture.tcl
 
 utilization:
 	DATABASES="$(CHAIN_PLACED_DB) $(CHAIN_DB) $(TOP_PLACED_DB) $(TOP_DB)" openroad -no_init -exit scripts/utilization.tcl
 
-checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna
+# spare cells of both final databases against the lists written when they were placed
+CHAIN_SPARES ?= $(dir $(CHAIN_DB))../spares.csv
+TOP_SPARES ?= $(dir $(TOP_DB))../spares.csv
+SPARE_BUILD ?= build/scripts_checks/spares
+
+.PHONY: spare-check spare-check-faults
+
+spare-check:
+	scripts/check_spares.sh tda_chain $(CHAIN_DB) $(CHAIN_SPARES)
+	scripts/check_spares.sh tarn_tda $(TOP_DB) $(TOP_SPARES)
+
+# the check must refuse a partition with one cluster removed and one with a spare input left open
+spare-check-faults:
+	rm -rf $(SPARE_BUILD)
+	mkdir -p $(SPARE_BUILD)
+	for fault in cluster open; do \
+	  DATABASE=$(CHAIN_DB) FAULT=$$fault CLUSTER=9 OUTPUT=$(SPARE_BUILD)/$$fault.odb \
+	    openroad -exit -no_init -threads 4 scripts/spare_faults.tcl > $(SPARE_BUILD)/$$fault.make.log 2>&1 || \
+	    { cat $(SPARE_BUILD)/$$fault.make.log; exit 1; }; \
+	  if scripts/check_spares.sh tda_chain $(SPARE_BUILD)/$$fault.odb $(CHAIN_SPARES) > $(SPARE_BUILD)/$$fault.log 2>&1 || \
+	     ! grep -q '^check_spares: FAIL' $(SPARE_BUILD)/$$fault.log; then \
+	    cat $(SPARE_BUILD)/$$fault.log; echo "spare-check-faults: FAIL, $$fault was not refused"; exit 1; \
+	  fi; \
+	  grep '^FAIL\|^check_spares' $(SPARE_BUILD)/$$fault.log; \
+	done
+	@echo "spare-check-faults: both faulty databases refused"
+
+# trial of the metal-only ECO on a copy of each level's final database, with its own sign-off
+# configuration; not released and not part of make signoff
+ECO_PATCHES ?= tests/cases/eco
+ECO_LEVELS ?= tda_chain tarn_tda
+
+.PHONY: eco-trial-patches eco-trial
+
+eco-trial-patches:
+	for level in $(ECO_LEVELS); do \
+	  mkdir -p build/$${level}_eco/patch; \
+	  LEVEL=$$level INPUT=build/$$level/final/$$level.odb SPARES=build/$$level/final/$${level}_spares.csv \
+	    PATCH=$(ECO_PATCHES)/$${level}_inverter_pair.tcl BUILD_DIR=build/$${level}_eco/patch PROJECT_DIR=$(CURDIR) \
+	    PARTITION_VIEWS=$(CURDIR)/build/tda_chain/views openroad -exit -no_init -threads $(NUM_CORES) scripts/eco_trial_patch.tcl || exit 1; \
+	done
+
+eco-trial:
+	for level in $(ECO_LEVELS); do \
+	  python3 flow/stages.py $$level --metal-eco $(ECO_PATCHES)/$${level}_inverter_pair.tcl --build build/$${level}_eco || exit 1; \
+	  scripts/check_spares.sh $$level build/$${level}_eco/final/$$level.odb build/$$level/spares.csv \
+	    "$$(tr '\n' ' ' < build/$${level}_eco/used_spares.txt)" || exit 1; \
+	  signoff run signoff/$${level}_eco.toml -j $(NUM_CORES) --out build/signoff/$${level}_eco | tee build/$${level}_eco/signoff.log; \
+	done
+
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check
 
 ci:
 	bash .ci/run

@@ -591,6 +591,66 @@ scan ports are declared in the RTL of both levels, with outputs tied low
 until insertion. The chain lengths and the shift time at 25 MHz are set from
 the first synthesis's flop count (runs/).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after tape-out can be made
+as a metal-only ECO: new wiring on Metal1 and above, with every base layer
+as it was. The flow places them after global placement (``spares`` stage),
+in clusters on an even grid, and names each ``spare_N_CELL_K`` after its
+cluster N. A late fix in the top is most likely a register and a few gates
+of control logic in the frame timer, the sequencer or the parser. In a
+partition it is a gate or two in the control or gating logic, now and then
+a register. The clusters follow the cells that the synthesized netlists use
+most (NAND2, NOR2, inverters, OAI21, AOI21 and XNOR2 lead both), with a flop
+and a clock gate for a new register.
+
+================================  ================  ================
+cells in one cluster              ``tda_chain``     ``tarn_tda``
+================================  ================  ================
+``sdfrbpq_1`` (scan flop)         2                 1
+``slgcp_1`` (clock gate)          1                 1
+``inv_1``, ``inv_4``              2, 1              1, 1
+``buf_1``, ``buf_4``              1, 1              1, 1
+``nand2_1``, ``nor2_1``           2, 2              1, 1
+``and2_1``                        1                 1
+``a21oi_1``, ``o21ai_1``          1, 1              1, 1
+``mux2_1``, ``xnor2_1``           1, 1              1, 1
+``tielo``                         5                 4
+cluster area                      326.6 um2         235.9 um2
+clusters                          6 x 4 = 24        14 x 2 = 28
+spare area                        7,838 um2         6,604 um2
+================================  ================  ================
+
+Every spare input is tied low, by a tie cell of its own cluster that drives
+at most 8 pins (the Liberty fanout limit), and every output is left open.
+Gates and ties are dont_touch, so that no repair resizes, buffers or removes
+them, and the tie nets are dont_touch too. Every spare is FIRM from the
+moment it is placed, so no later legalization moves it. The flops are not
+dont_touch, since the tree builder stops on a dont_touch flop. Their clock
+pins are tied low like their other inputs, so they draw no clock power and
+add no sink to the tree. An ECO flop then takes its clock by metal from the
+nearest leaf net of the tree (leaf clusters are 60 um across), and the clock
+gate of its cluster is there when the new register needs an enable. The
+spare check holds every spare flop's clock pin within 60 um of a register
+clock pin on a clock net. Spare flops are on no scan
+chain, and the floorplan and scan check and the scan shift script count
+them apart.
+
+The clusters keep out of the SRAM and event-table halos (15 um from each
+macro), of the partition's north band of 20 um where its input diodes sit,
+and of the channels between the partitions and the 15 um bands at their pin
+edges. The spread is measured as the straight-line distance from every row,
+sampled every 4.8 um along its centre line outside the channels, to the
+nearest cluster centre. A column whose foot or head is taken by a macro
+spreads its clusters over the rest of its height. The limits are 150 um in
+the partition and 120 um in the top. The top's spine is 265 um tall, so it
+needs two rows of 14 clusters for that reach, which comes to 2.3% of its
+cell area rather than 2%.
+
+The spares are ECO reserve and stay out of the partition's utilization
+target of 53% (Main sizes), which is met without them.
+
 Floorplan
 ---------
 

@@ -36,6 +36,7 @@ STAGES = [
     ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),
     ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}"]),
     ("stitch", "8_stitch.odb", ["open.tcl", "check_placed.tcl", "stitch.tcl"], []),
+    ("spares", "8_spares.odb", ["open.tcl", "spares.tcl"], []),
     ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}"]),
     ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], []),
     ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),
@@ -60,6 +61,8 @@ TOP_ROUTE = [
     ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
 ]
 ROUTES = {"tda_chain": ROUTE, "tarn_tda": TOP_ROUTE}
+# Metal-only ECO on a copy of a released final database, then its final files and views
+METAL_ECO = ("metal_eco", "16_metal_eco.odb", ["corners.tcl", "metal_eco.tcl"], ["{sdc}", "{patch}"])
 
 
 def script_path(level, name):
@@ -112,6 +115,8 @@ def extra_files(level, entries):
                 found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib"))
         elif entry == "{partition_views}":
             found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib", "tda_chain_typ.lib", "tda_chain_fast.lib"))
+        elif entry == "{patch}":
+            found.append(os.path.relpath(os.environ["PATCH"], PROJECT))
         elif entry == "{partition_gds}":
             found.append(os.path.join(os.path.dirname(views), "final", "tda_chain.gds"))
         else:
@@ -184,7 +189,11 @@ def main():
     parser.add_argument("--abstract", action="store_true", help="also write the abstract views")
     parser.add_argument("--route", action="store_true", help="go on to the routed database, the final files and their views")
     parser.add_argument("--partition", help="build folder of the partition whose views the block uses (default: build/tda_chain)")
+    parser.add_argument("--metal-eco", metavar="PATCH", help="metal-only ECO of a released database with this patch, into --build")
+    parser.add_argument("--start", help="released database for --metal-eco (default: build/LEVEL/final/LEVEL.odb)")
     args = parser.parse_args()
+    if args.metal_eco and not args.build:
+        parser.error("--metal-eco needs a --build folder of its own")
 
     level = args.level
     build = os.path.abspath(args.build or os.path.join(PROJECT, "build", level))
@@ -194,6 +203,15 @@ def main():
     if routed and args.abstract:
         parser.error("--abstract writes views of the placed database, and --route those of the routed one: choose one")
     stages = STAGES + (route if routed else []) + ([ABSTRACT] if args.abstract else [])
+    previous = None
+    if args.metal_eco:
+        os.environ["PATCH"] = os.path.abspath(args.metal_eco)
+        start = os.path.abspath(args.start or os.path.join(PROJECT, "build", level, "final", f"{level}.odb"))
+        previous = os.path.join(build, "start", f"{level}.odb")
+        os.makedirs(os.path.dirname(previous), exist_ok=True)
+        if not os.path.exists(previous) or digest_file(previous) != digest_file(start):
+            shutil.copy(start, previous)
+        stages = [METAL_ECO] + [stage for stage in route if stage[0] in ("final", "views")]
     names = [stage[0] for stage in stages]
     last = names.index(args.to) if args.to else len(stages) - 1
     forced = names.index(args.force) if args.force else len(stages)
@@ -203,7 +221,8 @@ def main():
     if level == "tarn_tda":
         partition = os.path.abspath(args.partition or os.path.join(PROJECT, "build", "tda_chain"))
         env["PARTITION_VIEWS"] = os.environ["PARTITION_VIEWS"] = os.path.join(partition, "views")
-    previous = None
+    if args.metal_eco:
+        env["PATCH"] = os.environ["PATCH"]
     for index, stage in enumerate(stages[: last + 1]):
         name, output = stage[0], os.path.join(build, stage[1].format(level=level))
         os.makedirs(os.path.dirname(output), exist_ok=True)

@@ -43,8 +43,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # utilization
+# Spare cells are ECO reserve and are left out of the target, but shown beside it.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -52,6 +54,8 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -59,8 +63,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 if {$level eq "tda_chain"} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set with_spares [expr {($cell_area + $macro_area + $spare_area) / $core_area}]
   item [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization %.1f%% (target %.0f%% +- %.0f)" [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    [format "utilization %.1f%% without spares, %.1f%% with them (target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
+    [expr {100 * $with_spares}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
   item [expr {$floorplan(utilization) == $utilization_target}] "flow setting floorplan(utilization) = $floorplan(utilization)"
 }
 
@@ -294,10 +300,16 @@ proc next_net {iterm} {
   }
   return NULL
 }
+# Spare flops are ECO reserve, off every chain with their scan pins tied.
 set scan_flops {}
+set spare_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+      continue
+    }
     lappend scan_flops $inst
     if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
   }
@@ -365,6 +377,11 @@ if {$stitched == 0} {
   set missing [expr {[llength $scan_flops] - $on_chain}]
   item [expr {[llength $lengths] > 0 && ![llength $bad]}] "scan chains [llength $lengths], lengths $lengths[expr {[llength $bad] ? ", [join $bad {, }]" : ""}]"
   item [expr {$missing == 0}] "every scan flop on a chain ($missing not)"
+  set spares_on_chain 0
+  foreach inst $spare_flops {
+    if {[dict exists $seen [$inst getName]/SCD]} { incr spares_on_chain }
+  }
+  item [expr {$spares_on_chain == 0}] "[llength $spare_flops] spare flops, none on a chain ($spares_on_chain on one)"
   # The partition's own chains must balance. At the block the partitions' chains are not visible.
   if {$level eq "tda_chain" && [llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
@@ -373,7 +390,7 @@ if {$stitched == 0} {
 }
 
 # clock gates held on in test mode
-# Every gate's SCE pin must trace back to test_mode, through buffers at most.
+# Every gate's SCE pin must trace back to test_mode, through buffers at most. Spare gates are tied.
 proc driven_by_port {net port} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -391,7 +408,7 @@ proc driven_by_port {net port} {
 set gates 0
 set loose 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} continue
   incr gates
   if {![driven_by_port [[$inst findITerm SCE] getNet] test_mode]} { incr loose }
 }

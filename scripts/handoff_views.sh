@@ -16,6 +16,7 @@ for level in tda_chain tarn_tda; do
     "$views/${level}_slow.lib" "$views/${level}_typ.lib" "$views/${level}_fast.lib"
     "$final/$level.v"
     "$final/${level}_slow.spef" "$final/${level}_typ.spef" "$final/${level}_fast.spef"
+    "$final/${level}_spares.csv"
   )
   mkdir -p "$out/$level"
   for file in "${files[@]}"; do

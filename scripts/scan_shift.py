@@ -481,12 +481,17 @@ def main():
         chains.append((len(flops), inverted))
         print(f"chain {index}  traced  {len(flops)} flops{'  inverting' if inverted else ''}")
 
+    # Spare flops are ECO reserve and belong on no chain.
     everything = design.flops(top)
+    spares = [name for name, _ in everything if name.rsplit(".", 1)[-1].startswith("spare_")]
+    everything = [(name, scan) for name, scan in everything if name not in spares]
     off_chains = [name for name, _ in everything if name not in on_chains]
     twice = [name for name, count in on_chains.items() if count > 1]
     plain = [name for name, scan in everything if not scan]
+    spares_on = [name for name in spares if name in on_chains]
     print(f"{len(everything)} flops, {len(on_chains)} on chains, {len(off_chains)} off chains, {len(plain)} without scan")
-    for name in (off_chains + twice)[:10]:
+    print(f"{len(spares)} spare flops, {len(spares_on)} on a chain")
+    for name in (off_chains + twice + spares_on)[:10]:
         print(f"  not on exactly one chain: {name}")
     if not any(length for length, _ in chains):
         print("SHIFT FAIL")
@@ -515,7 +520,7 @@ def main():
     passed = result.returncode == 0 and lines and lines[-1] == "SHIFT PASS"
     if not lines or not lines[-1].startswith("SHIFT"):
         print("scan_shift: the simulation ended without a verdict")
-    if passed and not (broken or off_chains or twice or plain):
+    if passed and not (broken or off_chains or twice or plain or spares_on):
         print("SHIFT PASS")
         return 0
     print("SHIFT FAIL")

@@ -109,7 +109,7 @@ fi
 # on both levels under build/signoff, so it waits for the top's run.
 # A level that did not route is not judged, because --record would write the figures of
 # whatever older database its build folder still holds into runs/signoff.csv.
-checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna)
+checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check)
 if routed tarn_tda; then
   (for check in "${checks[@]}"; do QUIET=1 run $check make $check; verdict_of $check plain; done) &
   signoff_step tarn_tda-signoff $(signoff_command tarn_tda)

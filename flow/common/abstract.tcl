@@ -4,12 +4,12 @@
 
 source $::env(PROJECT_DIR)/flow/common/open.tcl
 
-set views $::env(BUILD_DIR)/views
-file mkdir $views
-write_abstract_lef -bloat_occupied_layers $views/$design(top).lef
+set views_dir $::env(BUILD_DIR)/views
+file mkdir $views_dir
+write_abstract_lef -bloat_occupied_layers $views_dir/$design(top).lef
 
 foreach corner {slow typ fast} {
   set ::env(CORNER) $corner
-  set ::env(VIEWS) $views
+  set ::env(VIEWS) $views_dir
   exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/common/timing_model.tcl >@ stdout 2>@ stderr
 }

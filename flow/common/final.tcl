@@ -16,6 +16,22 @@ write_db $::env(OUTPUT)
 write_def $final_dir/$top.def
 write_verilog $final_dir/$top.v
 
+# spare list for hand-off
+set spare_rows {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+  lassign [$inst getLocation] x y
+  lappend spare_rows [list $cluster [$inst getName] [format "%s,%s,%.2f,%.2f,%s,%d" [$inst getName] \
+    [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient] $cluster]]
+}
+set handle [open $final_dir/${top}_spares.csv w]
+puts $handle "# Spare cells of $top, written by flow/common/final.tcl from the final database"
+puts $handle "instance,cell,x,y,orient,cluster"
+foreach row [lsort -integer -index 0 [lsort -index 1 $spare_rows]] {
+  puts $handle [lindex $row 2]
+}
+close $handle
+
 # GDS
 # KLayout takes the LEF paths of a .lyt relative to the DEF's folder and drops the vias of any LEF
 # that it can't find with only a warning, so the copy here names every LEF by its full path.

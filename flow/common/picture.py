@@ -12,6 +12,7 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--macro", action="append", default=[])
 parser.add_argument("--cells", type=int, required=True)
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--spares", action="store_true", help="mark the spare clusters (cells named spare_N_*)")
 parser.add_argument("picture")
 args = parser.parse_args()
 
@@ -56,9 +57,10 @@ die = db.Region(top.shapes(outline)).bbox()
 if die.empty():
     raise SystemExit(f"picture: no die area in {args.def_file}")
 
-# cells and macros
+# cells, macros and spare clusters
 cells = db.Region()
 macros = {}
+clusters = {}
 for inst in top.each_inst():
     box = inst.cell.bbox_per_layer(outline)
     if box.empty():
@@ -69,6 +71,11 @@ for inst in top.each_inst():
         macros[name] = box
     else:
         cells.insert(box)
+        if args.spares and name.startswith("spare_"):
+            cluster = name.split("_")[1]
+            clusters[cluster] = clusters.get(cluster, db.Box()) + box
+if args.spares and not clusters:
+    raise SystemExit(f"picture: no spare cells in {args.def_file}")
 missing = set(args.macro) - set(macros)
 if missing:
     raise SystemExit(f"picture: macros not found in the DEF: {' '.join(sorted(missing))}")
@@ -97,6 +104,15 @@ def fit_label(name, box):
                 best = (size, "\n".join(lines))
     return best
 
+
+# A cluster is some 30 um wide, so its mark is grown to about eight pixels to stay visible.
+spare_layer = layout.layer(1004, 0)
+mark = int(8 * die.width() / args.width / 2)
+for box in clusters.values():
+    centre = box.center()
+    top.shapes(spare_layer).insert(db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
+if clusters:
+    print(f"picture: {len(clusters)} spare clusters marked")
 
 for name, box in macros.items():
     top.shapes(macro_layer).insert(box)
@@ -139,6 +155,7 @@ for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Top
 show(cell_layer, 0x8c8c8c, 0x8c8c8c, 0, 0)
 show(macro_layer, 0x101010, 0xffc800, 0, 2)
 show(die_layer, 0x000000, 0x707070, 1, 1)
+show(spare_layer, 0xff3030, 0xffffff, 0, 1)
 show(label_layer, 0xffffff, 0xffffff, 0, 2)
 
 height = round(args.width * die.height() / die.width())

@@ -1,5 +1,5 @@
 # Layout picture of a database: placement density, macros by name, faint signal wiring
-# INPUT=db.odb PICTURE=out.png WORK=dir [WIDTH=px] openroad -no_init -exit picture.tcl
+# INPUT=db.odb PICTURE=out.png WORK=dir [WIDTH=px] [SPARES=1] openroad -no_init -exit picture.tcl
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -45,5 +45,6 @@ write_def $work/$top.def
 
 # drawing
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 640}]
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) ? "--spares" : ""}]
 exec $::env(PYTHON_EXE) [file dirname [info script]]/picture.py --def $work/$top.def {*}$lefs \
-  {*}$macros --cells $cells --width $width [file normalize $::env(PICTURE)] >@ stdout 2>@ stderr
+  {*}$macros --cells $cells --width $width {*}$spares [file normalize $::env(PICTURE)] >@ stdout 2>@ stderr

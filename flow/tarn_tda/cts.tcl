@@ -406,8 +406,9 @@ slack_line "cts: func after shift repair"
 
 # partition diodes
 # The partitions' abstract has no antenna values, so the router judges no wire into or out of
-# them. A diode beside each partition input and beside each gate that a partition drives covers
-# the gates on both sides of the edge.
+# them. A diode beside each partition pin covers the gates on both sides of the edge. Diodes
+# beside each gate that a partition drives left the wire unprotected wherever hold repair later
+# put a buffer between the pin and the diode's gate.
 set diode [[ord::get_db] findMaster $cts(diode)]
 set core [$block getCoreArea]
 set diodes 0
@@ -427,18 +428,9 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set y [expr {$y < $spine_y ? $y + [dbu $cts(diode_gap)] : $y - [dbu $cts(diode_gap)] - [$diode getHeight]}]
-      place_diode partition $x $y $net
-      continue
-    }
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq $cts(diode)} continue
-      lassign [$cell getLocation] x y
-      place_diode partition [expr {$x + [[$cell getMaster] getWidth]}] $y $net
-    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y < $spine_y ? $y + [dbu $cts(diode_gap)] : $y - [dbu $cts(diode_gap)] - [$diode getHeight]}]
+    place_diode partition $x $y $net
   }
 }
 puts "cts: $diodes partition diodes"

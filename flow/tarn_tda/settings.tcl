@@ -79,6 +79,25 @@ set global_place(top_layer) TopMetal1
 set global_place(padding) 1
 set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# spare cells
+# A cluster holds what a late fix in the frame timing, sequencer or parser needs: a register and
+# a few gates of control logic. The spine is 265 um tall, so two rows of 14 clusters are needed to
+# keep every row within 120 um of one, though that is more than 2% of the cell area.
+set spares(cells) {
+  sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_xnor2_1 1
+}
+set spares(tie) sg13g2_tielo/L_LO
+set spares(tie_fanout) 8
+set spares(columns) 14
+set spares(rows) 2
+set spares(cluster_rows) 2
+set spares(north_band) 0.0
+set spares(partition) tda_chain
+set spares(partition_band) 15.0
+set spares(macro_clearance) 15.0
+
 # repair
 set repair(top_layer) TopMetal1
 set repair(port_buffer) sg13g2_buf_4

@@ -59,6 +59,24 @@ set global_place(top_layer) Metal5
 set global_place(padding) 1
 set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# spare cells
+# A cluster holds what a late fix in the control or gating logic needs: two registers and a few
+# gates. 6 x 4 clusters give about 2% of the cell area and keep every row within 150 um of one.
+set spares(cells) {
+  sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_xnor2_1 1
+}
+set spares(tie) sg13g2_tielo/L_LO
+set spares(tie_fanout) 8
+set spares(columns) 6
+set spares(rows) 4
+set spares(cluster_rows) 3
+set spares(north_band) 20.0
+set spares(partition) none
+set spares(partition_band) 0.0
+set spares(macro_clearance) 15.0
+
 # repair
 set repair(top_layer) Metal5
 set repair(port_buffer) sg13g2_buf_4
@@ -106,9 +124,10 @@ set global_route(antenna_iterations) 5
 set global_route(antenna_margin) 20
 set global_route(max_displacement) {500 100}
 set global_route(setup_margin) 0.0
-# Fast-corner hold moved by up to 0.09 ns from the global-routing estimate to the extracted routing
-# (+0.031 to -0.056 ns on a scan path), so hold is repaired here with room for that.
-set global_route(hold_margin) 0.12
+# Hold is repaired here only to a small margin, since the ECO stage repairs it again on the
+# extracted wiring. Release 1.1's margin of 0.12 ns added 278 cells here, and 249 of them left more
+# hold slack than their own delay on its final wiring.
+set global_route(hold_margin) 0.03
 set global_route(max_utilization) 80
 
 # detailed routing
