@@ -161,7 +161,7 @@ eco-trial:
 	  python3 flow/stages.py $$level --metal-eco $(ECO_PATCHES)/$${level}_inverter_pair.tcl --build build/$${level}_eco || exit 1; \
 	  scripts/check_spares.sh $$level build/$${level}_eco/final/$$level.odb build/$$level/spares.csv \
 	    "$$(tr '\n' ' ' < build/$${level}_eco/used_spares.txt)" || exit 1; \
-	  signoff run signoff/$${level}_eco.toml -j $(NUM_CORES) --out build/signoff/$${level}_eco | tee build/$${level}_eco/signoff.log; \
+	  signoff run signoff/$${level}_eco.toml --record -j $(NUM_CORES) --out build/signoff/$${level}_eco | tee build/$${level}_eco/signoff.log; \
 	done
 
 checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check

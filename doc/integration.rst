@@ -45,6 +45,7 @@ file in ``build/handoff/tarn_tda``           contents                           
 ``tarn_tda.v``                               routed netlist, fill and diodes included          LVS, simulation
 ``tarn_tda_slow.spef``, ``_typ``, ``_fast``  the top's own nets, extracted                     reference
 ``tarn_tda_func.sdc``, ``_shift.sdc``        the block's constraints of each mode              reference
+``tarn_tda_spares.csv``                      spare cells: instance, cell, place, cluster       metal-only ECO
 ===========================================  ================================================  ===============
 
 The three SPEF files are one nominal extraction with its capacitance scaled
@@ -58,6 +59,26 @@ clock pin that the helper picks on the final database at the slow corner
 copies gave the same worst slack and the same port paths as the originals.
 They are the record of the budgets, and the chip is timed with the Liberty
 views.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only ECO, in clusters spread over
+their rows (design plan, Spare cells): 28 clusters of 17 cells in the top's
+spine and 24 clusters of 22 cells in each partition. Every spare is named
+``spare_N_CELL_K``, where N is its cluster. Its inputs are tied low, by tie
+cells of the same cluster, and its output is open. The spare flops' clock
+pins are tied too, so an ECO register takes its clock from the nearest leaf
+net by metal. The spares are in the netlists and the GDS like any other cell.
+
+``LEVEL_spares.csv`` lists them, one line per cell, with the cell, the place
+of its lower left corner in um (x, y), its orientation and its cluster. The
+flow writes it from the final database (``flow/common/final.tcl``), and the
+spare check (``make spare-check``) holds the final database to the list
+written when the spares were placed. A partition's list gives places inside
+the partition, in its own R0 frame, so in the block each copy's spares lie
+where the copy's orientation (Floorplan, design plan) puts them. An ECO
+inside a partition changes all four copies, since they share one GDS.
 
 Pins
 ----

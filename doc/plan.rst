@@ -724,6 +724,10 @@ spine                                  full width, about 245 um high       full 
                                        (est.)
 die                                    near 2,860 x 1,955 um, 1.46:1       2653.44 x 1761.48 um, 1.51:1
                                        (est.)
+spare cells, partition                 about 2% of the cell area, every    7,838 um2 in 24 clusters (C4)
+                                       row within 150 um of a cluster
+spare cells, top                       about 2% of the cell area, every    6,604 um2 in 28 clusters (C4)
+                                       row within 120 um of a cluster
 =====================================  ==================================  ==================================
 
 The partition core follows from the cells: (450,000 + 159,440) / 0.53 =

@@ -35,3 +35,21 @@ tda_chain,setup_slack_ns,0.460868
 tda_chain,synth_cells,21285
 tda_chain,timed_endpoints,11498
 tda_chain,wire_length_um,933022
+tda_chain_eco,bench_cycles,54000
+tda_chain_eco,bench_cycles_per_sample,5
+tda_chain_eco,bench_full_from_ns,69440
+tda_chain_eco,bench_full_to_ns,243040
+tda_chain_eco,bench_idle_from_ns,295120
+tda_chain_eco,bench_idle_to_ns,468720
+tda_chain_eco,cell_area_um2,399337
+tda_chain_eco,core_area_um2,937711
+tda_chain_eco,die_area_um2,954491
+tda_chain_eco,excepted_endpoints,0
+tda_chain_eco,exceptions,4
+tda_chain_eco,hold_slack_ns,0.038726
+tda_chain_eco,period_ns,8.68
+tda_chain_eco,power_mw,23.6302
+tda_chain_eco,setup_slack_ns,0.334936
+tda_chain_eco,synth_cells,21285
+tda_chain_eco,timed_endpoints,11498
+tda_chain_eco,wire_length_um,935068

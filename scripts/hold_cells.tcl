@@ -88,6 +88,7 @@ set_propagated_clock [all_clocks]
 
 # hold cells by stage
 set cells {}
+set hold_names [dict create]
 set stage_count [dict create]
 set stage_area [dict create]
 foreach {stage file} $stages {
@@ -104,12 +105,9 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   lappend cells [list $name [$master getName] $stage $area]
+  dict set hold_names $name 1
   dict incr stage_count $stage
   dict set stage_area $stage [expr {[dict get $stage_area $stage] + $area}]
-}
-set hold_names [dict create]
-foreach cell $cells {
-  dict set hold_names [lindex $cell 0] 1
 }
 set total_area [tcl::mathop::+ 0.0 {*}[dict values $stage_area]]
 

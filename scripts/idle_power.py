@@ -65,8 +65,21 @@ def standard_cell_mw(out, window):
             "window_ns": tuple(float(value) for value in counted[0])}
 
 
-def level_power(level, config, cores):
+def config_text(config):
+    """A configuration with the files that it includes, where the [power] window may stand."""
     text = config.read_text()
+    included = re.search(r'^include\s*=\s*(\[[^\]]*\]|"[^"]*")', text, re.M)
+    if included:
+        for name in re.findall(r'"([^"]+)"', included.group(1)):
+            path = ROOT / name
+            if not path.exists():
+                fail(f"{config} includes {name}, which does not exist")
+            text += "\n" + path.read_text()
+    return text
+
+
+def level_power(level, config, cores):
+    text = config_text(config)
     if "$power_from" not in text or "$power_to" not in text:
         fail(f"{config} takes no [vars] power_from and power_to in its [power] window")
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:

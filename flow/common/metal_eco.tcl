@@ -150,6 +150,9 @@ if {[file exists $reports/metal_eco_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $reports/metal_eco_antennas.rpt]
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(OUTPUT)
+
 # timing on the patched nets, extracted
 set eco_dir $::env(BUILD_DIR)/metal_eco
 file mkdir $eco_dir
@@ -168,8 +171,6 @@ foreach spare $used_spares {
     }
   }
 }
-
-write_db $::env(OUTPUT)
 puts "metal_eco: $markers router markers, $antennas antenna violations"
 if {$markers > 0 || $antennas > 0} {
   error "metal_eco: $markers markers and $antennas antenna violations left"
