@@ -12,16 +12,12 @@ block, signals are routed on Metal1 to TopMetal1 and the supplies on
 TopMetal1 and TopMetal2. The ports and registers are specified in the
 interface specification, and the floorplan and clocking in the design plan.
 
-The block is signed off in release 1.1 (commit 7150ee1, run C3): the sign-off command
-gives SIGNOFF PASS at both levels in whole runs and in release runs, and
-every own check of the run passes.
-Release 1.1 changed the top's frame acquisition logic and re-implemented the
-top inside release 1.0's outline. Its ports, pins, supplies, port budgets
-and the partition are release 1.0's, so the tables below still hold for
-them. The generated tables come from release 1.0's hand-off set (run C1b,
-commit fb21e4b). Figures in the other tables name their run. Those that name
-C1b, T4, T7 or F2 were measured on the earlier builds, and release 1.1's top
-figures are in the README (Targets and results) and the run records.
+The block is signed off in release 1.2 (commit 2c43561, run C4): the sign-off
+command gives SIGNOFF PASS at both levels in whole runs and in release runs,
+and every own check passes. Release 1.2 added spare cells to both levels and
+re-implemented both inside release 1.1's outline, with its ports, pins,
+supplies and port budgets. The tables below were measured on C4's hand-off
+set and final databases unless a figure names another run.
 
 Hand-off set
 ------------
@@ -57,6 +53,7 @@ written by ``scripts/resolve_sdc.tcl`` instead, which names the register
 clock pin that the helper picks on the final database at the slow corner
 (``-reference_pin``), so they load in any OpenSTA session. On T4 and T7 the
 copies gave the same worst slack and the same port paths as the originals.
+That comparison was not repeated on C4.
 They are the record of the budgets, and the chip is timed with the Liberty
 views.
 
@@ -138,8 +135,8 @@ be analysed again.
 =========  ====  ==========================  =============================================  ==========
 level      run   static drop, worse rail     fed from                                       power
 =========  ====  ==========================  =============================================  ==========
-tda_chain  C1    0.061% (0.73 mV)            its TopMetal1 supply pins, ideal               23.7 mW
-tarn_tda   C1b   0.184% (2.21 mV)            both ends of every TopMetal2 strap, each       106.4 mW
+tda_chain  C4    0.061% (0.73 mV)            its TopMetal1 supply pins, ideal               23.6 mW
+tarn_tda   C4    0.190% (2.28 mV)            both ends of every TopMetal2 strap, each       106.3 mW
                                              partition drawing its own power at its pins
 =========  ====  ==========================  =============================================  ==========
 
@@ -147,7 +144,7 @@ Both figures are the sign-off command's, at the typical corner with the
 activity of the bench's full-load window (all four chains open, full-scale
 input on both streams). The specification allows 3% per rail, which is
 36 mV at 1.2 V. The drops of the levels add, so the block takes
-2.21 + 0.73 = 2.94 mV of it and the chip's grid may drop up to 33.0 mV from
+2.28 + 0.73 = 3.01 mV of it and the chip's grid may drop up to 32.9 mV from
 the supply to the strap ends on each rail. That holds at the power above.
 A chip analysis at a higher power must scale the block's share with it.
 
@@ -157,9 +154,9 @@ block's figures from here.
 =================================================  ==========  ====
 figure                                             value       run
 =================================================  ==========  ====
-block, full load, typical corner                   106.4 mW    C1b
-one partition, full load                           23.7 mW     C1 
-standard cells, idle against full load (block)     13.81%      C1b
+block, full load, typical corner                   106.3 mW    C4
+one partition, full load                           23.6 mW     C4
+standard cells, idle against full load (block)     13.94%      C4
 =================================================  ==========  ====
 
 Clock
@@ -181,23 +178,22 @@ pins, less the port driver that the views leave out, and not that at any
 register. The middle of min and max is therefore far too early. A chip
 tree that balances on it at the slow corner would put the block's registers
 about 1.1 ns after the chip's. The chip's tree must take the mean arrival at
-the block's own registers as the pin's insertion delay, which is 4.001 ns
-slow, 2.439 ns typical and 1.578 ns fast (run T7). The port budgets count
-from that mean, and the port registers are among those registers. The tree
-stage had balanced the top's registers against the partitions' to -0.013 ns
-on placement parasitics. After extraction the top's registers arrive
-0.189 ns after the partitions' at the slow corner, which the flat run F2
-covers. Note also that the fast view's max fall path (0.612 ns) is not
-consistent with its max rise path (1.793 ns). Every register of the block is
-clocked on the rising edge, so the rise values are the ones to use.
+the block's own registers as the pin's insertion delay, which is 3.958 ns
+slow, 2.423 ns typical and 1.580 ns fast (run C4). The port budgets count
+from that mean, and the port registers are among those registers. After
+extraction the top's registers arrive 0.165 ns after the partitions' at the
+slow corner, which the flat timing of C4 covers. Note also that the views'
+min rise paths (1.418 ns slow) and the fast view's max fall path (0.605 ns)
+are not consistent with the max rise paths. Every register of the block is
+clocked on the rising edge, so the max rise values are the ones to use.
 
 =======================================================  ==========  ====
 figure                                                   value       run
 =======================================================  ==========  ====
-spread at the block's port registers (port skew)         0.267 ns    C1b
-spread over all the top's own registers, slow            0.816 ns    T7
-spread at the partition's port registers                 0.327 ns    C1 
-clock-pin slew inside the block, typical (limit 150 ps)  144 ps      C1b
+spread at the block's port registers (port skew)         0.347 ns    C4
+spread over all the top's own registers, slow            0.892 ns    C4
+spread at the partition's port registers                 0.306 ns    C4
+clock-pin slew inside the block, typical (limit 150 ps)  101 ps      C4
 =======================================================  ==========  ====
 
 The chip's clock must meet the block's constraints:
@@ -247,12 +243,13 @@ control.
 ==================================================  ======================  ==========
 figure                                              value                   run
 ==================================================  ======================  ==========
-chains 0 to 3 (top, then u_chain_dl1, u_chain_dl0)  1,855 to 1,858 flops    T7 and T4
-chains 4 to 7 (u_chain_ul1, then u_chain_ul0)       1,388 to 1,390 flops    T7 and T4
-flops on chains, of all flops                       12,985 of 12,985        T7 and T4
-one load at 25 MHz (longest chain)                  1,858 cycles, 74.3 us   T7
-shift setup, slow, and hold, fast (top)             +25.011 / +0.056 ns     T7
-shift setup, slow, across both levels               +24.786 ns              F2
+chains 0 to 3 (top, then u_chain_dl1, u_chain_dl0)  1,856 to 1,858 flops    C4
+chains 4 to 7 (u_chain_ul1, then u_chain_ul0)       1,388 to 1,390 flops    C4
+flops on chains, of all flops but the spares        12,988 of 12,988        C4
+spare flops, on no chain                            220                     C4
+one load at 25 MHz (longest chain)                  1,858 cycles, 74.3 us   C4
+shift setup, slow, and hold, fast, across both      +25.813 / +0.023 ns     C4
+levels
 ==================================================  ======================  ==========
 
 The shift check (``make scan-shift``) traced every chain back from its
@@ -322,22 +319,23 @@ SRAM pin is an estimate.
 ========================================  ====================  ====  ======================================
 figure                                    value                 run   rests on
 ========================================  ====================  ====  ======================================
-partition setup, slow                     +0.487 ns             T4    worst path into a clock gate, no SRAM
-partition hold, fast                      +0.061 ns             T4    worst path a scan link, no SRAM
-top setup, slow                           +0.168 ns             T7    worst path into a clock gate, no SRAM;
-                                                                      the partition's views
-top hold, fast                            +0.056 ns             T7    worst path between registers, no SRAM;
-                                                                      the partition's views
-flat setup and hold, both levels          +0.168 / +0.056 ns    F2    both netlists and SPEF files
-paths at SRAM pins, fast corner           more than worst hold  T4    the -55 C view: estimate
-                                                                T7
-power and static IR drop                  106.9 mW, 0.154%      T7    the SRAMs' scalar internal power
-idle against full load                    13.31%                F2    standard cells only, no SRAM
+partition setup, slow                     +0.333 ns             C4    the partition's own paths
+partition hold, fast                      +0.039 ns             C4    the partition's own paths
+top setup, slow                           +0.154 ns             C4    the partition's views
+top hold, fast                            +0.023 ns             C4    the partition's views
+flat setup and hold, both levels          +0.154 / +0.023 ns    C4    both netlists and SPEF files
+paths at SRAM pins, fast corner           not separated here    C4    the -55 C view: estimate
+power and static IR drop                  106.3 mW, 0.190%      C4    the SRAMs' scalar internal power
+idle against full load                    13.94%                C4    standard cells only, no SRAM
 ========================================  ====================  ====  ======================================
 
+Which path each worst slack of C4 ends at, and whether it touches an SRAM,
+was not read again for release 1.2. Release 1.0's worst paths (T4, T7) did
+not.
+
 The top's own sign-off figures rest on the partition's abstract and
-Liberty views. The flat run F2 timed both levels' netlists and parasitics
-together and found the same worst slacks. Every chip-level figure will rest
+Liberty views. The flat timing of C4 timed both levels' netlists and
+parasitics together and found the same worst slacks. Every chip-level figure will rest
 on the block's own Liberty views in the same way.
 
 Open items
@@ -349,18 +347,11 @@ Open items
 
    * - item
      - figure
-   * - The partition's sign-off ``rtl`` check failed on a fault of the command.
-       Synthesis merged flops that decode the same phase, and the check paired
-       a merged bus bit wrongly. The filters now keep one register per phase.
-     - 118 of 2,798 registers reported as differing (T4), so both levels' runs
-       are OPEN. Open until run C1 completes.
-   * - ``make signoff`` has not yet run to its end from a clean checkout.
-     - Run C1 in progress. Every figure here is from T4, T7 and F2.
    * - The partition is larger than estimated.
-     - 21,359 cells synthesized against 18,000 (T4)
+     - 21,285 cells synthesized against 18,000 (C4)
    * - Two mutant survivors only weaken idle clock gating, which no function
        test sees.
-     - idle 13.31% against the 15% limit (F2)
+     - idle 13.94% against the 15% limit (C4)
    * - Of the timing error's register read times, only the PILOT_CYCLE ones are
        tested, and the model decides between acquiring and tracking a pilot in
        a different cycle from the RTL.
@@ -370,13 +361,13 @@ Open items
        of 5 cycles it can happen only once, before any chain is woken.
      - up to 9 groups (135 cycles) of wrong output
    * - Neither LEF states antenna values.
-     - 0 markers of the strict deck on T4 and T7
-   * - The Liberty views' min clock tree path stops at the partitions' clock
-       pins, and the fast view's max fall path differs from its rise path.
-     - 1.437 ns against 3.675 ns at the first register, slow; 0.612 ns against
-       1.793 ns, fast (T7)
+     - 0 markers of the strict deck on C4
+   * - The Liberty views' min clock tree path stops short of the registers,
+       and the fast view's max fall path differs from its rise path.
+     - 1.418 ns against 3.571 ns at the first register, slow; 0.605 ns against
+       1.760 ns, fast (C4)
    * - The Liberty views carry no power data.
-     - 106.9 mW full load, given here (T7)
+     - 106.3 mW full load, given here (C4)
    * - Scan capture is timed in neither mode, no test patterns are delivered,
        and the SRAM arrays have no test access.
      - n/a

@@ -6,7 +6,8 @@ Each row is a run that decided something. Setup slack is at the slow corner
 0.26 / 0.05 ns uncertainty. Placed runs use ideal clocks and placement
 parasitics, so hold, overflow and DRC are not measured there (n/a). Routed
 runs give the sign-off command's figures, with DRC as the router's count. Cells are standard cells after the stage named, without
-fill or taps.
+fill or taps. A commit marked * is the flow of that commit with the
+change the record describes, run from a working copy.
 
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 run   level       RTL        stage reached   WNS (ns)   TNS      hold    overflow   DRC    cell area    cells   record
@@ -42,6 +43,13 @@ R4    tarn_tda    287dbea    ECO, GDS        +0.124     0        +0.074  0      
 R5    tarn_tda    287dbea    ECO, GDS        +0.105     0        +0.076  0          0      n/a          n/a     Release 1.1 top rebuild
 R6    tarn_tda    287dbea    ECO, GDS        +0.178     0        +0.079  0          0      n/a          n/a     Release 1.1 top rebuild
 C3    both        7150ee1    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.1 top rebuild
+R7    both        2ba0c38    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.2
+R8    both        2c43561*   ECO, GDS        +0.232     0        +0.060  0          0      n/a          n/a     Release 1.2
+R9    tda_chain   2c43561    ECO, GDS        +0.333     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
+R10   tarn_tda    2c43561*   ECO (stopped)   -0.824     n/a      -0.052  0          n/a    n/a          n/a     Release 1.2
+C4    both        2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.2
+X1    tda_chain   d0b478b    metal ECO       +0.335     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
+X2    tarn_tda    d0b478b    metal ECO       +0.159     0        +0.022  0          0      289,705 um2  18,382  Release 1.2
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -58,6 +66,7 @@ Records
 - Register comparison with the RTL: T4 (rtl check before and after the change of d9db1fb)
 - Unit sizes and idle power by unit: T4, T7
 - Clean rebuilds and closure: C1, C1b, C2
+- Release 1.2: R7 to R10, C4, X1 and X2 (metal-only ECO trials)
 - Release 1.1 top rebuild: R1 to R6, C3
 
 The routed pictures come from the final databases of C1

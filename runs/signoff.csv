@@ -5,36 +5,36 @@ tarn_tda,bench_full_from_ns,69440
 tarn_tda,bench_full_to_ns,243040
 tarn_tda,bench_idle_from_ns,295120
 tarn_tda,bench_idle_to_ns,468720
-tarn_tda,cell_area_um2,284280
+tarn_tda,cell_area_um2,289705
 tarn_tda,core_area_um2,4.60033e+06
 tarn_tda,die_area_um2,4.67398e+06
 tarn_tda,excepted_endpoints,0
 tarn_tda,exceptions,4
-tarn_tda,hold_slack_ns,0.076017
+tarn_tda,hold_slack_ns,0.023385
 tarn_tda,period_ns,8.68
-tarn_tda,power_mw,106.492
-tarn_tda,setup_slack_ns,0.105406
+tarn_tda,power_mw,106.258
+tarn_tda,setup_slack_ns,0.153555
 tarn_tda,synth_cells,10295
 tarn_tda,timed_endpoints,8584
-tarn_tda,wire_length_um,1.17564e+06
+tarn_tda,wire_length_um,1.17667e+06
 tda_chain,bench_cycles,54000
 tda_chain,bench_cycles_per_sample,5
 tda_chain,bench_full_from_ns,69440
 tda_chain,bench_full_to_ns,243040
 tda_chain,bench_idle_from_ns,295120
 tda_chain,bench_idle_to_ns,468720
-tda_chain,cell_area_um2,395327
+tda_chain,cell_area_um2,399337
 tda_chain,core_area_um2,937711
 tda_chain,die_area_um2,954491
 tda_chain,excepted_endpoints,0
 tda_chain,exceptions,4
-tda_chain,hold_slack_ns,0.065654
+tda_chain,hold_slack_ns,0.038776
 tda_chain,period_ns,8.68
-tda_chain,power_mw,23.6802
-tda_chain,setup_slack_ns,0.460868
+tda_chain,power_mw,23.6281
+tda_chain,setup_slack_ns,0.333312
 tda_chain,synth_cells,21285
 tda_chain,timed_endpoints,11498
-tda_chain,wire_length_um,933022
+tda_chain,wire_length_um,934774
 tda_chain_eco,bench_cycles,54000
 tda_chain_eco,bench_cycles_per_sample,5
 tda_chain_eco,bench_full_from_ns,69440

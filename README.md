@@ -11,40 +11,121 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 1.1, signed off.** Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout of commit 7150ee1 (run C3), every own check of that run passes, and `signoff run --release` passes at both levels.
+**Status: release 1.2, signed off.** Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout of commit 2c43561 (run C4), `signoff run --release` passes at both levels, and every own check passes. In C4 the idle-power step failed on a fault of its own script, which did not read the sign-off settings once they were split into two files. d0b478b fixes the script, and `make idle-power` on C4's build then passed (runs/, Release 1.2).
 
 ## Targets and results
 
-Figures come from run C3 (both levels, commit 7150ee1) and the flat timing
-across both levels from the same run. The partition is release 1.0's,
-unchanged, so its figures equal run C1's. The run table in runs/ gives each
+Figures come from run C4 (both levels, commit 2c43561) and the flat timing
+across both levels from the same run. The run table in runs/ gives each
 run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.461 ns; top +0.105 ns; flat across both levels +0.105 ns, every partition pin +1.697 ns or more | C3 |
-| hold, fast corner | slack at least 0 | partition +0.066 ns; top +0.076 ns; flat +0.076 ns, every partition pin +0.185 ns or more | C3 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +26.12 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern | C3; `make scan-shift` |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.333 ns; top +0.154 ns; flat across both levels +0.154 ns, every partition pin +1.393 ns or more | C4 |
+| hold, fast corner | slack at least 0 | partition +0.039 ns; top +0.023 ns; flat +0.023 ns, every partition pin +0.177 ns or more | C4 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +25.81 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern; spare flops on no chain | C4; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,285 synthesized, 26,314 routed (without fill and taps) | C3 |
-| top cells (own) | about 13,000 | 10,301 synthesized, 17,972 routed | C3 |
-| partition utilization | 53% placed | 53.2% placed, 59.2% routed (cells and SRAMs over the core) | C1 |
-| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C3 |
-| channels between partitions | at most 60 um | 57.6 um | C3 |
-| idle power | at most 15% of full load | 13.93% block, 8.33% partition (standard cells, workload activity) | C3 |
-| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C3 |
-| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C3 |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.187% (fed at both ends of each TopMetal2 strap) | C3 |
-| clock-pin slew, typical | at most 150 ps | partition 68 ps; top 64 ps | C3 |
+| partition cells | about 18,000 | 21,285 synthesized, 26,610 routed (without fill, spares included) | C4 |
+| top cells (own) | about 13,000 | 10,295 synthesized, 18,382 routed | C4 |
+| partition utilization | 53% placed | 53.2% placed without spares, 54.1% with them; 59.6% routed (cells and SRAMs over the core) | C4 |
+| spare cells | about 2% of the cell area; rows within 150 um (partition) and 120 um (top) of a cluster | partition 7,838 um2 in 24 clusters, worst 139.8 um; top 6,604 um2 in 28 clusters, worst 114.5 um | C4; `make spare-check` |
+| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C4 |
+| channels between partitions | at most 60 um | 57.6 um | C4 |
+| idle power | at most 15% of full load | 13.94% block, 8.32% partition (standard cells, workload activity) | C4 |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C4 |
+| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C4 |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.190% (fed at both ends of each TopMetal2 strap) | C4 |
+| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 101 ps | C4 |
 
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
 
+## Release 1.2
+
+Release 1.2 is commit 2c43561 for every input of the flow and of the
+sign-off configurations. d0b478b changes only the idle-power script and the
+metal-only ECO stage, which `make signoff` does not run, and later commits
+change documents and records. The RTL is release 1.1's. Both levels were
+re-implemented from synthesis (runs/, Release 1.2):
+
+- Spare cells at both levels, so that a fix after tape-out can be a
+  metal-only ECO (design plan, Spare cells). They are placed after global
+  placement, FIRM, with inputs tied and outputs open, and listed in
+  `LEVEL_spares.csv`, a new hand-off file (also in `doc/`). `make
+  spare-check` holds each final database to the plan and to the list written
+  when the spares were placed, and `make spare-check-faults` shows it
+  refusing a database with a cluster removed and one with a spare input
+  left open.
+- A metal-only ECO stage (`flow/stages.py --metal-eco`, flow notes) with
+  its own sign-off configurations, `signoff/LEVEL_eco.toml`, which carry a
+  `[frozen]` table. Its trial at both levels put two spare inverters in
+  series on one net and gave SIGNOFF PASS with no cell added, moved or
+  resized (`make eco-trial`, runs/). The trial is not released.
+- The partition repairs hold at global routing to 0.03 ns instead of
+  0.12 ns, since the ECO stage repairs hold again on the extracted wiring.
+  That halved its hold cells (430 to 200).
+- The top puts one antenna diode beside each partition pin instead of one
+  beside each gate that a partition drives, which protects the wire
+  wherever hold repair later puts a buffer on it.
+
+`make signoff` of a clean checkout (C4) gave SIGNOFF PASS at both levels and
+`make views` wrote the set below, SHA-256 from `build/handoff/MANIFEST.txt`.
+A checkout of commit 2c43561 rebuilds it with `make signoff`.
+
+```
+335b3ea0b481fe7053c74f61a5e7d0ca14147217ed4cd4a47ccb0e02e8f2799e  48382776  tarn_tda/tarn_tda.gds
+eb4d34aba81177e7ae7bda34762a76c493bd53999f0e66e5d488940b7a5569ce  35374  tarn_tda/tarn_tda.lef
+1c50aa3aee9eb9e7d266b9370085609fd1baa831e1cc46421d5b6ac3d449dd2a  3224432  tarn_tda/tarn_tda.v
+73130f3b76a39dda3435f233faed4a021ad7f6dc4bfe55abff23bd2937d0e5d1  142765  tarn_tda/tarn_tda_fast.lib
+92809bd7b759d5cb53933d58d6c142a8a5a6627ae317988664dc04a07bc1b576  17115348  tarn_tda/tarn_tda_fast.spef
+a13152825bc214135d113b7a47b665d4c557d72c95f417e912a26ec049a3c501  2402  tarn_tda/tarn_tda_func.sdc
+0dc5f0335fc48f2a93cefe3c6cdd8ceedd6959f8a94c4752da55c22f7c782bbe  1493  tarn_tda/tarn_tda_shift.sdc
+abeffd80b1bfeeec06ed228c1e655d11618d52553990fec0da8cbe038aa4d887  142765  tarn_tda/tarn_tda_slow.lib
+dea52e2f92b38849d404902ef151530f1fe969bade6694702bab3450156519f0  17115348  tarn_tda/tarn_tda_slow.spef
+971581cbe1a86e175542ca599987c1f1985ee73815447efd98bffbcd4ec215ec  24823  tarn_tda/tarn_tda_spares.csv
+e4c5fb7dd18b9c3acd636e4e1c458225cc31d2c37f65c59b5b931351a0830e88  142763  tarn_tda/tarn_tda_typ.lib
+2b8fc0c3b24462ae3290cd0b6c3a4a57b515a98926e3bc8bd28cb0dcf522ee4f  17115347  tarn_tda/tarn_tda_typ.spef
+27752ac00dcd7cc0035caa55492c5d64eed8a420e81b2fd7d91922619152fcb9  27304366  tda_chain/tda_chain.gds
+fc3a7955754fc540e315149bc81687f0a83b0c60071d780ea8d51071185e79ca  27013  tda_chain/tda_chain.lef
+9595b352b77d1a2498d9bc25460bc1ba46fd5c6748089319e623deb2cbd2485b  4746025  tda_chain/tda_chain.v
+c751d7cd0631c9e72a07155815b48db67f4a3088db4ca556f165b967350da7ad  122316  tda_chain/tda_chain_fast.lib
+e2231f5237fbbbb00c39a423cb2d7f1aa687fbfceb50055201fc0b23e773412d  22522538  tda_chain/tda_chain_fast.spef
+b3afc121302f00d751e478e74b6681f180106f66fad9986cdd1bd1f82fde0fea  2948  tda_chain/tda_chain_func.sdc
+5601c28c7ef26295617dd9d9a44ee7aa85a03acc7eabbfcfb5287c7f933fb36d  1564  tda_chain/tda_chain_shift.sdc
+9125b53ef6081a7cc4f53d82c5dd89cb19368c61605878789f067faf4d8fb582  122316  tda_chain/tda_chain_slow.lib
+7c280f1ee1fd188c2256163a21d22ef27701e0a279b12436fef78ee1786b7e30  22522538  tda_chain/tda_chain_slow.spef
+58ccef2a9871c7a7fa793cbe82abf3ec669dc897ce3d3c0190f5429730bd5b80  27258  tda_chain/tda_chain_spares.csv
+ebc7cca285197c28654e003ce02a1676ec0a6180d3d3bfc7030a3f5bdfc548f8  122314  tda_chain/tda_chain_typ.lib
+c9c0fb78bc7b58fe31ada5097d2924083143afc01b9d5f694cd6e2523a8ba8dd  22522537  tda_chain/tda_chain_typ.spef
+```
+
+| figure | release 1.1 (C3) | release 1.2 (C4) |
+|---|---|---|
+| setup slack, slow, partition / top | +0.461 / +0.105 ns | +0.333 / +0.154 ns |
+| hold slack, fast, partition / top | +0.066 / +0.076 ns | +0.039 / +0.023 ns |
+| cells routed, partition / top | 26,314 / 17,972 | 26,610 / 18,382 |
+| standard-cell area, partition / top | 395,327 / 284,280 um2 | 399,337 / 289,705 um2 |
+| spare cells, partition / top | none | 528 cells, 7,838 um2 / 476 cells, 6,604 um2 |
+| hold cells, partition / top | 430 / 895 (R7) | 200 / 822 |
+| partition utilization, placed | 53.2% | 53.2% without spares, 54.1% with them |
+| full-load power, standard cells, partition / top | 23.610 / 11.771 mW (R7) | 23.558 / 11.745 mW |
+| idle power, standard cells, partition / top | 1.968 / 6.925 mW (R7) | 1.960 / 6.932 mW |
+| idle against full load, partition / block | 8.33% / 13.93% | 8.32% / 13.94% |
+| strict antenna markers, both levels | 0 | 0 |
+
+The power figures are `make idle-power` on each build, at the typical
+corner from the workload's activity. R7 is release 1.1 rebuilt on the
+machine that built release 1.2, byte for byte in the partition and with
+C3's slack in the top, so it stands for release 1.1 where C3 did not measure
+a figure. The spares add leakage only, and fewer hold cells in the
+partition took slightly more power off than they added.
+
 ## Release 1.1
 
 Release 1.1 is commit 7150ee1 for every input of the flow; later commits
-change only documents and records. It fixes two departures of the frame
+up to 2ba0c38 change only documents and records. A checkout of commit
+7150ee1 rebuilds it with `make signoff`, as run C3 did. It fixes two departures of the frame
 acquisition logic from the interface specification (Further rules, Frame
 timing), which release 1.0 carried as failing tests:
 
@@ -159,7 +240,7 @@ change is functional and touches only the top. Both times, bench, coverage
 and mutants ran again at both levels (verification plan, Surviving
 mutants).
 
-Release 1.1 was made by re-implementing the top from synthesis on the new
+Release 1.2 changed no RTL. Release 1.1 was made by re-implementing the top from synthesis on the new
 RTL, rather than as a patch on release 1.0's database. A partial change of
 the database would have had to reproduce synthesis of the changed unit by
 hand, while the flow rebuilds it and keeps release 1.0's outline, pins and
@@ -167,14 +248,16 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
-- Four hold delay cells from the tree stage's hold repair take 2.6 ns of the
-  top's worst setup path (R4, runs/), and most of their delay is no longer
-  needed on the final wiring. They were not trimmed.
-- R4 showed that a hold buffer put in front of a gate that a partition
-  drives leaves that gate's net without a diode (8 strict antenna markers at
-  a ratio of 220.2). The release build (R5, C3) has none, by its route. A
-  diode beside each partition output pin instead of beside each load is the
-  fix (run R6 in runs/), and is not in release 1.1.
+- The top's hold repair still adds 822 hold cells, and 22 of its 100 worst
+  setup paths carry 2.0 ns of hold-cell delay on average (C4). The need
+  shows at every stage's estimate (-0.68 ns right after the tree). Moving
+  the repair to global routing (R10) gave fewer cells for about the same
+  setup before the ECO, but was stopped before its ECO and final figures,
+  so it is not in release 1.2 (runs/, Release 1.2).
+- The top's hold slack is +0.023 ns (C4), against +0.076 ns in release 1.1.
+- The top's spare set is 2.3% of its cell area rather than about 2%, since
+  two rows of 14 clusters are needed to keep the 265 um spine within 120 um
+  of a cluster.
 - Two mutants that only weaken idle gating survive the sign-off draws; the
   idle gating testbench (`make idle-gating`, RTL only) catches them.
 - The partition synthesizes to 21,285 cells, 18% above its estimate; the
@@ -193,7 +276,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 | `flow/` | synthesis and the physical stages (see `flow/README.rst`) |
 | `signoff/` | sign-off configurations and `pending`; `*.limits.toml` are the specification's limits |
 | `designs/` | design descriptions for the sign-off command, written by `scripts/design_files.py` |
-| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist |
+| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist, spare cells, hold cells |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
 ## Tools
