@@ -17,6 +17,24 @@ tarn_tda,setup_slack_ns,0.153555
 tarn_tda,synth_cells,10295
 tarn_tda,timed_endpoints,8584
 tarn_tda,wire_length_um,1.17667e+06
+tarn_tda_eco,bench_cycles,54000
+tarn_tda_eco,bench_cycles_per_sample,5
+tarn_tda_eco,bench_full_from_ns,69440
+tarn_tda_eco,bench_full_to_ns,243040
+tarn_tda_eco,bench_idle_from_ns,295120
+tarn_tda_eco,bench_idle_to_ns,468720
+tarn_tda_eco,cell_area_um2,289705
+tarn_tda_eco,core_area_um2,4.60033e+06
+tarn_tda_eco,die_area_um2,4.67398e+06
+tarn_tda_eco,excepted_endpoints,0
+tarn_tda_eco,exceptions,4
+tarn_tda_eco,hold_slack_ns,0.0222
+tarn_tda_eco,period_ns,8.68
+tarn_tda_eco,power_mw,106.26
+tarn_tda_eco,setup_slack_ns,0.15876
+tarn_tda_eco,synth_cells,10295
+tarn_tda_eco,timed_endpoints,8584
+tarn_tda_eco,wire_length_um,1.17689e+06
 tda_chain,bench_cycles,54000
 tda_chain,bench_cycles_per_sample,5
 tda_chain,bench_full_from_ns,69440

@@ -60,8 +60,9 @@ re-implemented from synthesis (runs/, Release 1.2):
 - A metal-only ECO stage (`flow/stages.py --metal-eco`, flow notes) with
   its own sign-off configurations, `signoff/LEVEL_eco.toml`, which carry a
   `[frozen]` table. Its trial at both levels put two spare inverters in
-  series on one net and gave SIGNOFF PASS with no cell added, moved or
-  resized (`make eco-trial`, runs/). The trial is not released.
+  series on one net and gave SIGNOFF PASS with no cell added, removed, moved
+  or resized, and 178 (partition) and 237 (top) nets rerouted (`make
+  eco-trial`, runs X1 and X2). The trial is not released.
 - The partition repairs hold at global routing to 0.03 ns instead of
   0.12 ns, since the ECO stage repairs hold again on the extracted wiring.
   That halved its hold cells (430 to 200).
