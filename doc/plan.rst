@@ -644,12 +644,14 @@ edges. The spread is measured as the straight-line distance from every row,
 sampled every 4.8 um along its centre line outside the channels, to the
 nearest cluster centre. A column whose foot or head is taken by a macro
 spreads its clusters over the rest of its height. The limits are 150 um in
-the partition and 120 um in the top. The top's spine is 265 um tall, so it
+the partition and 120 um in the top, and the worst points of the release
+(run C4) are 139.8 um and 114.5 um. The top's spine is 265 um tall, so it
 needs two rows of 14 clusters for that reach, which comes to 2.3% of its
 cell area rather than 2%.
 
 The spares are ECO reserve and stay out of the partition's utilization
-target of 53% (Main sizes), which is met without them.
+target of 53% (Main sizes), which is met without them: 53.2% placed, and
+54.1% with the spares (C4).
 
 Floorplan
 ---------
