@@ -111,8 +111,41 @@ The same change on release 1.1's flow, run in a scratch copy, read -0.822 ns
 against R7's -0.617 ns before its ECO. So the top's hold repair stays at the
 tree stage in release 1.2. R10 is the next candidate for it: fewer cells
 for about the same setup before the ECO, with its ECO and final figures
-still to be measured. Which of the top's clock arrivals make the -0.68 ns was
-not traced.
+still to be measured.
+
+The cause was then traced on R7's databases, by dumping every endpoint's
+hold slack just before each repair and timing the same endpoints on the
+final extraction with the hold cells' delay set to zero. Of the 406
+endpoints that the tree stage repaired, 300 pass at both corners on the
+final wiring without any hold cell. Nearly all of the error is in the
+capture clock: the tree stage's estimate gives every clock net the
+platform's single clock wire resistance, and the register arrivals spread
+over 0.773 ns at the fast corner there, against 0.346 ns extracted. The port
+stage's registers, for example, are clocked 0.355 ns earlier on the final
+wiring than on the estimate, so their 73 inputs went from -0.290 ns to
++0.007 ns without any hold cell. One tree-stage cell, ``hold6823`` behind
+``u_parser.header[1]``, sits ahead of a fanout buffer on 40 of the 100 worst
+setup paths. Global routing's estimate is within 0.002 ns of extraction on
+average at the fast corner (1% of endpoints 0.12 ns worse).
+
+The same change as R10, run to the end on release 1.1's flow in a scratch
+copy (E1), confirms it. Sign-off was not run on E1.
+
+=========================================  ==================  ==================
+top, release 1.1's flow                    R7                  E1
+=========================================  ==================  ==================
+hold cells (tree / global route / ECO)     895 (569/315/11)    717 (0/706/11)
+hold cell area                             14,488 um2          11,708 um2
+worst 100 setup paths through a hold cell  66                  2
+setup, slow                                +0.105 ns           +0.174 ns
+hold, slow / fast                          +0.194 / +0.076 ns  +0.184 / +0.055 ns
+=========================================  ==================  ==================
+
+With a global-route margin of 0.08 ns instead of 0.15 (E2) the top kept 362
+hold cells at +0.176 ns setup, but only +0.021 ns of fast hold. Release 1.2
+does not carry the change, since no clean run was made with it. It is the
+next flow change for the top. A clock wire resistance for the tree stage's
+estimate nearer the routed value was not tried.
 
 =========================================  ===============  ===============
 top, final extraction                      R7 (1.1)         C4 (1.2)

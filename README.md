@@ -250,11 +250,12 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The top's hold repair still adds 822 hold cells, and 22 of its 100 worst
-  setup paths carry 2.0 ns of hold-cell delay on average (C4). The need
-  shows at every stage's estimate (-0.68 ns right after the tree). Moving
-  the repair to global routing (R10) gave fewer cells for about the same
-  setup before the ECO, but was stopped before its ECO and final figures,
-  so it is not in release 1.2 (runs/, Release 1.2).
+  setup paths carry 2.0 ns of hold-cell delay on average (C4). The cause is
+  the tree stage's estimate of the top's clock tree, whose register arrivals
+  spread over 0.77 ns at the fast corner there and 0.35 ns extracted. Moving
+  the top's hold repair to global routing, run on release 1.1's flow (E1),
+  gave 717 hold cells, 2 such paths and +0.174 ns setup. It is not in
+  release 1.2, since no clean run was made with it (runs/, Release 1.2).
 - The top's hold slack is +0.023 ns (C4), against +0.076 ns in release 1.1.
 - The top's spare set is 2.3% of its cell area rather than about 2%, since
   two rows of 14 clusters are needed to keep the 265 um spine within 120 um
