@@ -63,7 +63,8 @@
       "+case=straps",
       "+case=idle",
       "+case=frame_credit",
-      "+case=acquire_settle"
+      "+case=acquire_settle",
+      "+case=lock_lost"
     ]
   },
   "spec": "doc/interface.rst",

@@ -220,7 +220,8 @@ Top registers
 =======  ===============  ====  ===========  ======================================
 address  name             mode  reset        fields
 =======  ===============  ====  ===========  ======================================
-000      ID               ro    7DA00001     block identifier
+000      ID               ro    7DA00002     [31:8] block identifier 7DA000,
+                                             [7:0] revision (2)
 001      CONTROL          rw    00000001     [0] loop enable; [1] write 1 to drop
                                              lock (reads 0)
 002      FRAME_LENGTH     rw    001193FF     [20:0] last frame cycle (1,151,999)
@@ -232,7 +233,8 @@ address  name             mode  reset        fields
                                              disabled (else status 5)
 007      SYNC_STATUS      ro    0            [0] locked, [1] active table valid,
                                              [2] commit waiting, [3] active table,
-                                             [27:16] last timing error
+                                             [4] lock lost, [27:16] last timing
+                                             error
 008      FRAME_NUMBER     ro    0            [15:0]
 009      CRC_ERRORS       rw    0            [15:0], saturating; a write clears it
 =======  ===============  ====  ===========  ======================================
@@ -253,6 +255,34 @@ take effect for the correction but not for the error. We leave these cases
 to the host, who writes the frame length once after reset and PILOT_CYCLE
 only while no acquisition can happen, for example while the frame timer is
 LOCKED.
+
+Lock lost
+~~~~~~~~~
+
+SYNC_STATUS bit 4 records a loss of lock that the host may not see in bit 0,
+because the frame timer can lose lock and acquire again between two reads.
+It is set when ``locked`` (bit 0) falls, whatever the cause: 4 frames in a
+row without a counted detection (design plan, Pilot correlator and
+acquisition), or a CONTROL write of 1 to bit 1 while LOCKED. A write of 1 to
+CONTROL bit 1 while UNLOCKED sets nothing. The flag is set at the edge after
+the fall: if bit 0 is 1 in cycle c and 0 in cycle c+1, bit 4 is 1 from cycle
+c+2.
+
+Only a read of address 007 that is answered with code 1 clears the flag. Its
+value is taken in cycle t+2, and the flag is 0 from cycle t+3. A fall that
+sets the flag at edge t+3 (bit 0 is 1 in cycle t+1 and 0 in cycle t+2) wins,
+so the flag stays 1 and the next read reports it. That read's own answer
+shows bit 0 as 0 and bit 4 as it was before the fall. A loss is thus
+reported once, and never lost. Only a loss at a frame boundary can meet a
+read so, since a drop-lock write would need the read's own W3.
+
+Nothing else clears it: not a read of 007 whose CRC fails (code 3), a
+broadcast read of 007, another unit's packet, a write to 007 (code 5), nor a
+read of another address with the same low bits, such as 017 (code 5), shadow
+entry 107 or a chain register. Reset clears it. In cycle terms, with F the
+flag, L bit 0 and R an answered read of 007 taking its value in the cycle:
+
+    F(c+1) = (L(c-1) and not L(c)) or (F(c) and not R(c))
 
 Chain registers
 ~~~~~~~~~~~~~~~
@@ -417,3 +447,18 @@ Reset and test
 - ``scan_en``, ``test_mode`` and ``scan_in`` are not registered at the port:
   a register there would sit in the scan chains that they control. Both
   ``test_mode`` and ``scan_en`` are held constant in each mode.
+
+Revisions
+---------
+
+=========  =================================================================
+revision   change
+=========  =================================================================
+1          first release
+2          SYNC_STATUS bit 4, lock lost (Top registers, Lock lost), added so
+           that a host that polls SYNC_STATUS sees a loss of lock that
+           recovered between two of its reads. ID reads 7DA00002.
+=========  =================================================================
+
+The revision is ID bits 7:0. Revision 2 is made from revision 1's masks by a
+metal-only change, so the two parts differ only in these two registers.

@@ -132,6 +132,14 @@ frame_credit    a pilot tracked in the last cycle of its frame, whose loop
 acquire_settle  PILOT_THRESHOLD 0, so every sample is a detection: the 7
                 detections after an acquiring one are ignored and the eighth
                 is tracked and sets the error field
+lock_lost       the lock lost flag (SYNC_STATUS bit 4): set by a loss of lock
+                from missed pilots that is reacquired before the read, and by
+                a drop-lock write while LOCKED but not while UNLOCKED, two
+                reads in a row (1, then 0), a bad-CRC, broadcast and other
+                unit's read of 007, a write to 007 and reads of 017, 107,
+                207 and 203 between a loss and its read, losses at edge
+                t+1, t+2 and t+3 of a clearing read with W3 at t, a reset
+                before the read, and ID 7DA00002
 ==============  ==============================================================
 
 The ``loop`` run's register writes beside a pilot pin down the cycles in
@@ -152,6 +160,49 @@ from a copy of the model that reads the threshold in cycle s+2 fails the run
 on the RTL at the write at s+1, and one that reads it in s+4 fails at the
 write at s+2 (2 errors each). The model of commit dbba8a1, which read it in
 cycle s, fails at the writes at s-1 and s+1 (5 errors).
+
+The ``lock_lost`` run places losses of lock exactly against the read that
+clears the flag. A drop-lock write takes effect at edge t+2 of its own W3,
+and no two packets share a W3, so a drop-lock write can never set the flag
+at edge t+3 of a read. The run instead lets the lock drop at a frame
+boundary B after four frames without a pilot, and puts the read's W3 at
+B-1, B-2 and B-3. With W3 at B-2 the read takes bit 0 as 0 and bit 4 as 0
+in cycle B, the fall sets the flag at B+1 over the read's clear, and the
+next read shows 1.
+
+Hand-built mutants of the lock lost flag
+----------------------------------------
+
+The flag is two flops and a few gates, which a sign-off draw of 50 mutants
+over the whole block can easily miss, so we built mutants of it by hand. ``make lock-lost-mutants``
+(``scripts/lock_lost_mutants.sh``) copies the RTL under build/, changes one
+line of ``top_registers`` or of the parser's ``read_taken`` strobe with sed,
+and plays the ``lock_lost`` run on each copy through the sign-off command,
+with a design file that holds only that run. It fails unless the unchanged
+copy passes, every sed changed its file and every mutant fails the run. On
+the RTL of release 1.3 each of the nine fails it.
+
+===================================================  ==========================================
+mutant                                               first error in the ``lock_lost`` run
+===================================================  ==========================================
+``crc_read``: cleared by a read with a bad CRC       read with W3 at 7,249 shows bit 4 as 0
+``broadcast_read``: cleared by a broadcast read      the same read
+``top_low_bits``: cleared by any read of a top       the same read
+address with bits 3:0 equal to 7 (017)
+``table_read``: cleared by any read answered with    the same read
+code 1 and bits 3:0 equal to 7 (107)
+``no_drop_set``: not set by a drop-lock write        the same read
+``late_clear``: cleared one edge late                read after the loss at B with W3 at B-2
+                                                     shows 0
+``clear_wins``: a fall at the clearing edge lost     the same read
+``no_reset``: no reset of the flag                   read after the reset shows 1
+``late_set``: set one edge late                      read with W3 at B-1 shows 0, and the
+                                                     next one 1
+===================================================  ==========================================
+
+A copy with the two terms of the flag's next state swapped, which changes
+nothing, passes the run, and the script then fails and names it as a
+survivor (``scripts/lock_lost_mutants.sh identity``).
 
 Idle clock gating
 -----------------
@@ -183,49 +234,6 @@ is one of the own checks of ``make checks`` and ``make signoff``. At commit
 ``fh_tx`` port data register) and 370,920 (the ``dl1`` distribution stage)
 cycles judged closed per gate. With the two runs extended for the hand
 mutants (Surviving mutants) it still passes every run, with 196,579 to
-375,920 closed cycles per gate. The nine runs of commit 1261ddf (RTL
-unchanged since d9db1fb) gave 185,514 to 364,592.
-
-Differences from the specification found by short runs
--------------------------------------------------------
-
-Short scenarios run on the RTL while the frame timing tests were written
-showed three places where the RTL did not do what the specification or the
-model does.
-
-- A detection judged in the last cycle of a frame counted for the next frame
-  in the RTL, not for the frame that holds that cycle as the interface
-  specification says (Further rules, Frame timing). With PILOT_CYCLE 990 and
-  pilots 1,005 cycles apart, the VCXO update from the second pilot came one
-  frame later than the model's.
-- The detection of the sample 5 cycles after an acquiring one was judged
-  when the frame timer was already LOCKED, and it counted if its error was
-  within 64, although the specification ignores detections in the 7 cycles
-  after an acquiring one. It showed only in the error field of SYNC_STATUS,
-  and only with a PILOT_THRESHOLD low enough for two samples in a row to
-  match (0 in the scenario that showed it).
-- The correlator compares its count with PILOT_THRESHOLD in cycle s+3, and
-  the model compared it in cycle s, so a threshold write that landed in
-  cycles s+1 to s+3 decided a detection differently. The specification gave
-  no cycle for this read.
-
-The third is settled at the RTL's cycle s+3 in the design plan (Pilot
-correlator and acquisition), the model follows, and the ``loop`` run tests
-it (Runs). The first two broke stated rules, so the specification was not
-changed to follow them. Release 1.0 shipped with both as failing tests on
-the RTL. Release 1.1 fixes both in the RTL (next section), and their
-scenarios are now the bench runs ``frame_credit`` and ``acquire_settle``.
-
-=================  ==========================================  ======================================
-run                specification                               release 1.0 RTL
-=================  ==========================================  ======================================
-frame_credit       VCXO update to 32763 in cycle 3,017         no update then, the same update in
-                                                               cycle 4,017 (2 differences)
-acquire_settle     SYNC_STATUS read gives error 10 (the        error 35 from the sample at 1,513
-                   sample at 1,518)                            (1 difference)
-=================  ==========================================  ======================================
-
-Surviving mutants) it still passes every run, with 196,579 to
 375,920 closed cycles per gate. The nine runs of commit 1261ddf (RTL
 unchanged since d9db1fb) gave 185,514 to 364,592.
 

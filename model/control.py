@@ -15,7 +15,7 @@ CLOSED, RAMP_UP, OPEN, RAMP_DOWN = 0, 1, 2, 3
 WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 
 # order of scheduled work inside one edge
-GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, SNAPSHOT, ENQUEUE, DETECTION = range(7)
+GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, LOCK_LOST_CLEAR, LOCK_LOST_SET, SNAPSHOT, ENQUEUE, DETECTION = range(9)
 
 # Cycles after the input register holds the pilot's last sample: the error reads PILOT_CYCLE
 # and then FRAME_LENGTH for its wrap, the count is compared with PILOT_THRESHOLD, the detection
@@ -235,6 +235,7 @@ class Control:
         self.integ = 0
         self.crc_errors = 0
         self.error_field = 0
+        self.lock_lost = False
 
         self.fc_base_cycle = 0
         self.fc_base_value = 0
@@ -348,6 +349,7 @@ class Control:
         p = self.p
         waiting_before = self.waiting
         self.waiting_before = waiting_before
+        locked_before = self.locked
 
         # frame counter
         if self.acq_at == k:
@@ -385,6 +387,10 @@ class Control:
             self.sequencer(k)
         if not p.fh_port_valid[k]:
             self.parser(k, int(p.fh_port_data[k]))
+
+        # A fall between cycles k-1 and k sets the flag at the next edge, whatever its cause.
+        if locked_before and not self.locked:
+            self.schedule(k + 1, LOCK_LOST_SET, self.set_lock_lost, True)
 
     # frame timing
 
@@ -587,6 +593,8 @@ class Control:
         if address < 0x40:
             if address <= 9:
                 snapshot(t + 2, 1, lambda: self.top_read(address))
+                if address == 7 and answer is not None:
+                    self.schedule(t + 3, LOCK_LOST_CLEAR, self.set_lock_lost, False)
             else:
                 snapshot(t + 2, 5)
         elif 0x100 <= address < 0x200:
@@ -606,6 +614,9 @@ class Control:
         if value is not None:
             answer.data = value()
         answer.frame = (self.frame_number + frame_offset) & 0xFFFF
+
+    def set_lock_lost(self, k, value):
+        self.lock_lost = value
 
     def crc_failure(self, k):
         self.crc_errors = min(self.crc_errors + 1, 0xFFFF)
@@ -646,7 +657,7 @@ class Control:
 
     def top_read(self, address):
         if address == 0:
-            return 0x7DA00001
+            return 0x7DA00002
         if address == 1:
             return self.control & 1
         if address == 2:
@@ -661,7 +672,7 @@ class Control:
             return self.vcxo
         if address == 7:
             return (int(self.locked) | (int(self.table_valid) << 1) | (int(self.waiting) << 2)
-                    | (self.active_table << 3) | (self.error_field << 16))
+                    | (self.active_table << 3) | (int(self.lock_lost) << 4) | (self.error_field << 16))
         if address == 8:
             return self.frame_number
         return self.crc_errors

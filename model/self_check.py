@@ -239,7 +239,7 @@ def status_timing():
     words = [w for _, w in model.status]
     codes = [(w >> 16) & 0xF for w in words[0::3]]
     check(codes == [1, 1, 3, 5, 5, 1], f"status codes of read, read, bad CRC, bad op, read-only write, read {codes}")
-    check(words[1] == 0xD67DA000 and words[2] >> 16 == 0xD701, "ID register reads 7DA00001")
+    check(words[1] == 0xD67DA000 and words[2] >> 16 == 0xD702, "ID register reads 7DA00002")
     check(words[-2:] == [0xD6000000, 0xD7000000], "broadcast write clears CRC_ERRORS without an answer")
     w3 = [c for c in range(model.ports.n) if model.scenario.fh_data[c] >> 24 == 0xC8 and not model.scenario.fh_valid[c]]
     idle = ~model.fh_valid

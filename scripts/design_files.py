@@ -15,7 +15,7 @@ chain = sorted(str(p.relative_to(root)) for p in (root / "rtl/chain").glob("*.sv
 top = sorted(str(p.relative_to(root)) for p in (root / "rtl/top").glob("*.sv"))
 bench_files = ["tb/tarn_tda_tb.sv"]
 runs = ["workload", "packets", "swap", "gate", "delay", "loop", "reset", "straps", "idle",
-        "frame_credit", "acquire_settle"]
+        "frame_credit", "acquire_settle", "lock_lost"]
 plusargs = [f"+case={name}" for name in runs]
 
 clock = [{"port": "clk", "period_ns": 8.68, "target_ns": 8.68}]

@@ -416,7 +416,7 @@ module tarn_tda_tb;
       answer.code = 4'd5;
     end else if (op == 2 && address == 12'h000) begin
       answer.code = 4'd1;
-      answer.data = 32'h7DA0_0001;
+      answer.data = 32'h7DA0_0002;
     end else if (op == 2 && chain >= 0 && offset == 0 && strap_carrier_en[chain % 2]) begin
       answer.code = 4'd1;
       answer.data = {16'h7DA1, 14'd0, 1'(chain / 2), 1'(chain % 2)};
