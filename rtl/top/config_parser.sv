@@ -23,6 +23,7 @@ module config_parser (
   output logic [5:0]       chain_offset,
   output logic [31:0]      command_data,
   output logic [3:0]       read_index,
+  output logic             read_taken,
   input  logic [31:0]      reg_read_data,
   input  logic [31:0]      table_read_data,
   input  logic [3:0][31:0] chain_read_data,
@@ -268,6 +269,7 @@ module config_parser (
   end
 
   assign read_index = stage_address[3:0];
+  assign read_taken = stage_pipe[0] & stage_top_read;
 
   // An accepted commit reports the first frame on the new table; no
   // boundary can fall between t+5 and the swap

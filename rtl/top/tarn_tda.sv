@@ -79,6 +79,7 @@ module tarn_tda (
   logic [5:0]        chain_offset;
   logic [31:0]       command_data;
   logic [3:0]        read_index;
+  logic              read_taken;
   logic [31:0]       table_read_data;
   logic              answer_push;
   logic [2:0]        answer_code;
@@ -225,6 +226,7 @@ module tarn_tda (
     .chain_offset     (chain_offset),
     .command_data     (command_data),
     .read_index       (read_index),
+    .read_taken       (read_taken),
     .reg_read_data    (reg_read_data),
     .table_read_data  (table_read_data),
     .chain_read_data  (chain_read_data),
@@ -247,6 +249,7 @@ module tarn_tda (
     .write_data       (command_data),
     .crc_error        (crc_error),
     .read_index       (read_index),
+    .read_taken       (read_taken),
     .read_data        (reg_read_data),
     .locked           (locked),
     .active_valid     (active_valid),

@@ -7,6 +7,7 @@ module top_registers (
   input  logic [31:0] write_data,
   input  logic        crc_error,
   input  logic [3:0]  read_index,
+  input  logic        read_taken,
   output logic [31:0] read_data,
   input  logic        locked,
   input  logic        active_valid,
@@ -36,7 +37,7 @@ module top_registers (
   localparam logic [3:0]  INDEX_SYNC_STATUS = 4'd7;
   localparam logic [3:0]  INDEX_FRAME_NUMBER = 4'd8;
   localparam logic [3:0]  INDEX_CRC_ERRORS = 4'd9;
-  localparam logic [31:0] BLOCK_ID = 32'h7DA0_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h7DA0_0002;
   localparam logic [20:0] FRAME_LAST_MIN = 21'd999;
 
   logic [15:0] crc_errors;
@@ -49,6 +50,10 @@ module top_registers (
   logic        write_loop_gains;
   logic        write_crc_errors;
   logic        count_crc_error;
+  logic        locked_last;
+  logic        lock_fell;
+  logic        read_sync_status;
+  logic        lock_lost;
 
   assign write_control = write & (write_index == INDEX_CONTROL);
   assign write_frame_length = write & (write_index == INDEX_FRAME_LENGTH);
@@ -101,6 +106,22 @@ module top_registers (
     end
   end
 
+  // Lock lost
+  // The flag sets from a registered copy of locked, one edge after the fall, because the path into
+  // locked's own next state starts at the parser's decode and has the least slack in the block.
+  // The copy needs no reset, since locked is 0 for all of the 16 or more reset cycles.
+  always_ff @(posedge clk) begin
+    locked_last <= locked;
+  end
+
+  assign lock_fell = locked_last & ~locked;
+  assign read_sync_status = read_taken & (read_index == INDEX_SYNC_STATUS);
+
+  // A fall at the clearing read's edge wins, so that no loss goes unreported.
+  always_ff @(posedge clk) begin
+    lock_lost <= rst_n & (lock_fell | (lock_lost & ~read_sync_status));
+  end
+
   // Frame length or pilot cycle written, held in the first cycle with the new value
   always_ff @(posedge clk) begin
     settings_written <= rst_n & (write_frame_length | write_pilot_cycle);
@@ -119,7 +140,7 @@ module top_registers (
       INDEX_PILOT_THRESHOLD: read_data = {25'd0, pilot_threshold};
       INDEX_LOOP_GAINS: read_data = {16'd0, gain_ki, gain_kp};
       INDEX_VCXO_WORD: read_data = {16'd0, vcxo_word};
-      INDEX_SYNC_STATUS: read_data = {4'd0, last_error, 12'd0, active_table, commit_pending, active_valid, locked};
+      INDEX_SYNC_STATUS: read_data = {4'd0, last_error, 11'd0, lock_lost, active_table, commit_pending, active_valid, locked};
       INDEX_FRAME_NUMBER: read_data = {16'd0, frame_number};
       INDEX_CRC_ERRORS: read_data = {16'd0, crc_errors};
       default: read_data = '0;
