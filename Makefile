@@ -22,6 +22,12 @@ bench:
 bench-chain:
 	signoff run signoff/tda_chain.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tda_chain.function
 
+# hand-built mutants of the lock lost flag, each of which must fail the lock_lost run
+.PHONY: lock-lost-mutants
+
+lock-lost-mutants:
+	scripts/lock_lost_mutants.sh
+
 # physical flow through placement, both levels
 tda_chain:
 	$(MAKE) -C flow tda_chain
@@ -46,13 +52,16 @@ early-tarn_tda: tarn_tda
 # own checks: scan shift through every chain, four-state reset, the two fixed latencies
 CHAIN_DB ?= build/tda_chain/final/tda_chain.odb
 TOP_DB ?= build/tarn_tda/final/tarn_tda.odb
+# release 1.2's build, from its own commit; the top's ECO starts from its final database
+BASE = build/base/build
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHAIN_DB) --build build/scripts_checks/scan_shift/tda_chain
 	python3 scripts/scan_shift.py $(TOP_DB) --partition $(CHAIN_DB) --build build/scripts_checks/scan_shift/tarn_tda
 
+# on the final netlists, so that release 1.3's ECO registers are in it
 reset-x:
-	python3 scripts/reset_x.py
+	python3 scripts/reset_x.py --block $(TOP_DB:.odb=.v) --partition $(CHAIN_DB:.odb=.v)
 
 latency:
 	python3 scripts/latency.py
@@ -101,7 +110,7 @@ strict-antenna:
 PICTURE_OUT ?= runs
 PICTURE_BUILD ?= build/pictures
 CHAIN_PLACED_DB ?= $(dir $(CHAIN_DB))../10_detail_place.odb
-TOP_PLACED_DB ?= $(dir $(TOP_DB))../10_detail_place.odb
+TOP_PLACED_DB ?= $(BASE)/tarn_tda/10_detail_place.odb
 
 .PHONY: pictures utilization
 
@@ -116,14 +125,15 @@ utilization:
 
 # spare cells of both final databases against the lists written when they were placed
 CHAIN_SPARES ?= $(dir $(CHAIN_DB))../spares.csv
-TOP_SPARES ?= $(dir $(TOP_DB))../spares.csv
+TOP_SPARES ?= $(BASE)/tarn_tda/spares.csv
+TOP_USED ?= $(dir $(TOP_DB))../tarn_tda_used_spares.csv
 SPARE_BUILD ?= build/scripts_checks/spares
 
 .PHONY: spare-check spare-check-faults
 
 spare-check:
 	scripts/check_spares.sh tda_chain $(CHAIN_DB) $(CHAIN_SPARES)
-	scripts/check_spares.sh tarn_tda $(TOP_DB) $(TOP_SPARES)
+	scripts/check_spares.sh tarn_tda $(TOP_DB) $(TOP_SPARES) $(TOP_USED)
 
 # the check must refuse a partition with one cluster removed and one with a spare input left open
 spare-check-faults:
@@ -164,21 +174,75 @@ eco-trial:
 	  signoff run signoff/$${level}_eco.toml --record -j $(NUM_CORES) --out build/signoff/$${level}_eco | tee build/$${level}_eco/signoff.log; \
 	done
 
-checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check mask-list
+
+# the floorplan and scan check must refuse a clocked spare flop that is no named ECO register
+SCAN_FAULTS ?= build/scripts_checks/scan_faults
+
+.PHONY: scan-check-faults
+
+scan-check-faults:
+	rm -rf $(SCAN_FAULTS)
+	mkdir -p $(SCAN_FAULTS)
+	DATABASE=$(TOP_DB) FAULT=clocked CLUSTER=20 OUTPUT=$(SCAN_FAULTS)/clocked.odb \
+	  openroad -exit -no_init -threads 4 scripts/spare_faults.tcl > $(SCAN_FAULTS)/clocked.make.log 2>&1 || \
+	  { cat $(SCAN_FAULTS)/clocked.make.log; exit 1; }
+	if bash scripts/check_floorplan.sh tarn_tda $(SCAN_FAULTS)/clocked.odb > $(SCAN_FAULTS)/clocked.log 2>&1 || \
+	   ! grep -q '^FAIL  every clocked spare flop a named ECO register' $(SCAN_FAULTS)/clocked.log; then \
+	  cat $(SCAN_FAULTS)/clocked.log; echo "scan-check-faults: FAIL, the clocked spare flop was not refused"; exit 1; \
+	fi
+	grep '^FAIL' $(SCAN_FAULTS)/clocked.log
+	@echo "scan-check-faults: the clocked spare flop was refused"
+
+# release 1.2 rebuilt from commit 2c43561 at 4 threads, and held to the README's SHA-256
+.PHONY: base base-check-faults eco
+
+# The partition of release 1.3 is release 1.2's, so build/tda_chain is a link to the base's.
+base:
+	scripts/base_build.sh
+	@if [ -e build/tda_chain ] && [ ! -L build/tda_chain ]; then \
+	  echo "base: build/tda_chain is a folder of its own; the partition must be release 1.2's"; exit 1; \
+	fi
+	ln -sfn base/build/tda_chain build/tda_chain
+
+# the check must refuse a rebuilt set with one byte changed in the top's netlist
+BASE_FAULTS ?= build/scripts_checks/base_faults
+
+base-check-faults:
+	rm -rf $(BASE_FAULTS)
+	mkdir -p $(BASE_FAULTS)
+	cp -r $(BASE)/handoff $(BASE_FAULTS)/handoff
+	printf 'X' | dd of=$(BASE_FAULTS)/handoff/tarn_tda/tarn_tda.v bs=1 seek=4096 conv=notrunc status=none
+	if python3 scripts/base_check.py $(BASE_FAULTS)/handoff > $(BASE_FAULTS)/check.log 2>&1 || \
+	   ! grep -q '^base_check: FAIL' $(BASE_FAULTS)/check.log; then \
+	  cat $(BASE_FAULTS)/check.log; echo "base-check-faults: FAIL, the changed netlist was not refused"; exit 1; \
+	fi
+	grep 'differs\|^base_check' $(BASE_FAULTS)/check.log
+	@echo "base-check-faults: the changed netlist was refused"
+
+# release 1.3: the partition is release 1.2's, and the top is release 1.2's with the metal-only ECO
+ECO_PATCH ?= flow/tarn_tda/eco_lock_lost.tcl
+
+eco:
+	@if [ "$$(readlink build/tda_chain)" != base/build/tda_chain ]; then \
+	  echo "eco: build/tda_chain is not release 1.2's partition; run make base first"; exit 1; \
+	fi
+	python3 flow/stages.py tarn_tda --to synth
+	python3 flow/stages.py tarn_tda --metal-eco $(ECO_PATCH) --build build/tarn_tda \
+	  --start $(BASE)/tarn_tda/final/tarn_tda.odb --partition $(BASE)/tda_chain
 
 ci:
 	bash .ci/run
 
 # hand-off views of both routed levels, in build/handoff with MANIFEST.txt
-views:
-	$(MAKE) -C flow tarn_tda-route
+views: eco mask-list
 	scripts/handoff_views.sh
 
-# two hand-off sets file by file, by default release 1.0 of the README against build/handoff
+# two hand-off sets file by file, by default release 1.2 of the README against build/handoff
 # With HANDOFF_OLD_FILES set to the older set's folder, GDS and SPEF files that differ are compared
 # again with their time stamps fixed, since release 1.0 was written with the time of day in them.
 HANDOFF_OLD ?= README.md
-HANDOFF_OLD_SECTION ?= Release 1.0
+HANDOFF_OLD_SECTION ?= Release 1.2
 HANDOFF_OLD_FILES ?=
 HANDOFF_NEW ?= build/handoff/MANIFEST.txt
 
@@ -215,6 +279,33 @@ pin-table:
 	python3 scripts/pin_table.py --run $(PIN_TABLE_RUN) --partition-run $(PIN_TABLE_PARTITION_RUN) \
 	  --database $(TOP_DB) --build $(PIN_TABLE_BUILD) --out doc/integration_pins.rst
 
-# both levels to GDS, the sign-off command at each level, the own checks and the views
+# GDS layers that the top's ECO changed against release 1.2, which must all be Metal1 and above
+MASK_OLD ?= $(BASE)/tarn_tda/final/tarn_tda.gds
+MASK_NEW ?= build/tarn_tda/final/tarn_tda.gds
+MASK_OUT ?= build/tarn_tda/final/tarn_tda_masks.txt
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_FAULTS ?= build/masks/faults
+
+.PHONY: mask-list mask-list-faults
+
+mask-list:
+	$(MASK_PYTHON) scripts/mask_list.py $(MASK_OLD) $(MASK_NEW) tarn_tda $(MASK_OUT) --threads $(NUM_CORES)
+
+# the list must refuse a copy of release 1.2 with one standard cell moved on its base layers
+mask-list-faults:
+	rm -rf $(MASK_FAULTS)
+	mkdir -p $(MASK_FAULTS)
+	$(MASK_PYTHON) scripts/mask_list_fault.py $(MASK_OLD) $(MASK_FAULTS)/moved_cell.gds
+	if $(MASK_PYTHON) scripts/mask_list.py $(MASK_OLD) $(MASK_FAULTS)/moved_cell.gds tarn_tda \
+	     $(MASK_FAULTS)/moved_cell_masks.txt --threads $(NUM_CORES) > $(MASK_FAULTS)/mask_list.log 2>&1 || \
+	   ! grep -q '^mask_list: FAIL.*base layer Activ\.' $(MASK_FAULTS)/mask_list.log || \
+	   ! grep -q '^mask_list: FAIL.*base layer GatPoly\.' $(MASK_FAULTS)/mask_list.log; then \
+	  cat $(MASK_FAULTS)/mask_list.log; echo "mask-list-faults: FAIL, the moved cell was not refused"; exit 1; \
+	fi
+	grep '^mask_list' $(MASK_FAULTS)/mask_list.log
+	@echo "mask-list-faults: the moved cell was refused on its base layers"
+
+# release 1.2 rebuilt and checked, the top's ECO on it, the sign-off command at each level, the own
+# checks and the views
 signoff:
 	scripts/signoff_all.sh

@@ -168,3 +168,91 @@ surviving mutants. It did not say which PILOT_CYCLE value an acquisition
 uses when a write lands beside the pilot, and the model and the RTL read it
 in different cycles. The plan now gives the RTL's cycles (Pilot correlator
 and acquisition), the model follows, and the ``loop`` run covers them.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds the lock-lost flag (SYNC_STATUS bit 4) and block revision 2
+to release 1.2's masks as a metal-only ECO (interface specification, Lock
+lost and Revisions). Its work order was reviewed by reading it against the
+interface specification, the top's RTL, the release 1.2 records, the
+metal-only stage and the sign-off command's help. Row L1 is the change
+itself, and the E rows are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - L1
+     - high
+     - A host that polls SYNC_STATUS cannot see a loss of lock that
+       recovered between two of its reads, and cannot tell the new part from
+       the old one.
+     - SYNC_STATUS bit 4 sets one edge after ``locked`` falls and clears only
+       at an answered read of 007, a fall at that edge winning. ID reads
+       7DA00002. The flag sets from a registered copy of ``locked``, because
+       the path into ``locked`` itself had +0.581 ns in release 1.2 and
+       starts at the parser's decode.
+     - bench ``lock_lost``; hand-built mutants (``make lock-lost-mutants``);
+       sign-off equiv and rtl of the patched netlist
+     - see runs/, Release 1.3
+   * - E-1
+     - high
+     - A read of 007 that fails its CRC is answered (code 3), so "an
+       answered read clears it" would clear the flag that the rule keeps.
+       The RTL takes the value on a strobe that reads and writes of 007,
+       017 and 107 all present as index 7.
+     - Only a read of 007 answered with code 1 clears the flag. The strobe is
+       the parser's top-read strobe, which a CRC failure, a broadcast, a write
+       and an unmapped or table address never raise.
+     - bench ``lock_lost`` (CRC-failed, broadcast and other-unit reads, write
+       to 007, reads of 017, 107 and a chain register between a loss and the
+       clearing read); mutants for the CRC-failed, broadcast and 017 cases
+     - see runs/, Release 1.3
+   * - E-2
+     - high
+     - The metal-only stage cannot stitch a new register into a scan chain,
+       and the scan shift script fails on any spare flop on a chain.
+     - The two ECO registers stay off the chains. The floorplan and scan
+       check and the scan shift script name them with the reason, and give
+       the scanned-register count.
+     - ``make scan-shift``; ``scripts/check_floorplan.sh`` on the final
+       database
+     - see runs/, Release 1.3
+   * - E-3
+     - high
+     - Leaves are clustered to the Liberty fanout limit of 8, so the nearest
+       leaf may have no free slot. A new sink moves every register on its
+       leaf, the stage reroutes more nets than it touches, and top hold
+       slack was +0.023 ns. The spare ties are tie-low only.
+     - Both registers sit on ``clknet_5_18_0_clk_regs``, an ungated leaf of
+       6 sinks (8 after). RESET_B is held by the tie-high of ``locked``'s own
+       register. The whole top's timing and the flat timing are judged, not
+       the touched nets alone.
+     - sign-off timing of the top; ``make flat-timing``
+     - see runs/, Release 1.3
+   * - E-4
+     - medium
+     - Both levels' spare lists come from one final-stage script, so marking
+       used spares there would rewrite the partition's spare list. The
+       hand-off comparison defaulted to the release 1.0 list.
+     - The stage writes the used spares in a top-only file. ``make
+       handoff-compare`` defaults to the release 1.2 list, and ``make
+       signoff`` holds the partition's files to it byte for byte.
+     - ``make signoff`` step partition-unchanged
+     - see runs/, Release 1.3
+   * - E-5
+     - high
+     - A byte-for-byte rebuild of release 1.2's top had never been shown, and
+       the 1.3 tree's RTL differs from 1.2's.
+     - ``make base`` rebuilds release 1.2 from a separate tree of commit
+       2c43561 at 4 threads and holds all 24 hand-off files to the
+       README's SHA-256 before any ECO work.
+     - ``make base``; ``make base-check-faults``
+     - see runs/, Release 1.3

@@ -653,6 +653,22 @@ The spares are ECO reserve and stay out of the partition's utilization
 target of 53% (Main sizes), which is met without them: 53.2% placed, and
 54.1% with the spares (C4).
 
+Release 1.3 spent 13 of the top's spares on the lock-lost flag and block
+revision 2 (interface specification, Lock lost), in clusters 7, 10, 11 and 12
+(``tarn_tda_used_spares.csv``). Two spare flops became the registers
+``u_registers.locked_last`` (``spare_10_sdfrbpq_1_1``) and
+``u_registers.lock_lost`` (``spare_11_sdfrbpq_1_1``). Both take their clock
+by metal from ``clknet_5_18_0_clk_regs``, the ungated leaf of ``locked``'s
+own register, which had 6 sinks and now has 8, the Liberty fanout limit.
+Their RESET_B pins are held high by the tie-high cell of ``locked``'s
+register, since their reset is synchronous and sits in the D logic. The
+metal-only stage cannot restitch a scan chain, so both stay off the chains
+with their scan pins tied. The floorplan and scan check and the scan shift
+script name them, and the scanned registers stay as they were. The flag's
+set path starts at a registered copy of ``locked`` rather than at the next
+state of ``locked``, because that next state comes from the parser's command
+decode and had +0.581 ns of setup slack in release 1.2.
+
 Floorplan
 ---------
 

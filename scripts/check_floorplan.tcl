@@ -95,12 +95,15 @@ close $limits
 item [expr {$locked && $locked_layer eq $top_layer($level)}] "locked routing limit [expr {$locked ? $locked_layer : {missing}}]"
 set highest [[ord::get_db_tech] findLayer $top_layer($level)]
 set too_high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [$highest getRoutingLevel]} { incr too_high }
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} { incr too_high }
   }
 }
 item [expr {$too_high == 0}] "no signal wire above $top_layer($level) ($too_high found)"
@@ -295,12 +298,20 @@ proc reaches_port {net port} {
 proc next_net {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf* $master]} {
+  # On a routed database, hold repair puts delay cells on the chains too.
+  if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
     return [[$inst findITerm X] getNet]
   }
   return NULL
 }
 # Spare flops are ECO reserve, off every chain with their scan pins tied.
+# Release 1.3's metal-only ECO made two of the top's spare flops registers of the lock-lost flag.
+# That stage cannot restitch a chain, so they stay off the chains, with their scan pins tied.
+set eco_registers(tarn_tda) {
+  spare_10_sdfrbpq_1_1 u_registers.locked_last
+  spare_11_sdfrbpq_1_1 u_registers.lock_lost
+}
+set eco_registers(tda_chain) {}
 set scan_flops {}
 set spare_flops {}
 set stitched 0
@@ -382,6 +393,24 @@ if {$stitched == 0} {
     if {[dict exists $seen [$inst getName]/SCD]} { incr spares_on_chain }
   }
   item [expr {$spares_on_chain == 0}] "[llength $spare_flops] spare flops, none on a chain ($spares_on_chain on one)"
+
+  # spare flops in use: each one is a named ECO register
+  set clocked {}
+  foreach inst $spare_flops {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [$clock getSigType] eq "CLOCK"} {
+      lappend clocked [$inst getName]
+    }
+  }
+  set named [dict keys $eco_registers($level)]
+  set unnamed [lmap name $clocked {expr {$name in $named ? [continue] : $name}}]
+  item [expr {![llength $unnamed]}] "every clocked spare flop a named ECO register ([llength $unnamed] not[expr {[llength $unnamed] ? ": [lrange $unnamed 0 4]" : ""}])"
+  dict for {name register} $eco_registers($level) {
+    if {$name in $clocked} {
+      puts "      ECO register $register is $name, off the chains: the metal-only stage cannot restitch"
+    }
+  }
+  puts "      scanned registers [expr {[llength $scan_flops] - $missing}], ECO registers off the chains [llength [lmap name $clocked {expr {$name in $named ? $name : [continue]}}]]"
   # The partition's own chains must balance. At the block the partitions' chains are not visible.
   if {$level eq "tda_chain" && [llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

@@ -51,8 +51,28 @@ set partition_band 15.0
 set partition_master tda_chain
 
 # spares spent by a metal-only ECO: still in place, but connected
+# USED is the stage's used-spare list (a .csv file) or the names themselves.
 set used {}
-if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+if {[info exists ::env(USED)] && [string match *.csv $::env(USED)]} {
+  if {![file exists $::env(USED)]} {
+    puts "FAIL  no used-spare list $::env(USED)"
+    exit 1
+  }
+  set handle [open $::env(USED)]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "instance,*" $line] || $line eq ""} continue
+    if {![regexp {^(spare_\d+_\w+),} $line -> name]} {
+      puts "FAIL  used-spare list line '$line'"
+      exit 1
+    }
+    lappend used $name
+  }
+  close $handle
+  if {![llength $used]} {
+    puts "FAIL  used-spare list $::env(USED) names no spare"
+    exit 1
+  }
+} elseif {[info exists ::env(USED)] && $::env(USED) ne ""} {
   set used [split $::env(USED) ", "]
 }
 
@@ -228,6 +248,55 @@ item [expr {$samples > 0 && [llength $centres] > 0 && [microns $worst] <= $plan(
   [format "worst distance from a row to a cluster %.1f um at (%.1f, %.1f), %d points (plan %.0f um)" \
   [microns $worst] [microns [lindex $worst_point 0]] [microns [lindex $worst_point 1]] $samples $plan($level,distance)]
 
+# after an ECO, the distance to a cluster that still has a free flop, and to one with free gates
+if {[llength $used]} {
+  foreach kind {flop gates} {
+    set free_centres {}
+    set index 0
+    dict for {cluster insts} $clusters {
+      set free 0
+      foreach inst $insts {
+        set flop [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+        set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+        if {[$inst getName] ni $used && !$tie && ($kind eq "flop" ? $flop : !$flop)} {
+          set free 1
+        }
+      }
+      if {$free} {
+        lappend free_centres [lindex $centres $index]
+      }
+      incr index
+    }
+    set worst_free 0.0
+    set worst_free_point {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {[in_channel $y]} continue
+      for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+        set nearest inf
+        foreach centre $free_centres {
+          set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $worst_free} {
+          set worst_free $nearest
+          set worst_free_point [list $x $y]
+        }
+      }
+    }
+    if {![llength $free_centres]} {
+      item 0 "no cluster has a free [expr {$kind eq "flop" ? "flop" : "gate"}] left"
+      continue
+    }
+    puts [format "note  worst distance from a row to a cluster with a free %s %.1f um at (%.1f, %.1f), %d of %d clusters" \
+      [expr {$kind eq "flop" ? "flop" : "gate"}] [microns $worst_free] [microns [lindex $worst_free_point 0]] \
+      [microns [lindex $worst_free_point 1]] [llength $free_centres] [dict size $clusters]]
+  }
+}
+
 # connections
 # Each input of an unused spare is on a net that only a spare tie drives, and each output is open.
 set open_inputs {}
@@ -297,7 +366,7 @@ foreach net [$block getNets] {
 set reach 0.0
 set reach_flop ""
 foreach inst $spares {
-  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst getName] in $used} continue
   lassign [[$inst findITerm CLK] getAvgXY] found fx fy
   set nearest inf
   foreach pin $leaf_pins {
@@ -344,7 +413,31 @@ foreach name [dict keys $listed] {
 item [expr {[dict size $listed] > 0 && ![llength $changed]}] \
   "[dict size $listed] listed spares all in place, with their cells ([llength $changed] changed[expr {[llength $changed] ? ": [lrange $changed 0 4]" : ""}])"
 
+# used spares: each one is a spare and connected, and every other spare is in the free set above
 if {[llength $used]} {
+  set unknown [lmap name $used {expr {[dict exists $seen $name] ? [continue] : $name}}]
+  set unconnected {}
+  foreach inst $spares {
+    if {[$inst getName] ni $used} continue
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      lappend unconnected [$inst getName]
+    }
+  }
+  item [expr {![llength $unknown] && ![llength $unconnected]}] \
+    "[llength $used] used spares, each a listed spare that drives a load ([llength $unknown] unknown, [llength $unconnected] driving nothing[expr {[llength $unknown] + [llength $unconnected] ? ": [lrange [concat $unknown $unconnected] 0 4]" : ""}])"
+  set free_kinds [dict create]
+  foreach inst $spares {
+    if {[$inst getName] in $used} continue
+    dict incr free_kinds [[$inst getMaster] getName]
+  }
+  puts "note  free spares after the ECO: [join [lmap kind [lsort [dict keys $free_kinds]] {format "%s %d" $kind [dict get $free_kinds $kind]}] {, }]"
   puts "note  [llength $used] spares used by an ECO, judged for place only: [join $used { }]"
 }
 if {$failures} {

@@ -15,6 +15,10 @@ SRAM_MODELS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 PERIOD_NS = 40
 PATTERN_BITS = 256
 TIED_HIGH = ("scan_en", "test_mode")
+# spare flops that release 1.3's metal-only ECO made registers, with their RTL names
+ECO_REGISTERS = {
+    "tarn_tda": {"spare_10_sdfrbpq_1_1": "u_registers.locked_last", "spare_11_sdfrbpq_1_1": "u_registers.lock_lost"},
+}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 PLAIN = re.compile(r"^[A-Za-z_][\w$]*$")
@@ -481,16 +485,21 @@ def main():
         chains.append((len(flops), inverted))
         print(f"chain {index}  traced  {len(flops)} flops{'  inverting' if inverted else ''}")
 
-    # Spare flops are ECO reserve and belong on no chain.
+    # Spare flops are ECO reserve and belong on no chain. Release 1.3's metal-only ECO made two of
+    # the top's spares registers, and that stage cannot restitch a chain, so they stay off too.
     everything = design.flops(top)
     spares = [name for name, _ in everything if name.rsplit(".", 1)[-1].startswith("spare_")]
+    for name in spares:
+        register = ECO_REGISTERS.get(top, {}).get(name)
+        if register:
+            print(f"ECO register {register} is {name}, off the chains: the metal-only stage cannot restitch")
     everything = [(name, scan) for name, scan in everything if name not in spares]
     off_chains = [name for name, _ in everything if name not in on_chains]
     twice = [name for name, count in on_chains.items() if count > 1]
     plain = [name for name, scan in everything if not scan]
     spares_on = [name for name in spares if name in on_chains]
     print(f"{len(everything)} flops, {len(on_chains)} on chains, {len(off_chains)} off chains, {len(plain)} without scan")
-    print(f"{len(spares)} spare flops, {len(spares_on)} on a chain")
+    print(f"{len(spares)} spare flops, {len(spares_on)} on a chain; {len(on_chains)} scanned registers")
     for name in (off_chains + twice + spares_on)[:10]:
         print(f"  not on exactly one chain: {name}")
     if not any(length for length, _ in chains):

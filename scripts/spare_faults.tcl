@@ -1,5 +1,6 @@
 # A faulty copy of a database for the spare check: FAULT=cluster takes out one cluster, FAULT=open
-# takes one spare input off its tie
+# takes one spare input off its tie. For the scan check, FAULT=clocked puts the cluster's first
+# spare flop on the clock net of the nearest register, as an ECO register that nobody named.
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -40,7 +41,33 @@ if {$::env(FAULT) eq "cluster"} {
   $net setDoNotTouch 1
   $inst setDoNotTouch 1
   puts "spare_faults: spare_${cluster}_nand2_1_1/B left open"
+} elseif {$::env(FAULT) eq "clocked"} {
+  set inst [$block findInst "spare_${cluster}_sdfrbpq_1_1"]
+  if {$inst eq "NULL"} {
+    error "spare_faults: no spare_${cluster}_sdfrbpq_1_1"
+  }
+  lassign [$inst getLocation] x y
+  set nearest inf
+  set clock NULL
+  foreach other [$block getInsts] {
+    if {[string match spare_* [$other getName]] || ![string match sg13g2_sdf* [[$other getMaster] getName]]} continue
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {hypot($ox - $x, $oy - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set clock $net
+    }
+  }
+  set iterm [$inst findITerm CLK]
+  set tie [$iterm getNet]
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $tie setDoNotTouch 1
+  $iterm connect $clock
+  puts "spare_faults: spare_${cluster}_sdfrbpq_1_1/CLK on [$clock getName]"
 } else {
-  error "spare_faults: FAULT must be cluster or open"
+  error "spare_faults: FAULT must be cluster, open or clocked"
 }
 write_db $::env(OUTPUT)

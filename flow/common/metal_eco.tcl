@@ -88,6 +88,29 @@ proc eco_connect {inst_name pin net_name} {
   }
 }
 
+# Moves one input pin of a placed cell to another net, as when one load of a net gets a new driver.
+proc eco_move_pin {inst_name pin net_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "metal_eco: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    error "metal_eco: $inst_name has no input pin $pin"
+  }
+  edit_pin $iterm [find_net $net_name]
+}
+
+# What a used spare now does, for the used-spare list
+set spare_uses [dict create]
+
+proc eco_use {inst_name use} {
+  if {$inst_name ni $::used_spares} {
+    error "metal_eco: $inst_name is described but not connected by the patch"
+  }
+  dict set ::spare_uses $inst_name $use
+}
+
 # Moves every load of a net to another net, the driver staying where it is.
 proc eco_move_loads {from_name to_name} {
   set from [find_net $from_name]
@@ -126,6 +149,19 @@ puts "metal_eco: [llength $used_spares] spares used: $used_spares"
 puts "metal_eco: [dict size $touched] nets touched: [dict keys $touched]"
 set handle [open $::env(BUILD_DIR)/used_spares.txt w]
 puts $handle [join $used_spares \n]
+close $handle
+
+# used-spare list of the level, with each spare's place and use
+set handle [open $::env(BUILD_DIR)/$design(top)_used_spares.csv w]
+puts $handle "# Spare cells used by [file tail $::env(PATCH)], written by flow/common/metal_eco.tcl"
+puts $handle "instance,cell,x,y,cluster,use"
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  regexp {^spare_(\d+)_} $name -> cluster
+  set box [$inst getBBox]
+  set use [expr {[dict exists $spare_uses $name] ? [dict get $spare_uses $name] : ""}]
+  puts $handle [format "%s,%s,%.2f,%.2f,%s,\"%s\"" $name [[$inst getMaster] getName] [microns [$box xMin]] [microns [$box yMin]] $cluster $use]
+}
 close $handle
 
 # wires of the touched nets only
