@@ -170,6 +170,11 @@ B-1, B-2 and B-3. With W3 at B-2 the read takes bit 0 as 0 and bit 4 as 0
 in cycle B, the fall sets the flag at B+1 over the read's clear, and the
 next read shows 1.
 
+On release 1.2's RTL the run fails, first at the ID read and then at the
+first read of SYNC_STATUS after a loss (``ERROR cycle 45: fh_tx idle word
+d7010000, expected d7020000`` and ``ERROR cycle 7016: fh_tx idle word
+d7010006, expected d7110006``).
+
 Hand-built mutants of the lock lost flag
 ----------------------------------------
 
