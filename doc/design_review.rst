@@ -201,7 +201,8 @@ itself, and the E rows are that review's findings.
        starts at the parser's decode.
      - bench ``lock_lost``; hand-built mutants (``make lock-lost-mutants``);
        sign-off equiv and rtl of the patched netlist
-     - see runs/, Release 1.3
+     - passes at both levels; all nine mutants caught; equiv and rtl
+       prove the patched netlist (runs/, C5)
    * - E-1
      - high
      - A read of 007 that fails its CRC is answered (code 3), so "an
@@ -214,7 +215,7 @@ itself, and the E rows are that review's findings.
      - bench ``lock_lost`` (CRC-failed, broadcast and other-unit reads, write
        to 007, reads of 017, 107 and a chain register between a loss and the
        clearing read); mutants for the CRC-failed, broadcast and 017 cases
-     - see runs/, Release 1.3
+     - passes (C5)
    * - E-2
      - high
      - The metal-only stage cannot stitch a new register into a scan chain,
@@ -224,7 +225,9 @@ itself, and the E rows are that review's findings.
        the scanned-register count.
      - ``make scan-shift``; ``scripts/check_floorplan.sh`` on the final
        database
-     - see runs/, Release 1.3
+     - passes: 12,988 scanned registers, both ECO registers named off the
+       chains (C5); ``make scan-check-faults`` refuses an unnamed clocked
+       spare flop
    * - E-3
      - high
      - Leaves are clustered to the Liberty fanout limit of 8, so the nearest
@@ -236,7 +239,8 @@ itself, and the E rows are that review's findings.
        register. The whole top's timing and the flat timing are judged, not
        the touched nets alone.
      - sign-off timing of the top; ``make flat-timing``
-     - see runs/, Release 1.3
+     - passes: top +0.147 / +0.029 ns, flat the same, leaf 27 ps later at
+       slow (C5)
    * - E-4
      - medium
      - Both levels' spare lists come from one final-stage script, so marking
@@ -246,7 +250,7 @@ itself, and the E rows are that review's findings.
        handoff-compare`` defaults to the release 1.2 list, and ``make
        signoff`` holds the partition's files to it byte for byte.
      - ``make signoff`` step partition-unchanged
-     - see runs/, Release 1.3
+     - passes: 12 of 12 partition files byte-identical (C5)
    * - E-5
      - high
      - A byte-for-byte rebuild of release 1.2's top had never been shown, and
@@ -255,4 +259,5 @@ itself, and the E rows are that review's findings.
        2c43561 at 4 threads and holds all 24 hand-off files to the
        README's SHA-256 before any ECO work.
      - ``make base``; ``make base-check-faults``
-     - see runs/, Release 1.3
+     - passes: 24 of 24 files byte-identical in B1 and C5;
+       ``make base-check-faults`` refuses a changed netlist

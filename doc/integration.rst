@@ -12,12 +12,16 @@ block, signals are routed on Metal1 to TopMetal1 and the supplies on
 TopMetal1 and TopMetal2. The ports and registers are specified in the
 interface specification, and the floorplan and clocking in the design plan.
 
-The block is signed off in release 1.2 (commit 2c43561, run C4): the sign-off
-command gives SIGNOFF PASS at both levels in whole runs and in release runs,
-and every own check passes. Release 1.2 added spare cells to both levels and
-re-implemented both inside release 1.1's outline, with its ports, pins,
-supplies and port budgets. The tables below were measured on C4's hand-off
-set and final databases unless a figure names another run.
+The block is signed off in release 1.3 (commit 8c09dab, run C5): the
+sign-off command gives SIGNOFF PASS at both levels in whole runs and in
+release runs, and every own check passes. Release 1.3 is release 1.2 (commit
+2c43561, run C4) with a metal-only ECO of the top, which adds the lock-lost
+flag and block revision 2 (interface specification, Lock lost). Its base
+layers, outline, pins, ports and partition are release 1.2's, so the tables
+below, measured on C4's hand-off set and final databases unless a figure
+names another run, hold for it too. Release 1.2 added spare cells to both
+levels and re-implemented both inside release 1.1's outline, with its ports,
+pins, supplies and port budgets.
 
 Hand-off set
 ------------
@@ -42,6 +46,10 @@ file in ``build/handoff/tarn_tda``           contents                           
 ``tarn_tda_slow.spef``, ``_typ``, ``_fast``  the top's own nets, extracted                     reference
 ``tarn_tda_func.sdc``, ``_shift.sdc``        the block's constraints of each mode              reference
 ``tarn_tda_spares.csv``                      spare cells: instance, cell, place, cluster       metal-only ECO
+``tarn_tda_used_spares.csv``                 spares that release 1.3's ECO used, with their    metal-only ECO
+                                             place and what each now does
+``tarn_tda_masks.txt``                       GDS layers that differ from release 1.2's, by     mask order
+                                             XOR, with the two files' SHA-256
 ===========================================  ================================================  ===============
 
 The three SPEF files are one nominal extraction with its capacitance scaled
@@ -76,6 +84,14 @@ written when the spares were placed. A partition's list gives places inside
 the partition, in its own R0 frame, so in the block each copy's spares lie
 where the copy's orientation (Floorplan, design plan) puts them. An ECO
 inside a partition changes all four copies, since they share one GDS.
+
+Release 1.3 used 14 of the top's spares, two flops among them, in clusters
+7, 10, 11 and 12. They are still in ``tarn_tda_spares.csv`` and in place,
+and ``tarn_tda_used_spares.csv`` lists them with what each does. The free set
+keeps every row of the top within 114.5 um of a cluster with free gates and
+within 193.0 um of one with a free flop (``make spare-check``, run C5).
+Release 1.3 changes only Metal1 to TopMetal1 and their vias, listed in
+``tarn_tda_masks.txt``; the chip's other masks are release 1.2's.
 
 Pins
 ----

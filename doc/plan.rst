@@ -653,7 +653,7 @@ The spares are ECO reserve and stay out of the partition's utilization
 target of 53% (Main sizes), which is met without them: 53.2% placed, and
 54.1% with the spares (C4).
 
-Release 1.3 spent 13 of the top's spares on the lock-lost flag and block
+Release 1.3 spent 14 of the top's spares on the lock-lost flag and block
 revision 2 (interface specification, Lock lost), in clusters 7, 10, 11 and 12
 (``tarn_tda_used_spares.csv``). Two spare flops became the registers
 ``u_registers.locked_last`` (``spare_10_sdfrbpq_1_1``) and

@@ -50,6 +50,10 @@ R10   tarn_tda    2c43561*   ECO (stopped)   -0.824     n/a      -0.052  0      
 C4    both        2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.2
 X1    tda_chain   d0b478b    metal ECO       +0.335     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
 X2    tarn_tda    d0b478b    metal ECO       +0.159     0        +0.022  0          0      289,705 um2  18,382  Release 1.2
+B1    both        2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.3
+X3a   tarn_tda    8c09dab*   metal ECO       +0.138     0        +0.025  0          0      289,705 um2  18,382  Release 1.3
+X3    tarn_tda    8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
+C5    both        8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -68,6 +72,7 @@ Records
 - Clean rebuilds and closure: C1, C1b, C2
 - Release 1.2: R7 to R10, C4, X1 and X2 (metal-only ECO trials)
 - Release 1.1 top rebuild: R1 to R6, C3
+- Release 1.3: B1 (release 1.2 rebuilt), X3a and X3 (the patch on C4's database), C5
 
 The routed pictures come from the final databases of C1
 (``tda_chain_routed.png``) and C1b (``tarn_tda_routed.png``) through ``make

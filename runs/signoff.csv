@@ -10,13 +10,13 @@ tarn_tda,core_area_um2,4.60033e+06
 tarn_tda,die_area_um2,4.67398e+06
 tarn_tda,excepted_endpoints,0
 tarn_tda,exceptions,4
-tarn_tda,hold_slack_ns,0.023385
+tarn_tda,hold_slack_ns,0.028774
 tarn_tda,period_ns,8.68
-tarn_tda,power_mw,106.258
-tarn_tda,setup_slack_ns,0.153555
-tarn_tda,synth_cells,10295
-tarn_tda,timed_endpoints,8584
-tarn_tda,wire_length_um,1.17667e+06
+tarn_tda,power_mw,106.277
+tarn_tda,setup_slack_ns,0.147041
+tarn_tda,synth_cells,10348
+tarn_tda,timed_endpoints,8588
+tarn_tda,wire_length_um,1.17904e+06
 tarn_tda_eco,bench_cycles,54000
 tarn_tda_eco,bench_cycles_per_sample,5
 tarn_tda_eco,bench_full_from_ns,69440

@@ -11,35 +11,131 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 1.2, signed off.** Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout of commit 2c43561 (run C4), `signoff run --release` passes at both levels, and every own check passes. In C4 the idle-power step failed on a fault of its own script, which did not read the sign-off settings once they were split into two files. d0b478b fixes the script, and `make idle-power` on C4's build then passed (runs/, Release 1.2).
+**Status: release 1.3, signed off.** Release 1.3 is release 1.2 with a sticky lock-lost flag (SYNC_STATUS bit 4) and block revision 2, made on release 1.2's masks as a metal-only ECO of the top. One `make signoff` of a clean checkout of commit 8c09dab (run C5) rebuilt release 1.2 byte for byte from its own commit, applied the patch and gave SIGNOFF PASS at both levels with every own check passing, and `signoff run --release` passes at both levels (runs/, Release 1.3).
 
 ## Targets and results
 
-Figures come from run C4 (both levels, commit 2c43561) and the flat timing
-across both levels from the same run. The run table in runs/ gives each
-run's commit.
+Figures come from run C5 (release 1.3, commit 8c09dab), whose partition
+is release 1.2's (run C4) byte for byte, and the flat timing across both
+levels from the same run. The run table in runs/ gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.333 ns; top +0.154 ns; flat across both levels +0.154 ns, every partition pin +1.393 ns or more | C4 |
-| hold, fast corner | slack at least 0 | partition +0.039 ns; top +0.023 ns; flat +0.023 ns, every partition pin +0.177 ns or more | C4 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +25.81 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern; spare flops on no chain | C4; `make scan-shift` |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.333 ns; top +0.147 ns; flat across both levels +0.147 ns, every partition pin +1.391 ns or more | C5 |
+| hold, fast corner | slack at least 0 | partition +0.039 ns; top +0.029 ns; flat +0.029 ns, every partition pin +0.177 ns or more | C5 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +25.81 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern; spare flops, and the two registers that the ECO made of spares, on no chain | C5; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,285 synthesized, 26,610 routed (without fill, spares included) | C4 |
-| top cells (own) | about 13,000 | 10,295 synthesized, 18,382 routed | C4 |
-| partition utilization | 53% placed | 53.2% placed without spares, 54.1% with them; 59.6% routed (cells and SRAMs over the core) | C4 |
-| spare cells | about 2% of the cell area; rows within 150 um (partition) and 120 um (top) of a cluster | partition 7,838 um2 in 24 clusters, worst 139.8 um; top 6,604 um2 in 28 clusters, worst 114.5 um | C4; `make spare-check` |
-| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C4 |
-| channels between partitions | at most 60 um | 57.6 um | C4 |
-| idle power | at most 15% of full load | 13.94% block, 8.32% partition (standard cells, workload activity) | C4 |
-| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C4 |
-| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C4 |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.190% (fed at both ends of each TopMetal2 strap) | C4 |
-| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 101 ps | C4 |
+| partition cells | about 18,000 | 21,285 synthesized, 26,610 routed (without fill, spares included) | C4 = C5 |
+| top cells (own) | about 13,000 | 10,348 synthesized (release 1.3's RTL), 18,382 routed | C5 |
+| partition utilization | 53% placed | 53.2% placed without spares, 54.1% with them; 59.6% routed (cells and SRAMs over the core) | C4 = C5 |
+| spare cells | about 2% of the cell area; rows within 150 um (partition) and 120 um (top) of a cluster | partition 7,838 um2 in 24 clusters, worst 139.8 um; top 6,604 um2 in 28 clusters, worst 114.5 um, of which the ECO used 14 cells; rows within 193.0 um of a cluster with a free flop and 114.5 um of one with free gates | C5; `make spare-check` |
+| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C5 |
+| channels between partitions | at most 60 um | 57.6 um | C5 |
+| idle power | at most 15% of full load | 13.95% block, 8.32% partition (standard cells, workload activity) | C5 |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C5 |
+| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C5 |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.190% (fed at both ends of each TopMetal2 strap) | C5 |
+| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 101 ps | C5 |
 
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
+
+## Release 1.3
+
+Release 1.3 is commit 8c09dab for every input of the flow and of the
+sign-off configurations; later commits change documents, records and a
+measurement script. Release 1.2 was taken as taped out, and a
+host that polls SYNC_STATUS could not see a loss of lock that recovered
+between two of its reads. The change request added a sticky lock-lost flag,
+read and cleared by the host, and a new block revision so that host software
+can tell the parts apart. The interface specification has the new rows (Top
+registers, Lock lost, Revisions):
+
+| address | register | change |
+|---|---|---|
+| 000 | ID | reads 7DA00002; bits 7:0 are the revision, 2 for a part with the flag |
+| 007 | SYNC_STATUS | bit 4, lock lost: set at the edge after `locked` falls, for any cause; cleared only when a read of 007 answered with code 1 takes its value, a fall at that edge winning; reset 0 |
+
+The change is a metal-only ECO of the top on release 1.2's masks. The
+partition is release 1.2's, and its hand-off files are release 1.2's byte
+for byte. `make signoff` first rebuilds release 1.2 from a tree of commit
+2c43561, at 4 threads, and holds all 24 of its hand-off files to the list
+below (`make base`). The RTL change is in this tree and synthesized here,
+which makes the equivalence reference. The patch
+(`flow/tarn_tda/eco_lock_lost.tcl`) then rewires 14 of the top's spares:
+
+| kind | used | clusters |
+|---|---|---|
+| `sdfrbpq_1` (the registers `locked_last` and `lock_lost`) | 2 | 10, 11 |
+| `mux2_1` | 3 | 10, 11, 12 |
+| `nand2_1` | 3 | 10, 11, 12 |
+| `and2_1` | 3 | 7, 10, 12 |
+| `a21oi_1`, `inv_1`, `buf_4` | 1 each | 11, 11, 7 |
+
+It makes 14 nets, moves three input pins of placed cells of the read
+multiplexer to them (`_12172_/A2`, `_12213_/A2`, `_12229_/B1`) and adds loads
+to 13 existing nets, the leaf clock net `clknet_5_18_0_clk_regs` among them,
+which goes from 6 sinks to 8. The sign-off command's frozen check found 0
+cells added, removed, resized or moved and 282 nets rerouted. The mask list (`tarn_tda_masks.txt`) shows Metal1 to Metal5, Via1 to
+Via4, TopVia1 and TopMetal1 changed and every base layer the same. The two
+new registers are off the scan chains, since the stage cannot restitch
+them, so the scanned registers stay at 12,988. The used spares are listed in
+`tarn_tda_used_spares.csv`.
+
+`make signoff` of a clean checkout of 8c09dab (run C5) gave SIGNOFF PASS at
+both levels with every own step passing, and `make views` wrote the set
+below, SHA-256 from `build/handoff/MANIFEST.txt`. A checkout of 8c09dab
+rebuilds it with `make signoff`. The partition's twelve files are release
+1.2's.
+
+```
+587ae90c16c122f8d94de30972f8187449dc1399dbfbb4a0b403b3f028e9dda2  48405162  tarn_tda/tarn_tda.gds
+eb4d34aba81177e7ae7bda34762a76c493bd53999f0e66e5d488940b7a5569ce  35374  tarn_tda/tarn_tda.lef
+6fabc8bbdaf3610d71f2a219652f7f221e1e0fb8e84efc3607f0fff8aded9840  3225054  tarn_tda/tarn_tda.v
+8959b177d394e3d485ccc76afc42491364f6e8e836bdfe0a294000cc99922f53  142765  tarn_tda/tarn_tda_fast.lib
+538a1b3b7c17b0b9ebea483a4f69637b607b4544be558a97a3ed4d5d687efc2b  17135630  tarn_tda/tarn_tda_fast.spef
+a13152825bc214135d113b7a47b665d4c557d72c95f417e912a26ec049a3c501  2402  tarn_tda/tarn_tda_func.sdc
+af36cc973ef855fbd3b8705d18d6e9eccdde5f3dcd4df0108909efd01814fcb5  4684  tarn_tda/tarn_tda_masks.txt
+0dc5f0335fc48f2a93cefe3c6cdd8ceedd6959f8a94c4752da55c22f7c782bbe  1493  tarn_tda/tarn_tda_shift.sdc
+416d0932210b0958c31b9aba2ae8fd31b91b64729c18dc4b51aac2006faf5f83  142765  tarn_tda/tarn_tda_slow.lib
+1822ebe8cd22a14b9e4db431893307f0f716488d5158220b37d1b6100247f2da  17135630  tarn_tda/tarn_tda_slow.spef
+971581cbe1a86e175542ca599987c1f1985ee73815447efd98bffbcd4ec215ec  24823  tarn_tda/tarn_tda_spares.csv
+0d64e9a66be9286c6925f14266bbe7715cbd0c55a43017ac001675fdd7511fb5  142763  tarn_tda/tarn_tda_typ.lib
+bbda127f3c44460ed440c1a655d65a31fee98de5d5bd8ee2cfe8eba2e421e4d0  17135629  tarn_tda/tarn_tda_typ.spef
+c334e00b6fef878317fde94977e368ff1e084a2213512667310aeb6fca756498  1495  tarn_tda/tarn_tda_used_spares.csv
+27752ac00dcd7cc0035caa55492c5d64eed8a420e81b2fd7d91922619152fcb9  27304366  tda_chain/tda_chain.gds
+fc3a7955754fc540e315149bc81687f0a83b0c60071d780ea8d51071185e79ca  27013  tda_chain/tda_chain.lef
+9595b352b77d1a2498d9bc25460bc1ba46fd5c6748089319e623deb2cbd2485b  4746025  tda_chain/tda_chain.v
+c751d7cd0631c9e72a07155815b48db67f4a3088db4ca556f165b967350da7ad  122316  tda_chain/tda_chain_fast.lib
+e2231f5237fbbbb00c39a423cb2d7f1aa687fbfceb50055201fc0b23e773412d  22522538  tda_chain/tda_chain_fast.spef
+b3afc121302f00d751e478e74b6681f180106f66fad9986cdd1bd1f82fde0fea  2948  tda_chain/tda_chain_func.sdc
+5601c28c7ef26295617dd9d9a44ee7aa85a03acc7eabbfcfb5287c7f933fb36d  1564  tda_chain/tda_chain_shift.sdc
+9125b53ef6081a7cc4f53d82c5dd89cb19368c61605878789f067faf4d8fb582  122316  tda_chain/tda_chain_slow.lib
+7c280f1ee1fd188c2256163a21d22ef27701e0a279b12436fef78ee1786b7e30  22522538  tda_chain/tda_chain_slow.spef
+58ccef2a9871c7a7fa793cbe82abf3ec669dc897ce3d3c0190f5429730bd5b80  27258  tda_chain/tda_chain_spares.csv
+ebc7cca285197c28654e003ce02a1676ec0a6180d3d3bfc7030a3f5bdfc548f8  122314  tda_chain/tda_chain_typ.lib
+c9c0fb78bc7b58fe31ada5097d2924083143afc01b9d5f694cd6e2523a8ba8dd  22522537  tda_chain/tda_chain_typ.spef
+```
+
+| figure | release 1.2 (C4) | release 1.3 (C5) |
+|---|---|---|
+| setup slack, slow, partition / top | +0.333 / +0.154 ns | +0.333 / +0.147 ns |
+| hold slack, fast, partition / top | +0.039 / +0.023 ns | +0.039 / +0.029 ns |
+| flat timing, setup / hold | +0.154 / +0.023 ns | +0.147 / +0.029 ns |
+| top cells, synthesized / routed | 10,295 / 18,382 | 10,348 / 18,382 |
+| full-load power, standard cells, partition / top | 23.558 / 11.745 mW | 23.558 / 11.764 mW |
+| idle power, standard cells, partition / top | 1.960 / 6.932 mW | 1.960 / 6.950 mW |
+| idle against full load, partition / block | 8.32% / 13.94% | 8.32% / 13.95% |
+| free spares, top | 476 in 28 clusters, 28 flops | 462, 26 flops; every cluster keeps free gates |
+| scanned registers, block | 12,988 | 12,988, and 2 ECO registers off the chains |
+| strict antenna markers, both levels | 0 | 0 |
+| cells added, removed, resized, moved | - | 0, 0, 0, 0; 282 nets rerouted |
+
+The new sinks made the leaf `clknet_5_18_0_clk_regs` 27 ps later at the
+slow corner and 14 ps at the fast one, and the new registers' insertion
+delay is 3.684 and 3.688 ns at slow (runs/, Release 1.3). Top setup slack
+fell by 7 ps and hold slack rose by 6 ps.
 
 ## Release 1.2
 
@@ -72,7 +168,9 @@ re-implemented from synthesis (runs/, Release 1.2):
 
 `make signoff` of a clean checkout (C4) gave SIGNOFF PASS at both levels and
 `make views` wrote the set below, SHA-256 from `build/handoff/MANIFEST.txt`.
-A checkout of commit 2c43561 rebuilds it with `make signoff`.
+A checkout of commit 2c43561 rebuilds it with `make signoff`, and release
+1.3's `make base` rebuilds it from that commit at 4 threads. All 24 files
+came out byte-identical in B1 and in C5 (runs/, Release 1.3).
 
 ```
 335b3ea0b481fe7053c74f61a5e7d0ca14147217ed4cd4a47ccb0e02e8f2799e  48382776  tarn_tda/tarn_tda.gds
@@ -249,6 +347,9 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
+The first three items belong to the next full-layer revision of the top,
+since release 1.3 is metal-only.
+
 - The top's hold repair still adds 822 hold cells, and 22 of its 100 worst
   setup paths carry 2.0 ns of hold-cell delay on average (C4). The cause is
   the tree stage's estimate of the top's clock tree, whose register arrivals
@@ -256,10 +357,16 @@ partition. Release 1.0 stays reproducible from its own commit.
   the top's hold repair to global routing, run on release 1.1's flow (E1),
   gave 717 hold cells, 2 such paths and +0.174 ns setup. It is not in
   release 1.2, since no clean run was made with it (runs/, Release 1.2).
-- The top's hold slack is +0.023 ns (C4), against +0.076 ns in release 1.1.
+- The top's hold slack is +0.029 ns (C5; +0.023 ns in C4), against +0.076 ns
+  in release 1.1.
 - The top's spare set is 2.3% of its cell area rather than about 2%, since
   two rows of 14 clusters are needed to keep the 265 um spine within 120 um
   of a cluster.
+- After release 1.3's ECO, two clusters of the top have no free flop, so a
+  row in the spine's middle is 193.0 um from a cluster with a free flop
+  (C5). A further ECO register there needs a longer clock and data wire.
+- The two ECO registers are not scanned, since the metal-only stage cannot
+  restitch a chain, so no scan pattern loads or observes them.
 - Two mutants that only weaken idle gating survive the sign-off draws; the
   idle gating testbench (`make idle-gating`, RTL only) catches them.
 - The partition synthesizes to 21,285 cells, 18% above its estimate; the
@@ -278,27 +385,30 @@ partition. Release 1.0 stays reproducible from its own commit.
 | `flow/` | synthesis and the physical stages (see `flow/README.rst`) |
 | `signoff/` | sign-off configurations and `pending`; `*.limits.toml` are the specification's limits |
 | `designs/` | design descriptions for the sign-off command, written by `scripts/design_files.py` |
-| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist, spare cells, hold cells |
+| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist, spare cells, hold cells, release 1.2 rebuild check, mask list |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
 ## Tools
 
 The project needs the tools installed on the build machine: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts, Verilator, Icarus Verilog,
-KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off
+KLayout with its `strmxor` (for the mask list) and its Python module in
+`$PYTHON_EXE`, Python 3 with NumPy, git (for `make base`), and the IHP SG13G2
+kit in `$PDK_ROOT`. Sign-off
 is the machine's `signoff` command; only its verdict SIGNOFF PASS counts as
 signed off.
 
 ## Use
 
 The test command is `bash .ci/run`. It runs lock, design, bench, mutants and
-coverage at both levels, the partition's flow through global placement and
-its placement gate, `signoff run --early` on both levels and the floorplan
-and scan check.
+coverage at both levels, the hand-built mutants of the lock-lost flag, the
+partition's flow through global placement and its placement gate, `signoff
+run --early` on both levels and the floorplan and scan check.
 
 | command | what it does |
 |---|---|
-| `make bench` | lock, design, the eleven testbench runs and mutants on the RTL |
+| `make bench` | lock, design, the twelve testbench runs and mutants on the RTL |
+| `make lock-lost-mutants` | nine hand-built mutants of the lock-lost rule, each of which the `lock_lost` run must catch |
 | `make vectors` | regenerates the expected files from the model |
 | `make designs` | rewrites `designs/*.json` from the RTL tree |
 | `make flow` | synthesis and placement of both levels, the partition routed first |
@@ -306,10 +416,14 @@ and scan check.
 | `make -C flow tarn_tda-route` | the routed partition, then the top to GDS and its views |
 | `make check` | floorplan and scan check on both placed databases |
 | `make early` | `signoff run --early` on both placed levels |
-| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, strict antenna deck |
-| `make views` | both levels to GDS, then GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff/` with `MANIFEST.txt` |
-| `make handoff-compare` | which hand-off files equal release 1.0's list (`HANDOFF_OLD_FILES` for the date-free comparison of GDS and SPEF) |
+| `make base` | release 1.2 rebuilt from commit 2c43561 at 4 threads in `build/base`, its 24 hand-off files held to the list below |
+| `make eco` | release 1.3's RTL synthesized, and the top's metal-only patch run on release 1.2's final database |
+| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, strict antenna deck, spare cells, mask list |
+| `make views` | the ECO'd top and release 1.2's partition: GDS, LEF, Liberty, netlist, SPEF and SDC of each, the spare lists and the mask list in `build/handoff/` with `MANIFEST.txt` |
+| `make mask-list` | the GDS layers that differ between release 1.2's top and the ECO'd one; fails unless all are Metal1 and above |
+| `make handoff-compare` | which hand-off files equal release 1.2's list (`HANDOFF_OLD_SECTION`, `HANDOFF_OLD_FILES` for other releases and the date-free comparison) |
+| `make base-check-faults`, `make mask-list-faults`, `make scan-check-faults` | the base check, the mask list and the scan check refuse a changed netlist, a moved cell and an unnamed clocked spare flop |
 | `make repeat-check` | the date fixer refuses a truncated GDS and an undated SPEF |
-| `make signoff` | both levels rebuilt to GDS, `signoff run --record` at each level, `make checks` and `make views`, with one PASS, OPEN or FAIL line per step |
+| `make signoff` | `make base`, `make eco`, `signoff run --record` at each level, `make checks`, `make views` and the partition held to release 1.2's files, with one PASS, OPEN or FAIL line per step |
 
 `build/` holds every generated file and is not committed.
