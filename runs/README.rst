@@ -74,9 +74,9 @@ Records
 - Release 1.1 top rebuild: R1 to R6, C3
 - Release 1.3: B1 (release 1.2 rebuilt), X3a and X3 (the patch on C4's database), C5
 
-The routed pictures come from the final databases of C1
-(``tda_chain_routed.png``) and C1b (``tarn_tda_routed.png``) through ``make
-pictures``. ``flow/common/picture.tcl`` writes the database out as DEF and
+The routed pictures come from the final databases of C5 through ``make
+pictures`` (``SPARES=1``, each spare cluster a red square). C5's partition is
+C4's byte for byte, and its top differs from C4's only in the ECO's wiring. ``flow/common/picture.tcl`` writes the database out as DEF and
 LEF, and ``flow/common/picture.py`` draws it in KLayout. Standard cells are
 grey and fill and decap cells are left out, so the dark gaps between the cells
 show the placement density. Signal wiring is drawn in dark blue underneath the
