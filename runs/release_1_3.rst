@@ -119,6 +119,37 @@ The two new sinks make the leaf 27 ps later at slow and 14 ps at fast, and
 the registers behind its buffers 42 and 24 ps later. The spread of the
 leaf's own registers rose from 3 to 22 ps at slow.
 
+Own checks of the ECO
+---------------------
+
+``scripts/mask_list.py`` compares the two top GDS files layer by layer with
+KLayout's hierarchical XOR (``strmxor``), and fails unless every layer that
+differs is Metal1 to TopMetal2 or a via between them, every child cell is
+unchanged and no cell with base layers moved in the top. On release 1.2's GDS
+against itself no layer differed (31 s), and a flat tiled XOR of the trial
+X2 gave the same 11 layers and areas as the hierarchical one.
+``make mask-list-faults`` moves one standard cell of release 1.2's GDS by
+0.48 um in a scratch copy, and the list refused it::
+
+    mask_list: FAIL placements changed in the top cell; base layer Activ.drawing 1/0 differs;
+    base layer GatPoly.drawing 5/0 differs; base layer Cont.drawing 6/0 differs; base layer
+    pSD.drawing 14/0 differs
+
+Layer 235/4 is drawn inside the kit's SRAM cells and has no name in the
+kit's layer table, so the list names it as unnamed when it is the same in
+both files, and fails if it differs.
+
+The floorplan and scan check names the ECO registers and fails on any other
+spare flop whose clock pin is on a clock net. ``make scan-check-faults`` puts
+cluster 20's spare flop on the nearest register's clock net, and the check
+refused it::
+
+    FAIL  every clocked spare flop a named ECO register (1 not: spare_20_sdfrbpq_1_1)
+
+The check's layer test read wires through a method that this OpenROAD lacks,
+so it could not run on a routed database before; it now decodes each wire.
+Its chain trace follows the delay cells that hold repair put on the chains.
+
 Trials on C4's database
 -----------------------
 
