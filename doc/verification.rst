@@ -242,6 +242,78 @@ mutants (Surviving mutants) it still passes every run, with 196,579 to
 375,920 closed cycles per gate. The nine runs of commit 1261ddf (RTL
 unchanged since d9db1fb) gave 185,514 to 364,592.
 
+Filter selects held while the chain is inactive
+-----------------------------------------------
+
+From release 2.0 the down and up paths get ``ph`` through the root clock
+gate's enable and see 0 while it is low (design plan, Clocking and power).
+Every datapath edge follows a cycle with the enable set, so each register
+loads the same value as before and no output may change. The scenario runs,
+unchanged, are therefore the test of the change, on the RTL and on the
+synthesized netlists. The hold itself shows at no port, and the RTL of
+release 1.3, which has none, passes the same runs. To see it work we played
+the ``workload`` and ``idle`` runs once through a throwaway testbench around
+``tarn_tda_tb`` (not kept) that counts, per chain, the cycles with the root
+gate's enable low in which the ``ph`` input of the decimator or of the
+interpolator changes.
+
+==================  ==========================================  ==========================================
+run                 what was run                                result
+==================  ==========================================  ==========================================
+chain_function      tda_chain: lock, design, bench, gatesim     lock, design and bench pass (12 runs);
+                                                                gatesim passes every run on the
+                                                                synthesized netlist from three random
+                                                                starts and all ones, and fails on the
+                                                                final netlist, which does not exist yet
+top_function        tarn_tda, the same checks, with the         the same: all pass but the final
+                    release configuration less its              netlist's gatesim (the partition enters
+                    ``[frozen]`` table and release 1.3's        the synthesized top as its RTL)
+                    partition views for the interface
+idle_gating         ``make idle-gating``                        IDLE GATING PASS, every run, 219,495
+                                                                to 399,160 cycles judged closed per gate
+chain_mutants       tda_chain: mutants, coverage                mutants 29 of 30 and 18 of 20, the
+                                                                survivors of release 1.3
+top_mutants         tarn_tda: mutants, coverage                 mutants 27 of 30 and 18 of 20, the
+                                                                survivors of release 1.3
+hold probe          ``workload`` and ``idle`` through the       release 1.3: ``ph`` changes in all
+                    counting testbench, release 1.3 and 2.0     closed cycles but one (26,764 to 27,890
+                                                                per chain in ``workload``); release
+                                                                2.0: at most once per closing of the
+                                                                gate (1 per chain in ``workload``, 4 in
+                                                                ``idle``)
+==================  ==========================================  ==========================================
+
+Coverage and mutant figures, before and after, are given below. The
+release 1.3 figures come from the same checks on that RTL
+(``base_chain_mutants``, ``base_top_coverage``), and the block's mutant
+figures are those of the last draw above (Surviving mutants), which the
+release 1.3 run record gives as 90%.
+
+====================  ======================  ======================
+figure                release 1.3             filter hold
+====================  ======================  ======================
+partition, all        29 of 30                29 of 30
+partition, control    18 of 20                18 of 20
+partition, lines      99.6% (509 of 511)      99.6% (511 of 513)
+partition, branches   99.0% (285 of 288)      99.0% (289 of 292)
+block, all            27 of 30                27 of 30
+block, control        18 of 20                18 of 20
+block, lines          99.1% (1,099 of 1,109)  99.1% (1,101 of 1,111)
+block, branches       98.8% (596 of 603)      98.8% (600 of 607)
+====================  ======================  ======================
+
+The new lines add two lines and four branches at each level, all covered.
+The one mutant drawn on them, the enable inverted in the up path's phase,
+fails the ``swap`` run. A mutant that only undoes the hold (the enable stuck
+at 1 in either multiplexer) changes no output. The sign-off command replaces
+a mutant that it proves to change no output, with clock gates modeled, and
+counts one that it cannot decide in about a minute as a survivor. No draw
+here picked one, neither the default draw nor seeds 1 to 3 at the partition.
+The nearest case drawn is power-only as well: with seed 2 on the RTL of
+release 1.3, ``block_reset`` stuck at 1 in the root gate's enable survived.
+Seeds 1 and 3 give the same verdicts on both RTLs, and seed 2 gives 27 of
+30 against 26 of 30 only because that mutant is not drawn on the new text.
+
 Differences from the specification found by short runs
 -------------------------------------------------------
 

@@ -137,14 +137,27 @@ module tda_chain #(
   );
 
   // Root clock gate
+  logic datapath_enable;
   logic gclk;
+
+  assign datapath_enable = active || block_reset;
 
   tda_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (active || block_reset),
+    .enable      (datapath_enable),
     .test_enable (test_mode),
     .gclk        (gclk)
   );
+
+  // Datapath phase
+  // The paths get ph only while their clock gate is enabled, and 0 otherwise, so that the
+  // filters' select and coefficient decode stays still in idle. Every datapath edge follows a
+  // cycle with the enable set, so the registers load exactly what they would from ph.
+  logic [3:0] down_ph;
+  logic [3:0] up_ph;
+
+  assign down_ph = datapath_enable ? input_ph : 4'd0;
+  assign up_ph = datapath_enable ? ph : 4'd0;
 
   // Input data register
   // It sits on the gated clock, because the chain uses its data only while active.
@@ -166,7 +179,7 @@ module tda_chain #(
     .FILTER_COLUMNS (FILTER_COLUMNS)
   ) u_down_path (
     .clk         (gclk),
-    .ph          (input_ph),
+    .ph          (down_ph),
     .slot_sample (slot_sample),
     .nco_phase   (acc_down),
     .dec_sample  (dec_sample)
@@ -220,7 +233,7 @@ module tda_chain #(
   ) u_up_path (
     .clk        (gclk),
     .rst        (rst || up_path_clear),
-    .ph         (ph),
+    .ph         (up_ph),
     .dly_sample (dly_sample),
     .nco_phase  (acc_up),
     .up_sample  (up_sample)
