@@ -44,7 +44,7 @@ STAGES = [
 ABSTRACT = ("abstract", "12_abstract.done", ["open.tcl", "abstract.tcl"], ["{sdc}"])
 # From the placed database to the routed one, the final files and the views from them
 ROUTE = [
-    ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}"]),
+    ("cts", "13_cts.odb", ["corners.tcl", "ties.tcl", "clock_slots.tcl", "delay_chains.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}"]),
     ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
     ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
@@ -53,8 +53,8 @@ ROUTE = [
 ]
 # The top's tree and GDS also follow the partition's views and GDS. Its views are for hand-off.
 TOP_ROUTE = [
-    ("cts", "13_cts.odb", ["corners.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
-    ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
+    ("cts", "13_cts.odb", ["corners.tcl", "ties.tcl", "clock_slots.tcl", "delay_chains.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}", "{sdc_shift}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
     ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}"]),
@@ -114,7 +114,8 @@ def extra_files(level, entries):
             if views:
                 found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib"))
         elif entry == "{partition_views}":
-            found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib", "tda_chain_typ.lib", "tda_chain_fast.lib"))
+            found.extend(os.path.join(views, name) for name in ("tda_chain.lef", "tda_chain_slow.lib", "tda_chain_typ.lib", "tda_chain_fast.lib",
+                                                                "tda_chain_slow_arrival.txt", "tda_chain_fast_arrival.txt"))
         elif entry == "{patch}":
             found.append(os.path.relpath(os.environ["PATCH"], PROJECT))
         elif entry == "{partition_gds}":

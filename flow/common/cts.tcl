@@ -8,10 +8,11 @@ set_dont_use $cts(dont_use)
 # constant and test nets
 # Synthesis leaves one tie cell for all unused flop resets, and scan_en and test_mode reach
 # thousands of pins unbuffered, because repair skips nets that case analysis holds constant.
-# Ties are split, one for each pin, and the test inputs are buffered with their case analysis
-# lifted for that repair.
-repair_tie_fanout $cts(tie_high)
-repair_tie_fanout $cts(tie_low)
+# Nearby tied pins share a tie, up to a load below the Liberty fanout limit so that an ECO can
+# still add one, and the test inputs are buffered with their case analysis lifted for that repair.
+source $::env(PROJECT_DIR)/flow/common/ties.tcl
+share_ties $cts(tie_high) tie_high $cts(tie_loads) $cts(tie_span)
+share_ties $cts(tie_low) tie_low $cts(tie_loads) $cts(tie_span)
 foreach port $cts(test_ports) {
   unset_case_analysis [get_ports $port]
 }
@@ -39,6 +40,33 @@ $root_gate setLocation $x $y
 $root_gate setPlacementStatus PLACED
 detailed_placement -max_displacement $cts(max_displacement)
 
+# ungated sinks behind one buffer
+# The tree builder pads every branch ahead of the root gate to the gated registers' insertion
+# delay. With the clock gates and free-running registers of the ungated side behind one buffer,
+# they share that delay.
+set port_net [[$block findBTerm $clock_port] getNet]
+set master [[ord::get_db] findMaster $cts(ungated_buffer)]
+set ungated_buffer [odb::dbInst_create $block $master clk_ungated_buffer]
+$ungated_buffer setLocation [expr {$x + 4 * [$master getWidth]}] $y
+$ungated_buffer setPlacementStatus PLACED
+set ungated_net [odb::dbNet_create $block clk_ungated]
+$ungated_net setSigType CLOCK
+set moved 0
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $root_gate || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+  $iterm disconnect
+  $iterm connect $ungated_net
+  incr moved
+}
+[$ungated_buffer findITerm A] connect $port_net
+[$ungated_buffer findITerm X] connect $ungated_net
+puts "cts: $moved ungated sinks behind [$ungated_buffer getName]"
+detailed_placement -max_displacement $cts(max_displacement)
+
+# spare flops on the gated tree while it is built
+source $::env(PROJECT_DIR)/flow/common/clock_slots.tcl
+set slots [reserve_clock_slots [[$root_gate findITerm GCLK] getNet]]
+
 # tree
 # The Liberty fanout limit of 8 binds clock nets too, so leaves are clustered by 8 at most. The
 # builder puts no buffer on short H-tree branches, and one buffer then drove 16 leaf buffers;
@@ -52,6 +80,13 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $cts(buffers) \
   -root_buf $cts(root_buffer) \
   -repair_clock_nets
+release_clock_slots $slots
+source $::env(PROJECT_DIR)/flow/common/delay_chains.tcl
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rebuild_delay_chains $cts(delay_pattern)
 detailed_placement -max_displacement $cts(max_displacement)
 
 # port budgets on the tree

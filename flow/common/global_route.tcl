@@ -47,6 +47,23 @@ global_route -start_incremental
 repair_design -max_utilization $global_route(max_utilization)
 repair_timing -setup -setup_margin $global_route(setup_margin) -repair_tns 100 -max_utilization $global_route(max_utilization)
 repair_timing -hold -hold_margin $global_route(hold_margin) -max_utilization $global_route(max_utilization)
+
+# shift hold, where the tree stage leaves it to this one
+if {[info exists global_route(shift_hold_margin)]} {
+  read_sdc $design(sdc_shift)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  slack_line "global_route: shift before repair"
+  repair_timing -hold -hold_margin $global_route(shift_hold_margin) -max_utilization $global_route(max_utilization)
+  read_sdc $design(sdc)
+  set_propagated_clock [all_clocks]
+}
+
+# macro input diodes
+# They follow hold repair, so that each diode sits on the net that reaches its pin.
+if {[info exists global_route(macro_diodes)]} {
+  source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/$global_route(macro_diodes)
+}
 detailed_placement -max_displacement $global_route(max_displacement)
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 estimate_parasitics -global_routing

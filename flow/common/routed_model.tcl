@@ -12,3 +12,12 @@ read_spef $::env(SPEF)
 
 write_timing_model -library_name $design(top)_$::env(CORNER) -cell_name $design(top) \
   $::env(VIEWS)/$design(top)_$::env(CORNER).lib
+
+# mean register arrival after the clock pin, which the top balances its own tree against
+lassign [::clock_arrival::measure $cts(clock)] measured_clock registers means
+if {![llength $registers]} {
+  error "views: no register arrivals for $cts(clock)"
+}
+set handle [open $::env(VIEWS)/$design(top)_$::env(CORNER)_arrival.txt w]
+puts $handle [format "%s %.4f" $measured_clock [sta::time_sta_ui [lindex [dict values $means] 0]]]
+close $handle

@@ -1,5 +1,6 @@
 # Spare cells for metal-only ECOs, placed in clusters on a grid after global placement
-# Every spare is named spare_*, its inputs tied low and its output left open. The cells are FIRM,
+# Every spare is named spare_*, its inputs tied low and its output left open. Each cluster also
+# holds a tie-high with its output open, for the reset of an ECO register. The cells are FIRM,
 # so that no later legalization moves them, and gates and ties are dont_touch, so that no repair
 # resizes or removes them. Flops stay free for the tree builder. Their clock pins are tied as well,
 # so they draw no clock power and are on no scan chain.
@@ -64,6 +65,12 @@ set ties [expr {($inputs + $spares(tie_fanout) - 1) / $spares(tie_fanout)}]
 for {set i 0} {$i < $ties} {incr i} {
   lappend kinds $tie_master
 }
+lassign [split $spares(tie_high) /] tie_high_name tie_high_pin
+set tie_high_master [$db findMaster $tie_high_name]
+if {$tie_high_master eq "NULL" || [$tie_high_master findMTerm $tie_high_pin] eq "NULL"} {
+  error "spares: no cell $spares(tie_high)"
+}
+lappend kinds $tie_high_master
 foreach master $kinds {
   incr cluster_width [$master getWidth]
 }
@@ -204,6 +211,8 @@ for {set column 0} {$column < $columns} {incr column} {
         [$inst findITerm $tie_pin] connect [lindex $tie_nets $index]
         incr index
         lappend held $inst
+      } elseif {$master eq $tie_high_master} {
+        lappend held $inst
       } else {
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
@@ -225,7 +234,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 close $list_file
-puts "spares: $cluster clusters of [llength $kinds] cells, $ties ties each, [format %.1f [expr {[microns $row_width] * [microns $box_height]}]] um2 boxes"
+puts "spares: $cluster clusters of [llength $kinds] cells, $ties tie-lows and a tie-high each, [format %.1f [expr {[microns $row_width] * [microns $box_height]}]] um2 boxes"
 
 # Supplies are connected first, since global_connect skips dont_touch cells.
 global_connect

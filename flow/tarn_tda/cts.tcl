@@ -8,8 +8,11 @@ set_routing_layers -signal Metal2-$cts(top_layer) -clock Metal2-$cts(top_layer)
 set_dont_use $cts(dont_use)
 
 # constant and test nets
-repair_tie_fanout $cts(tie_high)
-repair_tie_fanout $cts(tie_low)
+# A diode goes beside every partition and event table input later on, so a tied macro pin
+# counts as two loads of its tie.
+source $::env(PROJECT_DIR)/flow/common/ties.tcl
+share_ties $cts(tie_high) tie_high $cts(tie_loads) $cts(tie_span) $cts(tie_macro_loads)
+share_ties $cts(tie_low) tie_low $cts(tie_loads) $cts(tie_span) $cts(tie_macro_loads)
 foreach port $cts(test_ports) {
   unset_case_analysis [get_ports $port]
 }
@@ -71,6 +74,8 @@ set port_net [$clock_port getNet]
 foreach iterm $partition_pins {
   $iterm disconnect
 }
+source $::env(PROJECT_DIR)/flow/common/clock_slots.tcl
+set slots [reserve_clock_slots $port_net]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts(cluster_size) \
@@ -80,6 +85,13 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $cts(buffers) \
   -root_buf $cts(root_buffer) \
   -repair_clock_nets
+release_clock_slots $slots
+source $::env(PROJECT_DIR)/flow/common/delay_chains.tcl
+set ::clock_tree_built 1
+read_sdc $design(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rebuild_delay_chains $cts(delay_pattern)
 
 # far sinks
 # The builder left a few registers far from the rest of their leaf, whose clock pins then saw
@@ -214,23 +226,19 @@ foreach inst $trunk_cells {
 }
 
 # balance against the partitions
-# A partition's registers are clocked its own insertion after its clock pin: the middle of the
-# view's min and max clock tree path. The top's registers should arrive with them on average.
+# A partition's registers are clocked, on average, its measured mean register arrival after its
+# clock pin, which its views stage writes for each corner. The top's registers should arrive with
+# them on average. The middle of the view's min and max clock tree paths moves with the
+# partition's earliest sinks, not with its registers.
 proc partition_insertion {corner} {
-  set lib [lsearch -inline -glob $::design(${corner}_libs) *$::cts(partition)_*.lib]
-  set handle [open $lib]
-  set text [read $handle]
+  set path $::env(PARTITION_VIEWS)/$::cts(partition)_${corner}_arrival.txt
+  set handle [open $path]
+  set line [string trim [read $handle]]
   close $handle
-  if {![regexp "pin\\(\"$::cts(partition_clock_pin)\"\\) \\{(.*?)\n    \\}" $text -> pin]} {
-    error "cts: no $::cts(partition_clock_pin) pin in $lib"
+  if {![regexp "^$::cts(clock) (\[0-9.\]+)\$" $line -> value]} {
+    error "cts: no mean arrival of $::cts(clock) in $path"
   }
-  set values [regexp -all -inline {values\("([0-9.]+)"\)} $pin]
-  if {[llength $values] != 8} {
-    error "cts: expected min and max clock tree paths on $::cts(partition_clock_pin) in $lib"
-  }
-  set sum 0.0
-  foreach {match value} $values { set sum [expr {$sum + $value}] }
-  return [expr {$sum / 4}]
+  return $value
 }
 
 proc pin_arrival {pin corner} {
@@ -377,87 +385,17 @@ puts "cts: $outputs event table outputs buffered"
 detailed_placement -max_displacement $cts(max_displacement)
 estimate_parasitics -placement
 
-# setup, then hold
+# setup
 # Long nets are buffered, since extraction puts two to three times the platform's Metal5
-# capacitance on the spine's long wires, which global routing takes for them.
+# capacitance on the spine's long wires, which global routing takes for them. Hold is left to
+# global routing in both modes. This stage's estimate gives every clock wire the platform's
+# resistance, and in release 1.1 most of the 569 hold cells added here left more hold slack than
+# their own delay on the final wiring.
 repair_design -max_utilization $cts(max_utilization) -max_wire_length $cts(max_wire_length)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100 -max_utilization $cts(max_utilization)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
-  -max_buffer_percent $cts(max_hold_buffer_percent)
 detailed_placement -max_displacement $cts(max_displacement)
 estimate_parasitics -placement
 slack_line "cts: func repaired"
-
-# shift hold
-read_sdc $design(sdc_shift)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-slack_line "cts: shift before repair"
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
-  -max_buffer_percent $cts(max_hold_buffer_percent)
-detailed_placement -max_displacement $cts(max_displacement)
-estimate_parasitics -placement
-slack_line "cts: shift repaired"
-
-read_sdc $design(sdc)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-slack_line "cts: func after shift repair"
-
-# partition diodes
-# The partitions' abstract has no antenna values, so the router judges no wire into or out of
-# them. A diode beside each partition pin covers the gates on both sides of the edge. Diodes
-# beside each gate that a partition drives left the wire unprotected wherever hold repair later
-# put a buffer between the pin and the diode's gate.
-set diode [[ord::get_db] findMaster $cts(diode)]
-set core [$block getCoreArea]
-set diodes 0
-proc place_diode {prefix x y net} {
-  set core $::core
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::diode getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::diode getHeight])}]
-  set inst [odb::dbInst_create $::block $::diode "${prefix}_diode_$::diodes"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm $::cts(diode_pin)] connect $net
-  incr ::diodes
-}
-set spine_y [dbu $centre_y]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $cts(partition)} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] found x y
-    set y [expr {$y < $spine_y ? $y + [dbu $cts(diode_gap)] : $y - [dbu $cts(diode_gap)] - [$diode getHeight]}]
-    place_diode partition $x $y $net
-  }
-}
-puts "cts: $diodes partition diodes"
-
-# event table diodes
-# The table's LEF counts up to 14 um2 of its own Metal2 behind an input (69 times the gate area
-# on an address pin), which the router's antenna check leaves out. A route that reaches its
-# driver only over TopMetal1, across the table's Metal5 straps, then leaves the gate without
-# protection below TopMetal1, so every table input gets a diode outside its pin edge.
-set partition_diodes $diodes
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $cts(table)} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$y > ([$box yMin] + [$box yMax]) / 2} {
-      set y [expr {[$box yMax] + [dbu $cts(diode_gap)]}]
-    } else {
-      set y [expr {[$box yMin] - [dbu $cts(diode_gap)] - [$diode getHeight]}]
-    }
-    place_diode table $x $y $net
-  }
-}
-puts "cts: [expr {$diodes - $partition_diodes}] event table diodes"
-detailed_placement -max_displacement $cts(max_displacement)
 check_placement -verbose
 
 # tree figures

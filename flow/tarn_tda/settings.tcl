@@ -83,12 +83,17 @@ set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0
 # A cluster holds what a late fix in the frame timing, sequencer or parser needs: a register and
 # a few gates of control logic. The spine is 265 um tall, so two rows of 14 clusters are needed to
 # keep every row within 120 um of one, though that is more than 2% of the cell area.
+# No clock gate in the top's clusters: with the ties shared, the top's other cells shrank and a
+# gate per cluster took the spares over 2.5% of them. An ECO register with an enable recirculates
+# through the cluster's mux2.
 set spares(cells) {
-  sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
   sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
   sg13g2_mux2_1 1 sg13g2_xnor2_1 1
 }
 set spares(tie) sg13g2_tielo/L_LO
+# The tie-high holds the reset of an ECO register, which needs a tie cell that no repair shares.
+set spares(tie_high) sg13g2_tiehi/L_HI
 set spares(tie_fanout) 8
 set spares(columns) 14
 set spares(rows) 2
@@ -136,8 +141,6 @@ set cts(root_buffer) sg13g2_buf_8
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set cts(max_displacement) {500 100}
 set cts(setup_margin) 0.05
-set cts(hold_margin) 0.1
-set cts(max_hold_buffer_percent) 20
 set cts(max_utilization) 98
 set cts(max_wire_length) 300
 set cts(far_driver) sg13g2_buf_*
@@ -148,12 +151,19 @@ set cts(table_buffer) sg13g2_buf_2
 set cts(rebuffer_from) {u_reset.top_rst_n$_DFF_P_}
 set cts(rebuffer_pin) Q
 set cts(rebuffer_cells) sg13g2_buf_*
+# Delay chains of the tree are rebuilt from delay cells, with buffers for the remainder. The
+# stage delays are those of each cell in a chain of its own kind, slow and fast, in ns.
+set cts(delay_pattern) delaybuf_*
+set cts(delay_cell) sg13g2_dlygate4sd3_1
+set cts(delay_cell_delay) {slow 0.593 fast 0.255}
+set cts(delay_buffer) sg13g2_buf_2
+set cts(delay_buffer_delay) {slow 0.108 fast 0.046}
 set cts(tie_high) sg13g2_tiehi/L_HI
 set cts(tie_low) sg13g2_tielo/L_LO
+set cts(tie_loads) 7
+set cts(tie_span) 80.0
+set cts(tie_macro_loads) 2
 set cts(test_ports) {scan_en test_mode}
-set cts(diode) sg13g2_antennanp
-set cts(diode_pin) A
-set cts(diode_gap) 2.5
 
 # global routing
 # Beside the event tables the spine's horizontal layers run nearly full, so every layer is
@@ -174,6 +184,11 @@ set global_route(max_displacement) {500 100}
 # first routed top, so both are repaired here with margin.
 set global_route(setup_margin) 0.3
 set global_route(hold_margin) 0.15
+set global_route(shift_hold_margin) 0.15
+set global_route(macro_diodes) macro_diodes.tcl
+set global_route(partition) tda_chain
+set global_route(table) RM_IHPSG13_1P_256x32_c2_bm_bist
+set global_route(diode_gap) 2.5
 set global_route(max_utilization) 98
 
 # detailed routing

@@ -68,6 +68,8 @@ set spares(cells) {
   sg13g2_mux2_1 1 sg13g2_xnor2_1 1
 }
 set spares(tie) sg13g2_tielo/L_LO
+# The tie-high holds the reset of an ECO register, which needs a tie cell that no repair shares.
+set spares(tie_high) sg13g2_tiehi/L_HI
 set spares(tie_fanout) 8
 set spares(columns) 6
 set spares(rows) 4
@@ -109,8 +111,18 @@ set cts(setup_margin) 0.05
 set cts(hold_margin) 0.03
 set cts(max_hold_buffer_percent) 20
 set cts(max_utilization) 80
+set cts(ungated_buffer) sg13g2_buf_8
+# Delay chains of the tree are rebuilt from delay cells, with buffers for the remainder. The
+# stage delays are those of each cell in a chain of its own kind, slow and fast, in ns.
+set cts(delay_pattern) delaybuf_*
+set cts(delay_cell) sg13g2_dlygate4sd3_1
+set cts(delay_cell_delay) {slow 0.593 fast 0.255}
+set cts(delay_buffer) sg13g2_buf_2
+set cts(delay_buffer_delay) {slow 0.108 fast 0.046}
 set cts(tie_high) sg13g2_tiehi/L_HI
 set cts(tie_low) sg13g2_tielo/L_LO
+set cts(tie_loads) 7
+set cts(tie_span) 80.0
 set cts(test_ports) {scan_en test_mode}
 
 # global routing
