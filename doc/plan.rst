@@ -540,9 +540,17 @@ Inside the partition, a root clock gate (``sg13g2_slgcp_1`` behind
 configuration, the phase counter, the phase accumulators, the output stage
 and the reset logic stay on the ungated branch. The ``in_data`` pin register
 is on the gated branch: its data is used only while the chain runs, and on
-the ungated clock it would toggle with the fronthaul stream in idle. The configuration registers
-sit behind a write-enable clock gate. Enables in the datapath become clock
-gates in synthesis. ``test_mode`` forces every clock gate on.
+the ungated clock it would toggle with the fronthaul stream in idle. The
+down and up paths take ``ph`` through the root gate's enable and see 0 while
+it is low. The filters decode their coefficient and pair selects from it, and
+with the free-running ``ph`` that logic and the inputs of the stopped
+registers kept switching in idle, 0.33 mW per partition (runs/, Unit sizes
+and idle power by unit). Every datapath edge follows a cycle with the enable
+set, so the registers load the same values as with ``ph`` itself. The
+configuration registers sit behind a write-enable clock gate. Enables in the
+datapath become clock gates in synthesis. ``test_mode`` forces every clock
+gate on, and the paths of an inactive chain then see ``ph`` as 0, which
+matters only for what a scan capture loads.
 
 Idle means no chain active: only the frame timer, correlator, PI filter and
 parser are live. Full load means all four chains active with their gates

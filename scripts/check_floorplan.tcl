@@ -305,12 +305,10 @@ proc next_net {iterm} {
   return NULL
 }
 # Spare flops are ECO reserve, off every chain with their scan pins tied.
-# Release 1.3's metal-only ECO made two of the top's spare flops registers of the lock-lost flag.
-# That stage cannot restitch a chain, so they stay off the chains, with their scan pins tied.
-set eco_registers(tarn_tda) {
-  spare_10_sdfrbpq_1_1 u_registers.locked_last
-  spare_11_sdfrbpq_1_1 u_registers.lock_lost
-}
+# A metal-only ECO that makes a spare flop a register names it here with its RTL name, as in
+# {spare_10_sdfrbpq_1_1 u_registers.locked_last}. That stage cannot restitch a chain, so such a
+# register stays off the chains, with its scan pins tied. Release 2.0 has none.
+set eco_registers(tarn_tda) {}
 set eco_registers(tda_chain) {}
 set scan_flops {}
 set spare_flops {}

@@ -26,14 +26,14 @@ proc item {ok text} {
 set plan(tda_chain,cells) {
   sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
   sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
-  sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_tielo 5
+  sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_tielo 5 sg13g2_tiehi 1
 }
 set plan(tda_chain,clusters) 24
 set plan(tda_chain,distance) 150.0
 set plan(tarn_tda,cells) {
-  sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
   sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
-  sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_tielo 4
+  sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_tielo 4 sg13g2_tiehi 1
 }
 set plan(tarn_tda,clusters) 28
 set plan(tarn_tda,distance) 120.0
@@ -41,6 +41,7 @@ set share_low 0.015
 set share_high 0.025
 set tie_fanout 8
 set clock_reach 60.0
+set leaf_sinks 7
 # keep-outs: the SRAM halo and the band of the input diodes at the partition's north edge; at the
 # top the tables' halo, the channels beside the partitions and the bands at their pins
 set halo(tda_chain) 12.0
@@ -73,7 +74,7 @@ if {[info exists ::env(USED)] && [string match *.csv $::env(USED)]} {
     exit 1
   }
 } elseif {[info exists ::env(USED)] && $::env(USED) ne ""} {
-  set used [split $::env(USED) ", "]
+  set used [lsearch -all -inline -not -exact [split $::env(USED) ", "] ""]
 }
 
 # the list written when the spares were created
@@ -382,6 +383,102 @@ foreach inst $spares {
 }
 item [expr {[llength $leaf_pins] > 0 && [microns $reach] <= $clock_reach}] \
   [format "every spare flop within %.0f um of a register clock pin on a clock net (worst %.1f um, %s)" $clock_reach [microns $reach] $reach_flop]
+
+# tie-high of each cluster
+set tie_highs [dict create]
+set lacking {}
+dict for {cluster insts} $clusters {
+  set found [lmap inst $insts {expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? $inst : [continue]}}]
+  if {[llength $found] != 1} {
+    lappend lacking "cluster $cluster has [llength $found]"
+    continue
+  }
+  dict set tie_highs $cluster [lindex $found 0]
+}
+item [expr {[dict size $clusters] > 0 && ![llength $lacking]}] \
+  "every cluster has one tie-high of its own ([llength $lacking] not[expr {[llength $lacking] ? ": [lrange $lacking 0 4]" : ""}])"
+
+# leaves with a free slot
+# A leaf is a clock net driven by a buffer whose loads are all register clock pins, input diodes
+# or the tree builder's dummy loads (clkload*). The tree stage leaves such a leaf beside each spare
+# flop, at times with only a dummy load. One with at most 7 loads takes an ECO register without passing the Liberty fanout limit
+# of 8. The distance is from the spare's clock pin to the nearest pin on the leaf.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver 0
+  set registers 0
+  set sinks 0
+  set other 0
+  set points {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+      incr driver
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^sg13g2_s?df} [$master getName]]} {
+      incr registers
+      incr sinks
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_antenna* [$master getName]]} {
+      incr sinks
+    } elseif {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+      incr registers
+      incr sinks
+    } else {
+      incr other
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+  }
+  if {$driver == 1 && !$other && $registers > 0 && $sinks <= $leaf_sinks} {
+    lappend leaves [list [$net getName] $sinks $points]
+  }
+}
+set leaf_worst 0.0
+set leaf_worst_flop ""
+set far_flops {}
+set flops 0
+foreach inst $spares {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst getName] in $used} continue
+  incr flops
+  lassign [[$inst findITerm CLK] getAvgXY] found fx fy
+  set nearest inf
+  set nearest_leaf ""
+  foreach leaf $leaves {
+    lassign $leaf name sinks points
+    foreach {x y} $points {
+      set distance [expr {hypot($fx - $x, $fy - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_leaf "$name ($sinks sinks)"
+      }
+    }
+  }
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  set tie_text "no tie-high in cluster $cluster"
+  if {[dict exists $tie_highs $cluster]} {
+    set tie_high [dict get $tie_highs $cluster]
+    lassign [[$inst findITerm RESET_B] getAvgXY] found rx ry
+    lassign [[$tie_high findITerm L_HI] getAvgXY] found tx ty
+    set tie_text [format "tie-high %s %.1f um" [$tie_high getName] [microns [expr {hypot($rx - $tx, $ry - $ty)}]]]
+  }
+  if {$nearest_leaf eq ""} {
+    puts "      [$inst getName]: no leaf with at most $leaf_sinks sinks, $tie_text"
+    lappend far_flops [$inst getName]
+    continue
+  }
+  puts [format "      %s: leaf %s %.1f um, %s" [$inst getName] $nearest_leaf [microns $nearest] $tie_text]
+  if {[microns $nearest] > $plan($level,distance)} {
+    lappend far_flops [$inst getName]
+  }
+  if {$nearest > $leaf_worst} {
+    set leaf_worst $nearest
+    set leaf_worst_flop [$inst getName]
+  }
+}
+item [expr {$flops > 0 && [llength $leaves] > 0 && ![llength $far_flops]}] \
+  [format "every spare flop within %.0f um of a leaf with at most %d sinks (%d such leaves, worst %.1f um, %s; %d not%s)" \
+  $plan($level,distance) $leaf_sinks [llength $leaves] [microns $leaf_worst] $leaf_worst_flop [llength $far_flops] \
+  [expr {[llength $far_flops] ? ": [lrange $far_flops 0 4]" : ""}]]
 
 # against the list: nothing moved, resized, flipped, removed or added
 set changed {}

@@ -15,9 +15,11 @@ SRAM_MODELS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 PERIOD_NS = 40
 PATTERN_BITS = 256
 TIED_HIGH = ("scan_en", "test_mode")
-# spare flops that release 1.3's metal-only ECO made registers, with their RTL names
+# spare flops that a metal-only ECO made registers, by level, with their RTL names
+# (as in "spare_10_sdfrbpq_1_1": "u_registers.locked_last"); release 2.0 has none
 ECO_REGISTERS = {
-    "tarn_tda": {"spare_10_sdfrbpq_1_1": "u_registers.locked_last", "spare_11_sdfrbpq_1_1": "u_registers.lock_lost"},
+    "tarn_tda": {},
+    "tda_chain": {},
 }
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
@@ -485,8 +487,8 @@ def main():
         chains.append((len(flops), inverted))
         print(f"chain {index}  traced  {len(flops)} flops{'  inverting' if inverted else ''}")
 
-    # Spare flops are ECO reserve and belong on no chain. Release 1.3's metal-only ECO made two of
-    # the top's spares registers, and that stage cannot restitch a chain, so they stay off too.
+    # Spare flops are ECO reserve and belong on no chain. A spare that a metal-only ECO made a
+    # register stays off too, since that stage cannot restitch a chain.
     everything = design.flops(top)
     spares = [name for name, _ in everything if name.rsplit(".", 1)[-1].startswith("spare_")]
     for name in spares:

@@ -1,6 +1,7 @@
 # A faulty copy of a database for the spare check: FAULT=cluster takes out one cluster, FAULT=open
-# takes one spare input off its tie. For the scan check, FAULT=clocked puts the cluster's first
-# spare flop on the clock net of the nearest register, as an ECO register that nobody named.
+# takes one spare input off its tie, FAULT=tiehigh takes out the cluster's tie-high. For the scan
+# check, FAULT=clocked puts the cluster's first spare flop on the clock net of the nearest register,
+# as an ECO register that nobody named.
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -41,6 +42,14 @@ if {$::env(FAULT) eq "cluster"} {
   $net setDoNotTouch 1
   $inst setDoNotTouch 1
   puts "spare_faults: spare_${cluster}_nand2_1_1/B left open"
+} elseif {$::env(FAULT) eq "tiehigh"} {
+  set inst [$block findInst "spare_${cluster}_tiehi_1"]
+  if {$inst eq "NULL"} {
+    error "spare_faults: no spare_${cluster}_tiehi_1"
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  puts "spare_faults: spare_${cluster}_tiehi_1 removed"
 } elseif {$::env(FAULT) eq "clocked"} {
   set inst [$block findInst "spare_${cluster}_sdfrbpq_1_1"]
   if {$inst eq "NULL"} {
@@ -68,6 +77,6 @@ if {$::env(FAULT) eq "cluster"} {
   $iterm connect $clock
   puts "spare_faults: spare_${cluster}_sdfrbpq_1_1/CLK on [$clock getName]"
 } else {
-  error "spare_faults: FAULT must be cluster, open or clocked"
+  error "spare_faults: FAULT must be cluster, open, tiehigh or clocked"
 }
 write_db $::env(OUTPUT)
