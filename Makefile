@@ -52,14 +52,12 @@ early-tarn_tda: tarn_tda
 # own checks: scan shift through every chain, four-state reset, the two fixed latencies
 CHAIN_DB ?= build/tda_chain/final/tda_chain.odb
 TOP_DB ?= build/tarn_tda/final/tarn_tda.odb
-# release 1.2's build, from its own commit; the top's ECO starts from its final database
-BASE = build/base/build
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHAIN_DB) --build build/scripts_checks/scan_shift/tda_chain
 	python3 scripts/scan_shift.py $(TOP_DB) --partition $(CHAIN_DB) --build build/scripts_checks/scan_shift/tarn_tda
 
-# on the final netlists, so that release 1.3's ECO registers are in it
+# on the final netlists
 reset-x:
 	python3 scripts/reset_x.py --block $(TOP_DB:.odb=.v) --partition $(CHAIN_DB:.odb=.v)
 
@@ -106,11 +104,21 @@ strict-antenna:
 	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain
 	scripts/strict_antenna.sh $(dir $(TOP_DB))tarn_tda.gds tarn_tda
 
+# paths between ungated and gated clock sinks at both levels and flat, with the clock figures
+CROSSINGS_OUT ?= build/clock_crossings
+CROSSINGS_TOP_STAGES ?= $(dir $(TOP_DB))..
+
+.PHONY: clock-crossings
+
+clock-crossings:
+	CROSSING_JOBS=2 CROSSING_THREADS=2 scripts/clock_crossings.sh --chain-final $(dir $(CHAIN_DB)) \
+	  --top-final $(dir $(TOP_DB)) --top-stages $(CROSSINGS_TOP_STAGES) --signoff $(SIGNOFF_OUT) --out $(CROSSINGS_OUT)
+
 # layout pictures of both routed levels for runs/, and utilization placed and routed at both levels
 PICTURE_OUT ?= runs
 PICTURE_BUILD ?= build/pictures
 CHAIN_PLACED_DB ?= $(dir $(CHAIN_DB))../10_detail_place.odb
-TOP_PLACED_DB ?= $(BASE)/tarn_tda/10_detail_place.odb
+TOP_PLACED_DB ?= $(dir $(TOP_DB))../10_detail_place.odb
 
 .PHONY: pictures utilization
 
@@ -125,21 +133,21 @@ utilization:
 
 # spare cells of both final databases against the lists written when they were placed
 CHAIN_SPARES ?= $(dir $(CHAIN_DB))../spares.csv
-TOP_SPARES ?= $(BASE)/tarn_tda/spares.csv
-TOP_USED ?= $(dir $(TOP_DB))../tarn_tda_used_spares.csv
+TOP_SPARES ?= $(dir $(TOP_DB))../spares.csv
 SPARE_BUILD ?= build/scripts_checks/spares
 
 .PHONY: spare-check spare-check-faults
 
 spare-check:
 	scripts/check_spares.sh tda_chain $(CHAIN_DB) $(CHAIN_SPARES)
-	scripts/check_spares.sh tarn_tda $(TOP_DB) $(TOP_SPARES) $(TOP_USED)
+	scripts/check_spares.sh tarn_tda $(TOP_DB) $(TOP_SPARES)
 
-# the check must refuse a partition with one cluster removed and one with a spare input left open
+# the check must refuse a partition with one cluster removed, one with a spare input left open and
+# one with a cluster's tie-high removed
 spare-check-faults:
 	rm -rf $(SPARE_BUILD)
 	mkdir -p $(SPARE_BUILD)
-	for fault in cluster open; do \
+	for fault in cluster open tiehigh; do \
 	  DATABASE=$(CHAIN_DB) FAULT=$$fault CLUSTER=9 OUTPUT=$(SPARE_BUILD)/$$fault.odb \
 	    openroad -exit -no_init -threads 4 scripts/spare_faults.tcl > $(SPARE_BUILD)/$$fault.make.log 2>&1 || \
 	    { cat $(SPARE_BUILD)/$$fault.make.log; exit 1; }; \
@@ -147,9 +155,12 @@ spare-check-faults:
 	     ! grep -q '^check_spares: FAIL' $(SPARE_BUILD)/$$fault.log; then \
 	    cat $(SPARE_BUILD)/$$fault.log; echo "spare-check-faults: FAIL, $$fault was not refused"; exit 1; \
 	  fi; \
+	  if [ $$fault = tiehigh ] && ! grep -q '^FAIL  every cluster has one tie-high of its own (1 not' $(SPARE_BUILD)/$$fault.log; then \
+	    cat $(SPARE_BUILD)/$$fault.log; echo "spare-check-faults: FAIL, the missing tie-high was not named"; exit 1; \
+	  fi; \
 	  grep '^FAIL\|^check_spares' $(SPARE_BUILD)/$$fault.log; \
 	done
-	@echo "spare-check-faults: both faulty databases refused"
+	@echo "spare-check-faults: all three faulty databases refused"
 
 # trial of the metal-only ECO on a copy of each level's final database, with its own sign-off
 # configuration; not released and not part of make signoff
@@ -174,7 +185,27 @@ eco-trial:
 	  signoff run signoff/$${level}_eco.toml --record -j $(NUM_CORES) --out build/signoff/$${level}_eco | tee build/$${level}_eco/signoff.log; \
 	done
 
-checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check mask-list
+# register trial of the metal-only ECO on the top: a spare flop becomes a copy of one register that
+# takes over one of its loads, signed off against its own RTL (eco/register_trial.patch); not released
+TRIAL = build/tarn_tda_register_trial
+
+.PHONY: eco-register-trial
+
+eco-register-trial:
+	rm -rf $(TRIAL)/tree
+	mkdir -p $(TRIAL)/tree $(TRIAL)/patch
+	cp -r rtl flow constraints $(TRIAL)/tree/
+	patch -d $(TRIAL)/tree -p1 --no-backup-if-mismatch < eco/register_trial.patch
+	sed 's|"rtl/|"$(TRIAL)/tree/rtl/|' designs/tarn_tda.json > $(TRIAL)/tarn_tda.json
+	python3 $(TRIAL)/tree/flow/stages.py tarn_tda --to synth --build $(CURDIR)/$(TRIAL)/rtl_synth --partition $(CURDIR)/build/tda_chain
+	LEVEL=tarn_tda INPUT=build/tarn_tda/final/tarn_tda.odb REGISTER='u_parser.header[0]' LOAD='u_parser.answer_address[0]' \
+	  PATCH=$(TRIAL)/patch/register_trial.tcl BUILD_DIR=$(TRIAL)/patch PROJECT_DIR=$(CURDIR) \
+	  PARTITION_VIEWS=$(CURDIR)/build/tda_chain/views openroad -exit -no_init -threads $(NUM_CORES) scripts/eco_register_patch.tcl
+	python3 flow/stages.py tarn_tda --metal-eco $(TRIAL)/patch/register_trial.tcl --build $(CURDIR)/$(TRIAL)
+	scripts/check_spares.sh tarn_tda $(TRIAL)/final/tarn_tda.odb build/tarn_tda/spares.csv $(TRIAL)/tarn_tda_used_spares.csv
+	signoff run signoff/tarn_tda_register_trial.toml --record -j $(NUM_CORES) --out build/signoff/tarn_tda_register_trial
+
+checks: scan-shift reset-x latency rtl-vs-netlist flat-timing idle-power idle-gating strict-antenna spare-check clock-crossings
 
 # the floorplan and scan check must refuse a clocked spare flop that is no named ECO register
 SCAN_FAULTS ?= build/scripts_checks/scan_faults
@@ -194,55 +225,19 @@ scan-check-faults:
 	grep '^FAIL' $(SCAN_FAULTS)/clocked.log
 	@echo "scan-check-faults: the clocked spare flop was refused"
 
-# release 1.2 rebuilt from commit 2c43561 at 4 threads, and held to the README's SHA-256
-.PHONY: base base-check-faults eco
-
-# The partition of release 1.3 is release 1.2's, so build/tda_chain is a link to the base's.
-base:
-	scripts/base_build.sh
-	@if [ -e build/tda_chain ] && [ ! -L build/tda_chain ]; then \
-	  echo "base: build/tda_chain is a folder of its own; the partition must be release 1.2's"; exit 1; \
-	fi
-	ln -sfn base/build/tda_chain build/tda_chain
-
-# the check must refuse a rebuilt set with one byte changed in the top's netlist
-BASE_FAULTS ?= build/scripts_checks/base_faults
-
-base-check-faults:
-	rm -rf $(BASE_FAULTS)
-	mkdir -p $(BASE_FAULTS)
-	cp -r $(BASE)/handoff $(BASE_FAULTS)/handoff
-	printf 'X' | dd of=$(BASE_FAULTS)/handoff/tarn_tda/tarn_tda.v bs=1 seek=4096 conv=notrunc status=none
-	if python3 scripts/base_check.py $(BASE_FAULTS)/handoff > $(BASE_FAULTS)/check.log 2>&1 || \
-	   ! grep -q '^base_check: FAIL' $(BASE_FAULTS)/check.log; then \
-	  cat $(BASE_FAULTS)/check.log; echo "base-check-faults: FAIL, the changed netlist was not refused"; exit 1; \
-	fi
-	grep 'differs\|^base_check' $(BASE_FAULTS)/check.log
-	@echo "base-check-faults: the changed netlist was refused"
-
-# release 1.3: the partition is release 1.2's, and the top is release 1.2's with the metal-only ECO
-ECO_PATCH ?= flow/tarn_tda/eco_lock_lost.tcl
-
-eco:
-	@if [ "$$(readlink build/tda_chain)" != base/build/tda_chain ]; then \
-	  echo "eco: build/tda_chain is not release 1.2's partition; run make base first"; exit 1; \
-	fi
-	python3 flow/stages.py tarn_tda --to synth
-	python3 flow/stages.py tarn_tda --metal-eco $(ECO_PATCH) --build build/tarn_tda \
-	  --start $(BASE)/tarn_tda/final/tarn_tda.odb --partition $(BASE)/tda_chain
-
 ci:
 	bash .ci/run
 
 # hand-off views of both routed levels, in build/handoff with MANIFEST.txt
-views: eco mask-list
+views:
+	$(MAKE) -C flow tarn_tda-route
 	scripts/handoff_views.sh
 
-# two hand-off sets file by file, by default release 1.2 of the README against build/handoff
+# two hand-off sets file by file, by default release 1.3 of the README against build/handoff
 # With HANDOFF_OLD_FILES set to the older set's folder, GDS and SPEF files that differ are compared
 # again with their time stamps fixed, since release 1.0 was written with the time of day in them.
 HANDOFF_OLD ?= README.md
-HANDOFF_OLD_SECTION ?= Release 1.2
+HANDOFF_OLD_SECTION ?= Release 1.3
 HANDOFF_OLD_FILES ?=
 HANDOFF_NEW ?= build/handoff/MANIFEST.txt
 
@@ -279,10 +274,11 @@ pin-table:
 	python3 scripts/pin_table.py --run $(PIN_TABLE_RUN) --partition-run $(PIN_TABLE_PARTITION_RUN) \
 	  --database $(TOP_DB) --build $(PIN_TABLE_BUILD) --out doc/integration_pins.rst
 
-# GDS layers that the top's ECO changed against release 1.2, which must all be Metal1 and above
-MASK_OLD ?= $(BASE)/tarn_tda/final/tarn_tda.gds
-MASK_NEW ?= build/tarn_tda/final/tarn_tda.gds
-MASK_OUT ?= build/tarn_tda/final/tarn_tda_masks.txt
+# GDS layers that a metal-only ECO of the top changed against its base, which must all be Metal1
+# and above; by default the trial's against the release
+MASK_OLD ?= build/tarn_tda/final/tarn_tda.gds
+MASK_NEW ?= build/tarn_tda_eco/final/tarn_tda.gds
+MASK_OUT ?= build/tarn_tda_eco/final/tarn_tda_masks.txt
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_FAULTS ?= build/masks/faults
 
@@ -291,7 +287,7 @@ MASK_FAULTS ?= build/masks/faults
 mask-list:
 	$(MASK_PYTHON) scripts/mask_list.py $(MASK_OLD) $(MASK_NEW) tarn_tda $(MASK_OUT) --threads $(NUM_CORES)
 
-# the list must refuse a copy of release 1.2 with one standard cell moved on its base layers
+# the list must refuse a copy of the base with one standard cell moved on its base layers
 mask-list-faults:
 	rm -rf $(MASK_FAULTS)
 	mkdir -p $(MASK_FAULTS)
@@ -305,7 +301,6 @@ mask-list-faults:
 	grep '^mask_list' $(MASK_FAULTS)/mask_list.log
 	@echo "mask-list-faults: the moved cell was refused on its base layers"
 
-# release 1.2 rebuilt and checked, the top's ECO on it, the sign-off command at each level, the own
-# checks and the views
+# both levels to GDS, the sign-off command at each level, the own checks and the views
 signoff:
 	scripts/signoff_all.sh

@@ -198,6 +198,13 @@ if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
 
+# other analysis on the same design
+# FLAT_EXTRA names a Tcl file that runs here in place of the slack and port tables, and ends the session.
+if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+  source [need $::env(FLAT_EXTRA)]
+  fail "$mode $corner: $::env(FLAT_EXTRA) returned without ending the session"
+}
+
 # overall slack
 set figures [open $session/summary.txt w]
 foreach {check side} {setup max hold min} {

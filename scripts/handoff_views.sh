@@ -18,10 +18,6 @@ for level in tda_chain tarn_tda; do
     "$final/${level}_slow.spef" "$final/${level}_typ.spef" "$final/${level}_fast.spef"
     "$final/${level}_spares.csv"
   )
-  # The top carries release 1.3's metal-only ECO: its used spares and the layers that it changed.
-  if [ "$level" = tarn_tda ]; then
-    files+=("build/$level/${level}_used_spares.csv" "$final/${level}_masks.txt")
-  fi
   mkdir -p "$out/$level"
   for file in "${files[@]}"; do
     if [ ! -e "$file" ]; then

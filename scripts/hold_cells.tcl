@@ -50,8 +50,9 @@ foreach mode {sdc sdc_shift} {
   }
 }
 
+# The delay cells of the clock tree's rebuilt delay chains (clk_delay_*) are clock-tree cells.
 proc is_hold_cell {name master} {
-  return [expr {[regexp {^hold[0-9]+$} $name] || [string match sg13g2_dlygate* $master]}]
+  return [expr {[regexp {^hold[0-9]+$} $name] || ([string match sg13g2_dlygate* $master] && ![string match clk_delay_* $name])}]
 }
 
 # stage of each cell

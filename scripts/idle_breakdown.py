@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-from unit_sizes import BUFFER, CLOCK_GATE, FLOP, UNITS, rst_table, shown
+from unit_sizes import CLOCK_CELL, CLOCK_GATE, FLOP, UNITS, rst_table, shown
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -188,7 +188,7 @@ def attribute(level, netlist, outputs, macro_outputs):
                 if gate:
                     gate_leaves[gate].append(instance)
                 pending += [(out, instance) for out in output_nets(instance)]
-            elif BUFFER.match(kind):
+            elif CLOCK_CELL.match(kind):
                 row[instance] = TREE_GATED if gate else TREE_FREE
                 how[instance] = "clock tracing"
                 pending += [(out, gate) for out in output_nets(instance)]

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Whole sign-off from this checkout: release 1.2 rebuilt and checked, the top's metal-only ECO on it,
-# the sign-off command at each level, the own checks and the hand-off views
+# Whole sign-off from this checkout: both levels to GDS, the sign-off command at each level,
+# the own checks and the hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -83,45 +83,50 @@ background() {
   (QUIET=1 run "$name" "$@"; verdict_of "$name" "$kind") &
 }
 
+routed() {
+  [ "${result[$1-route]:-}" = PASS ]
+}
+
 signoff_command() {
   echo signoff run signoff/$1.toml --record -j "$NUM_CORES" --out build/signoff/$1.signoff
 }
 
-passed() {
-  [ "${result[$1]:-}" = PASS ]
-}
-
-# Release 1.2 from its own commit, held to the README's SHA-256. The partition is that build's,
-# and the top is its final database with the metal-only ECO. Nothing else is judged on another base.
+# Partition to GDS. Its sign-off run then goes on beside the top's route, and the top's run
+# waits for it, because the top's levels check reads the partition's verdict.
 rm -f "$logs"/*.verdict
-step base make base
-if passed base; then
+step tda_chain-route make -C flow tda_chain-route
+if routed tda_chain; then
   background signoff tda_chain-signoff $(signoff_command tda_chain)
-  step tarn_tda-eco make eco
+  step tarn_tda-route make -C flow tarn_tda-route
   wait
   collect tda_chain-signoff
 else
-  finish tda_chain-signoff FAIL "not run, release 1.2 did not rebuild to its SHA-256"
-  finish tarn_tda-eco FAIL "not run, release 1.2 did not rebuild to its SHA-256"
+  finish tda_chain-signoff FAIL "not run, tda_chain did not route"
+  finish tarn_tda-route FAIL "not run, the partition did not route"
 fi
 
 # Top sign-off, with the own checks beside it. The idle-power check runs the sign-off command
 # on both levels under build/signoff, so it waits for the top's run.
-# A top that the ECO did not finish is not judged, because --record would write the figures of
+# A level that did not route is not judged, because --record would write the figures of
 # whatever older database its build folder still holds into runs/signoff.csv.
-checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check mask-list)
-if passed tarn_tda-eco; then
+checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check clock-crossings)
+if routed tarn_tda; then
   (for check in "${checks[@]}"; do QUIET=1 run $check make $check; verdict_of $check plain; done) &
   signoff_step tarn_tda-signoff $(signoff_command tarn_tda)
   wait
   for check in "${checks[@]}"; do collect $check; done
-  step idle-power make idle-power
-  step views make views
-  step partition-unchanged python3 scripts/base_check.py build/handoff --level tda_chain
 else
-  for name in tarn_tda-signoff "${checks[@]}" idle-power views partition-unchanged; do
-    finish $name FAIL "not run, the top's ECO did not finish"
-  done
+  finish tarn_tda-signoff FAIL "not run, tarn_tda did not route"
+  for check in "${checks[@]}"; do step $check make $check; done
+fi
+step idle-power make idle-power
+
+# hand-off views
+# After a failed route, make views would start that route again and fail the same way hours later.
+if routed tda_chain && routed tarn_tda; then
+  step views make views
+else
+  finish views FAIL "not run, a level did not route"
 fi
 
 echo

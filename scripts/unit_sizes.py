@@ -58,6 +58,8 @@ FLOP = re.compile(r"^sg13g2_(s?df|dl[hl])")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
+# cells that the clock tree is built of, the delay cells of its rebuilt delay chains included
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SYNTH_NAME = re.compile(r"^_\d+_$")
 
 
@@ -243,10 +245,10 @@ def placed_classes(odb_path):
         elif FLOP.match(kind):
             group = "flops (scan)"
             scan += 1 if kind.startswith("sg13g2_sdf") else 0
+        elif CLOCK_CELL.match(kind) and on_clock_net(inst):
+            group = "clock-tree buffers"
         elif kind.startswith("sg13g2_dlygate") or name.startswith("hold"):
             group = "hold buffers and delay cells"
-        elif BUFFER.match(kind) and on_clock_net(inst):
-            group = "clock-tree buffers"
         elif BUFFER.match(kind) and not SYNTH_NAME.match(name):
             group = "timing and repair buffers"
         else:
