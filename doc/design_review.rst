@@ -177,7 +177,8 @@ to release 1.2's masks as a metal-only ECO (interface specification, Lock
 lost and Revisions). Its work order was reviewed by reading it against the
 interface specification, the top's RTL, the release 1.2 records, the
 metal-only stage and the sign-off command's help. Row L1 is the change
-itself, and the E rows are that review's findings.
+itself, and the E rows are that review's findings. The make targets named
+here are those of commit 8c09dab, which rebuilds release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,129 @@ itself, and the E rows are that review's findings.
      - ``make base``; ``make base-check-faults``
      - passes: 24 of 24 files byte-identical in B1 and C5;
        ``make base-check-faults`` refuses a changed netlist
+
+Release 2.0 changes
+-------------------
+
+Release 2.0 rebuilds every layer from release 1.3's RTL, with the lock-lost
+registers synthesized like any other logic, to win back idle-power margin
+and cells that the 1.x records show spent without need. The function does
+not change. The work order was reviewed by reading it against the
+requirements, the design plan's clocking, test and spare sections, the size
+and idle-power record, both tree stages and the sign-off command's timing
+help. Rows C1 to C5 are the changes, and the F rows that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - The tree builder balances latency with chains of ``sg13g2_buf_8``,
+       80 on each partition's ungated branches and 78 at the top, which
+       toggle in every cycle: 4.36 mW in idle, 29% of the block's idle
+       power in release 1.3.
+     - In the partition the clock gates and free-running registers of the
+       ungated side sit behind one buffer (``clk_ungated_buffer``), so they
+       share their delay. Every delay chain is then rebuilt from
+       ``dlygate4sd3_1`` cells and a few ``buf_2``, matched to the chain's
+       delay at both corners and trimmed on the measured arrival at its end.
+     - ``make idle-power``; ``make clock-crossings``; sign-off clocks check
+     - partition idle 1.038 mW against 1.960 in C5; block idle 8.94% of full load (C6)
+   * - C2
+     - medium
+     - The filters' coefficient and pair selects are decoded from the
+       free-running phase counter, so the logic behind the stopped filters
+       switches in idle, 0.33 mW per partition.
+     - The down and up paths take ``ph`` through the root gate's enable and
+       see 0 while it is low. Every datapath edge follows a cycle with the
+       enable set, so no register loads a different value.
+     - locked bench and gatesim at both levels; ``make idle-gating``;
+       mutants and coverage
+     - bench and gatesim pass at both levels; mutants 27 of 30 and 29 of 30, coverage unchanged
+   * - C3
+     - medium
+     - ``repair_tie_fanout`` gives every tied pin a tie of its own: 14,101
+       of the block's cells.
+     - ``share_ties`` (``flow/common/ties.tcl``) gives one tie to up to 7
+       nearby pins within 80 um, a partition or table pin counting twice at
+       the top because of its diode.
+     - tie count in the tree stage's log; sign-off electrical, antenna and
+       strict antenna checks
+     - 2,152 ties in the block against 14,101 (C6); no electrical violation on a tie net; strict antenna open (10 partition markers, cause not traced)
+   * - C4
+     - medium
+     - The top repaired hold at the tree stage on the platform's single
+       clock wire resistance, and 300 of its 406 repaired endpoints passed
+       on the final wiring without a hold cell (release 1.2 record, Top
+       hold cells).
+     - Hold in both modes is repaired at global routing (fix E1 of release
+       1.2), with the same margin of 0.15 ns.
+     - hold cells of the final database (``scripts/hold_cells.tcl``); sign-off
+       hold at both corners
+     - 568 top hold cells against 822 (C6), top hold +0.062 ns
+   * - C5
+     - medium
+     - The lock-lost registers of release 1.3 are unscanned spares on a
+       full leaf.
+     - They are synthesized, placed and scanned like any other register, and
+       the scan check's list of ECO registers is empty.
+     - ``make scan-shift``; ``scripts/check_floorplan.sh``; ``make
+       scan-check-faults``
+     - 12,990 scanned registers (C6), no named ECO register; make scan-check-faults refuses a clocked spare flop
+   * - F-1
+     - high
+     - Removing the balancing delay buffers would move the port registers
+       out of the port window: most ungated sinks are pin registers, and
+       clocked early they leave the mean by several hundred ps against a
+       500 ps window, while the port budgets assume both sides at the mean.
+     - The delay is kept and made cheaper (C1), on every ungated sink, port
+       register or not. The port window is a target above power (at most
+       0.35 ns), and the paths between ungated and gated sinks are listed
+       before and after, flat in all four contexts.
+     - sign-off port skew at both levels; ``make clock-crossings`` on C5 and
+       C6
+     - port skew 0.152 ns partition, 0.256 ns top (C6, limit 0.35 ns); crossings all positive
+   * - F-2
+     - high
+     - The top padded its tree to the middle of the partition view's min and
+       max clock tree paths, which moves with the partition's earliest sinks
+       and not with its registers.
+     - The partition's views stage writes its mean register arrival at each
+       corner (``tda_chain_CORNER_arrival.txt``), and the top balances against
+       it. The block's mean insertion delay is given at three corners
+       against release 1.3's.
+     - ``cts_balance.txt`` of the top; ``make clock-crossings`` (insertion
+       delay); integration notes
+     - block mean insertion 3.654 / 2.243 / 1.465 ns at slow / typical / fast against 3.958 / 2.423 / 1.580 (C6), written into the integration notes
+   * - F-3
+     - high
+     - With hold repair at global routing, a hold buffer in front of an event
+       table pin leaves the tree stage's diode on the driver's net (run R4,
+       8 strict markers).
+     - The partition and table diodes are placed by the global-route stage
+       after hold repair and before antenna repair
+       (``flow/tarn_tda/macro_diodes.tcl``), each on the net that reaches its
+       pin.
+     - ``make strict-antenna``; sign-off antenna check
+     - sign-off antenna check passes at the top (C6); strict check of the top not run, since the partition's failed first
+   * - F-4
+     - medium
+     - Spare clusters carried only tie-lows, and leaves are clustered at 8
+       sinks, so a register ECO found no tie-high and no free leaf load once
+       ties are shared.
+     - Every cluster has a tie-high of its own. Spare flops are clocked while
+       the tree is built and tied again after, so a leaf with a free load
+       stays beside each. The spare check reports the nearest such leaf for
+       each spare flop, and a register trial goes through the metal-only
+       stage at the top.
+     - ``make spare-check``; ``make spare-check-faults``; ``make
+       eco-register-trial``; ``make eco-trial``
+     - spare check passes at both levels: leaf with a free load within 24.8 um (partition) and 47.4 um (top) of every spare flop (C6); the trials on release 2.0 did not finish (signoff/pending)
+

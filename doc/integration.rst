@@ -195,7 +195,11 @@ register. The middle of min and max is therefore far too early. A chip
 tree that balances on it at the slow corner would put the block's registers
 about 1.1 ns after the chip's. The chip's tree must take the mean arrival at
 the block's own registers as the pin's insertion delay, which is 3.958 ns
-slow, 2.423 ns typical and 1.580 ns fast (run C4). The port budgets count
+slow, 2.423 ns typical and 1.580 ns fast in release 1.3 (run C4). Release
+2.0 changes it to 3.654, 2.243 and 1.465 ns (run C6, 304, 180 and 115 ps
+earlier), because its partition's ungated sinks share one delay and its
+delay chains are rebuilt, so a chip tree balanced for release 1.3 must be
+balanced again. The port budgets count
 from that mean, and the port registers are among those registers. After
 extraction the top's registers arrive 0.165 ns after the partitions' at the
 slow corner, which the flat timing of C4 covers. Note also that the views'

@@ -533,7 +533,22 @@ Clocking and power
 
 One clock, ``clk``, enters at the south edge and feeds a root at the die
 centre. The top tree reaches the four partition ``clk`` pins at equal distance
-and balances them against the partition's own insertion delay.
+and balances them against the partition's own insertion delay, which is the
+mean arrival at the partition's registers after its clock pin as its views
+stage measures it at each corner. The middle of the view's min and max clock
+tree paths, used up to release 1.3, follows the partition's earliest sinks
+rather than its registers.
+
+Every register, clock gate and port register of one level should be clocked
+near that level's mean arrival, since the port budgets assume both sides at
+the mean. The tree builder pads the ungated branches, which are short, to
+the depth of the gated ones. In the partition every clock pin of the ungated
+side except the root gate's sits behind one buffer (``clk_ungated_buffer``),
+so that this padding is shared, and at both levels the padding chains of
+``buf_8`` are rebuilt from delay cells (``dlygate4sd3_1``) with a few
+``buf_2``, matched to each chain's delay at both corners. A delay cell gives
+as much delay as six ``buf_8`` stages, so the ungated tree draws far less in
+idle, where it is the largest consumer.
 
 Inside the partition, a root clock gate (``sg13g2_slgcp_1`` behind
 ``tda_clock_gate``) stops the datapath while the chain is inactive. Control,
@@ -617,33 +632,41 @@ and a clock gate for a new register.
 cells in one cluster              ``tda_chain``     ``tarn_tda``
 ================================  ================  ================
 ``sdfrbpq_1`` (scan flop)         2                 1
-``slgcp_1`` (clock gate)          1                 1
+``slgcp_1`` (clock gate)          1                 0
 ``inv_1``, ``inv_4``              2, 1              1, 1
 ``buf_1``, ``buf_4``              1, 1              1, 1
 ``nand2_1``, ``nor2_1``           2, 2              1, 1
 ``and2_1``                        1                 1
 ``a21oi_1``, ``o21ai_1``          1, 1              1, 1
 ``mux2_1``, ``xnor2_1``           1, 1              1, 1
-``tielo``                         5                 4
-cluster area                      326.6 um2         235.9 um2
+``tielo``, ``tiehi``              5, 1              4, 1
+cluster area                      333.9 um2         212.3 um2
 clusters                          6 x 4 = 24        14 x 2 = 28
-spare area                        7,838 um2         6,604 um2
+spare area                        8,013 um2         5,945 um2
 ================================  ================  ================
 
 Every spare input is tied low, by a tie cell of its own cluster that drives
 at most 8 pins (the Liberty fanout limit), and every output is left open.
-Gates and ties are dont_touch, so that no repair resizes, buffers or removes
-them, and the tie nets are dont_touch too. Every spare is FIRM from the
-moment it is placed, so no later legalization moves it. The flops are not
-dont_touch, since the tree builder stops on a dont_touch flop. Their clock
-pins are tied low like their other inputs, so they draw no clock power and
-add no sink to the tree. An ECO flop then takes its clock by metal from the
-nearest leaf net of the tree (leaf clusters are 60 um across), and the clock
-gate of its cluster is there when the new register needs an enable. The
-spare check holds every spare flop's clock pin within 60 um of a register
-clock pin on a clock net. Spare flops are on no scan
-chain, and the floorplan and scan check and the scan shift script count
-them apart.
+Each cluster also holds a tie-high with its output open, which holds the
+RESET_B pin of an ECO register (every flop of the kit has an asynchronous
+reset). Gates and ties are dont_touch, so that no repair resizes, buffers or
+removes them, and the tie nets are dont_touch too. Every spare is FIRM from
+the moment it is placed, so no later legalization moves it. The flops are
+not dont_touch, since the tree builder stops on a dont_touch flop. Their
+clock pins are tied low like their other inputs, so they draw no clock power.
+
+An ECO flop takes its clock by metal from a leaf net of the tree, and that
+leaf must have at most 7 sinks, because leaves are clustered up to the
+fanout limit of 8. The tree stage therefore clocks the spare flops while the
+tree is built and ties them again after, so that a leaf with a free load
+stays beside every cluster. The spare check reports, for every spare flop,
+the nearest such leaf and its cluster's tie-high, and holds the leaf within
+the cluster distance below. The partition's clusters have a clock gate for a
+new register with an enable. The top's have none, since with the ties shared
+(Main sizes) a gate per cluster took the spares over 2.5% of the top's
+other cells, and a register with an enable there recirculates through the
+cluster's ``mux2_1``. Spare flops are on no scan chain, and the floorplan
+and scan check and the scan shift script count them apart.
 
 The clusters keep out of the SRAM and event-table halos (15 um from each
 macro), of the partition's north band of 20 um where its input diodes sit,
@@ -654,28 +677,16 @@ nearest cluster centre. A column whose foot or head is taken by a macro
 spreads its clusters over the rest of its height. The limits are 150 um in
 the partition and 120 um in the top, and the worst points of the release
 (run C4) are 139.8 um and 114.5 um. The top's spine is 265 um tall, so it
-needs two rows of 14 clusters for that reach, which comes to 2.3% of its
+needs two rows of 14 clusters for that reach, which comes to 2.24% (C6) of its
 cell area rather than 2%.
 
 The spares are ECO reserve and stay out of the partition's utilization
 target of 53% (Main sizes), which is met without them: 53.2% placed, and
 54.1% with the spares (C4).
 
-Release 1.3 spent 14 of the top's spares on the lock-lost flag and block
-revision 2 (interface specification, Lock lost), in clusters 7, 10, 11 and 12
-(``tarn_tda_used_spares.csv``). Two spare flops became the registers
-``u_registers.locked_last`` (``spare_10_sdfrbpq_1_1``) and
-``u_registers.lock_lost`` (``spare_11_sdfrbpq_1_1``). Both take their clock
-by metal from ``clknet_5_18_0_clk_regs``, the ungated leaf of ``locked``'s
-own register, which had 6 sinks and now has 8, the Liberty fanout limit.
-Their RESET_B pins are held high by the tie-high cell of ``locked``'s
-register, since their reset is synchronous and sits in the D logic. The
-metal-only stage cannot restitch a scan chain, so both stay off the chains
-with their scan pins tied. The floorplan and scan check and the scan shift
-script name them, and the scanned registers stay as they were. The flag's
-set path starts at a registered copy of ``locked`` rather than at the next
-state of ``locked``, because that next state comes from the parser's command
-decode and had +0.581 ns of setup slack in release 1.2.
+Release 1.3 built the lock-lost flag and block revision 2 from 14 of the
+top's spares. Release 2.0 synthesizes that logic, places the spares again,
+all free, and scans the two registers like any other.
 
 Floorplan
 ---------
@@ -848,6 +859,11 @@ its own, so the block holds a tie for each of its 12,985 flops and about
 with the delay buffers that balance them, hold buffers and antenna diodes
 make up the rest. Synthesis leaves one tie per constant and none of these
 buffers, which is why its count (95,358 flat) lies much nearer the estimate.
+
+From release 2.0 nearby tied pins share a tie, at most 7 to a tie (one below
+the fanout limit, so that an ECO can add a load) and within 80 um, which
+takes the ties from 14,101 to 2,152 (run C6). The block then holds
+113,014 placed standard cells without fill, spares included (C6).
 
 Timing
 ------

@@ -54,6 +54,13 @@ B1    both        2c43561    ECO, GDS        +0.154     0        +0.023  0      
 X3a   tarn_tda    8c09dab*   metal ECO       +0.138     0        +0.025  0          0      289,705 um2  18,382  Release 1.3
 X3    tarn_tda    8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
 C5    both        8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
+K1    tda_chain   65f0737*   tree stage      +0.703     n/a      +0.032  n/a        n/a    n/a          n/a     Release 2.0
+K2    tda_chain   65f0737*   tree stage      +0.810     n/a      +0.028  n/a        n/a    n/a          n/a     Release 2.0
+K4    tda_chain   65f0737*   tree stage      +0.788     n/a      +0.053  n/a        n/a    n/a          n/a     Release 2.0
+K5    tda_chain   65f0737*   tree stage      +0.798     n/a      +0.030  n/a        n/a    n/a          n/a     Release 2.0
+D1    both        65f0737*   ECO, GDS        +0.303     0        +0.056  0          0      n/a          n/a     Release 2.0
+C6    tda_chain   379fe98    ECO, GDS        +0.980     0        +0.042  0          0      381,002 um2  24,173  Release 2.0
+C6    tarn_tda    379fe98    ECO, GDS        +0.135     0        +0.062  0          0      270,984 um2  16,302  Release 2.0
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -73,6 +80,8 @@ Records
 - Release 1.2: R7 to R10, C4, X1 and X2 (metal-only ECO trials)
 - Release 1.1 top rebuild: R1 to R6, C3
 - Release 1.3: B1 (release 1.2 rebuilt), X3a and X3 (the patch on C4's database), C5
+- Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6
+- Clock crossings: C5 (before release 2.0)
 
 The routed pictures come from the final databases of C5 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). C5's partition is

@@ -216,3 +216,77 @@ Not checked
 
 Release 2.0
 -----------
+
+Run C6 (commit 379fe98), ``make clock-crossings`` after the sign-off runs (97 s). Every
+class of crossing has positive setup and hold slack in every context.
+
+::
+
+  Worst slack (ns) of each crossing class in func mode, with the endpoints that have a path of the
+  class (setup/hold where the counts differ).
+  
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
+  context    group        class                endpoints  setup slow  hold slow  setup fast  hold fast
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
+  partition  tda_chain    ungated_to_gated     1392       +1.712      +0.343     +5.873      +0.108
+  partition  tda_chain    gated_to_ungated     17         +4.690      +0.319     +7.009      +0.083
+  partition  tda_chain    enable_ungated_gate  13         +2.336      +1.033     +3.775      +0.367
+  partition  tda_chain    enable_gated_gate    20         +2.502      +1.033     +6.155      +0.412
+  top        tarn_tda     ungated_to_gated     1179       +0.135      +0.269     +5.218      +0.091
+  top        tarn_tda     gated_to_ungated     147        +0.814      +0.461     +5.591      +0.132
+  top        tarn_tda     enable_ungated_gate  44         +0.330      +0.382     +5.439      +0.167
+  top        tarn_tda     enable_gated_gate    0          -           -          -           -
+  flat       top          ungated_to_gated     1179       +0.135      +0.269     +5.218      +0.091
+  flat       top          gated_to_ungated     149        +0.814      +0.461     +5.591      +0.132
+  flat       top          enable_ungated_gate  44         +0.330      +0.382     +5.439      +0.167
+  flat       top          enable_gated_gate    0          -           -          -           -
+  flat       u_chain_dl0  ungated_to_gated     1424       +1.711      +0.343     +5.873      +0.108
+  flat       u_chain_dl0  gated_to_ungated     22         +4.690      +0.319     +7.009      +0.083
+  flat       u_chain_dl0  enable_ungated_gate  13         +2.336      +1.274     +6.181      +0.480
+  flat       u_chain_dl0  enable_gated_gate    20         +2.502      +1.033     +6.155      +0.412
+  flat       u_chain_dl1  ungated_to_gated     1426       +1.711      +0.343     +5.873      +0.108
+  flat       u_chain_dl1  gated_to_ungated     22         +4.690      +0.319     +7.009      +0.083
+  flat       u_chain_dl1  enable_ungated_gate  13         +2.336      +1.274     +6.181      +0.478
+  flat       u_chain_dl1  enable_gated_gate    20         +2.502      +1.033     +6.155      +0.412
+  flat       u_chain_ul0  ungated_to_gated     1392       +1.711      +0.343     +5.873      +0.108
+  flat       u_chain_ul0  gated_to_ungated     22         +4.690      +0.319     +7.009      +0.083
+  flat       u_chain_ul0  enable_ungated_gate  13         +2.336      +1.274     +6.181      +0.480
+  flat       u_chain_ul0  enable_gated_gate    20         +2.502      +1.033     +6.155      +0.412
+  flat       u_chain_ul1  ungated_to_gated     1392       +1.711      +0.343     +5.873      +0.108
+  flat       u_chain_ul1  gated_to_ungated     22         +4.690      +0.319     +7.009      +0.083
+  flat       u_chain_ul1  enable_ungated_gate  13         +2.336      +1.274     +6.181      +0.480
+  flat       u_chain_ul1  enable_gated_gate    20         +2.502      +1.033     +6.155      +0.412
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
+  
+  Clock sinks and delay cells (delaybuf_* ahead of every clock gate and behind one, dlygate* on clock nets).
+  
+  =========  ===========  ============  ==========  =============  ===========  ==============  ===============  =======
+  context    group        ungated regs  gated regs  ungated gates  gated gates  delaybuf ahead  delaybuf behind  dlygate
+  =========  ===========  ============  ==========  =============  ===========  ==============  ===============  =======
+  partition  tda_chain    18            2761        13             20           11              16               1
+  top        tarn_tda     174           1700        44             0            29              0                0
+  flat       top          174           1700        44             0            29              0                0
+  flat       u_chain_dl0  18            2761        13             20           11              16               1
+  flat       u_chain_dl1  18            2761        13             20           11              16               1
+  flat       u_chain_ul0  18            2761        13             20           11              16               1
+  flat       u_chain_ul1  18            2761        13             20           11              16               1
+  =========  ===========  ============  ==========  =============  ===========  ==============  ===============  =======
+  
+  ===========================================  =====
+  figure                                       value
+  ===========================================  =====
+  mean register insertion delay, slow (ns)     3.654
+  mean register insertion delay, typ (ns)      2.243
+  mean register insertion delay, fast (ns)     1.465
+  port skew at port registers, tda_chain (ns)  0.152
+  port skew at port registers, tarn_tda (ns)   0.256
+  ===========================================  =====
+  
+  Hold cells (hold* and dlygate*) by the stage that added them.
+  
+  =========  =========  ===  ============  ============  ===  =====  =====  ======
+  level      placement  cts  global_route  detail_route  eco  final  cells  um2
+  =========  =========  ===  ============  ============  ===  =====  =====  ======
+  tda_chain  0          127  4             0             55   0      186    3035.5
+  tarn_tda   0          0    567           0             1    0      568    9275.2
+  =========  =========  ===  ============  ============  ===  =====  =====  ======

@@ -5,18 +5,18 @@ tarn_tda,bench_full_from_ns,69440
 tarn_tda,bench_full_to_ns,243040
 tarn_tda,bench_idle_from_ns,295120
 tarn_tda,bench_idle_to_ns,468720
-tarn_tda,cell_area_um2,289705
-tarn_tda,core_area_um2,4.60033e+06
-tarn_tda,die_area_um2,4.67398e+06
+tarn_tda,cell_area_um2,270984
+tarn_tda,core_area_um2,4.60368e+06
+tarn_tda,die_area_um2,4.67736e+06
 tarn_tda,excepted_endpoints,0
 tarn_tda,exceptions,4
-tarn_tda,hold_slack_ns,0.028774
+tarn_tda,hold_slack_ns,0.062312
 tarn_tda,period_ns,8.68
-tarn_tda,power_mw,106.277
-tarn_tda,setup_slack_ns,0.147041
+tarn_tda,power_mw,103.724
+tarn_tda,setup_slack_ns,0.135397
 tarn_tda,synth_cells,10348
-tarn_tda,timed_endpoints,8588
-tarn_tda,wire_length_um,1.17904e+06
+tarn_tda,timed_endpoints,8592
+tarn_tda,wire_length_um,1.15436e+06
 tarn_tda_eco,bench_cycles,54000
 tarn_tda_eco,bench_cycles_per_sample,5
 tarn_tda_eco,bench_full_from_ns,69440
@@ -41,18 +41,18 @@ tda_chain,bench_full_from_ns,69440
 tda_chain,bench_full_to_ns,243040
 tda_chain,bench_idle_from_ns,295120
 tda_chain,bench_idle_to_ns,468720
-tda_chain,cell_area_um2,399337
-tda_chain,core_area_um2,937711
-tda_chain,die_area_um2,954491
+tda_chain,cell_area_um2,381002
+tda_chain,core_area_um2,938415
+tda_chain,die_area_um2,955202
 tda_chain,excepted_endpoints,0
 tda_chain,exceptions,4
-tda_chain,hold_slack_ns,0.038776
+tda_chain,hold_slack_ns,0.042129
 tda_chain,period_ns,8.68
-tda_chain,power_mw,23.6281
-tda_chain,setup_slack_ns,0.333312
-tda_chain,synth_cells,21285
+tda_chain,power_mw,23.3105
+tda_chain,setup_slack_ns,0.979875
+tda_chain,synth_cells,21350
 tda_chain,timed_endpoints,11498
-tda_chain,wire_length_um,934774
+tda_chain,wire_length_um,947579
 tda_chain_eco,bench_cycles,54000
 tda_chain_eco,bench_cycles_per_sample,5
 tda_chain_eco,bench_full_from_ns,69440

@@ -11,11 +11,12 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 1.3, signed off.** Release 1.3 is release 1.2 with a sticky lock-lost flag (SYNC_STATUS bit 4) and block revision 2, made on release 1.2's masks as a metal-only ECO of the top. One `make signoff` of a clean checkout of commit 8c09dab (run C5) rebuilt release 1.2 byte for byte from its own commit, applied the patch and gave SIGNOFF PASS at both levels with every own check passing, and `signoff run --release` passes at both levels (runs/, Release 1.3).
+**Status: release 2.0, not signed off.** Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing and a new spare reserve. One `make signoff` of a clean checkout of commit 379fe98 (run C6) meets the release's power, cell, hold-cell and port-window targets but fails the partition's die-area goal by 202 um2 (955,202 against 955,000 um2), so both levels read SIGNOFF FAIL, and the strict antenna check finds 10 markers in the partition (signoff/pending, runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the signed-off part.
 
 ## Targets and results
 
-Figures come from run C5 (release 1.3, commit 8c09dab), whose partition
+Figures come from run C5 (release 1.3, commit 8c09dab), the signed-off part;
+release 2.0's are in its section below. C5's partition
 is release 1.2's (run C4) byte for byte, and the flat timing across both
 levels from the same run. The run table in runs/ gives each run's commit.
 
@@ -40,6 +41,42 @@ levels from the same run. The run table in runs/ gives each run's commit.
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
+
+## Release 2.0
+
+Release 2.0 is commit 379fe98 for every flow and sign-off input; the commits
+after it change documents and records. The function is release 1.3's (ID
+reads 7DA00002), the testbench is locked, and every expected file is as it
+was. Run C6 is its clean `make signoff` (runs/, Release 2.0).
+
+| change | reason |
+|---|---|
+| the chain's datapath takes `ph` through the root gate's enable | the filter selects toggled the stopped filters' logic in idle, 0.33 mW a partition |
+| partition ungated sinks behind one buffer; delay chains rebuilt from `dlygate4sd3_1` | the tree's `buf_8` delay chains drew 4.36 mW in idle and at full load |
+| the top balances on the partition's measured mean register arrival | the middle of the view's min and max tree paths moves with the earliest sinks |
+| one tie per up to 7 nearby pins (`flow/common/ties.tcl`) | one tie per pin made 14,101 of the block's cells |
+| top hold repair at global routing, macro diodes after it | the tree stage's clock estimate over-repaired hold; a diode must sit on its pin's net |
+| a tie-high per spare cluster, leaf slots for spare flops, no clock gate in the top's clusters | a register ECO needs both, and the top's spares would have passed 2.5% |
+
+| figure | target | release 1.3 (C5) | release 2.0 (C6) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | FAIL (partition die area), FAIL (levels only) |
+| port skew, partition / block | at most 0.35 ns | 0.306 / 0.347 ns (C4) | 0.152 / 0.256 ns |
+| idle against full load, block | at most 11.5% | 13.95% | 8.94% |
+| full load, standard cells, block | at most 104.0 mW | 106.0 mW | 103.4 mW |
+| ties outside the spare clusters | at most 2,500 | about 14,100 | 2,152 |
+| placed cells, block, spares included | at most 114,000 | 124,822 | 113,014 |
+| top hold cells | at most 750 | 822 (C4) | 568 |
+| strict antenna markers | 0 at both levels | 0 | partition 10, top not run |
+| setup / hold, partition | at least 0 | +0.333 / +0.039 ns | +0.980 / +0.042 ns |
+| setup / hold, top | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.062 ns |
+| setup / hold, flat | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.042 ns |
+| block mean insertion, slow / typ / fast | | 3.958 / 2.423 / 1.580 ns | 3.654 / 2.243 / 1.465 ns |
+| scanned registers | every register | 12,988 | 12,990 |
+
+The hand-off SHA-256 list of release 2.0 is not given here, since the
+release is not signed off; `make views` writes it to
+`build/handoff/MANIFEST.txt`.
 
 ## Release 1.3
 
@@ -347,31 +384,20 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
-The first three items belong to the next full-layer revision of the top,
-since release 1.3 is metal-only.
-
-- The top's hold repair still adds 822 hold cells, and 22 of its 100 worst
-  setup paths carry 2.0 ns of hold-cell delay on average (C4). The cause is
-  the tree stage's estimate of the top's clock tree, whose register arrivals
-  spread over 0.77 ns at the fast corner there and 0.35 ns extracted. Moving
-  the top's hold repair to global routing, run on release 1.1's flow (E1),
-  gave 717 hold cells, 2 such paths and +0.174 ns setup. It is not in
-  release 1.2, since no clean run was made with it (runs/, Release 1.2).
-- The top's hold slack is +0.029 ns (C5; +0.023 ns in C4), against +0.076 ns
-  in release 1.1.
-- The top's spare set is 2.3% of its cell area rather than about 2%, since
-  two rows of 14 clusters are needed to keep the 265 um spine within 120 um
-  of a cluster.
-- After release 1.3's ECO, two clusters of the top have no free flop, so a
-  row in the spine's middle is 193.0 um from a cluster with a free flop
-  (C5). A further ECO register there needs a longer clock and data wire.
-- The two ECO registers are not scanned, since the metal-only stage cannot
-  restitch a chain, so no scan pattern loads or observes them.
+- Release 2.0's partition is 202 um2 over its die-area goal (955,202 against
+  955,000 um2, C6), because the floorplan sizes the core from the
+  synthesized cell area. Keeping release 1.3's outline is the fix; it was
+  not run.
+- The strict antenna check finds 10 markers in release 2.0's partition GDS
+  and did not reach the top's (C6). Not traced.
+- The metal-only trials on release 2.0 did not finish: the partition's
+  inverter pair routed and failed only the die-area goal, and the top's
+  inverter-pair and register trials were stopped.
+- `make signoff` starts `clock-crossings` beside the top's sign-off run,
+  whose report it reads, so it failed in C6 and passed when run after.
 - Two mutants that only weaken idle gating survive the sign-off draws; the
   idle gating testbench (`make idle-gating`, RTL only) catches them.
-- The partition synthesizes to 21,285 cells, 18% above its estimate; the
-  block holds about 14,000 tie cells, one per flop reset pin (design plan,
-  Main sizes).
+- The partition synthesizes to 21,350 cells, 19% above its estimate.
 
 ## Layout of the repository
 
