@@ -83,9 +83,8 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6
 - Clock crossings: C5 (before release 2.0)
 
-The routed pictures come from the final databases of C5 through ``make
-pictures`` (``SPARES=1``, each spare cluster a red square). C5's partition is
-C4's byte for byte, and its top differs from C4's only in the ECO's wiring. ``flow/common/picture.tcl`` writes the database out as DEF and
+The routed pictures come from the final databases of C6 through ``make
+pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and
 LEF, and ``flow/common/picture.py`` draws it in KLayout. Standard cells are
 grey and fill and decap cells are left out, so the dark gaps between the cells
 show the placement density. Signal wiring is drawn in dark blue underneath the
