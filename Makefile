@@ -100,9 +100,15 @@ idle-breakdown:
 		--top-netlist $(TOP_DB:.odb=.v) --label "$(strip $(CHAIN_RUN) $(TOP_RUN))" --out $(ANALYSIS_OUT)/idle_breakdown.txt
 
 # the kit's antenna deck without its credit for a driver joined only from above, on both GDS
+# Both levels run side by side and each reports its markers, so a failure at one hides nothing at the other.
 strict-antenna:
-	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain
-	scripts/strict_antenna.sh $(dir $(TOP_DB))tarn_tda.gds tarn_tda
+	mkdir -p build/scripts_checks/strict_antenna
+	scripts/strict_antenna.sh $(dir $(CHAIN_DB))tda_chain.gds tda_chain > build/scripts_checks/strict_antenna/tda_chain.log 2>&1 & chain=$$!; \
+	scripts/strict_antenna.sh $(dir $(TOP_DB))tarn_tda.gds tarn_tda > build/scripts_checks/strict_antenna/tarn_tda.log 2>&1 & top=$$!; \
+	wait $$chain; chain_status=$$?; wait $$top; top_status=$$?; \
+	echo "--- tda_chain"; cat build/scripts_checks/strict_antenna/tda_chain.log; \
+	echo "--- tarn_tda"; cat build/scripts_checks/strict_antenna/tarn_tda.log; \
+	[ $$chain_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 # paths between ungated and gated clock sinks at both levels and flat, with the clock figures
 CROSSINGS_OUT ?= build/clock_crossings
@@ -110,7 +116,17 @@ CROSSINGS_TOP_STAGES ?= $(dir $(TOP_DB))..
 
 .PHONY: clock-crossings
 
-clock-crossings:
+# Sign-off reports of the routed levels. The top's run reads the partition's verdict (levels), and
+# clock-crossings reads both reports, so it comes after both runs at any -j. The reports are made
+# only where missing: signoff_all.sh runs both sign-offs first.
+SIGNOFF_REPORTS = $(SIGNOFF_OUT)/tda_chain.signoff/report.json $(SIGNOFF_OUT)/tarn_tda.signoff/report.json
+
+$(SIGNOFF_OUT)/%.signoff/report.json:
+	signoff run signoff/$*.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$*.signoff
+
+$(SIGNOFF_OUT)/tarn_tda.signoff/report.json: | $(SIGNOFF_OUT)/tda_chain.signoff/report.json
+
+clock-crossings: | $(SIGNOFF_REPORTS)
 	CROSSING_JOBS=2 CROSSING_THREADS=2 scripts/clock_crossings.sh --chain-final $(dir $(CHAIN_DB)) \
 	  --top-final $(dir $(TOP_DB)) --top-stages $(CROSSINGS_TOP_STAGES) --signoff $(SIGNOFF_OUT) --out $(CROSSINGS_OUT)
 

@@ -45,7 +45,7 @@ ABSTRACT = ("abstract", "12_abstract.done", ["open.tcl", "abstract.tcl"], ["{sdc
 # From the placed database to the routed one, the final files and the views from them
 ROUTE = [
     ("cts", "13_cts.odb", ["corners.tcl", "ties.tcl", "clock_slots.tcl", "delay_chains.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}"]),
-    ("global_route", "14_global_route.odb", ["corners.tcl", "global_route.tcl"], ["{sdc}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "diodes.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
     ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}"]),
@@ -54,7 +54,7 @@ ROUTE = [
 # The top's tree and GDS also follow the partition's views and GDS. Its views are for hand-off.
 TOP_ROUTE = [
     ("cts", "13_cts.odb", ["corners.tcl", "ties.tcl", "clock_slots.tcl", "delay_chains.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
-    ("global_route", "14_global_route.odb", ["corners.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}", "{sdc_shift}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "diodes.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}", "{sdc_shift}"]),
     ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
     ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
     ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}"]),

@@ -106,18 +106,21 @@ else
 fi
 
 # Top sign-off, with the own checks beside it. The idle-power check runs the sign-off command
-# on both levels under build/signoff, so it waits for the top's run.
+# on both levels under build/signoff, and clock-crossings reads both levels' sign-off reports
+# (its make target lists them), so both wait for the top's run.
 # A level that did not route is not judged, because --record would write the figures of
 # whatever older database its build folder still holds into runs/signoff.csv.
-checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check clock-crossings)
+checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check)
 if routed tarn_tda; then
   (for check in "${checks[@]}"; do QUIET=1 run $check make $check; verdict_of $check plain; done) &
   signoff_step tarn_tda-signoff $(signoff_command tarn_tda)
   wait
   for check in "${checks[@]}"; do collect $check; done
+  step clock-crossings make clock-crossings
 else
   finish tarn_tda-signoff FAIL "not run, tarn_tda did not route"
   for check in "${checks[@]}"; do step $check make $check; done
+  finish clock-crossings FAIL "not run, tarn_tda did not route, so it has no sign-off report"
 fi
 step idle-power make idle-power
 

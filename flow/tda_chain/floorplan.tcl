@@ -1,4 +1,5 @@
-# tda_chain floorplan: core sized from the synthesized cells at the target utilization
+# tda_chain floorplan: the committed outline, with the size that the synthesized cells would give
+# at the target utilization printed beside it
 
 source $::env(PROJECT_DIR)/flow/common/open.tcl
 
@@ -53,10 +54,22 @@ set width [expr {sqrt($core_area * $floorplan(aspect))}]
 set width [expr {max($width, $macro_width + $floorplan(macro_room))}]
 set width [expr {ceil($width / (2 * $pitch)) * 2 * $pitch}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core from synthesis %.2f x %.2f um" \
+  $cell_area $macro_area $width $height]
+
+# The outline is a committed figure once released (floorplan(core_size)); it is computed again only
+# when the placed utilization moves by more than half a point from the mission's figure.
+if {[info exists floorplan(core_size)]} {
+  lassign $floorplan(core_size) width height
+  if {abs($width / (2 * $pitch) - round($width / (2 * $pitch))) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "floorplan: committed core $width x $height um is off the pitch or row grid"
+  }
+}
 set die_width [expr {$width + 2 * $floorplan(margin_x)}]
 set die_height [expr {$height + 2 * $floorplan(margin_y)}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um" \
-  $cell_area $macro_area $width $height [expr {$width / $height}] $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um, synthesized utilization %.2f%%" \
+  $width $height [expr {$width / $height}] $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -23,6 +23,10 @@ set floorplan(aspect) 1.75
 set floorplan(macro_room) 100.0
 set floorplan(margin_x) 4.8
 set floorplan(margin_y) 3.78
+# Release 1.3's core (die 1288.32 x 740.88 um = 954,491 um2, under the 955,000 um2 goal). Release 2.0's
+# synthesis would size it 1279.68 x 733.32; the placed utilization moved by less than half a point,
+# so the released outline stays.
+set floorplan(core_size) {1278.72 733.32}
 
 # macro placement
 set macros(master) RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -135,6 +139,8 @@ set global_route(diode_pin) A
 set global_route(antenna_iterations) 5
 set global_route(antenna_margin) 20
 set global_route(max_displacement) {500 100}
+set global_route(macro_diodes) macro_diodes.tcl
+set global_route(diode_gap) 2.5
 set global_route(setup_margin) 0.0
 # Hold is repaired here only to a small margin, since the ECO stage repairs it again on the
 # extracted wiring. Release 1.1's margin of 0.12 ns added 278 cells here, and 249 of them left more
