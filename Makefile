@@ -130,6 +130,13 @@ clock-crossings: | $(SIGNOFF_REPORTS)
 	CROSSING_JOBS=2 CROSSING_THREADS=2 scripts/clock_crossings.sh --chain-final $(dir $(CHAIN_DB)) \
 	  --top-final $(dir $(TOP_DB)) --top-stages $(CROSSINGS_TOP_STAGES) --signoff $(SIGNOFF_OUT) --out $(CROSSINGS_OUT)
 
+# tie cells outside the spare clusters at both levels, and the longest tie nets as routed
+.PHONY: tie-nets
+
+tie-nets:
+	DATABASE=$(CHAIN_DB) SPARES=$(CHAIN_SPARES) openroad -no_init -exit scripts/tie_nets.tcl
+	DATABASE=$(TOP_DB) SPARES=$(TOP_SPARES) openroad -no_init -exit scripts/tie_nets.tcl
+
 # layout pictures of both routed levels for runs/, and utilization placed and routed at both levels
 PICTURE_OUT ?= runs
 PICTURE_BUILD ?= build/pictures

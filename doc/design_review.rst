@@ -387,4 +387,36 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
      - ``make spare-check``; ``make spare-check-faults``; ``make
        eco-register-trial``; ``make eco-trial``
      - spare check passes at both levels: leaf with a free load within 24.8 um (partition) and 47.4 um (top) of every spare flop (C6); the trials on release 2.0 did not finish (signoff/pending)
+   * - F-5
+     - high
+     - The strict antenna check of C6's partition GDS found 10 markers, all on
+       one gate: ``u_sram_low``'s ``A_ADDR[4]``. Its net reaches both SRAMs
+       from one buffer over a Metal4 trunk, and the branch to ``u_sram_low``
+       runs 157 um on Metal3 that joins the trunk, the driver and the two
+       diodes that antenna repair had put on the net only over Metal4. Up
+       to Metal3 the gate sees the SRAM's own 14.7 um2 of Metal2 and 31.4 um2
+       of Metal3 with no diffusion: a cumulative ratio of 230 against 200.
+       The router's check and the kit's deck credit the diffusion that only
+       Metal4 joins, so both passed it. It was not a tie net.
+     - Every SRAM signal input of the partition (address, data, enables; 88
+       per partition) gets a diode 2.5 um outside its pin edge, placed by the
+       global-route stage after hold repair as the top already does for its
+       event tables (``flow/tda_chain/macro_diodes.tcl``). Tied inputs keep
+       their tie's diffusion on the net, and clock pins are left as the tree
+       built them.
+     - ``make strict-antenna`` at both levels; sign-off antenna check; placed
+       cell count
+     - open until C7
+   * - F-6
+     - medium
+     - ``make signoff`` started ``clock-crossings`` beside the top's sign-off
+       run, whose report it reads, so the step failed in C6 on a missing file
+       and passed when run after it.
+     - ``clock-crossings`` lists both levels' sign-off reports as order-only
+       prerequisites, whose rule runs the sign-off command where a report is
+       missing, and ``scripts/signoff_all.sh`` runs it after the top's
+       sign-off. ``make strict-antenna`` checks both levels side by side and
+       reports each before it fails.
+     - ``make -n clock-crossings`` with no reports; C7's step log
+     - open until C7
 

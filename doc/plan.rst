@@ -735,7 +735,17 @@ Metal4 blockage away from the pin edge. The chain runs as a U: input stage,
 rotator and decimator down the west side, gate and SRAM write at the bottom,
 SRAM read, interpolator and up rotator up the east side to the output pins.
 The SRAM read-data registers sit at the SRAM pins and the root clock gate
-beside the ``clk`` pin.
+beside the ``clk`` pin. Every SRAM signal input (address, data, enables) has
+an antenna diode 2.5 um outside its pin edge, placed by the global-route
+stage after hold repair, since the router credits a gate with a diffusion
+that only a higher metal joins and the SRAM's own Metal2 behind each pin is
+large (``flow/tda_chain/macro_diodes.tcl``).
+
+The partition's outline is a committed figure of its floorplan settings
+(``floorplan(core_size)``), release 1.3's core of 1278.72 x 733.32 um. The
+floorplan stage still prints the core that the synthesized cells would give at
+53%, and the outline is computed again only when the placed utilization moves
+by more than half a point from the mission's figure.
 
 Main sizes
 ~~~~~~~~~~
