@@ -113,16 +113,20 @@ repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -max_utili
 repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
 
 # Hold buffers can raise a driver's fanout over the limit, so the resizer's own repair comes last.
+# It works on placement parasitics, after the timing repair's incremental routes are closed: on
+# those routes it stopped on a net that it could not trace (RSZ-0074, run D2's partition), and every
+# signal net is routed again below in any case.
+global_route -end_incremental -allow_congestion
+estimate_parasitics -placement
 repair_design -max_utilization $eco(max_utilization)
 detailed_placement -max_displacement $eco(max_displacement)
 check_placement -verbose
 
 # wires
-# The incremental global route closes with the repairs in place. In the top's crowded channel
+# The incremental global route closed with the timing repairs in place. In the top's crowded channel
 # mouths it can leave an overflow that the detailed router refuses (DRT-0352), and the router
 # reads some untouched wires back as diagonal (DRT-1010). So every signal wire is taken off, and
 # the whole design is routed again from a new global route, which must end without overflow.
-global_route -end_incremental -allow_congestion
 set touched 0
 dict for {name terms} [net_pins] {
   if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
