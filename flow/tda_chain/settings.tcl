@@ -162,7 +162,10 @@ set detail_route(antenna_margin) 10
 # Flat timing across both levels read hold inside a partition a few ps worse than alone.
 set eco(top_layer) Metal5
 set eco(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set eco(capacitance_margin) 1.2
+# The whole new route moved an SRAM data input's slew by 27% (A_DIN[29] 0.491 to 0.623 ns against
+# 0.595, run D2, behind a hold delay cell on a 250 um net to both SRAMs). A margin of 1.2 found 2
+# of the SRAM data pins within reach of their limit, 1.5 (the top's) finds all 12.
+set eco(capacitance_margin) 1.5
 set eco(buffers) sg13g2_buf_*
 set eco(strong_buffer) sg13g2_buf_16
 set eco(driver_buffer) sg13g2_buf_8
