@@ -394,10 +394,12 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        from one buffer over a Metal4 trunk, and the branch to ``u_sram_low``
        runs 157 um on Metal3 that joins the trunk, the driver and the two
        diodes that antenna repair had put on the net only over Metal4. Up
-       to Metal3 the gate sees the SRAM's own 14.7 um2 of Metal2 and 31.4 um2
-       of Metal3 with no diffusion: a cumulative ratio of 230 against 200.
-       The router's check and the kit's deck credit the diffusion that only
-       Metal4 joins, so both passed it. It was not a tie net.
+       to Metal3 the gate sees 14.7 um2 of Metal2, most of it the SRAM's own,
+       and 31.4 um2 of Metal3 with no diffusion: a cumulative ratio of 230
+       against 200. The router's check leaves out the SRAM's own Metal2 (its
+       LEF gives 12.2 um2, 61 times the gate area) and read 168, and the
+       kit's deck credits the diffusion that only Metal4 joins, so both
+       passed it. It was not a tie net.
      - Every SRAM signal input of the partition (address, data, enables; 88
        per partition) gets a diode 2.5 um outside its pin edge, placed by the
        global-route stage after hold repair as the top already does for its

@@ -737,9 +737,9 @@ SRAM read, interpolator and up rotator up the east side to the output pins.
 The SRAM read-data registers sit at the SRAM pins and the root clock gate
 beside the ``clk`` pin. Every SRAM signal input (address, data, enables) has
 an antenna diode 2.5 um outside its pin edge, placed by the global-route
-stage after hold repair, since the router credits a gate with a diffusion
-that only a higher metal joins and the SRAM's own Metal2 behind each pin is
-large (``flow/tda_chain/macro_diodes.tcl``).
+stage after hold repair, since the router's antenna check leaves out the
+SRAM's own Metal2 behind each pin, up to 69 times the gate area
+(``flow/tda_chain/macro_diodes.tcl``).
 
 The partition's outline is a committed figure of its floorplan settings
 (``floorplan(core_size)``), release 1.3's core of 1278.72 x 733.32 um. The

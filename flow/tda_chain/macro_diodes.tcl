@@ -2,13 +2,13 @@
 
 source $::env(PROJECT_DIR)/flow/common/diodes.tcl
 
-# The SRAM's LEF counts its own Metal2 and Metal3 behind an input (up to 14 um2 of Metal2, 69
-# times the gate area), and the router's antenna check gives the gate the credit of its driver's
-# or a diode's diffusion even where only a higher metal joins them. A branch that reaches the
-# rest of its net only over Metal4 then leaves the gate unprotected up to Metal3: in run C6 a
-# 157 um Metal3 branch to u_sram_low's A_ADDR[4] reached a cumulative ratio of 230 in the strict
-# antenna check. A diode outside each signal input's pin edge sits on the branch itself.
-# Tied inputs keep their tie's diffusion on the net, and clock pins keep the tree as built.
+# The SRAM's LEF counts its own Metal2 behind an input (up to 14 um2, 69 times the gate area),
+# which the router's antenna check leaves out. A branch that reaches its driver and the net's
+# diodes only over Metal4 then leaves the gate unprotected up to Metal3: in run C6 a 157 um
+# Metal3 branch to u_sram_low's A_ADDR[4] read a cumulative ratio of 168 in the router's check
+# and 230 in the strict antenna check, whose limit is 200. A diode outside each signal input's
+# pin edge sits on the branch itself. Tied inputs keep their tie's diffusion on the net, and
+# clock pins keep the tree as built.
 set sram_diodes 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
