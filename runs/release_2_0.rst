@@ -4,8 +4,8 @@ Release 2.0: idle power and cells
 Release 2.0 rebuilds every layer from release 1.3's RTL to win back
 idle-power margin and cells. The function does not change, and the
 testbench is locked. This record covers the tree-stage trials that chose the
-clock changes (K1 to K5), the development run D1 and the clean run C6 of the
-release.
+clock changes (K1 to K5), the development runs D1 and D2, the clean runs C6
+and C7 of the release and the metal-only trials on its databases.
 
 Delay chains of the tree
 ------------------------
@@ -134,3 +134,74 @@ The partition's inverter-pair trial (``make eco-trial``) routed with the
 metal-only stage and failed only the same die-area goal. The top's trials
 were stopped unfinished.
 
+
+Strict antenna markers of C6
+----------------------------
+
+All 10 markers of C6 lie on one gate, two poly fingers of 0.201 um2 at
+(858.06, 153.6 to 156.2) inside ``u_delay_line.u_sram_low.u_macro``. A
+clipped copy of the partition's GDS around the SRAM, run through the same
+strict deck with each net's areas written out, and a KLayout net probe from
+that gate traced it to the SRAM's ``A_ADDR[4]`` pin (net ``net3001``):
+
+- driver ``place3001``, an ``sg13g2_buf_4`` at (704.2, 362.9), a placement
+  buffer; loads ``A_ADDR[4]`` of both SRAMs and two diodes (``ANTENNA_15``,
+  ``ANTENNA_16``) that the router's antenna repair had put beside
+  ``u_sram_high``'s pin;
+- routing: a Metal4 trunk at x = 703.2 from the driver down to y = 204.5,
+  a Metal3 branch west to ``u_sram_high`` with the diodes, and a Metal3
+  branch east to ``u_sram_low`` (703.2 to 859.2 um, with one Metal2 jog)
+  that joins the trunk only through a Via3;
+- up to Metal3 the ``u_sram_low`` branch holds the gate (0.201 um2), 0.18 um2
+  of Metal1, 14.65 um2 of Metal2 (the SRAM's LEF gives 12.20 of it as its
+  own) and 31.40 um2 of Metal3, and no diffusion: ratios 0.9, 73.0 and 156.4,
+  cumulative 230 against 200. From Metal4 up the driver joins, and the
+  cumulative figure stays at 230 on Metal4 to TopMetal2, hence two markers
+  on each of five layers;
+- the router's own check (``check_antennas -net net3001 -verbose``) reads
+  11.88 on Metal2 and 168.23 cumulative on Metal3 for the same pin, against
+  200: it leaves out the SRAM's own Metal2. The kit's deck passes it because
+  it credits the driver's diffusion that only Metal4 joins.
+
+It was not a tie net, and release 1.3's routing had no such branch. The top's
+GDS (checked on C6 after the partition, 544 s) shows the same 10 markers in
+its copies of the partition and none of its own. The fix is the top's for
+its event tables: a diode 2.5 um outside each SRAM signal input's pin edge,
+placed by the global-route stage after hold repair
+(``flow/tda_chain/macro_diodes.tcl``, with the procedures shared in
+``flow/common/diodes.tcl``): 88 per partition, none on tied or clock pins.
+
+Development run D2
+------------------
+
+D2 ran commits a5ef127 to 3e53815 in the working build, from the partition's
+floorplan on, with the outline, the SRAM diodes and the step order.
+
+- Outline: the floorplan prints 1279.68 x 733.32 um from the synthesized
+  cells and takes the committed 1278.72 x 733.32 um; die 1288.32 x 740.88 um
+  = 954,491 um2 as in release 1.3.
+- The ECO stage stopped in ``repair_design`` after its hold repair (RSZ-0074,
+  "found route to 1 pins, expected 2" on net ``_10935_``), also with the
+  incremental routes closed and opened again in between. Fanout repair there
+  now runs on placement parasitics after the incremental routes are closed,
+  since every signal net is routed again after it (26f47cf).
+- The partition's sign-off then failed only ``electrical``:
+  ``u_sram_high/A_DIN[29]`` had 0.623 ns of slew at slow against 0.595, behind
+  the hold delay cell ``hold4426`` that drives 255 um to both SRAMs. On the
+  wiring before the ECO it read 0.491 ns, and 0.569 with the stage's
+  capacitance margin of 1.2, so the stage left it. With the top's margin of
+  1.5, the same wiring shows 12 SRAM data pins within reach; the stage then
+  put a stronger driver on 8 nets (4 buffers resized, 4 added), and the
+  partition's sign-off passed every check but ``record``, which a run
+  without ``--record`` fails on the new figures (3e53815).
+- The strict antenna check of D2's partition GDS: 0 markers (260 s).
+
+=============================  ==================  ==================
+partition                      C6                  D2 (3e53815)
+=============================  ==================  ==================
+setup / hold                   +0.980 / +0.042 ns  +0.653 / +0.057 ns
+die area                       955,202 um2         954,490 um2
+cell area                      381,002 um2         381,050 um2
+sign-off power, typical       23.311 mW           23.199 mW
+strict antenna markers         10                  0
+=============================  ==================  ==================

@@ -59,15 +59,15 @@ tda_chain_eco,bench_full_from_ns,69440
 tda_chain_eco,bench_full_to_ns,243040
 tda_chain_eco,bench_idle_from_ns,295120
 tda_chain_eco,bench_idle_to_ns,468720
-tda_chain_eco,cell_area_um2,399337
+tda_chain_eco,cell_area_um2,381049
 tda_chain_eco,core_area_um2,937711
 tda_chain_eco,die_area_um2,954491
 tda_chain_eco,excepted_endpoints,0
 tda_chain_eco,exceptions,4
-tda_chain_eco,hold_slack_ns,0.038726
+tda_chain_eco,hold_slack_ns,0.058178
 tda_chain_eco,period_ns,8.68
-tda_chain_eco,power_mw,23.6302
-tda_chain_eco,setup_slack_ns,0.334936
-tda_chain_eco,synth_cells,21285
+tda_chain_eco,power_mw,23.2
+tda_chain_eco,setup_slack_ns,0.656942
+tda_chain_eco,synth_cells,21350
 tda_chain_eco,timed_endpoints,11498
-tda_chain_eco,wire_length_um,935068
+tda_chain_eco,wire_length_um,950077

@@ -411,7 +411,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 | `flow/` | synthesis and the physical stages (see `flow/README.rst`) |
 | `signoff/` | sign-off configurations and `pending`; `*.limits.toml` are the specification's limits |
 | `designs/` | design descriptions for the sign-off command, written by `scripts/design_files.py` |
-| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist, spare cells, hold cells, release 1.2 rebuild check, mask list |
+| `scripts/` | own checks: floorplan and scan, scan shift, four-state reset, latencies, flat timing, idle power, RTL against netlist, spare cells, hold cells, tie nets, clock crossings, strict antenna, mask list |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
 ## Tools
@@ -419,7 +419,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 The project needs the tools installed on the build machine: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts, Verilator, Icarus Verilog,
 KLayout with its `strmxor` (for the mask list) and its Python module in
-`$PYTHON_EXE`, Python 3 with NumPy, git (for `make base`), and the IHP SG13G2
+`$PYTHON_EXE`, Python 3 with NumPy, git, and the IHP SG13G2
 kit in `$PDK_ROOT`. Sign-off
 is the machine's `signoff` command; only its verdict SIGNOFF PASS counts as
 signed off.
@@ -442,14 +442,18 @@ run --early` on both levels and the floorplan and scan check.
 | `make -C flow tarn_tda-route` | the routed partition, then the top to GDS and its views |
 | `make check` | floorplan and scan check on both placed databases |
 | `make early` | `signoff run --early` on both placed levels |
-| `make base` | release 1.2 rebuilt from commit 2c43561 at 4 threads in `build/base`, its 24 hand-off files held to the list below |
-| `make eco` | release 1.3's RTL synthesized, and the top's metal-only patch run on release 1.2's final database |
-| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, strict antenna deck, spare cells, mask list |
-| `make views` | the ECO'd top and release 1.2's partition: GDS, LEF, Liberty, netlist, SPEF and SDC of each, the spare lists and the mask list in `build/handoff/` with `MANIFEST.txt` |
-| `make mask-list` | the GDS layers that differ between release 1.2's top and the ECO'd one; fails unless all are Metal1 and above |
-| `make handoff-compare` | which hand-off files equal release 1.2's list (`HANDOFF_OLD_SECTION`, `HANDOFF_OLD_FILES` for other releases and the date-free comparison) |
-| `make base-check-faults`, `make mask-list-faults`, `make scan-check-faults` | the base check, the mask list and the scan check refuse a changed netlist, a moved cell and an unnamed clocked spare flop |
+| `make checks` | scan shift, four-state reset, latencies, RTL against netlist, flat timing, idle power, idle gating, strict antenna deck at both levels, spare cells, clock crossings |
+| `make strict-antenna` | the kit's antenna deck without its credit for a driver that only a higher metal joins, on both levels' GDS side by side, each level's markers reported |
+| `make clock-crossings` | paths between ungated and gated clock sinks at both levels and flat, hold cells, mean insertion delay; after both levels' sign-off reports |
+| `make tie-nets` | tie cells outside the spare clusters per level and the longest tie nets as routed |
+| `make spare-check`, `make spare-check-faults` | the spare reserve of both final databases, and three faulty databases that it must refuse |
+| `make idle-power`, `make idle-breakdown` | idle and full-load standard-cell power of both levels, and the table by unit |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both routed levels and the spare lists in `build/handoff/` with `MANIFEST.txt` |
+| `make eco-trial-patches`, `make eco-trial`, `make eco-register-trial` | the metal-only trials on copies of the final databases: an inverter pair at each level and a register at the top, each with its own sign-off configuration (not released) |
+| `make mask-list` | the GDS layers that differ between the top and a metal-only trial of it; fails unless all are Metal1 and above |
+| `make handoff-compare` | which hand-off files equal a release's list (`HANDOFF_OLD_SECTION`, `HANDOFF_OLD_FILES` for the date-free comparison) |
+| `make mask-list-faults`, `make scan-check-faults` | the mask list and the scan check refuse a moved cell and an unnamed clocked spare flop |
 | `make repeat-check` | the date fixer refuses a truncated GDS and an undated SPEF |
-| `make signoff` | `make base`, `make eco`, `signoff run --record` at each level, `make checks`, `make views` and the partition held to release 1.2's files, with one PASS, OPEN or FAIL line per step |
+| `make signoff` | both levels to GDS, `signoff run --record` at each level, `make checks` beside the top's sign-off and `clock-crossings` after it, and `make views`, with one PASS, OPEN or FAIL line per step |
 
 `build/` holds every generated file and is not committed.
