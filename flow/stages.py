@@ -34,12 +34,12 @@ STAGES = [
     ("pins", "4_pins.odb", ["open.tcl", "pins.tcl"], []),
     ("scan", "5_scan.odb", ["open.tcl", "scan.tcl"], []),
     ("pdn", "6_pdn.odb", ["open.tcl", "pdn.tcl"], []),
-    ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}"]),
-    ("stitch", "8_stitch.odb", ["open.tcl", "check_placed.tcl", "stitch.tcl"], []),
-    ("spares", "8_spares.odb", ["open.tcl", "spares.tcl"], []),
-    ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}"]),
-    ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], []),
-    ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}"]),
+    ("global_place", "7_global_place.odb", ["open.tcl", "global_place.tcl"], ["{sdc}", "{macro_views}"]),
+    ("stitch", "8_stitch.odb", ["open.tcl", "check_placed.tcl", "stitch.tcl"], ["{macro_views}"]),
+    ("spares", "8_spares.odb", ["open.tcl", "spares.tcl"], ["{macro_views}"]),
+    ("repair", "9_repair.odb", ["open.tcl", "repair.tcl"], ["{sdc}", "{macro_views}"]),
+    ("detail_place", "10_detail_place.odb", ["open.tcl", "detail_place.tcl"], ["{macro_views}"]),
+    ("timing", "11_timing.done", ["open.tcl", "timing.tcl"], ["{sdc}", "{macro_views}"]),
 ]
 ABSTRACT = ("abstract", "12_abstract.done", ["open.tcl", "abstract.tcl"], ["{sdc}"])
 # From the placed database to the routed one, the final files and the views from them
@@ -52,13 +52,15 @@ ROUTE = [
     ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
 ]
 # The top's tree and GDS also follow the partition's views and GDS. Its views are for hand-off.
+# Every top stage that times the design keys on the partition's views: a top placed with an older
+# partition's Liberty came out different from one placed with the new (runs D2 and C7).
 TOP_ROUTE = [
     ("cts", "13_cts.odb", ["corners.tcl", "ties.tcl", "clock_slots.tcl", "delay_chains.tcl", "cts.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
-    ("global_route", "14_global_route.odb", ["corners.tcl", "diodes.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}", "{sdc_shift}"]),
-    ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}"]),
-    ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}"]),
-    ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}"]),
-    ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}"]),
+    ("global_route", "14_global_route.odb", ["corners.tcl", "diodes.tcl", "macro_diodes.tcl", "global_route.tcl"], ["{sdc}", "{sdc_shift}", "{partition_views}"]),
+    ("detail_route", "15_detail_route.odb", ["corners.tcl", "detail_route.tcl"], ["{sdc}", "{partition_views}"]),
+    ("eco", "16_eco.odb", ["corners.tcl", "eco.tcl"], ["{sdc}", "{partition_views}"]),
+    ("final", "final/{level}.odb", ["corners.tcl", "final.tcl"], ["{sdc}", "{partition_gds}", "{partition_views}"]),
+    ("views", "17_views.done", ["routed_model.tcl", "views.tcl"], ["{sdc}", "{partition_views}"]),
 ]
 ROUTES = {"tda_chain": ROUTE, "tarn_tda": TOP_ROUTE}
 # Metal-only ECO on a copy of a released final database, then its final files and views

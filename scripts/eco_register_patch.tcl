@@ -62,9 +62,19 @@ set register [find_register $::env(REGISTER)]
 set load [find_register $::env(LOAD)]
 set q_net [[$register findITerm Q] getNet]
 set d_net [[$register findITerm D] getNet]
-if {[[$load findITerm D] getNet] ne $q_net} {
-  error "eco_register_patch: D of $::env(LOAD) is not on Q of $::env(REGISTER)"
+# The load's D may sit behind repair buffers and hold delay cells (release 2.0: a hold cell and a
+# buf_8). The copy drives the load's D directly, so only non-inverting cells may lie between.
+set net [[$load findITerm D] getNet]
+set between {}
+while {$net ne $q_net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$} [[[$driver getInst] getMaster] getName]]} {
+    error "eco_register_patch: D of $::env(LOAD) is not reached from Q of $::env(REGISTER) through buffers and delay cells"
+  }
+  lappend between [[$driver getInst] getName]
+  set net [[[$driver getInst] findITerm A] getNet]
 }
+puts "eco_register_patch: between Q of $::env(REGISTER) and D of $::env(LOAD): [expr {[llength $between] ? [join $between {, }] : {nothing}}]"
 set reset_driver [driver_of [[$register findITerm RESET_B] getNet]]
 if {$reset_driver eq "NULL" || [[[$reset_driver getInst] getMaster] getName] ne "sg13g2_tiehi"} {
   error "eco_register_patch: RESET_B of $::env(REGISTER) is not tied high"
