@@ -272,7 +272,7 @@ and cells that the 1.x records show spent without need. The function does
 not change. The work order was reviewed by reading it against the
 requirements, the design plan's clocking, test and spare sections, the size
 and idle-power record, both tree stages and the sign-off command's timing
-help. Rows C1 to C5 are the changes, and the F rows that review's findings.
+help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 and F-6 what clean run C6 found.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        ``dlygate4sd3_1`` cells and a few ``buf_2``, matched to the chain's
        delay at both corners and trimmed on the measured arrival at its end.
      - ``make idle-power``; ``make clock-crossings``; sign-off clocks check
-     - partition idle 1.038 mW against 1.960 in C5; block idle 8.94% of full load (C6)
+     - partition idle 1.065 mW against 1.960 in C5; block idle 9.19% of full load (C7; 8.94% in C6)
    * - C2
      - medium
      - The filters' coefficient and pair selects are decoded from the
@@ -317,7 +317,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        the top because of its diode.
      - tie count in the tree stage's log; sign-off electrical, antenna and
        strict antenna checks
-     - 2,152 ties in the block against 14,101 (C6); no electrical violation on a tie net; strict antenna open (10 partition markers, cause not traced)
+     - 2,138 ties in the block against 14,101 (C7); no electrical or antenna violation on a tie net; the strict antenna markers of C6 were not on a tie net (F-5)
    * - C4
      - medium
      - The top repaired hold at the tree stage on the platform's single
@@ -328,7 +328,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        1.2), with the same margin of 0.15 ns.
      - hold cells of the final database (``scripts/hold_cells.tcl``); sign-off
        hold at both corners
-     - 568 top hold cells against 822 (C6), top hold +0.062 ns
+     - 674 top hold cells against 822 (C7; 568 in C6), top hold +0.076 ns; 50 of the 100 worst top setup endpoints pass through one (0.669 ns on average), listed as open
    * - C5
      - medium
      - The lock-lost registers of release 1.3 are unscanned spares on a
@@ -337,7 +337,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        the scan check's list of ECO registers is empty.
      - ``make scan-shift``; ``scripts/check_floorplan.sh``; ``make
        scan-check-faults``
-     - 12,990 scanned registers (C6), no named ECO register; make scan-check-faults refuses a clocked spare flop
+     - 12,990 scanned registers (C7), no named ECO register; make scan-check-faults refuses a clocked spare flop
    * - F-1
      - high
      - Removing the balancing delay buffers would move the port registers
@@ -350,7 +350,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        before and after, flat in all four contexts.
      - sign-off port skew at both levels; ``make clock-crossings`` on C5 and
        C6
-     - port skew 0.152 ns partition, 0.256 ns top (C6, limit 0.35 ns); crossings all positive
+     - port skew 0.165 ns partition, 0.328 ns top (C7, limit 0.35 ns); crossings all positive in C7
    * - F-2
      - high
      - The top padded its tree to the middle of the partition view's min and
@@ -362,7 +362,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        against release 1.3's.
      - ``cts_balance.txt`` of the top; ``make clock-crossings`` (insertion
        delay); integration notes
-     - block mean insertion 3.654 / 2.243 / 1.465 ns at slow / typical / fast against 3.958 / 2.423 / 1.580 (C6), written into the integration notes
+     - block mean insertion 3.714 / 2.282 / 1.493 ns at slow / typical / fast against 3.958 / 2.423 / 1.580 (C7), written into the integration notes
    * - F-3
      - high
      - With hold repair at global routing, a hold buffer in front of an event
@@ -373,7 +373,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        (``flow/tarn_tda/macro_diodes.tcl``), each on the net that reaches its
        pin.
      - ``make strict-antenna``; sign-off antenna check
-     - sign-off antenna check passes at the top (C6); strict check of the top not run, since the partition's failed first
+     - sign-off antenna check passes at the top; strict check 0 markers at both levels (C7)
    * - F-4
      - medium
      - Spare clusters carried only tie-lows, and leaves are clustered at 8
@@ -386,7 +386,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        stage at the top.
      - ``make spare-check``; ``make spare-check-faults``; ``make
        eco-register-trial``; ``make eco-trial``
-     - spare check passes at both levels: leaf with a free load within 24.8 um (partition) and 47.4 um (top) of every spare flop (C6); the trials on release 2.0 did not finish (signoff/pending)
+     - spare check passes at both levels: leaf with a free load within 24.6 um (partition) and 41.5 um (top) of every spare flop (C7); trials X4, X5 and X6 on C7's databases give SIGNOFF PASS with their frozen tables
    * - F-5
      - high
      - The strict antenna check of C6's partition GDS found 10 markers, all on
@@ -408,7 +408,7 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        built them.
      - ``make strict-antenna`` at both levels; sign-off antenna check; placed
        cell count
-     - open until C7
+     - 0 strict markers at both levels (C7; the top's C6 markers were the partition's copies); 88 diodes a partition, 113,338 placed cells in the block
    * - F-6
      - medium
      - ``make signoff`` started ``clock-crossings`` beside the top's sign-off
@@ -420,5 +420,5 @@ help. Rows C1 to C5 are the changes, and the F rows that review's findings.
        sign-off. ``make strict-antenna`` checks both levels side by side and
        reports each before it fails.
      - ``make -n clock-crossings`` with no reports; C7's step log
-     - open until C7
+     - C7's step log runs clock-crossings after tarn_tda-signoff, all 15 steps pass
 

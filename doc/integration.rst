@@ -175,6 +175,9 @@ one partition, full load                           23.6 mW     C4
 standard cells, idle against full load (block)     13.94%      C4
 =================================================  ==========  ====
 
+Release 2.0 (run C7): block 102.7 mW and one partition 23.1 mW of standard
+cells at full load, idle 9.19% of full load (block).
+
 Clock
 -----
 
@@ -196,7 +199,7 @@ tree that balances on it at the slow corner would put the block's registers
 about 1.1 ns after the chip's. The chip's tree must take the mean arrival at
 the block's own registers as the pin's insertion delay, which is 3.958 ns
 slow, 2.423 ns typical and 1.580 ns fast in release 1.3 (run C4). Release
-2.0 changes it to 3.654, 2.243 and 1.465 ns (run C6, 304, 180 and 115 ps
+2.0 changes it to 3.714, 2.282 and 1.493 ns (run C7, 244, 141 and 87 ps
 earlier), because its partition's ungated sinks share one delay and its
 delay chains are rebuilt, so a chip tree balanced for release 1.3 must be
 balanced again. The port budgets count
@@ -215,6 +218,10 @@ spread over all the top's own registers, slow            0.892 ns    C4
 spread at the partition's port registers                 0.306 ns    C4
 clock-pin slew inside the block, typical (limit 150 ps)  101 ps      C4
 =======================================================  ==========  ====
+
+In release 2.0 (run C7) the spread at the block's port registers is 0.328 ns,
+that at the partition's 0.165 ns, and the clock-pin slew inside the block
+91 ps at the typical corner.
 
 The chip's clock must meet the block's constraints:
 

@@ -61,6 +61,12 @@ K5    tda_chain   65f0737*   tree stage      +0.798     n/a      +0.030  n/a    
 D1    both        65f0737*   ECO, GDS        +0.303     0        +0.056  0          0      n/a          n/a     Release 2.0
 C6    tda_chain   379fe98    ECO, GDS        +0.980     0        +0.042  0          0      381,002 um2  24,173  Release 2.0
 C6    tarn_tda    379fe98    ECO, GDS        +0.135     0        +0.062  0          0      270,984 um2  16,302  Release 2.0
+D2    tda_chain   3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,050 um2  24,235  Release 2.0
+C7    tda_chain   3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,049 um2  24,235  Release 2.0
+C7    tarn_tda    3e53815    ECO, GDS        +0.192     0        +0.076  0          0      272,175 um2  16,398  Release 2.0
+X4    tda_chain   01b2396*   metal ECO       +0.657     0        +0.058  0          0      381,050 um2  24,235  Release 2.0
+X5    tarn_tda    1e20ed6*   metal ECO       +0.199     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
+X6    tarn_tda    1e20ed6    metal ECO       +0.195     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
 ====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -80,10 +86,10 @@ Records
 - Release 1.2: R7 to R10, C4, X1 and X2 (metal-only ECO trials)
 - Release 1.1 top rebuild: R1 to R6, C3
 - Release 1.3: B1 (release 1.2 rebuilt), X3a and X3 (the patch on C4's database), C5
-- Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6
+- Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 
-The routed pictures come from the final databases of C6 through ``make
+The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and
 LEF, and ``flow/common/picture.py`` draws it in KLayout. Standard cells are
 grey and fill and decap cells are left out, so the dark gaps between the cells

@@ -205,3 +205,152 @@ cell area                      381,002 um2         381,050 um2
 sign-off power, typical       23.311 mW           23.199 mW
 strict antenna markers         10                  0
 =============================  ==================  ==================
+
+D2's partition equals C7's byte for byte (GDS, netlist, LEF, Liberty and
+SPEF of all three corners, spare list). D2's top does not: D2 took C6's
+placed top, whose stage keys did not name the partition's views, so its
+global placement had timed against C6's partition Liberty. C7 placed the top
+against the new one, and 10 of the top's 12 hand-off files differ (the LEF
+and the spare list are the same). Commit 1e20ed6 adds the partition's views
+to the key of every top stage that times the design. The top's trials were
+therefore run again on C7's databases.
+
+Clean run C7
+------------
+
+C7 is ``make signoff`` of a clean checkout of commit 3e53815 at NUM_CORES=4
+(1h46 to route both levels, 2121 s and 4225 s; 2h19 in all). All 15 steps
+passed, and the step log shows ``clock-crossings`` after ``tarn_tda-signoff``.
+``signoff run --release`` on its build then passed at both levels (30 and
+31 checks). ``make -n clock-crossings`` with no reports in the sign-off
+folder lists both sign-off runs ahead of the step.
+
+=================================  ==================  ==================  ==================
+figure                             C5 (release 1.3)    C6                  C7 (release 2.0)
+=================================  ==================  ==================  ==================
+sign-off, partition / top          PASS / PASS         FAIL / FAIL         PASS / PASS
+partition setup / hold             +0.333 / +0.039 ns  +0.980 / +0.042 ns  +0.653 / +0.057 ns
+top setup / hold                   +0.147 / +0.029 ns  +0.135 / +0.062 ns  +0.192 / +0.076 ns
+flat setup / hold                  +0.147 / +0.029 ns  +0.135 / +0.042 ns  +0.192 / +0.057 ns
+port skew, partition / top         0.306 / 0.347 ns    0.152 / 0.256 ns    0.165 / 0.328 ns
+block idle against full load       13.95%              8.94%               9.19%
+block full load, standard cells    106.0 mW            103.4 mW            102.7 mW
+ties outside the spare clusters    14,101              2,152               2,138
+placed cells, block, with spares   124,822             113,014             113,338
+top hold cells                     822                 568                 674
+partition hold cells               n/a                 n/a                 186
+strict antenna, partition / top    0 / 0               10 / not run        0 / 0
+partition die area                 954,491 um2         955,202 um2         954,491 um2
+partition placed utilization,      53.2% / 54.1%       n/a / 54.1%         53.3% / 54.2%
+without / with spares
+scanned registers                  12,988              12,990              12,990
+=================================  ==================  ==================  ==================
+
+Block cells are four partitions and the top as routed, without fill: 4 x
+24,235 + 16,398. The partition's placed utilization moved by 0.1 point from
+release 1.3's, so its outline stays. The block's outline is release 1.3's,
+2653.44 x 1761.48 um, with channels of 57.6 um between the partitions and
+315.8 um of macro-free spine centre (``scripts/check_floorplan.sh`` on C7's
+placed databases).
+
+Hold cells on setup paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``scripts/hold_cells.tcl`` (the clock-crossings step), on the final
+extraction at slow in function mode:
+
+==================================  =============  ==========  =============
+top, 100 worst setup endpoints      C5 (1.3)       C6          C7
+==================================  =============  ==========  =============
+hold cells (tree / GR / ECO)        822            568         674 (0/673/1)
+endpoints through a hold cell       23             0           50
+hold-cell delay per path, mean      2.008 ns       -           0.669 ns
+hold-cell delay per path, largest   2.613 ns       -           0.682 ns
+==================================  =============  ==========  =============
+
+C5's figure comes from C4's stage databases with C5's final database, since
+release 1.3 changed the top only in metal. In C7 the 50 paths each carry one
+hold cell, the largest at ``u_parser.answer_data[6]``; the partition's 100
+worst carry none. Top setup is still +0.192 ns.
+
+Ties
+~~~~
+
+``make tie-nets`` on C7: 446 ties in the partition and 354 at the top outside
+the spare clusters (4 x 446 + 354 = 2,138), with 144 and 140 in the
+clusters. The longest tie nets as routed are ``tie_high_net_88`` in the
+partition (7 loads, 131.5 um) and ``tie_high_net_120`` at the top (7 loads,
+193.2 um). The sign-off electrical and antenna checks and the strict deck
+pass on them.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's mean register insertion delay in C7 is 3.714 / 2.282 / 1.493 ns
+at slow / typical / fast, against 3.958 / 2.423 / 1.580 ns in release 1.3
+(244, 141 and 87 ps earlier). The integration notes give it.
+
+Spare reserve
+~~~~~~~~~~~~~
+
+``make spare-check`` on C7 passed at both levels. Every partition spare
+flop has a leaf with at most 7 sinks within 24.6 um (301 such leaves) and its
+cluster's tie-high within 17.0 um; every top spare flop within 41.5 um (562
+leaves) and 20.1 um. The step's log lists each spare flop's nearest leaf and
+distance; rows lie within 139.7 um (partition) and 114.3 um (top) of a
+cluster, and the spares take 2.15% and 2.23% of the cell area.
+
+Idle power by unit
+~~~~~~~~~~~~~~~~~~
+
+``make idle-breakdown`` tables for C5 and C7 are in ``idle_by_unit_c5.txt``
+and ``idle_by_unit_c7.txt``. The partition's idle fell from 1.960 to 1.065
+mW: its ungated clock tree from 1.019 to 0.450 mW and the filters' logic
+(decimator and interpolator) from 0.327 to 0.017 mW. The block's largest
+idle items in C7 are the top's ungated clock tree (2.773 mW, 29% of the
+block's idle; by name, the ``clkbuf`` cells draw 1.119 mW in idle, 40 of
+them ungated, the 50 ungated leaf buffers 0.797 mW and the 32 ``buf_8`` left
+as the delay chains' last stages 0.572 mW), the
+partitions' ungated trees (4 x 0.450 mW) and their control units (4 x 0.216
+mW), which run in idle by design. The next saving would be the top's
+remaining ``buf_8`` chain ends, about 0.5 mW; it was not tried.
+
+Metal-only trials
+-----------------
+
+Each trial patches a copy of a final database with the metal-only stage
+(``flow/common/metal_eco.tcl``) and signs it off with its own configuration
+and a frozen table against the release's database. X4 ran on D2's partition,
+which equals C7's byte for byte; X5 and X6 on C7's top, in clones whose build
+folders point at C7's.
+
+====  =========  ==========================  ===========  ======  ==========  ======================
+run   level      patch                       spares used  nets    rerouted    setup / hold
+                                                          touched (frozen)
+====  =========  ==========================  ===========  ======  ==========  ======================
+X4    tda_chain  inverter pair on net4558    2 inv_1      4       160         +0.657 / +0.058 ns
+X5    tarn_tda   inverter pair on _00422_    inv_1, inv_4 4       260         +0.199 / +0.077 ns
+X6    tarn_tda   register copy of            sdfrbpq_1,   6       264         +0.195 / +0.077 ns
+                 u_parser.header[0]          tiehi
+====  =========  ==========================  ===========  ======  ==========  ======================
+
+All three gave SIGNOFF PASS (30, 31 and 31 checks), with the frozen table's
+base layers, pins, outline and ports unchanged, 0 cells removed, resized or
+moved, and the fanout limit (electrical) and hold passing. X6's frozen
+figures count one cell added, the spare flop that joins the clock tree; the
+database holds 50,440 instances before and after. ``scripts/mask_list.py`` on
+each gives Metal1 to Metal5 and Via1 to Via4 changed and every base layer
+the same.
+
+- X4 (``tests/cases/eco/tda_chain_inverter_pair.tcl``): cluster 9's two
+  inverters on the net halfway between clusters 9 and 13, driven by
+  ``hold4562``.
+- X5 (``tests/cases/eco/tarn_tda_inverter_pair.tcl``): cluster 13's
+  ``inv_1`` and ``inv_4`` on ``_00422_``, between clusters 13 and 15.
+- X6 (``make eco-register-trial``): ``spare_6_sdfrbpq_1_1`` becomes a copy of
+  ``u_parser.header[0]`` and drives D of ``u_parser.answer_address[0]``, clocked
+  from the leaf ``clknet_2_2_0__08237_`` (6 sinks before, 35.6 um away) and
+  held by its cluster's tie-high ``spare_6_tiehi_1``; its equivalence
+  reference is its own RTL (``eco/register_trial.patch``). In release 2.0 the
+  load's D sits behind ``wire3510`` and ``hold4551``, so the patch script now
+  follows buffers and delay cells back to the register's Q.

@@ -5,54 +5,54 @@ tarn_tda,bench_full_from_ns,69440
 tarn_tda,bench_full_to_ns,243040
 tarn_tda,bench_idle_from_ns,295120
 tarn_tda,bench_idle_to_ns,468720
-tarn_tda,cell_area_um2,270984
-tarn_tda,core_area_um2,4.60368e+06
-tarn_tda,die_area_um2,4.67736e+06
+tarn_tda,cell_area_um2,272175
+tarn_tda,core_area_um2,4.60033e+06
+tarn_tda,die_area_um2,4.67398e+06
 tarn_tda,excepted_endpoints,0
 tarn_tda,exceptions,4
-tarn_tda,hold_slack_ns,0.062312
+tarn_tda,hold_slack_ns,0.075557
 tarn_tda,period_ns,8.68
-tarn_tda,power_mw,103.724
-tarn_tda,setup_slack_ns,0.135397
+tarn_tda,power_mw,102.981
+tarn_tda,setup_slack_ns,0.192406
 tarn_tda,synth_cells,10348
 tarn_tda,timed_endpoints,8592
-tarn_tda,wire_length_um,1.15436e+06
+tarn_tda,wire_length_um,1.14622e+06
 tarn_tda_eco,bench_cycles,54000
 tarn_tda_eco,bench_cycles_per_sample,5
 tarn_tda_eco,bench_full_from_ns,69440
 tarn_tda_eco,bench_full_to_ns,243040
 tarn_tda_eco,bench_idle_from_ns,295120
 tarn_tda_eco,bench_idle_to_ns,468720
-tarn_tda_eco,cell_area_um2,289705
+tarn_tda_eco,cell_area_um2,272175
 tarn_tda_eco,core_area_um2,4.60033e+06
 tarn_tda_eco,die_area_um2,4.67398e+06
 tarn_tda_eco,excepted_endpoints,0
 tarn_tda_eco,exceptions,4
-tarn_tda_eco,hold_slack_ns,0.0222
+tarn_tda_eco,hold_slack_ns,0.076839
 tarn_tda_eco,period_ns,8.68
-tarn_tda_eco,power_mw,106.26
-tarn_tda_eco,setup_slack_ns,0.15876
-tarn_tda_eco,synth_cells,10295
-tarn_tda_eco,timed_endpoints,8584
-tarn_tda_eco,wire_length_um,1.17689e+06
+tarn_tda_eco,power_mw,102.979
+tarn_tda_eco,setup_slack_ns,0.198708
+tarn_tda_eco,synth_cells,10348
+tarn_tda_eco,timed_endpoints,8592
+tarn_tda_eco,wire_length_um,1.14648e+06
 tda_chain,bench_cycles,54000
 tda_chain,bench_cycles_per_sample,5
 tda_chain,bench_full_from_ns,69440
 tda_chain,bench_full_to_ns,243040
 tda_chain,bench_idle_from_ns,295120
 tda_chain,bench_idle_to_ns,468720
-tda_chain,cell_area_um2,381002
-tda_chain,core_area_um2,938415
-tda_chain,die_area_um2,955202
+tda_chain,cell_area_um2,381049
+tda_chain,core_area_um2,937711
+tda_chain,die_area_um2,954491
 tda_chain,excepted_endpoints,0
 tda_chain,exceptions,4
-tda_chain,hold_slack_ns,0.042129
+tda_chain,hold_slack_ns,0.056801
 tda_chain,period_ns,8.68
-tda_chain,power_mw,23.3105
-tda_chain,setup_slack_ns,0.979875
+tda_chain,power_mw,23.1993
+tda_chain,setup_slack_ns,0.653066
 tda_chain,synth_cells,21350
 tda_chain,timed_endpoints,11498
-tda_chain,wire_length_um,947579
+tda_chain,wire_length_um,949765
 tda_chain_eco,bench_cycles,54000
 tda_chain_eco,bench_cycles_per_sample,5
 tda_chain_eco,bench_full_from_ns,69440
@@ -71,3 +71,21 @@ tda_chain_eco,setup_slack_ns,0.656942
 tda_chain_eco,synth_cells,21350
 tda_chain_eco,timed_endpoints,11498
 tda_chain_eco,wire_length_um,950077
+tarn_tda_register_trial,bench_cycles,54000
+tarn_tda_register_trial,bench_cycles_per_sample,5
+tarn_tda_register_trial,bench_full_from_ns,69440
+tarn_tda_register_trial,bench_full_to_ns,243040
+tarn_tda_register_trial,bench_idle_from_ns,295120
+tarn_tda_register_trial,bench_idle_to_ns,468720
+tarn_tda_register_trial,cell_area_um2,272175
+tarn_tda_register_trial,core_area_um2,4.60033e+06
+tarn_tda_register_trial,die_area_um2,4.67398e+06
+tarn_tda_register_trial,excepted_endpoints,0
+tarn_tda_register_trial,exceptions,4
+tarn_tda_register_trial,hold_slack_ns,0.076839
+tarn_tda_register_trial,period_ns,8.68
+tarn_tda_register_trial,power_mw,102.979
+tarn_tda_register_trial,setup_slack_ns,0.19548
+tarn_tda_register_trial,synth_cells,10300
+tarn_tda_register_trial,timed_endpoints,8594
+tarn_tda_register_trial,wire_length_um,1.14643e+06

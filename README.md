@@ -11,32 +11,32 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, not signed off.** Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing and a new spare reserve. One `make signoff` of a clean checkout of commit 379fe98 (run C6) meets the release's power, cell, hold-cell and port-window targets but fails the partition's die-area goal by 202 um2 (955,202 against 955,000 um2), so both levels read SIGNOFF FAIL, and the strict antenna check finds 10 markers in the partition (signoff/pending, runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the signed-off part.
+**Status: release 2.0, signed off.** Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing, diodes at the partition SRAMs' signal inputs and a new spare reserve. One `make signoff` of a clean checkout of commit 3e53815 (run C7) gave SIGNOFF PASS at both levels with all 15 own steps passing, and `signoff run --release` passed at both levels on its build (runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the part it replaces.
 
 ## Targets and results
 
-Figures come from run C5 (release 1.3, commit 8c09dab), the signed-off part;
-release 2.0's are in its section below. C5's partition
-is release 1.2's (run C4) byte for byte, and the flat timing across both
-levels from the same run. The run table in runs/ gives each run's commit.
+Figures come from run C7 (release 2.0, commit 3e53815), the signed-off part;
+release 1.3's are in its section below. The flat timing across both levels
+is from the same run. The run table in runs/ gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.333 ns; top +0.147 ns; flat across both levels +0.147 ns, every partition pin +1.391 ns or more | C5 |
-| hold, fast corner | slack at least 0 | partition +0.039 ns; top +0.029 ns; flat +0.029 ns, every partition pin +0.177 ns or more | C5 |
-| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +25.81 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern; spare flops, and the two registers that the ECO made of spares, on no chain | C5; `make scan-shift` |
+| clock, slow corner, OCV 5% | 8.68 ns, setup slack at least 0 | partition +0.653 ns; top +0.192 ns; flat across both levels +0.192 ns, every partition pin +1.510 ns or more | C7 |
+| hold, fast corner | slack at least 0 | partition +0.057 ns; top +0.076 ns; flat +0.057 ns, every partition pin +0.185 ns or more | C7 |
+| scan shift at 25 MHz | timed in `shift`; every chain shifts | setup +25.93 ns or more in shift (flat); 4 partition chains and 8 block chains shift a pattern; 12,990 scanned registers, spare flops on no chain | C7; `make scan-shift` |
 | throughput | at most 5.0 cycles per sample | 5.000 (bench workload) | bench |
-| partition cells | about 18,000 | 21,285 synthesized, 26,610 routed (without fill, spares included) | C4 = C5 |
-| top cells (own) | about 13,000 | 10,348 synthesized (release 1.3's RTL), 18,382 routed | C5 |
-| partition utilization | 53% placed | 53.2% placed without spares, 54.1% with them; 59.6% routed (cells and SRAMs over the core) | C4 = C5 |
-| spare cells | about 2% of the cell area; rows within 150 um (partition) and 120 um (top) of a cluster | partition 7,838 um2 in 24 clusters, worst 139.8 um; top 6,604 um2 in 28 clusters, worst 114.5 um, of which the ECO used 14 cells; rows within 193.0 um of a cluster with a free flop and 114.5 um of one with free gates | C5; `make spare-check` |
-| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C5 |
-| channels between partitions | at most 60 um | 57.6 um | C5 |
-| idle power | at most 15% of full load | 13.95% block, 8.32% partition (standard cells, workload activity) | C5 |
-| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C5 |
-| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C5 |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.061% (fed from its TopMetal1 pins); top 0.190% (fed at both ends of each TopMetal2 strap) | C5 |
-| clock-pin slew, typical | at most 150 ps | partition 71 ps; top 101 ps | C5 |
+| partition cells | about 18,000 | 21,350 synthesized, 24,235 routed (without fill, spares included) | C7 |
+| top cells (own) | about 13,000 | 10,348 synthesized, 16,398 routed | C7 |
+| partition utilization | 53% placed | 53.3% placed without spares, 54.2% with them; 57.6% routed (cells and SRAMs over the core) | C7 |
+| spare cells | about 2% of the cell area; rows within 150 um (partition) and 120 um (top) of a cluster | partition 8,012 um2 (2.15%) in 24 clusters, worst 139.7 um; top 5,944 um2 (2.23%) in 28 clusters, worst 114.3 um; a leaf with a free load within 24.6 um (partition) and 41.5 um (top) of every spare flop | C7; `make spare-check` |
+| outline | near 1.5:1; die goals 955,000 and 4,680,000 um2 | partition 1288.32 x 740.88 um = 954,491 um2; block 2653.44 x 1761.48 um = 4,673,980 um2, 1.51:1 | C7 |
+| channels between partitions | at most 60 um | 57.6 um | C7 |
+| idle power | at most 15% of full load | 9.19% block, 4.61% partition (standard cells, workload activity) | C7 |
+| switch-point latency | at most 4 cycles, equal in all chains | 4 in all four chains | `make latency`, C7 |
+| partition output to block output | at most 5 cycles | 4 in all four chains | `make latency`, C7 |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.049% (fed from its TopMetal1 pins); top 0.151% (fed at both ends of each TopMetal2 strap) | C7 |
+| clock-pin slew, typical | at most 150 ps | partition 63 ps; top 91 ps | C7 |
+| strict antenna deck | no marker | 0 at both levels | C7; `make strict-antenna` |
 
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
@@ -44,10 +44,16 @@ port budgets with their worst slack per context in the budget table.
 
 ## Release 2.0
 
-Release 2.0 is commit 379fe98 for every flow and sign-off input; the commits
-after it change documents and records. The function is release 1.3's (ID
-reads 7DA00002), the testbench is locked, and every expected file is as it
-was. Run C6 is its clean `make signoff` (runs/, Release 2.0).
+Release 2.0 is commit 3e53815 for every flow and sign-off input. Of the
+commits after it, 01b2396 corrects a comment in
+`flow/tda_chain/macro_diodes.tcl` and 1e20ed6 adds the partition's views to
+the top stages' rebuild keys and lets the register trial's patch script
+follow buffers; the rest change documents and records. No clean run was made
+of those later commits: a clean build runs every stage whatever its key, and
+a comment is not read, so they are expected to give the same files. The
+function is release 1.3's (ID reads 7DA00002), the testbench is locked, and
+every expected file is as it was. Run C7 is its clean `make signoff`
+(runs/, Release 2.0).
 
 | change | reason |
 |---|---|
@@ -57,26 +63,67 @@ was. Run C6 is its clean `make signoff` (runs/, Release 2.0).
 | one tie per up to 7 nearby pins (`flow/common/ties.tcl`) | one tie per pin made 14,101 of the block's cells |
 | top hold repair at global routing, macro diodes after it | the tree stage's clock estimate over-repaired hold; a diode must sit on its pin's net |
 | a tie-high per spare cluster, leaf slots for spare flops, no clock gate in the top's clusters | a register ECO needs both, and the top's spares would have passed 2.5% |
+| the partition keeps release 1.3's outline as a committed floorplan figure | sized from the new synthesis it was 202 um2 over its die-area goal (C6) |
+| a diode outside each partition SRAM signal input (88 a partition) | the router's antenna check leaves out the SRAM's own Metal2, and a Metal3 branch to an address pin read 230 against 200 in the strict deck (C6) |
+| the partition's ECO stage finds weak drivers at 1.5 times the extracted load, and repairs fanout on placement parasitics | the final route moved an SRAM data input's slew over its limit; fanout repair stopped on the incremental routes (RSZ-0074) |
+| `clock-crossings` waits for both sign-off reports; `strict-antenna` reports both levels | in C6 the step ran before the top's report existed, and the antenna step stopped at the first level |
 
-| figure | target | release 1.3 (C5) | release 2.0 (C6) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | FAIL (partition die area), FAIL (levels only) |
-| port skew, partition / block | at most 0.35 ns | 0.306 / 0.347 ns (C4) | 0.152 / 0.256 ns |
-| idle against full load, block | at most 11.5% | 13.95% | 8.94% |
-| full load, standard cells, block | at most 104.0 mW | 106.0 mW | 103.4 mW |
-| ties outside the spare clusters | at most 2,500 | about 14,100 | 2,152 |
-| placed cells, block, spares included | at most 114,000 | 124,822 | 113,014 |
-| top hold cells | at most 750 | 822 (C4) | 568 |
-| strict antenna markers | 0 at both levels | 0 | partition 10, top not run |
-| setup / hold, partition | at least 0 | +0.333 / +0.039 ns | +0.980 / +0.042 ns |
-| setup / hold, top | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.062 ns |
-| setup / hold, flat | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.042 ns |
-| block mean insertion, slow / typ / fast | | 3.958 / 2.423 / 1.580 ns | 3.654 / 2.243 / 1.465 ns |
-| scanned registers | every register | 12,988 | 12,990 |
+| figure | target | release 1.3 (C5) | C6 | release 2.0 (C7) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | FAIL (die area), FAIL (levels) | PASS, PASS; `--release` PASS, PASS |
+| own steps of `make signoff` | all pass | all | 11 of 15 | 15 of 15 |
+| port skew, partition / block | at most 0.35 ns | 0.306 / 0.347 ns (C4) | 0.152 / 0.256 ns | 0.165 / 0.328 ns |
+| idle against full load, block | at most 11.5% | 13.95% | 8.94% | 9.19% |
+| full load, standard cells, block | at most 104.0 mW | 106.0 mW | 103.4 mW | 102.7 mW |
+| ties outside the spare clusters, block | at most 2,500 | about 14,100 | 2,152 | 2,138 |
+| placed cells, block, spares included | at most 114,000 | 124,822 | 113,014 | 113,338 |
+| top hold cells | at most 750 | 822 (C4) | 568 | 674 |
+| strict antenna markers | 0 at both levels | 0 | partition 10, top not run | 0, 0 |
+| partition die area | at most 955,000 um2 | 954,491 um2 | 955,202 um2 | 954,491 um2 |
+| setup / hold, partition | at least 0 | +0.333 / +0.039 ns | +0.980 / +0.042 ns | +0.653 / +0.057 ns |
+| setup / hold, top | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.062 ns | +0.192 / +0.076 ns |
+| setup / hold, flat | at least 0 | +0.147 / +0.029 ns | +0.135 / +0.042 ns | +0.192 / +0.057 ns |
+| block mean insertion, slow / typ / fast | | 3.958 / 2.423 / 1.580 ns | 3.654 / 2.243 / 1.465 ns | 3.714 / 2.282 / 1.493 ns |
+| scanned registers | every register | 12,988 | 12,990 | 12,990 |
 
-The hand-off SHA-256 list of release 2.0 is not given here, since the
-release is not signed off; `make views` writes it to
-`build/handoff/MANIFEST.txt`.
+The metal-only stage was run on C7's databases (runs/, Release 2.0): an
+inverter pair at each level and, at the top, a register made of a spare
+flop. Each gave SIGNOFF PASS with its frozen table (0 cells added, removed,
+resized or moved; the register trial's table counts one cell added, the
+spare flop that joins the clock tree, while both databases hold the same
+50,440 instances), the fanout limit and hold, and each mask list shows Metal1 to
+Metal5 and Via1 to Via4 changed and every base layer the same.
+
+`make views` of C7 wrote the set below, SHA-256 from
+`build/handoff/MANIFEST.txt`. A checkout of 3e53815 rebuilds it with
+`make signoff` at NUM_CORES=4.
+
+```
+16c25b96d23cb2e1177d35e5b2f97734239d08e7339c041fbb600ad7c4055c09  47579304  tarn_tda/tarn_tda.gds
+eb4d34aba81177e7ae7bda34762a76c493bd53999f0e66e5d488940b7a5569ce  35374  tarn_tda/tarn_tda.lef
+1d6bd814fe29a8f5782b4766a15c5a98336a72a2b1397e4f215b6e7704f25605  3075411  tarn_tda/tarn_tda.v
+9ce600a789b884d29cecd2f6d85cb66e10ef37cb9d889b9fb47ca8ffdf606c46  142765  tarn_tda/tarn_tda_fast.lib
+8e6c781222459223ee2b208de9ac0a228806f5df6f0a414c48afac3c5ae31a2a  16598321  tarn_tda/tarn_tda_fast.spef
+f0cc3c5b83de059e0cb02035a98dad03970bf67939d5e00dccd31c456044aba1  2402  tarn_tda/tarn_tda_func.sdc
+3537f4571b38f61ba59c3d8544d4b3a9912bad72a3a415ee552f3364191d89ae  1493  tarn_tda/tarn_tda_shift.sdc
+1b3a7471846c254a9012223c97b94c0466801c4ab025dc85dbee8c4e5fc6d246  142765  tarn_tda/tarn_tda_slow.lib
+1f652f05052959a44c9bbd5a16fa8f8d7875eb34a0496e41d59f2bf6ac90eddd  16598321  tarn_tda/tarn_tda_slow.spef
+d65ae9dbea983693483f70f15efdac269ef6b6efb5863ae7e2238b604d5fed8f  24711  tarn_tda/tarn_tda_spares.csv
+5a89e7fe48b4b213f04a9bd2f2df0f938fa80df5ff484c53bf283498e4c1f16b  142763  tarn_tda/tarn_tda_typ.lib
+5c652788730ac538dca192bfc20f40529654fd23ffdd830dae033b01e7e98784  16598320  tarn_tda/tarn_tda_typ.spef
+b83fb428f25f5673f76c4fec45f08d3ed2d3d7c1222b90d8def8500a6c65d533  27059532  tda_chain/tda_chain.gds
+0423e00a30d8d6cb29e2bf949e928d2a733e7fa481f821c3cadc805de568056a  27007  tda_chain/tda_chain.lef
+e9e8a09777e88a299d96c5b07911d46a1e94f79638f7ee18a0715056271d0aa9  4495836  tda_chain/tda_chain.v
+6ffb0348e59a3d0b7396f0b30f84baaabe18522e7cc54e5602ebfb1db825a157  122316  tda_chain/tda_chain_fast.lib
+890c819dd85a77831b4436cf4872016cb90c11910e4e97c09bc657b1ad928518  22315565  tda_chain/tda_chain_fast.spef
+72eb79e3e5c4d3049127d7494d67a20f42da865bc50b3c18c4086ab0c9e7cf33  2972  tda_chain/tda_chain_func.sdc
+120ca007f5124c71d5747469a0d056cd09808a0d693cba34b883aa585ca0a5a6  1588  tda_chain/tda_chain_shift.sdc
+ecd59ff993ed080cb0ac90668ae61ef7636e34e52f9f75a75b5e7a677448ba59  122316  tda_chain/tda_chain_slow.lib
+5c02dae0a55a6c4d185b7eb8a44b57437ec7a3598eab10dff648fb60dd6644e3  22315565  tda_chain/tda_chain_slow.spef
+c8e956b4e6fe0be857f595dd5413c0375f03e97bfdbb7e53250a8d0ffc5f57e1  28440  tda_chain/tda_chain_spares.csv
+1f85a2ed5e75cc94616246a95be767ab58981121893f35b490f47d5959bc5d6e  122314  tda_chain/tda_chain_typ.lib
+11dc33ad1a1b57474db7877ae35ab8c22ae9a0c4043ba2ed63626f16a72bb669  22315564  tda_chain/tda_chain_typ.spef
+```
 
 ## Release 1.3
 
@@ -384,17 +431,15 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
-- Release 2.0's partition is 202 um2 over its die-area goal (955,202 against
-  955,000 um2, C6), because the floorplan sizes the core from the
-  synthesized cell area. Keeping release 1.3's outline is the fix; it was
-  not run.
-- The strict antenna check finds 10 markers in release 2.0's partition GDS
-  and did not reach the top's (C6). Not traced.
-- The metal-only trials on release 2.0 did not finish: the partition's
-  inverter pair routed and failed only the die-area goal, and the top's
-  inverter-pair and register trials were stopped.
-- `make signoff` starts `clock-crossings` beside the top's sign-off run,
-  whose report it reads, so it failed in C6 and passed when run after.
+- At the top, 50 of the 100 worst setup endpoints pass through a hold cell
+  (0.669 ns of hold-cell delay on average, C7), against 0 in C6 and 23 in
+  C5. Setup still has +0.192 ns; the cells come from hold repair at global
+  routing in both modes.
+- The block's port skew is 0.328 ns against the 0.35 ns limit (C7; C6 had
+  0.256 ns).
+- The top's largest idle item is its ungated clock tree, 2.773 mW of 5.182
+  (C7): 50 leaf buffers for the 174 ungated registers and 44 gates, and 32
+  `buf_8` left as the last stages of the delay chains (0.572 mW).
 - Two mutants that only weaken idle gating survive the sign-off draws; the
   idle gating testbench (`make idle-gating`, RTL only) catches them.
 - The partition synthesizes to 21,350 cells, 19% above its estimate.
