@@ -256,11 +256,11 @@ views:
 	$(MAKE) -C flow tarn_tda-route
 	scripts/handoff_views.sh
 
-# two hand-off sets file by file, by default release 1.3 of the README against build/handoff
+# two hand-off sets file by file, by default release 2.0 of the README against build/handoff
 # With HANDOFF_OLD_FILES set to the older set's folder, GDS and SPEF files that differ are compared
 # again with their time stamps fixed, since release 1.0 was written with the time of day in them.
 HANDOFF_OLD ?= README.md
-HANDOFF_OLD_SECTION ?= Release 1.3
+HANDOFF_OLD_SECTION ?= Release 2.0
 HANDOFF_OLD_FILES ?=
 HANDOFF_NEW ?= build/handoff/MANIFEST.txt
 

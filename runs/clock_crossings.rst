@@ -290,3 +290,46 @@ class of crossing has positive setup and hold slack in every context.
   tda_chain  0          127  4             0             55   0      186    3035.5
   tarn_tda   0          0    567           0             1    0      568    9275.2
   =========  =========  ===  ============  ============  ===  =====  =====  ======
+
+Run C7 (commit 3e53815), the clean run of release 2.0: the step ran after
+both sign-off runs in ``make signoff`` (101 s). Every class has positive
+setup and hold slack in every context; the worst is the top's
+ungated-to-gated hold at fast, +0.101 ns, and inside the partition +0.085 ns.
+
+::
+
+  Worst slack (ns) of each crossing class in func mode, with the endpoints that have a path of the
+  class (setup/hold where the counts differ).
+  
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
+  context    group        class                endpoints  setup slow  hold slow  setup fast  hold fast
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
+  partition  tda_chain    ungated_to_gated     1391       +0.653      +0.275     +5.551      +0.085
+  partition  tda_chain    gated_to_ungated     16         +4.569      +0.404     +6.957      +0.105
+  partition  tda_chain    enable_ungated_gate  13         +2.483      +0.900     +3.734      +0.324
+  partition  tda_chain    enable_gated_gate    20         +1.603      +0.991     +5.871      +0.343
+  top        tarn_tda     ungated_to_gated     1185       +0.569      +0.215     +5.438      +0.101
+  top        tarn_tda     gated_to_ungated     153        +0.519      +0.407     +5.496      +0.151
+  top        tarn_tda     enable_ungated_gate  44         +0.416      +0.723     +5.379      +0.288
+  top        tarn_tda     enable_gated_gate    0          -           -          -           -
+  flat       top          ungated_to_gated     1185       +0.570      +0.215     +5.439      +0.101
+  flat       top          gated_to_ungated     155        +0.519      +0.407     +5.496      +0.151
+  flat       top          enable_ungated_gate  44         +0.416      +0.723     +5.379      +0.288
+  flat       top          enable_gated_gate    0          -           -          -           -
+  flat       u_chain_dl0  ungated_to_gated     1423       +0.653      +0.275     +5.551      +0.085
+  flat       u_chain_dl0  gated_to_ungated     21         +4.569      +0.404     +6.957      +0.105
+  flat       u_chain_dl0  enable_ungated_gate  13         +2.483      +1.153     +6.221      +0.428
+  flat       u_chain_dl0  enable_gated_gate    20         +1.603      +0.991     +5.871      +0.343
+  flat       u_chain_dl1  ungated_to_gated     1425       +0.653      +0.275     +5.551      +0.085
+  flat       u_chain_dl1  gated_to_ungated     21         +4.569      +0.404     +6.957      +0.105
+  flat       u_chain_dl1  enable_ungated_gate  13         +2.483      +1.153     +6.221      +0.428
+  flat       u_chain_dl1  enable_gated_gate    20         +1.603      +0.991     +5.871      +0.343
+  flat       u_chain_ul0  ungated_to_gated     1391       +0.653      +0.275     +5.551      +0.085
+  flat       u_chain_ul0  gated_to_ungated     21         +4.569      +0.404     +6.957      +0.105
+  flat       u_chain_ul0  enable_ungated_gate  13         +2.483      +1.153     +6.221      +0.428
+  flat       u_chain_ul0  enable_gated_gate    20         +1.603      +0.991     +5.871      +0.343
+  flat       u_chain_ul1  ungated_to_gated     1391       +0.653      +0.275     +5.551      +0.085
+  flat       u_chain_ul1  gated_to_ungated     21         +4.569      +0.404     +6.957      +0.105
+  flat       u_chain_ul1  enable_ungated_gate  13         +2.483      +1.153     +6.221      +0.428
+  flat       u_chain_ul1  enable_gated_gate    20         +1.603      +0.991     +5.871      +0.343
+  =========  ===========  ===================  =========  ==========  =========  ==========  =========
