@@ -462,3 +462,23 @@ revision   change
 
 The revision is ID bits 7:0. Revision 2 is made from revision 1's masks by a
 metal-only change, so the two parts differ only in these two registers.
+
+Derivative ``tarn_tda_1k``
+--------------------------
+
+``tarn_tda_1k`` is the same block built with one 1024x32 SRAM
+(``RM_IHPSG13_1P_1024x32_c2_bm_bist`` behind ``sram_1024x32``) in each
+partition's delay line, in place of the two 512x32. Its ports, pins,
+registers, reset, modes and latencies are those given above, and ID reads
+7DA00002 as in revision 2, since nothing that software can see differs. The
+delay range stays 0 to 1,024 samples, and every case above holds for it
+unchanged. Its module names are those of release 2.0 (``tarn_tda``,
+``tda_chain``, ``chain_delay_line``).
+
+The delay line keeps release 2.0's schedule. The read command is held in
+``ph`` = 7 and the SRAM reads at the edge that ends it, the write command
+is held in ``ph`` = 8, the read data is registered at the SRAM's pins at the
+edge that ends ``ph`` = 8, and the delayed sample (or zero, or the bypass
+sample) is loaded at the edge that ends ``ph`` = 9. A write without a read
+leaves the SRAM's outputs unchanged. Nothing in the SRAM is trusted after
+reset, scan or a stop.

@@ -43,3 +43,27 @@ check-tda_chain:
 
 check-tarn_tda:
 	$(CHECK) tarn_tda $(PROJECT_DIR)/build/tarn_tda/10_detail_place.odb
+
+# single-SRAM derivative: the same stages under its own level names and build folders
+.PHONY: tda_chain_1k tda_chain_1k-route tarn_tda_1k tarn_tda_1k-synth tarn_tda_1k-route check-tda_chain_1k check-tarn_tda_1k
+
+tda_chain_1k:
+	$(STAGES) tda_chain_1k --to timing
+
+tda_chain_1k-route:
+	$(STAGES) tda_chain_1k --route
+
+tarn_tda_1k-synth:
+	$(STAGES) tarn_tda_1k --to synth
+
+tarn_tda_1k: tda_chain_1k-route
+	$(STAGES) tarn_tda_1k --to timing
+
+tarn_tda_1k-route: tda_chain_1k-route
+	$(STAGES) tarn_tda_1k --route
+
+check-tda_chain_1k:
+	$(CHECK) tda_chain_1k $(PROJECT_DIR)/build/tda_chain_1k/10_detail_place.odb
+
+check-tarn_tda_1k:
+	$(CHECK) tarn_tda_1k $(PROJECT_DIR)/build/tarn_tda_1k/10_detail_place.odb

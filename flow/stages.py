@@ -25,6 +25,30 @@ RTL = {
     "tarn_tda": ["rtl/common/*.sv", "rtl/chain/*.sv", "rtl/top/*.sv"],
 }
 
+# The single-SRAM derivative's levels build release 2.0's modules from their own file lists
+# (designs/LEVEL.json). Their settings and scripts are release 2.0's, with the level's own folder
+# looked up first and its settings.tcl read after the base level's.
+DERIVATIVES = {
+    "tda_chain_1k": {"base": "tda_chain"},
+    "tarn_tda_1k": {"base": "tarn_tda", "partition": "tda_chain_1k"},
+}
+LEVELS = sorted(RTL) + sorted(DERIVATIVES)
+
+
+def base_level(level):
+    return DERIVATIVES[level]["base"] if level in DERIVATIVES else level
+
+
+def partition_level(level):
+    return DERIVATIVES.get(level, {}).get("partition", "tda_chain")
+
+
+def rtl_files(level):
+    if level in DERIVATIVES:
+        with open(os.path.join(PROJECT, "designs", f"{level}.json")) as handle:
+            return ["designs/" + level + ".json"] + json.load(handle)["files"]
+    return [os.path.relpath(path, PROJECT) for pattern in RTL[level] for path in sorted(glob.glob(os.path.join(PROJECT, pattern)))]
+
 # name, output, scripts, extra inputs; scripts are looked up in the level's folder first
 # The last script of a stage is the one run; the others are sourced by it.
 STAGES = [
@@ -68,7 +92,8 @@ METAL_ECO = ("metal_eco", "16_metal_eco.odb", ["corners.tcl", "metal_eco.tcl"], 
 
 
 def script_path(level, name):
-    folders = (os.path.join(PROJECT, "flow", level), os.path.join(PROJECT, "flow", "common"), os.path.join(PROJECT, "flow"))
+    levels = [level] + ([base_level(level)] if level in DERIVATIVES else [])
+    folders = [os.path.join(PROJECT, "flow", name) for name in levels] + [os.path.join(PROJECT, "flow", "common"), os.path.join(PROJECT, "flow")]
     for candidate in (os.path.join(folder, name) for folder in folders):
         if os.path.exists(candidate):
             return candidate
@@ -77,23 +102,25 @@ def script_path(level, name):
 
 def settings_lines(level, array):
     """The settings of one stage: each 'set ARRAY(KEY) VALUE', with the lines of a braced value."""
-    path = os.path.join(PROJECT, "flow", level, "settings.tcl")
+    levels = ([base_level(level)] if level in DERIVATIVES else []) + [level]
     pattern = re.compile(r"^\s*set\s+(%s)\(" % array)
     found, depth = [], 0
-    with open(path) as handle:
-        for line in handle:
-            if depth or pattern.match(line):
-                found.append(line.rstrip())
-                depth += line.count("{") - line.count("}")
+    for name in levels:
+        with open(os.path.join(PROJECT, "flow", name, "settings.tcl")) as handle:
+            for line in handle:
+                if depth or pattern.match(line):
+                    found.append(line.rstrip())
+                    depth += line.count("{") - line.count("}")
     return found
 
 
 def setting(level, array, key):
+    value = ""
     for line in settings_lines(level, array):
         match = re.match(r"^\s*set\s+\w+\((\w+)\)\s+(.*)$", line)
         if match and match.group(1) == key:
-            return match.group(2).strip()
-    return ""
+            value = match.group(2).strip()
+    return value
 
 
 def digest_file(path):
@@ -138,9 +165,8 @@ def stage_inputs(level, stage, previous):
             sys.exit(f"stages: {name} needs {os.path.relpath(path, PROJECT)}, which does not exist")
         inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
     if name == "synth":
-        for pattern in RTL[level]:
-            for path in sorted(glob.glob(os.path.join(PROJECT, pattern))):
-                inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
+        for path in rtl_files(level):
+            inputs[path] = digest_file(os.path.join(PROJECT, path))
     arrays = ["design", name]
     settings = [line for array in arrays for line in settings_lines(level, array)]
     inputs["settings"] = hashlib.sha256("\n".join(settings).encode()).hexdigest()
@@ -162,7 +188,7 @@ def run_logged(command, log, env):
     return elapsed
 
 
-def run_synth(level, build, env):
+def run_synth(level, design, build, env):
     work = os.path.join(build, "synth", "orfs")
     results = os.path.join(work, "results", "ihp-sg13g2", level, "base")
     for name in ("1_1_yosys_canonicalize.rtlil", "1_2_yosys.v"):
@@ -175,7 +201,7 @@ def run_synth(level, build, env):
         os.path.join(results, "1_2_yosys.v"),
     ]
     elapsed = run_logged(command, os.path.join(build, "synth", f"{level}.log"), env)
-    shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(build, "synth", f"{level}.v"))
+    shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(build, "synth", f"{design}.v"))
     reports = os.path.join(work, "reports", "ihp-sg13g2", level, "base")
     os.makedirs(os.path.join(build, "reports"), exist_ok=True)
     for name in ("synth_stat.txt", "synth_clock_gates.txt"):
@@ -185,13 +211,14 @@ def run_synth(level, build, env):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level", choices=sorted(RTL))
+    parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--to", help="last stage to run (default: timing, or views with --route)")
     parser.add_argument("--build", help="build folder (default: build/LEVEL)")
     parser.add_argument("--force", help="rerun from this stage even if its inputs are unchanged")
     parser.add_argument("--abstract", action="store_true", help="also write the abstract views")
     parser.add_argument("--route", action="store_true", help="go on to the routed database, the final files and their views")
-    parser.add_argument("--partition", help="build folder of the partition whose views the block uses (default: build/tda_chain)")
+    parser.add_argument("--partition", help="build folder of the partition whose views the block uses (default: build/tda_chain, or the derivative's)")
+    parser.add_argument("--dry-run", action="store_true", help="say which stages would run, and run none")
     parser.add_argument("--metal-eco", metavar="PATCH", help="metal-only ECO of a released database with this patch, into --build")
     parser.add_argument("--start", help="released database for --metal-eco (default: build/LEVEL/final/LEVEL.odb)")
     args = parser.parse_args()
@@ -199,9 +226,10 @@ def main():
         parser.error("--metal-eco needs a --build folder of its own")
 
     level = args.level
+    design = setting(level, "design", "top")
     build = os.path.abspath(args.build or os.path.join(PROJECT, "build", level))
     os.makedirs(build, exist_ok=True)
-    route = ROUTES[level]
+    route = ROUTES[base_level(level)]
     routed = args.route or any(name in [stage[0] for stage in route] for name in (args.to, args.force))
     if routed and args.abstract:
         parser.error("--abstract writes views of the placed database, and --route those of the routed one: choose one")
@@ -209,8 +237,8 @@ def main():
     previous = None
     if args.metal_eco:
         os.environ["PATCH"] = os.path.abspath(args.metal_eco)
-        start = os.path.abspath(args.start or os.path.join(PROJECT, "build", level, "final", f"{level}.odb"))
-        previous = os.path.join(build, "start", f"{level}.odb")
+        start = os.path.abspath(args.start or os.path.join(PROJECT, "build", level, "final", f"{design}.odb"))
+        previous = os.path.join(build, "start", f"{design}.odb")
         os.makedirs(os.path.dirname(previous), exist_ok=True)
         if not os.path.exists(previous) or digest_file(previous) != digest_file(start):
             shutil.copy(start, previous)
@@ -221,15 +249,20 @@ def main():
 
     env = dict(os.environ, PROJECT_DIR=PROJECT, LEVEL=level, BUILD_DIR=build, NUM_CORES=CORES)
     env.setdefault("QT_QPA_PLATFORM", "offscreen")
-    if level == "tarn_tda":
-        partition = os.path.abspath(args.partition or os.path.join(PROJECT, "build", "tda_chain"))
+    if base_level(level) == "tarn_tda":
+        partition = os.path.abspath(args.partition or os.path.join(PROJECT, "build", partition_level(level)))
         env["PARTITION_VIEWS"] = os.environ["PARTITION_VIEWS"] = os.path.join(partition, "views")
     if args.metal_eco:
         env["PATCH"] = os.environ["PATCH"]
     for index, stage in enumerate(stages[: last + 1]):
-        name, output = stage[0], os.path.join(build, stage[1].format(level=level))
+        name, output = stage[0], os.path.join(build, stage[1].format(level=design))
         os.makedirs(os.path.dirname(output), exist_ok=True)
         key_path = os.path.splitext(output)[0] + ".key"
+        if args.dry_run and previous and not os.path.exists(previous):
+            print(f"{name:13s} would run (after {os.path.basename(previous)})", flush=True)
+            if name != "timing" and name != "abstract":
+                previous = output
+            continue
         inputs = stage_inputs(level, stage, previous if name != "abstract" else os.path.join(build, STAGES[-2][1]))
         stored = {}
         if os.path.exists(key_path):
@@ -238,12 +271,17 @@ def main():
         if index < forced and os.path.exists(output) and stored == inputs:
             print(f"{name:13s} up to date")
         else:
-            changed = sorted(k for k in inputs if stored.get(k) != inputs[k]) if stored else ["no key"]
+            changed = sorted(k for k in set(inputs) | set(stored) if stored.get(k) != inputs.get(k)) if stored else ["no key"]
+            if args.dry_run:
+                print(f"{name:13s} would run ({', '.join(changed)})", flush=True)
+                if name != "timing" and name != "abstract":
+                    previous = output
+                continue
             print(f"{name:13s} running ({', '.join(changed)})", flush=True)
             if os.path.exists(key_path):
                 os.remove(key_path)
             if name == "synth":
-                elapsed = run_synth(level, build, env)
+                elapsed = run_synth(level, design, build, env)
             else:
                 script = script_path(level, stage[2][-1])
                 stage_env = dict(env, STAGE=name, INPUT=previous or "", OUTPUT=output)

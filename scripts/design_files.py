@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes designs/tarn_tda.json and designs/tda_chain.json from the RTL tree.
+"""Writes the design descriptions of release 2.0 (tarn_tda, tda_chain) and of the single-SRAM
+derivative (tarn_tda_1k, tda_chain_1k) from the RTL tree.
 
 Generated files: run `make designs` after adding or removing an RTL file.
 """
@@ -58,7 +59,26 @@ partition = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-for name, design in (("tarn_tda", block), ("tda_chain", partition)):
+# derivative: the delay line and its SRAM wrapper from rtl/chain_1k, which release 2.0 never reads
+derivative_swap = {
+    "rtl/chain/chain_delay_line.sv": "rtl/chain_1k/chain_delay_line.sv",
+    "rtl/common/sram_512x32.sv": "rtl/chain_1k/sram_1024x32.sv",
+}
+derivative_macro = {"RM_IHPSG13_1P_512x32_c2_bm_bist": "RM_IHPSG13_1P_1024x32_c2_bm_bist"}
+
+
+def derivative(design, level):
+    copy = json.loads(json.dumps(design))
+    copy["files"] = [derivative_swap.get(name, name) for name in design["files"]]
+    copy["macros"] = [derivative_macro.get(name, name) for name in design["macros"]]
+    copy["flow"]["config"] = f"flow/{level}/config.mk"
+    return copy
+
+
+designs = [("tarn_tda", block), ("tda_chain", partition),
+           ("tarn_tda_1k", derivative(block, "tarn_tda_1k")), ("tda_chain_1k", derivative(partition, "tda_chain_1k"))]
+
+for name, design in designs:
     path = root / "designs" / f"{name}.json"
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"wrote {path.relative_to(root)}: {len(design['files'])} RTL files")
