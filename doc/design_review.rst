@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it. Each row gives the failing case as found, its
+concrete cases through it, and its single-SRAM derivative once more against
+the requirements, the plan, release 2.0's flow and RTL and the kit's SRAM
+views (rows G-1 to G-4). Each row gives the failing case as found, its
 severity, the fix now in the specification, the run that covers it and
 whether that run exists and passes today.
 
@@ -421,4 +423,43 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        reports each before it fails.
      - ``make -n clock-crossings`` with no reports; C7's step log
      - C7's step log runs clock-crossings after tarn_tda-signoff, all 15 steps pass
-
+   * - G-1
+     - high
+     - At 1,269.6 um the derivative's partition leaves about 297 um of
+       macro-free spine centre against the floorplan check's 300 um, since
+       each event table sits 12 um beyond its partition's control pins,
+       which start at the partition's middle.
+     - The partition core is 1264.32 um wide, the narrowest on the Metal4
+       pitch pair whose die reaches 1,273 um (1273.92 um).
+     - floorplan check on the derivative's top (``check_floorplan.sh
+       tarn_tda_1k``)
+     - 300.96 um of spine centre (K1, placed)
+   * - G-2
+     - high
+     - A second ``chain_delay_line`` or a new wrapper under ``rtl/chain`` or
+       ``rtl/common`` changes release 2.0's build through its globs: two
+       definitions of the module, and a new synthesis key.
+     - The derivative's delay line and ``sram_1024x32`` sit in
+       ``rtl/chain_1k``, named only by the derivative's design files,
+       configuration and stage keys.
+     - release 2.0's stage keys under the old and new ``flow/stages.py``;
+       ``make -n`` of release 2.0's targets before and after
+     - 36 of 36 stage keys unchanged on C7's build
+   * - G-3
+     - medium
+     - A two-cycle capture at the pin register, or a later ``dly_sample``,
+       puts every delayed sample one tick late.
+     - The derivative keeps release 2.0's schedule and its pin register:
+       read in ``ph`` = 7, read data registered at the end of ``ph`` = 8,
+       ``dly_sample`` at the end of ``ph`` = 9.
+     - the locked ``delay`` case on the derivative, RTL and both gate levels
+     - passes at RTL at both levels (K1)
+   * - G-4
+     - medium
+     - A two-cycle exception checked only by a bench of its own is not
+       checked at a release, and flat timing that can't link the 1024x32
+       leaves the read path untimed across the levels.
+     - No exception: the read path is a single-cycle path, +0.214 ns routed
+       (K1a). Flat timing of the derivative reads the 1024x32's Liberty.
+     - the derivative's flat run (``make flat-timing DERIVATIVE=1k``)
+     - not yet run

@@ -903,3 +903,118 @@ block is fed at both ends of each TopMetal2 strap, at the west and east edges,
 and these points are the sign-off sources. The static IR-drop limit of 3% is
 shared as 1.5% for the partition and 1.5% for the top, because the drops of
 the two levels add.
+
+Derivative ``tarn_tda_1k``
+--------------------------
+
+The derivative is the same block with one 1024x32 SRAM
+(``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 416.64 x 336.46 um) in each
+partition's delay line in place of the two 512x32, so the block holds six
+SRAMs instead of ten and each partition 19,257 um2 less macro area. Its
+function, registers, ports, pins, clocks, modes, corners and port budgets are
+release 2.0's, and its builds sit beside release 2.0's without changing any
+file that release 2.0 reads.
+
+=================================  =========================================================
+item                               name
+=================================  =========================================================
+levels                             ``tda_chain_1k`` (partition), ``tarn_tda_1k`` (block)
+modules                            ``tda_chain``, ``tarn_tda``, ``chain_delay_line``, as in
+                                   release 2.0
+delay line and SRAM wrapper        ``rtl/chain_1k/chain_delay_line.sv``,
+                                   ``rtl/chain_1k/sram_1024x32.sv``
+design files                       ``designs/tda_chain_1k.json``, ``designs/tarn_tda_1k.json``
+flow settings                      ``flow/tda_chain_1k/settings.tcl``,
+                                   ``flow/tarn_tda_1k/settings.tcl``, each release 2.0's
+                                   settings with the derivative's changes after them
+sign-off                           ``signoff/tda_chain_1k.toml``, ``signoff/tarn_tda_1k.toml``
+build folders                      ``build/tda_chain_1k``, ``build/tarn_tda_1k``
+=================================  =========================================================
+
+The derivative's RTL sits in a folder of its own because release 2.0's file
+lists, ORFS configurations and synthesis keys read every file under
+``rtl/common`` and ``rtl/chain``. A second ``chain_delay_line`` there would
+give release 2.0 two definitions of the module, and even a new wrapper there
+would change release 2.0's synthesis key.
+
+Delay line and read path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring of 1,024 words is one SRAM, addressed by the whole write or read
+pointer. The schedule is release 2.0's: the read command is held in
+``ph`` = 7, the write command in ``ph`` = 8, the read data is registered at
+the SRAM's pins at the end of ``ph`` = 8, and ``dly_sample`` takes it
+through the bypass and fill select at the end of ``ph`` = 9.
+
+The 1024x32's clock-to-output at the slow corner is 7.14 to 7.55 ns over its
+Liberty table, about 0.87 ns longer than the 512x32's, which leaves 0.66 to
+0.81 ns of the period for the pin register's setup, its wire and the skew
+between the SRAM's clock pin and the register. Two schedules keep the delay
+line's latency. One keeps the pin register, as above. The other drops it
+and lets ``dly_sample`` take the SRAM's outputs two edges after the read,
+under a two-cycle exception from the SRAM's clock pin. Moving only the pin
+register's capture to the end of ``ph`` = 9, or ``dly_sample`` to
+``ph`` = 10, would make every delayed sample one tick late, which the
+locked ``delay`` case catches.
+
+We kept the pin register, because the first placed path report showed
+the read path as the partition's worst, with margin at every stage, and a
+single-cycle path needs no exception. The path is the SRAM's ``A_DOUT`` to
+``u_delay_line.read_data``, with no logic between:
+
+=============================  ==============  ==================  ==================
+stage (run K1a)                slack (ns)      SRAM clock pin (ns)  register clock (ns)
+=============================  ==============  ==================  ==================
+placed, ideal clocks           +0.452          0                   0
+clock tree                     +0.247          2.221               1.973
+global route                   +0.225
+routed, extracted              +0.214          2.20                1.92
+=============================  ==============  ==================  ==================
+
+The clock-to-output with 5% OCV is 7.65 ns and the scan flop's setup 0.32 ns.
+The SRAM's clock pin sits 0.28 ns later in the tree than its registers. Taking
+it early would add that much margin, but the path closes without it.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The partition is as wide as the spine allows and as tall as 53% placed
+utilization needs. Each event table at the top sits 12 um beyond its
+neighbouring partition's control pins, which start at the partition's middle,
+so the macro-free spine centre shrinks one for one with the partition's
+width: at 1,269.6 um it would be about 297 um against the 300 um required.
+The core is therefore 1264.32 um wide, the narrowest multiple of the Metal4
+pitch pair whose die (1273.92 um) reaches 1,273 um. Its height of 188 rows
+(710.64 um) gives 53.16% placed utilization in run K1a, counted as for
+release 2.0 (standard cells without spares or fill, plus the SRAM, over the
+core). The die is 1273.92 x 718.20 um, 914,925 um2.
+
+The SRAM lies flush with the south core edge, pins north, away from the
+partition's pin edge, where the delay line's write and read meet at the bottom
+of the chain's U. We placed and routed two positions along that edge:
+
+=====================================  ===================  ===================
+figure                                 centred (K1a)        west corner (K1b)
+=====================================  ===================  ===================
+SRAM x in the core                     423.84 um            0
+worst setup, placed                    +0.452 ns            +0.432 ns
+SRAM read path, clock tree             +0.247 ns            +0.092 ns
+worst setup, global route              +0.225 ns            +0.100 ns
+global-route overflow                  0                    0
+Metal2 / Metal3 usage                  55.2% / 55.4%        55.5% / 56.1%
+global-route wirelength                1,342,850 um         1,354,507 um
+=====================================  ===================  ===================
+
+Both worst paths are the SRAM read. In the west corner the tree reaches the
+SRAM's clock pin 0.42 ns after the read-data registers (2.296 against 1.875
+ns), against 0.25 ns when centred, so the read path loses 0.155 ns there.
+Routing is a little longer too, with no overflow in either. We chose the
+centred position.
+
+The block keeps release 2.0's arrangement and settings: four mirrored
+partitions around the full-width spine of 70 rows, 57.6 um channels, and the
+event tables beside the spine's centre. It comes to 2624.64 x 1716.12 um
+(4,504,157 um2, 1.53:1), with 300.96 um of macro-free spine centre. The IR-drop
+sources of its sign-off settings are the two ends of each TopMetal2 strap at
+this outline, written by ``scripts/derivative_signoff.py`` and checked against
+the straps of the placed grid.

@@ -520,3 +520,38 @@ power mutants, built into a copy of the RTL (the ``reset_busy`` one as a
 ``tarn_tda_tb`` passed every run on both. It also failed on three more gates
 forced open in a copy of the RTL (a chain's root clock gate, the sums' pipe
 gates and the sums' port gates).
+
+Derivative ``tarn_tda_1k``
+--------------------------
+
+The derivative runs the same bench, scenarios and expected files, unchanged,
+on its own design files (``designs/tarn_tda_1k.json`` and
+``designs/tda_chain_1k.json``), which differ from release 2.0's only in the
+delay line, its SRAM wrapper and the SRAM model. All twelve runs pass on its
+RTL at both levels, and the workload measures 5.000 cycles per sample (run
+K1, commit 66389ed). CI runs the partition's bench and mutants on the
+derivative's RTL beside release 2.0's.
+
+The sign-off command's draw on the derivative's partition (run K1) holds six
+mutants of the new delay line and its wrapper. Five are caught (by ``idle``
+and ``swap``). One survives, and it is the same line as in release 2.0's
+delay line:
+
+=====================================================  ==========================================
+mutant                                                 why no test sees it
+=====================================================  ==========================================
+``in_flight`` not cleared by ``!active``               every register that reads ``in_flight``
+(``active`` stuck at 1 in the clear term)              is on the gated clock, which gives no
+                                                       edge while ``active`` is low; the wake
+                                                       that ends a stop raises ``start``, which
+                                                       clears ``in_flight`` on the edge before
+                                                       the gated clock runs again, and a block
+                                                       reset clears it through ``rst``
+=====================================================  ==========================================
+
+Coverage of the derivative's partition in the same run is 99.6% of lines
+(498 of 500) and 99.0% of branches (285 of 288). The points left uncovered
+are release 2.0's: the default case in ``chain_control`` and in ``chain_gate``
+and the gate's DELAY clamp. The sign-off settings exclude nothing from
+coverage, and 105 points in constant functions or code that constants switch
+off are not counted by the command.

@@ -6,6 +6,9 @@ set project $::env(PROJECT_DIR)
 source $project/flow/$level/settings.tcl
 read_db $::env(DATABASE)
 
+# A derivative level builds release 2.0's module and is held to that module's targets.
+set module $design(top)
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-if {$level eq "tda_chain"} {
+if {$module eq "tda_chain"} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   set with_spares [expr {($cell_area + $macro_area + $spare_area) / $core_area}]
   item [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
@@ -76,7 +79,7 @@ set height [microns [$die dy]]
 set ratio [expr {$width / $height}]
 # The block's outline is held to 1.5:1. The partition is wider, so that two of them side by side over
 # the spine give the block its ratio. Its own shape follows its flow setting.
-if {$level eq "tarn_tda"} {
+if {$module eq "tarn_tda"} {
   item [expr {abs($ratio - $ratio_target) <= $ratio_tolerance}] [format "outline %.2f x %.2f um, %.2f:1 (target %.1f:1 +- %.1f)" $width $height $ratio $ratio_target $ratio_tolerance]
 } else {
   set core_ratio [expr {[$core dx] / double([$core dy])}]
@@ -87,13 +90,13 @@ item [expr {[on_grid $width 0.96] && [on_grid $height 3.78]}] "outline on the gr
 
 # routing layers
 foreach stage {global_place repair timing} {
-  item [expr {[set ${stage}(top_layer)] eq $top_layer($level)}] "flow setting ${stage}(top_layer) = [set ${stage}(top_layer)] (limit $top_layer($level))"
+  item [expr {[set ${stage}(top_layer)] eq $top_layer($module)}] "flow setting ${stage}(top_layer) = [set ${stage}(top_layer)] (limit $top_layer($module))"
 }
 set limits [open $project/signoff/$level.limits.toml]
 set locked [regexp -line {^top_layer\s*=\s*"(\w+)"} [read $limits] -> locked_layer]
 close $limits
-item [expr {$locked && $locked_layer eq $top_layer($level)}] "locked routing limit [expr {$locked ? $locked_layer : {missing}}]"
-set highest [[ord::get_db_tech] findLayer $top_layer($level)]
+item [expr {$locked && $locked_layer eq $top_layer($module)}] "locked routing limit [expr {$locked ? $locked_layer : {missing}}]"
+set highest [[ord::get_db_tech] findLayer $top_layer($module)]
 set too_high 0
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
@@ -106,7 +109,7 @@ foreach net [$block getNets] {
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} { incr too_high }
   }
 }
-item [expr {$too_high == 0}] "no signal wire above $top_layer($level) ($too_high found)"
+item [expr {$too_high == 0}] "no signal wire above $top_layer($module) ($too_high found)"
 
 # macros and keep-outs
 set macro_insts {}
@@ -167,7 +170,7 @@ proc centre_x {name} {
   return [expr {($x0 + $x1) / 2.0 / $::dbu}]
 }
 
-if {$level eq "tda_chain"} {
+if {$module eq "tda_chain"} {
   # every pin north, in three groups, clk at the middle of the edge
   set unplaced 0
   set signal_pins {}
@@ -197,8 +200,12 @@ if {$level eq "tda_chain"} {
   item [expr {$width - $east_start <= 150.0}] [format "outputs within 150 um of the east end (%.1f um)" [expr {$width - $east_start}]]
 
   # SRAMs flush with the south core edge, pins north
-  set srams [lsearch -all -inline -glob [lmap inst $macro_insts {list [[$inst getMaster] getName] $inst}] RM_IHPSG13_1P_512x32*]
-  item [expr {[llength $srams] == 2}] "two delay-line SRAMs ([llength $srams] found)"
+  # The delay line holds 1,024 words, in two 512-word SRAMs or one of 1,024 (tda_chain_1k).
+  regexp {_1P_(\d+)x32_} $macros(master) -> words
+  set expected [expr {1024 / $words}]
+  set srams [lsearch -all -inline -exact -index 0 [lmap inst $macro_insts {list [[$inst getMaster] getName] $inst}] $macros(master)]
+  item [expr {[llength $srams] == $expected}] \
+    "[lindex {none one two} $expected] delay-line SRAM[expr {$expected == 1 ? "" : "s"}] ([llength $srams] found)"
   foreach entry $srams {
     set inst [lindex $entry 1]
     set box [$inst getBBox]
@@ -210,7 +217,7 @@ if {$level eq "tda_chain"} {
   }
 }
 
-if {$level eq "tarn_tda"} {
+if {$module eq "tarn_tda"} {
   # ports by edge
   pin_side_items fh_* west
   pin_side_items ant_* east
@@ -310,6 +317,8 @@ proc next_net {iterm} {
 # register stays off the chains, with its scan pins tied. Release 2.0 has none.
 set eco_registers(tarn_tda) {}
 set eco_registers(tda_chain) {}
+set eco_registers(tarn_tda_1k) {}
+set eco_registers(tda_chain_1k) {}
 set scan_flops {}
 set spare_flops {}
 set stitched 0
@@ -410,7 +419,7 @@ if {$stitched == 0} {
   }
   puts "      scanned registers [expr {[llength $scan_flops] - $missing}], ECO registers off the chains [llength [lmap name $clocked {expr {$name in $named ? $name : [continue]}}]]"
   # The partition's own chains must balance. At the block the partitions' chains are not visible.
-  if {$level eq "tda_chain" && [llength $lengths]} {
+  if {$module eq "tda_chain" && [llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     item [expr {$spread <= 1}] "chains balanced (spread $spread)"
   }

@@ -2,7 +2,7 @@
 # Usage: scripts/check_spares.sh LEVEL DATABASE LIST [USED]
 set -e
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
-  echo "usage: $0 tda_chain|tarn_tda DATABASE LIST [USED]" >&2
+  echo "usage: $0 tda_chain|tarn_tda|tda_chain_1k|tarn_tda_1k DATABASE LIST [USED]" >&2
   exit 2
 fi
 for file in "$2" "$3"; do

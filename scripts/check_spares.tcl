@@ -4,6 +4,8 @@
 set level $::env(LEVEL)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+# A derivative level (tda_chain_1k) keeps the plan of the module that it builds.
+set module [$block getName]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
 
@@ -143,7 +145,7 @@ foreach kind [lsort [dict keys $kinds]] {
 puts [format "%-20s %6d %10.1f" total [llength $spares] $spare_area]
 
 # clusters against the plan
-set plan_cells [dict create {*}$plan($level,cells)]
+set plan_cells [dict create {*}$plan($module,cells)]
 set short {}
 dict for {cluster insts} $clusters {
   set found [dict create]
@@ -157,8 +159,8 @@ dict for {cluster insts} $clusters {
     }
   }
 }
-item [expr {[dict size $clusters] == $plan($level,clusters)}] \
-  "[dict size $clusters] clusters (plan $plan($level,clusters))"
+item [expr {[dict size $clusters] == $plan($module,clusters)}] \
+  "[dict size $clusters] clusters (plan $plan($module,clusters))"
 item [expr {![llength $short]}] "every cluster holds the plan's cells[expr {[llength $short] ? ": [lrange $short 0 4]" : ""}]"
 set share [expr {$spare_area / $cell_area}]
 item [expr {$share >= $share_low && $share <= $share_high}] [format "spare area %.0f um2, %.2f%% of the %.0f um2 of other cells (plan %.1f%% to %.1f%%)" \
@@ -176,11 +178,11 @@ foreach inst [$block getInsts] {
     lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set grow [expr {round($partition_band * $dbu)}]
   } else {
-    set grow [expr {round($halo($level) * $dbu)}]
+    set grow [expr {round($halo($module) * $dbu)}]
   }
   lappend zones [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
-set band_y [expr {[$core yMax] - round($north_band($level) * $dbu)}]
+set band_y [expr {[$core yMax] - round($north_band($module) * $dbu)}]
 
 # A channel is any place beside a partition, at the height of one.
 proc in_channel {y} {
@@ -245,9 +247,9 @@ foreach row [$block getRows] {
     }
   }
 }
-item [expr {$samples > 0 && [llength $centres] > 0 && [microns $worst] <= $plan($level,distance)}] \
+item [expr {$samples > 0 && [llength $centres] > 0 && [microns $worst] <= $plan($module,distance)}] \
   [format "worst distance from a row to a cluster %.1f um at (%.1f, %.1f), %d points (plan %.0f um)" \
-  [microns $worst] [microns [lindex $worst_point 0]] [microns [lindex $worst_point 1]] $samples $plan($level,distance)]
+  [microns $worst] [microns [lindex $worst_point 0]] [microns [lindex $worst_point 1]] $samples $plan($module,distance)]
 
 # after an ECO, the distance to a cluster that still has a free flop, and to one with free gates
 if {[llength $used]} {
@@ -467,7 +469,7 @@ foreach inst $spares {
     continue
   }
   puts [format "      %s: leaf %s %.1f um, %s" [$inst getName] $nearest_leaf [microns $nearest] $tie_text]
-  if {[microns $nearest] > $plan($level,distance)} {
+  if {[microns $nearest] > $plan($module,distance)} {
     lappend far_flops [$inst getName]
   }
   if {$nearest > $leaf_worst} {
@@ -477,7 +479,7 @@ foreach inst $spares {
 }
 item [expr {$flops > 0 && [llength $leaves] > 0 && ![llength $far_flops]}] \
   [format "every spare flop within %.0f um of a leaf with at most %d sinks (%d such leaves, worst %.1f um, %s; %d not%s)" \
-  $plan($level,distance) $leaf_sinks [llength $leaves] [microns $leaf_worst] $leaf_worst_flop [llength $far_flops] \
+  $plan($module,distance) $leaf_sinks [llength $leaves] [microns $leaf_worst] $leaf_worst_flop [llength $far_flops] \
   [expr {[llength $far_flops] ? ": [lrange $far_flops 0 4]" : ""}]]
 
 # against the list: nothing moved, resized, flipped, removed or added

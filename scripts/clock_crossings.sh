@@ -1,7 +1,7 @@
 #!/bin/bash
 # Crossings between ungated and gated clock sinks in the partition, the top and the flat block, with clock figures
 #   scripts/clock_crossings.sh [--chain-final DIR] [--top-final DIR] [--chain-stages DIR] [--top-stages DIR]
-#                              [--signoff DIR] --out DIR
+#                              [--signoff DIR] [--chain-level LEVEL] [--top-level LEVEL] --out DIR
 set -uo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
@@ -17,6 +17,8 @@ chain_stages=
 top_stages=
 signoff=
 out=
+chain_level=tda_chain
+top_level=tarn_tda
 while [ $# -gt 0 ]; do
   case $1 in
     --chain-final) chain_final=$2; shift 2 ;;
@@ -25,6 +27,8 @@ while [ $# -gt 0 ]; do
     --top-stages) top_stages=$2; shift 2 ;;
     --signoff) signoff=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --chain-level) chain_level=$2; shift 2 ;;
+    --top-level) top_level=$2; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
@@ -45,7 +49,7 @@ for file in $chain_final/tda_chain.{odb,v} $chain_final/tda_chain_{slow,typ,fast
   [ -r "$file" ] || fail "missing file $file"
 done
 if [ -n "$signoff" ]; then
-  for level in tda_chain tarn_tda; do
+  for level in $chain_level $top_level; do
     [ -r "$signoff/$level.signoff/report.json" ] || fail "missing file $signoff/$level.signoff/report.json"
   done
 fi
@@ -56,8 +60,8 @@ out=$(realpath "$out")
 start=$(date +%s)
 
 # hold-cell tables in folders of links, so that hold_cells.tcl writes its table under out
-for level in tda_chain tarn_tda; do
-  if [ $level = tda_chain ]; then stages=$chain_stages final=$chain_final; else stages=$top_stages final=$top_final; fi
+for level in $chain_level $top_level; do
+  if [ $level = $chain_level ]; then stages=$chain_stages final=$chain_final; else stages=$top_stages final=$top_final; fi
   mkdir -p "$out/hold_cells/$level"
   for stage in 10_detail_place 13_cts 14_global_route 15_detail_route 16_eco; do
     [ -r "$stages/$stage.odb" ] || fail "missing file $stages/$stage.odb (hold cells by stage)"
@@ -78,21 +82,21 @@ for corner in slow fast; do
     CROSSING_STEP=time CROSSING_CONTEXT=flat CROSSING_CORNER=$corner CROSSING_SESSION=$out/flat/$corner \
     sta -no_splash -threads $threads -exit scripts/flat_timing.tcl"
 done
-for level in tarn_tda tda_chain; do
+for level in $top_level $chain_level; do
   add "hold_cells_$level" "LEVEL=$level BUILD=$out/hold_cells/$level \
     openroad -no_splash -no_init -threads $threads -exit scripts/hold_cells.tcl"
 done
 for corner in slow fast; do
-  add "top_$corner" "CROSSING_STEP=time CROSSING_CONTEXT=top CROSSING_LEVEL=tarn_tda CROSSING_CORNER=$corner \
+  add "top_$corner" "CROSSING_STEP=time CROSSING_CONTEXT=top CROSSING_LEVEL=$top_level CROSSING_CORNER=$corner \
     CROSSING_SESSION=$out/top/$corner CROSSING_DATABASE=$top_final/tarn_tda.odb CROSSING_SPEF=$top_final/tarn_tda_$corner.spef \
     openroad -no_splash -no_init -threads $threads -exit scripts/clock_crossings.tcl"
-  add "partition_$corner" "CROSSING_STEP=time CROSSING_CONTEXT=partition CROSSING_LEVEL=tda_chain CROSSING_CORNER=$corner \
+  add "partition_$corner" "CROSSING_STEP=time CROSSING_CONTEXT=partition CROSSING_LEVEL=$chain_level CROSSING_CORNER=$corner \
     CROSSING_SESSION=$out/partition/$corner CROSSING_DATABASE=$chain_final/tda_chain.odb \
     CROSSING_SPEF=$chain_final/tda_chain_$corner.spef \
     openroad -no_splash -no_init -threads $threads -exit scripts/clock_crossings.tcl"
 done
 for corner in slow typ fast; do
-  add "insertion_$corner" "CLOCK_CORNER=$corner CLOCK_DATABASE=$top_final/tarn_tda.odb CLOCK_SPEF=$top_final/tarn_tda_$corner.spef \
+  add "insertion_$corner" "CLOCK_LEVEL=$top_level CLOCK_CORNER=$corner CLOCK_DATABASE=$top_final/tarn_tda.odb CLOCK_SPEF=$top_final/tarn_tda_$corner.spef \
     openroad -no_splash -no_init -threads $threads -exit scripts/clock_insertion.tcl"
 done
 
@@ -116,7 +120,7 @@ cat "$out/times.txt"
 status=0
 for name in "${names[@]}"; do
   log=$out/$name.log
-  grep -h '^clock_crossings: FAIL\|^flat_timing: FAIL\|^hold_cells: \|^clock_insertion: FAIL' "$log" | grep -v '^hold_cells: [a-z_]*, ' || true
+  grep -h '^clock_crossings: FAIL\|^flat_timing: FAIL\|^hold_cells: \|^clock_insertion: FAIL' "$log" | grep -v '^hold_cells: [a-z0-9_]*, ' || true
   case $name in
     flat_*|top_*|partition_*) context=${name%_*} corner=${name##*_}; marker=$out/$context/$corner/done ;;
     *) marker= ;;
@@ -144,7 +148,7 @@ for corner in slow typ fast; do
   printf 'mean register insertion delay, %s (ns)\t%.3f\n' "$corner" "$mean" >> "$out/clock.tsv"
 done
 if [ -n "$signoff" ]; then
-  for level in tda_chain tarn_tda; do
+  for level in $chain_level $top_level; do
     skew=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["port_skew_ns"])' \
       "$signoff/$level.signoff/report.json") || fail "no figures.port_skew_ns in $signoff/$level.signoff/report.json"
     [[ $skew =~ ^-?[0-9]+(\.[0-9]+)?([eE]-?[0-9]+)?$ ]] || fail "port skew of $level does not parse: '$skew'"
@@ -152,6 +156,6 @@ if [ -n "$signoff" ]; then
   done
 fi
 
-CROSSING_STEP=table CROSSING_OUT=$out CROSSING_CONTEXTS="partition top flat" tclsh scripts/clock_crossings.tcl \
+CROSSING_STEP=table CROSSING_OUT=$out CROSSING_CONTEXTS="partition top flat" CROSSING_LEVELS="$chain_level $top_level" tclsh scripts/clock_crossings.tcl \
   || fail "summary tables"
 echo "clock_crossings: PASS $(( $(date +%s) - start )) s; summaries in $out/summary.txt and $out/*/summary.txt"

@@ -144,7 +144,7 @@ if {$::env(CROSSING_STEP) eq "table"} {
   # hold cells by the stage that added them
   set stages {placement cts global_route detail_route eco final}
   set hold_rows {}
-  foreach level {tda_chain tarn_tda} {
+  foreach level $::env(CROSSING_LEVELS) {
     set path $out/hold_cells_$level.log
     array unset added
     set total ""

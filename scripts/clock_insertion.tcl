@@ -1,6 +1,7 @@
 # Clock arrival at the block's own registers and at the partitions' clock pins, one corner per session
 
-source $::env(PROJECT_DIR)/flow/tarn_tda/settings.tcl
+set level [expr {[info exists ::env(CLOCK_LEVEL)] ? $::env(CLOCK_LEVEL) : "tarn_tda"}]
+source $::env(PROJECT_DIR)/flow/$level/settings.tcl
 set corner $::env(CLOCK_CORNER)
 
 foreach lib $design(${corner}_libs) {

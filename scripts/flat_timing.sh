@@ -1,13 +1,16 @@
 #!/bin/bash
 # Flat timing across both levels: func and shift at the slow and fast corners, then the port table
-#   scripts/flat_timing.sh            routed top if build/tarn_tda/final holds its netlist, else the placed one
+#   scripts/flat_timing.sh [LEVEL]    routed top if build/LEVEL/final holds its netlist, else the placed one
 #   FLAT_SOURCE=final|placed          force one of them
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${FLAT_OUT:-build/flat_timing}
-top=build/tarn_tda
-partition=build/tda_chain/final
+# The derivative's top (tarn_tda_1k) holds its own partition (tda_chain_1k) and writes build/flat_timing_1k.
+level=${1:-tarn_tda}
+suffix=${level#tarn_tda}
+out=${FLAT_OUT:-build/flat_timing$suffix}
+top=build/$level
+partition=build/tda_chain$suffix/final
 source_kind=${FLAT_SOURCE:-auto}
 if [ "$source_kind" = auto ]; then
   if [ -e $top/final/tarn_tda.v ]; then source_kind=final; else source_kind=placed; fi

@@ -141,7 +141,15 @@ set sram_view(slow) slow_1p08V_125C
 set sram_view(typ) typ_1p20V_25C
 set sram_view(fast) fast_1p32V_m55C
 read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_view($corner).lib]
-foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+
+# SRAMs that the two netlists place (the derivative's partition has one 1024x32)
+set srams {}
+foreach netlist [list $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_TOP_NETLIST)] {
+  set handle [open [need $netlist]]
+  lappend srams {*}[regexp -all -inline -line {^\s*RM_IHPSG13_1P_\w+} [read $handle]]
+  close $handle
+}
+foreach sram [lsort -unique [lmap sram $srams {string trim $sram}]] {
   read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_view($corner).lib]
 }
 

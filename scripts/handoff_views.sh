@@ -1,24 +1,28 @@
 #!/bin/bash
 # Hand-off views of both routed levels, gathered into build/handoff with a manifest
+#   scripts/handoff_views.sh [DERIVATIVE]   1k: tda_chain_1k and tarn_tda_1k into build/handoff_1k
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/handoff
+suffix=${1:+_$1}
+out=build/handoff$suffix
 rm -rf "$out"
 missing=0
 
-for level in tda_chain tarn_tda; do
+# Files and folders of the set keep the module names, for a derivative too.
+for design in tda_chain tarn_tda; do
+  level=$design$suffix
   final=build/$level/final
   views=build/$level/views
   files=(
-    "$final/$level.gds"
-    "$views/$level.lef"
-    "$views/${level}_slow.lib" "$views/${level}_typ.lib" "$views/${level}_fast.lib"
-    "$final/$level.v"
-    "$final/${level}_slow.spef" "$final/${level}_typ.spef" "$final/${level}_fast.spef"
-    "$final/${level}_spares.csv"
+    "$final/$design.gds"
+    "$views/$design.lef"
+    "$views/${design}_slow.lib" "$views/${design}_typ.lib" "$views/${design}_fast.lib"
+    "$final/$design.v"
+    "$final/${design}_slow.spef" "$final/${design}_typ.spef" "$final/${design}_fast.spef"
+    "$final/${design}_spares.csv"
   )
-  mkdir -p "$out/$level"
+  mkdir -p "$out/$design"
   for file in "${files[@]}"; do
     if [ ! -e "$file" ]; then
       echo "views: FAIL missing $file" >&2
@@ -27,15 +31,15 @@ for level in tda_chain tarn_tda; do
       echo "views: FAIL empty $file" >&2
       missing=$((missing + 1))
     else
-      cp -p "$file" "$out/$level/" || exit 1
+      cp -p "$file" "$out/$design/" || exit 1
     fi
   done
 
   # SDC of each mode, with the port reference written out (scripts/resolve_sdc.tcl)
   for mode in func shift; do
-    if ! PROJECT_DIR=$PWD LEVEL=$level PARTITION_VIEWS=$PWD/build/tda_chain/views \
-        INPUT=$final/$level.odb SDC=constraints/${level}_$mode.sdc SPEF=$final/${level}_slow.spef \
-        RESOLVED=$out/$level/${level}_$mode.sdc \
+    if ! PROJECT_DIR=$PWD LEVEL=$level PARTITION_VIEWS=$PWD/build/tda_chain$suffix/views \
+        INPUT=$final/$design.odb SDC=constraints/${design}_$mode.sdc SPEF=$final/${design}_slow.spef \
+        RESOLVED=$out/$design/${design}_$mode.sdc \
         openroad -exit -no_init -threads "${NUM_CORES:-4}" scripts/resolve_sdc.tcl > "$out/resolve_${level}_$mode.log" 2>&1; then
       tail -3 "$out/resolve_${level}_$mode.log" >&2
       echo "views: FAIL SDC of $level in $mode not resolved" >&2

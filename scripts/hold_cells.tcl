@@ -23,7 +23,7 @@ if {[catch {source $project/flow/$level/settings.tcl} message]} {
 # A stage database names the cells that existed after that stage, so the first one that holds a
 # cell is the stage that added it.
 set stages [list placement 10_detail_place.odb cts 13_cts.odb global_route 14_global_route.odb \
-  detail_route 15_detail_route.odb eco 16_eco.odb final final/$level.odb]
+  detail_route 15_detail_route.odb eco 16_eco.odb final final/$design(top).odb]
 foreach {stage file} $stages {
   if {![file exists $build/$file]} {
     fail "no $stage database $build/$file"
@@ -39,7 +39,7 @@ foreach corner $corners {
       fail "no $corner Liberty $lib"
     }
   }
-  set spef($corner) $build/final/${level}_$corner.spef
+  set spef($corner) $build/final/$design(top)_$corner.spef
   if {![file exists $spef($corner)]} {
     fail "no $corner SPEF $spef($corner)"
   }
@@ -77,7 +77,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build/final/$level.odb
+read_db $build/final/$design(top).odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach corner $corners {
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 }
 set total_area [tcl::mathop::+ 0.0 {*}[dict values $stage_area]]
 
-puts "hold_cells: $level, [llength $cells] hold cells, [format %.1f $total_area] um2 (final/$level.odb, extracted slow and fast)"
+puts "hold_cells: $level, [llength $cells] hold cells, [format %.1f $total_area] um2 (final/$design(top).odb, extracted slow and fast)"
 foreach {stage file} $stages {
   if {[dict get $stage_count $stage] == 0 && $stage in {placement final}} continue
   puts [format "  %-13s %5d cells %9.1f um2" $stage [dict get $stage_count $stage] [dict get $stage_area $stage]]
@@ -246,7 +246,7 @@ foreach mode {func shift} sdc [list $design(sdc) $design(sdc_shift)] {
 set table_path $build/reports/hold_cells.txt
 file mkdir [file dirname $table_path]
 set handle [open $table_path w]
-puts $handle "# hold cells of final/$level.odb on its extracted slow and fast SPEF, func and shift"
+puts $handle "# hold cells of final/$design(top).odb on its extracted slow and fast SPEF, func and shift"
 puts $handle "# delay: larger early arc delay; slack: worst hold slack through the cell over both modes (mode in brackets)"
 puts $handle [format "%-14s %-22s %-13s %7s %7s %7s %-9s %7s %-9s %s" cell master stage area delay_s slack_s "" delay_f slack_f removable]
 set removable 0

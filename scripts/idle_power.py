@@ -97,8 +97,8 @@ def level_power(level, config, cores):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["tda_chain", "tarn_tda"])
-    parser.add_argument("--config", help="default: signoff/LEVEL.toml (and signoff/tda_chain.toml for the chains)")
+    parser.add_argument("level", choices=["tda_chain", "tarn_tda", "tda_chain_1k", "tarn_tda_1k"])
+    parser.add_argument("--config", help="default: signoff/LEVEL.toml (and signoff/tda_chain.toml or signoff/tda_chain_1k.toml for the chains)")
     parser.add_argument("--chain-config", help="the partition's configuration, at the top level")
     parser.add_argument("-j", type=int, default=2, help="cores for each signoff run (two run at once)")
     arguments = parser.parse_args()
@@ -110,7 +110,9 @@ def main():
         fail(f"missing configuration {config}")
     lines = [f"idle power of {level}, standard cells only, from the workload run"]
 
-    if level == "tda_chain":
+    # The derivative's top (tarn_tda_1k) holds its own partition (tda_chain_1k).
+    partition = level.replace("tarn_tda", "tda_chain")
+    if level == partition:
         figures = level_power(level, config, arguments.j)
         idle = figures["idle"]["standard_mw"]
         full = figures["full"]["standard_mw"]
@@ -122,11 +124,11 @@ def main():
     else:
         # The top times each chain as a macro with its own run's power, so the chains' standard
         # cells come from the partition's runs of the same two windows, counted four times.
-        chain_config = pathlib.Path(arguments.chain_config or ROOT / "signoff/tda_chain.toml")
-        if not (ROOT / "build/tarn_tda/final/tarn_tda.odb").exists():
-            fail("the top has no final database (build/tarn_tda/final/tarn_tda.odb)")
+        chain_config = pathlib.Path(arguments.chain_config or ROOT / f"signoff/{partition}.toml")
+        if not (ROOT / f"build/{level}/final/tarn_tda.odb").exists():
+            fail(f"the top has no final database (build/{level}/final/tarn_tda.odb)")
         top = level_power(level, config, arguments.j)
-        chain = level_power("tda_chain", chain_config, arguments.j)
+        chain = level_power(partition, chain_config, arguments.j)
         for window in WINDOWS:
             lines.append(f"{window:5} {top[window]['window_ns'][0]:.0f} to {top[window]['window_ns'][1]:.0f} ns: "
                          f"top standard cells {top[window]['standard_mw']:.4f} mW, "

@@ -14,11 +14,12 @@ SAMPLE_LIMIT = 5
 DIRECTIONS = {"u_chain_dl0": "ant_tx_data", "u_chain_dl1": "ant_tx_data", "u_chain_ul0": "fh_tx_data", "u_chain_ul1": "fh_tx_data"}
 
 
-def simulate(build, root):
-    with open(os.path.join(PROJECT, "designs", "tarn_tda.json")) as handle:
-        files = [os.path.join(root, name) for name in json.load(handle)["files"]]
-    srams = [os.path.join(SRAM_MODELS, name) for name in
-             ("RM_IHPSG13_1P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+def simulate(build, root, description):
+    with open(os.path.join(PROJECT, description)) as handle:
+        design = json.load(handle)
+    files = [os.path.join(root, name) for name in design["files"]]
+    macros = [name for name in design["macros"] if name.startswith("RM_IHPSG13_")] + ["RM_IHPSG13_1P_core_behavioral_bm_bist"]
+    srams = [os.path.join(SRAM_MODELS, f"{name}.v") for name in macros]
     tests = os.path.join(PROJECT, "tests")
     command = ["verilator", "--binary", "--timing", "-j", "4", "--Mdir", os.path.join(build, "obj"), "--top-module", "latency_tb",
                "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
@@ -105,14 +106,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--block", default=os.path.join(PROJECT, "build/tarn_tda/synth/tarn_tda.v"), help="synthesized netlist of tarn_tda")
     parser.add_argument("--partition", default=os.path.join(PROJECT, "build/tda_chain/synth/tda_chain.v"), help="synthesized netlist of tda_chain")
-    parser.add_argument("--rtl", default=PROJECT, help="root of the RTL files named in designs/tarn_tda.json")
+    parser.add_argument("--design", default="designs/tarn_tda.json", help="design description of the block, for its RTL and SRAMs")
+    parser.add_argument("--rtl", default=PROJECT, help="root of the RTL files named in the design description")
     parser.add_argument("--build", default=os.path.join(PROJECT, "build", "scripts_checks", "latency"))
     args = parser.parse_args()
     start = time.time()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
 
-    passed = simulate(build, os.path.abspath(args.rtl))
+    passed = simulate(build, os.path.abspath(args.rtl), args.design)
 
     print(f"sample path in the synthesized netlist (limit {SAMPLE_LIMIT})")
     for path in (args.block, args.partition):

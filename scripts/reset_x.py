@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -27,7 +28,12 @@ def main():
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
 
-    srams = [os.path.join(SRAM_MODELS, f"RM_IHPSG13_1P_{size}_c2_bm_bist.v") for size in ("256x32", "512x32")]
+    # SRAM models of the macros that the netlists place (the derivative's partition has a 1024x32)
+    used = set()
+    for path in (args.block, args.partition):
+        with open(path) as handle:
+            used |= set(re.findall(r"^\s*(RM_IHPSG13_1P_\w+)\s", handle.read(), flags=re.M))
+    srams = [os.path.join(SRAM_MODELS, f"{name}.v") for name in sorted(used)]
     srams.append(os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
     image = os.path.join(build, "reset_x.vvp")
     sources = [os.path.join(PROJECT, "scripts", "reset_x_tb.v"), args.block, args.partition] + cell_models(build) + srams

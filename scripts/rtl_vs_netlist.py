@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import subprocess
@@ -41,7 +42,10 @@ def run_logged(command, log, **options):
             fail(f"{command[0]} could not be started: {error}")
 
 
-def rtl_files():
+def rtl_files(description):
+    if description:
+        with open(os.path.join(PROJECT, description)) as handle:
+            return [os.path.join(PROJECT, name) for name in json.load(handle)["files"]]
     common = sorted(glob.glob(os.path.join(PROJECT, "rtl", "common", "*.sv")))
     chain = sorted(glob.glob(os.path.join(PROJECT, "rtl", "chain", "*.sv")))
     files = [path for path in common if os.path.basename(path) != "sram_256x32.sv"] + chain
@@ -86,7 +90,15 @@ def renamed_netlist(source, build):
     return path, cells
 
 
-def cell_models(build, used):
+def sram_models(description):
+    if not description:
+        return SRAMS
+    with open(os.path.join(PROJECT, description)) as handle:
+        macros = [name for name in json.load(handle)["macros"] if name.startswith("RM_IHPSG13_")]
+    return [f"{name}.v" for name in macros] + ["RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+
+def cell_models(build, used, srams):
     """Verilator models of the kit's cells from its Liberty, plus the clock gate that it leaves out."""
     path = os.path.join(build, "sg13g2_cells.v")
     log = os.path.join(build, "cells.log")
@@ -96,15 +108,15 @@ def cell_models(build, used):
         modelled = set(re.findall(r"^module\s+(\w+)", handle.read(), flags=re.M))
     with open(CLOCK_GATE) as handle:
         modelled |= set(re.findall(r"^module\s+(\w+)", handle.read(), flags=re.M))
-    modelled |= {os.path.splitext(name)[0] for name in SRAMS}
+    modelled |= {os.path.splitext(name)[0] for name in srams}
     missing = sorted(used - modelled)
     if missing:
         fail(f"no model for {', '.join(missing)}")
     return [path, CLOCK_GATE]
 
 
-def build_simulator(build, netlist, cells):
-    sources = cells + [os.path.join(SRAM_MODELS, name) for name in SRAMS] + rtl_files() + [netlist, BENCH]
+def build_simulator(build, netlist, cells, srams, description):
+    sources = cells + [os.path.join(SRAM_MODELS, name) for name in srams] + rtl_files(description) + [netlist, BENCH]
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "rtl_vs_netlist_tb",
                "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
@@ -132,6 +144,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", default=os.path.join(PROJECT, "build", TOP, "final", f"{TOP}.v"),
                         help="final netlist (.v) or database (.odb) of the partition")
+    parser.add_argument("--design", help="design description of the partition, for its RTL and SRAM (default: rtl/common and rtl/chain)")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--cycles", type=int, default=200000)
     parser.add_argument("--build", default=os.path.join(PROJECT, "build", "rtl_vs_netlist"))
@@ -142,8 +155,9 @@ def main():
     os.makedirs(build, exist_ok=True)
     source = netlist_source(os.path.abspath(args.netlist), build)
     netlist, used = renamed_netlist(source, build)
-    cells = cell_models(build, used)
-    binary = build_simulator(build, netlist, cells)
+    srams = sram_models(args.design)
+    cells = cell_models(build, used, srams)
+    binary = build_simulator(build, netlist, cells, srams, args.design)
     print(f"RTL against {source}: {len(args.seeds)} seeds of {args.cycles} cycles")
     print("compared: out_data, out_valid, cfg_rdata, chain_active in every cycle from the reset's action on")
     print("not compared: scan_out, which the netlist drives from its scan chains and which is don't-care with scan_en at 0")

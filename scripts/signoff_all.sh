@@ -1,11 +1,15 @@
 #!/bin/bash
 # Whole sign-off from this checkout: both levels to GDS, the sign-off command at each level,
 # the own checks and the hand-off views
+# DERIVATIVE=1k signs off tda_chain_1k and tarn_tda_1k instead, with its logs in build/signoff_all_1k.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export NUM_CORES=${NUM_CORES:-4}
-logs=build/signoff_all
+suffix=${DERIVATIVE:+_$DERIVATIVE}
+chain=tda_chain$suffix
+top=tarn_tda$suffix
+logs=build/signoff_all$suffix
 mkdir -p "$logs"
 declare -A result
 summary=()
@@ -14,7 +18,7 @@ failed=0
 finish() {
   local name=$1 verdict=$2 note=$3
   result[$name]=$verdict
-  summary+=("$(printf '%-4s  %-17s  %s' "$verdict" "$name" "$note")")
+  summary+=("$(printf '%-4s  %-*s  %s' "$verdict" $((17 + ${#suffix})) "$name" "$note")")
   echo "--- $verdict $name"
   if [ "$verdict" = FAIL ]; then
     failed=$((failed + 1))
@@ -94,46 +98,47 @@ signoff_command() {
 # Partition to GDS. Its sign-off run then goes on beside the top's route, and the top's run
 # waits for it, because the top's levels check reads the partition's verdict.
 rm -f "$logs"/*.verdict
-step tda_chain-route make -C flow tda_chain-route
-if routed tda_chain; then
-  background signoff tda_chain-signoff $(signoff_command tda_chain)
-  step tarn_tda-route make -C flow tarn_tda-route
+step $chain-route make -C flow $chain-route
+if routed $chain; then
+  background signoff $chain-signoff $(signoff_command $chain)
+  step $top-route make -C flow $top-route
   wait
-  collect tda_chain-signoff
+  collect $chain-signoff
 else
-  finish tda_chain-signoff FAIL "not run, tda_chain did not route"
-  finish tarn_tda-route FAIL "not run, the partition did not route"
+  finish $chain-signoff FAIL "not run, $chain did not route"
+  finish $top-route FAIL "not run, the partition did not route"
 fi
 
 # Top sign-off, with the own checks beside it. The idle-power check runs the sign-off command
 # on both levels under build/signoff, and clock-crossings reads both levels' sign-off reports
-# (its make target lists them), so both wait for the top's run.
+# (its make target lists them), so both wait for the top's run. The make targets take DERIVATIVE
+# from the environment.
 # A level that did not route is not judged, because --record would write the figures of
 # whatever older database its build folder still holds into runs/signoff.csv.
 checks=(scan-shift reset-x latency rtl-vs-netlist flat-timing idle-gating strict-antenna spare-check)
-if routed tarn_tda; then
+if routed $top; then
   (for check in "${checks[@]}"; do QUIET=1 run $check make $check; verdict_of $check plain; done) &
-  signoff_step tarn_tda-signoff $(signoff_command tarn_tda)
+  signoff_step $top-signoff $(signoff_command $top)
   wait
   for check in "${checks[@]}"; do collect $check; done
   step clock-crossings make clock-crossings
 else
-  finish tarn_tda-signoff FAIL "not run, tarn_tda did not route"
+  finish $top-signoff FAIL "not run, $top did not route"
   for check in "${checks[@]}"; do step $check make $check; done
-  finish clock-crossings FAIL "not run, tarn_tda did not route, so it has no sign-off report"
+  finish clock-crossings FAIL "not run, $top did not route, so it has no sign-off report"
 fi
 step idle-power make idle-power
 
 # hand-off views
 # After a failed route, make views would start that route again and fail the same way hours later.
-if routed tda_chain && routed tarn_tda; then
+if routed $chain && routed $top; then
   step views make views
 else
   finish views FAIL "not run, a level did not route"
 fi
 
 echo
-echo "make signoff, NUM_CORES=$NUM_CORES"
+echo "make signoff${DERIVATIVE:+-$DERIVATIVE}, NUM_CORES=$NUM_CORES"
 printf '%s\n' "${summary[@]}"
 echo "$failed of ${#summary[@]} steps failed"
 [ "$failed" -eq 0 ]

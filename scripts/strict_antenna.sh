@@ -1,13 +1,14 @@
 #!/bin/bash
 # Stricter antenna check of a GDS: the kit's antenna deck without its credit for a driver that only
 # a higher metal joins, so that nets into a partition's inputs count their gates
-#   scripts/strict_antenna.sh [GDS [TOPCELL]]   default: the routed top
+#   scripts/strict_antenna.sh [GDS [TOPCELL [FOLDER]]]   default: the routed top
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 gds=${1:-build/tarn_tda/final/tarn_tda.gds}
 top=${2:-tarn_tda}
-out=$PWD/build/scripts_checks/strict_antenna/$top
+out=${3:-build/scripts_checks/strict_antenna/$top}
+[[ $out = /* ]] || out=$PWD/$out
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 limit=${STRICT_ANTENNA_MINUTES:-90}
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle clock gating on the RTL: every bench run of designs/tarn_tda.json under tb/idle_gating_tb.sv."""
+"""Idle clock gating on the RTL: every bench run of the block's design description under tb/idle_gating_tb.sv."""
 
 import argparse
 import json
@@ -10,7 +10,6 @@ import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SRAM_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-SRAMS = ("RM_IHPSG13_1P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
 
 def build(build_dir, root, design):
@@ -20,7 +19,8 @@ def build(build_dir, root, design):
                "--top-module", "idle_gating_tb", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",
                os.path.join(PROJECT, "tests", "latency_cells.sv")]
-    command += [os.path.join(SRAM_MODELS, name) for name in SRAMS]
+    macros = [name for name in design["macros"] if name.startswith("RM_IHPSG13_")] + ["RM_IHPSG13_1P_core_behavioral_bm_bist"]
+    command += [os.path.join(SRAM_MODELS, f"{name}.v") for name in macros]
     command += files + benches + [os.path.join(PROJECT, "tb", "idle_gating_tb.sv")]
     log = os.path.join(build_dir, "verilator.log")
     with open(log, "w") as handle:
@@ -32,12 +32,13 @@ def build(build_dir, root, design):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--rtl", default=PROJECT, help="root of the RTL files named in designs/tarn_tda.json")
+    parser.add_argument("--design", default="designs/tarn_tda.json", help="design description of the block")
+    parser.add_argument("--rtl", default=PROJECT, help="root of the RTL files named in the design description")
     parser.add_argument("--build", default=os.path.join(PROJECT, "build", "scripts_checks", "idle_gating"))
     args = parser.parse_args()
     build_dir = os.path.abspath(args.build)
     os.makedirs(build_dir, exist_ok=True)
-    with open(os.path.join(PROJECT, "designs", "tarn_tda.json")) as handle:
+    with open(os.path.join(PROJECT, args.design)) as handle:
         design = json.load(handle)
     if not build(build_dir, os.path.abspath(args.rtl), design):
         return 1

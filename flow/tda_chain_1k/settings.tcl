@@ -27,5 +27,5 @@ set pdn(sram_master) RM_IHPSG13_1P_1024x32_c2_bm_bist
 set final(gds_files) [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds]
 
 # global routing
-# The SRAM input diodes are release 2.0's script, which global_route.tcl sources from the level's folder.
-set global_route(macro_diodes) ../tda_chain/macro_diodes.tcl
+# Diodes beside the input ports' loads as well as at the SRAM's inputs (macro_diodes.tcl).
+set global_route(macro_diodes) macro_diodes.tcl
