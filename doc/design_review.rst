@@ -433,7 +433,7 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        pitch pair whose die reaches 1,273 um (1273.92 um).
      - floorplan check on the derivative's top (``check_floorplan.sh
        tarn_tda_1k``)
-     - 300.96 um of spine centre (K1, placed)
+     - 300.96 um of spine centre (M1, placed)
    * - G-2
      - high
      - A second ``chain_delay_line`` or a new wrapper under ``rtl/chain`` or
@@ -453,13 +453,13 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        read in ``ph`` = 7, read data registered at the end of ``ph`` = 8,
        ``dly_sample`` at the end of ``ph`` = 9.
      - the locked ``delay`` case on the derivative, RTL and both gate levels
-     - passes at RTL at both levels (K1)
+     - passes at RTL at both levels (M1)
    * - G-4
      - medium
      - A two-cycle exception checked only by a bench of its own is not
        checked at a release, and flat timing that can't link the 1024x32
        leaves the read path untimed across the levels.
      - No exception: the read path is a single-cycle path, +0.214 ns routed
-       (K1a). Flat timing of the derivative reads the 1024x32's Liberty.
+       (M1a). Flat timing of the derivative reads the 1024x32's Liberty.
      - the derivative's flat run (``make flat-timing DERIVATIVE=1k``)
      - not yet run

@@ -398,3 +398,20 @@ Open items
    * - Scan capture is timed in neither mode, no test patterns are delivered,
        and the SRAM arrays have no test access.
      - n/a
+
+Derivative ``tarn_tda_1k``
+--------------------------
+
+The derivative ``tarn_tda_1k`` is the same block with one 1024x32 SRAM in
+each partition's delay line, six SRAMs in all. Its ports, pin order and
+edges, supplies, clock, modes and registers are release 2.0's, and its
+outline is smaller: 2624.64 x 1716.12 um, with partitions of
+1273.92 x 718.20 um (design plan, Derivative floorplan). Its hand-off set is
+built by ``make views DERIVATIVE=1k`` in ``build/handoff_1k``, with the same
+files and ``MANIFEST.txt``.
+
+The derivative's cells carry release 2.0's names. Its block is ``tarn_tda``
+and its partition ``tda_chain``, in the GDS, LEF, Liberty, netlists and SPEF
+alike, so the views of the two parts can't share one library, one GDS
+stream-in or one netlist search path. A chip that holds both must take each
+part's views from its own library and rename one part's cells on the way in.

@@ -963,7 +963,7 @@ single-cycle path needs no exception. The path is the SRAM's ``A_DOUT`` to
 ``u_delay_line.read_data``, with no logic between:
 
 =============================  ==============  ==================  ==================
-stage (run K1a)                slack (ns)      SRAM clock pin (ns)  register clock (ns)
+stage (run M1a)                slack (ns)      SRAM clock pin (ns)  register clock (ns)
 =============================  ==============  ==================  ==================
 placed, ideal clocks           +0.452          0                   0
 clock tree                     +0.247          2.221               1.973
@@ -985,7 +985,7 @@ so the macro-free spine centre shrinks one for one with the partition's
 width: at 1,269.6 um it would be about 297 um against the 300 um required.
 The core is therefore 1264.32 um wide, the narrowest multiple of the Metal4
 pitch pair whose die (1273.92 um) reaches 1,273 um. Its height of 188 rows
-(710.64 um) gives 53.16% placed utilization in run K1a, counted as for
+(710.64 um) gives 53.16% placed utilization in run M1a, counted as for
 release 2.0 (standard cells without spares or fill, plus the SRAM, over the
 core). The die is 1273.92 x 718.20 um, 914,925 um2.
 
@@ -994,7 +994,7 @@ partition's pin edge, where the delay line's write and read meet at the bottom
 of the chain's U. We placed and routed two positions along that edge:
 
 =====================================  ===================  ===================
-figure                                 centred (K1a)        west corner (K1b)
+figure                                 centred (M1a)        west corner (M1b)
 =====================================  ===================  ===================
 SRAM x in the core                     423.84 um            0
 worst setup, placed                    +0.452 ns            +0.432 ns

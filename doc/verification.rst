@@ -529,10 +529,10 @@ on its own design files (``designs/tarn_tda_1k.json`` and
 ``designs/tda_chain_1k.json``), which differ from release 2.0's only in the
 delay line, its SRAM wrapper and the SRAM model. All twelve runs pass on its
 RTL at both levels, and the workload measures 5.000 cycles per sample (run
-K1, commit 66389ed). CI runs the partition's bench and mutants on the
+M1, commit 66389ed). CI runs the partition's bench and mutants on the
 derivative's RTL beside release 2.0's.
 
-The sign-off command's draw on the derivative's partition (run K1) holds six
+The sign-off command's draw on the derivative's partition (run M1) holds six
 mutants of the new delay line and its wrapper. Five are caught (by ``idle``
 and ``swap``). One survives, and it is the same line as in release 2.0's
 delay line:

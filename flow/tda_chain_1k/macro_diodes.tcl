@@ -5,7 +5,7 @@ source $::env(PROJECT_DIR)/flow/tda_chain/macro_diodes.tcl
 
 # The input diode of each port sits where legalization found room, often tens of um from the pin.
 # A load that hold repair puts at the pin edge can then reach that diode only over Metal5: in run
-# K1 hold4353 on cfg_wdata[17] read a cumulative ratio of 205 against 200 in the strict antenna
+# M1 hold4353 on cfg_wdata[17] read a cumulative ratio of 205 against 200 in the strict antenna
 # check, with its diode 60 um away, and the router's check passed it. A diode beside each load
 # sits on the load's own branch.
 set port_diodes 0
