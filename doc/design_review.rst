@@ -433,7 +433,7 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        pitch pair whose die reaches 1,273 um (1273.92 um).
      - floorplan check on the derivative's top (``check_floorplan.sh
        tarn_tda_1k``)
-     - 300.96 um of spine centre (M1, placed)
+     - 300.96 um of spine centre (M1 and C8)
    * - G-2
      - high
      - A second ``chain_delay_line`` or a new wrapper under ``rtl/chain`` or
@@ -444,7 +444,8 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        configuration and stage keys.
      - release 2.0's stage keys under the old and new ``flow/stages.py``;
        ``make -n`` of release 2.0's targets before and after
-     - 36 of 36 stage keys unchanged on C7's build
+     - 36 of 36 stage keys unchanged on C7's build; ``make -n`` of 45
+       targets unchanged
    * - G-3
      - medium
      - A two-cycle capture at the pin register, or a later ``dly_sample``,
@@ -453,13 +454,15 @@ help. Rows C1 to C5 are the changes, F-1 to F-4 that review's findings, and F-5 
        read in ``ph`` = 7, read data registered at the end of ``ph`` = 8,
        ``dly_sample`` at the end of ``ph`` = 9.
      - the locked ``delay`` case on the derivative, RTL and both gate levels
-     - passes at RTL at both levels (M1)
+     - passes at RTL (M1) and in the sign-off runs' RTL and gate-level
+       benches at both levels (C8)
    * - G-4
      - medium
      - A two-cycle exception checked only by a bench of its own is not
        checked at a release, and flat timing that can't link the 1024x32
        leaves the read path untimed across the levels.
-     - No exception: the read path is a single-cycle path, +0.214 ns routed
-       (M1a). Flat timing of the derivative reads the 1024x32's Liberty.
+     - No exception: the read path keeps release 2.0's pin register and is a
+       single-cycle path, +0.224 ns routed (C8). Flat timing of the
+       derivative reads the 1024x32's Liberty.
      - the derivative's flat run (``make flat-timing DERIVATIVE=1k``)
-     - not yet run
+     - +0.224 / +0.058 ns flat (C8), the read path the worst

@@ -962,14 +962,15 @@ the read path as the partition's worst, with margin at every stage, and a
 single-cycle path needs no exception. The path is the SRAM's ``A_DOUT`` to
 ``u_delay_line.read_data``, with no logic between:
 
-=============================  ==============  ==================  ==================
-stage (run M1a)                slack (ns)      SRAM clock pin (ns)  register clock (ns)
-=============================  ==============  ==================  ==================
-placed, ideal clocks           +0.452          0                   0
-clock tree                     +0.247          2.221               1.973
+=============================  ==============  ====================  ====================
+stage (run M1a)                slack (ns)      SRAM clock pin (ns)   register clock (ns)
+=============================  ==============  ====================  ====================
+placed, ideal clocks           +0.452          0                     0
+clock tree                     +0.247          2.221                 1.973
 global route                   +0.225
-routed, extracted              +0.214          2.20                1.92
-=============================  ==============  ==================  ==================
+routed, extracted              +0.214          2.20                  1.92
+routed, sign-off (C8)          +0.224
+=============================  ==============  ====================  ====================
 
 The clock-to-output with 5% OCV is 7.65 ns and the scan flop's setup 0.32 ns.
 The SRAM's clock pin sits 0.28 ns later in the tree than its registers. Taking

@@ -555,3 +555,10 @@ are release 2.0's: the default case in ``chain_control`` and in ``chain_gate``
 and the gate's DELAY clamp. The sign-off settings exclude nothing from
 coverage, and 105 points in constant functions or code that constants switch
 off are not counted by the command.
+
+The sign-off runs of C8 (commit e40ae5b) drew the same mutants at the
+partition, with the same survivor and the same coverage. At the block they
+caught 26 of 30 mutants over all modules and 18 of 20 in control logic, and
+covered 99.1% of lines (1,088 of 1,098) and 98.8% of branches (596 of 603),
+both above the command's bars. The block's survivors in C8 were not read one
+by one against the specification.

@@ -9,65 +9,73 @@ runs give the sign-off command's figures, with DRC as the router's count. Cells 
 fill or taps. A commit marked * is the flow of that commit with the
 change the record describes, run from a working copy.
 
-====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
-run   level       RTL        stage reached   WNS (ns)   TNS      hold    overflow   DRC    cell area    cells   record
-====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
-S1    tda_chain   6fb0d6d    synthesis       n/a        n/a      n/a     n/a        n/a    480,000 um2  24,445  First synthesis
-                                                                                           (DSP)
-P1    tda_chain   21986c5    placement       +1.359     0        n/a     n/a        n/a    n/a          23,658  First synthesis
-P2    tda_chain   21986c5    placement       +1.360     0        n/a     n/a        n/a    363,127 um2  22,204  First synthesis
-P3    tarn_tda    e75286a    placement       +0.143     0        n/a     n/a        n/a    203,959 um2  11,257  First synthesis
-G1    tda_chain   03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     Placement gate
-E1    both        03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
-E2    both        05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
-P4    tda_chain   deaa359    placement       +1.361     0        n/a     n/a        n/a    341,187 um2  21,331  Three filter columns
-P5    tarn_tda    deaa359    placement       +0.891     0        n/a     n/a        n/a    198,379 um2  10,678  Three filter columns
-T1    tda_chain   9794378    routed, GDS     +0.845     0        +0.015  0          0      391,114 um2  26,404  Routed partition
-F1    both        9794378    routed (first)  -1.325     -2.003   -0.024  0          0      n/a          n/a     Routed top
-T2    tarn_tda    9794378    routed, GDS     +0.241     0        +0.075  0          0      264,928 um2  16,371  Routed top
-T3    tarn_tda    9794378    routed, GDS     +0.082     0        +0.088  0          0      n/a          n/a     Routed top
-T4    tda_chain   9794378    ECO, GDS        +0.487     0        +0.061  0          0      396,165 um2  26,447  Budget revision and ECO stage
-T5    tarn_tda    9794378    ECO, GDS        -0.053     -0.086   +0.055  0          0      n/a          n/a     Budget revision and ECO stage
-T6    tarn_tda    9794378    ECO, GDS        +0.093     0        +0.052  0          0      276,810 um2  17,235  Budget revision and ECO stage
-T7    tarn_tda    9794378    ECO, GDS        +0.168     0        +0.056  0          0      276,874 um2  17,245  Budget revision and ECO stage
-F2    both        9794378    routed (T4/T7)  +0.168     0        +0.056  0          0      n/a          n/a     Budget revision and ECO stage
-C1    tda_chain   d9db1fb    ECO, GDS        +0.461     0        +0.066  0          0      395,327 um2  26,314  Clean rebuilds and closure
-C1    tarn_tda    d9db1fb    global route    -0.231     n/a      -1.757  0          n/a    n/a          n/a     Clean rebuilds and closure
-C1b   tarn_tda    fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
-F3    both        fb21e4b    routed, flat    +0.003     0        +0.072  0          0      n/a          n/a     Clean rebuilds and closure
-C2    both        fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
-R1    tarn_tda    287dbea    global route    -0.292     n/a      +0.064  0          n/a    n/a          n/a     Release 1.1 top rebuild
-R2    tarn_tda    287dbea    global route    +0.170     n/a      +0.140  0          n/a    n/a          n/a     Release 1.1 top rebuild
-R3    tarn_tda    287dbea    global route    -0.833     n/a      +0.059  0          n/a    n/a          n/a     Release 1.1 top rebuild
-R4    tarn_tda    287dbea    ECO, GDS        +0.124     0        +0.074  0          0      n/a          n/a     Release 1.1 top rebuild
-R5    tarn_tda    287dbea    ECO, GDS        +0.105     0        +0.076  0          0      n/a          n/a     Release 1.1 top rebuild
-R6    tarn_tda    287dbea    ECO, GDS        +0.178     0        +0.079  0          0      n/a          n/a     Release 1.1 top rebuild
-C3    both        7150ee1    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.1 top rebuild
-R7    both        2ba0c38    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.2
-R8    both        2c43561*   ECO, GDS        +0.232     0        +0.060  0          0      n/a          n/a     Release 1.2
-R9    tda_chain   2c43561    ECO, GDS        +0.333     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
-R10   tarn_tda    2c43561*   ECO (stopped)   -0.824     n/a      -0.052  0          n/a    n/a          n/a     Release 1.2
-C4    both        2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.2
-X1    tda_chain   d0b478b    metal ECO       +0.335     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
-X2    tarn_tda    d0b478b    metal ECO       +0.159     0        +0.022  0          0      289,705 um2  18,382  Release 1.2
-B1    both        2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.3
-X3a   tarn_tda    8c09dab*   metal ECO       +0.138     0        +0.025  0          0      289,705 um2  18,382  Release 1.3
-X3    tarn_tda    8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
-C5    both        8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
-K1    tda_chain   65f0737*   tree stage      +0.703     n/a      +0.032  n/a        n/a    n/a          n/a     Release 2.0
-K2    tda_chain   65f0737*   tree stage      +0.810     n/a      +0.028  n/a        n/a    n/a          n/a     Release 2.0
-K4    tda_chain   65f0737*   tree stage      +0.788     n/a      +0.053  n/a        n/a    n/a          n/a     Release 2.0
-K5    tda_chain   65f0737*   tree stage      +0.798     n/a      +0.030  n/a        n/a    n/a          n/a     Release 2.0
-D1    both        65f0737*   ECO, GDS        +0.303     0        +0.056  0          0      n/a          n/a     Release 2.0
-C6    tda_chain   379fe98    ECO, GDS        +0.980     0        +0.042  0          0      381,002 um2  24,173  Release 2.0
-C6    tarn_tda    379fe98    ECO, GDS        +0.135     0        +0.062  0          0      270,984 um2  16,302  Release 2.0
-D2    tda_chain   3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,050 um2  24,235  Release 2.0
-C7    tda_chain   3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,049 um2  24,235  Release 2.0
-C7    tarn_tda    3e53815    ECO, GDS        +0.192     0        +0.076  0          0      272,175 um2  16,398  Release 2.0
-X4    tda_chain   01b2396*   metal ECO       +0.657     0        +0.058  0          0      381,050 um2  24,235  Release 2.0
-X5    tarn_tda    1e20ed6*   metal ECO       +0.199     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
-X6    tarn_tda    1e20ed6    metal ECO       +0.195     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
-====  ==========  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+run   level         RTL        stage reached   WNS (ns)   TNS      hold    overflow   DRC    cell area    cells   record
+====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
+S1    tda_chain     6fb0d6d    synthesis       n/a        n/a      n/a     n/a        n/a    480,000 um2  24,445  First synthesis
+                                                                                             (DSP)
+P1    tda_chain     21986c5    placement       +1.359     0        n/a     n/a        n/a    n/a          23,658  First synthesis
+P2    tda_chain     21986c5    placement       +1.360     0        n/a     n/a        n/a    363,127 um2  22,204  First synthesis
+P3    tarn_tda      e75286a    placement       +0.143     0        n/a     n/a        n/a    203,959 um2  11,257  First synthesis
+G1    tda_chain     03b653e    stitch (gate)   n/a        n/a      n/a     n/a        n/a    n/a          n/a     Placement gate
+E1    both          03b653e    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
+E2    both          05f63ec    synthesis       n/a        n/a      n/a     n/a        n/a    n/a          n/a     Idle power estimate
+P4    tda_chain     deaa359    placement       +1.361     0        n/a     n/a        n/a    341,187 um2  21,331  Three filter columns
+P5    tarn_tda      deaa359    placement       +0.891     0        n/a     n/a        n/a    198,379 um2  10,678  Three filter columns
+T1    tda_chain     9794378    routed, GDS     +0.845     0        +0.015  0          0      391,114 um2  26,404  Routed partition
+F1    both          9794378    routed (first)  -1.325     -2.003   -0.024  0          0      n/a          n/a     Routed top
+T2    tarn_tda      9794378    routed, GDS     +0.241     0        +0.075  0          0      264,928 um2  16,371  Routed top
+T3    tarn_tda      9794378    routed, GDS     +0.082     0        +0.088  0          0      n/a          n/a     Routed top
+T4    tda_chain     9794378    ECO, GDS        +0.487     0        +0.061  0          0      396,165 um2  26,447  Budget revision and ECO stage
+T5    tarn_tda      9794378    ECO, GDS        -0.053     -0.086   +0.055  0          0      n/a          n/a     Budget revision and ECO stage
+T6    tarn_tda      9794378    ECO, GDS        +0.093     0        +0.052  0          0      276,810 um2  17,235  Budget revision and ECO stage
+T7    tarn_tda      9794378    ECO, GDS        +0.168     0        +0.056  0          0      276,874 um2  17,245  Budget revision and ECO stage
+F2    both          9794378    routed (T4/T7)  +0.168     0        +0.056  0          0      n/a          n/a     Budget revision and ECO stage
+C1    tda_chain     d9db1fb    ECO, GDS        +0.461     0        +0.066  0          0      395,327 um2  26,314  Clean rebuilds and closure
+C1    tarn_tda      d9db1fb    global route    -0.231     n/a      -1.757  0          n/a    n/a          n/a     Clean rebuilds and closure
+C1b   tarn_tda      fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
+F3    both          fb21e4b    routed, flat    +0.003     0        +0.072  0          0      n/a          n/a     Clean rebuilds and closure
+C2    both          fb21e4b    ECO, GDS        +0.003     0        +0.072  0          0      278,855 um2  17,357  Clean rebuilds and closure
+R1    tarn_tda      287dbea    global route    -0.292     n/a      +0.064  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R2    tarn_tda      287dbea    global route    +0.170     n/a      +0.140  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R3    tarn_tda      287dbea    global route    -0.833     n/a      +0.059  0          n/a    n/a          n/a     Release 1.1 top rebuild
+R4    tarn_tda      287dbea    ECO, GDS        +0.124     0        +0.074  0          0      n/a          n/a     Release 1.1 top rebuild
+R5    tarn_tda      287dbea    ECO, GDS        +0.105     0        +0.076  0          0      n/a          n/a     Release 1.1 top rebuild
+R6    tarn_tda      287dbea    ECO, GDS        +0.178     0        +0.079  0          0      n/a          n/a     Release 1.1 top rebuild
+C3    both          7150ee1    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.1 top rebuild
+R7    both          2ba0c38    ECO, GDS        +0.105     0        +0.076  0          0      284,280 um2  17,972  Release 1.2
+R8    both          2c43561*   ECO, GDS        +0.232     0        +0.060  0          0      n/a          n/a     Release 1.2
+R9    tda_chain     2c43561    ECO, GDS        +0.333     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
+R10   tarn_tda      2c43561*   ECO (stopped)   -0.824     n/a      -0.052  0          n/a    n/a          n/a     Release 1.2
+C4    both          2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.2
+X1    tda_chain     d0b478b    metal ECO       +0.335     0        +0.039  0          0      399,337 um2  26,610  Release 1.2
+X2    tarn_tda      d0b478b    metal ECO       +0.159     0        +0.022  0          0      289,705 um2  18,382  Release 1.2
+B1    both          2c43561    ECO, GDS        +0.154     0        +0.023  0          0      289,705 um2  18,382  Release 1.3
+X3a   tarn_tda      8c09dab*   metal ECO       +0.138     0        +0.025  0          0      289,705 um2  18,382  Release 1.3
+X3    tarn_tda      8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
+C5    both          8c09dab    metal ECO       +0.147     0        +0.029  0          0      289,705 um2  18,382  Release 1.3
+K1    tda_chain     65f0737*   tree stage      +0.703     n/a      +0.032  n/a        n/a    n/a          n/a     Release 2.0
+K2    tda_chain     65f0737*   tree stage      +0.810     n/a      +0.028  n/a        n/a    n/a          n/a     Release 2.0
+K4    tda_chain     65f0737*   tree stage      +0.788     n/a      +0.053  n/a        n/a    n/a          n/a     Release 2.0
+K5    tda_chain     65f0737*   tree stage      +0.798     n/a      +0.030  n/a        n/a    n/a          n/a     Release 2.0
+D1    both          65f0737*   ECO, GDS        +0.303     0        +0.056  0          0      n/a          n/a     Release 2.0
+C6    tda_chain     379fe98    ECO, GDS        +0.980     0        +0.042  0          0      381,002 um2  24,173  Release 2.0
+C6    tarn_tda      379fe98    ECO, GDS        +0.135     0        +0.062  0          0      270,984 um2  16,302  Release 2.0
+D2    tda_chain     3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,050 um2  24,235  Release 2.0
+C7    tda_chain     3e53815    ECO, GDS        +0.653     0        +0.057  0          0      381,049 um2  24,235  Release 2.0
+C7    tarn_tda      3e53815    ECO, GDS        +0.192     0        +0.076  0          0      272,175 um2  16,398  Release 2.0
+X4    tda_chain     01b2396*   metal ECO       +0.657     0        +0.058  0          0      381,050 um2  24,235  Release 2.0
+X5    tarn_tda      1e20ed6*   metal ECO       +0.199     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
+X6    tarn_tda      1e20ed6    metal ECO       +0.195     0        +0.077  0          0      272,175 um2  16,398  Release 2.0
+M1a   tda_chain_1k  66389ed    global route    +0.225     0        -0.014  0          n/a    n/a          23,371  Derivative tarn_tda_1k
+M1b   tda_chain_1k  66389ed*   global route    +0.100     0        +0.012  0          n/a    n/a          23,370  Derivative tarn_tda_1k
+M1    tda_chain_1k  66389ed    ECO, GDS        +0.214     0        +0.054  0          0      378,008 um2  n/a     Derivative tarn_tda_1k
+M1    tarn_tda_1k   66389ed    ECO, GDS        +0.389     0        +0.054  0          0      n/a          n/a     Derivative tarn_tda_1k
+M2    tda_chain_1k  6e09920*   ECO, GDS        +0.224     0        +0.058  0          0      n/a          n/a     Derivative tarn_tda_1k
+C8    tda_chain_1k  e40ae5b    ECO, GDS        +0.224     0        +0.057  0          0      378,560 um2  24,106  Derivative tarn_tda_1k
+C8    tarn_tda_1k   e40ae5b    ECO, GDS        +0.317     0        +0.066  0          0      273,044 um2  16,388  Derivative tarn_tda_1k
+X7    tda_chain_1k  e40ae5b    metal ECO       +0.223     0        +0.058  0          0      378,560 um2  24,106  Derivative tarn_tda_1k
+====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
 -------
@@ -88,6 +96,7 @@ Records
 - Release 1.3: B1 (release 1.2 rebuilt), X3a and X3 (the patch on C4's database), C5
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
+- Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

@@ -25,6 +25,21 @@ foreach path $::env(DATABASES) {
   set box [$block getCoreArea]
   set core [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
 
+  # spare cells, from the list beside the database or one folder up
+  set spares {}
+  foreach list [list [file join [file dirname $path] spares.csv] [file join [file dirname [file dirname $path]] spares.csv]] {
+    if {[file readable $list]} {
+      set handle [open $list]
+      gets $handle
+      while {[gets $handle line] >= 0} {
+        dict set spares [lindex [split $line ,] 0] 1
+      }
+      close $handle
+      break
+    }
+  }
+  set spare_area 0.0
+
   # Fill and decap are spacer cells, and taps and end caps stay out as well. Antenna diodes and
   # tie cells count as cells.
   set cell_area 0.0
@@ -48,6 +63,9 @@ foreach path $::env(DATABASES) {
     } else {
       set cell_area [expr {$cell_area + $size}]
       incr cell_count
+      if {[dict exists $spares [$inst getName]]} {
+        set spare_area [expr {$spare_area + $size}]
+      }
     }
   }
 
@@ -60,6 +78,10 @@ foreach path $::env(DATABASES) {
       [expr {100 * ($cell_area + $sram_area + $partition_area) / $core}] [expr {100 * $own}]]
   } else {
     append line [format "  utilization %.1f%%" [expr {100 * ($cell_area + $sram_area) / $core}]]
+    if {[dict size $spares] > 0} {
+      append line [format ", %.2f%% without the %.0f um2 of spares" \
+        [expr {100 * ($cell_area - $spare_area + $sram_area) / $core}] $spare_area]
+    }
   }
   puts $line
 }

@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off.** Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing, diodes at the partition SRAMs' signal inputs and a new spare reserve. One `make signoff` of a clean checkout of commit 3e53815 (run C7) gave SIGNOFF PASS at both levels with all 15 own steps passing, and `signoff run --release` passed at both levels on its build (runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the part it replaces.
+**Status: release 2.0, signed off; derivative `tarn_tda_1k`, SIGNOFF PASS at both levels with one target open.** The single-SRAM derivative (one 1024x32 delay-line SRAM per partition, six SRAMs in all) was built by one `make signoff-1k` of a clean checkout of commit e40ae5b (run C8): SIGNOFF PASS at both levels and 15 of 15 own steps passing, but the block's port skew is 0.384 ns against the 0.35 ns target, so it stays in `signoff/pending` (section Derivative tarn_tda_1k). Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing, diodes at the partition SRAMs' signal inputs and a new spare reserve. One `make signoff` of a clean checkout of commit 3e53815 (run C7) gave SIGNOFF PASS at both levels with all 15 own steps passing, and `signoff run --release` passed at both levels on its build (runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the part it replaces.
 
 ## Targets and results
 
@@ -41,6 +41,100 @@ is from the same run. The run table in runs/ gives each run's commit.
 `runs/signoff.csv` holds the figures of each level's last whole sign-off
 run. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
+
+## Derivative tarn_tda_1k
+
+![tarn_tda_1k after routing (C8)](runs/tarn_tda_1k_routed.png)
+
+The derivative is release 2.0's block with one `RM_IHPSG13_1P_1024x32_c2_bm_bist`
+in each partition's delay line in place of the two 512x32. Its levels
+`tda_chain_1k` and `tarn_tda_1k` build the same modules (`tda_chain`,
+`tarn_tda`, `chain_delay_line`) from their own design files, with the
+delay line and `sram_1024x32` in `rtl/chain_1k`, and with release 2.0's flow
+and settings under the overrides in `flow/tda_chain_1k` and
+`flow/tarn_tda_1k` (design plan, Derivative tarn_tda_1k). The function,
+registers, ID (7DA00002) and ports are release 2.0's, and the locked
+testbench and expected files run on it unchanged. `DERIVATIVE=1k` runs any
+of the Makefile's checks on the derivative, and `make signoff-1k` is its
+whole sign-off. Release 2.0's 36 stage keys and the `make -n` output of its
+45 top-level targets are unchanged by the derivative's files (runs/,
+Derivative tarn_tda_1k).
+
+Run C8 is `make signoff-1k` of a clean checkout of e40ae5b at NUM_CORES=4.
+It gave SIGNOFF PASS at both levels, all 15 own steps passed, and
+`signoff run --release` was run on its build at both levels (result below).
+The later commits add documents, records, the trial's patch and a column
+of `scripts/utilization.tcl`.
+
+| figure | target | release 2.0 (C7) | derivative (C8) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels, every own step | PASS, PASS; 15 of 15 | PASS, PASS; 15 of 15 |
+| setup / hold, partition | at least 0 | +0.653 / +0.057 ns | +0.224 / +0.057 ns |
+| setup / hold, top | at least 0 | +0.192 / +0.076 ns | +0.317 / +0.066 ns |
+| setup / hold, flat across both levels | at least 0 | +0.192 / +0.057 ns | +0.224 / +0.058 ns |
+| partition die area | at most 928,000 um2, at least 1,273 um wide | 954,491 um2 | 1273.92 x 718.20 um = 914,929 um2 |
+| block die area | at most 4,570,000 um2, near 1.5:1 | 4,673,980 um2, 1.51:1 | 2624.64 x 1716.12 um = 4,504,197 um2, 1.53:1 |
+| channels; macro-free spine centre | at most 60 um; at least 300 um | 57.6 um; 315.8 um | 57.6 um; 300.96 um |
+| partition placed utilization | 53.0% to 53.5% | 53.3% | 53.16% without spares, 54.0% with them |
+| SRAMs | 6 | 10 | 6 |
+| idle against full load, block | at most 11.5% | 9.19% | 9.54% (partition 4.90%) |
+| full-load standard-cell power, block | at most 104.0 mW | 102.7 mW | 102.6 mW |
+| port skew, partition / block | at most 0.35 ns | 0.165 / 0.328 ns | 0.207 / **0.384 ns, open** |
+| ties outside the spare clusters, block | at most 2,500 | 2,138 | 2,078 (430 a partition, 358 top) |
+| top hold cells | at most 750 | 674 | 684 |
+| strict antenna markers | 0 at both levels | 0, 0 | 0, 0 |
+| switch-point latency; partition output to block output | at most 4, same cycle in all four; at most 5 | 4; 4 | 4 in all four; 4 |
+| static IR drop, partition / top | at most 1.5% | 0.049% / 0.151% | 0.087% / 0.165% |
+| scan | every register scanned, every chain shifts | 12,990 | 12,858 scanned, 4 partition and 8 block chains shift |
+| bench, workload | at most 5.0 cycles per sample | 5.000 | 5.000, all twelve runs at RTL and both gate levels |
+
+The block's port skew misses its target by 34 ps. The top was built with
+release 2.0's tree settings unchanged, and the cause is not yet traced; it is
+listed in `signoff/pending`. The SRAM's position along the partition's south
+edge was chosen from two placed and routed candidates (centred, +0.225 ns at
+global routing, against +0.100 ns in the south-west corner), and the read
+path keeps release 2.0's pin register with no timing exception: +0.452 ns
+placed, +0.224 ns routed (C8). The derivative's partition puts a diode beside
+every load of an input port, since its first build left a hold cell at the
+pin edge with 205 against 200 in the strict antenna check (runs/, M1 and M2).
+Release 2.0's flow can leave the same case, which its builds so far did not.
+
+The partition's inverter-pair trial of the metal-only stage ran on C8's
+partition database (X7): SIGNOFF PASS with its frozen table (0 changes to
+base layers, pins, outline and ports), spares `spare_8_inv_1_1` and
+`spare_8_inv_1_2`, 4 nets touched, and a mask list of Metal1 to Metal5 and
+Via1 to Via4 only. `make spare-check` passed at both levels in C8.
+
+`make views DERIVATIVE=1k` of C8 wrote the set below into `build/handoff_1k`,
+SHA-256 from its `MANIFEST.txt`. A checkout of e40ae5b rebuilds it with
+`make signoff-1k` at NUM_CORES=4.
+
+```
+e98e663fedf57cc5cdff1fbf7df8c393d3213e9961e634269e4b9c617f040685  46982506  tarn_tda/tarn_tda.gds
+4a18d4e36952527507a2f270909b6ba5cb6bd7b528c5d1cb1e6229e1a74346b9  35248  tarn_tda/tarn_tda.lef
+de38de6b8af90cf33ff4ee43ff579b7f74a04df1dcaeb5643b49d10bad6002ad  3054840  tarn_tda/tarn_tda.v
+b6362536f67543484391b2b4b153978019e92e67352d089aae2160fe5d6922d0  142765  tarn_tda/tarn_tda_fast.lib
+caf2354aad9e09911247d8b5478838a20fe694ee1eab6327db5a21f1cff8ec0c  16303721  tarn_tda/tarn_tda_fast.spef
+704bcce21bd340339630ab138066ca7a0dc8831588e0b43e974685da5f22c69f  2377  tarn_tda/tarn_tda_func.sdc
+2bccc233115392f4ac2265825e4c4b32bbe7bff3da044fe18faac1b16d4b5be3  1468  tarn_tda/tarn_tda_shift.sdc
+5337ba825102fbb83899a555e6cf8378fa3d7d9f047787e42c1692abc806e383  142765  tarn_tda/tarn_tda_slow.lib
+010595b78cdc0633c5d59193f8e80795001f88c88af702dae77a17cd049e6ffe  16303721  tarn_tda/tarn_tda_slow.spef
+f4249e2506f6d963ce41284f2fa9e7673335fb06d90761ffb281a3aef349b5e6  24711  tarn_tda/tarn_tda_spares.csv
+9d03f98dd0ff719f65e8af8394658e3a893772982c8a3517a02329b475dd6b8d  142763  tarn_tda/tarn_tda_typ.lib
+11f3136909c0ccb16e18ba2018d29ba1f3d14a5a540b79168f103fa9f0d32f9c  16303720  tarn_tda/tarn_tda_typ.spef
+a23c66578f4e680dce6185d02e357662fe1222474f0ac247ff1567bc644ec3a4  26708856  tda_chain/tda_chain.gds
+70f99f2c6ce4e5eca564e9d77a7409a5bed0add528609551253cf3f3fa2462bf  26648  tda_chain/tda_chain.lef
+a71a20b2261cabf50a120105ca2c0bd92a2adacb2d1bc193fcba5aa363beea2f  4422079  tda_chain/tda_chain.v
+d47b39c8e1c4651fe4967db331b20b2a6095ee57b21c6b86f2351b4d7fccf66c  122316  tda_chain/tda_chain_fast.lib
+aee30de2d205a9855361849f835dbbd4f5193567fbf489318bdf88d810dc2731  22084997  tda_chain/tda_chain_fast.spef
+381df073a2d762b6550074c95413d19fbba2a3cff07cb0bb16257b1fdf114f22  2948  tda_chain/tda_chain_func.sdc
+6026901dd309ae14c8e85b739bb1cecdab55e466317abd9434212773e413a7d8  1564  tda_chain/tda_chain_shift.sdc
+83ecd75a2a420e652670f775b7efdad941230346937f25148b98311aad50212a  122316  tda_chain/tda_chain_slow.lib
+7f47b7e4c60b8dd7836a53f5c83429bf03c10bad5378f935fd3f1ed2aafa6711  22084997  tda_chain/tda_chain_slow.spef
+c8c35a06f8ef0c356e5aa1dc6b8069300dab5c337ba23120c6e40dde6fad5108  28394  tda_chain/tda_chain_spares.csv
+a3c6210b2821c3b631ed87c40b01d1a30d0f6619d4c11ddb30c6b57a42604509  122314  tda_chain/tda_chain_typ.lib
+27811a73db01026e41700c561ac12f2033974d19809dabf2ff464813e188ff39  22084996  tda_chain/tda_chain_typ.spef
+```
 
 ## Release 2.0
 
@@ -431,6 +525,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
+- The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`.
 - At the top, 50 of the 100 worst setup endpoints pass through a hold cell
   (0.669 ns of hold-cell delay on average, C7), against 0 in C6 and 23 in
   C5. Setup still has +0.192 ns; the cells come from hold repair at global
@@ -449,7 +544,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 | folder | contents |
 |---|---|
 | `doc/` | design plan, interface specification, verification plan, port budgets, design review |
-| `rtl/` | SystemVerilog: `common/` wrappers, `chain/` the partition, `top/` the block |
+| `rtl/` | SystemVerilog: `common/` wrappers, `chain/` the partition, `top/` the block, `chain_1k/` the derivative's delay line and SRAM wrapper |
 | `model/` | bit-exact reference model in Python; writes `tests/cases/*.exp` |
 | `tb/`, `tests/` | self-checking testbench and its scenarios; benches of the own checks |
 | `constraints/` | SDC of each level and mode |
@@ -472,7 +567,7 @@ signed off.
 ## Use
 
 The test command is `bash .ci/run`. It runs lock, design, bench, mutants and
-coverage at both levels, the hand-built mutants of the lock-lost flag, the
+coverage at both levels, the derivative partition's bench and mutants, the hand-built mutants of the lock-lost flag, the
 partition's flow through global placement and its placement gate, `signoff
 run --early` on both levels and the floorplan and scan check.
 
@@ -499,6 +594,7 @@ run --early` on both levels and the floorplan and scan check.
 | `make handoff-compare` | which hand-off files equal a release's list (`HANDOFF_OLD_SECTION`, `HANDOFF_OLD_FILES` for the date-free comparison) |
 | `make mask-list-faults`, `make scan-check-faults` | the mask list and the scan check refuse a moved cell and an unnamed clocked spare flop |
 | `make repeat-check` | the date fixer refuses a truncated GDS and an undated SPEF |
+| `make signoff-1k` | the same for the derivative `tarn_tda_1k`; `DERIVATIVE=1k` runs any check above on it |
 | `make signoff` | both levels to GDS, `signoff run --record` at each level, `make checks` beside the top's sign-off and `clock-crossings` after it, and `make views`, with one PASS, OPEN or FAIL line per step |
 
 `build/` holds every generated file and is not committed.
