@@ -46,6 +46,8 @@ port budgets with their worst slack per context in the budget table.
 
 ![tarn_tda_1k after routing (C8)](runs/tarn_tda_1k_routed.png)
 
+![tda_chain_1k after routing (C8)](runs/tda_chain_1k_routed.png)
+
 The derivative is release 2.0's block with one `RM_IHPSG13_1P_1024x32_c2_bm_bist`
 in each partition's delay line in place of the two 512x32. Its levels
 `tda_chain_1k` and `tarn_tda_1k` build the same modules (`tda_chain`,
@@ -87,6 +89,7 @@ of `scripts/utilization.tcl`.
 | static IR drop, partition / top | at most 1.5% | 0.049% / 0.151% | 0.087% / 0.165% |
 | scan | every register scanned, every chain shifts | 12,990 | 12,858 scanned, 4 partition and 8 block chains shift |
 | bench, workload | at most 5.0 cycles per sample | 5.000 | 5.000, all twelve runs at RTL and both gate levels |
+| spare rows, partition / top | within 150 / 120 um of a cluster | 139.7 / 114.3 um | 136.9 / 113.2 um (`make spare-check`) |
 
 The block's port skew misses its target by 34 ps. The top was built with
 release 2.0's tree settings unchanged, and the cause is not yet traced; it is
