@@ -116,7 +116,8 @@ die                               914,929 um2           4,504,197 um2
 placed cells                      24,106                16,388
 ================================  ====================  ====================
 
-Flat timing across both levels read +0.224 ns setup (the SRAM read path) and
+``signoff run --release`` on C8's build passed at both levels (30 and 31
+checks). Flat timing across both levels read +0.224 ns setup (the SRAM read path) and
 +0.058 ns hold. Idle power is 9.54% of full load for the block (102.58 mW
 full) and 4.90% for the partition. The top holds 684 hold cells (682 from
 global routing) and the block 2,078 ties outside the spare clusters. The

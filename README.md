@@ -64,13 +64,13 @@ Derivative tarn_tda_1k).
 
 Run C8 is `make signoff-1k` of a clean checkout of e40ae5b at NUM_CORES=4.
 It gave SIGNOFF PASS at both levels, all 15 own steps passed, and
-`signoff run --release` was run on its build at both levels (result below).
+`signoff run --release` passed at both levels on its build.
 The later commits add documents, records, the trial's patch and a column
 of `scripts/utilization.tcl`.
 
 | figure | target | release 2.0 (C7) | derivative (C8) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every own step | PASS, PASS; 15 of 15 | PASS, PASS; 15 of 15 |
+| sign-off | SIGNOFF PASS at both levels, every own step | PASS, PASS; 15 of 15 | PASS, PASS; 15 of 15; `--release` PASS, PASS |
 | setup / hold, partition | at least 0 | +0.653 / +0.057 ns | +0.224 / +0.057 ns |
 | setup / hold, top | at least 0 | +0.192 / +0.076 ns | +0.317 / +0.066 ns |
 | setup / hold, flat across both levels | at least 0 | +0.192 / +0.057 ns | +0.224 / +0.058 ns |
