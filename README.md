@@ -529,6 +529,8 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`.
+- Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
+- The derivative block's mutant survivors in C8 were not read one by one against the specification.
 - At the top, 50 of the 100 worst setup endpoints pass through a hold cell
   (0.669 ns of hold-cell delay on average, C7), against 0 in C6 and 23 in
   C5. Setup still has +0.192 ns; the cells come from hold repair at global
