@@ -141,10 +141,9 @@ whether that run exists and passes today.
      - passes
    * - B1
      - medium
-     - A phase-counter realignment while a chain runs gives wrong outputs for
-       up to 9 groups, because the down path has no reset. With the
-       converters' fixed cadence it can happen only once, before any chain is
-       woken.
+     - A phase-counter realignment while a chain runs leaves wrong samples
+       in the down path, which has no reset, so the chain's output is
+       undefined from the realignment until it next stops.
      - None in the RTL. The interface specification (Downlink and uplink
        streams, Sample phase) allows a change of a stream's cadence only
        while both chains of that direction are stopped, and leaves a running

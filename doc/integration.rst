@@ -119,10 +119,10 @@ output leaves a register. The block was closed with an ``sg13g2_buf_4``
 driving each input and 20 fF on each output. The Liberty views give the
 delays for other drivers and loads.
 
-The converters' valid strobes must keep one sample every 5 cycles from
-reset on. Each chain aligns its phase counter to the first valid after
-reset, and a later step in the cadence while a chain runs gives up to 9
-groups of wrong output (Open items).
+A converter's valid strobe may pause or change its cadence only while both
+chains of its direction are stopped (interface specification, Sample phase).
+If it changes while a chain runs, that chain's output is undefined from the
+realignment until the chain next stops (Open items).
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the block,
 so no chip wire may cross it. The obstruction stops 6.93 um short of the
@@ -250,10 +250,11 @@ while ``rst_n`` is low.
 ``u_chain_ul0``) and bit 1 carrier 1 (``u_chain_dl1`` and ``u_chain_ul1``). A
 carrier whose bit is 0 has both its chains held in reset through their
 ``carrier_en`` pins. They are reset with the block, then their datapath
-clocks stop. They add zero to their sums, and a command to them is answered
-as if done (code 0, or code 1 with data 0) and has no effect. When both
-carriers are disabled, the buses carry no samples at all. In ``test_mode``
-the held reset is overridden, so the chains shift like the others.
+clocks stop. They add zero to their sums, and a command to them has no
+effect. Its answer is given in the interface specification (Further rules).
+When both carriers are disabled, the buses carry no samples at all. In
+``test_mode`` the held reset is overridden, so the chains shift like the
+others.
 
 Scan and test
 -------------
@@ -383,10 +384,11 @@ Open items
        tested, and the model decides between acquiring and tracking a pilot in
        a different cycle from the RTL.
      - no test of the FRAME_LENGTH cases
-   * - A phase-counter realignment while a chain runs gives wrong outputs,
-       because the down path has no reset. With the converters' fixed cadence
-       of 5 cycles it can happen only once, before any chain is woken.
-     - up to 9 groups (135 cycles) of wrong output
+   * - A phase-counter realignment while a chain runs leaves wrong samples
+       in the down path, which has no reset. The interface specification
+       allows a change of cadence only while both chains of that direction
+       are stopped.
+     - output undefined from the realignment until the chain next stops
    * - Neither LEF states antenna values.
      - 0 markers of the strict deck on C4
    * - The Liberty views' min clock tree path stops short of the registers,

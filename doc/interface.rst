@@ -46,9 +46,10 @@ Reset
 -----
 
 ``rst_n`` must be low for at least 16 consecutive edges. If it is first
-sampled high at edge E, the block ignores its inputs up to edge E+2 and
-takes its first input sample, configuration word and strap value at edge
-E+3. From reset:
+sampled low at edge A, the block runs normally up to edge A+2 and is in
+reset from edge A+3. If it is first sampled high at edge E, the block
+ignores its inputs up to edge E+2 and takes its first input sample,
+configuration word and strap value at edge E+3. From reset:
 
 - every output bus strobes every 5 cycles with zero data, at a cadence that
   follows the first input valid after reset;
@@ -64,13 +65,15 @@ are added per rail with saturation to 16 bits. ``fh_rx`` feeds the downlink
 chains and ``ant_tx`` carries their sum. ``ant_rx`` feeds the uplink chains
 and ``fh_tx`` carries their sum in its valid cycles.
 
-With delay 0, an input sample sampled at edge t first affects the output
-sample in cycle t+129. The output samples then come every 5 cycles. Each
-sample of delay adds 15 cycles. The exact arithmetic is in the design plan.
+With delay 0, the first sample of a group (``ph`` = 0), sampled at edge t,
+first affects the output sample in cycle t+129, and the group's two later
+samples first affect the same output. The output samples then come every 5
+cycles. Each sample of delay adds 15 cycles. The exact arithmetic is in the
+design plan.
 
 An inactive chain contributes zero, and so does a chain whose carrier is
-disabled. A chain is active from the edge after its wake takes effect until
-its drain has ended.
+disabled. A chain is active from the edge at which its wake takes effect
+until its drain has ended.
 
 Sample phase
 ~~~~~~~~~~~~
@@ -78,7 +81,8 @@ Sample phase
 Each chain counts the 15 cycles of its group from the strobes of its input
 stream. A strobe that falls off the 5-cycle grid of the strobes before it
 realigns the phase counters of both chains of that direction (design plan,
-Chain phase counter). After a reset the first strobe does this. Later it
+Chain phase counter). After a reset the counters start at 0, and the first
+strobe realigns them unless it falls on ``ph`` = 0, 5 or 10. Later it
 happens only when the stream's cadence changes, for example when a converter
 restarts or a pause in the stream ends off the grid. No register write
 realigns the counters, and a block reset starts them again.
@@ -193,8 +197,8 @@ code  meaning             data
                           or an unknown op
 ====  ==================  ==================================================
 
-An answer enters the queue at most once every 5 cycles, and three idle
-cycles of ``fh_tx`` come in every 5, so a queue of two answers never
+An answer enters the queue at most once every 4 cycles, and three idle
+cycles of ``fh_tx`` come in every 4, so a queue of two answers never
 overflows.
 
 Address map
@@ -356,7 +360,7 @@ pin                      dir  meaning
 ``strap_carrier``        in   carrier number, tied at the top
 ``strap_dir``            in   0 downlink, 1 uplink, tied at the top
 ``sw_strobe``            in   one-cycle switch-point strobe
-``sw_action[1:0]``       in   1 wake, 2 open, 3 close
+``sw_action[1:0]``       in   0 none, 1 wake, 2 open, 3 close
 ``cfg_wr``, ``cfg_rd``   in   one-cycle register write or read
 ``cfg_addr[5:0]``        in   register offset
 ``cfg_wdata[31:0]``      in   write data
@@ -393,12 +397,13 @@ Registers and answers
   999 and 1,024 apply where the value is used.
 - A write-done answer carries the packet's data as received.
 - The frame number in S2 is the one held in cycle t+2, or t+4 for a chain
-  write, t+5 for a chain read. For an accepted commit it is the number held
-  in cycle t+5 plus 1.
+  write answered with code 0, t+5 for a chain read answered with code 1. For
+  an accepted commit it is the number held in cycle t+5 plus 1.
 - Unit F is always a broadcast, even when ``strap_unit_id`` is F. Its CRC
   failures are counted. CRC_ERRORS counts at edge t+2.
 - A command to a chain whose carrier is disabled is answered as if done
-  (code 0, or code 1 with data 0) and has no effect.
+  (code 0, or code 1 with data 0) and has no effect, but a write to offset
+  00 or 04 and any command to offsets 05 to 3F get code 5.
 - A shadow-table read is allowed while a commit waits for its swap.
 - ``ant_tx_data`` is 0 in cycles where ``ant_tx_valid`` is 0.
 
@@ -429,7 +434,8 @@ Frame timing
 - A detection belongs to the frame that holds the cycle 4 cycles after the
   fronthaul input register holds the detected sample, since only then is it
   known. It is acquired or tracked by the lock state held in that cycle.
-  Loop enable and the gains are read in the last cycle of the frame.
+  Loop enable is read in the last cycle of the frame, and the gains in the
+  first cycle of the next.
 - SYNC_STATUS bits 27:16 hold the clamped error of the last counted detection
   from the cycle of the correction, or of the counted detection plus 8.
 - A write of 1 to CONTROL bit 1 clears the miss count. A frame that began

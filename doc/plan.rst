@@ -56,9 +56,9 @@ The chain's input register holds the pin values ``in_data`` and
 ``in_valid`` one cycle after the pins. In a cycle where this register holds
 ``in_valid`` = 1 and ``ph`` is not a multiple of 5, the counter is realigned:
 it takes the value 1 at the next edge, so the cycle of that sample counts as
-``ph`` = 0. With the converters' fixed cadence of 5 cycles this happens at most
-once after reset. Both chains of one direction see the same valid at the same
-edge and so keep equal counters.
+``ph`` = 0. While a stream keeps its cadence of 5 cycles, this happens at
+most once after reset. Both chains of one direction see the same valid at
+the same edge and so keep equal counters.
 
 At each input slot the chain takes the input register's sample, or zero when
 its ``in_valid`` is 0. The samples of group g are x[3g], x[3g+1] and
@@ -202,10 +202,11 @@ RAMP_UP i becomes i+1, or OPEN after i = 31; RAMP_DOWN i becomes i+1, or
 CLOSED after i = 31. The gate multiplier is time-shared between I and Q.
 
 Switch-point actions reach the chain on ``sw_strobe`` with ``sw_action``
-(1 wake, 2 open, 3 close). The chain registers them at its pins, and the
-action changes the gate state register at the next edge, 4 edges after the
-frame counter reached the event's cycle. When an action and a tick's advance
-fall on one edge, the action is applied to the advanced state.
+(0 none, 1 wake, 2 open, 3 close). The chain registers them at its pins,
+and the action changes the gate state register at the next edge, 4 edges
+after the frame counter reached the event's cycle. When an action and a
+tick's advance fall on one edge, the action is applied to the advanced
+state.
 
 =========  ==============================================================
 action     effect
@@ -222,10 +223,10 @@ close      stopped chain: none. Open pending: cancel it, and start the drain
            becomes RAMP_DOWN 31-i, CLOSED starts the drain. RAMP_DOWN: none.
 =========  ==============================================================
 
-The warm-up counts 16 ticks from the wake. A pending open takes effect on the
-edge at which the warm-up ends (CLOSED becomes RAMP_UP 0). The least
-wake-to-open distance is therefore 16 groups (240 cycles) plus one tick of
-alignment. It covers the down rotator's pipeline, the 22-sample decimator
+The warm-up counts 16 ticks from the first tick at or after the wake. A
+pending open takes effect on the edge at which the warm-up ends (CLOSED
+becomes RAMP_UP 0). The wake-to-open distance is therefore 226 to 240
+cycles. It covers the down rotator's pipeline, the 22-sample decimator
 history and three groups of pipeline, so the first sample that the gate
 passes depends only on input taken since the wake.
 
@@ -311,9 +312,11 @@ End-to-end latency
 For delay 0, the sample taken at ``ph`` = 0 of group g in the chain's input
 register contributes first to the output in the cycle with ``ph`` = 4 of
 group g+8, 124 cycles later. With the top's input register and four output
-registers the block latency is 129 cycles from the edge at which a sample is
-taken at the input port to the cycle in which the first output that it
-affects is on the output port, plus 15 cycles per sample of delay.
+registers the block latency of that sample is 129 cycles from the edge at
+which it is taken at the input port to the cycle in which the first output
+that it affects is on the output port, plus 15 cycles per sample of delay.
+The samples at ``ph`` = 5 and 10 first affect the same output, 124 and 119
+cycles after their edge.
 
 Top
 ---
@@ -356,9 +359,9 @@ The central unit sends a 64-chip pilot at the start of each of its frames, as
 zero chip, and Q = 0. Chip k is bit 63-k of 0xA6E3_5C1B_9F04_72D8, so
 chip 0 is sent first. The correlator keeps the sign bits (bit 31 of
 ``fh_rx_data``) of the last 64 valid fronthaul samples and counts the
-positions where the sign matches the chip (a one chip matches sign 0). A
-*detection* is a valid sample after which the count is at least
-PILOT_THRESHOLD (default 60).
+positions where the sign matches the chip (a one chip matches sign 0).
+Reset clears the history to 64 signs of 0. A *detection* is a valid sample
+after which the count is at least PILOT_THRESHOLD (default 60).
 
 The timing error of a detection is e = f - PILOT_CYCLE, wrapped into
 [-(FRAME_LENGTH+1)/2, (FRAME_LENGTH+1)/2), where f is the frame counter's
@@ -378,6 +381,8 @@ held in that cycle. It is acquired if the frame timer is UNLOCKED in cycle
 s+4 and tracked if it is LOCKED. A drop of the lock that takes effect by
 then (a CONTROL write of bit 1 with W3 at s+2 or earlier) or a loss of lock
 at a boundary at edge s+4 or earlier thus makes the pilot an acquiring one.
+A drop-lock write with W3 at s+3 or s+4 of an acquiring detection changes
+nothing, and the acquisition completes.
 
 ========  ================================================================
 state     behaviour
@@ -385,12 +390,16 @@ state     behaviour
 UNLOCKED  The whole frame is searched. At the first detection the frame
           counter is corrected so that it would have held PILOT_CYCLE in
           cycle s. The correction shows from cycle s+8 and never counts as a
-          frame boundary. The state becomes LOCKED, and the frame in which
-          this happens makes no loop update.
+          frame boundary. Where PILOT_CYCLE + 8 is above FRAME_LENGTH, the
+          correction subtracts FRAME_LENGTH + 1 once, and a counter still
+          above FRAME_LENGTH counts on to 2,097,151. The state becomes
+          LOCKED in cycle s+8, with the correction. The frame in which this
+          happens makes no loop update.
 LOCKED    Only detections with abs(e) <= 64 count, and only the first in a
-          frame. At each boundary, a frame with a detection updates the
-          loop with its e. After 4 frames in a row without one, the state
-          returns to UNLOCKED.
+          frame. A drop-lock write or a correction clears the frame's
+          counted detection. At each boundary, a frame with a detection
+          updates the loop with its e. After 4 frames in a row without one,
+          the state returns to UNLOCKED.
 ========  ================================================================
 
 Release 1.1 changed the acquisition logic in two places to follow the
@@ -434,9 +443,10 @@ At a boundary that ends a LOCKED frame with a detection, with CONTROL bit 0
 KP and KI are unsigned 8-bit fields of LOOP_GAINS (defaults 64 and 4). A
 positive e means that the pilot came later than expected, so our clock runs
 fast and the word falls. The new word and a one-cycle ``vcxo_update`` appear
-together in the 4th cycle after the boundary. Reset gives integ = 0 and
-vcxo_word = 32768. While the loop is disabled, a write to VCXO_WORD sets the
-word and clears integ, with an update strobe.
+together in the 4th cycle after the boundary. A drop-lock write cancels
+the loop update of its frame. Reset gives integ = 0 and vcxo_word = 32768.
+While the loop is disabled, a write to VCXO_WORD sets the word and clears
+integ, with an update strobe.
 
 Event sequencer
 ~~~~~~~~~~~~~~~
@@ -461,7 +471,9 @@ Actions are 0 none, 1 wake, 2 open, 3 close. One entry carries the actions of
 all four chains for one frame cycle, so chains that switch in the same cycle
 do so from one entry. Cycles must rise strictly within a table. An entry
 whose cycle is not above the previous one's, or is above FRAME_LENGTH, ends
-the table for that frame. After entry 255 the table ends.
+the table for that frame. Whether an entry between the old and the new
+length acts is free in the frame in which FRAME_LENGTH changes and in the
+next one. After entry 255 the table ends.
 
 The sequencer issues an entry's actions when the frame counter equals its
 cycle. The strobe then takes 4 edges to each gate's state register:
@@ -471,11 +483,12 @@ read is registered at the SRAM's pins before the compare, so the sequencer
 reads two entries ahead. This issues events in adjacent cycles, and an event
 in the last cycle of a frame followed by one in cycle 0 of the next.
 
-The sequencer issues events only in frames that begin, at a boundary, in the
-LOCKED state with a valid active table. The active table becomes valid at the
-first swap after reset. A commit swaps the tables at the first boundary that
-is at least 4 cycles after the commit reaches the sequencer. From the commit
-until the swap, shadow-table writes and further commits are refused.
+The sequencer issues events only in frames that begin at a boundary and are
+LOCKED in their cycle 0, with a valid active table. The active table becomes
+valid at the first swap after reset. A commit swaps the tables at the first
+boundary that is at least 4 cycles after the commit reaches the sequencer.
+From the commit until the swap, shadow-table writes and further commits are
+refused.
 
 Configuration parser
 ~~~~~~~~~~~~~~~~~~~~
