@@ -15,6 +15,53 @@ proc need {path} {
   return $path
 }
 
+proc contents {path} {
+  set handle [open [need $path]]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# findings
+set not_measured {}
+set not_met {}
+proc not_measured {message} { lappend ::not_measured $message }
+proc not_met {message} { lappend ::not_met $message }
+
+# Slack lines beyond the first 20 go only to the collected summary.
+proc verdict {} {
+  foreach message $::not_measured { puts "flat_timing: FAIL $message" }
+  foreach message [lrange $::not_met 0 19] { puts "flat_timing: FAIL $message" }
+  if {[llength $::not_met] > 20} {
+    puts "flat_timing: FAIL and [expr {[llength $::not_met] - 20}] more slack figures, listed in summary.txt"
+  }
+  if {[llength $::not_measured] + [llength $::not_met] > 0} { exit 1 }
+}
+
+# session figures
+# A slack passes only when it is positive as written, to the picosecond, because the requirements
+# ask for positive port slack in every placed context. So 0.000 fails, as does -0.000.
+proc session_figures {session mode corner} {
+  set rows {}
+  foreach line [split [contents $session/summary.txt] "\n"] {
+    if {[string trim $line] eq ""} continue
+    set pattern {^(\w+) (\w+) (setup|hold) worst (-?\d+\.\d{3}) total (-?\d+\.\d{3})$}
+    if {![regexp $pattern $line -> line_mode line_corner check worst total]
+        || $line_mode ne $mode || $line_corner ne $corner} {
+      not_measured "$mode $corner: unparsed line in $session/summary.txt: '$line'"
+      continue
+    }
+    lappend rows [list $check $worst $total]
+    if {!($worst > 0)} { not_met "$mode $corner: worst $check slack $worst ns, not positive" }
+    if {$total < 0} { not_met "$mode $corner: total negative $check slack $total ns" }
+  }
+  foreach check {setup hold} {
+    set count [llength [lsearch -all -index 0 -exact $rows $check]]
+    if {$count != 1} { not_measured "$mode $corner: $session/summary.txt has $count $check lines, not 1" }
+  }
+  return $rows
+}
+
 # placed top: netlist and parasitics from placement
 # Until the top is routed, its wires are estimated from placement. The same SPEF serves every
 # corner, since set_layer_rc gives one resistance and capacitance per layer.
@@ -29,8 +76,9 @@ if {$step eq "estimate"} {
 }
 
 # collected table
-# Setup comes from the slow sessions and hold from the fast ones. A dash is a pin that no
-# constrained path crosses in that mode (case analysis, tie cells).
+# The table shows setup from the slow sessions and hold from the fast ones, but every figure of
+# every session is judged. A dash is a pin that no constrained path crosses in that mode (case
+# analysis, tie cells).
 if {$step eq "table"} {
   set groups {
     "in_data, in_valid" {in_data* in_valid}
@@ -47,7 +95,125 @@ if {$step eq "table"} {
     if {$old eq "-" || $new < $old} { return $new }
     return $old
   }
-  set kind [string trim [exec cat $out/func_slow/done]]
+
+  # session markers and overall slack
+  set kinds {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set session $out/${mode}_$corner
+      lappend kinds [string trim [contents $session/done]]
+      set figures($mode,$corner) [session_figures $session $mode $corner]
+    }
+  }
+  set kind [lindex $kinds 0]
+  if {[llength [lsort -unique $kinds]] != 1 || $kind ni {estimate extracted}} {
+    not_measured "the sessions' done markers read '[join $kinds {', '}]', not one kind of parasitics"
+  }
+
+  # pin tables of the sessions
+  foreach mode {func shift} {
+    set order($mode) {}
+    foreach corner {slow fast} {
+      set path $out/${mode}_$corner/ports.tsv
+      set lines [split [contents $path] "\n"]
+      if {[lindex $lines 0] ne "instance\tport\tdirection\tsetup_ns\thold_ns"} {
+        not_measured "$mode $corner: $path lacks its header line"
+      }
+      set number 1
+      foreach line [lrange $lines 1 end] {
+        incr number
+        if {$line eq ""} continue
+        set fields [split $line \t]
+        lassign $fields instance port direction setup hold
+        set figure {^(-|-?\d+\.\d{3})$}
+        if {[llength $fields] != 5 || $instance ni $instances || ![regexp {^\w+(\[\d+\])?$} $port]
+            || $direction ni {input output} || ![regexp $figure $setup] || ![regexp $figure $hold]} {
+          not_measured "$mode $corner: unparsed line $number of $path: '$line'"
+          continue
+        }
+        if {[info exists slack($mode,$corner,$instance,$port,setup)]} {
+          not_measured "$mode $corner: $instance/$port is listed twice in $path"
+          continue
+        }
+        if {$port ni $order($mode)} { lappend order($mode) $port }
+        set direction_of($mode,$port) $direction
+        set slack($mode,$corner,$instance,$port,setup) $setup
+        set slack($mode,$corner,$instance,$port,hold) $hold
+      }
+    }
+    if {[llength $order($mode)] == 0} { not_measured "$mode: the pin tables of both corners are empty" }
+
+    # completeness
+    set expected [expr {[llength $instances] * [llength $order($mode)]}]
+    foreach corner {slow fast} {
+      set missing {}
+      set complete($corner) 1
+      foreach instance $instances {
+        foreach port $order($mode) {
+          if {![info exists slack($mode,$corner,$instance,$port,setup)]} { lappend missing $instance/$port }
+        }
+      }
+      if {[llength $missing] > 0} {
+        not_measured "$mode $corner: ports.tsv has no row for [llength $missing] of $expected instance pins, the first [lindex $missing 0]"
+        set complete($corner) 0
+      }
+    }
+
+    # worst bit of each group
+    foreach {label patterns} $groups {
+      set members {}
+      foreach port $order($mode) {
+        set bus [regsub {\[\d+\]$} $port {}]
+        foreach pattern $patterns {
+          if {[string match $pattern $bus]} {
+            lappend members $port
+            break
+          }
+        }
+      }
+      if {[llength $members] == 0} {
+        not_measured "$mode: no partition pin matches $label"
+        continue
+      }
+      foreach instance $instances {
+        foreach corner {slow fast} {
+          foreach side {setup hold} {
+            set worst -
+            foreach port $members {
+              if {[info exists slack($mode,$corner,$instance,$port,$side)]} {
+                set worst [worse $worst $slack($mode,$corner,$instance,$port,$side)]
+              }
+            }
+            if {$worst eq "-" && $complete($corner)} {
+              not_measured "$mode $corner: no timed $side path through $label of $instance"
+            }
+            set group_worst($mode,$label,$instance,$corner,$side) $worst
+          }
+        }
+      }
+    }
+  }
+  if {[llength $not_measured] > 0} { verdict }
+
+  # pin slack in the four contexts
+  foreach mode {func shift} {
+    foreach side {setup hold} { set worst_pin($mode,$side) - }
+    foreach corner {slow fast} {
+      foreach instance $instances {
+        foreach port $order($mode) {
+          foreach side {setup hold} {
+            set value $slack($mode,$corner,$instance,$port,$side)
+            if {$value eq "-"} continue
+            if {!($value > 0)} { not_met "$mode $corner: $side slack $value ns through $instance/$port, not positive" }
+            if {$worst_pin($mode,$side) eq "-" || $value < [lindex $worst_pin($mode,$side) 0]} {
+              set worst_pin($mode,$side) [list $value $instance/$port $corner]
+            }
+          }
+        }
+      }
+    }
+  }
+
   set summary [open $out/summary.txt w]
   puts $summary "Flat timing of tarn_tda, top parasitics $kind"
   if {$kind eq "estimate"} {
@@ -57,73 +223,50 @@ if {$step eq "table"} {
   puts $summary [format "%-6s %-5s %-6s %9s %9s" mode corner check "WNS ns" "TNS ns"]
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      set handle [open $out/${mode}_$corner/summary.txt]
-      foreach line [split [string trim [read $handle]] "\n"] {
-        lassign $line -> -> check -> worst -> total
+      foreach row $figures($mode,$corner) {
+        lassign $row check worst total
         puts $summary [format "%-6s %-5s %-6s %9.3f %9.3f" $mode $corner $check $worst $total]
       }
-      close $handle
     }
   }
 
   set table [open $out/ports.tsv w]
   puts $table "mode\tport\tdirection\t[join [lmap i $instances {string cat $i _setup_slow}] \t]\t[join [lmap i $instances {string cat $i _hold_fast}] \t]"
   foreach mode {func shift} {
-    array unset slack
-    array unset direction_of
-    set order {}
-    foreach {corner column} {slow setup fast hold} {
-      set handle [open $out/${mode}_$corner/ports.tsv]
-      gets $handle
-      while {[gets $handle line] >= 0} {
-        lassign [split $line \t] instance port direction setup hold
-        if {![info exists direction_of($port)]} { lappend order $port }
-        set direction_of($port) $direction
-        if {$column eq "setup"} {
-          set slack($port,$instance,$column) $setup
-        } else {
-          set slack($port,$instance,$column) $hold
-        }
-      }
-      close $handle
-    }
-    if {[llength $order] == 0} { fail "$mode: the port table is empty" }
-    foreach port $order {
-      set row [list $mode $port $direction_of($port)]
-      foreach column {setup hold} {
-        foreach instance $instances { lappend row $slack($port,$instance,$column) }
+    foreach port $order($mode) {
+      set row [list $mode $port $direction_of($mode,$port)]
+      foreach {corner side} {slow setup fast hold} {
+        foreach instance $instances { lappend row $slack($mode,$corner,$instance,$port,$side) }
       }
       puts $table [join $row \t]
     }
 
-    # worst bit of each group
     puts $summary ""
     puts $summary "$mode: worst slack of the paths through each port group, setup at slow / hold at fast (ns)"
     puts $summary [format "%-36s %s" "ports" [join [lmap i $instances {format %-15s $i}] " "]]
     foreach {label patterns} $groups {
-      set cells {}
-      set found 0
-      foreach instance $instances {
-        set setup -
-        set hold -
-        foreach port $order {
-          set bus [regsub {\[\d+\]$} $port {}]
-          set match 0
-          foreach pattern $patterns { if {[string match $pattern $bus]} { set match 1 } }
-          if {!$match} continue
-          incr found
-          set setup [worse $setup $slack($port,$instance,setup)]
-          set hold [worse $hold $slack($port,$instance,hold)]
-        }
-        lappend cells [format "%-15s" "$setup / $hold"]
-      }
-      if {$found == 0} { fail "$mode: no partition pin matches $label" }
+      set cells [lmap instance $instances {
+        format "%-15s" "$group_worst($mode,$label,$instance,slow,setup) / $group_worst($mode,$label,$instance,fast,hold)"
+      }]
       puts $summary [format "%-36s %s" $label [join $cells " "]]
+    }
+    foreach side {setup hold} {
+      lassign $worst_pin($mode,$side) value pin corner
+      puts $summary "$mode: worst $side slack of any partition pin at either corner $value ns ($pin, $corner)"
     }
   }
   close $table
+
+  puts $summary ""
+  if {[llength $not_met] == 0} {
+    puts $summary "PASS: every session's worst slack and every partition pin's slack in the four places is positive"
+  } else {
+    puts $summary "FAIL: [llength $not_met] slack figures"
+    foreach message $not_met { puts $summary "  $message" }
+  }
   close $summary
-  puts [exec cat $out/summary.txt]
+  puts [contents $out/summary.txt]
+  verdict
   exit 0
 }
 
@@ -172,17 +315,21 @@ foreach instance $instances {
 # A driver with no load pin (dummy clock loads, unread partition outputs) needs no parasitics,
 # so only loaded drivers count against the limit.
 report_parasitic_annotation -report_unannotated > $session/unannotated_all.txt
-set handle [open $session/unannotated_all.txt]
-set listing [read $handle]
-close $handle
+set listing [contents $session/unannotated_all.txt]
 set unannotated {}
 foreach name [split $listing "\n"] {
   set name [string trim $name]
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    # A listed driver that the session cannot find counts against the limit.
+    lappend unannotated $name
+    continue
+  }
   if {$net eq "" || $net eq "NULL"} continue
   if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
   lappend unannotated $name
@@ -260,6 +407,11 @@ foreach instance $instances {
 close $table
 puts "flat_timing: $mode $corner: [expr {[llength $ports] / 2}] partition pins per instance, $timed pin slacks"
 
+# The marker records a complete measurement, and the exit status the verdict.
 set handle [open $session/done w]
 puts $handle [expr {$estimate ? "estimate" : "extracted"}]
 close $handle
+
+# overall slack judged
+session_figures $session $mode $corner
+verdict
