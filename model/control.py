@@ -15,7 +15,8 @@ CLOSED, RAMP_UP, OPEN, RAMP_DOWN = 0, 1, 2, 3
 WAKE, OPEN_ACTION, CLOSE = 1, 2, 3
 
 # order of scheduled work inside one edge
-GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, LOCK_LOST_CLEAR, LOCK_LOST_SET, SNAPSHOT, ENQUEUE, DETECTION = range(9)
+(GATE_ACTION, LOOP_UPDATE, ERROR_FIELD, CONFIG, LOOP_GAINS, LOCK_LOST_CLEAR, LOCK_LOST_SET, SNAPSHOT, ENQUEUE,
+ DETECTION) = range(10)
 
 # Cycles after the input register holds the pilot's last sample: the error reads PILOT_CYCLE
 # and then FRAME_LENGTH for its wrap, the count is compared with PILOT_THRESHOLD, the detection
@@ -256,6 +257,7 @@ class Control:
         self.commit_cycle = 0
 
         self.issuing = False
+        self.boundary_edge = None
         self.pointer = 0
         self.previous_entry_cycle = -1
         self.ended = True
@@ -411,6 +413,7 @@ class Control:
         self.det_frame = False
         self.frame_number = (self.frame_number + 1) & 0xFFFF
         self.fc_base_cycle, self.fc_base_value = k, 0
+        self.boundary_edge = k
 
         if self.waiting and k >= self.commit_cycle + 4:
             self.active_table ^= 1
@@ -423,7 +426,10 @@ class Control:
         self.ended = not self.issuing
 
     def loop_update(self, k):
-        error = clamp(self.det_error, -2048, 2047)
+        # gains as held in cycle 0 of the next frame, after this edge's writes
+        self.schedule(k, LOOP_GAINS, self.loop_step, clamp(self.det_error, -2048, 2047))
+
+    def loop_step(self, k, error):
         kp = self.loop_gains & 0xFF
         ki = (self.loop_gains >> 8) & 0xFF
         self.integ = clamp(self.integ + ki * error, -(1 << 23), (1 << 23) - 1)
@@ -478,7 +484,11 @@ class Control:
             self.count_detection(k, error)
 
     def correction(self, k):
-        self.acq_value = (self.pilot_cycle + 8) % (self.frame_length_in_use() + 1)
+        # one subtraction only, so a value still above FRAME_LENGTH counts on to FRAME_MAX
+        value = self.pilot_cycle + 8
+        if value > self.frame_length_in_use():
+            value -= self.frame_length_in_use() + 1
+        self.acq_value = value
 
     def count_detection(self, k, error):
         if self.locked and not self.det_frame:
@@ -630,6 +640,10 @@ class Control:
                 self.misses = 0
                 self.acq_frame = False
                 self.det_frame = False
+                # a frame that is not LOCKED in its cycle 0 issues no events
+                if self.boundary_edge == k:
+                    self.issuing = False
+                    self.ended = True
         elif address == 2:
             self.wrap_length = self.frame_length_in_use()
             self.length_written = k
