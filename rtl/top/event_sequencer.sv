@@ -1,11 +1,12 @@
 // Switch-point sequencer on two event tables, one active and one shadow.
-// Entries are read through the SRAM pin registers into a three-slot queue,
-// the fetch keeping the head and two more entries read or in flight, and the
-// head goes to the strobe register when the frame counter holds its cycle,
-// so events in adjacent cycles all issue. Three cycles before each boundary
-// the fetch restarts at entry 0 of the next frame's table, and every entry
-// carries the parity of its frame. A commit swaps the tables at the first
-// boundary at least 4 cycles after it reaches the sequencer.
+// Entries are read through the SRAM pin registers into a three-slot queue for
+// the frame under way, whose head goes to the strobe register when the frame
+// counter holds its cycle, so events in adjacent cycles all issue. Three
+// cycles before every boundary the fetch turns to entry 0 of the next frame's
+// table, whose entries fill a second queue. At the boundary that queue becomes
+// the current one and whatever is left of the ending frame is dropped. A
+// commit swaps the tables at the first boundary at least 4 cycles after it
+// reaches the sequencer.
 module event_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,20 +39,24 @@ module event_sequencer (
   logic             new_active;
   logic             issue_frame;
 
-  // queue
+  // queues of the frame under way and the next one
   logic [2:0]       slot_valid;
-  logic [2:0]       slot_tag;
   logic [2:0][7:0]  slot_action;
   logic [2:0][20:0] slot_cycle;
-  logic [2:0]       next_valid;
-  logic [2:0]       next_tag;
-  logic [2:0][7:0]  next_action;
-  logic [2:0][20:0] next_cycle;
-  logic             head_current;
+  logic [2:0]       next_slot_valid;
+  logic [2:0][7:0]  next_slot_action;
+  logic [2:0][20:0] next_slot_cycle;
+  logic [2:0]       slot_valid_d;
+  logic [2:0][7:0]  slot_action_d;
+  logic [2:0][20:0] slot_cycle_d;
+  logic [2:0]       next_slot_valid_d;
+  logic [2:0][7:0]  next_slot_action_d;
+  logic [2:0][20:0] next_slot_cycle_d;
+  logic [2:0]       insert;
+  logic [2:0]       next_insert;
   logic             hit;
   logic             passed;
   logic             pop;
-  logic [2:0]       insert;
   logic             issue;
 
   // fetch
@@ -60,10 +65,11 @@ module event_sequencer (
   logic             read_source;
   logic             read_stop;
   logic             prefetched;
-  logic             stale;
   logic             restart;
-  logic             flush;
-  logic [2:0]       occupancy;
+  logic             next_tag;
+  logic             current_read;
+  logic [2:0]       current_count;
+  logic [2:0]       next_count;
   logic             room;
   logic             read_go;
   logic             read_now;
@@ -84,14 +90,20 @@ module event_sequencer (
   logic             pin_valid;
   logic             pin_tag;
   logic             pin_source;
+  logic             pin_kept;
+  logic             issued_kept;
   logic [31:0]      entry;
   logic             push_first;
   logic             push_tag;
   logic             push_open;
+  logic             push_fresh;
+  logic             push_fresh_tag;
   logic [20:0]      last_cycle;
   logic             new_frame;
   logic             closed;
   logic             accept;
+  logic             accept_current;
+  logic             accept_next;
   logic             table_end;
 
   // host access to the shadow table
@@ -139,19 +151,18 @@ module event_sequencer (
   end
 
   // head compare
-  assign head_current = slot_valid[0] & (slot_tag[0] == frame_parity);
-  assign hit = head_current & (slot_cycle[0] == frame_count);
+  assign hit = slot_valid[0] & (slot_cycle[0] == frame_count);
   assign pop = hit | (passed & slot_valid[0]);
   assign issue = hit & issue_frame;
 
-  // An entry whose cycle has already passed (only after a counter jump) is
+  // An entry whose cycle has already passed (only after a late restart) is
   // dropped one cycle after it is found, to keep the magnitude compare off
   // the fetch path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       passed <= 1'b0;
     end else begin
-      passed <= ~flush & ~pop & head_current & (slot_cycle[0] < frame_count);
+      passed <= ~frame_end & ~correct & ~pop & slot_valid[0] & (slot_cycle[0] < frame_count);
     end
   end
 
@@ -172,22 +183,29 @@ module event_sequencer (
     end
   end
 
-  // Normally no entry of the ending frame is left at the boundary. One left
-  // over after a counter correction or a length change, a missed prefetch or
-  // a prefetch from the wrong table restarts the fetch at the boundary.
-  assign stale = head_current & ~pop;
-  assign restart = frame_end & (~prefetched | (read_source != new_active) | stale);
-  assign flush = restart | correct;
+  // Entries carry the parity of their frame. At a boundary, and at a correction, whatever the
+  // ending frame still holds in the pin register or in flight is dropped. A boundary that had no
+  // prefetch from the right table, which the frame timer never gives, restarts the fetch.
+  assign restart = frame_end & ~prefetch & (~prefetched | (read_source != new_active));
+  assign pin_kept = pin_valid & ~restart & ~((frame_end | correct) & (pin_tag == frame_parity)) &
+    ~(prefetch & ~frame_end & (pin_tag != frame_parity));
+  assign issued_kept = read_issued & ~restart & ~((frame_end | correct) & (read_issued_tag == frame_parity));
 
-  // fetch credit: queue, pin register and the read in flight hold at most 3
-  assign occupancy = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2]) + 3'(pin_valid) + 3'(read_issued);
-  assign room = (occupancy < 3'd3) | pop;
+  // A prefetch in a boundary's own cycle (an acquisition whose correction lands on the
+  // frame's last cycle) is for the frame after the one that begins
+  assign next_tag = frame_end ? frame_parity : ~frame_parity;
+
+  // fetch credit: each queue with its entries at the pins and in flight holds at most 3
+  assign current_count = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2]) +
+    3'(pin_valid & (pin_tag == frame_parity)) + 3'(read_issued & (read_issued_tag == frame_parity));
+  assign next_count = 3'(next_slot_valid[0]) + 3'(next_slot_valid[1]) + 3'(next_slot_valid[2]) +
+    3'(pin_valid & (pin_tag != frame_parity)) + 3'(read_issued & (read_issued_tag != frame_parity));
 
   always_comb begin
     if (prefetch) begin
       read_go = armed | active_valid;
       read_index_now = 8'd0;
-      read_tag_now = ~frame_parity;
+      read_tag_now = next_tag;
       read_source_now = armed ? ~active_table : active_table;
     end else begin
       read_go = ~read_stop;
@@ -197,7 +215,10 @@ module event_sequencer (
     end
   end
 
-  assign read_now = read_go & room & ~flush;
+  // A prefetch empties what its queue held, and the corrected frame reads no more
+  assign current_read = read_tag_now == frame_parity;
+  assign room = prefetch | (current_read ? ((current_count < 3'd3) | pop) : (next_count < 3'd3));
+  assign read_now = read_go & room & ~restart & ~(correct & current_read & ~prefetch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,14 +237,11 @@ module event_sequencer (
       read_issued <= read_now;
       read_issued_tag <= read_tag_now;
       read_issued_source <= read_source_now;
-      pin_valid <= read_issued & ~flush;
+      pin_valid <= issued_kept & ~(prefetch & ~frame_end & (read_issued_tag != frame_parity));
       pin_tag <= read_issued_tag;
       pin_source <= read_issued_source;
 
-      if (correct) begin
-        read_stop <= 1'b1;
-        prefetched <= 1'b0;
-      end else if (restart) begin
+      if (restart) begin
         read_pointer <= '0;
         read_tag <= ~frame_parity;
         read_source <= new_active;
@@ -239,6 +257,8 @@ module event_sequencer (
         end
         if (prefetch) begin
           read_stop <= ~read_go;
+        end else if (correct & current_read) begin
+          read_stop <= 1'b1;
         end else if ((read_now & (read_index_now == 8'hFF)) | (table_end & (pin_tag == read_tag))) begin
           read_stop <= 1'b1;
         end
@@ -314,22 +334,40 @@ module event_sequencer (
 
   // table end rules at the push
   assign entry = pin_source ? pin_data_b : pin_data_a;
-  assign new_frame = push_first | (pin_tag != push_tag);
+  assign new_frame = push_first | (pin_tag != push_tag) | (push_fresh & (pin_tag == push_fresh_tag));
   assign closed = ~new_frame & ~push_open;
-  assign accept = pin_valid & ~closed & entry[31] & (entry[20:0] <= frame_last) & (new_frame | (entry[20:0] > last_cycle));
-  assign table_end = pin_valid & ~closed & ~accept;
+  assign accept = pin_kept & ~closed & entry[31] & (entry[20:0] <= frame_last) & (new_frame | (entry[20:0] > last_cycle));
+  assign table_end = pin_kept & ~closed & ~accept;
+  assign accept_current = accept & (pin_tag == frame_parity);
+  assign accept_next = accept & (pin_tag != frame_parity);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_first <= 1'b1;
       push_tag <= 1'b0;
       push_open <= 1'b0;
-    end else if (flush) begin
+    end else if (restart) begin
       push_first <= 1'b1;
-    end else if (pin_valid) begin
+    end else if (pin_kept) begin
       push_first <= 1'b0;
       push_tag <= pin_tag;
       push_open <= accept;
+    end
+  end
+
+  // The first entry of a prefetched stream starts its frame, even after entries of the same
+  // parity that a prefetch dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_fresh <= 1'b0;
+      push_fresh_tag <= 1'b0;
+    end else if (restart) begin
+      push_fresh <= 1'b0;
+    end else if (prefetch) begin
+      push_fresh <= 1'b1;
+      push_fresh_tag <= next_tag;
+    end else if (pin_kept & (pin_tag == push_fresh_tag)) begin
+      push_fresh <= 1'b0;
     end
   end
 
@@ -342,46 +380,76 @@ module event_sequencer (
     end
   end
 
-  // queue: pop the head, then push into the first free slot
+  // queues: pop the head, push into the first free slot, and hand over at the boundary
   always_comb begin
-    next_valid = slot_valid;
-    next_tag = slot_tag;
-    next_action = slot_action;
-    next_cycle = slot_cycle;
+    slot_valid_d = slot_valid;
+    slot_action_d = slot_action;
+    slot_cycle_d = slot_cycle;
     if (pop) begin
-      next_valid = {1'b0, slot_valid[2:1]};
-      next_tag = {1'b0, slot_tag[2:1]};
-      next_action = {8'd0, slot_action[2:1]};
-      next_cycle = {21'd0, slot_cycle[2:1]};
+      slot_valid_d = {1'b0, slot_valid[2:1]};
+      slot_action_d = {8'd0, slot_action[2:1]};
+      slot_cycle_d = {21'd0, slot_cycle[2:1]};
     end
-    insert[0] = accept & ~next_valid[0];
-    insert[1] = accept & next_valid[0] & ~next_valid[1];
-    insert[2] = accept & next_valid[1] & ~next_valid[2];
+    insert = accept_current ? ~slot_valid_d & {slot_valid_d[1:0], 1'b1} : 3'b000;
     for (int s = 0; s < 3; s++) begin
       if (insert[s]) begin
-        next_valid[s] = 1'b1;
-        next_tag[s] = pin_tag;
-        next_action[s] = entry[28:21];
-        next_cycle[s] = entry[20:0];
+        slot_valid_d[s] = 1'b1;
+        slot_action_d[s] = entry[28:21];
+        slot_cycle_d[s] = entry[20:0];
       end
     end
-    if (flush) begin
-      next_valid = '0;
+
+    next_slot_valid_d = next_slot_valid;
+    next_slot_action_d = next_slot_action;
+    next_slot_cycle_d = next_slot_cycle;
+    if (prefetch & ~frame_end) begin
+      next_slot_valid_d = '0;
+    end
+    next_insert = accept_next ? ~next_slot_valid_d & {next_slot_valid_d[1:0], 1'b1} : 3'b000;
+    for (int s = 0; s < 3; s++) begin
+      if (next_insert[s]) begin
+        next_slot_valid_d[s] = 1'b1;
+        next_slot_action_d[s] = entry[28:21];
+        next_slot_cycle_d[s] = entry[20:0];
+      end
+    end
+
+    if (restart) begin
+      slot_valid_d = '0;
+      next_slot_valid_d = '0;
+    end else if (frame_end) begin
+      slot_valid_d = next_slot_valid_d;
+      slot_action_d = next_slot_action_d;
+      slot_cycle_d = next_slot_cycle_d;
+      next_slot_valid_d = '0;
+    end else if (correct) begin
+      slot_valid_d = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      next_slot_valid <= '0;
     end else begin
-      slot_valid <= next_valid;
+      slot_valid <= slot_valid_d;
+      next_slot_valid <= next_slot_valid_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_tag <= next_tag;
-    slot_action <= next_action;
-    slot_cycle <= next_cycle;
+    slot_action <= slot_action_d;
+    slot_cycle <= slot_cycle_d;
+  end
+
+  // The next frame's slots load only with an entry, so that their clock is gated
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (next_insert[s]) begin
+        next_slot_action[s] <= entry[28:21];
+        next_slot_cycle[s] <= entry[20:0];
+      end
+    end
   end
 
 `ifndef SYNTHESIS
@@ -402,7 +470,8 @@ module event_sequencer (
     if (rst_n && reset_seen) begin
       assert (!(host_to_a & read_now & ~read_source_now)) else $error("table A: host access meets a sequencer read");
       assert (!(host_to_b & read_now & read_source_now)) else $error("table B: host access meets a sequencer read");
-      assert (!(accept & (&slot_valid) & ~pop)) else $error("event queue overflow");
+      assert (!(accept_current & (&slot_valid) & ~pop)) else $error("event queue overflow");
+      assert (!(accept_next & (&next_slot_valid) & ~(prefetch & ~frame_end))) else $error("next event queue overflow");
     end
   end
 `endif

@@ -50,6 +50,7 @@ module tarn_tda (
   logic              locked;
   logic              locked_next;
   logic              correct;
+  logic [1:0]        correct_ahead;
   logic              loop_start;
   logic signed [11:0] loop_error;
   logic signed [11:0] last_error;
@@ -157,6 +158,7 @@ module tarn_tda (
     .pilot_cycle      (pilot_cycle),
     .settings_written (settings_written),
     .correct          (correct),
+    .correct_ahead    (correct_ahead),
     .count            (frame_count),
     .frame_number     (frame_number),
     .frame_end        (frame_end),
@@ -164,32 +166,34 @@ module tarn_tda (
   );
 
   pilot_correlator u_correlator (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .sample_valid (fh_valid),
-    .sample_sign  (fh_data[31]),
-    .frame_count  (frame_count),
-    .pilot_cycle  (pilot_cycle),
-    .frame_last   (frame_last),
-    .threshold    (pilot_threshold),
-    .detect       (detect),
-    .timing_error (timing_error)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .sample_valid     (fh_valid),
+    .sample_sign      (fh_data[31]),
+    .frame_count      (frame_count),
+    .pilot_cycle      (pilot_cycle),
+    .frame_last       (frame_last),
+    .threshold        (pilot_threshold),
+    .settings_written (settings_written),
+    .detect           (detect),
+    .timing_error     (timing_error)
   );
 
   frame_acquisition u_acquisition (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .detect       (detect),
-    .timing_error (timing_error),
-    .frame_end    (frame_end),
-    .drop_lock    (drop_lock),
-    .loop_enable  (loop_enable),
-    .locked       (locked),
-    .locked_next  (locked_next),
-    .correct      (correct),
-    .loop_start   (loop_start),
-    .loop_error   (loop_error),
-    .last_error   (last_error)
+    .clk           (clk),
+    .rst_n         (top_rst_n),
+    .detect        (detect),
+    .timing_error  (timing_error),
+    .frame_end     (frame_end),
+    .drop_lock     (drop_lock),
+    .loop_enable   (loop_enable),
+    .locked        (locked),
+    .locked_next   (locked_next),
+    .correct       (correct),
+    .correct_ahead (correct_ahead),
+    .loop_start    (loop_start),
+    .loop_error    (loop_error),
+    .last_error    (last_error)
   );
 
   pi_filter u_pi_filter (
