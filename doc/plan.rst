@@ -374,6 +374,14 @@ so it counts for the error if t <= s-1 and for the correction if t <= s+4.
 Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
 FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
+The wrap must hold for every counter value up to 2,097,151 and every
+PILOT_CYCLE, so the difference can be many frames long. The correlator takes
+its magnitude in cycle s+1 and reduces it modulo FRAME_LENGTH + 1 by
+restoring division over the three pipeline stages that the match count uses.
+With FRAME_LENGTH at least 999 the quotient has 12 bits, taken three at a time
+against the first seven multiples of FRAME_LENGTH + 1. The last stage turns
+the remainder into the error of the right sign.
+
 The correlator compares its count for the sample with PILOT_THRESHOLD as
 held in cycle s+3, so a threshold write counts for the sample if t <= s+1.
 The detection is known in cycle s+4 and is judged there with the lock state
@@ -479,9 +487,20 @@ The sequencer issues an entry's actions when the frame counter equals its
 cycle. The strobe then takes 4 edges to each gate's state register:
 sequencer strobe register, distribution register, chain pin register, gate
 state. The limit is 4, so no stage can be added for a far instance. The SRAM
-read is registered at the SRAM's pins before the compare, so the sequencer
-reads two entries ahead. This issues events in adjacent cycles, and an event
-in the last cycle of a frame followed by one in cycle 0 of the next.
+read is registered at the SRAM's pins before the compare, so an entry is read
+three cycles before its cycle comes up. The sequencer keeps up to three
+entries of the frame under way read, at the pins or queued, which issues
+events in adjacent cycles.
+
+Three cycles before every boundary the sequencer starts reading the next
+frame's table at entry 0, into a second queue of three. The frame timer flags
+that cycle for each kind of boundary: counting up to FRAME_LENGTH (compared
+with the FRAME_LENGTH of that cycle, as the wrap is), counting up to
+2,097,151, and a correction that lands on FRAME_LENGTH or one below it. At the
+boundary the second queue becomes the current one, and whatever the ending
+frame still holds in the queue, at the pins or in flight is dropped. Events in
+the last cycles of a frame and in cycles 0, 1 and 2 of the next thus all
+issue. A correction drops the rest of its frame's entries the same way.
 
 The sequencer issues events only in frames that begin at a boundary and are
 LOCKED in their cycle 0, with a valid active table. The active table becomes
