@@ -466,8 +466,16 @@ module event_sequencer (
     end
   end
 
+  // Every boundary has its prefetch three edges ahead, so the fetch never restarts late
+  logic [1:0] prefetch_history;
+
+  always_ff @(posedge clk) begin
+    prefetch_history <= rst_n ? {prefetch_history[0], prefetch} : 2'b00;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (frame_end == prefetch_history[1]) else $error("boundary and prefetch apart");
       assert (!(host_to_a & read_now & ~read_source_now)) else $error("table A: host access meets a sequencer read");
       assert (!(host_to_b & read_now & read_source_now)) else $error("table B: host access meets a sequencer read");
       assert (!(accept_current & (&slot_valid) & ~pop)) else $error("event queue overflow");
