@@ -36,7 +36,6 @@ module event_sequencer (
   logic [1:0]       commit_age;
   logic             armed;
   logic             swap;
-  logic             new_active;
   logic             issue_frame;
 
   // queues of the frame under way and the next one
@@ -55,7 +54,6 @@ module event_sequencer (
   logic [2:0]       insert;
   logic [2:0]       next_insert;
   logic             hit;
-  logic             passed;
   logic             pop;
   logic             issue;
 
@@ -65,7 +63,6 @@ module event_sequencer (
   logic             read_source;
   logic             read_stop;
   logic             prefetched;
-  logic             restart;
   logic             next_tag;
   logic             current_read;
   logic [2:0]       current_count;
@@ -121,7 +118,6 @@ module event_sequencer (
   // commit and swap
   assign armed = commit_pending & (commit_age != 2'd0);
   assign swap = frame_end & commit_pending & (commit_age == 2'd3);
-  assign new_active = active_table ^ swap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,19 +148,8 @@ module event_sequencer (
 
   // head compare
   assign hit = slot_valid[0] & (slot_cycle[0] == frame_count);
-  assign pop = hit | (passed & slot_valid[0]);
+  assign pop = hit;
   assign issue = hit & issue_frame;
-
-  // An entry whose cycle has already passed (only after a late restart) is
-  // dropped one cycle after it is found, to keep the magnitude compare off
-  // the fetch path
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      passed <= 1'b0;
-    end else begin
-      passed <= ~frame_end & ~correct & ~pop & slot_valid[0] & (slot_cycle[0] < frame_count);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,15 +169,14 @@ module event_sequencer (
   end
 
   // Entries carry the parity of their frame. At a boundary, and at a correction, whatever the
-  // ending frame still holds in the pin register or in flight is dropped. A boundary that had no
-  // prefetch from the right table, which the frame timer never gives, restarts the fetch.
-  assign restart = frame_end & ~prefetch & (~prefetched | (read_source != new_active));
-  assign pin_kept = pin_valid & ~restart & ~((frame_end | correct) & (pin_tag == frame_parity)) &
+  // ending frame still holds in the pin register or in flight is dropped. The frame timer flags
+  // every boundary three edges ahead, so the next frame's first entries are always read in time.
+  assign pin_kept = pin_valid & ~((frame_end | correct) & (pin_tag == frame_parity)) &
     ~(prefetch & ~frame_end & (pin_tag != frame_parity));
-  assign issued_kept = read_issued & ~restart & ~((frame_end | correct) & (read_issued_tag == frame_parity));
+  assign issued_kept = read_issued & ~((frame_end | correct) & (read_issued_tag == frame_parity));
 
-  // A prefetch in a boundary's own cycle (an acquisition whose correction lands on the
-  // frame's last cycle) is for the frame after the one that begins
+  // A prefetch in a boundary's own cycle, ahead of a correction two cycles later, is for the
+  // frame after the one that begins
   assign next_tag = frame_end ? frame_parity : ~frame_parity;
 
   // fetch credit: each queue with its entries at the pins and in flight holds at most 3
@@ -218,7 +202,7 @@ module event_sequencer (
   // A prefetch empties what its queue held, and the corrected frame reads no more
   assign current_read = read_tag_now == frame_parity;
   assign room = prefetch | (current_read ? ((current_count < 3'd3) | pop) : (next_count < 3'd3));
-  assign read_now = read_go & room & ~restart & ~(correct & current_read & ~prefetch);
+  assign read_now = read_go & room & ~(correct & current_read & ~prefetch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,32 +225,24 @@ module event_sequencer (
       pin_tag <= read_issued_tag;
       pin_source <= read_issued_source;
 
-      if (restart) begin
-        read_pointer <= '0;
-        read_tag <= ~frame_parity;
-        read_source <= new_active;
-        read_stop <= ~(active_valid | swap);
-        prefetched <= 1'b0;
+      read_tag <= read_tag_now;
+      read_source <= read_source_now;
+      if (read_now) begin
+        read_pointer <= read_index_now + 8'd1;
       end else begin
-        read_tag <= read_tag_now;
-        read_source <= read_source_now;
-        if (read_now) begin
-          read_pointer <= read_index_now + 8'd1;
-        end else begin
-          read_pointer <= read_index_now;
-        end
-        if (prefetch) begin
-          read_stop <= ~read_go;
-        end else if (correct & current_read) begin
-          read_stop <= 1'b1;
-        end else if ((read_now & (read_index_now == 8'hFF)) | (table_end & (pin_tag == read_tag))) begin
-          read_stop <= 1'b1;
-        end
-        if (prefetch) begin
-          prefetched <= 1'b1;
-        end else if (frame_end) begin
-          prefetched <= 1'b0;
-        end
+        read_pointer <= read_index_now;
+      end
+      if (prefetch) begin
+        read_stop <= ~read_go;
+      end else if (correct & current_read) begin
+        read_stop <= 1'b1;
+      end else if ((read_now & (read_index_now == 8'hFF)) | (table_end & (pin_tag == read_tag))) begin
+        read_stop <= 1'b1;
+      end
+      if (prefetch) begin
+        prefetched <= 1'b1;
+      end else if (frame_end) begin
+        prefetched <= 1'b0;
       end
     end
   end
@@ -346,8 +322,6 @@ module event_sequencer (
       push_first <= 1'b1;
       push_tag <= 1'b0;
       push_open <= 1'b0;
-    end else if (restart) begin
-      push_first <= 1'b1;
     end else if (pin_kept) begin
       push_first <= 1'b0;
       push_tag <= pin_tag;
@@ -361,8 +335,6 @@ module event_sequencer (
     if (!rst_n) begin
       push_fresh <= 1'b0;
       push_fresh_tag <= 1'b0;
-    end else if (restart) begin
-      push_fresh <= 1'b0;
     end else if (prefetch) begin
       push_fresh <= 1'b1;
       push_fresh_tag <= next_tag;
@@ -414,10 +386,7 @@ module event_sequencer (
       end
     end
 
-    if (restart) begin
-      slot_valid_d = '0;
-      next_slot_valid_d = '0;
-    end else if (frame_end) begin
+    if (frame_end) begin
       slot_valid_d = next_slot_valid_d;
       slot_action_d = next_slot_action_d;
       slot_cycle_d = next_slot_cycle_d;
@@ -466,7 +435,7 @@ module event_sequencer (
     end
   end
 
-  // Every boundary has its prefetch three edges ahead, so the fetch never restarts late
+  // every boundary three edges after its prefetch
   logic [1:0] prefetch_history;
 
   always_ff @(posedge clk) begin
