@@ -48,6 +48,12 @@ bench-chain:
 lock-lost-mutants:
 	scripts/lock_lost_mutants.sh
 
+# frame timing runs beyond the sign-off bench
+.PHONY: frame-scenarios
+
+frame-scenarios:
+	scripts/frame_scenarios.sh $(TOP_LEVEL)
+
 # physical flow through placement, both levels
 tda_chain:
 	$(MAKE) -C flow $(CHAIN_LEVEL)

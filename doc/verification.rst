@@ -209,6 +209,43 @@ A copy with the two terms of the flag's next state swapped, which changes
 nothing, passes the run, and the script then fails and names it as a
 survivor (``scripts/lock_lost_mutants.sh identity``).
 
+Frame boundary runs outside the sign-off bench
+----------------------------------------------
+
+The sign-off command's bench takes at most twelve runs, and the twelve runs
+above fill it. Seven more scenarios test the switch points around every kind
+of frame boundary and the wrap of the timing error (design plan, Event
+sequencer and Pilot correlator and acquisition), so they run outside it.
+``make frame-scenarios`` (``scripts/frame_scenarios.sh``) copies the RTL and
+the testbench under build/frame_scenarios/ with a design file whose bench
+lists only these seven runs, and plays them with ``signoff run --only
+bench``, as the lock lost mutants are played. It fails when any run fails or
+prints no verdict, when the command's bench check fails, and when the
+command, a scenario or an expected file is missing. With ``DERIVATIVE=1k``
+it runs on ``tarn_tda_1k``, and CI runs it at both levels.
+
+============================  ===================================================
+run                           what it covers
+============================  ===================================================
+length_cut                    a FRAME_LENGTH cut in mid-frame below entries of
+                              the active table, after which every frame still
+                              issues its close in cycle 10
+correction_last_cycle         a correction of the counter to FRAME_LENGTH, whose
+                              next frame issues its wake in cycle 0
+correction_second_last_cycle  the same with a correction to FRAME_LENGTH - 1
+counter_wrap_events           the wrap at 2,097,151 after a length written below
+                              the count, which is a boundary like any other
+length_write_at_count         a FRAME_LENGTH write equal to the count in cycle
+                              t+4 of its W3, which ends the frame at t+5
+length_write_above_count      the same write one higher, which ends the frame at
+                              t+6
+error_wrap_far                the timing error of a pilot two frames from
+                              PILOT_CYCLE, wrapped into half a frame (37)
+============================  ===================================================
+
+On the top RTL of release 2.0 (commit 585570c) all seven fail at both
+levels, and from commit 0aaed2a on all seven pass.
+
 Idle clock gating
 -----------------
 
