@@ -166,17 +166,16 @@ module tarn_tda (
   );
 
   pilot_correlator u_correlator (
-    .clk              (clk),
-    .rst_n            (top_rst_n),
-    .sample_valid     (fh_valid),
-    .sample_sign      (fh_data[31]),
-    .frame_count      (frame_count),
-    .pilot_cycle      (pilot_cycle),
-    .frame_last       (frame_last),
-    .threshold        (pilot_threshold),
-    .settings_written (settings_written),
-    .detect           (detect),
-    .timing_error     (timing_error)
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .sample_valid (fh_valid),
+    .sample_sign  (fh_data[31]),
+    .frame_count  (frame_count),
+    .pilot_cycle  (pilot_cycle),
+    .frame_last   (frame_last),
+    .threshold    (pilot_threshold),
+    .detect       (detect),
+    .timing_error (timing_error)
   );
 
   frame_acquisition u_acquisition (

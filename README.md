@@ -573,13 +573,15 @@ signed off.
 
 The test command is `bash .ci/run`. It runs lock, design, bench, mutants and
 coverage at both levels, the derivative partition's bench and mutants, the hand-built mutants of the lock-lost flag, the
-partition's flow through global placement and its placement gate, `signoff
+frame boundary scenarios at both blocks, the flat timing judgment on its test
+reports, the partition's flow through global placement and its placement gate, `signoff
 run --early` on both levels and the floorplan and scan check.
 
 | command | what it does |
 |---|---|
 | `make bench` | lock, design, the twelve testbench runs and mutants on the RTL |
 | `make lock-lost-mutants` | nine hand-built mutants of the lock-lost rule, each of which the `lock_lost` run must catch |
+| `make frame-scenarios` | the seven frame boundary and timing error scenarios through the testbench, outside the sign-off bench's twelve runs |
 | `make vectors` | regenerates the expected files from the model |
 | `make designs` | rewrites `designs/*.json` from the RTL tree |
 | `make flow` | synthesis and placement of both levels, the partition routed first |
