@@ -5,6 +5,11 @@ set -u
 # switch points at frame boundaries and the timing error's wrap
 scenarios="length_cut correction_last_cycle correction_second_last_cycle counter_wrap_events length_write_at_count length_write_above_count error_wrap_far"
 
+# Listed misses: runs that the design is known to fail (verification plan, Frame boundary runs). They
+# still run. A miss that fails is reported and allowed, and one that passes fails the script, so
+# that the list stays true.
+misses="error_wrap_far"
+
 level=${1:-tarn_tda}
 jobs=${NUM_CORES:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -50,12 +55,21 @@ status=$?
 # verdict of each run
 failed=""
 unjudged=""
+missed=""
 for name in $scenarios; do
   log=$copy/out/bench/run.case=$name.log
   verdict=$(grep '^BENCH \(PASS\|FAIL\)' "$log" 2>/dev/null | tail -n 1)
-  case $verdict in
-    "BENCH PASS")
+  listed=no
+  case " $misses " in *" $name "*) listed=yes ;; esac
+  case $verdict:$listed in
+    "BENCH PASS:no")
       echo "$(printf '%-30s' "$name") pass" ;;
+    "BENCH PASS:yes")
+      echo "$(printf '%-30s' "$name") FAIL, passes but is listed as a miss"
+      failed="$failed $name" ;;
+    "BENCH FAIL"*:yes)
+      echo "$(printf '%-30s' "$name") MISS (listed), $(grep -m 1 '^ERROR' "$log")"
+      missed="$missed $name" ;;
     "BENCH FAIL"*)
       echo "$(printf '%-30s' "$name") FAIL, $(grep -m 1 '^ERROR' "$log")"
       failed="$failed $name" ;;
@@ -77,13 +91,25 @@ echo "$bench"
 if [ -n "$failed$unjudged" ]; then
   fail "failed:${failed:- none}, no verdict:${unjudged:- none}"
 fi
-case $bench in
-  PASS*) ;;
-  *) fail "the bench check gives ${bench%%  *} (see $copy/signoff.log)" ;;
-esac
-case $summary in
-  "SIGNOFF PARTIAL"*) ;;
-  *) fail "${summary%% (*} (see $copy/signoff.log)" ;;
-esac
-[ "$status" -eq 0 ] || fail "signoff exits with $status"
-echo "frame_scenarios: PASS on $level, $(echo $scenarios | wc -w) runs ($((SECONDS - start)) s)"
+# With a listed miss the command fails its bench, and on nothing else.
+if [ -n "$missed" ]; then
+  case $bench in
+    FAIL*) ;;
+    *) fail "the bench check gives ${bench%%  *} with the listed misses failing (see $copy/signoff.log)" ;;
+  esac
+  case $summary in
+    "SIGNOFF FAIL"*"failed: bench;"*) ;;
+    *) fail "${summary%% (*} (see $copy/signoff.log)" ;;
+  esac
+else
+  case $bench in
+    PASS*) ;;
+    *) fail "the bench check gives ${bench%%  *} (see $copy/signoff.log)" ;;
+  esac
+  case $summary in
+    "SIGNOFF PARTIAL"*) ;;
+    *) fail "${summary%% (*} (see $copy/signoff.log)" ;;
+  esac
+  [ "$status" -eq 0 ] || fail "signoff exits with $status"
+fi
+echo "frame_scenarios: PASS on $level, $(echo $scenarios | wc -w) runs ($((SECONDS - start)) s), listed misses:${missed:- none}"
