@@ -375,12 +375,10 @@ Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
 FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
 The wrap must hold for every counter value up to 2,097,151 and every
-PILOT_CYCLE, so the difference can be many frames long. The correlator takes
-its magnitude in cycle s+1 and reduces it modulo FRAME_LENGTH + 1 by
-restoring division over the three pipeline stages that the match count uses.
-With FRAME_LENGTH at least 999 the quotient has 12 bits, taken three at a time
-against the first seven multiples of FRAME_LENGTH + 1. The last stage turns
-the remainder into the error of the right sign.
+PILOT_CYCLE, so the difference can be many frames long. The correlator adds
+or subtracts FRAME_LENGTH + 1 once, which is right only for differences of
+less than one and a half frames, and so is a known departure from this rule
+(verification plan, Frame boundary runs).
 
 The correlator compares its count for the sample with PILOT_THRESHOLD as
 held in cycle s+3, so a threshold write counts for the sample if t <= s+1.

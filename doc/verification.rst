@@ -221,7 +221,8 @@ the testbench under build/frame_scenarios/ with a design file whose bench
 lists only these seven runs, and plays them with ``signoff run --only
 bench``, as the lock lost mutants are played. It fails when any run fails or
 prints no verdict, when the command's bench check fails, and when the
-command, a scenario or an expected file is missing. With ``DERIVATIVE=1k``
+command, a scenario or an expected file is missing. A run on its list of
+misses must fail, and the script fails if it passes. With ``DERIVATIVE=1k``
 it runs on ``tarn_tda_1k``, and CI runs it at both levels.
 
 ============================  ===================================================
@@ -244,7 +245,11 @@ error_wrap_far                the timing error of a pilot two frames from
 ============================  ===================================================
 
 On the top RTL of release 2.0 (commit 585570c) all seven fail at both
-levels, and from commit 0aaed2a on all seven pass.
+levels. The first six pass on the present RTL. ``error_wrap_far`` is a listed
+miss: the correlator still adds or subtracts FRAME_LENGTH + 1 only once, so
+SYNC_STATUS shows 1,037 where 37 is expected (cycle 2515, word d6040d00
+against d6002500). A correlator with a full divider passed it (commits
+0aaed2a to b2ec04d) but did not meet timing in the top's layout.
 
 Idle clock gating
 -----------------
