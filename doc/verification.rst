@@ -534,6 +534,11 @@ sequencer ``sw_action`` enable lost (block)            chains read ``sw_action``
                                                        ``sw_strobe``, which is unchanged; the
                                                        register is not one of the plan's gated
                                                        clocks
+correlator ``difference`` loaded in every cycle        it reloads the same counter value and
+(block)                                                PILOT_CYCLE until the next sample, since
+                                                       no write can take effect in cycle s+2,
+                                                       and the error stage takes it in cycle
+                                                       s+2 only
 interpolator input register enable with its reset      outside reset it reloads the delay-line
 term inverted (partition)                              output, which changes only at its own load,
                                                        so the value stays the same; in a reset it
@@ -604,3 +609,12 @@ caught 26 of 30 mutants over all modules and 18 of 20 in control logic, and
 covered 99.1% of lines (1,088 of 1,098) and 98.8% of branches (596 of 603),
 both above the command's bars. The block's survivors in C8 were not read one
 by one against the specification.
+
+The RTL of release 2.1 (commit fb2e0f8) changes the block's draw. A run of
+``signoff run --only lock,design,bench,mutants,coverage`` on it caught 28 of
+30 mutants over all modules and 18 of 20 in control logic, and covered
+99.1% of lines and 98.9% of branches. Its four survivors are the ``uplink_active``,
+distribution ``reset_busy``, ``live_b`` and correlator ``difference`` rows of
+the table above, each read against the specification. The restart branches
+of the sequencer, which the first draft of the change left unreached, were
+removed with the restart itself.

@@ -1,0 +1,143 @@
+Release 2.1
+===========
+
+Release 2.1 mends two faults of the top's event sequencer and frame timer,
+which release 2.0 and the derivative ``tarn_tda_1k`` share, and makes the
+flat timing check judge its slack. A third fault, the timing error's wrap
+for counter values far from PILOT_CYCLE, is not mended: a correlator that
+wraps every value was built and verified, but it did not meet timing in the
+top's layout (runs Q1 to Q12 below). The partitions are unchanged, so both
+parts were rebuilt with one sign-off each: C9 is ``make signoff`` and C10 is
+``make signoff-1k``, both of a clean checkout of commit fb2e0f8 at
+NUM_CORES=4.
+
+Lost switch points at frame boundaries
+--------------------------------------
+
+The sequencer read the next frame's first entries only from a prefetch that
+the frame timer raised when the counter held FRAME_LENGTH - 2, and kept them
+in the one three-slot queue behind whatever the ending frame had left. Two
+things then went wrong.
+
+A frame-length cut left an entry of the ending frame (cycle 1,501 in a
+frame cut to 1,500) behind the head. Only the head was checked for staleness,
+so that entry blocked the queue for two frames. Every boundary whose last
+cycles the counter never showed at FRAME_LENGTH - 2 (a correction onto
+FRAME_LENGTH or one below, the wrap at 2,097,151, a length write two or
+three cycles before the end) had no prefetch, and the fetch restarted at the
+boundary itself. Entry 0 then reached the queue in cycle 3 and every entry
+for cycles 0 to 2 was dropped as passed.
+
+The sequencer now fills a second queue with the next frame's entries from
+its prefetch on, and at the boundary that queue becomes the current one
+while every entry of the ending frame, in a slot, at the pins or in flight,
+is dropped. The frame timer flags every boundary three edges ahead: the
+counter at FRAME_LENGTH - 2 against the FRAME_LENGTH of that cycle
+(``count_ahead``), the counter at 2,097,149, and a correction that lands on
+FRAME_LENGTH (flagged the cycle before it, from PILOT_CYCLE) or one below it.
+A simulation check in the sequencer requires every boundary to come exactly
+three edges after its prefetch. It held in all 19 scenarios, and with the
+correction's prefetch taken out it failed ``correction_last_cycle``. Neither
+the old restart nor the passed-entry drop rose in any of them, so both were
+removed.
+
+The timing error's wrap (open)
+------------------------------
+
+The correlator adds or subtracts FRAME_LENGTH + 1 once, which covers
+differences of up to one and a half frames. A wrap of every value needs the
+difference reduced modulo FRAME_LENGTH + 1 with a quotient of up to 12 bits
+(FRAME_LENGTH is at least 999), inside the three stages between the sample
+and the detection. We built it as restoring division in radix-8 steps. A
+random check of that correlator alone (200,000 values of counter,
+PILOT_CYCLE and FRAME_LENGTH against the exact formula) gave 0 mismatches,
+against 147,525 for release 2.0's, and all 19 scenarios passed with it. It
+met timing in synthesis alone (+1.4 to +2.0 ns a stage), but it added about
+5,000 cells (the top went from 12,391 to 20,808 placed cells), and once
+placed every variant missed by 2 ns or more:
+
+====  =========================================================  ==========  ===========
+run   change                                                     global      placed
+                                                                 placement   (repaired)
+====  =========================================================  ==========  ===========
+Q1    radix-8, multiples of the live FRAME_LENGTH in stage 1     -3.14       -1.786
+      (C9's first top, stopped at the clock tree)
+Q1    the same in the derivative (C10's first top)               n/a         -1.983
+Q2    a half-frame offset, so that the wrap is one subtraction   n/a         -3.054
+Q3    Q2 with the correlator's registers in a region             n/a         stopped
+                                                                             (DPL-0036)
+Q4    multiples registered with FRAME_LENGTH                     -2.65       -2.302
+Q5    Q4 at a placement density of 0.75                          -3.07       -2.371
+Q6    Q4 with heavier timing weights in placement                -2.65       not read
+Q7    Q4 with the registers held east of the east table          -7.14       -5.282
+Q8    Q4 with the divider's 5,238 cells held there, region       -1.52       -8.566
+      removed after global placement
+Q9    a fourth stage in the sample's own cycle                   -3.61       -3.509
+Q10   Q9, setup repair without buffering                         -3.61       -3.044
+Q11   Q9, the 328 ``rebuffer`` cells of repair removed           -3.61       -2.823
+Q12   radix-16 steps, one a stage                                -7.29       -6.068
+Q13   release 2.0's correlator (fb2e0f8)                         +0.54       +0.471
+====  =========================================================  ==========  ===========
+
+Setup slack in ns at the slow corner, all runs of the top ``tarn_tda`` from
+C9's routed partition. Each stage of the divider is 20 to 30 gates deep in
+ripple form, since ABC's area script maps the prefix adders back to ripple
+when the synthesized path meets the period. The placer then spread each
+stage over 600 um to a millimetre of the spine, and repair strung chains of
+up to 60 ``buf_1`` along the worst paths (about 6 ns of Q9's worst path).
+Holding the divider to a region (Q8) made global placement better, but the
+placer did not converge with the region (overflow 0.194 when it stopped),
+and detailed placement moved cells up to 316.6 um. A lower delay target for
+ABC changed no gate, because the area script does not read it.
+
+We took release 2.0's correlator back (Q13) so that the rest of the
+release could be signed off, and left the wrap open. The scenario
+``error_wrap_far`` stays in as a listed miss of ``make frame-scenarios``.
+A design that reaches every value without a divider on the sample's path
+keeps the residue of the counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1
+in registers, steps them with the counter, and divides only when a register
+write changes them, over the two cycles in which the parser already holds
+the write's data. Its corner cases (a write in the cycles around a boundary
+or a correction, and the wrap at 2,097,151) are not worked out yet.
+
+Scenarios
+---------
+
+Seven scenarios reproduce the faults (``make frame-scenarios``, verification
+plan). They run outside the sign-off bench, whose twelve runs the locked
+scenarios take. All seven fail on release 2.0's top RTL at both levels, for
+example::
+
+    correction_last_cycle   FAIL, ERROR cycle 5619: fh_tx idle word d6003800, expected d6000700
+    error_wrap_far          FAIL, ERROR cycle 2515: fh_tx idle word d6040d00, expected d6002500
+
+On fb2e0f8 the first six pass at both levels and ``error_wrap_far`` fails
+as a listed miss::
+
+    error_wrap_far                 MISS (listed), ERROR cycle 2515: fh_tx idle word d6040d00, expected d6002500
+    frame_scenarios: PASS on tarn_tda, 7 runs (36 s), listed misses: error_wrap_far
+
+With the divider's RTL in place of the correlator, the script failed, since
+a listed miss then passes.
+
+Flat timing judged
+------------------
+
+``scripts/flat_timing.tcl`` wrote the worst slack of each session and the
+slack through every partition pin but compared none with 0. Each session now
+fails on a worst setup or hold slack that is not positive, and the table step
+fails on any partition pin in any of the four places at either corner that
+is not positive, and on a missing or unparsed report. Its own test
+(``scripts/flat_timing_faults.sh``, in CI) feeds it one good and seven bad
+report sets. The bad ones fail as they should::
+
+    setup_negative: status 1, fail as expected
+        flat_timing: FAIL func slow: worst setup slack -1.325 ns, not positive
+    hold_negative: status 1, fail as expected
+        flat_timing: FAIL func fast: worst hold slack -0.024 ns, not positive
+    pin_negative: status 1, fail as expected
+        flat_timing: FAIL func slow: setup slack -0.105 ns through u_chain_ul1/cfg_rdata[0], not positive
+    zero_slack: status 1, fail as expected
+        flat_timing: FAIL func fast: hold slack 0.000 ns through u_chain_ul0/cfg_wr, not positive
+
+The figures of the first two are those of the first routed flat run (F1).
