@@ -615,6 +615,4 @@ The RTL of release 2.1 (commit fb2e0f8) changes the block's draw. A run of
 30 mutants over all modules and 18 of 20 in control logic, and covered
 99.1% of lines and 98.9% of branches. Its four survivors are the ``uplink_active``,
 distribution ``reset_busy``, ``live_b`` and correlator ``difference`` rows of
-the table above, each read against the specification. The restart branches
-of the sequencer, which the first draft of the change left unreached, were
-removed with the restart itself.
+the table above, each read against the specification.
