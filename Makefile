@@ -54,6 +54,12 @@ lock-lost-mutants:
 frame-scenarios:
 	scripts/frame_scenarios.sh $(TOP_LEVEL)
 
+# random check of the timing error's wrap against the design plan's formula
+.PHONY: residue-check
+
+residue-check:
+	scripts/residue_check.sh
+
 # physical flow through placement, both levels
 tda_chain:
 	$(MAKE) -C flow $(CHAIN_LEVEL)

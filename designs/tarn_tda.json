@@ -21,6 +21,7 @@
     "rtl/top/event_sequencer.sv",
     "rtl/top/frame_acquisition.sv",
     "rtl/top/frame_timer.sv",
+    "rtl/top/frame_residue.sv",
     "rtl/top/pi_filter.sv",
     "rtl/top/pilot_correlator.sv",
     "rtl/top/status_sender.sv",

@@ -375,10 +375,21 @@ Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
 FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
 The wrap must hold for every counter value up to 2,097,151 and every
-PILOT_CYCLE, so the difference can be many frames long. The correlator adds
-or subtracts FRAME_LENGTH + 1 once, which is right only for differences of
-less than one and a half frames, and so is a known departure from this rule
-(verification plan, Frame boundary runs).
+PILOT_CYCLE, so the difference can be many frames long. Where f is above
+FRAME_LENGTH, the correlator takes in its place the counter's residue
+modulo FRAME_LENGTH + 1 in cycle s, and where PILOT_CYCLE is above
+FRAME_LENGTH, PILOT_CYCLE's residue in cycle s+1. The difference then lies
+within one frame, and one add or subtract of FRAME_LENGTH + 1 wraps it. The
+residues step with the counter. A write to FRAME_LENGTH or PILOT_CYCLE, and
+a correction, start a division of the counter and of PILOT_CYCLE whose
+results show 14 cycles after the cycle in which it starts, from cycle t+16
+for a write with W3 at t; a correction while such a division runs starts it
+again. Until then the residues are those of the old values, so a detection
+with s in cycles t+1 to t+15 of such a write can get a wrong error where the
+counter or PILOT_CYCLE is above FRAME_LENGTH; so can one with s in the 14
+cycles after a correction that restarted the division. These cycles are a
+known departure from the rule (verification plan, Frame boundary runs
+outside the sign-off bench).
 
 The correlator compares its count for the sample with PILOT_THRESHOLD as
 held in cycle s+3, so a threshold write counts for the sample if t <= s+1.

@@ -213,12 +213,12 @@ Frame boundary runs outside the sign-off bench
 ----------------------------------------------
 
 The sign-off command's bench takes at most twelve runs, and the twelve runs
-above fill it. Seven more scenarios test the switch points around every kind
+above fill it. Eight more scenarios test the switch points around every kind
 of frame boundary and the wrap of the timing error (design plan, Event
 sequencer and Pilot correlator and acquisition), so they run outside it.
 ``make frame-scenarios`` (``scripts/frame_scenarios.sh``) copies the RTL and
 the testbench under build/frame_scenarios/ with a design file whose bench
-lists only these seven runs, and plays them with ``signoff run --only
+lists only these eight runs, and plays them with ``signoff run --only
 bench``, as the lock lost mutants are played. It fails when any run fails or
 prints no verdict, when the command's bench check fails, and when the
 command, a scenario or an expected file is missing. A run on its list of
@@ -242,14 +242,31 @@ length_write_above_count      the same write one higher, which ends the frame at
                               t+6
 error_wrap_far                the timing error of a pilot two frames from
                               PILOT_CYCLE, wrapped into half a frame (37)
+pilot_above_length            PILOT_CYCLE 2,290 with FRAME_LENGTH 999: tracked
+                              pilots wrap to 10 and keep the lock, and an
+                              acquisition corrects the counter above
+                              FRAME_LENGTH, where the next pilot reads 0
 ============================  ===================================================
 
-On the top RTL of release 2.0 (commit 585570c) all seven fail at both
-levels. The first six pass on the present RTL. ``error_wrap_far`` is a listed
-miss: the correlator still adds or subtracts FRAME_LENGTH + 1 only once, so
-SYNC_STATUS shows 1,037 where 37 is expected (cycle 2515, word d6040d00
-against d6002500). A correlator with a full divider passed it (commits
-0aaed2a to b2ec04d) but did not meet timing in the top's layout.
+On the top RTL of release 2.0 (commit 585570c) the first seven fail at both
+levels. ``error_wrap_far`` and ``pilot_above_length`` also fail on the RTL of
+commit fb2e0f8, whose correlator adds or subtracts FRAME_LENGTH + 1 only
+once (SYNC_STATUS word d6040d00 against d6002500 in cycle 2515, and d6000000
+against d6000a00 in cycle 4465). All eight pass on the present RTL.
+
+The wrap is also checked at random, apart from the testbench.
+``make residue-check`` (``scripts/residue_check.sh``) runs
+``tests/residue_tb.sv``, which drives the residue unit and the correlator
+with its own counter, FRAME_LENGTH and PILOT_CYCLE writes, corrections, and
+jumps of the counter to any value (each with a write, so that values near
+2,097,151 come within reach), and compares every sample's error with the
+design plan's formula. A sample within the division's 14 cycles after a
+write, or after a correction that restarted it (design plan, Pilot
+correlator and acquisition), is counted apart and not judged. Three seeds of
+a million cycles checked 553,559 samples, 326,434 of them with the counter
+or PILOT_CYCLE above FRAME_LENGTH, with no mismatch; 46,438 samples fell
+within those cycles and 24,056 of them were wrong. The same bench against a
+wrap that adds or subtracts once fails, and the script fails unless it does.
 
 Idle clock gating
 -----------------

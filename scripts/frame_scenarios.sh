@@ -3,12 +3,12 @@
 set -u
 
 # switch points at frame boundaries and the timing error's wrap
-scenarios="length_cut correction_last_cycle correction_second_last_cycle counter_wrap_events length_write_at_count length_write_above_count error_wrap_far"
+scenarios="length_cut correction_last_cycle correction_second_last_cycle counter_wrap_events length_write_at_count length_write_above_count error_wrap_far pilot_above_length"
 
-# Listed misses: runs that the design is known to fail (verification plan, Frame boundary runs). They
-# still run. A miss that fails is reported and allowed, and one that passes fails the script, so
-# that the list stays true.
-misses="error_wrap_far"
+# Listed misses: runs that the design is known to fail (verification plan, Frame boundary runs
+# outside the sign-off bench). They still run. A miss that fails is reported and allowed, and one
+# that passes fails the script, so that the list stays true. None is listed now.
+misses=""
 
 level=${1:-tarn_tda}
 jobs=${NUM_CORES:-4}

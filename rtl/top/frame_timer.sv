@@ -14,6 +14,7 @@ module frame_timer (
   input  logic        correct,
   input  logic [1:0]  correct_ahead,
   output logic [20:0] count,
+  output logic [20:0] corrected,
   output logic [15:0] frame_number,
   output logic        frame_end,
   output logic        prefetch
@@ -31,7 +32,6 @@ module frame_timer (
   logic        prefetch_acquired;
   logic [21:0] pilot_ahead;
   logic [21:0] pilot_wrapped;
-  logic [20:0] corrected;
 
   // The counter shows PILOT_CYCLE + 8 in the 8th cycle after the pilot's cycle
   assign pilot_ahead = {1'b0, pilot_cycle} + 22'd8;

@@ -3,15 +3,20 @@
 // counted in two pipelined stages, and a detection is flagged when the count
 // reaches PILOT_THRESHOLD. The frame counter value of the sample's cycle is
 // turned into the timing error, wrapped into half a frame either side, in
-// parallel. detect and timing_error appear 4 cycles after the cycle in which
-// the port register holds the sample.
+// parallel: where the counter or PILOT_CYCLE is above FRAME_LENGTH, its
+// residue modulo FRAME_LENGTH + 1 stands in for it, so that the difference
+// lies within one frame and one add or subtract wraps it. detect and
+// timing_error appear 4 cycles after the cycle in which the port register
+// holds the sample.
 module pilot_correlator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               sample_valid,
   input  logic               sample_sign,
   input  logic [20:0]        frame_count,
+  input  logic [20:0]        count_residue,
   input  logic [20:0]        pilot_cycle,
+  input  logic [20:0]        pilot_residue,
   input  logic [20:0]        frame_last,
   input  logic [6:0]         threshold,
   output logic               detect,
@@ -23,6 +28,9 @@ module pilot_correlator (
 
   logic [63:0]        signs;
   logic [20:0]        sample_count;
+  logic [20:0]        sample_residue;
+  logic [20:0]        count_in_frame;
+  logic [20:0]        pilot_in_frame;
   logic               valid_1;
   logic               valid_2;
   logic               valid_3;
@@ -52,6 +60,7 @@ module pilot_correlator (
     if (!rst_n || sample_valid) begin
       signs <= !rst_n ? '0 : {signs[62:0], sample_sign};
       sample_count <= !rst_n ? '0 : frame_count;
+      sample_residue <= !rst_n ? '0 : count_residue;
     end
   end
 
@@ -73,6 +82,10 @@ module pilot_correlator (
       total = total + {3'd0, partial[b]};
     end
   end
+
+  // Both terms of the difference within 0 to FRAME_LENGTH, as held in the stage's cycle
+  assign count_in_frame = (sample_count > frame_last) ? sample_residue : sample_count;
+  assign pilot_in_frame = (pilot_cycle > frame_last) ? pilot_residue : pilot_cycle;
 
   // timing error wrap into [-(L+1)/2, (L+1)/2)
   assign frame_size = $signed({2'b00, frame_last}) + 23'sd1;
@@ -106,7 +119,7 @@ module pilot_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n || valid_1) begin
       partial <= byte_matches;
-      difference <= $signed({1'b0, sample_count}) - $signed({1'b0, pilot_cycle});
+      difference <= $signed({1'b0, count_in_frame}) - $signed({1'b0, pilot_in_frame});
     end
   end
 

@@ -42,6 +42,9 @@ module tarn_tda (
 
   // frame timing
   logic [20:0]       frame_count;
+  logic [20:0]       count_corrected;
+  logic [20:0]       count_residue;
+  logic [20:0]       pilot_residue;
   logic [15:0]       frame_number;
   logic              frame_end;
   logic              prefetch;
@@ -160,22 +163,39 @@ module tarn_tda (
     .correct          (correct),
     .correct_ahead    (correct_ahead),
     .count            (frame_count),
+    .corrected        (count_corrected),
     .frame_number     (frame_number),
     .frame_end        (frame_end),
     .prefetch         (prefetch)
   );
 
+  frame_residue u_residue (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .count            (frame_count),
+    .frame_last       (frame_last),
+    .pilot_cycle      (pilot_cycle),
+    .settings_written (settings_written),
+    .frame_end        (frame_end),
+    .correct          (correct),
+    .corrected        (count_corrected),
+    .count_residue    (count_residue),
+    .pilot_residue    (pilot_residue)
+  );
+
   pilot_correlator u_correlator (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .sample_valid (fh_valid),
-    .sample_sign  (fh_data[31]),
-    .frame_count  (frame_count),
-    .pilot_cycle  (pilot_cycle),
-    .frame_last   (frame_last),
-    .threshold    (pilot_threshold),
-    .detect       (detect),
-    .timing_error (timing_error)
+    .clk           (clk),
+    .rst_n         (top_rst_n),
+    .sample_valid  (fh_valid),
+    .sample_sign   (fh_data[31]),
+    .frame_count   (frame_count),
+    .count_residue (count_residue),
+    .pilot_cycle   (pilot_cycle),
+    .pilot_residue (pilot_residue),
+    .frame_last    (frame_last),
+    .threshold     (pilot_threshold),
+    .detect        (detect),
+    .timing_error  (timing_error)
   );
 
   frame_acquisition u_acquisition (

@@ -581,7 +581,8 @@ run --early` on both levels and the floorplan and scan check.
 |---|---|
 | `make bench` | lock, design, the twelve testbench runs and mutants on the RTL |
 | `make lock-lost-mutants` | nine hand-built mutants of the lock-lost rule, each of which the `lock_lost` run must catch |
-| `make frame-scenarios` | the seven frame boundary and timing error scenarios through the testbench, outside the sign-off bench's twelve runs |
+| `make frame-scenarios` | the eight frame boundary and timing error scenarios through the testbench, outside the sign-off bench's twelve runs |
+| `make residue-check` | random check of the timing error's wrap (`tests/residue_tb.sv`) against the design plan's formula, and the residue unit's mutants |
 | `make vectors` | regenerates the expected files from the model |
 | `make designs` | rewrites `designs/*.json` from the RTL tree |
 | `make flow` | synthesis and placement of both levels, the partition routed first |
