@@ -627,9 +627,15 @@ covered 99.1% of lines (1,088 of 1,098) and 98.8% of branches (596 of 603),
 both above the command's bars. The block's survivors in C8 were not read one
 by one against the specification.
 
-The RTL of release 2.1 (commit fb2e0f8) changes the block's draw. A run of
-``signoff run --only lock,design,bench,mutants,coverage`` on it caught 28 of
-30 mutants over all modules and 18 of 20 in control logic, and covered
-99.1% of lines and 98.9% of branches. Its four survivors are the ``uplink_active``,
+The RTL of release 2.1 (commit 57ded22, with the residue unit) changes the
+block's draw. A run of ``signoff run --only lock,design,bench,mutants,coverage``
+on it caught 26 of 30 mutants over all modules and 17 of 20 in control
+logic, and covered 99.1% of lines (1,157 of 1,167) and 98.8% of branches
+(646 of 654). Four of its seven survivors are the ``uplink_active``,
 distribution ``reset_busy``, ``live_b`` and correlator ``difference`` rows of
-the table above, each read against the specification.
+the table above, each read against the specification. The other three are
+in the residue unit (its division's first step, bit 6 of the stepped counter
+residue, and PILOT_CYCLE's residue loaded in every cycle but the last of a
+division): the twelve runs of the sign-off bench keep the counter and
+PILOT_CYCLE within the frame, where the residues are not used. Each was
+built into a copy of the unit, and ``make residue-check`` fails all three.
