@@ -75,6 +75,20 @@ M2    tda_chain_1k  6e09920*   ECO, GDS        +0.224     0        +0.058  0    
 C8    tda_chain_1k  e40ae5b    ECO, GDS        +0.224     0        +0.057  0          0      378,560 um2  24,106  Derivative tarn_tda_1k
 C8    tarn_tda_1k   e40ae5b    ECO, GDS        +0.317     0        +0.066  0          0      273,044 um2  16,388  Derivative tarn_tda_1k
 X7    tda_chain_1k  e40ae5b    metal ECO       +0.223     0        +0.058  0          0      378,560 um2  24,106  Derivative tarn_tda_1k
+Q1    tarn_tda      b2ec04d    placement       -1.786     n/a      n/a     n/a        n/a    n/a          20,808  Release 2.1
+Q1    tarn_tda_1k   b2ec04d    placement       -1.983     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q2    tarn_tda      b2ec04d*   placement       -3.054     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q3    tarn_tda      b2ec04d*   placement       stopped    n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q4    tarn_tda      b2ec04d*   placement       -2.302     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q5    tarn_tda      b2ec04d*   placement       -2.371     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q6    tarn_tda      b2ec04d*   global place    -2.65      n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q7    tarn_tda      b2ec04d*   placement       -5.282     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q8    tarn_tda      b2ec04d*   placement       -8.566     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q9    tarn_tda      b2ec04d*   placement       -3.509     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q10   tarn_tda      b2ec04d*   placement       -3.044     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q11   tarn_tda      b2ec04d*   placement       -2.823     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q12   tarn_tda      b2ec04d*   placement       -6.068     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+Q13   tarn_tda      fb2e0f8    placement       +0.471     n/a      n/a     n/a        n/a    n/a          12,391  Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -97,6 +111,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 and C10 (both parts without the wrap), C11 and C12 (the release)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

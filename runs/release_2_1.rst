@@ -2,14 +2,16 @@ Release 2.1
 ===========
 
 Release 2.1 mends two faults of the top's event sequencer and frame timer,
-which release 2.0 and the derivative ``tarn_tda_1k`` share, and makes the
-flat timing check judge its slack. A third fault, the timing error's wrap
-for counter values far from PILOT_CYCLE, is not mended: a correlator that
-wraps every value was built and verified, but it did not meet timing in the
-top's layout (runs Q1 to Q12 below). The partitions are unchanged, so both
-parts were rebuilt with one sign-off each: C9 is ``make signoff`` and C10 is
-``make signoff-1k``, both of a clean checkout of commit fb2e0f8 at
-NUM_CORES=4.
+which release 2.0 and the derivative ``tarn_tda_1k`` share, wraps the timing
+error for every counter value and PILOT_CYCLE, and makes the flat timing
+check judge its slack. The partitions are unchanged. A first build of the
+top with a divider in the correlator did not meet timing (Q1 to Q12 below),
+so both parts were first rebuilt without the wrap (C9 is ``make signoff`` and
+C10 is ``make signoff-1k``, both of a clean checkout of commit eb1bdf9, whose
+flow inputs are fb2e0f8's). The wrap then came back as residues of the
+counter and PILOT_CYCLE (commit 57ded22), and the release is C11
+(``make signoff`` of ec0c5b4) and C12 (``make signoff-1k`` of 57ded22), all
+four at NUM_CORES=4.
 
 Lost switch points at frame boundaries
 --------------------------------------
@@ -41,8 +43,8 @@ correction's prefetch taken out it failed ``correction_last_cycle``. Neither
 the old restart nor the passed-entry drop rose in any of them, so both were
 removed.
 
-The timing error's wrap (open)
-------------------------------
+The timing error's wrap
+-----------------------
 
 The correlator adds or subtracts FRAME_LENGTH + 1 once, which covers
 differences of up to one and a half frames. A wrap of every value needs the
@@ -61,8 +63,8 @@ run   change                                                     global      pla
                                                                  placement   (repaired)
 ====  =========================================================  ==========  ===========
 Q1    radix-8, multiples of the live FRAME_LENGTH in stage 1     -3.14       -1.786
-      (C9's first top, stopped at the clock tree)
-Q1    the same in the derivative (C10's first top)               n/a         -1.983
+      (a first full build, stopped at the tree)
+Q1    the same in the derivative's first full build              n/a         -1.983
 Q2    a half-frame offset, so that the wrap is one subtraction   n/a         -3.054
 Q3    Q2 with the correlator's registers in a region             n/a         stopped
                                                                              (DPL-0036)
@@ -80,7 +82,7 @@ Q13   release 2.0's correlator (fb2e0f8)                         +0.54       +0.
 ====  =========================================================  ==========  ===========
 
 Setup slack in ns at the slow corner, all runs of the top ``tarn_tda`` from
-C9's routed partition. Each stage of the divider is 20 to 30 gates deep in
+a routed partition built from release 2.0's partition inputs, the same as C9's. Each stage of the divider is 20 to 30 gates deep in
 ripple form, since ABC's area script maps the prefix adders back to ripple
 when the synthesized path meets the period. The placer then spread each
 stage over 600 um to a millimetre of the spine, and repair strung chains of
@@ -90,35 +92,67 @@ placer did not converge with the region (overflow 0.194 when it stopped),
 and detailed placement moved cells up to 316.6 um. A lower delay target for
 ABC changed no gate, because the area script does not read it.
 
-We took release 2.0's correlator back (Q13) so that the rest of the
-release could be signed off, and left the wrap open. The scenario
-``error_wrap_far`` stays in as a listed miss of ``make frame-scenarios``.
-A design that reaches every value without a divider on the sample's path
-keeps the residue of the counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1
-in registers, steps them with the counter, and divides only when a register
-write changes them, over the two cycles in which the parser already holds
-the write's data. Its corner cases (a write in the cycles around a boundary
-or a correction, and the wrap at 2,097,151) are not worked out yet.
+We took release 2.0's correlator back (Q13) for C9 and C10, and moved the
+division off the sample's path. The residue unit (``rtl/top/frame_residue.sv``)
+keeps the counter's residue modulo FRAME_LENGTH + 1, which steps with the
+counter, returns to 0 where the counter wraps and loads PILOT_CYCLE's residue
+plus 8 at a correction, and PILOT_CYCLE's residue. A FRAME_LENGTH or
+PILOT_CYCLE write, and a correction, start a radix-2 division of both (12
+steps, one 22-bit subtraction a cycle), which divides the counter's value 14
+cycles ahead and loads both results 14 cycles after it starts. The
+correlator takes a residue in place of the counter or PILOT_CYCLE where
+either is above FRAME_LENGTH, so its difference lies within one frame and
+release 2.0's single add or subtract wraps it. Synthesis of the top went from
+11,284 cells (C9) to 12,841 (C11), and after the tree the worst setup slack
+was +0.023 ns against C9's +0.043 ns, on the sequencer's paths in both.
+
+For 15 cycles after a write the residues are the old values' (a detection
+with s in cycles t+1 to t+15 of a write with W3 at t), and likewise after a
+correction that restarts a division. That is a listed departure (design
+plan, Pilot correlator and acquisition; integration notes, Open items). The
+random check ``make residue-check`` drives the unit and the correlator with
+writes, corrections and jumps of the counter and compares every error with
+the design plan's formula::
+
+    seed 1: 184280 samples checked, 106114 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    seed 1: 15719 samples within 14 cycles of a write or correction, 8067 of them wrong (not judged)
+    seed 2: 184874 samples checked, 112631 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    seed 2: 15125 samples within 14 cycles of a write or correction, 7933 of them wrong (not judged)
+    seed 3: 184405 samples checked, 107689 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    seed 3: 15594 samples within 14 cycles of a write or correction, 8056 of them wrong (not judged)
+    fault: the bench fails a wrap that adds or subtracts FRAME_LENGTH + 1 once, as it must
+
+Seeds 4 to 9 gave no mismatch either. The bench's first version left every
+sample in the 14 cycles after any correction unjudged. Judging those after
+a correction that falls outside a write's division, seed 4 showed one
+mismatch: a second correction inside the division that a first correction
+had restarted, which the design plan counts among the departure's cycles,
+and the bench now does too.
 
 Scenarios
 ---------
 
-Seven scenarios reproduce the faults (``make frame-scenarios``, verification
+Eight scenarios reproduce the faults (``make frame-scenarios``, verification
 plan). They run outside the sign-off bench, whose twelve runs the locked
-scenarios take. All seven fail on release 2.0's top RTL at both levels, for
-example::
+scenarios take. The first seven fail on release 2.0's top RTL at both
+levels, for example::
 
     correction_last_cycle   FAIL, ERROR cycle 5619: fh_tx idle word d6003800, expected d6000700
     error_wrap_far          FAIL, ERROR cycle 2515: fh_tx idle word d6040d00, expected d6002500
 
-On fb2e0f8 the first six pass at both levels and ``error_wrap_far`` fails
-as a listed miss::
+On the RTL of fb2e0f8 (C9 and C10) the first six pass at both levels, and
+``error_wrap_far`` and ``pilot_above_length`` fail::
 
-    error_wrap_far                 MISS (listed), ERROR cycle 2515: fh_tx idle word d6040d00, expected d6002500
-    frame_scenarios: PASS on tarn_tda, 7 runs (36 s), listed misses: error_wrap_far
+    error_wrap_far                 FAIL, ERROR cycle 2515: fh_tx idle word d6040d00, expected d6002500
+    pilot_above_length             FAIL, ERROR cycle 4465: fh_tx idle word d6000000, expected d6000a00
 
-With the divider's RTL in place of the correlator, the script failed, since
-a listed miss then passes.
+On 57ded22 all eight pass at both levels::
+
+    frame_scenarios: PASS on tarn_tda, 8 runs (29 s), listed misses: none
+    frame_scenarios: PASS on tarn_tda_1k, 8 runs (30 s), listed misses: none
+
+With the divider's RTL in place of the correlator, the script, which then
+listed ``error_wrap_far`` as a miss, failed because the miss passed.
 
 Flat timing judged
 ------------------
