@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; derivative `tarn_tda_1k`, SIGNOFF PASS at both levels with one target open.** The single-SRAM derivative (one 1024x32 delay-line SRAM per partition, six SRAMs in all) was built by one `make signoff-1k` of a clean checkout of commit e40ae5b (run C8): SIGNOFF PASS at both levels and 15 of 15 own steps passing, but the block's port skew is 0.384 ns against the 0.35 ns target, so it stays in `signoff/pending` (section Derivative tarn_tda_1k). Release 2.0 rebuilds every layer from release 1.3's RTL, with the filter selects held in idle, shared ties, cheaper clock delay chains, top hold repair at global routing, diodes at the partition SRAMs' signal inputs and a new spare reserve. One `make signoff` of a clean checkout of commit 3e53815 (run C7) gave SIGNOFF PASS at both levels with all 15 own steps passing, and `signoff run --release` passed at both levels on its build (runs/, Release 2.0). Release 1.3 (commit 8c09dab, run C5) is the part it replaces.
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 (RTL of commit 57ded22) mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 (with a listed departure in the 15 cycles after a FRAME_LENGTH or PILOT_CYCLE write), and makes the flat timing check fail on slack that is not positive (section Release 2.1). Its function checks pass at both levels and in the derivative, and its two builds, C11 (`make signoff`) and C12 (`make signoff-1k`), were still routing when this was written; their results are not claimed here. C10, `make signoff-1k` of the same top RTL without the residues (commit eb1bdf9), gave SIGNOFF PASS at both levels with 14 of 15 own steps passing: the strict antenna deck found 23 markers at the top. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -138,6 +138,46 @@ c8c35a06f8ef0c356e5aa1dc6b8069300dab5c337ba23120c6e40dde6fad5108  28394  tda_cha
 a3c6210b2821c3b631ed87c40b01d1a30d0f6619d4c11ddb30c6b57a42604509  122314  tda_chain/tda_chain_typ.lib
 27811a73db01026e41700c561ac12f2033974d19809dabf2ff464813e188ff39  22084996  tda_chain/tda_chain_typ.spef
 ```
+
+## Release 2.1
+
+Release 2.1 changes only the top's RTL (`rtl/top`), which release 2.0 and
+the derivative share; the partitions, floorplans and flow settings are
+release 2.0's. Its records are in runs/ (Release 2.1).
+
+| change | reason |
+|---|---|
+| the sequencer fills a second queue with the next frame's entries from the prefetch on, and drops every entry of the ending frame at the boundary | a frame-length cut left an ending frame's entry in the queue and blocked the next two frames |
+| the frame timer flags every boundary exactly three edges ahead: from the live FRAME_LENGTH, at 2,097,149, and before a correction that lands on FRAME_LENGTH or one below it | a boundary without a prefetch lost the next frame's entries in cycles 0 to 2 |
+| `frame_residue` keeps the counter's and PILOT_CYCLE's residues modulo FRAME_LENGTH + 1, and the correlator uses them where either is above FRAME_LENGTH | the timing error was wrapped by one add or subtract, wrong for differences beyond one and a half frames |
+| `scripts/flat_timing.tcl` fails on a worst slack or a partition pin's slack that is not positive | the check wrote its slack but never judged it |
+
+The residues are divided afresh after each FRAME_LENGTH or PILOT_CYCLE
+write and each correction, which takes 14 cycles; a detection in the 15
+cycles after such a write can get a wrong error where the counter or
+PILOT_CYCLE is above FRAME_LENGTH, a listed departure (design plan, Pilot
+correlator and acquisition). A divider on the sample's path had wrapped every
+case but missed timing by 1.8 to 8.6 ns once placed (runs Q1 to Q12).
+`make frame-scenarios` plays eight scenarios outside the sign-off bench, all
+passing on 57ded22 at both levels; `make residue-check` compares the residue
+unit and the correlator with the design plan's formula at random and fails
+the three residue mutants that survive the sign-off draw.
+
+Runs, all at NUM_CORES=4 in clean checkouts:
+
+| run | what | result |
+|---|---|---|
+| C9 | `make signoff` of eb1bdf9 (fb2e0f8's flow inputs, no residues) | stopped in the top's detailed routing (2 violations left at the 21st stubborn-tile pass) to free its cores for C11; partition routed, top at global routing +0.160 / +0.090 ns |
+| C10 | `make signoff-1k` of eb1bdf9 | SIGNOFF PASS at both levels; 14 of 15 own steps, the strict antenna deck failing with 23 markers at the top (5 gate shapes, at a repair buffer's input and at two input pins of the table SRAM `u_sequencer.u_table_b`); top setup +0.073 ns, hold +0.075 ns, flat +0.073 / +0.058 ns, port skew 0.230 ns, power 104.1 mW |
+| C11 | `make signoff` of ec0c5b4 (release 2.1) | running when this was written: top at global routing +0.096 / +0.135 ns, detailed routing with no violation |
+| C12 | `make signoff-1k` of 57ded22 (release 2.1) | running when this was written: partition routed, top in its ECO stage |
+
+The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
+and the register trial's `eco/register_trial.patch` name cells of release
+2.0's top layout, and run on the build of commit 3e53815 (C7). The
+partitions' patches (`tests/cases/eco/tda_chain_inverter_pair.tcl`,
+`tests/cases/eco/tda_chain_1k_inverter_pair.tcl`) still apply, since the
+partitions are unchanged. None of them is part of the build or of CI.
 
 ## Release 2.0
 
@@ -528,7 +568,10 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 ## Open items
 
-- The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`.
+- The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
+- Release 2.1's layout is not signed off: C11 and C12 were still running when this was written (section Release 2.1).
+- The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um); the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
+- The timing error can be wrong for a detection in the 15 cycles after a FRAME_LENGTH or PILOT_CYCLE write, where the counter or PILOT_CYCLE is above FRAME_LENGTH (design plan, Pilot correlator and acquisition).
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
 - At the top, 50 of the 100 worst setup endpoints pass through a hold cell
