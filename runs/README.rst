@@ -89,6 +89,10 @@ Q10   tarn_tda      b2ec04d*   placement       -3.044     n/a      n/a     n/a  
 Q11   tarn_tda      b2ec04d*   placement       -2.823     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
 Q12   tarn_tda      b2ec04d*   placement       -6.068     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
 Q13   tarn_tda      fb2e0f8    placement       +0.471     n/a      n/a     n/a        n/a    n/a          12,391  Release 2.1
+C9    tarn_tda      eb1bdf9    GR, DR stopped  +0.160     n/a      +0.090  0          n/a    n/a          n/a     Release 2.1
+C10   tda_chain_1k  eb1bdf9    ECO, GDS        +0.224     0        +0.057  0          0      378,560 um2  24,106  Release 2.1
+C10   tarn_tda_1k   eb1bdf9    ECO, GDS        +0.073     0        +0.075  0          0      289,874 um2  17,744  Release 2.1
+C11   tarn_tda      ec0c5b4    global route    +0.096     n/a      +0.135  0          n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -111,7 +115,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
-- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 and C10 (both parts without the wrap), C11 and C12 (the release)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the release, running when recorded)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

@@ -175,3 +175,55 @@ report sets. The bad ones fail as they should::
         flat_timing: FAIL func fast: hold slack 0.000 ns through u_chain_ul0/cfg_wr, not positive
 
 The figures of the first two are those of the first routed flat run (F1).
+
+Runs
+----
+
+All four are clean checkouts at NUM_CORES=4, run side by side, with each
+partition built in its own run (C11 took C9's routed partition by copying
+its build folder, whose stage keys matched).
+
+C9 (``make signoff`` of eb1bdf9) routed the partition and reached the top's
+detailed routing: global routing +0.160 ns setup and +0.090 ns hold, no
+overflow. Its detailed routing came down to 2 violations by the 21st
+stubborn-tile pass, after more than two hours, and we stopped it so that
+C11, which had passed it, got its cores. Both tops spent most of their time
+in the router's stubborn-tile passes with four runs sharing 15 cores.
+
+C10 (``make signoff-1k`` of eb1bdf9) gave SIGNOFF PASS at both levels and 14
+of 15 own steps::
+
+    PASS  tda_chain_1k-route    2189 s
+    PASS  tarn_tda_1k-route     10806 s
+    PASS  tda_chain_1k-signoff  1211 s
+    PASS  tarn_tda_1k-signoff   1532 s
+    FAIL  strict-antenna        858 s
+    1 of 15 steps failed
+
+=========================  ============  ============
+figure                     tda_chain_1k  tarn_tda_1k
+=========================  ============  ============
+setup, slow (ns)           +0.224        +0.073
+hold, fast (ns)            +0.057        +0.075
+port skew (ns)             0.207         0.230
+power, full load (mW)      23.14         104.13
+static IR drop             0.087%        0.178%
+placed cells               24,106        17,744
+synthesized cells          21,168        11,278
+=========================  ============  ============
+
+Flat timing across both levels read +0.073 ns setup and +0.058 ns hold, and
+every partition pin +1.609 ns setup and +0.202 ns hold or more. The block's
+port skew, 0.384 ns in C8 with release 2.0's top RTL, is 0.230 ns here with
+the same tree settings. The strict antenna deck found no marker in the
+partition and 23 at the top, 5 gate shapes repeated on Metal3 to TopMetal2:
+three at the input of the repair buffer ``wire3904`` (985, 912 um) and two
+at input pins of the table SRAM ``u_sequencer.u_table_b`` (1665, 899 um).
+The sign-off command's antenna check passed. Release 2.0's top had none in
+C7 and C8; these nets were not mended in this release.
+
+C11 (``make signoff`` of ec0c5b4, release 2.1) reached global routing with
++0.096 ns setup (the table SRAM ``u_sequencer.u_table_b`` from
+``pilot_cycle``) and +0.135 ns hold, and routed with no violation. C12
+(``make signoff-1k`` of 57ded22) routed its partition and its top. Both were
+still in their routed ECO stage when this record was written.
