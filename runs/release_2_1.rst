@@ -219,7 +219,8 @@ the same tree settings. The strict antenna deck found no marker in the
 partition and 23 at the top, 5 gate shapes repeated on Metal3 to TopMetal2:
 three at the input of the repair buffer ``wire3904`` (985, 912 um) and two
 at input pins of the table SRAM ``u_sequencer.u_table_b`` (1665, 899 um).
-The sign-off command's antenna check passed. Release 2.0's top had none in
+Their cumulative ratios are 200.6 and 201.8 against the deck's 200, with no
+diode on either net. The sign-off command's antenna check passed. Release 2.0's top had none in
 C7 and C8; these nets were not mended in this release.
 
 C11 (``make signoff`` of ec0c5b4, release 2.1) reached global routing with

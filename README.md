@@ -570,7 +570,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
 - Release 2.1's layout is not signed off: C11 and C12 were still running when this was written (section Release 2.1).
-- The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um); the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
+- The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
 - The timing error can be wrong for a detection in the 15 cycles after a FRAME_LENGTH or PILOT_CYCLE write, where the counter or PILOT_CYCLE is above FRAME_LENGTH (design plan, Pilot correlator and acquisition).
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
