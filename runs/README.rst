@@ -93,6 +93,7 @@ C9    tarn_tda      eb1bdf9    GR, DR stopped  +0.160     n/a      +0.090  0    
 C10   tda_chain_1k  eb1bdf9    ECO, GDS        +0.224     0        +0.057  0          0      378,560 um2  24,106  Release 2.1
 C10   tarn_tda_1k   eb1bdf9    ECO, GDS        +0.073     0        +0.075  0          0      289,874 um2  17,744  Release 2.1
 C11   tarn_tda      ec0c5b4    global route    +0.096     n/a      +0.135  0          n/a    n/a          n/a     Release 2.1
+C12   tarn_tda_1k   57ded22    ECO, GDS        -0.169     -0.578   n/a     0          n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records

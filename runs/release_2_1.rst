@@ -225,6 +225,26 @@ C7 and C8; these nets were not mended in this release.
 
 C11 (``make signoff`` of ec0c5b4, release 2.1) reached global routing with
 +0.096 ns setup (the table SRAM ``u_sequencer.u_table_b`` from
-``pilot_cycle``) and +0.135 ns hold, and routed with no violation. C12
-(``make signoff-1k`` of 57ded22) routed its partition and its top. Both were
-still in their routed ECO stage when this record was written.
+``pilot_cycle``) and +0.135 ns hold, and routed with no violation. It was
+still in its routed ECO stage when this record was written.
+
+C12 (``make signoff-1k`` of 57ded22, release 2.1) routed and signed off its
+partition (``tda_chain_1k-signoff`` passed). The top's sign-off failed
+``slack``::
+
+    FAIL  slack        29 of 30 items passed, 172 s
+        fail setup/func/slow_1p08V_125C: -0.16898 ns (at least 0), u_registers.pilot_cycle[6]$_SDFFCE_PN0P_/Q to u_sequencer.read_pointer[7]$_SDFF_PN0_/D; 5 of 4658 endpoints miss, by 0.5784 ns in all
+
+All five paths start at ``pilot_cycle[6]`` and run through the frame
+timer's compare for a correction that lands on FRAME_LENGTH
+(``prefetch_acquired``) into the sequencer's read pointer, ``read_stop``,
+``slot_cycle[1]`` and a clock gate's enable. ``pilot_cycle`` is launched at
+3.81 ns behind the registers' clock gate and the read pointer captures at
+2.90 ns, so the path loses 0.9 ns to the gated clock, and its data part
+(7.41 ns) crosses the spine through five repair buffers. The residue unit
+and the correlator's compare add loads to ``pilot_cycle``; without them
+(C10) the same RTL path met with +0.073 ns. Candidate mends for the next
+build: the prefetch compare from registers that the frame timer already
+derives from PILOT_CYCLE and FRAME_LENGTH, with the one cycle they lag
+covered; or the registers' gated clock balanced against the sequencer's.
+The rest of C12 was still running when this record was written.
