@@ -130,5 +130,7 @@ pictures (``*_placed.png``, P4 and P5) are older and show the databases as the
 OpenROAD viewer draws them, power grid included.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level
-(``--record``).
+of the signed-off parts (``--record``): C7 for release 2.0, C8 for the
+derivative. C10's figures, a whole run of release 2.1's top RTL without the
+residues, are in the record of Release 2.1 and not in the file.
 
