@@ -2,9 +2,8 @@
 # Random check of the timing error's wrap (tests/residue_tb.sv): the residue unit and the
 # correlator against the design plan's formula, three seeds of a million cycles each, and the
 # same bench against a wrap that adds or subtracts FRAME_LENGTH + 1 once, which must fail.
-# Then the mutants of the residue unit that survive the sign-off draw of the block (the sign-off
-# bench's scenarios keep the counter and PILOT_CYCLE within the frame), each built into a copy of
-# the unit: each is listed as caught and must fail the bench.
+# Then mutants of the residue unit, each built into a copy of the unit: each is listed as caught
+# and must fail the bench.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/residue_check
@@ -44,9 +43,10 @@ echo "fault: the bench fails a wrap that adds or subtracts FRAME_LENGTH + 1 once
 
 # mutants: name, expected verdict, sed expression on rtl/top/frame_residue.sv
 mutants=(
-  "step_start caught s/^      step <= '0;\$/      step <= 4'd2;/"
-  "stepped_bit6 caught s/^  assign stepped_residue = (count_residue == frame_last) ? '0 : count_residue + 21'd1;\$/  assign stepped_residue = (count_residue == frame_last) ? '0 : (count_residue + 21'd1) | 21'h40;/"
-  "pilot_enable_inverted caught s/^    if (!rst_n || done) begin\$/    if (!(!rst_n || done)) begin/"
+  "corrected_length_unused caught s/(length_pipe\\[1\\] | length_pipe\\[2\\]) ? corrected_length : corrected_residue/corrected_residue/"
+  "length_landing_ignored caught s/^    if (length_pipe\\[0\\]) begin\$/    if (1'b0) begin/"
+  "pilot_enable_inverted caught s/^    if (!rst_n || written) begin\$/    if (!(!rst_n || written)) begin/"
+  "seventh_multiple_dropped caught s/^    if (!less_7\\[24\\]) result = less_7\\[20:0\\];\$/    if (1'b0) result = less_7[20:0];/"
 )
 pids=""
 for entry in "${mutants[@]}"; do

@@ -3,17 +3,16 @@
 // e = f - PILOT_CYCLE wrapped into [-(FRAME_LENGTH+1)/2, (FRAME_LENGTH+1)/2),
 // f the counter in cycle s, PILOT_CYCLE as held in s+1, FRAME_LENGTH in s+2.
 //
-// The bench drives the counter, FRAME_LENGTH, PILOT_CYCLE, corrections and
-// the fronthaul samples itself. Register writes never change a value at edge
-// s+2 of a sample s, as the command timing guarantees. Besides the counter's
-// own steps it makes the counter jump to a random value, always together with
-// a register write, so that values near 2,097,151 and far above FRAME_LENGTH
-// come within reach. A sample whose residues were still being divided (the
-// 14 cycles after a write, and after a correction that restarts that
-// division, design plan) is counted apart.
-// The run fails on any mismatch outside those cycles, and on fewer than 1,000
-// checked samples with the counter above FRAME_LENGTH or PILOT_CYCLE above
-// FRAME_LENGTH, so that the residues are seen in use.
+// The bench plays the parser, the register bank and the frame timer. A
+// FRAME_LENGTH or PILOT_CYCLE packet shows its value at W2, W3 follows one to
+// four cycles later, never in a sample's cycle, and the write lands at t+2
+// unless the packet fails. A length write may also make the counter jump at
+// edge t+1 to a random value, so that values near 2,097,151 and far above
+// FRAME_LENGTH come within reach (the jump is held in count_next during cycle t). Corrections fall anywhere. Every sample is
+// judged, those within 15 cycles after a write or a correction included.
+// The run fails on any mismatch, and on fewer than 1,000 samples with the
+// counter or PILOT_CYCLE above FRAME_LENGTH or fewer than 200 such samples
+// within 15 cycles of a write, so that the residues are seen in use.
 //
 // Usage: iverilog -g2012 -o sim tests/residue_tb.sv rtl/top/frame_residue.sv
 //        rtl/top/pilot_correlator.sv && vvp sim +cycles=N +seed=S [+fault=1]
@@ -22,19 +21,27 @@
 `timescale 1ns / 1ps
 module residue_tb;
 
-  localparam int WINDOW = 14;
+  localparam int NEAR = 15;
+  localparam int PERIOD = 5;
 
   logic        clk = 0;
   logic        rst_n = 0;
   logic [20:0] count = 0;
+  logic [20:0] count_next;
   logic [20:0] frame_last = 21'd1151999;
   logic [20:0] pilot_cycle = 21'd400;
+  logic [20:0] corrected = 21'd408;
   logic        settings_written = 0;
   logic        frame_end;
   logic        correct = 0;
-  logic [20:0] corrected;
+  logic        setting_take = 0;
+  logic        setting_length = 0;
+  logic [20:0] setting_value = 0;
+  logic        setting_start = 0;
+  logic [20:0] setting_data = 0;
   logic [20:0] count_residue;
   logic [20:0] pilot_residue;
+  logic [20:0] residue_last;
   logic        sample_valid = 0;
   logic        sample_sign = 0;
   logic        detect;
@@ -43,15 +50,21 @@ module residue_tb;
   frame_residue dut_residue (
     .clk              (clk),
     .rst_n            (rst_n),
-    .count            (count),
+    .count_next       (count_next),
+    .corrected        (corrected),
+    .correct          (correct),
+    .frame_end        (frame_end),
     .frame_last       (frame_last),
     .pilot_cycle      (pilot_cycle),
     .settings_written (settings_written),
-    .frame_end        (frame_end),
-    .correct          (correct),
-    .corrected        (corrected),
+    .setting_take     (setting_take),
+    .setting_length   (setting_length),
+    .setting_value    (setting_value),
+    .setting_start    (setting_start),
+    .setting_data     (setting_data),
     .count_residue    (count_residue),
-    .pilot_residue    (pilot_residue)
+    .pilot_residue    (pilot_residue),
+    .residue_last     (residue_last)
   );
 
   pilot_correlator dut_correlator (
@@ -59,26 +72,19 @@ module residue_tb;
     .rst_n         (rst_n),
     .sample_valid  (sample_valid),
     .sample_sign   (sample_sign),
-    .frame_count   (count),
     .count_residue (count_residue),
-    .pilot_cycle   (pilot_cycle),
     .pilot_residue (pilot_residue),
-    .frame_last    (frame_last),
+    .residue_last  (residue_last),
     .threshold     (7'd60),
     .detect        (detect),
     .timing_error  (timing_error)
   );
 
-  // the counter: a correction loads the corrected value, a wrap at FRAME_LENGTH or all ones
-  // gives 0, else it counts
   function automatic logic [20:0] correction(input logic [20:0] p, input logic [20:0] l);
     logic [21:0] ahead;
     ahead = {1'b0, p} + 22'd8;
     return (ahead > {1'b0, l}) ? 21'(ahead - {1'b0, l} - 22'd1) : ahead[20:0];
   endfunction
-
-  assign corrected = correction(pilot_cycle, frame_last);
-  assign frame_end = ((count == frame_last) | (&count)) & ~correct;
 
   function automatic longint wrapped(input longint f, input longint p, input longint l, input bit once);
     longint m, d;
@@ -102,124 +108,162 @@ module residue_tb;
     return 21'(low + $urandom % ((1 << 21) - low));
   endfunction
 
+  // counter
+  logic        jump = 0;
+  logic [20:0] jump_value = 0;
+  assign frame_end = ((count == frame_last) | (&count)) & ~correct;
+  assign count_next = jump ? jump_value : correct ? corrected : frame_end ? 21'd0 : count + 21'd1;
+
   always #5 clk = ~clk;
 
   int cycles = 2000000;
   int seed = 1;
   bit fault = 0;
   longint cycle = 0;
-  longint last_start = -1000;
-  longint rp_valid_from = 0;
+  longint last_event = -1000;
   longint sample_at [$];
   longint f_of [$];
   longint p_of [$];
   longint l_of [$];
-  longint start_of [$];
+  longint event_of [$];
   int checked = 0;
   int checked_far = 0;
-  int window = 0;
-  int window_wrong = 0;
+  int near = 0;
+  int near_far = 0;
   int wrong = 0;
   int jumps = 0;
   int corrections = 0;
   int writes = 0;
+  int failed_writes = 0;
+
+  // packet state: 0 none, 1 W2 shown, 2 W3 shown
+  int          packet = 0;
+  int          wait_w3 = 0;
+  longint      last_w3 = -100;
+  bit          packet_lands = 0;
+  bit          packet_jumps = 0;
+  logic [20:0] packet_value = 0;
+  longint      land_at = -1;
 
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault=%d", fault));
     void'($urandom(seed));
-    repeat (3) @(posedge clk);
+    repeat (20) @(posedge clk);
     #1 rst_n = 1;
   end
 
-  // pending checks: a sample in cycle s is checked in cycle s+4
+  // a sample in cycle s is judged in cycle s+4
   always @(negedge clk) begin
     if (rst_n && sample_at.size() > 0 && sample_at[0] + 4 == cycle) begin
       longint expected;
-      bit in_window;
+      bit far;
+      bit is_near;
       expected = wrapped(f_of[0], p_of[0], l_of[0], fault);
-      in_window = start_of[0] + WINDOW > sample_at[0];
-      if (in_window) begin
-        window++;
-        if (timing_error != expected) window_wrong++;
-      end else begin
-        checked++;
-        if (f_of[0] > l_of[0] || p_of[0] > l_of[0]) checked_far++;
-        if (timing_error != expected) begin
-          wrong++;
-          if (wrong <= 10)
-            $display("residue_tb: MISMATCH sample %0d: f %0d P %0d L %0d, error %0d, expected %0d",
-                     sample_at[0], f_of[0], p_of[0], l_of[0], timing_error, expected);
-        end
+      far = f_of[0] > l_of[0] || p_of[0] > l_of[0];
+      is_near = event_of[0] + NEAR >= sample_at[0];
+      checked++;
+      if (far) checked_far++;
+      if (is_near) near++;
+      if (is_near && far) near_far++;
+      if (timing_error != expected) begin
+        wrong++;
+        if (wrong <= 10)
+          $display("residue_tb: MISMATCH sample %0d: f %0d P %0d L %0d, last write or correction %0d, error %0d, expected %0d",
+                   sample_at[0], f_of[0], p_of[0], l_of[0], event_of[0], timing_error, expected);
       end
       void'(sample_at.pop_front());
       void'(f_of.pop_front());
       void'(p_of.pop_front());
       void'(l_of.pop_front());
-      void'(start_of.pop_front());
+      void'(event_of.pop_front());
     end
   end
 
-  // The values of cycle c are known at its start; events drive the next edge
-  longint p_at [$];
+  // The values of cycle c are known at its start; the bench drives the next edge
   always @(posedge clk) begin
-    bit write_now;
-    bit sample_next;
+    bit next_sample;
     if (rst_n) begin
       cycle <= cycle + 1;
-      // sample s: record f now, P in s+1 and L in s+2 (no change at edge s+2)
       if (sample_valid) begin
         sample_at.push_back(cycle);
         f_of.push_back(count);
         p_of.push_back(-1);
         l_of.push_back(-1);
-        start_of.push_back(last_start);
+        event_of.push_back(last_event);
       end
       foreach (sample_at[i]) begin
-        if (sample_at[i] + 1 == cycle) begin
-          p_of[i] = pilot_cycle;
-          if (last_start > start_of[i]) start_of[i] = last_start;
-        end
+        if (sample_at[i] + 1 == cycle) p_of[i] = pilot_cycle;
         if (sample_at[i] + 2 == cycle) l_of[i] = frame_last;
       end
-      // next edge: counter
-      count <= correct ? corrected : frame_end ? 21'd0 : count + 21'd1;
+
+      // counter and registers
+      count <= count_next;
+      if (settings_written) corrected <= correction(pilot_cycle, frame_last);
       settings_written <= 1'b0;
+      jump <= 1'b0;
       correct <= 1'b0;
-      sample_next = ((cycle + 1) % 5) == 0;
-      sample_valid <= sample_next;
-      sample_sign <= $urandom;
-      // a register change at edge e = cycle+1 is barred where e = s+2 of a sample s
-      write_now = ($urandom % 150 == 0) && ((cycle + 1) % 5 != 2) && !correct && cycle > 5;
-      if (write_now) begin
-        writes++;
-        if ($urandom % 2) frame_last <= random_value(999);
-        else pilot_cycle <= random_value(0);
+      setting_take <= 1'b0;
+      setting_start <= 1'b0;
+      if (land_at == cycle + 1) begin
+        if (setting_length) frame_last <= (packet_value < 21'd999) ? 21'd999 : packet_value;
+        else pilot_cycle <= packet_value;
         settings_written <= 1'b1;
-        last_start <= cycle + 1;
-        rp_valid_from <= cycle + 1 + WINDOW;
-        if ($urandom % 8 == 0) begin
-          jumps++;
-          count <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
-        end
-      end else if ($urandom % 500 == 0 && !settings_written && !correct) begin
-        corrections++;
-        correct <= 1'b1;
-        // The corrected counter's residue comes from PILOT_CYCLE's, which is stale only while a
-        // write's division runs. The correction restarts that division.
-        if (rp_valid_from > cycle + 1) begin
-          last_start <= cycle + 1;
-          rp_valid_from <= cycle + 1 + WINDOW;
+        last_event <= cycle + 1;
+      end
+
+      next_sample = ((cycle + 1) % PERIOD) == 0;
+      sample_valid <= next_sample;
+      sample_sign <= $urandom;
+
+      // packets: W2 shows the value, W3 comes in a later idle cycle
+      if (packet == 0 && !next_sample && cycle + 1 >= last_w3 + 3 && $urandom % 120 == 0) begin
+        packet <= 1;
+        wait_w3 <= $urandom % 4;
+        setting_take <= 1'b1;
+        setting_length <= $urandom % 2;
+        packet_value = ($urandom % 16 == 0) ? 21'($urandom % 999) : random_value(($urandom % 2) ? 999 : 0);
+        setting_value <= packet_value;
+        packet_lands <= ($urandom % 8 != 0);
+        packet_jumps <= ($urandom % 6 == 0);
+      end else if (packet == 1) begin
+        if (wait_w3 > 0) begin
+          wait_w3 <= wait_w3 - 1;
+        end else if (!next_sample) begin
+          packet <= 0;
+          setting_start <= 1'b1;
+          setting_data <= packet_value;
+          last_w3 <= cycle + 1;
+          if (packet_lands) begin
+            writes++;
+            land_at <= cycle + 3;
+            if (packet_jumps && setting_length) begin
+              jumps++;
+              jump <= 1'b1;
+              jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
+            end
+          end else begin
+            failed_writes++;
+          end
         end
       end
+
+      // corrections, never with a jump
+      if ($urandom % 400 == 0 && !(packet == 1 && wait_w3 == 0 && !next_sample && packet_lands && packet_jumps && setting_length)) begin
+        corrections++;
+        correct <= 1'b1;
+        last_event <= cycle + 1;
+      end
+
       if (cycle == cycles) begin
-        $display("residue_tb: %0d cycles, %0d writes, %0d jumps, %0d corrections", cycles, writes, jumps, corrections);
+        $display("residue_tb: %0d cycles, %0d writes, %0d failed packets, %0d jumps, %0d corrections",
+                 cycles, writes, failed_writes, jumps, corrections);
         $display("residue_tb: %0d samples checked, %0d of them with the counter or PILOT_CYCLE above FRAME_LENGTH, %0d wrong",
                  checked, checked_far, wrong);
-        $display("residue_tb: %0d samples within %0d cycles of a write or correction, %0d of them wrong (not judged)",
-                 window, WINDOW, window_wrong);
-        if (wrong == 0 && checked_far >= 1000) $display("residue_tb: PASS");
+        $display("residue_tb: %0d samples within %0d cycles after a write or correction, %0d of them above FRAME_LENGTH",
+                 near, NEAR, near_far);
+        if (wrong == 0 && checked_far >= 1000 && near_far >= 200) $display("residue_tb: PASS");
         else $display("residue_tb: FAIL");
         $finish;
       end

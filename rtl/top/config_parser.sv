@@ -22,6 +22,10 @@ module config_parser (
   output logic [3:0]       chain_read,
   output logic [5:0]       chain_offset,
   output logic [31:0]      command_data,
+  output logic             setting_take,
+  output logic             setting_length,
+  output logic [20:0]      setting_value,
+  output logic             setting_start,
   output logic [3:0]       read_index,
   output logic             read_taken,
   input  logic [31:0]      reg_read_data,
@@ -206,6 +210,17 @@ module config_parser (
       code = commit_pending ? CODE_REFUSED : CODE_COMMIT;
     end
   end
+
+  // FRAME_LENGTH and PILOT_CYCLE packets for the residue unit
+  // Their value shows at W2, and W3 starts its division whether or not the write will go ahead.
+  localparam logic [11:0] ADDRESS_FRAME_LENGTH = 12'h002;
+  localparam logic [11:0] ADDRESS_PILOT_CYCLE = 12'h003;
+
+  assign setting_take = take_w2;
+  assign setting_length = (op == OP_WRITE) & (address == ADDRESS_FRAME_LENGTH);
+  assign setting_value = {data_high[12:0], rx_data[23:16]};
+  assign setting_start = take_w3 & (op == OP_WRITE) &
+    ((address == ADDRESS_FRAME_LENGTH) | (address == ADDRESS_PILOT_CYCLE));
 
   // requests for edge t+2
   assign good = command_valid & crc_ok;

@@ -1,126 +1,207 @@
 // Residues of the frame counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1,
-// for the timing error's wrap. The correlator takes them in place of the
-// counter or PILOT_CYCLE where either is above FRAME_LENGTH, so that its
-// difference stays within one frame and one add or subtract wraps it.
-//
-// The counter's residue steps with the counter: it wraps where the counter
-// does and after FRAME_LENGTH + 1 counts, and a correction loads PILOT_CYCLE's
-// residue plus 8. A FRAME_LENGTH or PILOT_CYCLE write, and a correction,
-// start a radix-2 division of the counter and of PILOT_CYCLE, 12 steps, since
-// FRAME_LENGTH is at least 999 and the values are below 2^21. It divides the
-// counter's value 14 cycles ahead and loads both results 14 cycles after the
-// start (the cycle in which the written register first holds its value, or
-// that of the correction), unless the counter wrapped meanwhile, when the
-// stepped residue stands. Until then the residues are those of the old
-// values.
+// for the timing error's wrap. Both run three cycles behind the counter, so
+// that a FRAME_LENGTH or PILOT_CYCLE write can be divided before its new
+// value is needed: the multiples of the divisor load from the packet's W2,
+// and the division starts at its W3 (edge t) with four radix-8 digits, one a
+// cycle, whose last one lands at edge t+4 with the write's value held from
+// t+2. Between writes the counter's residue steps as the counter does.
 module frame_residue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [20:0] count,
+  input  logic [20:0] count_next,
+  input  logic [20:0] corrected,
+  input  logic        correct,
+  input  logic        frame_end,
   input  logic [20:0] frame_last,
   input  logic [20:0] pilot_cycle,
   input  logic        settings_written,
-  input  logic        frame_end,
-  input  logic        correct,
-  input  logic [20:0] corrected,
+  input  logic        setting_take,
+  input  logic        setting_length,
+  input  logic [20:0] setting_value,
+  input  logic        setting_start,
+  input  logic [20:0] setting_data,
   output logic [20:0] count_residue,
-  output logic [20:0] pilot_residue
+  output logic [20:0] pilot_residue,
+  output logic [20:0] residue_last
 );
 
-  localparam int STEPS = 12;
-  // cycles from the write's first cycle to the one in which the results show
-  localparam logic [20:0] AHEAD = 21'd14;
-  localparam logic [20:0] AHEAD_CORRECTED = 21'd13;
+  localparam logic [20:0] FRAME_LAST_MIN = 21'd999;
+  localparam logic [20:0] RESET_LAST = 21'd1151999;
   localparam logic [20:0] RESET_PILOT = 21'd400;
 
-  logic [21:0] divisor;
-  logic [21:0] count_rem;
-  logic [21:0] pilot_rem;
-  logic [11:0] count_bits;
-  logic [11:0] pilot_bits;
-  logic [3:0]  step;
-  logic        busy;
-  logic        disturbed;
-  logic        done;
-  logic        start;
-  logic [20:0] count_ahead;
-  logic [21:0] count_shifted;
-  logic [21:0] pilot_shifted;
-  logic [22:0] count_less;
-  logic [22:0] pilot_less;
-  logic [21:0] pilot_plus;
-  logic [21:0] pilot_plus_less;
-  logic [20:0] corrected_residue;
-  logic [20:0] stepped_residue;
+  // One radix-8 digit of a restoring division. The partial value is below
+  // 8 times the divisor, so the largest multiple at or below it leaves a
+  // remainder below the divisor.
+  function automatic logic [20:0] digit(
+    input logic [23:0] partial,
+    input logic [21:0] times_1,
+    input logic [23:0] times_3,
+    input logic [23:0] times_5,
+    input logic [23:0] times_7
+  );
+    logic [24:0] less_1;
+    logic [24:0] less_2;
+    logic [24:0] less_3;
+    logic [24:0] less_4;
+    logic [24:0] less_5;
+    logic [24:0] less_6;
+    logic [24:0] less_7;
+    logic [20:0] result;
+    less_1 = {1'b0, partial} - {3'b0, times_1};
+    less_2 = {1'b0, partial} - {2'b0, times_1, 1'b0};
+    less_3 = {1'b0, partial} - {1'b0, times_3};
+    less_4 = {1'b0, partial} - {1'b0, times_1, 2'b0};
+    less_5 = {1'b0, partial} - {1'b0, times_5};
+    less_6 = {1'b0, partial} - {times_3, 1'b0};
+    less_7 = {1'b0, partial} - {1'b0, times_7};
+    if (!less_7[24]) result = less_7[20:0];
+    else if (!less_6[24]) result = less_6[20:0];
+    else if (!less_5[24]) result = less_5[20:0];
+    else if (!less_4[24]) result = less_4[20:0];
+    else if (!less_3[24]) result = less_3[20:0];
+    else if (!less_2[24]) result = less_2[20:0];
+    else if (!less_1[24]) result = less_1[20:0];
+    else result = partial[20:0];
+    return result;
+  endfunction
 
-  // A correction loads the counter at the next edge, one cycle nearer the results.
-  assign start = settings_written | correct;
-  assign count_ahead = correct ? corrected + AHEAD_CORRECTED : count + AHEAD;
+  // divisor multiples
+  logic [20:0] source_last;
+  logic [21:0] times_1;
+  logic [23:0] times_3;
+  logic [23:0] times_5;
+  logic [23:0] times_7;
 
-  // one restoring step of each division
-  assign count_shifted = {count_rem[20:0], count_bits[11]};
-  assign pilot_shifted = {pilot_rem[20:0], pilot_bits[11]};
-  assign count_less = {1'b0, count_shifted} - {1'b0, divisor};
-  assign pilot_less = {1'b0, pilot_shifted} - {1'b0, divisor};
-
-  assign done = busy & (step == 4'(STEPS));
+  // A length packet divides by its own value, any other by the current one
+  assign source_last = !setting_length ? frame_last :
+    (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      step <= '0;
-      disturbed <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      step <= '0;
-      disturbed <= frame_end;
-    end else if (done) begin
-      busy <= 1'b0;
-    end else if (busy) begin
-      step <= step + 4'd1;
-      disturbed <= disturbed | frame_end;
+    if (!rst_n || setting_take) begin
+      times_1 <= !rst_n ? 22'(RESET_LAST) + 22'd1 : 22'(source_last) + 22'd1;
+      times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : 24'(source_last) * 24'd3 + 24'd3;
+      times_5 <= !rst_n ? 24'(RESET_LAST) * 24'd5 + 24'd5 : 24'(source_last) * 24'd5 + 24'd5;
+      times_7 <= !rst_n ? 24'(RESET_LAST) * 24'd7 + 24'd7 : 24'(source_last) * 24'd7 + 24'd7;
     end
   end
 
-  // The first 9 bits are below 512, so below any divisor, and load as the start remainder.
+  // division
+  logic [20:0] pilot_dividend;
+  logic [20:0] pilot_remainder;
+  logic [20:0] count_remainder;
+  logic [20:0] corrected_remainder;
+  logic [8:0]  pilot_low;
+  logic [8:0]  count_low;
+  logic [8:0]  corrected_low;
+  logic [1:0]  dividing;
+  logic        length_division;
+  logic [20:0] pilot_quotient_end;
+  logic [20:0] count_end;
+  logic [20:0] corrected_end;
+
+  // Bits 20:12 are below 512, so below any divisor, and the first digit takes bits 11:9
+  assign pilot_dividend = setting_length ? pilot_cycle : setting_data;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      divisor <= {1'b0, frame_last} + 22'd1;
-      count_rem <= {13'd0, count_ahead[20:12]};
-      pilot_rem <= {13'd0, pilot_cycle[20:12]};
-      count_bits <= count_ahead[11:0];
-      pilot_bits <= pilot_cycle[11:0];
-    end else if (busy & ~done) begin
-      count_rem <= count_less[22] ? count_shifted : count_less[21:0];
-      pilot_rem <= pilot_less[22] ? pilot_shifted : pilot_less[21:0];
-      count_bits <= {count_bits[10:0], 1'b0};
-      pilot_bits <= {pilot_bits[10:0], 1'b0};
+    if (!rst_n) begin
+      dividing <= '0;
+    end else begin
+      dividing <= {dividing[0], setting_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setting_start) begin
+      length_division <= setting_length;
+      pilot_remainder <= digit({12'd0, pilot_dividend[20:9]}, times_1, times_3, times_5, times_7);
+      count_remainder <= digit({12'd0, count_next[20:9]}, times_1, times_3, times_5, times_7);
+      corrected_remainder <= digit({12'd0, corrected[20:9]}, times_1, times_3, times_5, times_7);
+      pilot_low <= pilot_dividend[8:0];
+      count_low <= count_next[8:0];
+      corrected_low <= corrected[8:0];
+    end else if (|dividing) begin
+      pilot_remainder <= digit({pilot_remainder, pilot_low[8:6]}, times_1, times_3, times_5, times_7);
+      count_remainder <= digit({count_remainder, count_low[8:6]}, times_1, times_3, times_5, times_7);
+      corrected_remainder <= digit({corrected_remainder, corrected_low[8:6]}, times_1, times_3, times_5, times_7);
+      pilot_low <= {pilot_low[5:0], 3'd0};
+      count_low <= {count_low[5:0], 3'd0};
+      corrected_low <= {corrected_low[5:0], 3'd0};
+    end
+  end
+
+  // fourth digit, in cycle t+3
+  assign pilot_quotient_end = digit({pilot_remainder, pilot_low[8:6]}, times_1, times_3, times_5, times_7);
+  assign count_end = digit({count_remainder, count_low[8:6]}, times_1, times_3, times_5, times_7);
+  assign corrected_end = digit({corrected_remainder, corrected_low[8:6]}, times_1, times_3, times_5, times_7);
+
+  // delayed events
+  // The residues of cycle c describe the counter of cycle c-3 and PILOT_CYCLE and FRAME_LENGTH of
+  // cycle c-2. A reset clears the counter as a boundary does, so it runs through the same pipe
+  // and these flops need no reset of their own.
+  logic [2:0]  correct_pipe;
+  logic [2:0]  clear_pipe;
+  logic        written;
+  logic [2:0]  length_pipe;
+  logic [20:0] pilot_residue_1;
+  logic [20:0] pilot_residue_2;
+  logic [20:0] corrected_length;
+  logic [21:0] corrected_plus;
+  logic [21:0] corrected_wrapped;
+  logic [20:0] corrected_residue;
+  logic [20:0] stepped_residue;
+
+  always_ff @(posedge clk) begin
+    correct_pipe <= {correct_pipe[1:0], correct};
+    clear_pipe <= {clear_pipe[1:0], frame_end | ~rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+      length_pipe <= '0;
+      residue_last <= RESET_LAST;
+      pilot_residue_1 <= RESET_PILOT;
+      pilot_residue_2 <= RESET_PILOT;
+    end else begin
+      written <= settings_written;
+      length_pipe <= {length_pipe[1:0], settings_written & length_division};
+      residue_last <= frame_last;
+      pilot_residue_1 <= pilot_residue;
+      pilot_residue_2 <= pilot_residue_1;
+    end
+  end
+
+  // A length write landing at t+2 divides the counter's value of cycle t+1
+  // and PILOT_CYCLE. A correction in cycle t+1 or t+2 loads the counter
+  // with the value derived from the old length, so that value is divided
+  // too.
+  always_ff @(posedge clk) begin
+    if (written) begin
+      corrected_length <= corrected_end;
     end
   end
 
   // PILOT_CYCLE + 8 modulo FRAME_LENGTH + 1, the residue of a corrected counter
-  assign pilot_plus = {1'b0, pilot_residue} + 22'd8;
-  assign pilot_plus_less = pilot_plus - {1'b0, frame_last} - 22'd1;
-  assign corrected_residue = (pilot_plus > {1'b0, frame_last}) ? pilot_plus_less[20:0] : pilot_plus[20:0];
-  assign stepped_residue = (count_residue == frame_last) ? '0 : count_residue + 21'd1;
+  assign corrected_plus = {1'b0, pilot_residue_2} + 22'd8;
+  assign corrected_wrapped = corrected_plus - {1'b0, residue_last} - 22'd1;
+  assign corrected_residue = (corrected_plus > {1'b0, residue_last}) ? corrected_wrapped[20:0] : corrected_plus[20:0];
+  assign stepped_residue = (count_residue == residue_last) ? '0 : count_residue + 21'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (length_pipe[0]) begin
+      count_residue <= count_end;
+    end else if (correct_pipe[2]) begin
+      count_residue <= (length_pipe[1] | length_pipe[2]) ? corrected_length : corrected_residue;
+    end else if (clear_pipe[2]) begin
       count_residue <= '0;
-    end else if (correct) begin
-      count_residue <= corrected_residue;
-    end else if (frame_end) begin
-      count_residue <= '0;
-    end else if (done & ~disturbed) begin
-      count_residue <= count_rem[20:0];
     end else begin
       count_residue <= stepped_residue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || done) begin
-      pilot_residue <= !rst_n ? RESET_PILOT : pilot_rem[20:0];
+    if (!rst_n || written) begin
+      pilot_residue <= !rst_n ? RESET_PILOT : pilot_quotient_end;
     end
   end
 

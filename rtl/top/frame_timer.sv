@@ -13,7 +13,9 @@ module frame_timer (
   input  logic        settings_written,
   input  logic        correct,
   input  logic [1:0]  correct_ahead,
+  input  logic        correction_on_last,
   output logic [20:0] count,
+  output logic [20:0] count_next,
   output logic [20:0] corrected,
   output logic [15:0] frame_number,
   output logic        frame_end,
@@ -75,16 +77,17 @@ module frame_timer (
   // prefetch: a boundary three edges ahead
   // Counting, the counter holds FRAME_LENGTH - 2 or all ones less 2, with no boundary or
   // correction before. A correction in this cycle lands one below FRAME_LENGTH, or all ones
-  // less 1. One in the next cycle lands on FRAME_LENGTH: PILOT_CYCLE + 8 equals it, or equals
-  // 2 FRAME_LENGTH + 1 when the wrap subtracts FRAME_LENGTH + 1. FRAME_LENGTH can't change in
-  // between, because edge s+5 carries a sample and so no W3.
+  // less 1. One in the next cycle lands on FRAME_LENGTH, which the register bank flags with
+  // PILOT_CYCLE and FRAME_LENGTH as held in this cycle. FRAME_LENGTH can't change in between,
+  // because edge s+5 carries a sample and so no W3.
   assign prefetch_count = ~correct & ~|correct_ahead & ~at_last & ~at_last_next &
     ((count_ahead == {1'b0, frame_last}) | (count == 21'h1FFFFD));
   assign prefetch_corrected = correct & (corrected != frame_last) &
     (({1'b0, corrected} + 22'd1 == {1'b0, frame_last}) | (corrected == 21'h1FFFFE));
-  assign prefetch_acquired = correct_ahead[1] &
-    ((pilot_ahead == {1'b0, frame_last}) | ({1'b0, pilot_cycle} + 22'd7 == {frame_last, 1'b0}));
+  assign prefetch_acquired = correct_ahead[1] & correction_on_last;
   assign prefetch = prefetch_count | prefetch_corrected | prefetch_acquired;
+
+  assign count_next = correct ? corrected : at_last ? '0 : count + 21'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

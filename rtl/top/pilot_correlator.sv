@@ -1,23 +1,19 @@
 // Sign correlator for the 64-chip frame pilot. The sign bits of the last 64
 // valid fronthaul samples are compared with the chips, the matches are
 // counted in two pipelined stages, and a detection is flagged when the count
-// reaches PILOT_THRESHOLD. The frame counter value of the sample's cycle is
-// turned into the timing error, wrapped into half a frame either side, in
-// parallel: where the counter or PILOT_CYCLE is above FRAME_LENGTH, its
-// residue modulo FRAME_LENGTH + 1 stands in for it, so that the difference
-// lies within one frame and one add or subtract wraps it. detect and
-// timing_error appear 4 cycles after the cycle in which the port register
-// holds the sample.
+// reaches PILOT_THRESHOLD. The timing error is the difference of the
+// counter's and PILOT_CYCLE's residues modulo FRAME_LENGTH + 1, which reach
+// the third stage for the sample's cycle, wrapped into half a frame either
+// side. detect and timing_error appear 4 cycles after the cycle in which the
+// port register holds the sample.
 module pilot_correlator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               sample_valid,
   input  logic               sample_sign,
-  input  logic [20:0]        frame_count,
   input  logic [20:0]        count_residue,
-  input  logic [20:0]        pilot_cycle,
   input  logic [20:0]        pilot_residue,
-  input  logic [20:0]        frame_last,
+  input  logic [20:0]        residue_last,
   input  logic [6:0]         threshold,
   output logic               detect,
   output logic signed [21:0] timing_error
@@ -27,10 +23,6 @@ module pilot_correlator (
   localparam logic [63:0] PILOT_CHIPS = 64'hA6E3_5C1B_9F04_72D8;
 
   logic [63:0]        signs;
-  logic [20:0]        sample_count;
-  logic [20:0]        sample_residue;
-  logic [20:0]        count_in_frame;
-  logic [20:0]        pilot_in_frame;
   logic               valid_1;
   logic               valid_2;
   logic               valid_3;
@@ -39,11 +31,13 @@ module pilot_correlator (
   logic [7:0][3:0]    partial;
   logic [6:0]         total;
   logic [6:0]         match_count;
-  logic signed [21:0] difference;
   logic signed [22:0] frame_size;
-  logic signed [22:0] twice_difference;
+  logic signed [22:0] difference;
+  logic signed [22:0] above;
+  logic signed [22:0] below;
+  logic signed [23:0] twice_above;
+  logic signed [23:0] twice_below;
   logic signed [21:0] wrapped;
-  logic signed [21:0] error_3;
 
   // sign window
   // Each stage loads only behind a valid, so that its enable becomes a clock gate. Reset acts
@@ -59,8 +53,6 @@ module pilot_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n || sample_valid) begin
       signs <= !rst_n ? '0 : {signs[62:0], sample_sign};
-      sample_count <= !rst_n ? '0 : frame_count;
-      sample_residue <= !rst_n ? '0 : count_residue;
     end
   end
 
@@ -83,21 +75,23 @@ module pilot_correlator (
     end
   end
 
-  // Both terms of the difference within 0 to FRAME_LENGTH, as held in the stage's cycle
-  assign count_in_frame = (sample_count > frame_last) ? sample_residue : sample_count;
-  assign pilot_in_frame = (pilot_cycle > frame_last) ? pilot_residue : pilot_cycle;
-
   // timing error wrap into [-(L+1)/2, (L+1)/2)
-  assign frame_size = $signed({2'b00, frame_last}) + 23'sd1;
-  assign twice_difference = {difference, 1'b0};
+  // Both residues lie in 0 to FRAME_LENGTH, so one add or subtract of FRAME_LENGTH + 1 wraps
+  // their difference. The candidates and the two compares are formed side by side.
+  assign frame_size = $signed({2'b00, residue_last}) + 23'sd1;
+  assign difference = $signed({2'b00, count_residue}) - $signed({2'b00, pilot_residue});
+  assign above = $signed({2'b00, count_residue}) - $signed({2'b00, pilot_residue}) - frame_size;
+  assign below = $signed({2'b00, count_residue}) - $signed({2'b00, pilot_residue}) + frame_size;
+  assign twice_above = $signed({2'b00, count_residue, 1'b0}) - $signed({2'b00, pilot_residue, 1'b0}) - frame_size;
+  assign twice_below = $signed({2'b00, count_residue, 1'b0}) - $signed({2'b00, pilot_residue, 1'b0}) + frame_size;
 
   always_comb begin
-    if (twice_difference >= frame_size) begin
-      wrapped = difference - frame_size[21:0];
-    end else if (twice_difference < -frame_size) begin
-      wrapped = difference + frame_size[21:0];
+    if (!twice_above[23]) begin
+      wrapped = above[21:0];
+    end else if (twice_below[23]) begin
+      wrapped = below[21:0];
     end else begin
-      wrapped = difference;
+      wrapped = difference[21:0];
     end
   end
 
@@ -119,20 +113,18 @@ module pilot_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n || valid_1) begin
       partial <= byte_matches;
-      difference <= $signed({1'b0, count_in_frame}) - $signed({1'b0, pilot_in_frame});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || valid_2) begin
       match_count <= total;
-      error_3 <= wrapped;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || valid_3) begin
-      timing_error <= error_3;
+      timing_error <= !rst_n ? '0 : wrapped;
     end
   end
 

@@ -43,8 +43,10 @@ module tarn_tda (
   // frame timing
   logic [20:0]       frame_count;
   logic [20:0]       count_corrected;
+  logic [20:0]       count_next;
   logic [20:0]       count_residue;
   logic [20:0]       pilot_residue;
+  logic [20:0]       residue_last;
   logic [15:0]       frame_number;
   logic              frame_end;
   logic              prefetch;
@@ -68,6 +70,11 @@ module tarn_tda (
   logic [7:0]        gain_kp;
   logic [7:0]        gain_ki;
   logic              settings_written;
+  logic              correction_on_last;
+  logic              setting_take;
+  logic              setting_length;
+  logic [20:0]       setting_value;
+  logic              setting_start;
   logic [31:0]       reg_read_data;
 
   // parser
@@ -162,7 +169,9 @@ module tarn_tda (
     .settings_written (settings_written),
     .correct          (correct),
     .correct_ahead    (correct_ahead),
+    .correction_on_last (correction_on_last),
     .count            (frame_count),
+    .count_next       (count_next),
     .corrected        (count_corrected),
     .frame_number     (frame_number),
     .frame_end        (frame_end),
@@ -172,15 +181,21 @@ module tarn_tda (
   frame_residue u_residue (
     .clk              (clk),
     .rst_n            (top_rst_n),
-    .count            (frame_count),
+    .count_next       (count_next),
+    .corrected        (count_corrected),
+    .correct          (correct),
+    .frame_end        (frame_end),
     .frame_last       (frame_last),
     .pilot_cycle      (pilot_cycle),
     .settings_written (settings_written),
-    .frame_end        (frame_end),
-    .correct          (correct),
-    .corrected        (count_corrected),
+    .setting_take     (setting_take),
+    .setting_length   (setting_length),
+    .setting_value    (setting_value),
+    .setting_start    (setting_start),
+    .setting_data     (command_data[20:0]),
     .count_residue    (count_residue),
-    .pilot_residue    (pilot_residue)
+    .pilot_residue    (pilot_residue),
+    .residue_last     (residue_last)
   );
 
   pilot_correlator u_correlator (
@@ -188,11 +203,9 @@ module tarn_tda (
     .rst_n         (top_rst_n),
     .sample_valid  (fh_valid),
     .sample_sign   (fh_data[31]),
-    .frame_count   (frame_count),
     .count_residue (count_residue),
-    .pilot_cycle   (pilot_cycle),
     .pilot_residue (pilot_residue),
-    .frame_last    (frame_last),
+    .residue_last  (residue_last),
     .threshold     (pilot_threshold),
     .detect        (detect),
     .timing_error  (timing_error)
@@ -248,6 +261,10 @@ module tarn_tda (
     .chain_read       (chain_read),
     .chain_offset     (chain_offset),
     .command_data     (command_data),
+    .setting_take     (setting_take),
+    .setting_length   (setting_length),
+    .setting_value    (setting_value),
+    .setting_start    (setting_start),
     .read_index       (read_index),
     .read_taken       (read_taken),
     .reg_read_data    (reg_read_data),
@@ -289,7 +306,8 @@ module tarn_tda (
     .pilot_threshold  (pilot_threshold),
     .gain_kp          (gain_kp),
     .gain_ki          (gain_ki),
-    .settings_written (settings_written)
+    .settings_written (settings_written),
+    .correction_on_last (correction_on_last)
   );
 
   status_sender u_status (

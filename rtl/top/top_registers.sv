@@ -24,7 +24,8 @@ module top_registers (
   output logic [6:0]  pilot_threshold,
   output logic [7:0]  gain_kp,
   output logic [7:0]  gain_ki,
-  output logic        settings_written
+  output logic        settings_written,
+  output logic        correction_on_last
 );
 
   localparam logic [3:0]  INDEX_ID = 4'd0;
@@ -125,6 +126,28 @@ module top_registers (
   // Frame length or pilot cycle written, held in the first cycle with the new value
   always_ff @(posedge clk) begin
     settings_written <= rst_n & (write_frame_length | write_pilot_cycle);
+  end
+
+  // A correction from PILOT_CYCLE lands on FRAME_LENGTH
+  // The frame timer's prefetch for it must see the registers' own cycle, so the flag loads with
+  // them. Each case reads only the register that the write leaves alone, to keep the write decode
+  // out of the compares.
+  logic [20:0] written_last;
+  logic        lands_if_length;
+  logic        lands_if_pilot;
+
+  function automatic logic lands_on_last(input logic [20:0] last, input logic [20:0] pilot);
+    return ({1'b0, pilot} + 22'd8 == {1'b0, last}) | ({1'b0, pilot} + 22'd7 == {last, 1'b0});
+  endfunction
+
+  assign written_last = (write_data[20:0] < FRAME_LAST_MIN) ? FRAME_LAST_MIN : write_data[20:0];
+  assign lands_if_length = lands_on_last(written_last, pilot_cycle);
+  assign lands_if_pilot = lands_on_last(frame_last, write_data[20:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_frame_length || write_pilot_cycle) begin
+      correction_on_last <= rst_n & (write_frame_length ? lands_if_length : lands_if_pilot);
+    end
   end
 
   // The register reads back as written; a length below the minimum is
