@@ -3,7 +3,7 @@
 set -u
 
 # switch points at frame boundaries and the timing error's wrap
-scenarios="length_cut correction_last_cycle correction_second_last_cycle counter_wrap_events length_write_at_count length_write_above_count error_wrap_far pilot_above_length"
+scenarios="length_cut correction_last_cycle correction_second_last_cycle counter_wrap_events length_write_at_count length_write_above_count error_wrap_far pilot_above_length pilot_write_tracked pilot_write_acquired length_write_acquired"
 
 # Listed misses: runs that the design is known to fail (verification plan, Frame boundary runs
 # outside the sign-off bench). They still run. A miss that fails is reported and allowed, and one
