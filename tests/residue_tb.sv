@@ -7,9 +7,11 @@
 // FRAME_LENGTH or PILOT_CYCLE packet shows its value at W2, W3 follows one to
 // four cycles later, never in a sample's cycle, and the write lands at t+2
 // unless the packet fails. A length write may also make the counter jump at
-// edge t+1 to a random value, so that values near 2,097,151 and far above
-// FRAME_LENGTH come within reach (the jump is held in count_next during cycle t). Corrections fall anywhere. Every sample is
-// judged, those within 15 cycles after a write or a correction included.
+// edge t to a random value, so that values near 2,097,151 and far above
+// FRAME_LENGTH come within reach. A correction falls anywhere, announced three cycles ahead as the
+// acquisition does. Every sample is judged, those within 15 cycles after a
+// write or a correction included, except those in the 7 cycles up to a
+// correction, whose detections the acquisition ignores.
 // The run fails on any mismatch, and on fewer than 1,000 samples with the
 // counter or PILOT_CYCLE above FRAME_LENGTH or fewer than 200 such samples
 // within 15 cycles of a write, so that the residues are seen in use.
@@ -34,11 +36,13 @@ module residue_tb;
   logic        settings_written = 0;
   logic        frame_end;
   logic        correct = 0;
+  logic [2:0]  correction_pipe = 0;
+  logic        correction_soon;
   logic        setting_take = 0;
+  logic        setting_wait;
   logic        setting_length = 0;
   logic [20:0] setting_value = 0;
   logic        setting_start = 0;
-  logic [20:0] setting_data = 0;
   logic [20:0] count_residue;
   logic [20:0] pilot_residue;
   logic [20:0] residue_last;
@@ -53,15 +57,16 @@ module residue_tb;
     .count_next       (count_next),
     .corrected        (corrected),
     .correct          (correct),
+    .correction_soon  (correction_soon),
     .frame_end        (frame_end),
     .frame_last       (frame_last),
     .pilot_cycle      (pilot_cycle),
     .settings_written (settings_written),
     .setting_take     (setting_take),
+    .setting_wait     (setting_wait),
     .setting_length   (setting_length),
     .setting_value    (setting_value),
     .setting_start    (setting_start),
-    .setting_data     (setting_data),
     .count_residue    (count_residue),
     .pilot_residue    (pilot_residue),
     .residue_last     (residue_last)
@@ -108,10 +113,14 @@ module residue_tb;
     return 21'(low + $urandom % ((1 << 21) - low));
   endfunction
 
+  int          packet = 0;
+
   // counter
   logic        jump = 0;
   logic [20:0] jump_value = 0;
   assign frame_end = ((count == frame_last) | (&count)) & ~correct;
+  assign correction_soon = |correction_pipe;
+  assign setting_wait = setting_take | (packet != 0);
   assign count_next = jump ? jump_value : correct ? corrected : frame_end ? 21'd0 : count + 21'd1;
 
   always #5 clk = ~clk;
@@ -126,7 +135,9 @@ module residue_tb;
   longint p_of [$];
   longint l_of [$];
   longint event_of [$];
+  longint correction_at [$];
   int checked = 0;
+  int ignored = 0;
   int checked_far = 0;
   int near = 0;
   int near_far = 0;
@@ -136,9 +147,10 @@ module residue_tb;
   int writes = 0;
   int failed_writes = 0;
 
-  // packet state: 0 none, 1 W2 shown, 2 W3 shown
-  int          packet = 0;
+  // packet state: 0 none, 1 W2 shown, 2 W3 at the next edge
   int          wait_w3 = 0;
+  int          packet_wait;
+  bit          packet_length;
   longint      last_w3 = -100;
   bit          packet_lands = 0;
   bit          packet_jumps = 0;
@@ -163,6 +175,10 @@ module residue_tb;
       expected = wrapped(f_of[0], p_of[0], l_of[0], fault);
       far = f_of[0] > l_of[0] || p_of[0] > l_of[0];
       is_near = event_of[0] + NEAR >= sample_at[0];
+      while (correction_at.size() > 0 && correction_at[0] < sample_at[0]) void'(correction_at.pop_front());
+      if (correction_at.size() > 0 && correction_at[0] <= sample_at[0] + 6) begin
+        ignored++;
+      end else begin
       checked++;
       if (far) checked_far++;
       if (is_near) near++;
@@ -172,6 +188,7 @@ module residue_tb;
         if (wrong <= 10)
           $display("residue_tb: MISMATCH sample %0d: f %0d P %0d L %0d, last write or correction %0d, error %0d, expected %0d",
                    sample_at[0], f_of[0], p_of[0], l_of[0], event_of[0], timing_error, expected);
+      end
       end
       void'(sample_at.pop_front());
       void'(f_of.pop_front());
@@ -203,7 +220,9 @@ module residue_tb;
       if (settings_written) corrected <= correction(pilot_cycle, frame_last);
       settings_written <= 1'b0;
       jump <= 1'b0;
-      correct <= 1'b0;
+      correct <= correction_pipe[2];
+      correction_pipe <= {correction_pipe[1:0], 1'b0};
+      if (correction_pipe[2]) last_event <= cycle + 1;
       setting_take <= 1'b0;
       setting_start <= 1'b0;
       if (land_at == cycle + 1) begin
@@ -218,42 +237,57 @@ module residue_tb;
       sample_sign <= $urandom;
 
       // packets: W2 shows the value, W3 comes in a later idle cycle
+      // A jump sets the counter of cycle t, the edge before W3's, so that the counter's value of
+      // cycle t+1 is one above it, as when the counter counts.
       if (packet == 0 && !next_sample && cycle + 1 >= last_w3 + 3 && $urandom % 120 == 0) begin
-        packet <= 1;
-        wait_w3 <= $urandom % 4;
+        packet_wait = $urandom % 4;
         setting_take <= 1'b1;
-        setting_length <= $urandom % 2;
+        packet_length = $urandom % 2;
+        setting_length <= packet_length;
         packet_value = ($urandom % 16 == 0) ? 21'($urandom % 999) : random_value(($urandom % 2) ? 999 : 0);
         setting_value <= packet_value;
-        packet_lands <= ($urandom % 8 != 0);
-        packet_jumps <= ($urandom % 6 == 0);
+        packet_lands = ($urandom % 8 != 0);
+        packet_jumps = ($urandom % 6 == 0);
+        // W3 right after W2 when it can
+        if (packet_wait == 0 && (cycle + 2) % PERIOD != 0) begin
+          packet <= 2;
+          if (packet_lands && packet_jumps && packet_length && correction_pipe == 0 && !correct) begin
+            jumps++;
+            jump <= 1'b1;
+            jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
+          end
+        end else begin
+          packet <= 1;
+          wait_w3 <= packet_wait;
+        end
       end else if (packet == 1) begin
         if (wait_w3 > 0) begin
           wait_w3 <= wait_w3 - 1;
-        end else if (!next_sample) begin
-          packet <= 0;
-          setting_start <= 1'b1;
-          setting_data <= packet_value;
-          last_w3 <= cycle + 1;
-          if (packet_lands) begin
-            writes++;
-            land_at <= cycle + 3;
-            if (packet_jumps && setting_length) begin
-              jumps++;
-              jump <= 1'b1;
-              jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
-            end
-          end else begin
-            failed_writes++;
+        end else if ((cycle + 2) % PERIOD != 0) begin
+          packet <= 2;
+          if (packet_lands && packet_jumps && setting_length && correction_pipe == 0 && !correct) begin
+            jumps++;
+            jump <= 1'b1;
+            jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
           end
+        end
+      end else if (packet == 2) begin
+        packet <= 0;
+        setting_start <= 1'b1;
+        last_w3 <= cycle + 1;
+        if (packet_lands) begin
+          writes++;
+          land_at <= cycle + 3;
+        end else begin
+          failed_writes++;
         end
       end
 
-      // corrections, never with a jump
-      if ($urandom % 400 == 0 && !(packet == 1 && wait_w3 == 0 && !next_sample && packet_lands && packet_jumps && setting_length)) begin
+      // corrections, announced three edges ahead and never with a jump
+      if ($urandom % 400 == 0 && !jump) begin
         corrections++;
-        correct <= 1'b1;
-        last_event <= cycle + 1;
+        correction_pipe[0] <= 1'b1;
+        correction_at.push_back(cycle + 4);
       end
 
       if (cycle == cycles) begin
@@ -261,6 +295,7 @@ module residue_tb;
                  cycles, writes, failed_writes, jumps, corrections);
         $display("residue_tb: %0d samples checked, %0d of them with the counter or PILOT_CYCLE above FRAME_LENGTH, %0d wrong",
                  checked, checked_far, wrong);
+        $display("residue_tb: %0d samples in the 7 cycles up to a correction, ignored by the acquisition and not judged", ignored);
         $display("residue_tb: %0d samples within %0d cycles after a write or correction, %0d of them above FRAME_LENGTH",
                  near, NEAR, near_far);
         if (wrong == 0 && checked_far >= 1000 && near_far >= 200) $display("residue_tb: PASS");

@@ -23,6 +23,7 @@ module config_parser (
   output logic [5:0]       chain_offset,
   output logic [31:0]      command_data,
   output logic             setting_take,
+  output logic             setting_wait,
   output logic             setting_length,
   output logic [20:0]      setting_value,
   output logic             setting_start,
@@ -212,15 +213,19 @@ module config_parser (
   end
 
   // FRAME_LENGTH and PILOT_CYCLE packets for the residue unit
-  // Their value shows at W2, and W3 starts its division whether or not the write will go ahead.
+  // Their value shows at W2, the unit follows the counter until W3, and W3 starts the division
+  // whether or not the write will go ahead.
   localparam logic [11:0] ADDRESS_FRAME_LENGTH = 12'h002;
   localparam logic [11:0] ADDRESS_PILOT_CYCLE = 12'h003;
 
+  logic setting_packet;
+
+  assign setting_packet = (op == OP_WRITE) & ((address == ADDRESS_FRAME_LENGTH) | (address == ADDRESS_PILOT_CYCLE));
   assign setting_take = take_w2;
+  assign setting_wait = setting_packet & (take_w2 | (word_count == 2'd3));
   assign setting_length = (op == OP_WRITE) & (address == ADDRESS_FRAME_LENGTH);
   assign setting_value = {data_high[12:0], rx_data[23:16]};
-  assign setting_start = take_w3 & (op == OP_WRITE) &
-    ((address == ADDRESS_FRAME_LENGTH) | (address == ADDRESS_PILOT_CYCLE));
+  assign setting_start = setting_packet & take_w3;
 
   // requests for edge t+2
   assign good = command_valid & crc_ok;

@@ -17,6 +17,7 @@ module frame_acquisition (
   output logic               locked_next,
   output logic               correct,
   output logic [1:0]         correct_ahead,
+  output logic               correction_soon,
   output logic               loop_start,
   output logic signed [11:0] loop_error,
   output logic signed [11:0] last_error
@@ -39,6 +40,7 @@ module frame_acquisition (
   logic               lose_lock;
 
   assign correct_ahead = correct_pipe;
+  assign correction_soon = acquire | (|correct_pipe);
 
   assign clamped = (timing_error > 22'sd2047) ? 12'sd2047 : (timing_error < -22'sd2048) ? -12'sd2048 : timing_error[11:0];
   assign in_window = (timing_error <= 22'sd64) & (timing_error >= -22'sd64);

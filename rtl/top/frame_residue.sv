@@ -11,15 +11,16 @@ module frame_residue (
   input  logic [20:0] count_next,
   input  logic [20:0] corrected,
   input  logic        correct,
+  input  logic        correction_soon,
   input  logic        frame_end,
   input  logic [20:0] frame_last,
   input  logic [20:0] pilot_cycle,
   input  logic        settings_written,
   input  logic        setting_take,
+  input  logic        setting_wait,
   input  logic        setting_length,
   input  logic [20:0] setting_value,
   input  logic        setting_start,
-  input  logic [20:0] setting_data,
   output logic [20:0] count_residue,
   output logic [20:0] pilot_residue,
   output logic [20:0] residue_last
@@ -72,7 +73,11 @@ module frame_residue (
   logic [23:0] times_5;
   logic [23:0] times_7;
 
-  // A length packet divides by its own value, any other by the current one
+  // A length packet divides PILOT_CYCLE by its own value, a PILOT_CYCLE packet its value by the
+  // current length
+  logic [20:0] setting_pilot;
+  assign setting_pilot = setting_length ? pilot_cycle : setting_value;
+
   assign source_last = !setting_length ? frame_last :
     (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
 
@@ -86,53 +91,60 @@ module frame_residue (
   end
 
   // division
-  logic [20:0] pilot_dividend;
+  // Each dividend waits in its remainder and low bits in the form of a division's start, so that
+  // the first digit at W3 needs no load of its own.
   logic [20:0] pilot_remainder;
   logic [20:0] count_remainder;
-  logic [20:0] corrected_remainder;
-  logic [8:0]  pilot_low;
-  logic [8:0]  count_low;
-  logic [8:0]  corrected_low;
+  logic [11:0] pilot_low;
+  logic [11:0] count_low;
+  logic [20:0] count_dividend;
   logic [1:0]  dividing;
   logic        length_division;
-  logic [20:0] pilot_quotient_end;
+  logic [20:0] pilot_end;
   logic [20:0] count_end;
-  logic [20:0] corrected_end;
-
-  // Bits 20:12 are below 512, so below any divisor, and the first digit takes bits 11:9
-  assign pilot_dividend = setting_length ? pilot_cycle : setting_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dividing <= '0;
     end else begin
-      dividing <= {dividing[0], setting_start};
+      dividing <= {dividing[1:0], setting_start};
+    end
+  end
+
+  // A correction in cycle t+1 or t+2 makes the counter's value of cycle t+1 useless, since
+  // the acquisition ignores every detection up to the correction's cycle, so the corrected value
+  // is divided in its place.
+  assign count_dividend = correction_soon ? corrected : count_next + 21'd1;
+
+  always_ff @(posedge clk) begin
+    if (setting_start | (|dividing)) begin
+      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
+      pilot_low <= {pilot_low[8:0], 3'd0};
+    end else if (setting_take) begin
+      pilot_remainder <= {12'd0, setting_pilot[20:12]};
+      pilot_low <= setting_pilot[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setting_start | (|dividing)) begin
+      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
+      count_low <= {count_low[8:0], 3'd0};
+    end else if (setting_wait) begin
+      count_remainder <= {12'd0, count_dividend[20:12]};
+      count_low <= count_dividend[11:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (setting_start) begin
       length_division <= setting_length;
-      pilot_remainder <= digit({12'd0, pilot_dividend[20:9]}, times_1, times_3, times_5, times_7);
-      count_remainder <= digit({12'd0, count_next[20:9]}, times_1, times_3, times_5, times_7);
-      corrected_remainder <= digit({12'd0, corrected[20:9]}, times_1, times_3, times_5, times_7);
-      pilot_low <= pilot_dividend[8:0];
-      count_low <= count_next[8:0];
-      corrected_low <= corrected[8:0];
-    end else if (|dividing) begin
-      pilot_remainder <= digit({pilot_remainder, pilot_low[8:6]}, times_1, times_3, times_5, times_7);
-      count_remainder <= digit({count_remainder, count_low[8:6]}, times_1, times_3, times_5, times_7);
-      corrected_remainder <= digit({corrected_remainder, corrected_low[8:6]}, times_1, times_3, times_5, times_7);
-      pilot_low <= {pilot_low[5:0], 3'd0};
-      count_low <= {count_low[5:0], 3'd0};
-      corrected_low <= {corrected_low[5:0], 3'd0};
     end
   end
 
   // fourth digit, in cycle t+3
-  assign pilot_quotient_end = digit({pilot_remainder, pilot_low[8:6]}, times_1, times_3, times_5, times_7);
-  assign count_end = digit({count_remainder, count_low[8:6]}, times_1, times_3, times_5, times_7);
-  assign corrected_end = digit({corrected_remainder, corrected_low[8:6]}, times_1, times_3, times_5, times_7);
+  assign pilot_end = digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
+  assign count_end = digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
 
   // delayed events
   // The residues of cycle c describe the counter of cycle c-3 and PILOT_CYCLE and FRAME_LENGTH of
@@ -171,13 +183,12 @@ module frame_residue (
     end
   end
 
-  // A length write landing at t+2 divides the counter's value of cycle t+1
-  // and PILOT_CYCLE. A correction in cycle t+1 or t+2 loads the counter
-  // with the value derived from the old length, so that value is divided
-  // too.
+  // A length write landing at t+2 divides the counter's value of cycle t+1, or the corrected
+  // value if a correction is due by t+2. A correction in cycle t+1 or t+2 loads the counter with
+  // the value derived from the old length, whose residue is then that result.
   always_ff @(posedge clk) begin
     if (written) begin
-      corrected_length <= corrected_end;
+      corrected_length <= count_end;
     end
   end
 
@@ -189,7 +200,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (length_pipe[0]) begin
-      count_residue <= count_end;
+      count_residue <= (clear_pipe[2] & ~correct_pipe[2]) ? '0 : count_end;
     end else if (correct_pipe[2]) begin
       count_residue <= (length_pipe[1] | length_pipe[2]) ? corrected_length : corrected_residue;
     end else if (clear_pipe[2]) begin
@@ -201,7 +212,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (!rst_n || written) begin
-      pilot_residue <= !rst_n ? RESET_PILOT : pilot_quotient_end;
+      pilot_residue <= !rst_n ? RESET_PILOT : pilot_end;
     end
   end
 

@@ -72,6 +72,8 @@ module tarn_tda (
   logic              settings_written;
   logic              correction_on_last;
   logic              setting_take;
+  logic              setting_wait;
+  logic              correction_soon;
   logic              setting_length;
   logic [20:0]       setting_value;
   logic              setting_start;
@@ -184,15 +186,16 @@ module tarn_tda (
     .count_next       (count_next),
     .corrected        (count_corrected),
     .correct          (correct),
+    .correction_soon  (correction_soon),
     .frame_end        (frame_end),
     .frame_last       (frame_last),
     .pilot_cycle      (pilot_cycle),
     .settings_written (settings_written),
     .setting_take     (setting_take),
+    .setting_wait     (setting_wait),
     .setting_length   (setting_length),
     .setting_value    (setting_value),
     .setting_start    (setting_start),
-    .setting_data     (command_data[20:0]),
     .count_residue    (count_residue),
     .pilot_residue    (pilot_residue),
     .residue_last     (residue_last)
@@ -223,6 +226,7 @@ module tarn_tda (
     .locked_next   (locked_next),
     .correct       (correct),
     .correct_ahead (correct_ahead),
+    .correction_soon (correction_soon),
     .loop_start    (loop_start),
     .loop_error    (loop_error),
     .last_error    (last_error)
@@ -262,6 +266,7 @@ module tarn_tda (
     .chain_offset     (chain_offset),
     .command_data     (command_data),
     .setting_take     (setting_take),
+    .setting_wait     (setting_wait),
     .setting_length   (setting_length),
     .setting_value    (setting_value),
     .setting_start    (setting_start),
