@@ -384,12 +384,6 @@ Open items
        tested, and the model decides between acquiring and tracking a pilot in
        a different cycle from the RTL.
      - no test of the FRAME_LENGTH cases
-   * - The timing error can be wrong for a detection in the 15 cycles after a
-       FRAME_LENGTH or PILOT_CYCLE write takes effect, where the counter or
-       PILOT_CYCLE is above FRAME_LENGTH (design plan, Pilot correlator and
-       acquisition).
-     - 24,056 of 46,438 random samples in those cycles wrong, none of
-       553,559 outside them (make residue-check)
    * - A phase-counter realignment while a chain runs leaves wrong samples
        in the down path, which has no reset. The interface specification
        allows a change of cadence only while both chains of that direction

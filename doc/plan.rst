@@ -375,21 +375,34 @@ Edges s and s+5 carry fronthaul samples, so no W3 is sampled there, and a
 FRAME_LENGTH read in cycle s+1 would give the same error as the one in s+2.
 
 The wrap must hold for every counter value up to 2,097,151 and every
-PILOT_CYCLE, so the difference can be many frames long. Where f is above
-FRAME_LENGTH, the correlator takes in its place the counter's residue
-modulo FRAME_LENGTH + 1 in cycle s, and where PILOT_CYCLE is above
-FRAME_LENGTH, PILOT_CYCLE's residue in cycle s+1. The difference then lies
-within one frame, and one add or subtract of FRAME_LENGTH + 1 wraps it. The
-residues step with the counter. A write to FRAME_LENGTH or PILOT_CYCLE, and
-a correction, start a division of the counter and of PILOT_CYCLE whose
-results show 14 cycles after the cycle in which it starts, from cycle t+16
-for a write with W3 at t; a correction while such a division runs starts it
-again. Until then the residues are those of the old values, so a detection
-with s in cycles t+1 to t+15 of such a write can get a wrong error where the
-counter or PILOT_CYCLE is above FRAME_LENGTH; so can one with s in the 14
-cycles after a correction that restarted the division. These cycles are a
-known departure from the rule (verification plan, Frame boundary runs
-outside the sign-off bench).
+PILOT_CYCLE, so the difference can be many frames long. We never divide on
+the sample's path. A residue unit keeps the counter's and PILOT_CYCLE's
+residues modulo FRAME_LENGTH + 1, and the correlator's third stage (cycle
+s+3) takes their difference, which lies within one frame, so one add or
+subtract of FRAME_LENGTH + 1 wraps it. The unit runs three cycles behind the
+counter: in cycle c it holds the residue of the counter of cycle c-3 and of
+PILOT_CYCLE of cycle c-2, both modulo FRAME_LENGTH + 1 of cycle c-2, which
+is exactly what the rule asks for a sample with s = c-3.
+
+Between writes the counter's residue steps as the counter does. It returns
+to 0 at a boundary and after FRAME_LENGTH + 1 counts, and a correction
+loads PILOT_CYCLE's residue plus 8, wrapped once. A FRAME_LENGTH or
+PILOT_CYCLE packet is divided before its value is held. Its W2 carries the
+value, and the multiples 1 to 7 of the divisor (the written FRAME_LENGTH + 1
+for a length packet, the current one otherwise) are loaded from it. At W3
+(edge t) a restoring division in radix 8 starts, one digit a cycle. Bits
+20:12 of a dividend are below 512, so below any divisor, and four digits
+cover bits 11:0. The last digit is formed in cycle t+3 and loads at edge
+t+4, when a write held from t+2 is two cycles old. The division runs for
+every such packet, and its results are taken only if the write goes ahead.
+
+A PILOT_CYCLE write divides the written value. A FRAME_LENGTH write divides
+PILOT_CYCLE, the counter's value of cycle t+1 (the counter's next value in
+cycle t), and the corrected value that the frame timer holds in cycle t. A
+correction in cycle t+1 or t+2 loads the counter with that value, derived
+from the old length, so its residue under the new length is the third
+result. From cycle t+3 on the corrected value is derived from the new
+registers, and its residue follows from PILOT_CYCLE's.
 
 The correlator compares its count for the sample with PILOT_THRESHOLD as
 held in cycle s+3, so a threshold write counts for the sample if t <= s+1.

@@ -107,7 +107,7 @@ module frame_residue (
     if (!rst_n) begin
       dividing <= '0;
     end else begin
-      dividing <= {dividing[1:0], setting_start};
+      dividing <= {dividing[0], setting_start};
     end
   end
 
