@@ -396,12 +396,18 @@ cover bits 11:0. The last digit is formed in cycle t+3 and loads at edge
 t+4, when a write held from t+2 is two cycles old. The division runs for
 every such packet, and its results are taken only if the write goes ahead.
 
-A PILOT_CYCLE write divides the written value. A FRAME_LENGTH write divides
-PILOT_CYCLE, the counter's value of cycle t+1 (the counter's next value in
-cycle t), and the corrected value that the frame timer holds in cycle t. A
-correction in cycle t+1 or t+2 loads the counter with that value, derived
-from the old length, so its residue under the new length is the third
-result. From cycle t+3 on the corrected value is derived from the new
+There are two dividends. One is the written PILOT_CYCLE, or PILOT_CYCLE
+itself for a length packet, taken at W2. The other matters only for a
+length packet. From W2 until W3 it follows the counter's value of the next
+cycle plus one, so that at W3 it holds the value of cycle t+1 as the counter
+counts, and the residue unit applies a boundary in cycle t afterwards. When
+a correction is due in cycle t, t+1 or t+2 it follows the frame timer's
+corrected value instead. A correction in cycle t puts that value in the
+counter in cycle t+1. One in cycle t+1 or t+2 loads the value derived from
+the old length, so its residue under the new length is the result, and the
+counter's own value of cycle t+1 or t+2 is then needed by no detection,
+because the acquisition ignores the detection of every sample in the 7
+cycles up to the correction. From cycle t+3 on the corrected value is derived from the new
 registers, and its residue follows from PILOT_CYCLE's.
 
 The correlator compares its count for the sample with PILOT_THRESHOLD as

@@ -218,7 +218,7 @@ of frame boundary and the wrap of the timing error (design plan, Event
 sequencer and Pilot correlator and acquisition), so they run outside it.
 ``make frame-scenarios`` (``scripts/frame_scenarios.sh``) copies the RTL and
 the testbench under build/frame_scenarios/ with a design file whose bench
-lists only these eight runs, and plays them with ``signoff run --only
+lists only these eleven runs, and plays them with ``signoff run --only
 bench``, as the lock lost mutants are played. It fails when any run fails or
 prints no verdict, when the command's bench check fails, and when the
 command, a scenario or an expected file is missing. A run on its list of
@@ -246,27 +246,46 @@ pilot_above_length            PILOT_CYCLE 2,290 with FRAME_LENGTH 999: tracked
                               pilots wrap to 10 and keep the lock, and an
                               acquisition corrects the counter above
                               FRAME_LENGTH, where the next pilot reads 0
+pilot_write_tracked           PILOT_CYCLE writes with W3 at s-1, s-8 and s-14 of
+                              tracked pilots, to values above FRAME_LENGTH 999
+                              (errors -10, -20 and -30 and their loop updates)
+pilot_write_acquired          the same for acquiring pilots, PILOT_CYCLE 2,500
+                              to 2,580 against counters of 600 to 640 (errors
+                              100, 80 and 60)
+length_write_acquired         FRAME_LENGTH writes from 2,999 to 999 with W3 at
+                              s-1, s-8 and s-14 of acquiring pilots at counters
+                              2,600 to 2,700 (errors 200, 250 and 300)
 ============================  ===================================================
 
 On the top RTL of release 2.0 (commit 585570c) the first seven fail at both
 levels. ``error_wrap_far`` and ``pilot_above_length`` also fail on the RTL of
 commit fb2e0f8, whose correlator adds or subtracts FRAME_LENGTH + 1 only
 once (SYNC_STATUS word d6040d00 against d6002500 in cycle 2515, and d6000000
-against d6000a00 in cycle 4465). All eight pass on the present RTL.
+against d6000a00 in cycle 4465). The last three fail on the RTL of commit
+57ded22, whose residues took 14 cycles to follow a write: it reported the
+errors against the old PILOT_CYCLE or FRAME_LENGTH (SYNC_STATUS word
+d6000000 against d60ff600 in cycle 2415, d600c800 against d6006400 in cycle
+715, and d604b000 against d600c800 in cycle 2715). All eleven pass on the
+present RTL.
 
 The wrap is also checked at random, apart from the testbench.
 ``make residue-check`` (``scripts/residue_check.sh``) runs
 ``tests/residue_tb.sv``, which drives the residue unit and the correlator
-with its own counter, FRAME_LENGTH and PILOT_CYCLE writes, corrections, and
-jumps of the counter to any value (each with a write, so that values near
-2,097,151 come within reach), and compares every sample's error with the
-design plan's formula. A sample within the division's 14 cycles after a
-write, or after a correction that restarted it (design plan, Pilot
-correlator and acquisition), is counted apart and not judged. Three seeds of
-a million cycles checked 553,559 samples, 326,434 of them with the counter
-or PILOT_CYCLE above FRAME_LENGTH, with no mismatch; 46,438 samples fell
-within those cycles and 24,056 of them were wrong. The same bench against a
-wrap that adds or subtracts once fails, and the script fails unless it does.
+with its own counter and plays the parser and register bank. FRAME_LENGTH
+and PILOT_CYCLE packets show their value at W2 and their W3 one to five
+cycles later, one in eight of them fails, and a length write can make the
+counter jump to any value at the edge before its W3, so that values near
+2,097,151 come within reach (some jumps land on FRAME_LENGTH or 2,097,151,
+which puts a boundary in W3's cycle). Corrections fall at random, announced three
+cycles ahead as the acquisition does. Every sample's error is compared with
+the design plan's formula, those within 15 cycles after a write or
+correction included. Only samples in the 7 cycles up to a correction are not
+judged, because the acquisition ignores their detections. The bench must
+see at least 1,000 samples with the counter or PILOT_CYCLE above
+FRAME_LENGTH, and 200 of those within 15 cycles of a write. The same bench
+against a wrap that adds or subtracts once fails, and the script fails
+unless it does. Six mutants of the residue unit are built into copies of
+it, and each must fail the bench.
 
 Idle clock gating
 -----------------
@@ -627,15 +646,15 @@ covered 99.1% of lines (1,088 of 1,098) and 98.8% of branches (596 of 603),
 both above the command's bars. The block's survivors in C8 were not read one
 by one against the specification.
 
-The RTL of release 2.1 (commit 57ded22, with the residue unit) changes the
-block's draw. A run of ``signoff run --only lock,design,bench,mutants,coverage``
-on it caught 26 of 30 mutants over all modules and 17 of 20 in control
-logic, and covered 99.1% of lines (1,157 of 1,167) and 98.8% of branches
-(646 of 654). Four of its seven survivors are the ``uplink_active``,
-distribution ``reset_busy``, ``live_b`` and correlator ``difference`` rows of
-the table above, each read against the specification. The other three are
-in the residue unit (its division's first step, bit 6 of the stepped counter
-residue, and PILOT_CYCLE's residue loaded in every cycle but the last of a
-division): the twelve runs of the sign-off bench keep the counter and
-PILOT_CYCLE within the frame, where the residues are not used. Each was
-built into a copy of the unit, and ``make residue-check`` fails all three.
+The RTL of release 2.1 changes the block's draw. A run of ``signoff run
+--only lock,design,bench,mutants,coverage`` on commit 2c8da6b caught 28 of 30
+mutants over all modules and 18 of 20 in control logic, and covered 99.1% of
+lines (1,204 of 1,215) and 98.7% of branches (676 of 685). Its four
+survivors are the ``uplink_active``, distribution ``reset_busy``, ``live_b``
+and sequencer ``sw_action`` rows of the table above, each read against the
+specification. The twelve runs of the sign-off bench keep the counter and
+PILOT_CYCLE within the frame, so they reach the residue unit's division only
+with small values. Two of its points stay uncovered there (a digit that
+takes the fifth multiple, and a length write landing with a boundary in its
+W3's cycle). ``make residue-check`` reaches both: a copy of the unit with
+counters added saw 356 and 115 of them in seed 1's million cycles.

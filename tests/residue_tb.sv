@@ -116,6 +116,16 @@ module residue_tb;
   int          packet = 0;
 
   // counter
+  // Some jumps land on FRAME_LENGTH or all ones, so that a boundary falls in W3's cycle
+  function automatic logic [20:0] jump_target();
+    int unsigned kind;
+    kind = $urandom % 8;
+    if (kind == 0) return frame_last;
+    if (kind == 1) return 21'h1FFFFF;
+    if (kind < 4) return 21'h1FFFFF - 21'($urandom % 3000);
+    return 21'($urandom);
+  endfunction
+
   logic        jump = 0;
   logic [20:0] jump_value = 0;
   assign frame_end = ((count == frame_last) | (&count)) & ~correct;
@@ -254,7 +264,7 @@ module residue_tb;
           if (packet_lands && packet_jumps && packet_length && correction_pipe == 0 && !correct) begin
             jumps++;
             jump <= 1'b1;
-            jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
+            jump_value <= jump_target();
           end
         end else begin
           packet <= 1;
@@ -268,7 +278,7 @@ module residue_tb;
           if (packet_lands && packet_jumps && setting_length && correction_pipe == 0 && !correct) begin
             jumps++;
             jump <= 1'b1;
-            jump_value <= ($urandom % 3 == 0) ? 21'h1FFFFF - 21'($urandom % 3000) : 21'($urandom);
+            jump_value <= jump_target();
           end
         end
       end else if (packet == 2) begin

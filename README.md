@@ -149,19 +149,21 @@ release 2.0's. Its records are in runs/ (Release 2.1).
 |---|---|
 | the sequencer fills a second queue with the next frame's entries from the prefetch on, and drops every entry of the ending frame at the boundary | a frame-length cut left an ending frame's entry in the queue and blocked the next two frames |
 | the frame timer flags every boundary exactly three edges ahead: from the live FRAME_LENGTH, at 2,097,149, and before a correction that lands on FRAME_LENGTH or one below it | a boundary without a prefetch lost the next frame's entries in cycles 0 to 2 |
-| `frame_residue` keeps the counter's and PILOT_CYCLE's residues modulo FRAME_LENGTH + 1, and the correlator uses them where either is above FRAME_LENGTH | the timing error was wrapped by one add or subtract, wrong for differences beyond one and a half frames |
+| `frame_residue` keeps the counter's and PILOT_CYCLE's residues modulo FRAME_LENGTH + 1 three cycles behind the counter, divides a written FRAME_LENGTH or PILOT_CYCLE from its packet's W2 and W3 before the value is needed, and the correlator wraps the residues' difference | the timing error was wrapped by one add or subtract, wrong for differences beyond one and a half frames |
+| the register bank flags whether an acquiring correction lands on FRAME_LENGTH, and the frame timer's prefetch takes the flag | the prefetch compared the live PILOT_CYCLE and FRAME_LENGTH, and those paths missed setup at the derivative's top (C12) |
 | `scripts/flat_timing.tcl` fails on a worst slack or a partition pin's slack that is not positive | the check wrote its slack but never judged it |
 
-The residues are divided afresh after each FRAME_LENGTH or PILOT_CYCLE
-write and each correction, which takes 14 cycles; a detection in the 15
-cycles after such a write can get a wrong error where the counter or
-PILOT_CYCLE is above FRAME_LENGTH, a listed departure (design plan, Pilot
-correlator and acquisition). A divider on the sample's path had wrapped every
-case but missed timing by 1.8 to 8.6 ns once placed (runs Q1 to Q12).
-`make frame-scenarios` plays eight scenarios outside the sign-off bench, all
-passing on 57ded22 at both levels; `make residue-check` compares the residue
-unit and the correlator with the design plan's formula at random and fails
-the three residue mutants that survive the sign-off draw.
+The division takes four cycles, one radix-8 digit a cycle, and starts at W3,
+so its results are in place when the written value reaches the correlator's
+third stage (design plan, Pilot correlator and acquisition). A divider on
+the sample's path had wrapped every case but missed timing by 1.8 to 8.6 ns
+once placed (runs Q1 to Q12), and the first residue unit (commit 57ded22)
+kept the old values' residues for 15 cycles after a write. `make
+frame-scenarios` plays eleven scenarios outside the sign-off bench, all
+passing at both levels, three of them writes with W3 one to fourteen cycles
+before a pilot; `make residue-check` compares the residue unit and the
+correlator with the design plan's formula at random, in every cycle after a
+write, and fails five mutants of the unit.
 
 Runs, all at NUM_CORES=4 in clean checkouts:
 
