@@ -160,12 +160,13 @@ def stage_inputs(level, stage, previous):
     for script in scripts:
         path = script_path(level, script)
         inputs[os.path.relpath(path, PROJECT)] = digest_file(path)
-        # A derivative's own script may source the base level's script of the same name.
-        base = os.path.join("flow", base_level(level), script)
-        if level in DERIVATIVES and os.path.relpath(path, PROJECT) != base:
-            with open(path) as handle:
-                if base in handle.read():
-                    inputs[base] = digest_file(os.path.join(PROJECT, base))
+        # A derivative's own script may source the base level's script of the same name, and a
+        # level's script the common one.
+        with open(path) as handle:
+            text = handle.read()
+        for base in (os.path.join("flow", base_level(level), script), os.path.join("flow", "common", script)):
+            if os.path.relpath(path, PROJECT) != base and base in text.replace("$::env(PROJECT_DIR)/", ""):
+                inputs[base] = digest_file(os.path.join(PROJECT, base))
     for path in extra_files(level, extras):
         if not os.path.exists(path):
             sys.exit(f"stages: {name} needs {os.path.relpath(path, PROJECT)}, which does not exist")
