@@ -43,12 +43,12 @@ echo "fault: the bench fails a wrap that adds or subtracts FRAME_LENGTH + 1 once
 
 # mutants: name, expected verdict, sed expression on rtl/top/frame_residue.sv
 mutants=(
-  "corrected_length_unused caught s/(length_pipe\\[1\\] | length_pipe\\[2\\]) ? corrected_length : corrected_residue/corrected_residue/"
-  "length_landing_ignored caught s/^    if (length_pipe\\[0\\]) begin\$/    if (1'b0) begin/"
-  "pilot_enable_inverted caught s/^    if (!rst_n || written) begin\$/    if (!(!rst_n || written)) begin/"
+  "corrected_written_unused caught s/(written_pipe\\[1\\] | written_pipe\\[2\\]) ? corrected_written : corrected_residue/corrected_residue/"
+  "length_landing_ignored caught s/^    if (length_landed) begin\$/    if (1'b0) begin/"
+  "pilot_enable_inverted caught s/^    if (!rst_n || written_pipe\\[0\\]) begin\$/    if (!(!rst_n || written_pipe[0])) begin/"
   "correction_soon_ignored caught s/^  assign count_dividend = correction_soon ? corrected : count_next + 21'd1;\$/  assign count_dividend = count_next + 21'd1;/"
-  "landing_boundary_ignored caught s/^      count_residue <= (clear_pipe\\[2\\] \& ~correct_pipe\\[2\\]) ? '0 : count_end;\$/      count_residue <= count_end;/"
-  "seventh_multiple_dropped caught s/^    if (!less_7\\[24\\]) result = less_7\\[20:0\\];\$/    if (1'b0) result = less_7[20:0];/"
+  "landing_boundary_ignored caught s/^      count_residue <= (clear_pipe\\[2\\] \\& ~correct_pipe\\[2\\]) ? '0 : count_end;\$/      count_residue <= count_end;/"
+  "two_steps_a_cycle caught s/for (int i = 2; i >= 0; i--) begin/for (int i = 2; i >= 1; i--) begin/"
 )
 pids=""
 for entry in "${mutants[@]}"; do

@@ -1,10 +1,10 @@
 // Residues of the frame counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1,
 // for the timing error's wrap. Both run three cycles behind the counter, so
 // that a FRAME_LENGTH or PILOT_CYCLE write can be divided before its new
-// value is needed: the multiples of the divisor load from the packet's W2,
-// and the division starts at its W3 (edge t) with four radix-8 digits, one a
-// cycle, whose last one lands at edge t+4 with the write's value held from
-// t+2. Between writes the counter's residue steps as the counter does.
+// value is needed: the divisor loads from the packet's W2, and the division
+// starts at its W3 (edge t) with three restoring steps a cycle, whose last
+// ones land at edge t+4 with the write's value held from t+2. Between writes
+// the counter's residue steps as the counter does.
 module frame_residue (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,69 +30,44 @@ module frame_residue (
   localparam logic [20:0] RESET_LAST = 21'd1151999;
   localparam logic [20:0] RESET_PILOT = 21'd400;
 
-  // One radix-8 digit of a restoring division. The partial value is below
-  // 8 times the divisor, so the largest multiple at or below it leaves a
-  // remainder below the divisor.
-  function automatic logic [20:0] digit(
-    input logic [23:0] partial,
-    input logic [21:0] times_1,
-    input logic [23:0] times_3,
-    input logic [23:0] times_5,
-    input logic [23:0] times_7
+  // Three steps of a restoring division, taking the next three dividend bits. The remainder
+  // stays below the divisor, so each shifted value is below twice it.
+  function automatic logic [20:0] three_steps(
+    input logic [20:0] remainder,
+    input logic [2:0]  bits,
+    input logic [21:0] divisor
   );
-    logic [24:0] less_1;
-    logic [24:0] less_2;
-    logic [24:0] less_3;
-    logic [24:0] less_4;
-    logic [24:0] less_5;
-    logic [24:0] less_6;
-    logic [24:0] less_7;
+    logic [21:0] shifted;
+    logic [22:0] less;
     logic [20:0] result;
-    less_1 = {1'b0, partial} - {3'b0, times_1};
-    less_2 = {1'b0, partial} - {2'b0, times_1, 1'b0};
-    less_3 = {1'b0, partial} - {1'b0, times_3};
-    less_4 = {1'b0, partial} - {1'b0, times_1, 2'b0};
-    less_5 = {1'b0, partial} - {1'b0, times_5};
-    less_6 = {1'b0, partial} - {times_3, 1'b0};
-    less_7 = {1'b0, partial} - {1'b0, times_7};
-    if (!less_7[24]) result = less_7[20:0];
-    else if (!less_6[24]) result = less_6[20:0];
-    else if (!less_5[24]) result = less_5[20:0];
-    else if (!less_4[24]) result = less_4[20:0];
-    else if (!less_3[24]) result = less_3[20:0];
-    else if (!less_2[24]) result = less_2[20:0];
-    else if (!less_1[24]) result = less_1[20:0];
-    else result = partial[20:0];
+    result = remainder;
+    for (int i = 2; i >= 0; i--) begin
+      shifted = {result, bits[i]};
+      less = {1'b0, shifted} - {1'b0, divisor};
+      result = less[22] ? shifted[20:0] : less[20:0];
+    end
     return result;
   endfunction
 
-  // divisor multiples
-  logic [20:0] source_last;
-  logic [21:0] times_1;
-  logic [23:0] times_3;
-  logic [23:0] times_5;
-  logic [23:0] times_7;
-
-  // A length packet divides PILOT_CYCLE by its own value, a PILOT_CYCLE packet its value by the
-  // current length
+  // divisor
+  // A length packet divides by its own value, any other by the current length.
   logic [20:0] setting_pilot;
-  assign setting_pilot = setting_length ? pilot_cycle : setting_value;
+  logic [21:0] divisor;
 
-  assign source_last = !setting_length ? frame_last :
-    (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
+  assign setting_pilot = setting_length ? pilot_cycle : setting_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n || setting_take) begin
-      times_1 <= !rst_n ? 22'(RESET_LAST) + 22'd1 : 22'(source_last) + 22'd1;
-      times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : 24'(source_last) * 24'd3 + 24'd3;
-      times_5 <= !rst_n ? 24'(RESET_LAST) * 24'd5 + 24'd5 : 24'(source_last) * 24'd5 + 24'd5;
-      times_7 <= !rst_n ? 24'(RESET_LAST) * 24'd7 + 24'd7 : 24'(source_last) * 24'd7 + 24'd7;
+      divisor <= !rst_n ? 22'(RESET_LAST) + 22'd1 :
+        (!setting_length ? 22'(frame_last) :
+         (setting_value < FRAME_LAST_MIN) ? 22'(FRAME_LAST_MIN) : 22'(setting_value)) + 22'd1;
     end
   end
 
   // division
   // Each dividend waits in its remainder and low bits in the form of a division's start, so that
-  // the first digit at W3 needs no load of its own.
+  // the first steps at W3 need no load of their own. Bits 20:12 are below 512, so below any
+  // divisor, and four cycles of three steps take bits 11:0.
   logic [20:0] pilot_remainder;
   logic [20:0] count_remainder;
   logic [11:0] pilot_low;
@@ -118,7 +93,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
+      pilot_remainder <= three_steps(pilot_remainder, pilot_low[11:9], divisor);
       pilot_low <= {pilot_low[8:0], 3'd0};
     end else if (setting_take) begin
       pilot_remainder <= {12'd0, setting_pilot[20:12]};
@@ -128,7 +103,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
+      count_remainder <= three_steps(count_remainder, count_low[11:9], divisor);
       count_low <= {count_low[8:0], 3'd0};
     end else if (setting_wait) begin
       count_remainder <= {12'd0, count_dividend[20:12]};
@@ -142,9 +117,9 @@ module frame_residue (
     end
   end
 
-  // fourth digit, in cycle t+3
-  assign pilot_end = digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
-  assign count_end = digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
+  // last three steps, in cycle t+3
+  assign pilot_end = three_steps(pilot_remainder, pilot_low[11:9], divisor);
+  assign count_end = three_steps(count_remainder, count_low[11:9], divisor);
 
   // delayed events
   // The residues of cycle c describe the counter of cycle c-3 and PILOT_CYCLE and FRAME_LENGTH of
@@ -152,11 +127,9 @@ module frame_residue (
   // and these flops need no reset of their own.
   logic [2:0]  correct_pipe;
   logic [2:0]  clear_pipe;
-  logic        written;
-  logic [2:0]  length_pipe;
-  logic [20:0] pilot_residue_1;
-  logic [20:0] pilot_residue_2;
-  logic [20:0] corrected_length;
+  logic [2:0]  written_pipe;
+  logic        length_landed;
+  logic [20:0] corrected_written;
   logic [21:0] corrected_plus;
   logic [21:0] corrected_wrapped;
   logic [20:0] corrected_residue;
@@ -169,40 +142,36 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written <= 1'b0;
-      length_pipe <= '0;
+      written_pipe <= '0;
+      length_landed <= 1'b0;
       residue_last <= RESET_LAST;
-      pilot_residue_1 <= RESET_PILOT;
-      pilot_residue_2 <= RESET_PILOT;
     end else begin
-      written <= settings_written;
-      length_pipe <= {length_pipe[1:0], settings_written & length_division};
+      written_pipe <= {written_pipe[1:0], settings_written};
+      length_landed <= settings_written & length_division;
       residue_last <= frame_last;
-      pilot_residue_1 <= pilot_residue;
-      pilot_residue_2 <= pilot_residue_1;
     end
   end
 
-  // A length write landing at t+2 divides the counter's value of cycle t+1, or the corrected
-  // value if a correction is due by t+2. A correction in cycle t+1 or t+2 loads the counter with
-  // the value derived from the old length, whose residue is then that result.
+  // A write landing at t+2 divides the counter's value of cycle t+1, or the corrected value if a
+  // correction is due by t+2. A correction in cycle t+1 or t+2 loads the counter with a value
+  // derived from the registers before the write, whose residue is then that result.
   always_ff @(posedge clk) begin
-    if (written) begin
-      corrected_length <= count_end;
+    if (written_pipe[0]) begin
+      corrected_written <= count_end;
     end
   end
 
   // PILOT_CYCLE + 8 modulo FRAME_LENGTH + 1, the residue of a corrected counter
-  assign corrected_plus = {1'b0, pilot_residue_2} + 22'd8;
+  assign corrected_plus = {1'b0, pilot_residue} + 22'd8;
   assign corrected_wrapped = corrected_plus - {1'b0, residue_last} - 22'd1;
   assign corrected_residue = (corrected_plus > {1'b0, residue_last}) ? corrected_wrapped[20:0] : corrected_plus[20:0];
   assign stepped_residue = (count_residue == residue_last) ? '0 : count_residue + 21'd1;
 
   always_ff @(posedge clk) begin
-    if (length_pipe[0]) begin
+    if (length_landed) begin
       count_residue <= (clear_pipe[2] & ~correct_pipe[2]) ? '0 : count_end;
     end else if (correct_pipe[2]) begin
-      count_residue <= (length_pipe[1] | length_pipe[2]) ? corrected_length : corrected_residue;
+      count_residue <= (written_pipe[1] | written_pipe[2]) ? corrected_written : corrected_residue;
     end else if (clear_pipe[2]) begin
       count_residue <= '0;
     end else begin
@@ -211,7 +180,7 @@ module frame_residue (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || written) begin
+    if (!rst_n || written_pipe[0]) begin
       pilot_residue <= !rst_n ? RESET_PILOT : pilot_end;
     end
   end
