@@ -388,27 +388,29 @@ Between writes the counter's residue steps as the counter does. It returns
 to 0 at a boundary and after FRAME_LENGTH + 1 counts, and a correction
 loads PILOT_CYCLE's residue plus 8, wrapped once. A FRAME_LENGTH or
 PILOT_CYCLE packet is divided before its value is held. Its W2 carries the
-value, and the multiples 1 to 7 of the divisor (the written FRAME_LENGTH + 1
-for a length packet, the current one otherwise) are loaded from it. At W3
-(edge t) a restoring division in radix 8 starts, one digit a cycle. Bits
-20:12 of a dividend are below 512, so below any divisor, and four digits
-cover bits 11:0. The last digit is formed in cycle t+3 and loads at edge
-t+4, when a write held from t+2 is two cycles old. The division runs for
-every such packet, and its results are taken only if the write goes ahead.
+value, and the divisor (the written FRAME_LENGTH + 1 for a length packet,
+the current one otherwise) is loaded from it. At W3 (edge t) a restoring
+division starts, three quotient bits a cycle. Bits 20:12 of a dividend are
+below 512, so below any divisor, and four cycles cover bits 11:0. The last
+three steps are formed in cycle t+3 and load at edge t+4, when a write held
+from t+2 is two cycles old. The division runs for every such packet, and its
+results are taken only if the write goes ahead.
 
 There are two dividends. One is the written PILOT_CYCLE, or PILOT_CYCLE
-itself for a length packet, taken at W2. The other matters only for a
-length packet. From W2 until W3 it follows the counter's value of the next
-cycle plus one, so that at W3 it holds the value of cycle t+1 as the counter
-counts, and the residue unit applies a boundary in cycle t afterwards. When
-a correction is due in cycle t, t+1 or t+2 it follows the frame timer's
-corrected value instead. A correction in cycle t puts that value in the
-counter in cycle t+1. One in cycle t+1 or t+2 loads the value derived from
-the old length, so its residue under the new length is the result, and the
+itself for a length packet, taken at W2. The other is the counter's. From
+W2 until W3 it follows the counter's value of the next cycle plus one, so
+that at W3 it holds the value of cycle t+1 as the counter counts, and the
+residue unit applies a boundary in cycle t afterwards. A length write takes
+this result as the counter's residue. When a correction is due in cycle t,
+t+1 or t+2, the dividend follows the frame timer's corrected value instead.
+A correction in cycle t puts that value in the counter in cycle t+1. One in
+cycle t+1 or t+2, after a write of either register, loads a value derived
+from the registers before the write, so its residue is the result, and the
 counter's own value of cycle t+1 or t+2 is then needed by no detection,
 because the acquisition ignores the detection of every sample in the 7
-cycles up to the correction. From cycle t+3 on the corrected value is derived from the new
-registers, and its residue follows from PILOT_CYCLE's.
+cycles up to the correction. Any other correction loads a value derived
+from the registers as they are, and its residue is PILOT_CYCLE's plus 8,
+wrapped once.
 
 The correlator compares its count for the sample with PILOT_THRESHOLD as
 held in cycle s+3, so a threshold write counts for the sample if t <= s+1.

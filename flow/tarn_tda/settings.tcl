@@ -171,8 +171,11 @@ set cts(test_ports) {scan_en test_mode}
 # router's overflow passes sent clock branches between the east event table and the partitions
 # four to five times their length round the corridor, and hold failed by 1.7 ns at the
 # captures behind them. Derated by half, no clock net came out over twice its estimate.
+# Release 2.1's residue unit took the spine's placed cell area from 244,000 to 289,000 um2, and
+# the router could not clear the overflow beside the tables at those settings, so the derating
+# is about a third lower again.
 set global_route(top_layer) TopMetal1
-set global_route(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
+set global_route(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 set global_route(congestion_iterations) 50
 set global_route(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set global_route(diode) sg13g2_antennanp
@@ -222,7 +225,7 @@ set eco(setup_margin) 0.4
 set eco(hold_margin) 0.06
 set eco(max_utilization) 98
 set eco(max_displacement) {500 100}
-set eco(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
+set eco(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 set eco(congestion_iterations) 50
 set eco(end_iteration) 64
 set eco(diode) sg13g2_antennanp

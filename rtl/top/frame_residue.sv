@@ -1,10 +1,10 @@
 // Residues of the frame counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1,
 // for the timing error's wrap. Both run three cycles behind the counter, so
 // that a FRAME_LENGTH or PILOT_CYCLE write can be divided before its new
-// value is needed: the divisor loads from the packet's W2, and the division
-// starts at its W3 (edge t) with three restoring steps a cycle, whose last
-// ones land at edge t+4 with the write's value held from t+2. Between writes
-// the counter's residue steps as the counter does.
+// value is needed: the multiples of the divisor load from the packet's W2,
+// and the division starts at its W3 (edge t) with four radix-8 digits, one a
+// cycle, whose last one lands at edge t+4 with the write's value held from
+// t+2. Between writes the counter's residue steps as the counter does.
 module frame_residue (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,44 +30,70 @@ module frame_residue (
   localparam logic [20:0] RESET_LAST = 21'd1151999;
   localparam logic [20:0] RESET_PILOT = 21'd400;
 
-  // Three steps of a restoring division, taking the next three dividend bits. The remainder
-  // stays below the divisor, so each shifted value is below twice it.
-  function automatic logic [20:0] three_steps(
-    input logic [20:0] remainder,
-    input logic [2:0]  bits,
-    input logic [21:0] divisor
+  // One radix-8 digit of a restoring division. The partial value is below
+  // 8 times the divisor, so the largest multiple at or below it leaves a
+  // remainder below the divisor.
+  function automatic logic [20:0] digit(
+    input logic [23:0] partial,
+    input logic [21:0] times_1,
+    input logic [23:0] times_3,
+    input logic [23:0] times_5,
+    input logic [23:0] times_7
   );
-    logic [21:0] shifted;
-    logic [22:0] less;
+    logic [24:0] less_1;
+    logic [24:0] less_2;
+    logic [24:0] less_3;
+    logic [24:0] less_4;
+    logic [24:0] less_5;
+    logic [24:0] less_6;
+    logic [24:0] less_7;
     logic [20:0] result;
-    result = remainder;
-    for (int i = 2; i >= 0; i--) begin
-      shifted = {result, bits[i]};
-      less = {1'b0, shifted} - {1'b0, divisor};
-      result = less[22] ? shifted[20:0] : less[20:0];
-    end
+    less_1 = {1'b0, partial} - {3'b0, times_1};
+    less_2 = {1'b0, partial} - {2'b0, times_1, 1'b0};
+    less_3 = {1'b0, partial} - {1'b0, times_3};
+    less_4 = {1'b0, partial} - {1'b0, times_1, 2'b0};
+    less_5 = {1'b0, partial} - {1'b0, times_5};
+    less_6 = {1'b0, partial} - {times_3, 1'b0};
+    less_7 = {1'b0, partial} - {1'b0, times_7};
+    if (!less_7[24]) result = less_7[20:0];
+    else if (!less_6[24]) result = less_6[20:0];
+    else if (!less_5[24]) result = less_5[20:0];
+    else if (!less_4[24]) result = less_4[20:0];
+    else if (!less_3[24]) result = less_3[20:0];
+    else if (!less_2[24]) result = less_2[20:0];
+    else if (!less_1[24]) result = less_1[20:0];
+    else result = partial[20:0];
     return result;
   endfunction
 
-  // divisor
-  // A length packet divides by its own value, any other by the current length.
-  logic [20:0] setting_pilot;
-  logic [21:0] divisor;
+  // divisor multiples
+  logic [20:0] source_last;
+  logic [21:0] times_1;
+  logic [23:0] times_3;
+  logic [23:0] times_5;
+  logic [23:0] times_7;
 
+  // A length packet divides PILOT_CYCLE by its own value, a PILOT_CYCLE packet its value by the
+  // current length
+  logic [20:0] setting_pilot;
   assign setting_pilot = setting_length ? pilot_cycle : setting_value;
+
+  assign source_last = !setting_length ? frame_last :
+    (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n || setting_take) begin
-      divisor <= !rst_n ? 22'(RESET_LAST) + 22'd1 :
-        (!setting_length ? 22'(frame_last) :
-         (setting_value < FRAME_LAST_MIN) ? 22'(FRAME_LAST_MIN) : 22'(setting_value)) + 22'd1;
+      times_1 <= !rst_n ? 22'(RESET_LAST) + 22'd1 : 22'(source_last) + 22'd1;
+      times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : 24'(source_last) * 24'd3 + 24'd3;
+      times_5 <= !rst_n ? 24'(RESET_LAST) * 24'd5 + 24'd5 : 24'(source_last) * 24'd5 + 24'd5;
+      times_7 <= !rst_n ? 24'(RESET_LAST) * 24'd7 + 24'd7 : 24'(source_last) * 24'd7 + 24'd7;
     end
   end
 
   // division
   // Each dividend waits in its remainder and low bits in the form of a division's start, so that
-  // the first steps at W3 need no load of their own. Bits 20:12 are below 512, so below any
-  // divisor, and four cycles of three steps take bits 11:0.
+  // the first digit at W3 needs no load of their own. Bits 20:12 are below 512, so below any
+  // divisor, and four digits take bits 11:0.
   logic [20:0] pilot_remainder;
   logic [20:0] count_remainder;
   logic [11:0] pilot_low;
@@ -93,7 +119,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      pilot_remainder <= three_steps(pilot_remainder, pilot_low[11:9], divisor);
+      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
       pilot_low <= {pilot_low[8:0], 3'd0};
     end else if (setting_take) begin
       pilot_remainder <= {12'd0, setting_pilot[20:12]};
@@ -103,7 +129,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      count_remainder <= three_steps(count_remainder, count_low[11:9], divisor);
+      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
       count_low <= {count_low[8:0], 3'd0};
     end else if (setting_wait) begin
       count_remainder <= {12'd0, count_dividend[20:12]};
@@ -117,9 +143,9 @@ module frame_residue (
     end
   end
 
-  // last three steps, in cycle t+3
-  assign pilot_end = three_steps(pilot_remainder, pilot_low[11:9], divisor);
-  assign count_end = three_steps(count_remainder, count_low[11:9], divisor);
+  // fourth digit, in cycle t+3
+  assign pilot_end = digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
+  assign count_end = digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
 
   // delayed events
   // The residues of cycle c describe the counter of cycle c-3 and PILOT_CYCLE and FRAME_LENGTH of

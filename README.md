@@ -153,7 +153,7 @@ release 2.0's. Its records are in runs/ (Release 2.1).
 | the register bank flags whether an acquiring correction lands on FRAME_LENGTH, and the frame timer's prefetch takes the flag | the prefetch compared the live PILOT_CYCLE and FRAME_LENGTH, and those paths missed setup at the derivative's top (C12) |
 | `scripts/flat_timing.tcl` fails on a worst slack or a partition pin's slack that is not positive | the check wrote its slack but never judged it |
 
-The division takes four cycles, one radix-8 digit a cycle, and starts at W3,
+The division takes four cycles, three quotient bits a cycle, and starts at W3,
 so its results are in place when the written value reaches the correlator's
 third stage (design plan, Pilot correlator and acquisition). A divider on
 the sample's path had wrapped every case but missed timing by 1.8 to 8.6 ns
