@@ -48,7 +48,7 @@ mutants=(
   "pilot_enable_inverted caught s/^    if (!rst_n || written_pipe\\[0\\]) begin\$/    if (!(!rst_n || written_pipe[0])) begin/"
   "correction_soon_ignored caught s/^  assign count_dividend = correction_soon ? corrected : count_next + 21'd1;\$/  assign count_dividend = count_next + 21'd1;/"
   "landing_boundary_ignored caught s/^      count_residue <= (clear_pipe\\[2\\] \\& ~correct_pipe\\[2\\]) ? '0 : count_end;\$/      count_residue <= count_end;/"
-  "seventh_multiple_dropped caught s/^    if (!less_7\\[24\\]) result = less_7\\[20:0\\];\$/    if (1'b0) result = less_7[20:0];/"
+  "seventh_multiple_dropped caught s/^      ({21{at_least\\[7\\]}} \\& less_7\\[20:0\\]);\$/      21'd0;/"
 )
 pids=""
 for entry in "${mutants[@]}"; do

@@ -32,7 +32,9 @@ module frame_residue (
 
   // One radix-8 digit of a restoring division. The partial value is below
   // 8 times the divisor, so the largest multiple at or below it leaves a
-  // remainder below the divisor.
+  // remainder below the divisor. The compares are a thermometer code, so
+  // each candidate is picked by its own compare and the next one's, and the
+  // result is an AND-OR of the candidates rather than a chain of selects.
   function automatic logic [20:0] digit(
     input logic [23:0] partial,
     input logic [21:0] times_1,
@@ -47,6 +49,7 @@ module frame_residue (
     logic [24:0] less_5;
     logic [24:0] less_6;
     logic [24:0] less_7;
+    logic [7:1]  at_least;
     logic [20:0] result;
     less_1 = {1'b0, partial} - {3'b0, times_1};
     less_2 = {1'b0, partial} - {2'b0, times_1, 1'b0};
@@ -55,14 +58,15 @@ module frame_residue (
     less_5 = {1'b0, partial} - {1'b0, times_5};
     less_6 = {1'b0, partial} - {times_3, 1'b0};
     less_7 = {1'b0, partial} - {1'b0, times_7};
-    if (!less_7[24]) result = less_7[20:0];
-    else if (!less_6[24]) result = less_6[20:0];
-    else if (!less_5[24]) result = less_5[20:0];
-    else if (!less_4[24]) result = less_4[20:0];
-    else if (!less_3[24]) result = less_3[20:0];
-    else if (!less_2[24]) result = less_2[20:0];
-    else if (!less_1[24]) result = less_1[20:0];
-    else result = partial[20:0];
+    at_least = {~less_7[24], ~less_6[24], ~less_5[24], ~less_4[24], ~less_3[24], ~less_2[24], ~less_1[24]};
+    result = ({21{~at_least[1]}} & partial[20:0]) |
+      ({21{at_least[1] & ~at_least[2]}} & less_1[20:0]) |
+      ({21{at_least[2] & ~at_least[3]}} & less_2[20:0]) |
+      ({21{at_least[3] & ~at_least[4]}} & less_3[20:0]) |
+      ({21{at_least[4] & ~at_least[5]}} & less_4[20:0]) |
+      ({21{at_least[5] & ~at_least[6]}} & less_5[20:0]) |
+      ({21{at_least[6] & ~at_least[7]}} & less_6[20:0]) |
+      ({21{at_least[7]}} & less_7[20:0]);
     return result;
   endfunction
 
