@@ -218,12 +218,20 @@ module config_parser (
   localparam logic [11:0] ADDRESS_FRAME_LENGTH = 12'h002;
   localparam logic [11:0] ADDRESS_PILOT_CYCLE = 12'h003;
 
+  // The packet's kind is decoded from W0 as it arrives, so that the residue unit's selects
+  // come straight from registers.
   logic setting_packet;
 
-  assign setting_packet = (op == OP_WRITE) & ((address == ADDRESS_FRAME_LENGTH) | (address == ADDRESS_PILOT_CYCLE));
+  always_ff @(posedge clk) begin
+    if (take_w0) begin
+      setting_packet <= (rx_data[19:16] == OP_WRITE) &
+        ((rx_data[11:0] == ADDRESS_FRAME_LENGTH) | (rx_data[11:0] == ADDRESS_PILOT_CYCLE));
+      setting_length <= (rx_data[19:16] == OP_WRITE) & (rx_data[11:0] == ADDRESS_FRAME_LENGTH);
+    end
+  end
+
   assign setting_take = take_w2;
   assign setting_wait = setting_packet & (take_w2 | (word_count == 2'd3));
-  assign setting_length = (op == OP_WRITE) & (address == ADDRESS_FRAME_LENGTH);
   assign setting_value = {data_high[12:0], rx_data[23:16]};
   assign setting_start = setting_packet & take_w3;
 

@@ -85,12 +85,30 @@ module frame_residue (
   assign source_last = !setting_length ? frame_last :
     (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
 
+  // The first digit takes bits 20:9, below 4,096, and so at most four times any divisor: W2
+  // loads the divisor and its triple, and the two larger odd multiples follow a cycle later.
+  // Until then those two read all ones, which no partial value reaches.
+  logic taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n || setting_take) begin
       times_1 <= !rst_n ? 22'(RESET_LAST) + 22'd1 : 22'(source_last) + 22'd1;
       times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : 24'(source_last) * 24'd3 + 24'd3;
-      times_5 <= !rst_n ? 24'(RESET_LAST) * 24'd5 + 24'd5 : 24'(source_last) * 24'd5 + 24'd5;
-      times_7 <= !rst_n ? 24'(RESET_LAST) * 24'd7 + 24'd7 : 24'(source_last) * 24'd7 + 24'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= setting_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || setting_take || taken) begin
+      times_5 <= (!rst_n || setting_take) ? '1 : {times_1, 2'b00} + 24'(times_1);
+      times_7 <= (!rst_n || setting_take) ? '1 : 24'({times_1, 3'b000} - 25'(times_1));
     end
   end
 
