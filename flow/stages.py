@@ -167,6 +167,11 @@ def stage_inputs(level, stage, previous):
         for base in (os.path.join("flow", base_level(level), script), os.path.join("flow", "common", script)):
             if os.path.relpath(path, PROJECT) != base and base in text.replace("$::env(PROJECT_DIR)/", ""):
                 inputs[base] = digest_file(os.path.join(PROJECT, base))
+        # A level's own script also keys on the level's files that it sources by name.
+        if os.path.relpath(path, PROJECT).startswith(os.path.join("flow", base_level(level)) + os.sep):
+            for named in re.findall(r"flow/%s/[\w.]+\.tcl" % re.escape(base_level(level)), text):
+                if named != os.path.relpath(path, PROJECT) and os.path.exists(os.path.join(PROJECT, named)):
+                    inputs[named] = digest_file(os.path.join(PROJECT, named))
     for path in extra_files(level, extras):
         if not os.path.exists(path):
             sys.exit(f"stages: {name} needs {os.path.relpath(path, PROJECT)}, which does not exist")
