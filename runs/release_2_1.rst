@@ -106,7 +106,7 @@ release 2.0's single add or subtract wraps it. Synthesis of the top went from
 11,284 cells (C9) to 12,841 (C11), and after the tree the worst setup slack
 was +0.023 ns against C9's +0.043 ns, on the sequencer's paths in both.
 
-For 15 cycles after a write the residues are the old values' (a detection
+In that first residue unit, for 15 cycles after a write the residues are the old values' (a detection
 with s in cycles t+1 to t+15 of a write with W3 at t), and likewise after a
 correction that restarts a division. That is a listed departure (design
 plan, Pilot correlator and acquisition; integration notes, Open items). The
@@ -128,6 +128,94 @@ a correction that falls outside a write's division, seed 4 showed one
 mismatch: a second correction inside the division that a first correction
 had restarted, which the design plan counts among the departure's cycles,
 and the bench now does too.
+
+Residues exact after a write
+----------------------------
+
+The first residue unit kept the old values' residues for 15 cycles after a
+write, and the host cannot time a PILOT_CYCLE write against a pilot. The
+residues now run three cycles behind the counter (design plan, Pilot
+correlator and acquisition): a FRAME_LENGTH or PILOT_CYCLE packet loads the
+divisor at W2 and starts its division at W3, one radix-8 digit a cycle, and
+the last digit lands at t+4, two cycles after the write is held. The
+correlator's third stage wraps the difference of the two residues. The
+prefetch for an acquiring correction also takes a flag that the register
+bank loads with PILOT_CYCLE and FRAME_LENGTH, in place of the compare of the
+live registers that failed setup in C12.
+
+The logic was settled in five builds of both tops, each from the routed
+partitions (NUM_CORES=6, two at a time):
+
+====  =======  ==============================================  ===========  ============  ===============================
+run   commit   residue unit                                    placed area  placed setup  outcome
+====  =======  ==============================================  ===========  ============  ===============================
+R1    31dd2c3  three dividends, a start digit and a loop       324,979 um2  -1.874 ns     stopped after placement
+               digit each
+R2    2c8da6b  two dividends, one digit each                   not read     -0.060 /      global routing did not clear
+                                                                            +0.009 ns     its overflow
+R3    4e99a86  R2, placement also routability driven           289,716 um2  -0.418 /      global routing did not clear
+                                                                            -0.038 ns     its overflow
+R4    c317917  three radix-2 steps a cycle, no multiples       251,710 um2  -5.074 /      stopped after placement
+                                                                            -4.454 ns
+R5    144afb7  R2 less two delayed residues, global route      277,471 um2  +0.169 /      no overflow; -0.819 / -1.915
+               derated less                                                 +0.320 ns     ns on global-route parasitics
+R6    d28ecd8  R5, digit select as AND-OR                      275,976 um2  +0.076 /      no overflow; -1.298 / -1.426
+                                                                            +0.089 ns     ns, repair to -0.513 ns
+                                                                                          (1k), on the multiples at W2
+R7    1ce4a7c  R6, packet kind from W0, larger multiples a     269,745 um2  +0.124 /      no overflow; repair to -0.661 /
+               cycle after W2                                               -0.007 ns     -0.481 ns, then -1.307 ns (1k)
+                                                                                          behind a rebuffer chain
+====  =======  ==============================================  ===========  ============  ===============================
+
+Setup slack is the tarn_tda / tarn_tda_1k pair at the slow corner. R1's
+three digit circuits a dividend spread the unit over the spine, and repair
+strung chains of up to 60 ``buf_1`` along its paths. In R2 the unit's
+registers reached from x = 290 to 2,267 um along the spine, global-route
+wirelength rose from 1.71 m (C12) to 2.34 m, and the router cycled through
+its 50 extra iterations beside the two table SRAMs while dropping clock
+NDRs. Routability-driven placement (R3) spread the top further, with 2,228
+cells in the vertical channel against C12's 582, lost 0.3 to 0.5 ns after
+the tree (-0.327 / -0.470 ns), and did not clear the overflow either. Three radix-2 steps a
+cycle (R4) were mapped as ripple carry, about 4.3 ns a step. R5 kept R2's
+digits, dropped two delayed copies of PILOT_CYCLE's residue, and derated
+global routing about a third less (Metal2 0.2, Metal3 0.1, Metal4 0.05,
+Metal5 0, TopMetal1 0.05), after which both tops routed globally with no
+overflow. The digit then chose its result through a chain of seven selects,
+which R6 replaced by an AND-OR of the eight candidates picked from the
+thermometer of the compares. R6's worst paths ran from the parser's header
+through the packet decode and three multiplier adders into the multiples at
+W2, so the packet's kind is now registered at W0 and only the divisor and
+its triple load at W2 (the first digit can take no multiple above four),
+with five and seven times the divisor formed a cycle later (R7). R7's
+derivative ended its global-route stage at -1.307 ns on a path into the
+multiples that repair had lengthened by 32 fanout-one ``rebuffer`` cells in a
+row, about 4 ns. Taking every chain of four or more such cells out of that
+database removed 278 buffers and left -0.178 ns on placement parasitics::
+
+    worst slack max -1.307
+    rebuffer chains: 278 buffers removed
+    worst slack max -0.178
+
+The top's setup repairs are now followed by that removal and a second repair
+without buffering (``flow/tarn_tda/rebuffer_chains.tcl``, commit 2e64503,
+runs C13 and C14).
+
+The random check on the final unit (``make residue-check``, commit
+1ce4a7c's RTL) judges every sample, those right after a write included::
+
+    seed 1: 196585 samples checked, 116077 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    seed 1: 3414 samples in the 7 cycles up to a correction, ignored by the acquisition and not judged
+    seed 1: 23939 samples within 15 cycles after a write or correction, 14483 of them above FRAME_LENGTH
+    seed 2: 196551 samples checked, 119193 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    seed 3: 196447 samples checked, 116274 of them with the counter or PILOT_CYCLE above FRAME_LENGTH, 0 wrong
+    fault: the bench fails a wrap that adds or subtracts FRAME_LENGTH + 1 once, as it must
+    mutant corrected_written_unused: caught (listed caught)
+    mutant length_landing_ignored: caught (listed caught)
+    mutant pilot_enable_inverted: caught (listed caught)
+    mutant correction_soon_ignored: caught (listed caught)
+    mutant landing_boundary_ignored: caught (listed caught)
+    mutant seventh_multiple_dropped: caught (listed caught)
+    residue_check: PASS
 
 Scenarios
 ---------
@@ -153,6 +241,18 @@ On 57ded22 all eight pass at both levels::
 
 With the divider's RTL in place of the correlator, the script, which then
 listed ``error_wrap_far`` as a miss, failed because the miss passed.
+
+Three more scenarios write PILOT_CYCLE or FRAME_LENGTH with W3 at s-1, s-8
+and s-14 of a tracked or acquiring pilot, with the written value or the
+counter above FRAME_LENGTH. On 57ded22 all three fail, each error taken
+against the old value::
+
+    pilot_write_tracked    ERROR cycle 2415: fh_tx idle word d6000000, expected d60ff600
+    pilot_write_tracked    ERROR cycle 2978: vcxo_update 1 word 32768, expected an update to 32779
+    pilot_write_acquired   ERROR cycle 715: fh_tx idle word d600c800, expected d6006400
+    length_write_acquired  ERROR cycle 2715: fh_tx idle word d604b000, expected d600c800
+
+All eleven pass at both levels on the residue unit of commit 1ce4a7c.
 
 Flat timing judged
 ------------------
