@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 0
 source $::env(PROJECT_DIR)/flow/common/corners.tcl
+source $::env(PROJECT_DIR)/flow/tarn_tda/rebuffer_chains.tcl
 source /opt/signoff/sdc.tcl
 set_routing_layers -signal Metal2-$cts(top_layer) -clock Metal2-$cts(top_layer)
 set_dont_use $cts(dont_use)
