@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 (RTL of commit 57ded22) mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 (with a listed departure in the 15 cycles after a FRAME_LENGTH or PILOT_CYCLE write), and makes the flat timing check fail on slack that is not positive (section Release 2.1). Its function checks pass at both levels and in the derivative. Of its two builds, C12 (`make signoff-1k`) fails setup at the derivative's top by 0.169 ns (5 endpoints, from PILOT_CYCLE through the frame timer's prefetch into the sequencer's read pointer), and C11 (`make signoff`) was still in its routed ECO stage when this was written, so neither part is signed off with it. C10, `make signoff-1k` of the same top RTL without the residues (commit eb1bdf9), gave SIGNOFF PASS at both levels with 14 of 15 own steps passing: the strict antenna deck found 23 markers at the top. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Its layout, runs C13 (`make signoff`) and C14 (`make signoff-1k`) of commit 7add296, was still running when this was written, so neither part is signed off with it. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -571,9 +571,8 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off: C12's top misses setup by 0.169 ns on the paths from PILOT_CYCLE through the acquisition's prefetch compare into the sequencer's read pointer, and C11 was still running when this was written (section Release 2.1). The derivative's top met +0.073 ns on the same paths' RTL without the residues (C10), whose compares add loads on PILOT_CYCLE.
+- Release 2.1's layout is not signed off: runs C13 and C14 of commit 7add296 were still running when this was written (section Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
-- The timing error can be wrong for a detection in the 15 cycles after a FRAME_LENGTH or PILOT_CYCLE write, where the counter or PILOT_CYCLE is above FRAME_LENGTH (design plan, Pilot correlator and acquisition).
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
 - At the top, 50 of the 100 worst setup endpoints pass through a hold cell
