@@ -647,14 +647,30 @@ both above the command's bars. The block's survivors in C8 were not read one
 by one against the specification.
 
 The RTL of release 2.1 changes the block's draw. A run of ``signoff run
---only lock,design,bench,mutants,coverage`` on commit 2c8da6b caught 28 of 30
-mutants over all modules and 18 of 20 in control logic, and covered 99.1% of
-lines (1,204 of 1,215) and 98.7% of branches (676 of 685). Its four
-survivors are the ``uplink_active``, distribution ``reset_busy``, ``live_b``
-and sequencer ``sw_action`` rows of the table above, each read against the
-specification. The twelve runs of the sign-off bench keep the counter and
-PILOT_CYCLE within the frame, so they reach the residue unit's division only
-with small values. Two of its points stay uncovered there (a digit that
-takes the fifth multiple, and a length write landing with a boundary in its
-W3's cycle). ``make residue-check`` reaches both: a copy of the unit with
-counters added saw 356 and 115 of them in seed 1's million cycles.
+--only lock,design,bench,mutants,coverage`` on the RTL of commit 1ce4a7c
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and
+covered 99.2% of lines (1,208 of 1,218) and 98.8% of branches (675 of 683).
+Four of its five survivors are the ``uplink_active``, distribution
+``reset_busy``, ``live_b`` and sequencer ``sw_action`` rows of the table
+above, each read against the specification. The fifth is new:
+
+=====================================================  ==========================================
+mutant                                                 why no test sees it
+=====================================================  ==========================================
+parser ``setting_packet`` stuck at 1 in the residue    every packet's W3 then starts a division,
+unit's start (block)                                   but the residue unit takes a division's
+                                                       results only for a write that lands, and
+                                                       a FRAME_LENGTH or PILOT_CYCLE packet
+                                                       reloads both dividends and the divisor at
+                                                       its own W2, so a division started by
+                                                       another packet leaves nothing behind;
+                                                       power only
+=====================================================  ==========================================
+
+The twelve runs of the sign-off bench keep the counter and PILOT_CYCLE
+within the frame, so they reach the residue unit's division only with small
+values. One of its points stays uncovered there, a length write landing with
+a boundary in its W3's cycle. ``make residue-check`` reaches it: a copy of
+the unit with a counter added saw it 115 times in seed 1's million cycles
+(on the unit of commit 2c8da6b, whose case logic is the same), and its
+mutant ``landing_boundary_ignored`` fails the bench.

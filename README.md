@@ -163,7 +163,7 @@ frame-scenarios` plays eleven scenarios outside the sign-off bench, all
 passing at both levels, three of them writes with W3 one to fourteen cycles
 before a pilot; `make residue-check` compares the residue unit and the
 correlator with the design plan's formula at random, in every cycle after a
-write, and fails five mutants of the unit.
+write, and fails six mutants of the unit.
 
 Runs, all at NUM_CORES=4 in clean checkouts:
 
