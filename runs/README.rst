@@ -94,6 +94,13 @@ C10   tda_chain_1k  eb1bdf9    ECO, GDS        +0.224     0        +0.057  0    
 C10   tarn_tda_1k   eb1bdf9    ECO, GDS        +0.073     0        +0.075  0          0      289,874 um2  17,744  Release 2.1
 C11   tarn_tda      ec0c5b4    global route    +0.096     n/a      +0.135  0          n/a    n/a          n/a     Release 2.1
 C12   tarn_tda_1k   57ded22    ECO, GDS        -0.169     -0.578   n/a     0          n/a    n/a          n/a     Release 2.1
+V1    tarn_tda      31dd2c3    placement       -1.874     n/a      n/a     n/a        n/a    324,979 um2  22,292  Release 2.1
+V2    tarn_tda_1k   2c8da6b    global route    n/a        n/a      n/a     yes        n/a    n/a          18,148  Release 2.1
+V3    tarn_tda_1k   4e99a86    global route    n/a        n/a      n/a     yes        n/a    288,840 um2  18,553  Release 2.1
+V4    tarn_tda_1k   c317917    placement       -4.454     n/a      n/a     n/a        n/a    251,710 um2  15,527  Release 2.1
+V5    tarn_tda_1k   144afb7    global route    -0.976     n/a      n/a     0          n/a    277,471 um2  17,698  Release 2.1
+V6    tarn_tda_1k   d28ecd8    global route    -0.513     n/a      n/a     0          n/a    275,976 um2  17,474  Release 2.1
+V7    tarn_tda_1k   1ce4a7c    global route    -1.307     n/a      +0.144  0          n/a    269,745 um2  16,841  Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -116,7 +123,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
-- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the release, running when recorded)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V7 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

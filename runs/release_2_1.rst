@@ -149,44 +149,44 @@ partitions (NUM_CORES=6, two at a time):
 ====  =======  ==============================================  ===========  ============  ===============================
 run   commit   residue unit                                    placed area  placed setup  outcome
 ====  =======  ==============================================  ===========  ============  ===============================
-R1    31dd2c3  three dividends, a start digit and a loop       324,979 um2  -1.874 ns     stopped after placement
+V1    31dd2c3  three dividends, a start digit and a loop       324,979 um2  -1.874 ns     stopped after placement
                digit each
-R2    2c8da6b  two dividends, one digit each                   not read     -0.060 /      global routing did not clear
+V2    2c8da6b  two dividends, one digit each                   not read     -0.060 /      global routing did not clear
                                                                             +0.009 ns     its overflow
-R3    4e99a86  R2, placement also routability driven           289,716 um2  -0.418 /      global routing did not clear
+V3    4e99a86  V2, placement also routability driven           289,716 um2  -0.418 /      global routing did not clear
                                                                             -0.038 ns     its overflow
-R4    c317917  three radix-2 steps a cycle, no multiples       251,710 um2  -5.074 /      stopped after placement
+V4    c317917  three radix-2 steps a cycle, no multiples       251,710 um2  -5.074 /      stopped after placement
                                                                             -4.454 ns
-R5    144afb7  R2 less two delayed residues, global route      277,471 um2  +0.169 /      no overflow; -0.819 / -1.915
+V5    144afb7  V2 less two delayed residues, global route      277,471 um2  +0.169 /      no overflow; -0.819 / -1.915
                derated less                                                 +0.320 ns     ns on global-route parasitics
-R6    d28ecd8  R5, digit select as AND-OR                      275,976 um2  +0.076 /      no overflow; -1.298 / -1.426
+V6    d28ecd8  V5, digit select as AND-OR                      275,976 um2  +0.076 /      no overflow; -1.298 / -1.426
                                                                             +0.089 ns     ns, repair to -0.513 ns
                                                                                           (1k), on the multiples at W2
-R7    1ce4a7c  R6, packet kind from W0, larger multiples a     269,745 um2  +0.124 /      no overflow; repair to -0.661 /
+V7    1ce4a7c  V6, packet kind from W0, larger multiples a     269,745 um2  +0.124 /      no overflow; repair to -0.661 /
                cycle after W2                                               -0.007 ns     -0.481 ns, then -1.307 ns (1k)
                                                                                           behind a rebuffer chain
 ====  =======  ==============================================  ===========  ============  ===============================
 
-Setup slack is the tarn_tda / tarn_tda_1k pair at the slow corner. R1's
+Setup slack is the tarn_tda / tarn_tda_1k pair at the slow corner. V1's
 three digit circuits a dividend spread the unit over the spine, and repair
-strung chains of up to 60 ``buf_1`` along its paths. In R2 the unit's
+strung chains of up to 60 ``buf_1`` along its paths. In V2 the unit's
 registers reached from x = 290 to 2,267 um along the spine, global-route
 wirelength rose from 1.71 m (C12) to 2.34 m, and the router cycled through
 its 50 extra iterations beside the two table SRAMs while dropping clock
-NDRs. Routability-driven placement (R3) spread the top further, with 2,228
+NDRs. Routability-driven placement (V3) spread the top further, with 2,228
 cells in the vertical channel against C12's 582, lost 0.3 to 0.5 ns after
 the tree (-0.327 / -0.470 ns), and did not clear the overflow either. Three radix-2 steps a
-cycle (R4) were mapped as ripple carry, about 4.3 ns a step. R5 kept R2's
+cycle (V4) were mapped as ripple carry, about 4.3 ns a step. V5 kept V2's
 digits, dropped two delayed copies of PILOT_CYCLE's residue, and derated
 global routing about a third less (Metal2 0.2, Metal3 0.1, Metal4 0.05,
 Metal5 0, TopMetal1 0.05), after which both tops routed globally with no
 overflow. The digit then chose its result through a chain of seven selects,
-which R6 replaced by an AND-OR of the eight candidates picked from the
-thermometer of the compares. R6's worst paths ran from the parser's header
+which V6 replaced by an AND-OR of the eight candidates picked from the
+thermometer of the compares. V6's worst paths ran from the parser's header
 through the packet decode and three multiplier adders into the multiples at
 W2, so the packet's kind is now registered at W0 and only the divisor and
 its triple load at W2 (the first digit can take no multiple above four),
-with five and seven times the divisor formed a cycle later (R7). R7's
+with five and seven times the divisor formed a cycle later (V7). V7's
 derivative ended its global-route stage at -1.307 ns on a path into the
 multiples that repair had lengthened by 32 fanout-one ``rebuffer`` cells in a
 row, about 4 ns. Taking every chain of four or more such cells out of that
