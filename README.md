@@ -165,14 +165,16 @@ before a pilot; `make residue-check` compares the residue unit and the
 correlator with the design plan's formula at random, in every cycle after a
 write, and fails six mutants of the unit.
 
-Runs, all at NUM_CORES=4 in clean checkouts:
+Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 and C14 at NUM_CORES=6:
 
 | run | what | result |
 |---|---|---|
 | C9 | `make signoff` of eb1bdf9 (fb2e0f8's flow inputs, no residues) | stopped in the top's detailed routing (2 violations left at the 21st stubborn-tile pass) to free its cores for C11; partition routed, top at global routing +0.160 / +0.090 ns |
 | C10 | `make signoff-1k` of eb1bdf9 | SIGNOFF PASS at both levels; 14 of 15 own steps, the strict antenna deck failing with 23 markers at the top (5 gate shapes, at a repair buffer's input and at two input pins of the table SRAM `u_sequencer.u_table_b`); top setup +0.073 ns, hold +0.075 ns, flat +0.073 / +0.058 ns, port skew 0.230 ns, power 104.1 mW |
-| C11 | `make signoff` of ec0c5b4 (release 2.1) | running when this was written: top at global routing +0.096 / +0.135 ns (worst path from `pilot_cycle` to the table SRAM), detailed routing with no violation, then in its routed ECO stage |
-| C12 | `make signoff-1k` of 57ded22 (release 2.1) | partition routed and signed off (`tda_chain_1k-signoff` passed); the top's sign-off fails `slack`: setup -0.169 ns at the slow corner, 5 of 4,658 endpoints, all from `u_registers.pilot_cycle[6]` through the prefetch compare of an acquiring correction into `u_sequencer.read_pointer`, with the launching register bank's gated clock 0.9 ns later than the capture's; the rest of its run was still going when this was written |
+| C11 | `make signoff` of ec0c5b4 (first residue unit) | stopped in its routed ECO stage at the end of its session: top at global routing +0.096 / +0.135 ns (worst path from `pilot_cycle` to the table SRAM), detailed routing with no violation |
+| C12 | `make signoff-1k` of 57ded22 (release 2.1) | partition routed and signed off (`tda_chain_1k-signoff` passed); the top's sign-off fails `slack`: setup -0.169 ns at the slow corner, 5 of 4,658 endpoints, all from `u_registers.pilot_cycle[6]` through the prefetch compare of an acquiring correction into `u_sequencer.read_pointer`, with the launching register bank's gated clock 0.9 ns later than the capture's; stopped at the end of its session |
+| C13 | `make signoff` of 7add296 (release 2.1) | running when this was written: partition reused from C11's build (same stage keys); top at global routing with no overflow, -1.384 ns setup and -0.957 ns hold after the stage, from a gated clock of the frame number whose leaf net reaches a register 1.1 mm away (1.3 ns of skew) |
+| C14 | `make signoff-1k` of 7add296 (release 2.1) | running when this was written: partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
 
 The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
 and the register trial's `eco/register_trial.patch` name cells of release
