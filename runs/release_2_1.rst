@@ -279,7 +279,7 @@ The figures of the first two are those of the first routed flat run (F1).
 Runs
 ----
 
-All four are clean checkouts at NUM_CORES=4, run side by side, with each
+C9 to C12 are clean checkouts at NUM_CORES=4, run side by side, with each
 partition built in its own run (C11 took C9's routed partition by copying
 its build folder, whose stage keys matched).
 
@@ -326,7 +326,7 @@ C7 and C8; these nets were not mended in this release.
 C11 (``make signoff`` of ec0c5b4, release 2.1) reached global routing with
 +0.096 ns setup (the table SRAM ``u_sequencer.u_table_b`` from
 ``pilot_cycle``) and +0.135 ns hold, and routed with no violation. It was
-still in its routed ECO stage when this record was written.
+stopped in its routed ECO stage when its session ended.
 
 C12 (``make signoff-1k`` of 57ded22, release 2.1) routed and signed off its
 partition (``tda_chain_1k-signoff`` passed). The top's sign-off failed
@@ -347,4 +347,24 @@ and the correlator's compare add loads to ``pilot_cycle``; without them
 build: the prefetch compare from registers that the frame timer already
 derives from PILOT_CYCLE and FRAME_LENGTH, with the one cycle they lag
 covered; or the registers' gated clock balanced against the sequencer's.
-The rest of C12 was still running when this record was written.
+C12 was stopped when its session ended. The prefetch now takes a flag that
+the register bank loads with PILOT_CYCLE and FRAME_LENGTH (commit 1ce4a7c).
+
+C13 (``make signoff`` of 7add296) and C14 (``make signoff-1k`` of 7add296)
+are the release with the exact residues, at NUM_CORES=6 side by side, each
+partition taken from C11's and C12's build folders, whose stage keys
+matched. Both tops routed globally without overflow. After the global-route
+stage's repairs, diodes and incremental route::
+
+    C13  global_route: repaired  slow setup -1.384 hold -0.822  fast setup 2.233 hold -0.957
+    C14  global_route: repaired  slow setup -0.311 hold 0.271  fast setup 2.892 hold 0.138
+
+C13's worst hold path runs between two bits of the frame number, whose
+gated clock's leaf net ``clknet_2_2_0__13204_`` drives registers near x =
+1,700 um and one at x = 382 um; that leaf arrives 1.3 ns late (0.661 pF).
+Its worst setup paths are in the uplink sum. C14's worst paths are the
+residue unit's digits. Both were in detailed routing, at about 5,000 and
+7,700 violations in the fifth pass, when this record was written; their
+ECO stages repair setup with 0.4 ns of margin and hold on the routed
+databases.
+
