@@ -9,9 +9,12 @@ top with a divider in the correlator did not meet timing (Q1 to Q12 below),
 so both parts were first rebuilt without the wrap (C9 is ``make signoff`` and
 C10 is ``make signoff-1k``, both of a clean checkout of commit eb1bdf9, whose
 flow inputs are fb2e0f8's). The wrap then came back as residues of the
-counter and PILOT_CYCLE (commit 57ded22), and the release is C11
-(``make signoff`` of ec0c5b4) and C12 (``make signoff-1k`` of 57ded22), all
-four at NUM_CORES=4.
+counter and PILOT_CYCLE (commit 57ded22), built as C11 (``make signoff``
+of ec0c5b4) and C12 (``make signoff-1k`` of 57ded22), all four at
+NUM_CORES=4. That residue unit kept the old values' residues for 15 cycles
+after a write. The residues are now exact in every cycle (V1 to V7 below
+settled the logic), and the release is C13 and C14 (``make signoff`` and
+``make signoff-1k`` of 7add296, NUM_CORES=6).
 
 Lost switch points at frame boundaries
 --------------------------------------
