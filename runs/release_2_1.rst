@@ -363,11 +363,29 @@ stage's repairs, diodes and incremental route::
     C14  global_route: repaired  slow setup -0.311 hold 0.271  fast setup 2.892 hold 0.138
 
 C13's worst hold path runs between two bits of the frame number, whose
-gated clock's leaf net ``clknet_2_2_0__13204_`` drives registers near x =
-1,700 um and one at x = 382 um; that leaf arrives 1.3 ns late (0.661 pF).
+gated clock's leaf net ``clknet_2_2_0__13204_`` drives far-sink buffers
+near x = 1,700 um and one at x = 382 um, whose register's clock therefore
+arrives 1.3 ns late (0.661 pF on that leaf).
 Its worst setup paths are in the uplink sum. C14's worst paths are the
-residue unit's digits. Both were in detailed routing, at about 5,000 and
-7,700 violations in the fifth pass, when this record was written; their
-ECO stages repair setup with 0.4 ns of margin and hold on the routed
-databases.
+residue unit's digits. Detailed routing converges far more slowly than
+C12's, probably because the lower global-route derating leaves it less
+room beside the tables. The
+router's violations after its first route (0) and each optimization pass:
+
+======  ======  ======  ======  =====  =====  =====  =====
+run     0       1       2       3      4      5      6
+======  ======  ======  ======  =====  =====  =====  =====
+C12     10,317  6,219   5,700   866    255    179    135
+C13     22,370  15,813  15,546  8,448  7,013  6,357  n/a
+C14     20,761  15,042  12,995  5,804  5,069  4,718  4,217
+======  ======  ======  ======  =====  =====  =====  =====
+
+Both were still in detailed routing when the session that started them
+ended, so neither part has a routed database of release 2.1's final RTL.
+
+The next build should start from these findings: a derating between
+release 2.0's (which left overflow) and V5's (which slows detailed routing),
+judged by the router's fourth pass; the frame number's registers kept within
+one leaf of their gated clock at the top; and, if the spine stays this full,
+the residue unit held to the spine's centre, between the tables.
 
