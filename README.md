@@ -141,9 +141,9 @@ a3c6210b2821c3b631ed87c40b01d1a30d0f6619d4c11ddb30c6b57a42604509  122314  tda_ch
 
 ## Release 2.1
 
-Release 2.1 changes only the top's RTL (`rtl/top`), which release 2.0 and
-the derivative share; the partitions, floorplans and flow settings are
-release 2.0's. Its records are in runs/ (Release 2.1).
+Release 2.1 changes the top's RTL (`rtl/top`), which release 2.0 and the
+derivative share, and two of the top's flow settings; the partitions and
+floorplans are release 2.0's. Its records are in runs/ (Release 2.1).
 
 | change | reason |
 |---|---|
