@@ -376,12 +376,13 @@ router's violations after its first route (0) and each optimization pass:
 run     0       1       2       3      4      5      6
 ======  ======  ======  ======  =====  =====  =====  =====
 C12     10,317  6,219   5,700   866    255    179    135
-C13     22,370  15,813  15,546  8,448  7,013  6,357  n/a
+C13     22,370  15,813  15,546  8,448  7,013  6,357  6,176
 C14     20,761  15,042  12,995  5,804  5,069  4,718  4,217
 ======  ======  ======  ======  =====  =====  =====  =====
 
-Both were still in detailed routing when the session that started them
-ended, so neither part has a routed database of release 2.1's final RTL.
+A pass took about 25 minutes and removed about 5% of the violations (C14's
+seventh pass left 3,961), so both runs were stopped in detailed routing, and
+neither part has a routed database of release 2.1's final RTL.
 
 The next build should start from these findings: a derating between
 release 2.0's (which left overflow) and V5's (which slows detailed routing),

@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Its layout, runs C13 (`make signoff`) and C14 (`make signoff-1k`) of commit 7add296, routed globally without overflow but was still in a slowly converging detailed routing when its session ended, so neither part is signed off with it. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Its layout, runs C13 (`make signoff`) and C14 (`make signoff-1k`) of commit 7add296, routed globally without overflow, but its detailed routing converged so slowly that both runs were stopped there, so neither part is signed off with it. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -175,8 +175,8 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 and C14 at NUM_CORES=6:
 | C10 | `make signoff-1k` of eb1bdf9 | SIGNOFF PASS at both levels; 14 of 15 own steps, the strict antenna deck failing with 23 markers at the top (5 gate shapes, at a repair buffer's input and at two input pins of the table SRAM `u_sequencer.u_table_b`); top setup +0.073 ns, hold +0.075 ns, flat +0.073 / +0.058 ns, port skew 0.230 ns, power 104.1 mW |
 | C11 | `make signoff` of ec0c5b4 (first residue unit) | stopped in its routed ECO stage at the end of its session: top at global routing +0.096 / +0.135 ns (worst path from `pilot_cycle` to the table SRAM), detailed routing with no violation |
 | C12 | `make signoff-1k` of 57ded22 (release 2.1) | partition routed and signed off (`tda_chain_1k-signoff` passed); the top's sign-off fails `slack`: setup -0.169 ns at the slow corner, 5 of 4,658 endpoints, all from `u_registers.pilot_cycle[6]` through the prefetch compare of an acquiring correction into `u_sequencer.read_pointer`, with the launching register bank's gated clock 0.9 ns later than the capture's; stopped at the end of its session |
-| C13 | `make signoff` of 7add296 (release 2.1) | stopped in detailed routing (6,357 violations after the fifth pass) with its session: partition reused from C11's build (same stage keys); top at global routing with no overflow, -1.384 ns setup and -0.957 ns hold after the stage, from a gated clock of the frame number whose leaf net reaches a register 1.1 mm away (1.3 ns of skew) |
-| C14 | `make signoff-1k` of 7add296 (release 2.1) | stopped in detailed routing (4,217 violations after the sixth pass) with its session: partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
+| C13 | `make signoff` of 7add296 (release 2.1) | stopped in detailed routing, not converging (6,176 violations after the sixth pass): partition reused from C11's build (same stage keys); top at global routing with no overflow, -1.384 ns setup and -0.957 ns hold after the stage, from a gated clock of the frame number whose leaf net reaches a register 1.1 mm away (1.3 ns of skew) |
+| C14 | `make signoff-1k` of 7add296 (release 2.1) | stopped in detailed routing, not converging (3,961 violations after the seventh pass): partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
 
 The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
 and the register trial's `eco/register_trial.patch` name cells of release
@@ -575,7 +575,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off: C13 and C14 (commit 7add296) ended their session in detailed routing, which converged far more slowly than C12's after the global-route derating was lowered to clear the overflow that the residue unit brought; C13's top also ended global routing at -1.384 ns setup and -0.957 ns hold, behind a frame-number register 1.1 mm from the rest of its gated clock's leaf (section Release 2.1, runs/ Release 2.1).
+- Release 2.1's layout is not signed off: C13 and C14 (commit 7add296) were stopped in detailed routing, which converged far more slowly than C12's after the global-route derating was lowered to clear the overflow that the residue unit brought; C13's top also ended global routing at -1.384 ns setup and -0.957 ns hold, behind a frame-number register 1.1 mm from the rest of its gated clock's leaf (section Release 2.1, runs/ Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
