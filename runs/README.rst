@@ -101,6 +101,9 @@ V4    tarn_tda_1k   c317917    placement       -4.454     n/a      n/a     n/a  
 V5    tarn_tda_1k   144afb7    global route    -0.976     n/a      n/a     0          n/a    277,471 um2  17,698  Release 2.1
 V6    tarn_tda_1k   d28ecd8    global route    -0.513     n/a      n/a     0          n/a    275,976 um2  17,474  Release 2.1
 V7    tarn_tda_1k   1ce4a7c    global route    -1.307     n/a      +0.144  0          n/a    269,745 um2  16,841  Release 2.1
+C13   tarn_tda      7add296    DR stopped      -1.384     n/a      -0.957  0          6,176  n/a          n/a     Release 2.1
+C14   tarn_tda_1k   7add296    DR stopped      -0.311     n/a      +0.138  0          3,961  n/a          n/a     Release 2.1
+V8    tarn_tda_1k   77f6465*   DR stopped      -5.088     n/a      -1.493  0          19689  n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -123,7 +126,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
-- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V7 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V8 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release, stopped in detailed routing)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

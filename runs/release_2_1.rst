@@ -384,9 +384,21 @@ A pass took about 25 minutes and removed about 5% of the violations (C14's
 seventh pass left 3,961), so both runs were stopped in detailed routing, and
 neither part has a routed database of release 2.1's final RTL.
 
-The next build should start from these findings: a derating between
-release 2.0's (which left overflow) and V5's (which slows detailed routing),
-judged by the router's fourth pass; the frame number's registers kept within
-one leaf of their gated clock at the top; and, if the spine stays this full,
-the residue unit held to the spine's centre, between the tables.
+One more trial, V8, took C14's tree database (commit 77f6465 with the
+global-route derating set between the two, Metal2 0.25, Metal3 0.12, Metal4
+0.06, Metal5 0.03, TopMetal1 0.06, from a working copy, NUM_CORES=12). Global
+routing cleared its overflow after 19 extra iterations, but clock branches
+went the long way round, and the stage ended far worse than C14's::
+
+    global_route: routed  slow setup -2.239 hold -2.244  fast setup 2.916 hold -1.677
+    global_route: repaired  slow setup -5.088 hold -1.346  fast setup 1.912 hold -1.493
+
+Its detailed routing started at 19,689 violations, and it was stopped there.
+With release 2.0's derating (a copy of C13's tree database, the same way)
+the routed figures were -4.227 ns setup and -2.833 ns hold. So no derating
+serves this spine: more of it sends clocks round the corridor, less of it
+leaves detailed routing without room. The next build has to take wiring out
+of the spine beside the tables, for example by holding the residue unit to
+the spine's centre between them or by a smaller divider, and must keep the
+frame number's registers within one leaf of their gated clock.
 

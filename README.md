@@ -575,7 +575,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off: C13 and C14 (commit 7add296) were stopped in detailed routing, which converged far more slowly than C12's after the global-route derating was lowered to clear the overflow that the residue unit brought; C13's top also ended global routing at -1.384 ns setup and -0.957 ns hold, behind a frame-number register 1.1 mm from the rest of its gated clock's leaf (section Release 2.1, runs/ Release 2.1).
+- Release 2.1's layout is not signed off: C13 and C14 (commit 7add296) were stopped in detailed routing, which converged far more slowly than C12's after the global-route derating was lowered to clear the overflow that the residue unit brought, while more derating sent clock branches round the corridor (V8: -5.088 ns setup after global routing), so the next build must take wiring out of the spine beside the tables; C13's top also ended global routing at -1.384 ns setup and -0.957 ns hold, behind a frame-number register 1.1 mm from the rest of its gated clock's leaf (section Release 2.1, runs/ Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
