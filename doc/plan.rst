@@ -775,7 +775,12 @@ sit one on each side of it, against the spine's edge in the stretch of
 partition edge between the control pins and the output pins, which holds no
 partition pins, with their pin edge facing the middle of the spine. The
 correlator, parser and status logic sit at the west end of the spine, beside
-the fronthaul ports. The south ports reach the spine through the plain
+the fronthaul ports. The rows along each table's pin edge carry its pin
+nets from the sequencer, so the placer keeps its cells 36 um from that edge
+(a soft blockage beyond the 12 um halo), and only the pins' diodes and
+repair buffers sit there. A clock gate whose registers the placer leaves in
+groups more than 300 um apart gets a copy for each far group before the tree
+is built, so that no leaf of the tree spans the spine. The south ports reach the spine through the plain
 channel between the two southern partitions, at most 60 um wide, and the
 northern channel matches it.
 

@@ -66,6 +66,11 @@ set centre_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$p
 set pin_dx [expr {abs([microns [lindex [[lindex $partition_pins 0] getAvgXY] 1]] - $centre_x)}]
 puts [format "cts: root at (%.2f, %.2f), partition clock pins %.2f um either side" $centre_x $centre_y $pin_dx]
 
+# clock gates
+source $::env(PROJECT_DIR)/flow/tarn_tda/gate_clones.tcl
+puts "cts: [split_clock_gates $block $cts(clock_gate) $cts(gate_gap)] clock gates copied"
+detailed_placement -max_displacement $cts(max_displacement)
+
 # tree of the top's own registers
 # It is built first, with the partitions' clock pins taken off the clock net, so that the builder
 # balances the gated branches and the event tables against the registers. Its root then moves

@@ -4,7 +4,7 @@
 # the spine. One gate then clocks registers up to 1.3 mm apart, and the tree builder's leaf that
 # reaches the far ones is late by a nanosecond or more. Each group of registers more than
 # $gap um from the next one along the die gets a copy of the gate with the same clock, enable and
-# test inputs, placed at the group's centre; legalization follows in the later stages.
+# test inputs, placed at the group's centre; the tree stage legalizes it.
 
 proc split_clock_gates {block pattern gap} {
   set copies 0

@@ -105,4 +105,26 @@ foreach inst [$block getInsts] {
 }
 cut_rows_around $keep_outs
 
+# pin bands
+# Each table's pin edge takes about a hundred nets from the sequencer, with a diode beside each
+# input. Cells placed in the rows along it (run V11) had their nets taken 7 to 13 times their length
+# round the full routing cells there, so a soft blockage keeps the placer's cells a band's depth
+# beyond the halo. Being soft, it lets the diodes and repair buffers that later stages add sit at
+# the pins. The west table's pins face north (MX), the east one's south (R0).
+set halo [dbu $macros(halo)]
+set band [dbu [expr {$macros(halo) + $macros(pin_band)}]]
+foreach inst $tables {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $band}]
+  } else {
+    set y0 [expr {[$box yMin] - $band}]
+    set y1 [$box yMin]
+  }
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] $y0 [expr {[$box xMax] + $halo}] $y1]
+  $blockage setSoft
+  puts [format "macros: no cell within %.1f um of the pin edge of %s" [microns [expr {$y1 - $y0}]] [$inst getName]]
+}
+
 write_db $::env(OUTPUT)

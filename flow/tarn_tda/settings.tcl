@@ -36,6 +36,8 @@ set macros(table) RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros(spine_centre) 360.0
 set macros(halo) 12.0
 set macros(partition_halo) 2.0
+# No cell within this much of a table's pin edge beyond its halo (macros.tcl)
+set macros(pin_band) 24.0
 
 # pin placement
 set pins(side_layer) Metal3
@@ -78,16 +80,6 @@ set global_place(density) 0.6
 set global_place(top_layer) TopMetal1
 set global_place(padding) 1
 set global_place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# The residue unit is held while the placer runs to the spine's full height west of the west
-# event table, at about half density (global_place.tcl).
-set global_place(partition) tda_chain
-set global_place(unit) u_residue.*
-set global_place(unit_density) 0.45
-set global_place(unit_gap) 12.0
-set global_place(max_phi_coef) 1.03
-# A clock gate whose registers lie in groups more than this far apart gets a copy for each group.
-set global_place(gate_pattern) sg13g2_slgcp_*
-set global_place(gate_gap) 300.0
 
 # spare cells
 # A cluster holds what a late fix in the frame timing, sequencer or parser needs: a register and
@@ -142,6 +134,9 @@ set cts(pad_cell) sg13g2_buf_2
 set cts(own_pad_cells) 4
 set cts(partition_pad_cells) 4
 set cts(clock_gate) sg13g2_slgcp_*
+# A clock gate whose registers lie in groups more than this far apart along the die gets a copy
+# for each far group (gate_clones.tcl).
+set cts(gate_gap) 300.0
 set cts(cluster_size) 8
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
@@ -181,12 +176,13 @@ set cts(test_ports) {scan_en test_mode}
 # router's overflow passes sent clock branches between the east event table and the partitions
 # four to five times their length round the corridor, and hold failed by 1.7 ns at the
 # captures behind them. Derated by half, no clock net came out over twice its estimate.
-# Release 2.1's residue unit took the spine's placed cell area from 244,000 to 289,000 um2. Placed
-# beside the west table, it kept global routing from clearing its overflow there at these settings,
-# and at lower ones detailed routing could not converge (Metal2 shorts). Held west of the table
-# (global_place.tcl), it leaves that stretch to the tables' buses.
+# Release 2.1's residue unit took the spine's placed cell area from 244,000 to 289,000 um2. With
+# the horizontal layers derated so, global routing could not clear its overflow beside the tables;
+# with every layer derated less, detailed routing did not converge, most of its violations being
+# Metal2 shorts at the cells' pins. So Metal2 keeps that derating and the horizontal layers get
+# less.
 set global_route(top_layer) TopMetal1
-set global_route(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
+set global_route(layer_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.08 Metal5 0.0 TopMetal1 0.08}
 set global_route(congestion_iterations) 50
 set global_route(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set global_route(diode) sg13g2_antennanp
@@ -236,7 +232,7 @@ set eco(setup_margin) 0.4
 set eco(hold_margin) 0.06
 set eco(max_utilization) 98
 set eco(max_displacement) {500 100}
-set eco(layer_adjustments) {Metal2 0.3 Metal3 0.15 Metal4 0.08 Metal5 0.05 TopMetal1 0.08}
+set eco(layer_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.08 Metal5 0.0 TopMetal1 0.08}
 set eco(congestion_iterations) 50
 set eco(end_iteration) 64
 set eco(diode) sg13g2_antennanp
