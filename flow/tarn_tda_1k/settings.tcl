@@ -6,3 +6,8 @@ source $::env(PROJECT_DIR)/flow/tarn_tda/settings.tcl
 # global routing
 # The SRAM and partition input diodes are release 2.0's script, which global_route.tcl sources from the level's folder.
 set global_route(macro_diodes) ../tarn_tda/macro_diodes.tcl
+
+# detailed placement
+# Global placement left a correlator register 650 um below the spine, over a southern partition
+# (run C18), out of reach of release 2.0's 100 rows.
+set detail_place(max_displacement) {500 200}
