@@ -8,6 +8,6 @@ source $::env(PROJECT_DIR)/flow/tarn_tda/settings.tcl
 set global_route(macro_diodes) ../tarn_tda/macro_diodes.tcl
 
 # detailed placement
-# Global placement left a correlator register 650 um below the spine, over a southern partition
-# (run C18), out of reach of release 2.0's 100 rows.
-set detail_place(max_displacement) {500 200}
+# Global placement left a correlator register over a southern partition, 650 um below the spine
+# (run C18), beyond release 2.0's reach of 100 um (the setting is in microns).
+set detail_place(max_displacement) {500 800}
