@@ -3,11 +3,16 @@
 
 source $::env(PROJECT_DIR)/flow/tarn_tda/settings.tcl
 
-# global routing
-# The SRAM and partition input diodes are release 2.0's script, which global_route.tcl sources from the level's folder.
-set global_route(macro_diodes) ../tarn_tda/macro_diodes.tcl
-
 # detailed placement
 # Global placement left a correlator register over a southern partition, 650 um below the spine
 # (run C18), beyond release 2.0's reach of 100 um (the setting is in microns).
 set detail_place(max_displacement) {500 800}
+
+# global routing
+# The SRAM and partition input diodes are release 2.0's script, which global_route.tcl sources from the level's folder.
+set global_route(macro_diodes) ../tarn_tda/macro_diodes.tcl
+# On the derivative's smaller die, Metal2 derated 0.3 left overflow at the spine's west end and in
+# the south channel, and its removal took nets there 4 to 20 times their length (run C18): routed
+# setup -12.27 ns. With C14's settings its global route ended at -0.311 ns.
+set global_route(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
+set eco(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
