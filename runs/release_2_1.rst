@@ -402,3 +402,48 @@ of the spine beside the tables, for example by holding the residue unit to
 the spine's centre between them or by a smaller divider, and must keep the
 frame number's registers within one leaf of their gated clock.
 
+
+Layout of the final RTL
+-----------------------
+
+C15 to C19 are clean checkouts at NUM_CORES=6, run two side by side, each
+partition copied from C13's or C14's build folder (whose stage keys
+matched), so only the tops were built. V9 to V11 are trials on a copy of a
+top build from a working copy; their figures are the slack right after
+global routing, before the stage's repairs (``global_route: routed``).
+
+Holding the residue unit in place (54e9841). The unit's registers and the
+gates that only they read (4,204 cells, 50,417 um2) went to an exclusive
+region of the spine's full height west of the west table during global
+placement, removed after it. At half density the placer diverged
+(GPL-0307); with a smaller step it converged, but other logic then filled
+the rows along the tables::
+
+    C15  tarn_tda     routed  slow setup -8.556 hold -3.569  fast setup 0.782 hold -3.105
+    C16  tarn_tda_1k  routed  slow setup -3.164 hold -1.290  fast setup 2.002 hold -1.190
+    V9   tarn_tda     routed  slow setup -3.214 hold -2.539  (C13's lower derating)
+
+C15's stage then stopped in its repair on a router error (DRT-9419, an
+instance missing from the router's set), and C16 was stopped. In C15 the
+worst nets had 0.6 to 0.8 pF: a nand3 output and the delay chain into the
+own registers' tree root, each routed several times its length.
+
+V10 read C13's tree database with other derating: Metal2 0.3, Metal3 0.1,
+Metal4 0.08, Metal5 0, TopMetal1 0.08 gave -0.85 ns setup and -0.27 ns hold,
+about C13's own -0.866 / -0.344 ns with Metal2 at 0.2; the CUGR router
+(``-use_cugr``) with release 2.0's derating ended with 2,657 overflowing
+wire segments. V11 placed without the region and with the clock-gate copies:
+-9.81 ns setup and -2.75 ns hold. Its two worst nets both start in the row
+right above the west table's pin edge, at x = 1,005 and 1,018 um: a clock
+branch of 583 um to a far-sink buffer with 0.790 pF, and an o21ai output of
+276 um with 0.738 pF. The rows along a table's pin edge carry the
+sequencer's nets to its hundred-odd pins, and a cell placed there has no
+way out but round the full routing cells. C13 had 728 cells within 36 um
+of the two pin edges.
+
+So the next build (9789dd2) keeps the placer's cells 24 um beyond the 12 um
+halo along each table's pin edge (a soft blockage, which later diodes and
+repair buffers may enter; 128 cells ended there in C17), copies a clock gate
+for each group of its registers more than 300 um from the rest before the
+tree is built (C13's far frame-number register), and derates Metal2 0.3 as
+in release 2.0 with Metal3 0.1 and Metal5 0, and has no region.

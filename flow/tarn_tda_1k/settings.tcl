@@ -3,6 +3,13 @@
 
 source $::env(PROJECT_DIR)/flow/tarn_tda/settings.tcl
 
+# macro placement
+# On the derivative's die the 24 um band beside the event tables pushed logic to the spine's west
+# end, whose overflow then took nets there 4 to 20 times their length (C19: -1.700 ns routed,
+# -8.485 ns after the stage's repair). With 12 um the stage routed at -0.786 ns, with none at
+# -0.888 ns (V12, V13).
+set macros(pin_band) 12.0
+
 # detailed placement
 # Global placement left a correlator register over a southern partition, 650 um below the spine
 # (run C18), beyond release 2.0's reach of 100 um (the setting is in microns).

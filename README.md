@@ -142,8 +142,9 @@ a3c6210b2821c3b631ed87c40b01d1a30d0f6619d4c11ddb30c6b57a42604509  122314  tda_ch
 ## Release 2.1
 
 Release 2.1 changes the top's RTL (`rtl/top`), which release 2.0 and the
-derivative share, and two of the top's flow settings; the partitions and
-floorplans are release 2.0's. Its records are in runs/ (Release 2.1).
+derivative share, and the top's placement near the event tables, clock
+gates and routing settings; the partitions, and the outlines and macro
+places of both floorplans, are release 2.0's. Its records are in runs/ (Release 2.1).
 
 | change | reason |
 |---|---|
@@ -151,7 +152,10 @@ floorplans are release 2.0's. Its records are in runs/ (Release 2.1).
 | the frame timer flags every boundary exactly three edges ahead: from the live FRAME_LENGTH, at 2,097,149, and before a correction that lands on FRAME_LENGTH or one below it | a boundary without a prefetch lost the next frame's entries in cycles 0 to 2 |
 | `frame_residue` keeps the counter's and PILOT_CYCLE's residues modulo FRAME_LENGTH + 1 three cycles behind the counter, divides a written FRAME_LENGTH or PILOT_CYCLE from its packet's W2 and W3 before the value is needed, and the correlator wraps the residues' difference | the timing error was wrapped by one add or subtract, wrong for differences beyond one and a half frames |
 | the register bank flags whether an acquiring correction lands on FRAME_LENGTH, and the frame timer's prefetch takes the flag | the prefetch compared the live PILOT_CYCLE and FRAME_LENGTH, and those paths missed setup at the derivative's top (C12) |
-| the top's global routing and ECO stage derate Metal2 to TopMetal1 about a third less (0.2, 0.1, 0.05, 0, 0.05) | with the residue unit, global routing could not clear its overflow beside the tables (V2) |
+| the top's placer keeps its cells 36 um from each event table's pin edge (a soft blockage beyond the 12 um halo, `flow/tarn_tda/macros.tcl`) | cells in the rows along the west table's pin edge had their nets routed 7 to 13 times their length (V11) |
+| the tree stage copies a clock gate for each group of its registers more than 300 um from the rest (`flow/tarn_tda/gate_clones.tcl`) | a frame-number register 1.1 mm from the rest of its gated clock's leaf arrived 1.3 ns late (C13) |
+| the top's global routing and ECO stage derate Metal2 0.3 as in release 2.0, Metal3 0.1, Metal4 0.08, Metal5 0 and TopMetal1 0.08; the derivative's 0.2, 0.1, 0.05, 0 and 0.05 | with the residue unit, release 2.0's derating could not clear the overflow beside the tables (V2), and lower derating on Metal2 left detailed routing to converge slowly (C13, C14); the derivative's smaller die overflowed at Metal2 0.3 (C18) |
+| the derivative top's detailed placement moves a cell up to 800 um vertically | global placement left a register over a southern partition, 650 um from the spine (C18) |
 | rebuffer chains of four or more cells are taken out after the top's clock tree repair (`flow/tarn_tda/rebuffer_chains.tcl`) | after them the first global-route repair reached +0.072 / +0.081 ns, against -0.661 / -0.481 ns with them kept (V7) |
 | `scripts/flat_timing.tcl` fails on a worst slack or a partition pin's slack that is not positive | the check wrote its slack but never judged it |
 
