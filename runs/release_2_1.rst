@@ -447,3 +447,41 @@ repair buffers may enter; 128 cells ended there in C17), copies a clock gate
 for each group of its registers more than 300 um from the rest before the
 tree is built (C13's far frame-number register), and derates Metal2 0.3 as
 in release 2.0 with Metal3 0.1 and Metal5 0, and has no region.
+
+C17 (``make signoff`` of 9789dd2) placed at -0.164 ns with ideal clocks,
+copied four clock gates at the tree stage (among them the frame number's
+for 15 registers at x = 107 to 498 um and one at 1,396 um, and the uplink
+sum's pipeline gate for 64 registers at x = 1,199 to 1,425 um), and routed
+globally after 7 extra iterations::
+
+    global_route: routed    slow setup -0.674 hold -0.339  fast setup 3.104 hold -0.352
+    global_route: repaired  slow setup -0.663 hold 0.166  fast setup 2.670 hold 0.128
+
+Its worst paths load the written value from the parser's ``data_high`` into
+the residue unit's divisor multiples (``times_1``, ``times_3``), launched
+0.49 ns later than they are captured. Its detailed routing went down much
+faster than C13's (violations after the first route and each pass)::
+
+    C17  15,347  8,272  7,432  1,755  1,183  683  446  430  399
+
+The derivative did not take the same settings. C18 (``make signoff-1k`` of
+9789dd2, then of f5caade) stopped twice in detailed placement on a
+correlator register that global placement had left 650 um below the spine,
+over a southern partition: the stage's reach is 100 um, which f5caade read
+as rows. At 5629504 its global route read -12.27 ns: with Metal2 derated
+0.3 the derivative's smaller die overflowed at the spine's west end and in
+the south channel, and the router took nets there 4 to 20 times their
+length (the parser's CRC gates, with 0.94 to 1.04 pF). C19 (cc61292, C14's
+derating) routed at -1.700 ns, but its stage's repair ended at -8.485 ns
+on the same kind of nets: the 24 um band had pushed the derivative's logic
+to the west end (the status registers' tenth percentile from x = 227 um in
+C14 to 54 um). V12 and V13
+built the derivative's top from cc61292 with a band of 12 um and of none
+(NUM_CORES=3); the figures are after the stage's repair::
+
+    V12  band 12 um  routed -0.786 / -0.398 (3 extra iterations)  repaired -0.491 / +0.140
+    V13  no band     routed -0.888 / -0.311 (7 extra iterations)  repaired -0.571 / +0.120
+
+C20 is ``make signoff-1k`` of 6e9987b (band 12 um), whose top stages up to
+global routing are V12's, copied with their matching keys; from detailed
+routing on it ran at NUM_CORES=6.
