@@ -1079,10 +1079,14 @@ ns), against 0.25 ns when centred, so the read path loses 0.155 ns there.
 Routing is a little longer too, with no overflow in either. We chose the
 centred position.
 
-The block keeps release 2.0's arrangement and settings: four mirrored
-partitions around the full-width spine of 70 rows, 57.6 um channels, and the
-event tables beside the spine's centre. It comes to 2624.64 x 1716.12 um
-(4,504,157 um2, 1.53:1), with 300.96 um of macro-free spine centre. The IR-drop
+The block keeps release 2.0's arrangement: four mirrored partitions around
+the full-width spine of 70 rows, 57.6 um channels, and the event tables
+beside the spine's centre. It comes to 2624.64 x 1716.12 um (4,504,157 um2,
+1.53:1), with 300.96 um of macro-free spine centre. On this smaller die the
+placer keeps its cells 24 um from each table's pin edge (12 um beyond the
+halo) rather than 36 um, and global routing derates Metal2 0.2 rather than
+0.3, since the deeper band and derating crowded the spine's west end until
+its nets were routed many times their length (runs/, Release 2.1). The IR-drop
 sources of its sign-off settings are the two ends of each TopMetal2 strap at
 this outline, written by ``scripts/derivative_signoff.py`` and checked against
 the straps of the placed grid.
