@@ -113,6 +113,7 @@ C18   tarn_tda_1k   5629504    GR stopped      -12.270    n/a      -1.158  0    
 C19   tarn_tda_1k   cc61292    DR stopped      -8.485     n/a      +0.073  0          n/a    n/a          n/a     Release 2.1
 V12   tarn_tda_1k   cc61292*   global route    -0.491     n/a      +0.140  0          n/a    n/a          n/a     Release 2.1
 V13   tarn_tda_1k   cc61292*   global route    -0.571     n/a      +0.120  0          n/a    n/a          n/a     Release 2.1
+V14   tarn_tda      9789dd2*   timing ECO      -0.605     n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
 Records
@@ -135,7 +136,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
-- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V8 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release, stopped in detailed routing), C15 to C20 and V9 to V13 (the layout of the final RTL)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V8 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release, stopped in detailed routing), C15 to C20 and V9 to V14 (the layout of the final RTL)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

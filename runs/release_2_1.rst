@@ -485,3 +485,33 @@ built the derivative's top from cc61292 with a band of 12 um and of none
 C20 is ``make signoff-1k`` of 6e9987b (band 12 um), whose top stages up to
 global routing are V12's, copied with their matching keys; from detailed
 routing on it ran at NUM_CORES=6.
+
+C17's detailed routing ended with no marker after 6,849 s and one antenna
+round. On its extracted wiring the top read -1.430 ns setup at the slow
+corner and -0.070 ns hold at the fast one, with 558 endpoints short of the
+ECO stage's 0.4 ns margin; the ECO stage's repair left -0.833 ns before it
+routed the whole top again. The worst paths:
+
+- ``u_parser.data_high`` to the residue unit's ``times_1`` and ``times_3``,
+  which load the written FRAME_LENGTH or PILOT_CYCLE at W2 through the
+  length clamp and, for ``times_3``, the adder that triples it: 8.6 ns of
+  gates and wire, launched at 4.116 ns behind the parser's clock gate (two
+  delay buffers and a far-sink buffer on its branch) and captured at 3.373
+  ns behind the residue unit's gate, so 0.74 ns of skew against the path.
+  On one of them the global-route stage's setup repair had strung 35
+  fanout-one buffers (4.4 ns); three such chains of 28 to 43 buffers were
+  left in the top.
+- ``u_parser.header`` to ``u_parser.answer_data`` (-1.10 ns), the divider's
+  ``count_remainder`` to ``count_residue`` (-0.88 ns), ``u_registers.frame_length``
+  to the west table's address pins (-0.88 ns) and a clock gate's enable
+  (-1.02 ns).
+
+V14 tried a timing ECO on C17's detailed-routing database
+(``eco/timing_eco_trial.tcl``, run by hand, outside the build): the three chains out
+(106 buffers), setup and hold repaired on the extracted wiring, and only the
+changed nets routed again. Its repair reached -0.605 ns at the slow corner
+(``times_3[19]``, the path without a chain), and its incremental detailed
+route then stopped on wires that the router read back as diagonal
+(DRT-1010), which is why the ECO stage routes every net again. So the
+chains are not the main cause: the top's gated branches arrive up to 0.74
+ns apart, and the residue unit's write paths need most of the cycle.
