@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Its layout, runs C13 (`make signoff`) and C14 (`make signoff-1k`) of commit 7add296, routed globally without overflow, but its detailed routing converged so slowly that both runs were stopped there, so neither part is signed off with it. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Neither part is signed off with it. The full-size top of C17 (`make signoff` of 9789dd2, which keeps the placer's cells away from the event tables' pin edges and copies clock gates whose registers lie far apart) routed to no marker, but misses setup at the slow corner: -1.430 ns on its extracted wiring and -0.833 ns after the ECO stage's repair, on the residue unit's write paths and others with up to 0.74 ns of clock skew between gated branches (`signoff/pending`, tarn_tda:slack). The derivative's run C20 ended global routing at -0.491 ns. Both runs were still in their routed stages when this status was written. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -171,7 +171,7 @@ before a pilot; `make residue-check` compares the residue unit and the
 correlator with the design plan's formula at random, in every cycle after a
 write, and fails six mutants of the unit.
 
-Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 and C14 at NUM_CORES=6:
+Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, each reusing an earlier run's partition build folder whose stage keys matched:
 
 | run | what | result |
 |---|---|---|
@@ -181,6 +181,12 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 and C14 at NUM_CORES=6:
 | C12 | `make signoff-1k` of 57ded22 (release 2.1) | partition routed and signed off (`tda_chain_1k-signoff` passed); the top's sign-off fails `slack`: setup -0.169 ns at the slow corner, 5 of 4,658 endpoints, all from `u_registers.pilot_cycle[6]` through the prefetch compare of an acquiring correction into `u_sequencer.read_pointer`, with the launching register bank's gated clock 0.9 ns later than the capture's; stopped at the end of its session |
 | C13 | `make signoff` of 7add296 (release 2.1) | stopped in detailed routing, not converging (6,176 violations after the sixth pass): partition reused from C11's build (same stage keys); top at global routing with no overflow, -1.384 ns setup and -0.957 ns hold after the stage, from a gated clock of the frame number whose leaf net reaches a register 1.1 mm away (1.3 ns of skew) |
 | C14 | `make signoff-1k` of 7add296 (release 2.1) | stopped in detailed routing, not converging (3,961 violations after the seventh pass): partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
+| C15 | `make signoff` of 54e9841 (residue unit held west of the west table while placed) | global routing -8.556 ns setup / -3.105 ns hold before its repair, nets beside the tables routed several times their length; the stage then stopped on a router error (DRT-9419) |
+| C16 | `make signoff-1k` of 54e9841 | stopped in its global-route stage: -3.164 / -1.190 ns after routing |
+| C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | global routing -0.663 ns setup / +0.128 ns hold after the stage; detailed routing converged to no marker (6,849 s); extracted -1.430 ns setup, and -0.833 ns after the ECO stage's repair |
+| C18 | `make signoff-1k` of 9789dd2, f5caade and 5629504 | stopped twice in detailed placement (a register 650 um from the spine), then in global routing at -12.27 ns |
+| C19 | `make signoff-1k` of cc61292 (C14's derating) | stopped in detailed routing: its global-route stage ended at -8.485 ns |
+| C20 | `make signoff-1k` of 6e9987b (24 um band), top stages to global routing from trial V12 | global routing -0.491 ns setup / +0.140 ns hold after the stage |
 
 The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
 and the register trial's `eco/register_trial.patch` name cells of release
@@ -579,7 +585,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off: C13 and C14 (commit 7add296) were stopped in detailed routing, which converged far more slowly than C12's after the global-route derating was lowered to clear the overflow that the residue unit brought, while more derating sent clock branches round the corridor (V8: -5.088 ns setup after global routing), so the next build must take wiring out of the spine beside the tables; C13's top also ended global routing at -1.384 ns setup and -0.957 ns hold, behind a frame-number register 1.1 mm from the rest of its gated clock's leaf (section Release 2.1, runs/ Release 2.1).
+- Release 2.1's layout is not signed off. C17's top misses setup by 0.833 ns after its ECO repair (tarn_tda:slack in `signoff/pending`): the residue unit's W2 load runs from the parser's data through the length clamp and the tripling adder (8.6 ns of gates and wire), launched behind the parser's clock gate 0.74 ns after the residue unit's registers are clocked. Next: bring the top's gated branches closer at the tree stage, and shorten the W2 load path without changing what the ports see (with W3 one cycle after W2 the first digit needs the triple at W3, so it cannot simply follow a cycle later); the rebuffer chains that the global-route repair strings (three of 28 to 43 buffers in C17) cost the worst path 4.4 ns but are not the main cause (V14: -0.605 ns without them) (section Release 2.1, runs/ Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
