@@ -515,3 +515,13 @@ route then stopped on wires that the router read back as diagonal
 (DRT-1010), which is why the ECO stage routes every net again. So the
 chains are not the main cause: the top's gated branches arrive up to 0.74
 ns apart, and the residue unit's write paths need most of the cycle.
+
+The top's registers, grouped by the clock gate above them, arrive on C17's
+extracted wiring (slow corner, no derating) at means from 3.512 ns (gate
+``_26699_``, 35 registers) to 4.255 ns (``_26713__split0``, the copy for 24
+of the divider's registers), with the ungated ones at 3.557 ns and the
+partitions' registers at about 3.47 ns. With 5% OCV on clock paths that
+deep, a path between two such branches also loses about 0.3 ns to derating
+beyond the common trunk. The parser's data registers (``_26686_``) arrive
+at 3.759 ns on average and up to 3.920 ns, the residue unit's divisor
+registers (``_26710_``) from 3.555 ns.
