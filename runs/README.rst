@@ -106,6 +106,7 @@ C14   tarn_tda_1k   7add296    DR stopped      -0.311     n/a      +0.138  0    
 V8    tarn_tda_1k   77f6465*   DR stopped      -5.088     n/a      -1.493  0          19689  n/a          n/a     Release 2.1
 C15   tarn_tda      54e9841    GR failed       -8.556     n/a      -3.105  0          n/a    n/a          n/a     Release 2.1
 C16   tarn_tda_1k   54e9841    GR stopped      -3.164     n/a      -1.190  0          n/a    n/a          n/a     Release 2.1
+C17   tarn_tda      9789dd2    ECO, GDS        -1.345     -23.457  +0.028  0          0      365,350 um2  n/a     Release 2.1
 V9    tarn_tda      54e9841*   global route    -3.214     n/a      -2.216  0          n/a    n/a          n/a     Release 2.1
 V10   tarn_tda      7add296*   global route    -0.85      n/a      -0.27   0          n/a    n/a          n/a     Release 2.1
 V11   tarn_tda      54e9841*   global route    -9.81      n/a      -2.75   0          n/a    n/a          n/a     Release 2.1

@@ -525,3 +525,24 @@ deep, a path between two such branches also loses about 0.3 ns to derating
 beyond the common trunk. The parser's data registers (``_26686_``) arrive
 at 3.759 ns on average and up to 3.920 ns, the residue unit's divisor
 registers (``_26710_``) from 3.555 ns.
+
+C17's ECO stage routed the whole top again to no marker after two antenna
+rounds, and its final stage read -1.345 ns setup at the slow corner and
++0.031 ns hold at the fast one on the extracted wiring. The top's sign-off
+run (``signoff run signoff/tarn_tda.toml --record``) then failed two checks
+of 29 judged::
+
+    FAIL  slack        29 of 30 items passed
+        fail setup/func/slow_1p08V_125C: -1.3451 ns (at least 0), u_parser.data_high[7]$_DFFE_PP_/Q to u_residue.times_1[2]$_SDFFCE_PN0P_/D; 31 of 4734 endpoints miss, by 23.46 ns in all
+    FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_sequencer.u_table_a.u_macro/A_ADDR[4] 0.632 ns (at most 0.5952)
+    SIGNOFF FAIL tarn_tda (not signed off): 27 passed; failed: slack, electrical
+
+drc, lvs, antenna, equiv, rtl, gatesim, power (104.61 mW), ir, clocks and
+the rest passed; hold was +0.028 ns. The partition's sign-off run passed.
+Of the own steps, scan-shift, reset-x, latency, rtl-vs-netlist,
+idle-gating, spare-check, clock-crossings and the strict antenna deck (no
+marker at either level, 658 s) passed, and flat timing failed on the same
+setup (-1.345 ns, -23.457 ns in all; hold +0.031 ns; every partition pin
++1.322 / +0.176 ns or more). C17's figures were not copied into
+``runs/signoff.csv``, which keeps the signed-off runs' figures.

@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Neither part is signed off with it. The full-size top of C17 (`make signoff` of 9789dd2, which keeps the placer's cells away from the event tables' pin edges and copies clock gates whose registers lie far apart) routed to no marker, but misses setup at the slow corner: -1.430 ns on its extracted wiring and -0.833 ns after the ECO stage's repair, on the residue unit's write paths and others with up to 0.74 ns of clock skew between gated branches (`signoff/pending`, tarn_tda:slack). The derivative's run C20 ended global routing at -0.491 ns. Both runs were still in their routed stages when this status was written. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1; RTL of commit 1ce4a7c). Its function checks pass at both levels and in the derivative. Neither part is signed off with it. The full-size top of C17 (`make signoff` of 9789dd2, which keeps the placer's cells away from the event tables' pin edges and copies clock gates whose registers lie far apart) routed to no marker, and its sign-off run gave SIGNOFF FAIL on two checks: setup at the slow corner, -1.345 ns on 31 of 4,734 endpoints (the residue unit's write paths and others, with up to 0.74 ns of clock skew between gated branches), and one event-table address pin's slew, 0.632 ns against 0.595 ns (`signoff/pending`, tarn_tda:slack and tarn_tda:electrical). Its partition, drc, lvs, the strict antenna deck and the other own steps passed, and flat timing failed on the same setup. The derivative's run C20 ended global routing at -0.491 ns and was still in detailed routing when this status was written. The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -38,8 +38,9 @@ is from the same run. The run table in runs/ gives each run's commit.
 | clock-pin slew, typical | at most 150 ps | partition 63 ps; top 91 ps | C7 |
 | strict antenna deck | no marker | 0 at both levels | C7; `make strict-antenna` |
 
-`runs/signoff.csv` holds the figures of each level's last whole sign-off
-run. The hand-off files are described in the integration notes, and the
+`runs/signoff.csv` holds the figures of each level's signed-off run (C7,
+and C8 for the derivative) and of the metal-only trials; release 2.1's
+failing run C17 is recorded in runs/ only. The hand-off files are described in the integration notes, and the
 port budgets with their worst slack per context in the budget table.
 
 ## Derivative tarn_tda_1k
@@ -183,7 +184,7 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, ea
 | C14 | `make signoff-1k` of 7add296 (release 2.1) | stopped in detailed routing, not converging (3,961 violations after the seventh pass): partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
 | C15 | `make signoff` of 54e9841 (residue unit held west of the west table while placed) | global routing -8.556 ns setup / -3.105 ns hold before its repair, nets beside the tables routed several times their length; the stage then stopped on a router error (DRT-9419) |
 | C16 | `make signoff-1k` of 54e9841 | stopped in its global-route stage: -3.164 / -1.190 ns after routing |
-| C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | global routing -0.663 ns setup / +0.128 ns hold after the stage; detailed routing converged to no marker (6,849 s); extracted -1.430 ns setup, and -0.833 ns after the ECO stage's repair |
+| C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | routed to no marker (global routing -0.663 / +0.128 ns after the stage, detailed routing 6,849 s); SIGNOFF PASS for the partition, SIGNOFF FAIL for the top on slack (-1.345 ns, 31 endpoints) and electrical (one table address slew); of the 15 steps of `make signoff`, 11 had passed (the strict antenna deck with no marker at either level) and 2 failed (the top's sign-off and flat timing) when this was written, with idle-power and views still running |
 | C18 | `make signoff-1k` of 9789dd2, f5caade and 5629504 | stopped twice in detailed placement (a register 650 um from the spine), then in global routing at -12.27 ns |
 | C19 | `make signoff-1k` of cc61292 (C14's derating) | stopped in detailed routing: its global-route stage ended at -8.485 ns |
 | C20 | `make signoff-1k` of 6e9987b (24 um band), top stages to global routing from trial V12 | global routing -0.491 ns setup / +0.140 ns hold after the stage |
@@ -585,8 +586,8 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off. C17's top misses setup by 0.833 ns after its ECO repair (tarn_tda:slack in `signoff/pending`): the residue unit's W2 load runs from the parser's data through the length clamp and the tripling adder (8.6 ns of gates and wire), launched behind the parser's clock gate 0.74 ns after the residue unit's registers are clocked. Next: bring the top's gated branches closer at the tree stage, and shorten the W2 load path without changing what the ports see (with W3 one cycle after W2 the first digit needs the triple at W3, so it cannot simply follow a cycle later); the rebuffer chains that the global-route repair strings (three of 28 to 43 buffers in C17) cost the worst path 4.4 ns but are not the main cause (V14: -0.605 ns without them) (section Release 2.1, runs/ Release 2.1).
-- The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2: 3 at the input of the repair buffer `wire3904` at (985, 912) um and 2 at input pins of the table SRAM `u_sequencer.u_table_b` at (1665, 899) um), with cumulative ratios of 200.6 and 201.8 against 200 and no diode; the sign-off command's antenna check passed. Release 2.1's builds have the same flow and may show the same.
+- Release 2.1's layout is not signed off. C17's top misses setup by 1.345 ns at sign-off, 31 endpoints (tarn_tda:slack in `signoff/pending`), and one event-table address pin's slew (tarn_tda:electrical): the residue unit's W2 load runs from the parser's data through the length clamp and the tripling adder (8.6 ns of gates and wire), launched behind the parser's clock gate 0.74 ns after the residue unit's registers are clocked. Next: bring the top's gated branches closer at the tree stage, and shorten the W2 load path without changing what the ports see (with W3 one cycle after W2 the first digit needs the triple at W3, so it cannot simply follow a cycle later); the rebuffer chains that the global-route repair strings (three of 28 to 43 buffers in C17) cost the worst path 4.4 ns but are not the main cause (V14: -0.605 ns without them) (section Release 2.1, runs/ Release 2.1).
+- The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2, at a repair buffer's input and at input pins of the table SRAM `u_sequencer.u_table_b`, cumulative ratios 200.6 and 201.8 against 200). C17's top, with release 2.1's flow, had none at either level; the cause in C10 was not traced.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
 - At the top, 50 of the 100 worst setup endpoints pass through a hold cell
