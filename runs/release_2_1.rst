@@ -541,8 +541,10 @@ of 29 judged::
 drc, lvs, antenna, equiv, rtl, gatesim, power (104.61 mW), ir, clocks and
 the rest passed; hold was +0.028 ns. The partition's sign-off run passed.
 Of the own steps, scan-shift, reset-x, latency, rtl-vs-netlist,
-idle-gating, spare-check, clock-crossings and the strict antenna deck (no
-marker at either level, 658 s) passed, and flat timing failed on the same
+idle-gating, spare-check, clock-crossings, idle-power (10.70% of full load
+at the top, 4.61% in the partition), views and the strict antenna deck (no
+marker at either level, 658 s) passed, 13 of 15 steps in all, and flat
+timing failed on the same
 setup (-1.345 ns, -23.457 ns in all; hold +0.031 ns; every partition pin
 +1.322 / +0.176 ns or more). C17's figures were not copied into
 ``runs/signoff.csv``, which keeps the signed-off runs' figures.

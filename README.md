@@ -184,7 +184,7 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, ea
 | C14 | `make signoff-1k` of 7add296 (release 2.1) | stopped in detailed routing, not converging (3,961 violations after the seventh pass): partition reused from C12's build; top at global routing with no overflow, -0.311 ns setup and +0.138 ns hold after the stage |
 | C15 | `make signoff` of 54e9841 (residue unit held west of the west table while placed) | global routing -8.556 ns setup / -3.105 ns hold before its repair, nets beside the tables routed several times their length; the stage then stopped on a router error (DRT-9419) |
 | C16 | `make signoff-1k` of 54e9841 | stopped in its global-route stage: -3.164 / -1.190 ns after routing |
-| C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | routed to no marker (global routing -0.663 / +0.128 ns after the stage, detailed routing 6,849 s); SIGNOFF PASS for the partition, SIGNOFF FAIL for the top on slack (-1.345 ns, 31 endpoints) and electrical (one table address slew); of the 15 steps of `make signoff`, 11 had passed (the strict antenna deck with no marker at either level) and 2 failed (the top's sign-off and flat timing) when this was written, with idle-power and views still running |
+| C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | routed to no marker (global routing -0.663 / +0.128 ns after the stage, detailed routing 6,849 s); SIGNOFF PASS for the partition, SIGNOFF FAIL for the top on slack (-1.345 ns, 31 endpoints) and electrical (one table address slew); 13 of the 15 steps of `make signoff` passed (the strict antenna deck with no marker at either level, idle power 10.70% of full load at the top), and 2 failed (the top's sign-off and flat timing) |
 | C18 | `make signoff-1k` of 9789dd2, f5caade and 5629504 | stopped twice in detailed placement (a register 650 um from the spine), then in global routing at -12.27 ns |
 | C19 | `make signoff-1k` of cc61292 (C14's derating) | stopped in detailed routing: its global-route stage ended at -8.485 ns |
 | C20 | `make signoff-1k` of 6e9987b (24 um band), top stages to global routing from trial V12 | global routing -0.491 ns setup / +0.140 ns hold after the stage |
