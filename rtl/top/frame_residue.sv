@@ -1,10 +1,11 @@
 // Residues of the frame counter and of PILOT_CYCLE modulo FRAME_LENGTH + 1,
 // for the timing error's wrap. Both run three cycles behind the counter, so
 // that a FRAME_LENGTH or PILOT_CYCLE write can be divided before its new
-// value is needed: the multiples of the divisor load from the packet's W2,
-// and the division starts at its W3 (edge t) with four radix-8 digits, one a
-// cycle, whose last one lands at edge t+4 with the write's value held from
-// t+2. Between writes the counter's residue steps as the counter does.
+// value is needed: the divisor loads from the packet's W2 and its odd
+// multiples from the register a cycle later, and the division starts at its
+// W3 (edge t) with four radix-8 digits, one a cycle, whose last one lands at
+// edge t+4 with the write's value held from t+2. Between writes the
+// counter's residue steps as the counter does.
 module frame_residue (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,16 +87,29 @@ module frame_residue (
     (setting_value < FRAME_LAST_MIN) ? FRAME_LAST_MIN : setting_value;
 
   // The first digit takes bits 20:9, below 4,096, and so at most four times any divisor: W2
-  // loads the divisor and its triple, and the two larger odd multiples follow a cycle later.
-  // Until then those two read all ones, which no partial value reaches.
+  // loads the divisor alone, and the odd multiples follow a cycle later from its register, so
+  // that the packet's value meets no adder on its way in. Until then the two larger ones read all
+  // ones, which no partial value reaches, and the first digit takes the triple from first_triple.
   logic taken;
+  logic [23:0] first_triple;
 
   always_ff @(posedge clk) begin
     if (!rst_n || setting_take) begin
       times_1 <= !rst_n ? 22'(RESET_LAST) + 22'd1 : 22'(source_last) + 22'd1;
-      times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : 24'(source_last) * 24'd3 + 24'd3;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || taken) begin
+      times_3 <= !rst_n ? 24'(RESET_LAST) * 24'd3 + 24'd3 : {1'b0, times_1, 1'b0} + 24'(times_1);
+    end
+  end
+
+  // The triple for the first digit: exact for a divisor below 4,096, and 4,096 above, where
+  // the triple is out of the partial value's reach either way (and its double still below 2^24,
+  // as the digit's sixfold compare needs). The first digit is the only one at W3's edge, and W3
+  // may come right after W2, before times_3 has loaded.
+  assign first_triple = (|times_1[21:12]) ? 24'd4096 : {11'd0, times_1[11:0], 1'b0} + 24'(times_1[11:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +155,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
+      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, setting_start ? first_triple : times_3, times_5, times_7);
       pilot_low <= {pilot_low[8:0], 3'd0};
     end else if (setting_take) begin
       pilot_remainder <= {12'd0, setting_pilot[20:12]};
@@ -151,7 +165,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
+      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, setting_start ? first_triple : times_3, times_5, times_7);
       count_low <= {count_low[8:0], 3'd0};
     end else if (setting_wait) begin
       count_remainder <= {12'd0, count_dividend[20:12]};
@@ -232,5 +246,19 @@ module frame_residue (
       pilot_residue <= !rst_n ? RESET_PILOT : pilot_end;
     end
   end
+
+`ifndef SYNTHESIS
+  // The odd multiples a cycle after W2 change nothing: each digit after the first, and each
+  // fourth digit that lands, reads the triple of the divisor, and the first digit's partial value
+  // is below 4,096, where first_triple is exact.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (taken || times_3 == {1'b0, times_1, 1'b0} + 24'(times_1)) else $error("times_3 is not three times the divisor");
+      assert (!(taken && ((|dividing) || written_pipe[0] || length_landed))) else $error("a digit reads times_3 before it loads");
+      assert (!(setting_start && ({pilot_remainder, pilot_low[11:9]} >= 24'd4096 || {count_remainder, count_low[11:9]} >= 24'd4096)))
+        else $error("first digit above 4,095");
+    end
+  end
+`endif
 
 endmodule
