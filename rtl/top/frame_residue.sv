@@ -92,6 +92,7 @@ module frame_residue (
   // ones, which no partial value reaches, and the first digit takes the triple from first_triple.
   logic taken;
   logic [23:0] first_triple;
+  logic [23:0] triple;
 
   always_ff @(posedge clk) begin
     if (!rst_n || setting_take) begin
@@ -110,6 +111,9 @@ module frame_residue (
   // as the digit's sixfold compare needs). The first digit is the only one at W3's edge, and W3
   // may come right after W2, before times_3 has loaded.
   assign first_triple = (|times_1[21:12]) ? 24'd4096 : {11'd0, times_1[11:0], 1'b0} + 24'(times_1[11:0]);
+  // One digit's logic serves each remainder and its fourth digit, which lands three cycles after
+  // W3 and so never in the next packet's W3.
+  assign triple = setting_start ? first_triple : times_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +159,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, setting_start ? first_triple : times_3, times_5, times_7);
+      pilot_remainder <= digit({pilot_remainder, pilot_low[11:9]}, times_1, triple, times_5, times_7);
       pilot_low <= {pilot_low[8:0], 3'd0};
     end else if (setting_take) begin
       pilot_remainder <= {12'd0, setting_pilot[20:12]};
@@ -165,7 +169,7 @@ module frame_residue (
 
   always_ff @(posedge clk) begin
     if (setting_start | (|dividing)) begin
-      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, setting_start ? first_triple : times_3, times_5, times_7);
+      count_remainder <= digit({count_remainder, count_low[11:9]}, times_1, triple, times_5, times_7);
       count_low <= {count_low[8:0], 3'd0};
     end else if (setting_wait) begin
       count_remainder <= {12'd0, count_dividend[20:12]};
@@ -180,8 +184,8 @@ module frame_residue (
   end
 
   // fourth digit, in cycle t+3
-  assign pilot_end = digit({pilot_remainder, pilot_low[11:9]}, times_1, times_3, times_5, times_7);
-  assign count_end = digit({count_remainder, count_low[11:9]}, times_1, times_3, times_5, times_7);
+  assign pilot_end = digit({pilot_remainder, pilot_low[11:9]}, times_1, triple, times_5, times_7);
+  assign count_end = digit({count_remainder, count_low[11:9]}, times_1, triple, times_5, times_7);
 
   // delayed events
   // The residues of cycle c describe the counter of cycle c-3 and PILOT_CYCLE and FRAME_LENGTH of
@@ -255,6 +259,7 @@ module frame_residue (
     if (rst_n) begin
       assert (taken || times_3 == {1'b0, times_1, 1'b0} + 24'(times_1)) else $error("times_3 is not three times the divisor");
       assert (!(taken && ((|dividing) || written_pipe[0] || length_landed))) else $error("a digit reads times_3 before it loads");
+      assert (!(setting_start && (written_pipe[0] || length_landed))) else $error("a fourth digit lands in a W3");
       assert (!(setting_start && ({pilot_remainder, pilot_low[11:9]} >= 24'd4096 || {count_remainder, count_low[11:9]} >= 24'd4096)))
         else $error("first digit above 4,095");
     end
