@@ -127,6 +127,15 @@ foreach net [$block getNets] {
 puts "cts: $far far sinks buffered"
 detailed_placement -max_displacement $cts(max_displacement)
 
+# gated branches evened out against the own registers' mean
+source $::env(PROJECT_DIR)/flow/tarn_tda/gate_arrivals.tcl
+set ::gate_delays 0
+estimate_parasitics -placement
+report_gate_arrivals $reports/cts_gates_built.txt "cts: as built"
+balance_gates $cts(gate_tolerance) $cts(gate_rounds)
+estimate_parasitics -placement
+report_gate_arrivals $reports/cts_gates_balanced.txt "cts: balanced"
+
 set own_sinks [$port_net getITerms]
 foreach iterm $own_sinks {
   $iterm disconnect
@@ -297,29 +306,39 @@ foreach corner {slow fast} {
   set own_step($corner) [line_delay clk_own $own_count clk_root_buffer/X $corner]
   set partition_step($corner) [line_delay clk_west $partition_count clk_west_buffer_[expr {$steps - 1}]/X $corner]
 }
-set best [list $own_count $partition_count]
-set best_offset inf
-for {set own 0} {$own <= 3 * $own_count + 4} {incr own} {
-  for {set partition 0} {$partition <= 3 * $partition_count + 4} {incr partition} {
-    if {$own && $partition} continue
-    set worst 0.0
-    foreach corner {slow fast} {
-      set moved [expr {[dict get $offset $corner] + ($own - $own_count) * $own_step($corner) - ($partition - $partition_count) * $partition_step($corner)}]
-      set worst [expr {max($worst, abs($moved))}]
-    }
-    if {$worst < $best_offset} {
-      set best [list $own $partition]
-      set best_offset $worst
+
+# The pad counts that leave the smallest worst offset, from the line delays measured above, and
+# the lines rebuilt with them. Returns the counts.
+proc choose_pads {offset own_count partition_count} {
+  global own_step partition_step cts trunk_cells design
+  set best [list $own_count $partition_count]
+  set best_offset inf
+  for {set own 0} {$own <= 3 * $cts(own_pad_cells) + 4} {incr own} {
+    for {set partition 0} {$partition <= 3 * $cts(partition_pad_cells) + 4} {incr partition} {
+      if {$own && $partition} continue
+      set worst 0.0
+      foreach corner {slow fast} {
+        set moved [expr {[dict get $offset $corner] + ($own - $own_count) * $own_step($corner) - ($partition - $partition_count) * $partition_step($corner)}]
+        set worst [expr {max($worst, abs($moved))}]
+      }
+      if {$worst < $best_offset} {
+        set best [list $own $partition]
+        set best_offset $worst
+      }
     }
   }
+  puts [format "cts: pad buffers %.3f/%.3f ns (own) and %.3f/%.3f ns (partitions) at slow/fast; own %d, partitions %d, worst offset %.3f ns" \
+    $own_step(slow) $own_step(fast) $partition_step(slow) $partition_step(fast) {*}$best $best_offset]
+  if {$best ne [list $own_count $partition_count]} {
+    foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+    pad_lines {*}$best
+    detailed_placement -max_displacement $cts(max_displacement)
+    foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+  }
+  return $best
 }
-puts [format "cts: pad buffers %.3f/%.3f ns (own) and %.3f/%.3f ns (partitions) at slow/fast; own %d, partitions %d, worst offset %.3f ns" \
-  $own_step(slow) $own_step(fast) $partition_step(slow) $partition_step(fast) {*}$best $best_offset]
-if {$best ne [list $own_count $partition_count]} {
-  foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
-  pad_lines {*}$best
-  detailed_placement -max_displacement $cts(max_displacement)
-  foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+set pads [choose_pads $offset $own_count $partition_count]
+if {$pads ne [list $own_count $partition_count]} {
   read_sdc $design(sdc)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -404,10 +423,36 @@ estimate_parasitics -placement
 slack_line "cts: func repaired"
 check_placement -verbose
 
+# gated branches again, on global-route parasitics
+# The groups moved by -0.05 to +0.25 ns from the placement estimate to global routing (trial on
+# commit e6a8575), so they are evened out once more on a global route of their own. The routes
+# are dropped; the next stage routes every net anew.
+set_routing_layers -signal Metal2-$cts(top_layer) -clock Metal2-$cts(top_layer)
+foreach {layer adjustment} $cts(gate_route_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $cts(gate_route_iterations) -allow_congestion
+estimate_parasitics -global_routing
+report_gate_arrivals $reports/cts_gates_routed_first.txt "cts: on global routing"
+global_route -start_incremental
+balance_gates $cts(gate_tolerance) $cts(gate_rounds) global_routing
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+set pads [choose_pads [balance $reports/cts_balance_routed_first.txt] {*}$pads]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+balance $reports/cts_balance_routed.txt
+report_gate_arrivals $reports/cts_gates_routed.txt "cts: on global routing, balanced"
+slack_line "cts: on global routing"
+check_placement -verbose
+
 # tree figures
 estimate_parasitics -placement
 balance $reports/cts_balance.txt
 clock_figures $reports/cts_clock.txt
+report_gate_arrivals $reports/cts_gates.txt "cts: repaired"
 report_clock_skew -setup -digits 3 > $reports/cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $reports/cts_skew.rpt
 report_clock_latency -digits 3 > $reports/cts_latency.rpt

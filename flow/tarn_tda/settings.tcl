@@ -137,6 +137,15 @@ set cts(clock_gate) sg13g2_slgcp_*
 # A clock gate whose registers lie in groups more than this far apart along the die gets a copy
 # for each far group (gate_clones.tcl).
 set cts(gate_gap) 300.0
+# Each gated group of registers is brought within this much of the own registers' mean arrival
+# at the slow corner by delay cells ahead of its gate (gate_arrivals.tcl), in up to this many rounds.
+set cts(gate_clock_pin) CLK
+set cts(gate_tolerance) 0.08
+set cts(gate_rounds) 3
+set cts(gate_fanout) 8
+# the global route on which the groups are evened out a second time: the global-route stage's own
+set cts(gate_route_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.08 Metal5 0.0 TopMetal1 0.08}
+set cts(gate_route_iterations) 50
 set cts(cluster_size) 8
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
@@ -153,6 +162,7 @@ set cts(far_sink) 150.0
 set cts(far_buffer) sg13g2_buf_4
 set cts(table) RM_IHPSG13_1P_256x32_c2_bm_bist
 set cts(table_buffer) sg13g2_buf_2
+set cts(table_clock_pin) A_CLK
 set cts(rebuffer_from) {u_reset.top_rst_n$_DFF_P_}
 set cts(rebuffer_pin) Q
 set cts(rebuffer_cells) sg13g2_buf_*

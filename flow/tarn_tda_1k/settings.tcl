@@ -23,3 +23,4 @@ set global_route(macro_diodes) ../tarn_tda/macro_diodes.tcl
 # setup -12.27 ns. With C14's settings its global route ended at -0.311 ns.
 set global_route(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 set eco(layer_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
+set cts(gate_route_adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}

@@ -89,7 +89,7 @@ module frame_residue (
   // The first digit takes bits 20:9, below 4,096, and so at most four times any divisor: W2
   // loads the divisor alone, and the odd multiples follow a cycle later from its register, so
   // that the packet's value meets no adder on its way in. Until then the two larger ones read all
-  // ones, which no partial value reaches, and the first digit takes the triple from first_triple.
+  // ones, which no partial value reaches, and the digit takes the triple from first_triple.
   logic taken;
   logic [23:0] first_triple;
   logic [23:0] triple;
@@ -106,14 +106,12 @@ module frame_residue (
     end
   end
 
-  // The triple for the first digit: exact for a divisor below 4,096, and 4,096 above, where
-  // the triple is out of the partial value's reach either way (and its double still below 2^24,
-  // as the digit's sixfold compare needs). The first digit is the only one at W3's edge, and W3
-  // may come right after W2, before times_3 has loaded.
+  // The triple in the cycle after W2, while times_3 loads: exact for a divisor below 4,096, and
+  // 4,096 above, where the triple is out of the partial value's reach either way (and its double
+  // still below 2^24, as the digit's sixfold compare needs). Only a first digit, whose partial
+  // value is below 4,096, can fall in that cycle: W3 may come right after W2.
   assign first_triple = (|times_1[21:12]) ? 24'd4096 : {11'd0, times_1[11:0], 1'b0} + 24'(times_1[11:0]);
-  // One digit's logic serves each remainder and its fourth digit, which lands three cycles after
-  // W3 and so never in the next packet's W3.
-  assign triple = setting_start ? first_triple : times_3;
+  assign triple = taken ? first_triple : times_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,14 +250,13 @@ module frame_residue (
   end
 
 `ifndef SYNTHESIS
-  // The odd multiples a cycle after W2 change nothing: each digit after the first, and each
-  // fourth digit that lands, reads the triple of the divisor, and the first digit's partial value
-  // is below 4,096, where first_triple is exact.
+  // The odd multiples a cycle after W2 change nothing: times_3 is the triple of the divisor but
+  // in that cycle, where no digit after the first and no fourth digit that lands is taken, and a
+  // first digit's partial value is below 4,096, where first_triple is exact.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (taken || times_3 == {1'b0, times_1, 1'b0} + 24'(times_1)) else $error("times_3 is not three times the divisor");
       assert (!(taken && ((|dividing) || written_pipe[0] || length_landed))) else $error("a digit reads times_3 before it loads");
-      assert (!(setting_start && (written_pipe[0] || length_landed))) else $error("a fourth digit lands in a W3");
       assert (!(setting_start && ({pilot_remainder, pilot_low[11:9]} >= 24'd4096 || {count_remainder, count_low[11:9]} >= 24'd4096)))
         else $error("first digit above 4,095");
     end
