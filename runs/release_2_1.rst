@@ -548,3 +548,86 @@ timing failed on the same
 setup (-1.345 ns, -23.457 ns in all; hold +0.031 ns; every partition pin
 +1.322 / +0.176 ns or more). C17's figures were not copied into
 ``runs/signoff.csv``, which keeps the signed-off runs' figures.
+
+The triple a cycle after W2, and the gated branches evened out
+---------------------------------------------------------------
+
+C20 did not finish: the machine that held its build folder was replaced
+while it was in detailed routing, and no figure of it was kept. Every build
+of this section starts from new partition builds of 1a4043f, whose stage
+keys match those of C13 and C14 (NUM_CORES=6): ``make -C flow
+tda_chain-route`` and ``tda_chain_1k-route``, each in about 30 minutes.
+``signoff run signoff/tda_chain.toml`` on the first gave SIGNOFF PASS
+(29 checks, +0.653 / +0.057 ns). V15 to V22 are top builds up to the
+global-route stage from clones of the commits named, partitions copied;
+the figures are the stage's ``global_route: routed`` line unless the row
+says repaired, at NUM_CORES=3 to 8.
+
+The residue unit (c47d60f). The divisor's triple (``times_3``) no longer
+loads from the packet at W2: it loads a cycle later from the divisor's
+register, as the fifth and seventh multiples already did, so the written
+value meets only the length clamp and an incrementer on its way to
+``times_1``. In the cycle after W2 a first digit, whose partial value is
+below 4,096, takes the triple from the divisor's low twelve bits
+(``first_triple``, exact there). Simulation assertions hold the three
+facts this rests on (times_3 is three times the divisor outside that cycle;
+no later digit and no fourth digit that lands falls in it; a first
+digit's partial value is below 4,096). ``make residue-check`` passed (3
+seeds of a million cycles, no error line), and a copy whose digits ignore
+``first_triple`` failed it with 10 mismatches in a million cycles;
+``make frame-scenarios`` passed at both levels (11 runs each), and the
+bench 15 of 15, mutants 2 of 2 items. At c47d60f the remainders' digits and
+the fourth digits had become separate logic: synthesis grew from 325,425
+um2 (15,670 cells) to 334,939 um2 (16,698). V15 (c47d60f) and V16 (with a
+first version of the gate balance below) routed at -2.549 and -2.690 ns
+with 16 extra global-route iterations, the worst net detoured to 0.61 pF
+(2.6 ns), and both stages stopped in their repair on a wire buffer that
+could not be legalized (DPL-0036). e6a8575 shares one digit's logic again,
+the triple chosen by W3 (324,620 um2, 15,707 cells). In V18 its select,
+decoded from the port register's tag in the same cycle, put the port on the
+first digit (-0.561 ns after the stage's repair, from
+``u_port_stage.fh_data[29]`` to ``u_residue.count_remainder[4]``), so
+328f8c2 selects by the registered flag of the cycle after W2; the
+residue check, the frame scenarios and the bench passed again.
+
+Gated branches. V19 (e6a8575) routed at -1.043 ns. At V16's tree stage the
+worst path ran from the residue unit's gated ``count_low`` (clocked at 3.920
+ns) to its ungated ``count_residue`` (3.407 ns). ``flow/tarn_tda/gate_arrivals.tcl``
+groups the top's registers by the clock gate above them and brings each
+group's mean to the mean of all the top's registers: delay cells go in
+ahead of an early gate, and a late gate loses the tree builder's delay
+cells that clock it alone or moves up one level of the tree where the net
+there has room. V20 (with it) cut the spread of the group means at the tree
+stage from 0.424 to 0.236 ns, but routed at -1.122 ns (-0.693 / +0.112 ns
+after the stage's repair): from the tree stage's estimate to global routing
+the groups moved by -0.05 to +0.25 ns (standard deviation 0.074 ns, V17).
+
+Placement. The congestion map of V15 showed the spine's centre, between
+and beside the tables, red and its ends nearly empty: the placer, timing
+driven only, packed the centre to its target density. The top now places
+with ``-routability_driven`` as well (``flow/tarn_tda/global_place.tcl``);
+the partitions keep the common script. V17 placed at -0.91 ns (V19:
+-1.63), its tree stage ended at +0.015 ns, and global routing needed 3
+extra iterations (V19: 6) for 2.09 m of wire (V19: 2.16 m), and routed at
+-0.941 ns.
+
+Balancing on global routing. V18 balances the groups a second time at the
+end of the tree stage, on a global route of its own that is then dropped:
+the spread of the group means on global-route parasitics fell from 0.456
+to 0.161 ns, the stage's estimate read -0.695 ns, and the global-route
+stage routed at -0.713 ns. Its repair ended at -0.561 ns setup and -0.592
+ns hold at the slow corner: the tree builder had put eight delay stages
+ahead of the west table's clock pin (4.221 ns against 3.424 ns at the
+parser's data register), and hold repair stopped on the table's data pins
+(RSZ-0064). V22 (the flow of 328f8c2 on e6a8575) counts each table's
+clock pin as an item of its own, brought to the same mean, and chooses the
+pad lines again on the global-route parasitics: the tables arrived at
+3.507 and 3.458 ns against the ungated registers' 3.442 ns, the group
+spread was 0.162 ns, and the stage routed at -0.688 / -0.548 ns (slow
+hold) before its repair. V21 is the derivative with V18's flow: -0.880 ns
+routed. A trial with ABC's delay target at 6,000 ps gave the same netlist
+as 8,680 ps: the project's ABC script has no ``{D}``, so ``-D`` is not read.
+
+C21 and C22 are ``make signoff`` and ``make signoff-1k`` of 328f8c2
+(NUM_CORES=7, side by side), each partition build copied from the new
+ones above with matching keys.
