@@ -389,7 +389,10 @@ to 0 at a boundary and after FRAME_LENGTH + 1 counts, and a correction
 loads PILOT_CYCLE's residue plus 8, wrapped once. A FRAME_LENGTH or
 PILOT_CYCLE packet is divided before its value is held. Its W2 carries the
 value, and the divisor (the written FRAME_LENGTH + 1 for a length packet,
-the current one otherwise) is loaded from it. At W3 (edge t) a restoring
+the current one otherwise) is loaded from it. Its odd multiples load a cycle
+later from the divisor; in that cycle a first step takes the divisor's
+triple from its low twelve bits, which is exact wherever a first step's
+partial value, below 4,096, can reach it. At W3 (edge t) a restoring
 division starts, three quotient bits a cycle. Bits 20:12 of a dividend are
 below 512, so below any divisor, and four cycles cover bits 11:0. The last
 three steps are formed in cycle t+3 and load at edge t+4, when a write held
