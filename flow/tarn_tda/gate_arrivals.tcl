@@ -153,16 +153,17 @@ proc balance_gates {tolerance rounds {estimate placement}} {
           incr removed
         }
         # With no delay cell of its own left, a gate late by more than a buffer's delay moves up
-        # one level of the tree, onto the net ahead of the buffer that drove it, where that net has
-        # room under the fanout limit. A buffer left with no load goes.
-        while {$excess > $buffer_delay} {
+        # one level of the tree in a round, onto the net ahead of the buffer that drove it, where
+        # that net is the tree builder's or this balance's, has room under the fanout limit and
+        # its driver lies within reach. A buffer left with no load goes.
+        if {$excess == $offset && $excess > $buffer_delay} {
           set net [$clock_pin getNet]
           set driver [$net getFirstOutput]
           if {$driver ne "NULL" && [string match $::cts(far_driver) [[[$driver getInst] getMaster] getName]]} {
             set buffer [$driver getInst]
             set upper [[$buffer findITerm A] getNet]
             set alone [expr {[llength [$net getITerms]] == 2}]
-            if {$upper ne "NULL" && ($alone || [sink_count $upper] < $::cts(gate_fanout))} {
+            if {$upper ne "NULL" && [liftable $upper $clock_pin] && ($alone || [sink_count $upper] < $::cts(gate_fanout))} {
               $clock_pin disconnect
               $clock_pin connect $upper
               if {$alone} {
@@ -170,12 +171,10 @@ proc balance_gates {tolerance rounds {estimate placement}} {
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $net
               }
-              set excess [expr {$excess - $buffer_delay}]
+              set excess 0.0
               incr lifted
-              continue
             }
           }
-          break
         }
         if {$excess < $offset} { incr changed }
       }
@@ -185,6 +184,23 @@ proc balance_gates {tolerance rounds {estimate placement}} {
     detailed_placement -max_displacement $::cts(max_displacement)
   }
   puts "gate balance: $added delay cells added, $removed removed, $lifted gates moved up a level"
+}
+
+# Whether a clock pin may move onto a net: one driven by a cell of the tree builder's, of its
+# rebuilt delay chains or of this balance, within reach of the pin. The trunk, the pad lines and
+# the port stay as they are.
+proc liftable {net pin} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set name [[$driver getInst] getName]
+  set known 0
+  foreach pattern $::cts(gate_lift_drivers) {
+    if {[string match $pattern $name]} { set known 1 }
+  }
+  if {!$known} { return 0 }
+  lassign [$driver getAvgXY] found x y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y) <= $::cts(gate_lift_reach) * $::dbu}]
 }
 
 # input pins on a net

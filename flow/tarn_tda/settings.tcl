@@ -143,6 +143,10 @@ set cts(gate_clock_pin) CLK
 set cts(gate_tolerance) 0.08
 set cts(gate_rounds) 3
 set cts(gate_fanout) 8
+# A gate or table moves up only onto a net of these drivers within this reach (um): in run C22 a
+# gate lifted repeatedly onto the own tree's root took the ungated registers 1.9 ns later.
+set cts(gate_lift_drivers) {clkbuf_* delaybuf_* clk_delay_* clk_gate_delay_* clk_far_buffer_*}
+set cts(gate_lift_reach) 150.0
 # the global route on which the groups are evened out a second time: the global-route stage's own
 set cts(gate_route_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.08 Metal5 0.0 TopMetal1 0.08}
 set cts(gate_route_iterations) 50

@@ -253,8 +253,21 @@ module frame_residue (
   // The odd multiples a cycle after W2 change nothing: times_3 is the triple of the divisor but
   // in that cycle, where no digit after the first and no fourth digit that lands is taken, and a
   // first digit's partial value is below 4,096, where first_triple is exact.
+  // Checked only once a reset has acted, since a simulation may start from any state.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (taken || times_3 == {1'b0, times_1, 1'b0} + 24'(times_1)) else $error("times_3 is not three times the divisor");
       assert (!(taken && ((|dividing) || written_pipe[0] || length_landed))) else $error("a digit reads times_3 before it loads");
       assert (!(setting_start && ({pilot_remainder, pilot_low[11:9]} >= 24'd4096 || {count_remainder, count_low[11:9]} >= 24'd4096)))
