@@ -630,4 +630,22 @@ as 8,680 ps: the project's ABC script has no ``{D}``, so ``-D`` is not read.
 
 C21 and C22 are ``make signoff`` and ``make signoff-1k`` of 328f8c2
 (NUM_CORES=7, side by side), each partition build copied from the new
-ones above with matching keys.
+ones above with matching keys. Both were stopped:
+
+- Both partitions' sign-off runs failed ``gatesim`` (0 of 24), on the
+  residue unit's new assertions: the gate-level runs start from random
+  state, and the assertions fired before the first reset. 2bc54ed checks
+  them only once a reset has acted, as the sequencer's are;
+  ``signoff run signoff/tda_chain.toml --only gatesim`` then passed 24 of 24.
+- C21's tree stage ended its repair at -0.961 ns (its placement at -0.94
+  ns with ideal clocks); it was stopped in the balance on global routing.
+- C22's balance on global routing took the ungated registers from 3.5 to
+  5.4 ns (up to 7.2 ns) on average, and its stage read -4.057 ns setup and
+  -3.853 ns hold: a late gate had been moved up the tree several levels in
+  one round, onto nets of the trunk and the pad lines. 2bc54ed moves a gate
+  or table up one level a round, only onto nets of the tree builder's cells,
+  of its rebuilt delay chains or of the balance, driven within 150 um.
+
+C23 and C24 are the same commands on 2bc54ed, with the partition builds
+copied again; the top's stages ran from synthesis, since the synthesized
+netlist names its sources by the checkout's path.
