@@ -101,30 +101,43 @@ rebuild_delay_chains $cts(delay_pattern)
 
 # far sinks
 # The builder left a few registers far from the rest of their leaf, whose clock pins then saw
-# over 200 ps of slew at the typical corner after extraction. Each gets a buffer of its own.
+# over 200 ps of slew at the typical corner after extraction, and a few leaf buffers and gate
+# copies far from the rest of their net: on global routing, a 974 um wire to a gate copy took
+# 1.3 ns (run C24). Each such sink gets a line of buffers from its driver, one every
+# $cts(far_step) um and the last beside it, so that no stage drives a long wire.
 set far 0
+set far_lines 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match $cts(far_driver) [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match $cts(far_driver) [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < [dbu $cts(far_sink)]} continue
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < [dbu $cts(far_sink)]} continue
+    set stages [expr {max(1, int(ceil(double($distance) / [dbu $cts(far_step)])))}]
     set master [[ord::get_db] findMaster $cts(far_buffer)]
-    set inst [odb::dbInst_create $block $master clk_far_buffer_$far]
-    $inst setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    set output [clock_net clk_far_net_$far]
     $iterm disconnect
-    $iterm connect $output
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    incr far
+    set input $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set stage_x [expr {$driver_x + round(double($x - $driver_x) * $stage / $stages)}]
+      set stage_y [expr {$driver_y + round(double($y - $driver_y) * $stage / $stages)}]
+      set inst [odb::dbInst_create $block $master clk_far_buffer_$far]
+      $inst setLocation [expr {$stage_x - [$master getWidth]}] [expr {$stage_y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      set output [clock_net clk_far_net_$far]
+      [$inst findITerm A] connect $input
+      [$inst findITerm X] connect $output
+      set input $output
+      incr far
+    }
+    $iterm connect $input
+    incr far_lines
   }
 }
-puts "cts: $far far sinks buffered"
+puts "cts: $far_lines far sinks buffered by $far buffers"
 detailed_placement -max_displacement $cts(max_displacement)
 
 # gated branches evened out against the own registers' mean

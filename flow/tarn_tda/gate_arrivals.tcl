@@ -90,6 +90,8 @@ proc balance_gates {tolerance rounds {estimate placement}} {
     set all {}
     dict for {group corners} $groups { lappend all {*}[dict get $corners slow] }
     set target [mean $all]
+    # A group more than 0.6 ns off is left alone and reported: no delay cell mends a broken
+    # branch, and its registers would pull the others after it (run C23).
     set changed 0
     set items {}
     dict for {group corners} $groups {
@@ -102,6 +104,10 @@ proc balance_gates {tolerance rounds {estimate placement}} {
     foreach {clock_pin arrival} $items {
       set offset [expr {$arrival - $target}]
       if {abs($offset) <= $tolerance} continue
+      if {abs($offset) > $::cts(gate_reach)} {
+        puts [format "gate balance: %s left %+.3f ns off" [[$clock_pin getInst] getName] $offset]
+        continue
+      }
       if {$offset < 0} {
         # early: delay cells for the whole steps, a buffer for the rest
         set cells [expr {int(floor(-$offset / $cell_delay))}]

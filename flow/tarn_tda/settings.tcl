@@ -147,6 +147,7 @@ set cts(gate_fanout) 8
 # gate lifted repeatedly onto the own tree's root took the ungated registers 1.9 ns later.
 set cts(gate_lift_drivers) {clkbuf_* delaybuf_* clk_delay_* clk_gate_delay_* clk_far_buffer_*}
 set cts(gate_lift_reach) 150.0
+set cts(gate_reach) 0.6
 # the global route on which the groups are evened out a second time: the global-route stage's own
 set cts(gate_route_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.08 Metal5 0.0 TopMetal1 0.08}
 set cts(gate_route_iterations) 50
@@ -164,6 +165,7 @@ set cts(max_wire_length) 300
 set cts(far_driver) sg13g2_buf_*
 set cts(far_sink) 150.0
 set cts(far_buffer) sg13g2_buf_4
+set cts(far_step) 150.0
 set cts(table) RM_IHPSG13_1P_256x32_c2_bm_bist
 set cts(table_buffer) sg13g2_buf_2
 set cts(table_clock_pin) A_CLK
