@@ -648,4 +648,25 @@ ones above with matching keys. Both were stopped:
 
 C23 and C24 are the same commands on 2bc54ed, with the partition builds
 copied again; the top's stages ran from synthesis, since the synthesized
-netlist names its sources by the checkout's path.
+netlist names its sources by the checkout's path. Both partitions' sign-off
+runs passed (``tda_chain-signoff`` and ``tda_chain_1k-signoff``, gatesim
+included). Both tops were stopped:
+
+- C23's tree stage ended its repair at -0.961 ns as C21's had (the same
+  placement). On its own global route the group means spread from 3.39 to
+  10.85 ns: the uplink sum's pipeline gate copy (64 registers) arrived at
+  10.85 ns and two more groups at 7.2 ns, and the balance, aiming at the
+  mean that those groups pulled up, added 510 delay cells.
+- C24's global-route stage routed at -3.741 ns setup and -1.578 ns hold
+  (slow corner). On its tree database the latest registers arrived at 4.9
+  ns on global routing: a builder's net of level 4 drove a leaf buffer 859
+  um away (1.5 ns on that wire), and a leaf net drove the same gate copy's
+  far-sink buffer 974 um away (1.3 ns). The far-sink step had put a lone
+  buffer beside the sink, which left the long wire to the leaf's driver,
+  and it skipped sinks that are buffers.
+
+1f0efa8 gives each sink more than 150 um from its driver, buffers
+included, a line of buffers from the driver with one every 150 um, and the
+balance leaves alone a group more than 0.6 ns off its target. C25 and C26
+are ``make signoff`` and ``make signoff-1k`` of 1f0efa8 in C23's and C24's
+checkouts, whose build folders keep the stages up to the tree.
