@@ -99,49 +99,65 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 rebuild_delay_chains $cts(delay_pattern)
 
+source $::env(PROJECT_DIR)/flow/tarn_tda/gate_arrivals.tcl
+
 # far sinks
-# The builder left a few registers far from the rest of their leaf, whose clock pins then saw
-# over 200 ps of slew at the typical corner after extraction, and a few leaf buffers and gate
-# copies far from the rest of their net: on global routing, a 974 um wire to a gate copy took
-# 1.3 ns (run C24). Each such sink gets a line of buffers from its driver, one every
-# $cts(far_step) um and the last beside it, so that no stage drives a long wire.
+# The builder left a few registers and gate copies far from the rest of their leaf: their clock
+# pins saw over 200 ps of slew at the typical corner after extraction, and on global routing a
+# 974 um leaf wire to a gate copy took 1.3 ns (run C24). A line of buffers to each such sink
+# (run C25) made those sinks up to 1.9 ns late. So a far sink moves to the nearest leaf net of the
+# builder's within $cts(far_sink) um that has room under the fanout limit, which gives it a leaf
+# arrival; one with no such leaf near gets a buffer of its own beside it.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match $cts(leaf_nets) [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found leaf_x leaf_y
+  lappend leaves [list $net $leaf_x $leaf_y]
+}
 set far 0
-set far_lines 0
+set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match $cts(far_driver) [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [string match $cts(far_driver) [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance < [dbu $cts(far_sink)]} continue
-    set stages [expr {max(1, int(ceil(double($distance) / [dbu $cts(far_step)])))}]
-    set master [[ord::get_db] findMaster $cts(far_buffer)]
-    $iterm disconnect
-    set input $net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set stage_x [expr {$driver_x + round(double($x - $driver_x) * $stage / $stages)}]
-      set stage_y [expr {$driver_y + round(double($y - $driver_y) * $stage / $stages)}]
-      set inst [odb::dbInst_create $block $master clk_far_buffer_$far]
-      $inst setLocation [expr {$stage_x - [$master getWidth]}] [expr {$stage_y - [$master getHeight] / 2}]
-      $inst setPlacementStatus PLACED
-      set output [clock_net clk_far_net_$far]
-      [$inst findITerm A] connect $input
-      [$inst findITerm X] connect $output
-      set input $output
-      incr far
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [dbu $cts(far_sink)]} continue
+    set best ""
+    set best_distance [dbu $cts(far_sink)]
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance && $leaf_net ne $net && [sink_count $leaf_net] < $cts(gate_fanout)} {
+        set best $leaf_net
+        set best_distance $distance
+      }
     }
-    $iterm connect $input
-    incr far_lines
+    $iterm disconnect
+    if {$best ne ""} {
+      $iterm connect $best
+      incr moved
+      continue
+    }
+    set master [[ord::get_db] findMaster $cts(far_buffer)]
+    set inst [odb::dbInst_create $block $master clk_far_buffer_$far]
+    $inst setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set output [clock_net clk_far_net_$far]
+    $iterm connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    incr far
   }
 }
-puts "cts: $far_lines far sinks buffered by $far buffers"
+puts "cts: far sinks: $moved moved to a nearer leaf, $far buffered"
 detailed_placement -max_displacement $cts(max_displacement)
 
 # gated branches evened out against the own registers' mean
-source $::env(PROJECT_DIR)/flow/tarn_tda/gate_arrivals.tcl
 set ::gate_delays 0
 estimate_parasitics -placement
 report_gate_arrivals $reports/cts_gates_built.txt "cts: as built"

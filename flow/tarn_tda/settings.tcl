@@ -165,7 +165,7 @@ set cts(max_wire_length) 300
 set cts(far_driver) sg13g2_buf_*
 set cts(far_sink) 150.0
 set cts(far_buffer) sg13g2_buf_4
-set cts(far_step) 150.0
+set cts(leaf_nets) clknet_leaf_*
 set cts(table) RM_IHPSG13_1P_256x32_c2_bm_bist
 set cts(table_buffer) sg13g2_buf_2
 set cts(table_clock_pin) A_CLK
