@@ -669,4 +669,15 @@ included). Both tops were stopped:
 included, a line of buffers from the driver with one every 150 um, and the
 balance leaves alone a group more than 0.6 ns off its target. C25 and C26
 are ``make signoff`` and ``make signoff-1k`` of 1f0efa8 in C23's and C24's
-checkouts, whose build folders keep the stages up to the tree.
+checkouts, whose build folders keep the stages up to the tree. Both were
+stopped in their tree stage: on placement parasitics the group means
+spread from 3.65 to 5.50 ns (C25) and from 3.13 to 5.76 ns (C26) after the
+balance, which left 9 and 8 groups more than 0.6 ns off. The lines had
+added up to 0.8 ns to the far sinks, of which the builder leaves a few
+hundred.
+
+112a873 moves a far sink (a register or gate copy more than 150 um from
+its driver) onto the nearest leaf net of the builder's within 150 um that
+has room under the fanout limit, and gives a buffer beside it only to one
+with no such leaf. C27 and C28 are ``make signoff`` and ``make
+signoff-1k`` of 112a873 in the same checkouts.

@@ -159,6 +159,10 @@ places of both floorplans, are release 2.0's. Its records are in runs/ (Release 
 | the derivative top's detailed placement moves a cell up to 800 um vertically | global placement left a register over a southern partition, 650 um from the spine (C18) |
 | rebuffer chains of four or more cells are taken out after the top's clock tree repair (`flow/tarn_tda/rebuffer_chains.tcl`) | after them the first global-route repair reached +0.072 / +0.081 ns, against -0.661 / -0.481 ns with them kept (V7) |
 | `scripts/flat_timing.tcl` fails on a worst slack or a partition pin's slack that is not positive | the check wrote its slack but never judged it |
+| the residue unit loads the divisor's odd multiples a cycle after W2 from the divisor's register; in that cycle a first digit takes the triple from the divisor's low twelve bits | the W2 load through the length clamp and the tripling adder was C17's worst path (8.6 ns) |
+| the top's global placement is routability driven as well (`flow/tarn_tda/global_place.tcl`) | timing-driven alone, it packed the spine's centre and left its ends nearly empty (V15's congestion map); V17 placed at -0.91 ns against -1.63 |
+| the tree stage brings each clock gate's registers and each event table's clock pin to the top registers' mean arrival, on placement and again on a global route of its own (`flow/tarn_tda/gate_arrivals.tcl`), and chooses the pad lines again on that route | the gated branches arrived up to 0.74 ns apart on C17's extracted wiring; in V18 the spread on global routing fell from 0.456 to 0.161 ns |
+| a clock sink more than 150 um from its leaf driver moves to the nearest leaf net with room within 150 um; only one with none near gets a buffer beside it | a lone buffer at the sink left wires of up to 974 um that global routing made 1.3 ns (C24), and lines of buffers made those sinks up to 1.9 ns late (C25) |
 
 The division takes four cycles, three quotient bits a cycle, and starts at W3,
 so its results are in place when the written value reaches the correlator's
@@ -172,7 +176,7 @@ before a pilot; `make residue-check` compares the residue unit and the
 correlator with the design plan's formula at random, in every cycle after a
 write, and fails six mutants of the unit.
 
-Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, each reusing an earlier run's partition build folder whose stage keys matched:
+Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, C21 to C26 at NUM_CORES=7, each reusing an earlier run's partition build folder whose stage keys matched:
 
 | run | what | result |
 |---|---|---|
@@ -187,7 +191,11 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, ea
 | C17 | `make signoff` of 9789dd2 (36 um band along the tables' pin edges, clock-gate copies, Metal2 derated 0.3) | routed to no marker (global routing -0.663 / +0.128 ns after the stage, detailed routing 6,849 s); SIGNOFF PASS for the partition, SIGNOFF FAIL for the top on slack (-1.345 ns, 31 endpoints) and electrical (one table address slew); 13 of the 15 steps of `make signoff` passed (the strict antenna deck with no marker at either level, idle power 10.70% of full load at the top), and 2 failed (the top's sign-off and flat timing) |
 | C18 | `make signoff-1k` of 9789dd2, f5caade and 5629504 | stopped twice in detailed placement (a register 650 um from the spine), then in global routing at -12.27 ns |
 | C19 | `make signoff-1k` of cc61292 (C14's derating) | stopped in detailed routing: its global-route stage ended at -8.485 ns |
-| C20 | `make signoff-1k` of 6e9987b (24 um band), top stages to global routing from trial V12 | global routing -0.491 ns setup / +0.140 ns hold after the stage |
+| C20 | `make signoff-1k` of 6e9987b (24 um band), top stages to global routing from trial V12 | global routing -0.491 ns setup / +0.140 ns hold after the stage; unfinished, its machine was replaced in detailed routing |
+| C21, C22 | `make signoff` / `make signoff-1k` of 328f8c2 | stopped: both partitions' sign-off runs failed gatesim on the residue unit's new assertions before the first reset; C22's tree balance moved a gate onto the trunk (-4.057 ns) |
+| C23, C24 | the same of 2bc54ed | both partitions SIGNOFF PASS; tops stopped: long clock wires to a gate copy and a leaf buffer (860 to 974 um, 1.3 to 1.5 ns on global routing), C24 routed globally at -3.741 ns |
+| C25, C26 | the same of 1f0efa8 (lines of buffers to far clock sinks) | stopped in the tree stage: groups 1.85 to 2.62 ns apart |
+| C27, C28 | the same of 112a873 (far clock sinks moved to a near leaf) | see the run table in runs/ |
 
 The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
 and the register trial's `eco/register_trial.patch` name cells of release
