@@ -105,9 +105,10 @@ source $::env(PROJECT_DIR)/flow/tarn_tda/gate_arrivals.tcl
 # The builder left a few registers and gate copies far from the rest of their leaf: their clock
 # pins saw over 200 ps of slew at the typical corner after extraction, and on global routing a
 # 974 um leaf wire to a gate copy took 1.3 ns (run C24). A line of buffers to each such sink
-# (run C25) made those sinks up to 1.9 ns late. So a far sink moves to the nearest leaf net of the
-# builder's within $cts(far_sink) um that has room under the fanout limit, which gives it a leaf
-# arrival; one with no such leaf near gets a buffer of its own beside it.
+# (run C25) made those sinks up to 1.9 ns late. So a far register moves to the nearest leaf net of
+# the builder's within $cts(far_sink) um that has room under the fanout limit, which gives it a
+# leaf arrival; a clock gate, whose own subtree follows it, would then be late by that subtree
+# (run C27), and it and a register with no such leaf near get a buffer of their own beside them.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match $cts(leaf_nets) [$net getName]]} continue
@@ -129,7 +130,8 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) < [dbu $cts(far_sink)]} continue
     set best ""
     set best_distance [dbu $cts(far_sink)]
-    foreach leaf $leaves {
+    set leaf_candidates [expr {[string match $cts(clock_gate) [[[$iterm getInst] getMaster] getName]] ? {} : $leaves}]
+    foreach leaf $leaf_candidates {
       lassign $leaf leaf_net leaf_x leaf_y
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$distance < $best_distance && $leaf_net ne $net && [sink_count $leaf_net] < $cts(gate_fanout)} {
