@@ -680,4 +680,22 @@ hundred.
 its driver) onto the nearest leaf net of the builder's within 150 um that
 has room under the fanout limit, and gives a buffer beside it only to one
 with no such leaf. C27 and C28 are ``make signoff`` and ``make
-signoff-1k`` of 112a873 in the same checkouts.
+signoff-1k`` of 112a873 in the same checkouts. Both were stopped in the
+tree stage: 157 and 148 far sinks moved to a nearer leaf, but the gates
+among them then arrived up to 1.1 ns after the rest (group means 2.46 to
+3.60 ns as built in C27, 2.21 to 3.78 ns in C28), since a gate's own subtree
+follows its clock pin. f6f3782 moves only registers; a far gate keeps a
+buffer beside it.
+
+C29 and C30 are ``make signoff`` and ``make signoff-1k`` of f6f3782 in the
+same checkouts. The group means spread 0.458 and 0.412 ns as built, 0.417
+and 0.331 ns after the balance on placement (148 and 137 far registers
+moved to a nearer leaf), and the tree stages' repairs ended at -0.400 and
+-1.467 ns. C30 was stopped: on the stage's own global route the uplink
+sum's pipeline gate copy (68 registers, at x = 1,241 to 1,331 um) arrived
+at 5.125 ns against 3.3 to 3.9 ns for the other groups, again behind a
+leaf wire from a driver far from it, and the stage read -3.200 ns setup
+and -3.351 ns hold at the slow corner. The same copy was the latest group
+in C22 (4.317 ns), C23 (10.85 ns) and C24; the copies are made before the
+tree is built (``flow/tarn_tda/gate_clones.tcl``), and why the builder
+reaches this one from a leaf driver several hundred um away was not traced.
