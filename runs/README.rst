@@ -132,6 +132,7 @@ C25   tarn_tda      1f0efa8    tree stopped    n/a        n/a      n/a     n/a  
 C26   tarn_tda_1k   1f0efa8    tree stopped    n/a        n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
 C27   tarn_tda      112a873    tree stopped    n/a        n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
 C28   tarn_tda_1k   112a873    tree stopped    n/a        n/a      n/a     n/a        n/a    n/a          n/a     Release 2.1
+C29   tarn_tda      f6f3782    tree stopped    -12.656    n/a      -6.711  n/a        n/a    n/a          n/a     Release 2.1
 C30   tarn_tda_1k   f6f3782    tree stopped    -3.200     n/a      -2.971  n/a        n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 

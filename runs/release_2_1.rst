@@ -699,3 +699,7 @@ and -3.351 ns hold at the slow corner. The same copy was the latest group
 in C22 (4.317 ns), C23 (10.85 ns) and C24; the copies are made before the
 tree is built (``flow/tarn_tda/gate_clones.tcl``), and why the builder
 reaches this one from a leaf driver several hundred um away was not traced.
+C29 was stopped at the end of its tree stage for the same reason: the copy
+arrived 4.80 ns after the target on the stage's global route (9.28 ns),
+and the stage read -12.656 ns setup and -7.726 ns hold at the slow corner.
+The partition's sign-off run in C29 passed again.
