@@ -457,25 +457,31 @@ check_placement -verbose
 # gated branches again, on global-route parasitics
 # The groups moved by -0.05 to +0.25 ns from the placement estimate to global routing (trial on
 # commit e6a8575), so they are evened out once more on a global route of their own. The routes
-# are dropped; the next stage routes every net anew.
+# are dropped; the next stage routes every net anew. A route left with overflow gives clock nets
+# detours that the next stage's route does not share, and it put groups up to 7 ns late (runs
+# C23, C29), so the balance then stays as it was on placement.
 set_routing_layers -signal Metal2-$cts(top_layer) -clock Metal2-$cts(top_layer)
 foreach {layer adjustment} $cts(gate_route_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations $cts(gate_route_iterations) -allow_congestion
-estimate_parasitics -global_routing
-report_gate_arrivals $reports/cts_gates_routed_first.txt "cts: on global routing"
-global_route -start_incremental
-balance_gates $cts(gate_tolerance) $cts(gate_rounds) global_routing
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
-set pads [choose_pads [balance $reports/cts_balance_routed_first.txt] {*}$pads]
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-balance $reports/cts_balance_routed.txt
-report_gate_arrivals $reports/cts_gates_routed.txt "cts: on global routing, balanced"
+if {[catch {global_route -congestion_iterations $cts(gate_route_iterations)} message]} {
+  puts "cts: global route for the gate balance left overflow ($message); balance on placement kept"
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+  report_gate_arrivals $reports/cts_gates_routed_first.txt "cts: on global routing"
+  global_route -start_incremental
+  balance_gates $cts(gate_tolerance) $cts(gate_rounds) global_routing
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set pads [choose_pads [balance $reports/cts_balance_routed_first.txt] {*}$pads]
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  balance $reports/cts_balance_routed.txt
+  report_gate_arrivals $reports/cts_gates_routed.txt "cts: on global routing, balanced"
+}
 slack_line "cts: on global routing"
 check_placement -verbose
 
