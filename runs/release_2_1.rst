@@ -703,3 +703,17 @@ C29 was stopped at the end of its tree stage for the same reason: the copy
 arrived 4.80 ns after the target on the stage's global route (9.28 ns),
 and the stage read -12.656 ns setup and -7.726 ns hold at the slow corner.
 The partition's sign-off run in C29 passed again.
+
+V23 and V24 are two top builds of f6f3782's RTL to the global-route stage
+(NUM_CORES=7). V23 uses 9789dd2's top flow (C17's: timing-driven placement,
+no gate balance, a lone buffer at each far sink): placed at -2.15 ns with
+ideal clocks, its tree stage ended at -0.830 ns and global routing at
+-1.489 ns setup and -0.567 ns hold at the slow corner (-0.395 ns at the
+fast one), with 9 extra iterations; C17 had routed there at -0.674 ns. V24
+is f6f3782 with no gate copies (``cts(gate_gap)`` beyond the die): its tree
+stage ended at -1.661 ns, and on the stage's own global route two other
+gates' groups arrived at 6.56 and 6.88 ns, so the copy is not the cause.
+Both C23's and V24's routes in the tree stage ended with overflow
+(GRT-0115), where V18 and V22 had none: an overflowed route detours clock
+nets that the next stage's route, which must end without overflow, does
+not. d93031a runs the second balance only on a route without overflow.
