@@ -135,6 +135,8 @@ C28   tarn_tda_1k   112a873    tree stopped    n/a        n/a      n/a     n/a  
 C29   tarn_tda      f6f3782    tree stopped    -12.656    n/a      -6.711  n/a        n/a    n/a          n/a     Release 2.1
 V23   tarn_tda      f6f3782*   global route    -1.489     n/a      -0.395  0          n/a    n/a          n/a     Release 2.1
 V24   tarn_tda      f6f3782*   tree stage      -9.024     n/a      -3.656  n/a        n/a    n/a          n/a     Release 2.1
+V25   tarn_tda      d93031a    GR unfinished   -0.400     n/a      -0.532  n/a        n/a    n/a          n/a     Release 2.1
+V26   tarn_tda_1k   d93031a    global route    -3.678     n/a      -1.769  0          n/a    n/a          n/a     Release 2.1
 C30   tarn_tda_1k   f6f3782    tree stopped    -3.200     n/a      -2.971  n/a        n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================
 
@@ -158,7 +160,7 @@ Records
 - Release 2.0: K1 to K5 (tree-stage trials from C5's placed partition), D1, C6, D2, C7, X4 to X6 (metal-only trials on C7's databases)
 - Clock crossings: C5 (before release 2.0)
 - Derivative tarn_tda_1k: M1a and M1b (SRAM position), M1, M2 (input port diodes), C8, X7 (metal-only trial on C8's partition)
-- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V8 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release, stopped in detailed routing), C15 to C20 and V9 to V14 (the layout of the final RTL), V15 to V24, C21 to C30 (the residue unit's triple a cycle after W2, and the top's gated branches evened out)
+- Release 2.1: Q1 to Q13 (the correlator's divider, from the routed partition of release 2.0's inputs), C9 (stopped) and C10 (both parts without the residues), C11 and C12 (the first residue unit, stopped at the end of their session), V1 to V8 (the exact residue unit, each build stopped once it was read), C13 and C14 (the release, stopped in detailed routing), C15 to C20 and V9 to V14 (the layout of the final RTL), V15 to V26, C21 to C30 (the residue unit's triple a cycle after W2, and the top's gated branches evened out)
 
 The routed pictures come from the final databases of C7 through ``make
 pictures`` (``SPARES=1``, each spare cluster a red square). ``flow/common/picture.tcl`` writes the database out as DEF and

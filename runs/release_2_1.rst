@@ -717,3 +717,21 @@ Both C23's and V24's routes in the tree stage ended with overflow
 (GRT-0115), where V18 and V22 had none: an overflowed route detours clock
 nets that the next stage's route, which must end without overflow, does
 not. d93031a runs the second balance only on a route without overflow.
+
+V25 and V26 build d93031a's tops to the global-route stage in C29's and
+C30's checkouts (stages up to the tree's input reused, NUM_CORES=7 and 6).
+V25's route in the tree stage stopped on overflow (GRT-0116), so the
+balance stayed as on placement and the stage ended at -0.400 ns setup; its
+global-route stage was still in its extra iterations to remove overflow
+after 25 minutes (more than 170 of them over its calls), against 3 for V17,
+and had given no figure when these records were written. V26's route in
+the tree stage ended without overflow, the gate copy stayed 1.6 ns late
+(left alone by the balance's 0.6 ns rule), and its global-route stage
+routed at -3.678 ns setup and -1.914 ns hold at the slow corner (-1.769 ns
+at the fast one); it was then stopped.
+
+So no layout of the final top RTL (328f8c2 and later) has reached detailed
+routing. Its full-size placement crowds global routing far more than that
+of e6a8575 (V17: 3 extra iterations), and in the derivative the uplink
+sum's gate copy is reached by a long leaf wire. Both are causes for the
+next runs; neither was mended here.
