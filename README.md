@@ -11,7 +11,7 @@ two event tables and parses configuration packets.
 
 ![tarn_tda after routing: the four partitions, the spine with its cells and the two event tables](runs/tarn_tda_routed.png)
 
-**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1). Its function checks pass at both levels and in the derivative. Neither part is signed off with it. The last finished layout of release 2.1 is C17 (`make signoff` of 9789dd2, top RTL of 1ce4a7c): it routed to no marker, its partition signed off, and its top gave SIGNOFF FAIL on setup at the slow corner (-1.345 ns on 31 of 4,734 endpoints, the residue unit's W2 load first) and one event-table address pin's slew (`signoff/pending`, tarn_tda:slack and tarn_tda:electrical). Since then the residue unit loads the divisor's triple a cycle after W2, with the same values at every digit (commit 328f8c2; the residue check, the frame scenarios, the bench and both partitions' sign-off runs pass with it), and the top's tree stage evens out its gated branches; no layout of that RTL has finished: C21 to C30 were stopped at the tree or global-route stage, the last ones on a gate copy of the uplink sum's pipeline whose clock came 4.8 ns late on global routing (runs/, Release 2.1). The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
+**Status: release 2.0, signed off; release 2.1's RTL is in, and its layout is not yet signed off.** Release 2.1 mends the event sequencer's lost switch points at frame boundaries, wraps the timing error for every counter value and PILOT_CYCLE through residues modulo FRAME_LENGTH + 1 that are exact in every cycle after a FRAME_LENGTH or PILOT_CYCLE write, flags an acquiring correction that lands on FRAME_LENGTH from the register bank, and makes the flat timing check fail on slack that is not positive (section Release 2.1). Its function checks pass at both levels and in the derivative. Neither part is signed off with it. The last finished layout of release 2.1 is C17 (`make signoff` of 9789dd2, top RTL of 1ce4a7c): it routed to no marker, its partition signed off, and its top gave SIGNOFF FAIL on setup at the slow corner (-1.345 ns on 31 of 4,734 endpoints, the residue unit's W2 load first) and one event-table address pin's slew (`signoff/pending`, tarn_tda:slack and tarn_tda:electrical). Since then the residue unit loads the divisor's triple a cycle after W2, with the same values at every digit (commit 328f8c2; the residue check, the frame scenarios, the bench and both partitions' sign-off runs pass with it), and the top's tree stage evens out its gated branches; no layout of that RTL has reached detailed routing: C21 to C30 and the trials V25 and V26 stopped at the tree or global-route stage, the full-size top on global-route overflow and the derivative on a gate copy of the uplink sum's pipeline whose clock came 1.6 ns late (runs/, Release 2.1). The signed-off parts remain release 2.0 (run C7, commit 3e53815: SIGNOFF PASS at both levels, all 15 own steps, `signoff run --release` passed) and the derivative `tarn_tda_1k` of release 2.0's RTL (run C8, commit e40ae5b: SIGNOFF PASS at both levels, 15 of 15 own steps, port skew 0.384 ns against the 0.35 ns target, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -594,7 +594,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off. C17's top (9789dd2) misses setup by 1.345 ns at sign-off, 31 endpoints (tarn_tda:slack in `signoff/pending`), and one event-table address pin's slew (tarn_tda:electrical). With the residue unit's triple a cycle after W2 (328f8c2) the residue unit's digit paths lead (up to 8.1 ns of gates and wire at global routing, V17), and no layout of that RTL has finished: in C23 to C30 the uplink sum's pipeline gate copy (`flow/tarn_tda/gate_clones.tcl`, 64 to 68 registers in the middle of the die) was reached from a leaf driver several hundred um away, and its clock came up to 7.3 ns after the other groups on global routing; the cause in the tree builder was not traced. Next: route that copy's clock from a near tree net, then judge the tree stage's gate balance (V18: spread 0.456 to 0.161 ns on global routing) and the routability-driven placement (V17) on a full run (section Release 2.1, runs/ Release 2.1).
+- Release 2.1's layout is not signed off. C17's top (9789dd2) misses setup by 1.345 ns at sign-off, 31 endpoints (tarn_tda:slack in `signoff/pending`), and one event-table address pin's slew (tarn_tda:electrical). With the residue unit's triple a cycle after W2 (328f8c2) the residue unit's digit paths lead (up to 8.1 ns of gates and wire at global routing, V17), and no layout of that RTL has reached detailed routing. Its full-size placement crowds global routing: the tree stage's own route ended with overflow in C23, C29 and V25, and V25's global-route stage was still removing overflow after more than 170 extra iterations (V17, on e6a8575, needed 3). In the derivative the uplink sum's pipeline gate copy (`flow/tarn_tda/gate_clones.tcl`, 64 to 68 registers in the middle of the die) is reached from a leaf driver several hundred um away, and its clock comes 1.6 ns or more after the other groups on global routing (C24, C30, V26); the cause in the tree builder was not traced. The tree stage's gate balance (V18: spread 0.456 to 0.161 ns on global routing, routed -0.941 to -0.713 ns) and the routability-driven placement (V17: placed -1.63 to -0.91 ns) were judged at global routing on e6a8575 only (section Release 2.1, runs/ Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2, at a repair buffer's input and at input pins of the table SRAM `u_sequencer.u_table_b`, cumulative ratios 200.6 and 201.8 against 200). C17's top, with release 2.1's flow, had none at either level; the cause in C10 was not traced.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
