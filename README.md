@@ -195,7 +195,8 @@ Runs in clean checkouts, C9 to C12 at NUM_CORES=4, C13 to C20 at NUM_CORES=6, C2
 | C21, C22 | `make signoff` / `make signoff-1k` of 328f8c2 | stopped: both partitions' sign-off runs failed gatesim on the residue unit's new assertions before the first reset; C22's tree balance moved a gate onto the trunk (-4.057 ns) |
 | C23, C24 | the same of 2bc54ed | both partitions SIGNOFF PASS; tops stopped: long clock wires to a gate copy and a leaf buffer (860 to 974 um, 1.3 to 1.5 ns on global routing), C24 routed globally at -3.741 ns |
 | C25, C26 | the same of 1f0efa8 (lines of buffers to far clock sinks) | stopped in the tree stage: groups 1.85 to 2.62 ns apart |
-| C27, C28 | the same of 112a873 (far clock sinks moved to a near leaf) | see the run table in runs/ |
+| C27, C28 | the same of 112a873 (far clock sinks moved to a near leaf) | stopped in the tree stage: gates moved to a leaf came up to 1.1 ns late |
+| C29, C30 | the same of f6f3782 (only far registers moved) | stopped in the tree stage: C29's own global route ended with overflow (-12.656 ns on it), C30's gate copy of the uplink sum came 1.6 ns late (-3.200 ns); trials V25 and V26 of d93031a then reached global routing (runs/) |
 
 The metal-only trial patch of the top, `tests/cases/eco/tarn_tda_inverter_pair.tcl`,
 and the register trial's `eco/register_trial.patch` name cells of release
