@@ -135,7 +135,7 @@ C28   tarn_tda_1k   112a873    tree stopped    n/a        n/a      n/a     n/a  
 C29   tarn_tda      f6f3782    tree stopped    -12.656    n/a      -6.711  n/a        n/a    n/a          n/a     Release 2.1
 V23   tarn_tda      f6f3782*   global route    -1.489     n/a      -0.395  0          n/a    n/a          n/a     Release 2.1
 V24   tarn_tda      f6f3782*   tree stage      -9.024     n/a      -3.656  n/a        n/a    n/a          n/a     Release 2.1
-V25   tarn_tda      d93031a    GR unfinished   -0.400     n/a      -0.532  n/a        n/a    n/a          n/a     Release 2.1
+V25   tarn_tda      d93031a    GR failed       -0.400     n/a      -0.532  n/a        n/a    n/a          n/a     Release 2.1
 V26   tarn_tda_1k   d93031a    global route    -3.678     n/a      -1.769  0          n/a    n/a          n/a     Release 2.1
 C30   tarn_tda_1k   f6f3782    tree stopped    -3.200     n/a      -2.971  n/a        n/a    n/a          n/a     Release 2.1
 ====  ============  =========  ==============  =========  =======  ======  =========  =====  ===========  ======  ===================================

@@ -722,9 +722,8 @@ V25 and V26 build d93031a's tops to the global-route stage in C29's and
 C30's checkouts (stages up to the tree's input reused, NUM_CORES=7 and 6).
 V25's route in the tree stage stopped on overflow (GRT-0116), so the
 balance stayed as on placement and the stage ended at -0.400 ns setup; its
-global-route stage was still in its extra iterations to remove overflow
-after 25 minutes (more than 170 of them over its calls), against 3 for V17,
-and had given no figure when these records were written. V26's route in
+global-route stage ended with overflow after its 50 extra iterations
+(GRT-0116, about 30 minutes), where V17 had needed 3. V26's route in
 the tree stage ended without overflow, the gate copy stayed 1.6 ns late
 (left alone by the balance's 0.6 ns rule), and its global-route stage
 routed at -3.678 ns setup and -1.914 ns hold at the slow corner (-1.769 ns

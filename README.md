@@ -595,7 +595,7 @@ partition. Release 1.0 stays reproducible from its own commit.
 ## Open items
 
 - The derivative block's port skew is 0.384 ns against the 0.35 ns target (C8), listed in `signoff/pending`. C10, with release 2.1's top RTL and the same tree settings, read 0.230 ns.
-- Release 2.1's layout is not signed off. C17's top (9789dd2) misses setup by 1.345 ns at sign-off, 31 endpoints (tarn_tda:slack in `signoff/pending`), and one event-table address pin's slew (tarn_tda:electrical). With the residue unit's triple a cycle after W2 (328f8c2) the residue unit's digit paths lead (up to 8.1 ns of gates and wire at global routing, V17), and no layout of that RTL has reached detailed routing. Its full-size placement crowds global routing: the tree stage's own route ended with overflow in C23, C29 and V25, and V25's global-route stage was still removing overflow after more than 170 extra iterations (V17, on e6a8575, needed 3). In the derivative the uplink sum's pipeline gate copy (`flow/tarn_tda/gate_clones.tcl`, 64 to 68 registers in the middle of the die) is reached from a leaf driver several hundred um away, and its clock comes 1.6 ns or more after the other groups on global routing (C24, C30, V26); the cause in the tree builder was not traced. The tree stage's gate balance (V18: spread 0.456 to 0.161 ns on global routing, routed -0.941 to -0.713 ns) and the routability-driven placement (V17: placed -1.63 to -0.91 ns) were judged at global routing on e6a8575 only (section Release 2.1, runs/ Release 2.1).
+- Release 2.1's layout is not signed off. C17's top (9789dd2) misses setup by 1.345 ns at sign-off, 31 endpoints (tarn_tda:slack in `signoff/pending`), and one event-table address pin's slew (tarn_tda:electrical). With the residue unit's triple a cycle after W2 (328f8c2) the residue unit's digit paths lead (up to 8.1 ns of gates and wire at global routing, V17), and no layout of that RTL has reached detailed routing. Its full-size placement crowds global routing: the tree stage's own route ended with overflow in C23, C29 and V25, and V25's global-route stage ended with overflow after its 50 extra iterations (GRT-0116; V17, on e6a8575, needed 3). In the derivative the uplink sum's pipeline gate copy (`flow/tarn_tda/gate_clones.tcl`, 64 to 68 registers in the middle of the die) is reached from a leaf driver several hundred um away, and its clock comes 1.6 ns or more after the other groups on global routing (C24, C30, V26); the cause in the tree builder was not traced. The tree stage's gate balance (V18: spread 0.456 to 0.161 ns on global routing, routed -0.941 to -0.713 ns) and the routability-driven placement (V17: placed -1.63 to -0.91 ns) were judged at global routing on e6a8575 only (section Release 2.1, runs/ Release 2.1).
 - The strict antenna deck found 23 markers on C10's top (5 gate shapes on Metal3 to TopMetal2, at a repair buffer's input and at input pins of the table SRAM `u_sequencer.u_table_b`, cumulative ratios 200.6 and 201.8 against 200). C17's top, with release 2.1's flow, had none at either level; the cause in C10 was not traced.
 - Release 2.0's partition flow can leave a hold cell at an input pin whose only diode joins over Metal5, as the derivative's first build did (runs/, Derivative tarn_tda_1k, M1); release 2.0's builds so far had none, and its flow is unchanged.
 - The derivative block's mutant survivors in C8 were not read one by one against the specification.
