@@ -730,7 +730,10 @@ routed at -3.678 ns setup and -1.914 ns hold at the slow corner (-1.769 ns
 at the fast one); it was then stopped.
 
 So no layout of the final top RTL (328f8c2 and later) has reached detailed
-routing. Its full-size placement crowds global routing far more than that
+routing. Its synthesis is 327,329 um2 against e6a8575's 324,620 um2, and
+after the placement stage's repair C23's placed cell area was 284,405 um2
+(18,170 cells) against V17's 273,486 um2 (17,298 cells) with the same
+placement settings; V23's (C17's flow) was 278,585 um2. Its full-size placement crowds global routing far more than that
 of e6a8575 (V17: 3 extra iterations), and in the derivative the uplink
 sum's gate copy is reached by a long leaf wire. Both are causes for the
 next runs; neither was mended here.
