@@ -733,7 +733,16 @@ So no layout of the final top RTL (328f8c2 and later) has reached detailed
 routing. Its synthesis is 327,329 um2 against e6a8575's 324,620 um2, and
 after the placement stage's repair C23's placed cell area was 284,405 um2
 (18,170 cells) against V17's 273,486 um2 (17,298 cells) with the same
-placement settings; V23's (C17's flow) was 278,585 um2. Its full-size placement crowds global routing far more than that
+placement settings; V23's (C17's flow) was 278,585 um2.
+
+The OpenROAD viewer's routing-congestion map of the spine, drawn from a
+global route of each tree database in a session of its own (with overflow
+allowed, the global-route stage's derating), shows the difference:
+``tarn_tda_v17_congestion.png`` (V17) and ``tarn_tda_v25_congestion.png``
+(V25). In both the ends of the spine are green and blue; in V25 the whole
+stretch from the west end of the west table to the east end of the east
+table, above the west table and below the east one, is saturated, where V17
+is red mainly above the west table's east half and between the tables. Its full-size placement crowds global routing far more than that
 of e6a8575 (V17: 3 extra iterations), and in the derivative the uplink
 sum's gate copy is reached by a long leaf wire. Both are causes for the
 next runs; neither was mended here.
