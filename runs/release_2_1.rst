@@ -737,7 +737,8 @@ placement settings; V23's (C17's flow) was 278,585 um2.
 
 The OpenROAD viewer's routing-congestion map of the spine, drawn from a
 global route of each tree database in a session of its own (with overflow
-allowed, the global-route stage's derating), shows the difference:
+allowed, the global-route stage's derating; ``scripts/congestion_map.tcl``),
+shows the difference:
 ``tarn_tda_v17_congestion.png`` (V17) and ``tarn_tda_v25_congestion.png``
 (V25). In both the ends of the spine are green and blue; in V25 the whole
 stretch from the west end of the west table to the east end of the east
